@@ -313,8 +313,8 @@ Registers
 
 Registers are 32 bits wide. Only word transfers are accepted
 (``s_ahb_hsize`` = 2, ``s_ahb_haddr[1:0]`` = 0). Reserved bits read 0 and
-writes to them are ignored. All registers but the phase tables reset to 0
-with ``rst_n``.
+writes to them are ignored. The writable registers, the counters and
+``BIST_RESULT`` reset to 0 with ``rst_n``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,162 @@
+Llanrwst-CPR design review
+==========================
+
+The plan of ``cpr_top`` was reviewed against the requirements by working
+concrete cases through it and recomputing its budgets. Each row below is a
+fault that was shown with a failing case. R1 to R14 come from the review of
+the first plan, and S1 to S5 from a second review of the revised plan. The
+fixes are carried in the specification and in Llanrwst-CPR interface. Bench
+runs are ``+test=NAME`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Peer 3 is searched after exchange 1, then forward(2) arrives. With
+       both directions complete, forward(2) was paired with reverse(1), and a
+       wrong range left as a valid beat.
+     - high
+     - A forward packet clears both directions of its peer. A peer is ready
+       only when its reverse completed after its forward.
+     - ``exchange_order``
+   * - R2
+     - At full input rate each combine (580 cycles) was abandoned by its
+       peer's next packet, so after about 11,000 cycles no table became ready
+       and the lanes stood idle.
+     - high
+     - The pointer moves on only when a combine completes. A started combine
+       always completes, and a first beat for its peer waits up to 400
+       cycles. The CORDIC runs two micro-rotations a cycle.
+     - ``workload``, ``fwd_then_rev``, ``few_peers``
+   * - R3
+     - Where ``LANES`` does not divide 1,024, the last batch tests ``h`` up to
+       1,039 and can report a range outside the window.
+     - low
+     - Lanes past ``h`` = 1,023 report the largest cost. The rounding counts
+       against the overhead target.
+     - ``window_edge``
+   * - R4
+     - Offsets, slopes, base and step were written while a window was being
+       searched, so one window mixed two register sets.
+     - medium
+     - These registers can be written only while the engine is stopped, and
+       since S4 only while it is idle, else ERROR.
+     - ``ahb_access``
+   * - R5
+     - The throughput figure averaged only the beats that left, so a stalled
+       sequencer still looked like a small overhead.
+     - medium
+     - The workload run also checks each gap between result beats and the
+       number of beats.
+     - ``workload``
+   * - R6
+     - A write in the first ``hclk`` cycle after ``hresetn`` rose was lost,
+       because a reset synchroniser still held the slave in reset with
+       HREADYOUT high.
+     - high
+     - ``hresetn`` is the fabric domain's synchronous reset directly, timed
+       with the AHB budget.
+     - ``fabric_reset``
+   * - R7
+     - A fabric reset half a cycle after a request cleared the held address
+       and data while the core sampled them, so the core wrote 0 to address
+       0. A core reset gave the mirror case on reads.
+     - high
+     - The held address and data registers have no reset and load only while
+       the handshake is idle. After a fabric reset the request rises only once
+       the synchronised acknowledge is low.
+     - ``fabric_reset``, ``reset_both``, ``core_reset``
+   * - R8
+     - BIST started on a busy engine took the macros from a search, a combine
+       and a packet in flight, giving wrong beats and a half-zeroed estimate.
+     - medium
+     - BIST starts only when drained, else ERROR. All estimates and both
+       tables are marked empty when it ends.
+     - ``bist``
+   * - R9
+     - With synchronously reset port registers, both stream handshakes still
+       completed at the first edge after the core went into reset.
+     - medium
+     - ``s_est_tready`` and ``m_res_tvalid`` are gated at the port with the
+       core reset, which now comes from the synchroniser's clocked output (S3).
+     - ``core_reset``
+   * - R10
+     - A malformed packet had already replaced its peer's stored words but
+       left the peer usable. Coarse clock gates closed during reset kept
+       their registers from seeing it.
+     - low
+     - A malformed packet clears both directions of its peer. Coarse gates are
+       open while their domain is in reset.
+     - ``malformed``, and gate-level runs from random and all-ones starts
+   * - R11
+     - About 90 mW on 177 x 118 um is 4.3 W/mm2, 21 mA a VDD bump. The grid
+       as first drawn gave an estimated 2.4% to 5% against a 2.4% limit.
+     - high
+     - Pad-wide feeds on every M9 strap under a bump, close-packed M8 and M9,
+       M7 tightened over the banks and lanes, lane straps in the first grid.
+     - early drop estimate on every placed layout, sign-off IR check
+   * - R12
+     - The macros' Liberty power (about 3 mW each) was added to the given
+       figures, so the analysis saw 87 mW of macros instead of 55 mW.
+     - medium
+     - Timing and power read run-time copies of the macro views with power
+       removed and timing unchanged.
+     - sign-off power report, macro power equal to 55 mW
+   * - R13
+     - At 1,200 cells a lane, the size rule may choose 20 lanes.
+     - medium
+     - None. The lane count is the size parameter and 12 to 20 are accepted,
+       so the floorplan and grid carry the larger array.
+     - lane-count goal of 12 to 20 on the workload run
+   * - R14
+     - The sign-off cell ceiling lets synthesis reach three times the
+       estimate.
+     - low
+     - None. It is a ceiling, and synthesis settings alone move the count by
+       half.
+     - cell count against 50,000 in the README
+   * - S1
+     - With abandon and retry, full-rate input in peer order can leave peer 0
+       with each combine abandoned by its own next packet, so it gets no
+       result while the other peers do.
+     - high
+     - A started combine always completes, and the first beat for that peer
+       waits.
+     - ``workload``
+   * - S2
+     - A missing TLAST in peer 4's packet makes the writer discard peer 5's
+       next forward. Peer 5's old forward then pairs with the newer reverse.
+     - high
+     - Each discarded beat clears both directions of the peer in its TUSER.
+       A second reverse after one forward clears that forward.
+     - ``exchange_order``
+   * - S3
+     - ``rst_n`` falling just before a ``clk`` edge changed ``s_est_tready``
+       and ``m_res_tvalid`` at that edge through the asynchronous port gate,
+       so the neighbour could not tell whether a transfer took place.
+     - medium
+     - The synchroniser handles both edges, and the core reset and both port
+       gates come from its clocked output, so they change only on ``clk``
+       edges.
+     - ``core_reset``, sign-off crossing check
+   * - S4
+     - After a stop, a search still in flight read offsets and slopes that a
+       write had just changed, since writes needed only a stop.
+     - medium
+     - Configuration writes and table reads need ``IDLE``, with no combine,
+       search or result calculation in flight, else ERROR.
+     - ``ahb_access``
+   * - S5
+     - With one peer streaming back to back, or four peers in turn at full
+       rate, each combine was abandoned by the peer's next packet and no
+       result left.
+     - high
+     - A started combine always completes, and the first beat for that peer
+       waits up to 400 cycles.
+     - ``few_peers``

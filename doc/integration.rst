@@ -1,0 +1,193 @@
+Llanrwst-CPR integration notes
+==============================
+
+``cpr_top`` is handed to chip integration as one hard block with a single
+supply, two unrelated clocks and flip-chip bumps over its whole area. It sits
+between the channel estimator on its west side and the positioning DSP on its
+east side, and software reaches it over AHB-Lite. Port functions, registers
+and reset behaviour are specified in Llanrwst-CPR interface. These notes give
+what the chip must provide around the block.
+
+Ports and budgets
+-----------------
+
+A budget is the part of the clock period that the chip may use outside the
+block, counted from the mean clock arrival at the block's port registers. The
+block's Liberty view includes its insertion delay in the arcs, so chip timing
+sees the budgets directly. Minimum delays are 0, and the block repairs hold on
+its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - ports
+     - clock
+     - edge
+     - budget outside the block
+   * - ``s_est_*``
+     - ``clk``
+     - west
+     - 356 ps, inputs and ``s_est_tready``
+   * - ``m_res_*``
+     - ``clk``
+     - east
+     - 445 ps, outputs and ``m_res_tready``
+   * - ``s_ahb_*``, ``hresetn``
+     - ``hclk``
+     - west
+     - 1.1 ns, inputs and outputs
+   * - ``clk``, ``hclk``, ``rst_n``
+     -
+     - west
+     - ``rst_n`` is asynchronous and has no budget
+   * - ``test_mode``
+     - static
+     - south
+     - none, held by case analysis
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - shift clocks
+     - south
+     - 30% of the 10 ns shift period, 3 ns
+
+The block was timed with each input driven by ``BUFx2_ASAP7_75t_R`` and each
+output loaded with 10 fF. Longer chip wires need a buffer next to the pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - 27 ps
+     - 8 ps
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+``clk`` and ``hclk`` are unrelated, and the chip needs no phase or frequency
+relation between them, since each crossing inside the block is synchronised.
+The uncertainties cover the jitter of the clock sources, so the chip's clocks
+must stay within them. Inside the block, ``clk`` skew is held within
+80 ps over all sinks, and the insertion delay is about 300 ps (estimate). The
+Liberty view gives the measured figure.
+
+Both clocks must run while a reset is asserted, because every flip-flop has a
+synchronous reset.
+
+Resets
+------
+
+- ``rst_n`` may fall and rise at any point of the ``clk`` cycle. The block
+  synchronises both edges, so the core reset begins and ends two ``clk`` edges
+  later.
+- ``hresetn`` must be asserted and released on ``hclk`` edges, as the AHB-Lite
+  bus reset is, and is timed as an ``hclk`` input with the AHB budget.
+- The minimum low times are in Llanrwst-CPR interface, section Resets. At the
+  functional clocks both come to 24 ns, and in shift to 240 ns.
+- Either reset may be asserted alone, or both together and released in either
+  order.
+
+After ``rst_n`` rises, ``s_est_tready`` rises within a few ``clk`` cycles and
+AHB transfers end with ERROR until the core is out of reset. The AHB slave
+takes the first transfer after ``hresetn`` rises.
+
+Test mode and scan
+------------------
+
+The TAP on the modem die drives ``test_mode`` as a static input and
+``scan_en``. In functional operation both are 0.
+
+- With ``scan_en`` at 1, every clock gate is open and the flip-flops shift from
+  ``scan_in[i]`` to ``scan_out[i]`` in 8 chains. One chain holds the ``hclk``
+  flip-flops and the other seven the ``clk`` flip-flops.
+- The chains invert at each stage, since the scan flip-flops have only an
+  inverted output.
+- Both clocks come from the tester at 10 ns in shift.
+- With ``test_mode`` at 1, the core reset follows ``rst_n`` directly, so the
+  tester controls it.
+- The two flip-flops of the ``rst_n`` synchroniser are not scanned.
+
+The block is signed off in functional mode and in shift. Capture with
+``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode, so the chip's
+test program must time it from the netlist and SPEF.
+
+Memory BIST needs no pins. Software starts it over AHB-Lite and reads the
+result from the ``BIST_RESULT`` register.
+
+Power and bumps
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
+0.77 V (FF), with no power switching or retention.
+
+- Bumps lie on a 50 um grid centred on the block, alternating ``VDD`` and
+  ``VSS`` in both directions. On the planned outline this gives 6 ``VDD`` and 6
+  ``VSS`` bumps. The LEF gives each bump as a 16 um ``VDD`` or ``VSS`` pin shape
+  on M9.
+- The block's static drop limit is 3% per rail, from the bumps down to the
+  cells, at TT with 1.25 times the power-virus power. Drop in the bumps and
+  above them is the chip's share.
+- The power-virus power is about 90 mW (estimate), of which 55 mW are the SRAM
+  figures given for the analysis, which are themselves estimates. This is
+  about 21 mA a ``VDD`` bump on average, and about 30 mA at the bumps over the
+  SRAM banks in the western half.
+- M8 and M9 carry only power over the block, and signals use M1 to M7 inside
+  it, so no layer is left for chip routing over the block.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout (target ``handoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``cpr_top.gds``
+     - layout, with the SRAM macros merged
+   * - ``cpr_top.lef``
+     - abstract with pins, bump pins on M9, obstruction of all layers
+   * - ``cpr_top_ss.lib``, ``cpr_top_tt.lib``, ``cpr_top_ff.lib``
+     - timing views in ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+       FF (0.77 V, 0 C), each written in a separate session and without
+       driving cells
+   * - ``cpr_top.v``
+     - final netlist with scan
+   * - ``cpr_top.spef``
+     - parasitics of the final layout
+   * - ``cpr_top_func.sdc``, ``cpr_top_shift.sdc``
+     - the block's constraints for the two modes
+   * - ``cpr_top_chains.txt``
+     - scan chains in shift order, one flip-flop a line
+
+For gate-level simulation the netlist needs the kit's cell models and
+behavioural models of the two SRAM macros, which the repository holds.
+
+What the chip provides
+----------------------
+
+- ``clk`` at 1.125 GHz and ``hclk`` at 500 MHz, within the uncertainties above,
+  running during reset.
+- ``rst_n`` from the chip's reset controller, low for at least the minimum
+  length, and ``hresetn`` from the AHB bus on ``hclk`` edges.
+- The channel estimator within the 356 ps budget on the west edge, the
+  positioning DSP within 445 ps on the east edge, and the AHB-Lite fabric
+  within 1.1 ns.
+- ``test_mode``, ``scan_en``, the scan chains and 10 ns tester clocks from the
+  TAP and the test logic.
+- The ``VDD`` and ``VSS`` bumps at the LEF's positions and the supply above
+  them.
+- No routing over the block.

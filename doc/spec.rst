@@ -1,0 +1,736 @@
+Llanrwst-CPR specification
+==========================
+
+Llanrwst-CPR (``cpr_top``) is the sidelink carrier-phase ranging engine of a
+vehicle's V2X modem. For each of up to 16 peer vehicles it stores the
+forward channel estimate measured here and the reverse estimate reported by
+the peer, 128 positioning-reference tones each. Their per-tone product cancels
+both oscillators' offsets and leaves twice the propagation phase. The block
+averages the products into 32 carrier groups, turns each group into a phase
+with a CORDIC, and searches a window of 1,024 integer-cycle range hypotheses
+for the one that fits the phases best.
+
+It is one flat block in ASAP7 at 1.125 GHz, with about 50,000 standard cells
+and ten SRAM macros. What is seen at its ports and registers is specified in
+Llanrwst-CPR interface, which verification works from. This document covers
+the implementation and derives its sizes and margins. Figures called
+estimates are plan figures and have not been measured yet.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - block, top module, sign-off level
+     - ``cpr_top``, one flat level
+   * - IR-drop ECO level
+     - ``cpr_top_eco``, with the same limits and the timing-closed database
+       frozen
+   * - core clock
+     - ``clk``, 889 ps in ``func``, 10 ns in ``shift``
+   * - fabric clock
+     - ``hclk``, 2.0 ns in ``func``, 10 ns in ``shift``, unrelated to ``clk``
+   * - resets
+     - ``rst_n`` (core, active low, asynchronous at the pin), ``hresetn``
+       (AHB bus reset, active low, released on an ``hclk`` edge)
+   * - modes
+     - ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+       (``test_mode`` = 1, ``scan_en`` = 1)
+   * - estimate stream, slave on ``clk``
+     - ``s_est_*``
+   * - result stream, master on ``clk``
+     - ``m_res_*``
+   * - AHB-Lite slave on ``hclk``
+     - ``s_ahb_*``
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - size parameter
+     - ``LANES``, 16 planned, 12 to 20 allowed
+
+The ports are listed in Llanrwst-CPR interface, section Ports.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_est -> writer -> 8 banks 256x64 -> combiner -> CORDIC -> 2 tables 128x64
+         -> broadcast -> LANES lanes -> minimum tree -> running best
+         -> result queue -> m_res
+
+   beside them: peer sequencer, AHB slave and registers, memory BIST,
+   clock gates
+
+Estimates
+~~~~~~~~~
+
+An estimate is one packet of 64 beats with two tones a beat. The writer
+registers all inputs at the port and writes one word a cycle into bank
+``4*dir + peer[1:0]`` at address ``{peer[3:2], beat[5:0]}``, so each bank holds
+four peers of one direction. Forward estimates go to banks 0 to 3 and reverse
+estimates to banks 4 to 7.
+
+The writer keeps three flags a peer (``F``, ``R`` and ``V``), with the rules in
+Llanrwst-CPR interface, sections Peer state and Malformed packets. In short:
+
+- A forward packet clears both directions of its peer at its first beat.
+- A second reverse after one forward also clears that forward, so an old
+  forward cannot pair with a newer reverse.
+- A malformed packet clears both directions of its peer. While the writer
+  then discards up to the next TLAST, each discarded beat clears both
+  directions of the peer in its TUSER.
+- A peer is ready when its reverse completed after its forward and neither
+  has been combined.
+
+The banks are single-port, so a write and a combiner read can meet on a bank.
+The write wins unless the read lost the previous meeting on that bank, in
+which case the write waits one cycle with ``s_est_tready`` low. Neither side
+waits twice in a row.
+
+Combine
+~~~~~~~
+
+The sequencer takes ready peers in round robin from a pointer, which moves on
+only when a combine completes. A combine that has started always completes.
+The first beat of a packet for the peer being combined waits with
+``s_est_tready`` low until that combine ends, which is at most 400 cycles. We
+chose this over abandoning the combine and retrying it later, because at full
+input rate the retry could starve a peer or stop all results (see the design
+review table).
+
+The combiner reads one forward and one reverse word a cycle. Bank outputs go
+through the 4:1 bank select straight into registers, since the 218 ps access
+leaves no room for arithmetic in that cycle. Two complex multipliers (forward
+times reverse, no conjugate) give two tone products a cycle over two pipeline
+stages. Two word pairs make a carrier group of four tones, whose 35-bit sums
+go to the CORDIC.
+
+Phase extraction
+~~~~~~~~~~~~~~~~
+
+One iterative CORDIC in vectoring mode turns each group sum into a 16-bit
+phase. It runs two micro-rotations a cycle on 27-bit ``x`` and ``y``, so its 14
+iterations take 7 cycles a group plus set-up. The combiner waits for it.
+Four phases are packed into one 64-bit word, since the macros have no write
+mask, and a peer fills 8 words at ``{peer, word}``. The n-th combine writes
+table ``n mod 2`` and the search reads the other table, which gives the
+ping-pong.
+
+Search
+~~~~~~
+
+Batch ``b`` tests hypothesis ``h = LANES*b + l`` in lane ``l``. Each cycle one
+group is broadcast to all lanes as ``psi = phi_g - A_g - (LANES*b*K_g mod
+2^16)`` together with ``K_g``. Lane ``l`` forms the wrapped residual ``e = psi -
+l*K_g`` in 16-bit arithmetic, squares ``e >>> 4`` over two stages and
+accumulates the 32 groups. A batch takes 32 cycles and a window
+``ceil(1024/LANES)`` batches. Lanes whose ``h`` passes 1,023 in the last batch
+report the largest cost. The lane pipeline never stalls, because a search
+starts only when its result beat has a reserved place in the output queue.
+
+A two-stage minimum tree over the lanes (cost and lane index, lower index on a
+tie) feeds the running best, whose compare and update is one cycle (earlier
+batch on a tie). The lowest ``h`` thus wins among equal costs.
+
+Result and control
+~~~~~~~~~~~~~~~~~~
+
+``cpr_result`` forms the range ``BASE + h*STEP``, the quality ``cost >> 12``,
+the peer and ``h`` into one beat, and holds up to two beats, counting searches
+in flight.
+
+The AHB-Lite slave runs on ``hclk``. The registers live on ``clk`` and are
+reached by a four-phase request and acknowledge through two-stage
+synchronisers. Writes to ``BASE``, ``STEP``, ``OFFSET`` and ``SLOPE`` and reads of
+the phase tables need ``IDLE`` (stopped, with no combine, search or result
+calculation in flight) and get ERROR otherwise. A stop alone is not enough,
+because a search still finishing after the stop reads those registers. A BIST
+start needs ``DRAINED``.
+
+Units and size
+--------------
+
+The cell counts are plan estimates before buffering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - module
+     - contents
+     - cells
+   * - ``cpr_est_writer``
+     - port registers, skid buffer, packet check, bank map and arbitration,
+       peer flags
+     - 1,200
+   * - ``cpr_sram_256x64``, ``cpr_sram_128x64``
+     - macro wrappers with BIST muxes (8 and 2 copies)
+     - 1,800
+   * - ``cpr_combiner``
+     - bank select, 8 real 16x16 multipliers, group sums
+     - 8,000
+   * - ``cpr_cordic``
+     - CORDIC with two micro-rotations a cycle, phase packing, table write
+     - 2,500
+   * - ``cpr_search``
+     - table read, group broadcast, ``LANES*b*K_g`` term, window control
+     - 2,500
+   * - ``cpr_lane`` (``LANES`` copies)
+     - residual, squarer, accumulator
+     - 1,200 each, 19,200 at 16
+   * - ``cpr_reduce``
+     - minimum tree, running best
+     - 2,000
+   * - ``cpr_result``
+     - range arithmetic, result queue, stream master
+     - 800
+   * - ``cpr_sequencer``
+     - ready tracking, round robin, table states
+     - 500
+   * - ``cpr_ahb_slave``, ``cpr_regs``
+     - AHB-Lite, handshake, register file (about 1,200 flip-flops)
+     - 4,000
+   * - ``cpr_mbist``
+     - March C- controller and comparators
+     - 2,500
+   * - ``cpr_sync``, ``cpr_reset_sync``, ``cpr_clock_gate``
+     - wrappers around cells
+     - 200
+   * - total
+     -
+     - about 45,200
+
+The CORDIC is counted at 2,500 cells because each cycle holds two rows of
+adders and shifters. Buffers and repair bring the total near 50,000 cells,
+with about 5,500 flip-flops.
+``LANES`` is fixed at the first synthesis as the value in 12 to 20 that comes
+nearest 50,000 cells, and the outline follows from that netlist.
+
+Pipeline and latency
+--------------------
+
+A combine runs as follows (estimate in cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - start to the first word pair in the read registers
+     - 3
+   * - two multiplier stages and the group sum
+     - 3
+   * - CORDIC per group (set-up 1, 7 double steps, output 1)
+     - 9
+   * - 32 groups through the CORDIC
+     - 288
+   * - packing and the last table write
+     - 2
+   * - combine, start to last table write
+     - about 300 (limit 400)
+
+The budget from the last broadcast of a window to ``m_res_tvalid``, with the
+queue empty and ``m_res_tready`` high, is 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - cycles
+   * - residual
+     - 1
+   * - square
+     - 2
+   * - accumulate
+     - 1
+   * - minimum tree
+     - 2
+   * - running best (compare and update)
+     - 1
+   * - range and format
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 10
+
+An assertion in the RTL checks the 10 cycles.
+
+Throughput
+----------
+
+The search sets the rate. A window takes ``32 * ceil(1024 / LANES)`` cycles.
+The next search may start its first broadcast right after the last broadcast
+of the one before, and a combine (about 300 cycles) runs into the free table
+while the current search runs. With ready peers waiting, the lanes therefore
+do not wait for the combiner, and the gap between result beats is the search
+length plus a few cycles of start-up.
+
+Where ``LANES`` does not divide 1,024, the rounding of the last batch counts
+against the overhead target of under 100 cycles a peer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - batches
+     - search cycles
+     - 32768 / ``LANES``
+     - rounding (cycles)
+   * - 12
+     - 86
+     - 2,752
+     - 2,730.7
+     - 21.3
+   * - 14
+     - 74
+     - 2,368
+     - 2,340.6
+     - 27.4
+   * - 16
+     - 64
+     - 2,048
+     - 2,048
+     - 0
+   * - 20
+     - 52
+     - 1,664
+     - 1,638.4
+     - 25.6
+
+At 16 lanes the block gives about 549,000 results a second, so with 16 active
+peers each is ranged about every 29 us. An exchange is 128 beats, so input at
+full rate brings 16 exchanges per search. The engine ranges the newest
+complete exchange of each peer in turn, and older ones are replaced before
+they are combined.
+
+The input waits only for a lost bank meeting (one cycle at a time), for
+the combine of its peer (at most 400 cycles, once a combine), during BIST and
+around reset.
+
+In the power-virus run (input at full rate in peer order, at most 20,000
+cycles) the first reverse estimate completes near cycle 1,090 and the first
+beat leaves near cycle 3,450. About nine beats leave in 20,000 cycles
+(estimate). The workload run reports the mean gap between beats in steady
+state, and checks each gap and the number of beats.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``hclk`` are unrelated. Every crossing between them goes through
+``cpr_sync`` or is held data qualified by a synchronised handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15 35
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - register request
+     - ``hclk``
+     - ``clk``
+     - two-stage synchroniser
+   * - acknowledge
+     - ``clk``
+     - ``hclk``
+     - two-stage synchroniser
+   * - address, write data, write flag
+     - ``hclk``
+     - ``clk``
+     - held while the request is up
+   * - read data, error flag
+     - ``clk``
+     - ``hclk``
+     - held while the acknowledge is up
+   * - core reset
+     - ``clk``
+     - ``hclk``
+     - two-stage synchroniser
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - ``cpr_reset_sync``, both edges
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+destination period or less, with ``set_false_path -hold``.
+
+Resets
+~~~~~~
+
+ASAP7 scan flip-flops have no asynchronous clear, so every flip-flop has a
+synchronous reset and the clocks must run during reset. Coarse clock gates are
+open while their domain is in reset, or the registers behind them would not
+see it.
+
+``rst_n`` enters ``cpr_reset_sync``, two plain flip-flops that synchronise
+both edges. The core reset begins and ends two ``clk`` edges after ``rst_n``
+falls or rises. ``s_est_tready`` and ``m_res_tvalid`` are gated with that
+clocked reset at the port, so both handshakes change only on ``clk`` edges and
+neither stream completes a transfer while the core is in reset. A gate on the
+raw ``rst_n`` could change a handshake just before a clock edge. In test
+mode the synchroniser is bypassed and the core reset follows ``rst_n``.
+
+``hresetn`` is the fabric domain's synchronous reset directly, with no
+synchroniser, so the slave takes the first address phase after the reset. It
+is timed as an ``hclk`` input with the AHB budget. The handshake's address,
+data and flag registers have no reset and load only while the handshake is
+idle, so a reset on one side does not change what the other side samples.
+After a fabric reset, the request rises only once the synchronised
+acknowledge reads low. After a core reset, the core acts only on a request
+that it has seen rise from low.
+
+The minimum reset lengths are in Llanrwst-CPR interface, section Resets (24
+``clk`` and 12 ``hclk`` cycles, whichever is longer). They are derived from the
+longest sequence that a reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - ``clk``
+     - ``hclk``
+   * - ``rst_n`` through the synchroniser
+     - 2
+     -
+   * - clock gates open, registers take the reset
+     - 2
+     -
+   * - core reset seen by the fabric side
+     - 1
+     - 3
+   * - a caught handshake withdraws (two crossings each way)
+     - 6
+     - 6
+   * - sum
+     - 11
+     - 9
+
+We doubled the ``clk`` count and rounded the ``hclk`` count up to 12, which
+costs nothing at start-up. At the functional clocks the minimum is 24 ns for
+either reset.
+
+Modes
+~~~~~
+
+``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis. ``shift``
+holds both at 1 and runs both clocks at 10 ns from the tester. The TAP on the
+modem die drives ``test_mode`` as a static input, and ``scan_en``. The flow
+times one constraint set with both left free, so that shift paths get hold
+repair, and sign-off times the two modes apart.
+
+Test and scan
+-------------
+
+- All flip-flops except the two stages of ``cpr_reset_sync`` are swapped to
+  ``SDFHx*`` after the floorplan. ``SDFHx1`` has only a QN output, so a chain
+  inverts at each stage, and the shift simulation models that.
+- The flip-flops are stitched by location into 8 chains after the first global
+  placement. A chain does not cross a clock domain, so the ``hclk`` flip-flops
+  (about 100, estimate) form one chain and the ``clk`` flip-flops the other
+  seven, about 770 each. A pattern then shifts in about 7.7 us at 100 MHz.
+- No chain ends on the first stage of a synchroniser.
+- Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``cpr_clock_gate``, with SE
+  driven by ``scan_en`` so that shift clocks every flip-flop. Coarse gates cover
+  the lane array, the combiner and CORDIC, BIST and the register file.
+  Synthesis infers fine gates on enable registers.
+- OpenSTA leaves registers behind a gate whose SE is held at 1 untimed, so the
+  flow repairs shift hold with ``scan_en`` left free.
+
+Memory BIST runs March C- on all ten macros in parallel at the core clock,
+through muxes in the SRAM wrappers. March C- takes 10 operations a word, so the
+256-word banks need 2,560 cycles. With a few cycles of read latency and
+control this stays within the 2,700 cycles that the interface allows.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 56% utilisation, counting cells, taps and
+macros over the core. It is fixed at RTL freeze from the measured netlist.
+The plan estimate is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um2)
+   * - 5,500 ``SDFHx1`` at 0.36 um2
+     - 2,000
+   * - 44,500 other cells at about 0.074 um2 (five sites)
+     - 3,300
+   * - taps (about 3,900 at 0.029 um2)
+     - 100
+   * - 8 banks of 16.72 x 42 um
+     - 5,618
+   * - 2 tables of 16.72 x 21.6 um
+     - 722
+   * - total
+     - 11,740
+   * - core at 56%
+     - 20,960, so 177 x 118 um
+
+At 20 lanes the cells would grow by about 510 um2 and the core to about
+181 x 121 um.
+
+Placement
+~~~~~~~~~
+
+- The eight banks stand in the western half in two rows, forward banks 0 to 3
+  along the north edge and reverse banks 4 to 7 along the south edge. Their
+  pins are all on one long edge (M4). In each row two pairs are mirrored so
+  that the banks of a pair face a shared pin channel of 12 to 15 um. With
+  halos a row is about 100 um wide and 44 um high.
+- The writer, bank selects, read registers, combiner and CORDIC sit in the
+  strip between the rows, about 30 um high, so forward words come from the
+  north and reverse words from the south.
+- The two phase tables form a column about 22 um wide east of the bank rows,
+  pins facing east towards the search control.
+- The lane array, the minimum tree and the result unit fill the remaining
+  eastern part, about 55 um wide, with the broadcast entering from the west and
+  the result port at the east edge. About 24,500 cells (estimate) at the block
+  density need about 43 um of that width. A partial placement blockage keeps
+  the lane array's density at the block average. A blockage frees sites but
+  not tracks, so the lane array's straps are in the first grid and the ECO only
+  adds to them.
+- Macros sit on the placement grid with 2 um halos on their non-pin edges and
+  wider ones on pin edges as global routing shows. They stand flush with the
+  core edge, since rows under 14 um get no taps. Each macro input needs about
+  50 ps of hold at each corner, so room for a few hold buffers is left beside
+  the pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+   * - west
+     - estimate stream, AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - 162
+   * - east
+     - result stream
+     - 66
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+
+The bank rows cover the west edge except for the 30 um strip between them.
+That strip takes all 162 west pins at about 0.18 um a pin (one pin every
+fourth M4 track), so no port wire has to cross a bank. The south pins stand
+east of the reverse bank row.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS bumps lie on a 50 um grid centred on the die and alternate in both
+directions, which gives 12 bumps on the plan outline (6 VDD, 6 VSS). Each bump
+is taken as a 16 um square pad, with a feed point on every M9 strap under it.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7, and interleaved VDD and
+VSS straps on M8 and M9, packed as closely as the rules allow. M8 and M9
+carry nothing else. The macros block M1 to M4, so over the banks the M5 straps
+reach the macros' M4 supply pins, and M7 is tightened over the banks and the
+lane array. Vias between M6 and M7 and between M8 and M9 get a cut pitch that
+meets the deck's spacing.
+
+The IR budget is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - limit, per rail at TT (0.7 V), at 1.25 times the virus power
+     - 3%
+   * - same limit at the virus power (drop is linear in current)
+     - 2.4%, 16.8 mV
+   * - macros, 8 x 6 mW and 2 x 3.5 mW
+     - 55 mW
+   * - logic (estimate)
+     - about 35 mW
+   * - block at the virus power (estimate)
+     - about 90 mW, 129 mA
+   * - power density over the core
+     - about 4.3 W/mm2
+   * - mean current a VDD bump
+     - about 21 mA
+
+The macros count exactly the given figures. Their Liberty files also carry
+about 3 mW of clock and leakage power each, so timing and power analysis read
+run-time copies of those views with the power removed and the timing
+unchanged. Otherwise the macros would count about 87 mW.
+
+The load is not even. The west half holds the eight banks (48 mW over their
+5,618 um2 of footprint, about 8.5 W/mm2) and about 15 mW of logic, so its
+three VDD bumps carry about 30 mA each. The eastern three feed the tables
+(7 mW) and the lane array (about 20 mW on about 6,500 um2), about 13 mA each.
+These shares are estimates. The banks and the lane array are therefore the
+hot spots, and the M8 and M9 straps must spread the western current towards
+the eastern bumps.
+
+A known ASAP7 case at 1.6 W/mm2, with the bumps of each rail 50 um apart,
+has 1.3% of drop with pad-wide feeds and 2.7% with one feed point a bump.
+Scaled linearly to 4.3 W/mm2 this gives about 3.5%, and up to about 5%
+because our bumps of one rail lie further apart (71 um on the diagonal). Our
+grid therefore needs half to two thirds of that case's resistance. That is
+why M8 and M9 are close-packed and M7 is tightened
+over the hot spots from the first floorplan. An early drop estimate runs on
+every placed layout. Hot spots that remain after timing closure are cleared
+by the ECO on the closed database, which adds straps and vias and spreads the
+clock buffers out of the lane array, with timing, skew and DRC clean after it.
+
+The virus cannot enable all eight banks in one cycle (the writer uses one and
+the combiner two), so the given SRAM figures stand for bank activity in the
+analysis.
+
+Timing budgets
+--------------
+
+Core stage
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 889
+   * - setup uncertainty
+     - -27
+   * - clock to Q of ``SDFHx1`` at SS (estimate)
+     - -60
+   * - setup (estimate)
+     - -30
+   * - 5% derate on the rest
+     - -37
+   * - logic and wire
+     - about 735
+
+We plan 700 ps of logic a stage and keep the rest for local skew and wire.
+Multipliers and squarers take two stages. A 35-bit add or compare fits in one,
+and so does the running best. A CORDIC cycle holds two 27-bit add and
+subtract steps with their shifts, which is the tightest stage outside the
+lanes.
+
+Bank and table reads take 218 ps, or 240 ps with the 10% derate on a
+typical-only view. The bank select and a wire of up to 100 um then go into a
+register with about 450 ps to spare, which we do not share with arithmetic.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. A register
+on a port path may lie 5% of its clock period from that mean (44 ps on
+``clk``, 100 ps on ``hclk``), which the table allows for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - ports
+     - clock
+     - outside
+     - inside (estimate)
+   * - ``s_est_*`` inputs
+     - ``clk``
+     - 356 ps
+     - about 430 ps to the port register
+   * - ``s_est_tready``
+     - ``clk``
+     - 356 ps
+     - about 400 ps from the register
+   * - ``m_res_*`` outputs
+     - ``clk``
+     - 445 ps
+     - about 310 ps from the register
+   * - ``m_res_tready``
+     - ``clk``
+     - 445 ps
+     - about 340 ps
+   * - ``s_ahb_*`` inputs, ``hresetn``
+     - ``hclk``
+     - 1.1 ns
+     - about 710 ps
+   * - ``s_ahb_*`` outputs
+     - ``hclk``
+     - 1.1 ns
+     - about 680 ps
+   * - scan ports in ``shift``
+     - 10 ns
+     - 30%, 3 ns
+     - about 6.9 ns
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
+Minimum delays are 0, so each input needs about 50 ps of delay inside at the
+fast corner, which hold repair adds. ``rst_n`` is asynchronous and bounded by
+``set_max_delay -ignore_clock_latency`` into the synchroniser.
+
+Clock tree
+~~~~~~~~~~
+
+- Skew is within 80 ps over all sinks of ``clk``, macro clock pins included.
+  The macros hang on the register tree.
+- Registers on port paths lie within 44 ps of the mean arrival, although the
+  estimate and result registers sit at opposite edges.
+- Insertion delay is about 300 ps (estimate) with M5 clock wires and strong
+  buffers.
+- Flip-flops and the clock tree use one Vt flavour. SLVT is at most 32% of
+  cells.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds the block from a clean checkout to GDS, the ECO
+included, and runs the sign-off command and the project's checks. The sign-off
+command covers the testbench on RTL and netlists, coverage, mutants,
+equivalence, crossings, timing at SS and FF in both modes with extracted
+parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
+fanout, placement, routing, the grid, power, static IR drop, DRC and LVS.
+Short project scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - target
+     - project check
+   * - outline, utilisation, keep-outs, pin edges, macro orientation, scan
+       chains, routing layers
+     - floorplan check on the placed design and the flow settings, in CI
+   * - skew and insertion delay over all sinks of ``clk``
+     - clock-tree report on the final layout
+   * - SLVT share
+     - Vt count on the final netlist
+   * - scan shift through each chain
+     - shift simulation from the chain order that the flow writes
+   * - no control output unknown after reset
+     - short four-state simulation
+   * - clock-pin slew, if the constraints limit it
+     - slew report at each corner and mode
+   * - latency of 10 cycles
+     - the assertion in the RTL, in each bench run
+   * - search overhead under 100 cycles, lane count 12 to 20
+     - goals on the workload run's figures
+   * - power virus within 20,000 cycles
+     - goal on the workload run's length
+   * - macro power of 55 mW
+     - the power report's macro power
+
+The block is one flat level, so no flat timing across a hierarchy is needed.
+CI runs the sign-off command's early checks on the placed layout and proves
+the last netlist of the flow equal to the RTL.
