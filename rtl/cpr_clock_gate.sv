@@ -1,0 +1,17 @@
+// Clock gate around the kit's integrated clock gating cell.
+
+module cpr_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_en,
+    output logic gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_en),
+        .GCLK (gclk)
+    );
+
+endmodule

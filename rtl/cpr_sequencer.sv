@@ -1,0 +1,138 @@
+// Peer sequencer that starts combines and searches over the two phase tables.
+
+module cpr_sequencer (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        run,
+    input  logic [15:0] peer_ready,
+
+    output logic        take,
+    output logic [3:0]  take_peer,
+    output logic        comb_busy,              // also high in the cycle of take
+    output logic [3:0]  comb_peer,
+    output logic        comb_table,
+    input  logic        comb_done,
+
+    output logic        search_start,
+    output logic        search_table,
+    output logic [3:0]  search_peer,
+    input  logic        search_free,
+    input  logic        search_table_released,
+    input  logic        result_can_reserve,
+
+    input  logic        bist_done
+);
+
+    typedef enum logic [1:0] {
+        EMPTY,
+        FILLING,
+        FULL,
+        SEARCHING
+    } table_state_t;
+
+    logic [3:0]   pointer_q;
+    logic         combining_q;
+    logic [3:0]   comb_peer_q;
+    logic         write_table_q;     // n mod 2
+    logic         search_next_q;
+    logic         release_next_q;
+    table_state_t table_state_q [2];
+    logic [3:0]   table_peer_q [2];
+
+    logic [31:0]  ready_twice;
+    logic [15:0]  ready_rotated;
+    logic [3:0]   ready_offset;
+
+    // ROUND ROBIN
+    // Rotate the ready flags so that the pointer lands on bit 0, then take the
+    // lowest set bit.
+
+    assign ready_twice = {peer_ready, peer_ready};
+    assign ready_rotated = 16'(ready_twice >> pointer_q);
+
+    always_comb begin
+        ready_offset = '0;
+        for (int i = 15; i >= 0; i--) begin
+            if (ready_rotated[i]) begin
+                ready_offset = 4'(i);
+            end
+        end
+    end
+
+    assign take_peer = pointer_q + ready_offset;
+
+    // START RULES
+
+    assign take = run && !combining_q && (|peer_ready) && (table_state_q[write_table_q] == EMPTY);
+
+    assign search_start = run && search_free && result_can_reserve && (table_state_q[search_next_q] == FULL);
+    assign search_table = search_next_q;
+    assign search_peer = table_peer_q[search_next_q];
+
+    // COMBINE
+
+    always_ff @(posedge clk) begin
+        if (rst || bist_done) begin
+            pointer_q <= '0;
+            combining_q <= 1'b0;
+            write_table_q <= 1'b0;
+        end else if (take) begin
+            combining_q <= 1'b1;
+        end else if (combining_q && comb_done) begin
+            combining_q <= 1'b0;
+            write_table_q <= !write_table_q;
+            pointer_q <= comb_peer_q + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            comb_peer_q <= take_peer;
+        end
+    end
+
+    assign comb_busy = take || combining_q;
+    assign comb_peer = combining_q ? comb_peer_q : take_peer;
+    assign comb_table = write_table_q;
+
+    // TABLES
+    // Searches release their tables in the order in which they started, so the
+    // release side keeps its own pointer.
+
+    always_ff @(posedge clk) begin
+        if (rst || bist_done) begin
+            search_next_q <= 1'b0;
+            release_next_q <= 1'b0;
+            table_state_q[0] <= EMPTY;
+            table_state_q[1] <= EMPTY;
+        end else begin
+            for (int t = 0; t < 2; t++) begin
+                if (take && write_table_q == 1'(t)) begin
+                    table_state_q[t] <= FILLING;
+                end
+                if (combining_q && comb_done && write_table_q == 1'(t)) begin
+                    table_state_q[t] <= FULL;
+                end
+                if (search_start && search_next_q == 1'(t)) begin
+                    table_state_q[t] <= SEARCHING;
+                end
+                if (search_table_released && release_next_q == 1'(t)) begin
+                    table_state_q[t] <= EMPTY;
+                end
+            end
+            if (search_start) begin
+                search_next_q <= !search_next_q;
+            end
+            if (search_table_released) begin
+                release_next_q <= !release_next_q;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            table_peer_q[write_table_q] <= take_peer;
+        end
+    end
+
+endmodule

@@ -1,0 +1,21 @@
+// Behavioural model of the kit's clock gate for simulation.
+
+module ICGx1_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    reg enable_latch;
+
+    // Transparent while CLK is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
