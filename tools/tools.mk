@@ -1,0 +1,125 @@
+# SETTINGS
+
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TOP := cpr_top
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's/#.*//' -e 's://.*::' $(RTL_LIST))
+SIGNOFF_DIR := /opt/signoff
+empty :=
+space := $(empty) $(empty)
+comma := ,
+export NUM_THREADS PLATFORM_DIR
+
+# LIBRARIES
+
+# Logic takes the flavours in LIB_VTS, RVT among them. Flip-flops and clock
+# gates come from the RVT set alone, so the registers have one flavour.
+LIB_VTS ?= RVT LVT SLVT
+kit_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+    $(foreach vt,$(LIB_VTS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+        $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+
+# No scan twin: DFFHQx4, falling-edge flops, latches and the asynchronous
+# flop. Scan flops are swapped in after the floorplan. The fractional drive
+# strengths are barred as in the platform.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*
+
+# CONTENT STAMPS
+
+# $(call content_stamp,FILES,TEXT) rewrites $@ only when the files' contents or
+# the text change, so a fresh checkout with new dates rebuilds nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: always_check
+always_check:
+
+include scripts/macro_views.mk
+
+# SYNTHESIS
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/flow.sdc
+SYNTH_EFFORT := medium
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) constraints/interfaces.sdc \
+    $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: always_check
+	$(call content_stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_EFFORT) $(SLOW_LIBS) $(DONT_USE_CELLS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(TOP)"
+	@SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS='$(SLOW_LIBS) $(KIT_MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# PLACE AND ROUTE
+
+# $(PNR) SCRIPT runs one Tcl stage of the layout.
+PNR := laypnr -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+# EQUIVALENCE
+
+# make eqcheck EQ_NETLIST=FILE proves FILE equal to the RTL. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
+EQ_DIR = build/eqcheck/$(EQ_NAME)
+EQ_REF_DIR := build/eqcheck/reference
+EQ_WALL_S ?= 3600
+
+$(EQ_REF_DIR)/inputs.sha256: always_check
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES),$(shell gatesyn --version) $(SLOW_LIBS))
+
+$(EQ_REF_DIR)/$(TOP).v: $(EQ_REF_DIR)/inputs.sha256
+	@echo "equivalence: reference from the RTL"
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(KIT_MACRO_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_REF_DIR)/findings.txt -o $@ -f $(RTL_LIST) > $(EQ_REF_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_REF_DIR)/ref.log; exit 1; }
+
+.PHONY: eqcheck
+eqcheck: $(EQ_REF_DIR)/$(TOP).v $(EQ_NETLIST)
+	@echo "equivalence: $(EQ_NETLIST) against the RTL"
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	@cp $(EQ_REF_DIR)/$(TOP).v $(EQ_DIR)/in/reference.v
+	@cp $(EQ_REF_DIR)/$(TOP).v.boxes $(EQ_DIR)/in/reference.v.boxes
+	@tclsh tools/cut_output.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	@cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQ_WALL_S)|g' -e 's|@THREADS@|$(NUM_THREADS)|g' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(KIT_MACRO_LIBS)))|g' \
+	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -1 eqcheck.log; exit $$status
+
+# SIMULATION
+
+# make sim TEST=NAME runs one test of the top-level testbench from the RTL.
+BENCH_TOP ?= cpr_tb
+BENCH_FILES ?= models/fakeram_256x64.v models/fakeram7_128x64.v $(wildcard tb/cells/*.v) \
+    $(RTL_FILES) tb/cpr_model_pkg.sv tb/cpr_tb.sv
+TEST ?= workload
+SEED ?= 1
+SIM := poppy sim --threads $(NUM_THREADS)
+
+.PHONY: sim
+sim:
+	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(BENCH_FILES) +test=$(TEST)
