@@ -1,0 +1,25 @@
+# CLOCKS
+
+set clk_period 889
+set hclk_period 2000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# TEST CONTROLS
+
+# Functional operation holds both test inputs low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT BUDGETS
+
+set est_budget 356
+set res_budget 445
+set ahb_budget 1100
+
+source [file join [file dirname [info script]] interfaces.sdc]
