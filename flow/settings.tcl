@@ -1,0 +1,37 @@
+# KIT
+
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_128x64.lef]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# FLOORPLAN
+
+set utilisation 0.56                    ;# cells after the scan swap, taps and macros over the core
+set aspect 1.5                          ;# width over height
+set bank_master fakeram_256x64
+set table_master fakeram7_128x64
+set halo 2.0                            ;# macro edges without pins
+set pin_halo 4.0                        ;# macro edges with pins
+set pin_channel 14.0                    ;# between the facing banks of a pair
+set macro_pin_pitch 0.048               ;# M4 tracks, on which the macro pins must fall
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# SCAN
+
+set scan_chains 8
+set core_clock clk
+set fabric_clock hclk
+set fabric_chain 7                      ;# hclk registers, never mixed with clk
+set sync_first_stage *.stage1_q*
+set scan_skip u_reset_sync.*
+set scan_driver BUFx2_ASAP7_75t_R
+
+# ROUTING LAYERS
+
+set signal_layers M2-M7
+set clock_layers M4-M7

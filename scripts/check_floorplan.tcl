@@ -1,0 +1,290 @@
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+source $flow_dir/clock_port.tcl
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+if {[info exists ::env(LAYOUT_CASE)]} {
+    source $::env(LAYOUT_CASE)
+}
+
+# TARGETS
+
+set target_utilisation 56.0             ;# percent at the floorplan
+set utilisation_margin {1.5 6.0}       ;# points lost to removed buffers, gained by repair
+set target_aspect 1.5
+set target_chains 8
+set top_signal_layer M7
+set supply_layers {M8 M9}
+set west_ports {clk rst_n hclk hresetn s_est_* s_ahb_*}
+set east_ports {m_res_*}
+set south_ports {test_mode scan_en scan_in* scan_out*}
+
+set failures 0
+proc fail {item text} {
+    incr ::failures
+    puts "FAIL $item: $text"
+}
+
+proc um {value} {
+    return [expr {double($value) / $::micron}]
+}
+
+# SETTINGS
+
+if {abs($utilisation * 100 - $target_utilisation) > 1e-6} {
+    fail settings "utilisation is set to $utilisation"
+}
+if {abs($aspect - $target_aspect) > 1e-6} {
+    fail settings "aspect is set to $aspect"
+}
+if {$scan_chains != $target_chains} {
+    fail settings "$scan_chains scan chains are set"
+}
+set tech [[ord::get_db] getTech]
+foreach range [list $signal_layers $clock_layers] {
+    set top [lindex [split $range -] 1]
+    if {[[$tech findLayer $top] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+        fail settings "routing reaches $top"
+    }
+}
+
+# UTILISATION
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [um [$core dx]]
+set height [um [$core dy]]
+if {abs($width / $height - $target_aspect) > 0.01} {
+    fail outline [format "core is %.3f x %.3f um" $width $height]
+}
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_utilisation [expr {100 * $used / ($width * $height)}]
+lassign $utilisation_margin below above
+if {$placed_utilisation < $target_utilisation - $below || $placed_utilisation > $target_utilisation + $above} {
+    fail utilisation [format "%.2f%% of the core" $placed_utilisation]
+}
+
+# MACROS AND KEEP-OUTS
+
+# The pin edge of a bank or table is west in R0 and MX, east in MY and R180.
+set banks {}
+set tables {}
+set keepouts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $bank_master} {
+        lappend banks $inst
+    } elseif {$master eq $table_master} {
+        lappend tables $inst
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+    set west [expr {$pins_west ? $pin_halo : $halo}]
+    set east [expr {$pins_west ? $halo : $pin_halo}]
+    lappend keepouts $inst [list [expr {[um [$box xMin]] - $west}] [expr {[um [$box yMin]] - $halo}] \
+        [expr {[um [$box xMax]] + $east}] [expr {[um [$box yMax]] + $halo}]]
+}
+set banks [lmap name [lsort -dictionary [lmap inst $banks {$inst getName}]] {$block findInst $name}]
+set tables [lmap name [lsort -dictionary [lmap inst $tables {$inst getName}]] {$block findInst $name}]
+if {[llength $banks] != 8 || [llength $tables] != 2} {
+    fail macros "[llength $banks] banks and [llength $tables] tables"
+}
+
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst [concat $banks $tables] {
+    set box [[$inst getBBox] getBox]
+    if {![$die contains $box]} {
+        fail macros "[$inst getName] reaches outside the die"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail macros "[$inst getName] is off the manufacturing grid"
+    }
+}
+
+set north [expr {[um [$core yMax]] - $row_height}]
+set south [expr {[um [$core yMin]] + $row_height}]
+foreach inst $banks orient {MY R0 MY R0 R180 MX R180 MX} row {north north north north south south south south} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+        fail orientation "[$inst getName] is [$inst getOrient], not $orient"
+    }
+    if {($row eq "north" && [um [$box yMax]] < $north) || ($row eq "south" && [um [$box yMin]] > $south)} {
+        fail macros "[$inst getName] is not flush with the $row edge"
+    }
+}
+foreach {first second} $banks {
+    if {[[$first getBBox] xMax] >= [[$second getBBox] xMin]} {
+        fail orientation "[$first getName] and [$second getName] do not face each other"
+    }
+}
+set bank_row_end [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] xMax}]]
+foreach inst $tables {
+    if {[$inst getOrient] ni {MY R180}} {
+        fail orientation "[$inst getName] is [$inst getOrient], pins not facing east"
+    }
+    if {[[$inst getBBox] xMin] <= $bank_row_end} {
+        fail macros "[$inst getName] is not east of the bank rows"
+    }
+}
+
+foreach {inst keepout} $keepouts {
+    lassign $keepout left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $bottom && [um [$box yMin]] < $top} {
+            fail keep-out "row [$row getName] enters the keep-out of [$inst getName]"
+        }
+    }
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set box [$cell getBBox]
+        if {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $bottom && [um [$box yMin]] < $top} {
+            fail keep-out "[$cell getName] lies in the keep-out of [$inst getName]"
+        }
+    }
+}
+
+# PIN EDGES
+
+# West ports enter between the bank rows, where no bank covers the edge.
+set strip_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $banks 4 7] {um [[$inst getBBox] yMax]}]]
+set strip_top [tcl::mathfunc::min {*}[lmap inst [lrange $banks 0 3] {um [[$inst getBBox] yMin]}]]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    set name [$bterm getName]
+    set edge ""
+    foreach {side patterns} [list west $west_ports east $east_ports south $south_ports] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set edge $side
+            }
+        }
+    }
+    foreach box [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]] {
+        set layer [[$box getTechLayer] getName]
+        switch $edge {
+            west {set right_edge [expr {[$box xMin] == [$die xMin] && [um [$box yMin]] > $strip_bottom && [um [$box yMax]] < $strip_top}]}
+            east {set right_edge [expr {[$box xMax] == [$die xMax]}]}
+            south {set right_edge [expr {[$box yMin] == [$die yMin]}]}
+            default {set right_edge 0}
+        }
+        if {!$right_edge} {
+            fail pins "$name is not on its edge ([expr {$edge eq "" ? "none" : $edge}])"
+        }
+        if {$layer in $supply_layers} {
+            fail layers "$name has a pin on $layer"
+        }
+    }
+}
+
+# SUPPLY LAYERS
+
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+if {[$block getMaxRoutingLayer] > $top_level} {
+    fail layers "the design routes up to level [$block getMaxRoutingLayer]"
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] in $supply_layers} {
+                fail layers "signal net [$net getName] has a wire on [[$sbox getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+# SCAN CHAINS
+
+# Each chain is followed from its scan_in port through SI and QN to its
+# scan_out port, across the buffers and inverter pairs that repair put in.
+# Every scan flop must be on exactly one chain, with the registers of one
+# clock, and every link must keep the polarity that the chain file gives.
+proc reached {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+            lappend found [list $inst $inverted]
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master -> kind]} {
+            set output [[$inst findITerm Y] getNet]
+            set flipped [expr {$kind eq "INV" ? !$inverted : $inverted}]
+            foreach bterm [$output getBTerms] {
+                lappend found [list $bterm $flipped]
+            }
+            lappend found {*}[reached $output $flipped]
+        }
+    }
+    return $found
+}
+
+set on_chain {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set clocks {}
+    set last ""
+    set length 0
+    while {1} {
+        set next [lmap found [reached $net] {
+            if {[string match *BTerm* [lindex $found 0]]} continue
+            set found
+        }]
+        if {[llength $next] != 1} break
+        lassign [lindex $next 0] flop inverted
+        if {$inverted} {
+            fail chains "the link into [$flop getName] inverts"
+        }
+        if {[dict exists $on_chain [$flop getName]]} {
+            fail chains "[$flop getName] is on chain $chain and chain [dict get $on_chain [$flop getName]]"
+            break
+        }
+        dict set on_chain [$flop getName] $chain
+        dict set clocks [clock_port [[$flop findITerm CLK] getNet]] 1
+        set last $flop
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    set ports [lmap found [reached $net] {
+        lassign $found object inverted
+        if {![string match *BTerm* $object] || $inverted} continue
+        $object getName
+    }]
+    if {[llength $ports] != 1 || [lindex $ports 0] ne "scan_out\[$chain\]"} {
+        fail chains "chain $chain reaches ([join $ports]), not scan_out\[$chain\] alone"
+    }
+    set expected [expr {$chain == $fabric_chain ? $fabric_clock : $core_clock}]
+    if {[dict keys $clocks] ne [list $expected]} {
+        fail chains "chain $chain holds registers of [dict keys $clocks], not $expected alone"
+    }
+    if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
+        fail chains "chain $chain ends on the synchroniser stage [$last getName]"
+    }
+    puts "chain $chain: $length flops on [dict keys $clocks]"
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+        fail chains "[$inst getName] is on no chain"
+    }
+    if {[string match DFFHQN* $master] && ![string match $scan_skip [$inst getName]]} {
+        fail chains "[$inst getName] was not made a scan flop"
+    }
+}
+
+# VERDICT
+
+puts [format "utilisation %.2f%%, outline %.3f x %.3f um, %d scan flops" $placed_utilisation $width $height [dict size $on_chain]]
+if {$failures} {
+    puts "Floorplan check failed: $failures findings"
+    exit 1
+}
+puts "Floorplan check passed"
