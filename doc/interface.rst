@@ -175,7 +175,8 @@ Flow control
 - while BIST runs;
 - for one cycle when a write loses a bank to the combiner (see `Meetings`_);
 - while the first beat of a packet for a peer whose combine is in progress
-  waits for that combine to end (at most 400 cycles).
+  waits for that combine to end (at most 400 cycles). The port registers may
+  take up to two beats of that packet before ``s_est_tready`` falls.
 
 Otherwise the input takes one beat every cycle.
 
@@ -290,14 +291,16 @@ The engine runs while ``CTRL.RUN`` is 1.
   It takes the first ready peer at or after a pointer, counting upward from the
   pointer and wrapping from 15 to 0. When the combine ends, the pointer moves
   to the peer after it. The pointer is 0 after reset and after BIST.
-- A search starts when the engine runs, the previous search has issued its
-  last cycle, a table holds a combined peer, and the result queue can reserve
-  a place for its beat. Tables are searched in the order in which they were
+- A search starts when the previous search has issued its last cycle, a
+  table holds a combined peer, and the result queue can reserve a place for
+  its beat. It does not wait for ``RUN``, so a peer combined before a stop is
+  still searched with the settings of its combine. Tables are searched in the order in which they were
   written. The queue holds two beats, counting searches in flight.
 - A combine that has started always completes. A packet for the peer being
   combined waits at its first beat (see `Flow control`_).
-- Stopping the engine (``RUN`` = 0) starts no new combine or search. Work in
-  flight completes and its beats leave. The writer keeps taking estimates.
+- Stopping the engine (``RUN`` = 0) starts no new combine. Combines in
+  progress complete, combined peers are searched, and their beats leave. The
+  writer keeps taking estimates.
 
 Timing
 ~~~~~~
@@ -374,8 +377,9 @@ writes to them are ignored. The writable registers, the counters and
      - RO, idle
      - half ``k`` (0 low, 1 high) of word ``w`` of peer ``p`` in table ``t``
 
-``IDLE`` is 1 when ``RUN`` is 0, BIST is not running, and no combine, search
-or result calculation is in flight. ``DRAINED`` is 1 when ``IDLE`` is 1, the
+``IDLE`` is 1 when ``RUN`` is 0, BIST is not running, no combine, search or
+result calculation is in flight, and no table holds a combined peer that waits
+for its search. ``DRAINED`` is 1 when ``IDLE`` is 1, the
 result queue is empty, and no estimate packet is in progress (no beat of an
 unfinished packet taken, and no beat taken but not yet stored).
 

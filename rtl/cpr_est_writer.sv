@@ -149,9 +149,9 @@ module cpr_est_writer (
     assign drop = head_valid && discard && !bist_hold;
     assign consume = store || drop;
 
-    idle_combiner_at_take: assert property (@(posedge clk) disable iff (rst) !(take && rd_req));
-    combine_peer_held: assert property (@(posedge clk) disable iff (rst) !(comb_busy && !take) || (comb_peer == combine_peer));
-    drained_at_bist_start: assert property (@(posedge clk) disable iff (rst) !(bist_busy && !bist_hold) || !head_valid);
+    idle_combiner_at_take: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take && rd_req));
+    combine_peer_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(comb_busy && !take) || (comb_peer == combine_peer));
+    drained_at_bist_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bist_busy && !bist_hold) || !head_valid);
 
     always_ff @(posedge clk) begin
         if (rst) begin

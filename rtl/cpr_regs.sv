@@ -21,6 +21,7 @@ module cpr_regs #(
     input  logic         bist_result_done,
     input  logic         comb_busy,
     input  logic         search_busy,
+    input  logic         search_pending,
     input  logic         calc_busy,
     input  logic         queue_empty,
     input  logic         pkt_active,
@@ -117,7 +118,7 @@ module cpr_regs #(
 
     // ENGINE STATE
 
-    assign engine_idle = !run_q && !comb_busy && !search_busy && !calc_busy;
+    assign engine_idle = !run_q && !comb_busy && !search_pending && !search_busy && !calc_busy;
     assign idle = engine_idle && !bist_busy;
     assign drained = idle && queue_empty && !pkt_active;
 

@@ -19,6 +19,7 @@ module cpr_sequencer (
     input  logic        search_free,
     input  logic        search_table_released,
     input  logic        result_can_reserve,
+    output logic        search_pending,         // a table holds a combined peer not yet searched
 
     input  logic        bist_done
 );
@@ -65,8 +66,11 @@ module cpr_sequencer (
 
     assign take = run && !combining_q && (|peer_ready) && (table_state_q[write_table_q] == EMPTY);
 
-    assign search_start = run && search_free && result_can_reserve && (table_state_q[search_next_q] == FULL);
+    // A combined peer is searched even after a stop, so that its beat leaves with
+    // the settings that were in force when its combine started.
+    assign search_start = search_free && result_can_reserve && (table_state_q[search_next_q] == FULL);
     assign search_table = search_next_q;
+    assign search_pending = (table_state_q[0] == FULL) || (table_state_q[1] == FULL);
     assign search_peer = table_peer_q[search_next_q];
 
     // COMBINE

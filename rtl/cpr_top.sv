@@ -139,6 +139,7 @@ module cpr_top #(
     logic        bist_result_done;
     logic        comb_busy;
     logic        search_busy;
+    logic        search_pending;
     logic        calc_busy;
     logic        queue_empty;
     logic        pkt_active;
@@ -166,6 +167,7 @@ module cpr_top #(
         .bist_result_done (bist_result_done),
         .comb_busy        (comb_busy),
         .search_busy      (search_busy),
+        .search_pending   (search_pending),
         .calc_busy        (calc_busy),
         .queue_empty      (queue_empty),
         .pkt_active       (pkt_active),
@@ -348,6 +350,7 @@ module cpr_top #(
         .search_free           (search_free),
         .search_table_released (search_table_released),
         .result_can_reserve    (result_can_reserve),
+        .search_pending        (search_pending),
         .bist_done             (bist_done)
     );
 
