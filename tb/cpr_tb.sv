@@ -1,0 +1,2434 @@
+`timescale 1ns / 1ps
+
+module cpr_tb;
+  import cpr_model_pkg::*;
+
+  localparam int ERROR_LIMIT = 8;
+  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_EPOCHS = 256;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam real HCLK_PERIOD = 2.0;
+  localparam real HCLK_OFFSET = 0.731;
+  localparam real RESET_MIN_NS = 24.0;           // 12 hclk cycles, longer than 24 clk cycles
+  localparam int HRESET_MIN_CYCLES = 12;
+  localparam int COMBINE_LIMIT = 400;
+  localparam int OVERHEAD_LIMIT = 99;
+  localparam int BIST_LIMIT = 2700;
+  localparam int TRANSFER_LIMIT = 20;
+  localparam int INPUT_RESUME_CYCLES = 4;
+  localparam int AHB_RESUME_CYCLES = 8;
+
+  // A peer leaves the ready set a few cycles after its first beat passes the port, and enters it a
+  // few cycles after its last beat, because the writer registers its input. The order checks allow
+  // for that latency and no more.
+  localparam int DEAD_SLACK = 4;
+  localparam int READY_SLACK = 8;
+
+  // A combine must start once a table is free, the previous combine has ended and a peer is ready.
+  // The bench allows this many cycles for the decision.
+  localparam int START_SLACK = 16;
+
+  // An acknowledge that left the core just before its reset began can still reach the fabric side
+  // first, so an OKAY is accepted up to this many hclk cycles after the core reset began.
+  localparam int RESET_NEWS_CYCLES = 3;
+
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_CTRL    = 12'h004;
+  localparam logic [11:0] ADDR_STATUS  = 12'h008;
+  localparam logic [11:0] ADDR_BASE    = 12'h00C;
+  localparam logic [11:0] ADDR_STEP    = 12'h010;
+  localparam logic [11:0] ADDR_PACKETS = 12'h014;
+  localparam logic [11:0] ADDR_ERRORS  = 12'h018;
+  localparam logic [11:0] ADDR_RESULTS = 12'h01C;
+  localparam logic [11:0] ADDR_BIST    = 12'h020;
+  localparam logic [11:0] ADDR_OFFSET  = 12'h100;
+  localparam logic [11:0] ADDR_SLOPE   = 12'h180;
+  localparam logic [11:0] ADDR_TABLE   = 12'h800;
+
+  typedef enum int {RESP_OKAY, RESP_ERROR, RESP_ABORTED} response_t;
+  typedef enum int {EXPECT_OKAY, EXPECT_ERROR, EXPECT_ANY, EXPECT_FREE} expect_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [4:0] user;
+    logic last;
+  } beat_t;
+
+  // RUN CONTROL
+  string test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  int error_count = 0;
+  string first_error = "";
+  longint cycle_limit = 60000;
+  bit finished = 0;
+  bit trace = 0;
+  int selected_test = -1;
+
+  // CLOCKS AND RESETS
+  real clk_period_ns = 0.889;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  // DUT PORTS
+  logic        s_est_tvalid = 1'b0;
+  wire         s_est_tready;
+  logic [63:0] s_est_tdata = '0;
+  logic [4:0]  s_est_tuser = '0;
+  logic        s_est_tlast = 1'b0;
+  wire         m_res_tvalid;
+  logic        m_res_tready = 1'b0;
+  wire  [63:0] m_res_tdata;
+  logic        s_ahb_hsel = 1'b0;
+  logic [11:0] s_ahb_haddr = '0;
+  logic [1:0]  s_ahb_htrans = '0;
+  logic        s_ahb_hwrite = 1'b0;
+  logic [2:0]  s_ahb_hsize = 3'd2;
+  logic [31:0] s_ahb_hwdata = '0;
+  wire         s_ahb_hready;
+  wire         s_ahb_hreadyout;
+  wire  [31:0] s_ahb_hrdata;
+  wire         s_ahb_hresp;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  // single slave on the bus
+  assign s_ahb_hready = s_ahb_hreadyout;
+
+  cpr_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s_est_tvalid    (s_est_tvalid),
+    .s_est_tready    (s_est_tready),
+    .s_est_tdata     (s_est_tdata),
+    .s_est_tuser     (s_est_tuser),
+    .s_est_tlast     (s_est_tlast),
+    .m_res_tvalid    (m_res_tvalid),
+    .m_res_tready    (m_res_tready),
+    .m_res_tdata     (m_res_tdata),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .s_ahb_hsel      (s_ahb_hsel),
+    .s_ahb_haddr     (s_ahb_haddr),
+    .s_ahb_htrans    (s_ahb_htrans),
+    .s_ahb_hwrite    (s_ahb_hwrite),
+    .s_ahb_hsize     (s_ahb_hsize),
+    .s_ahb_hwdata    (s_ahb_hwdata),
+    .s_ahb_hready    (s_ahb_hready),
+    .s_ahb_hreadyout (s_ahb_hreadyout),
+    .s_ahb_hrdata    (s_ahb_hrdata),
+    .s_ahb_hresp     (s_ahb_hresp),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // The bench drives inputs and reads outputs at falling edges, half a cycle away from the rising
+  // edges at which the design samples, so that no simulator can order the two differently.
+  realtime clk_rise_time = 0.0;
+  realtime hclk_fall_time = -1.0;
+
+  initial begin : core_clock
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    high_ps = int'(clk_period_ns * 500.0);
+    low_ps = int'(clk_period_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      clk_rise_time = $realtime;
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at an odd offset, so the two clocks slide past each other.
+  initial begin : fabric_clock
+    #(HCLK_OFFSET);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0);
+      hclk_fall_time = $realtime;
+      hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word()) / 4294967296.0;
+  endfunction
+
+  // LANE COUNT AND LIMITS
+  int lanes = 16;
+  int search_length = 2048;
+  int gap_limit = 2147;
+
+  // REGISTER MODEL
+  bit model_run = 0;
+  logic [31:0] model_base = '0;
+  logic [15:0] model_step = '0;
+  group16_t model_offset;
+  group16_t model_slope;
+  logic [31:0] packets_model = '0;
+  logic [31:0] errors_model = '0;
+  logic [31:0] results_model = '0;
+  int packets_seen = 0;
+  int errors_seen = 0;
+
+  // Register values in force for the searches of one running period.
+  longint epoch_start [MAX_EPOCHS];
+  longint epoch_end [MAX_EPOCHS];
+  logic [31:0] epoch_base [MAX_EPOCHS];
+  logic [15:0] epoch_step [MAX_EPOCHS];
+  logic [15:0] epoch_offset [MAX_EPOCHS][32];
+  logic [15:0] epoch_slope [MAX_EPOCHS][32];
+  int epoch_count = 0;
+
+  // WRITER AND PEER MODEL
+  logic [63:0] bank_model [8][256];
+  bit peer_f [16];
+  bit peer_r [16];
+  bit peer_v [16];
+  int live_record [16];
+  bit writer_discard = 0;
+  int writer_index = 0;
+  logic [3:0] writer_peer = '0;
+  logic writer_dir = 1'b0;
+  bit first_beat_was_ready = 0;
+
+  // Complete exchanges, each a candidate for one result beat.
+  logic [63:0] record_forward [MAX_RECORDS][64];
+  logic [63:0] record_reverse [MAX_RECORDS][64];
+  int record_peer [MAX_RECORDS];
+  longint record_ready [MAX_RECORDS];
+  longint record_dead [MAX_RECORDS];
+  bit record_done [MAX_RECORDS];
+  int record_count = 0;
+
+  // SEQUENCER AND TABLE MODEL
+  int pointer_model = 0;
+  longint combine_floor = 0;
+  int combine_count = 0;
+  logic [63:0] table_model [2][128];
+  bit table_known [2][128];
+  bit table_fresh [2][128];
+
+  // RESULT BOOKKEEPING
+  int beats_taken = 0;
+  longint last_beat_cycle = -1;
+  longint idle_seen_cycle = -1;
+  bit ready_dropped = 1;
+  bit gap_check = 0;
+  longint beat_cycles [$];
+  longint period_beats [$];
+  bit period_prompt [$];
+  longint ready_low_last = 0;
+  longint period_start = 0;
+  int beat_peers [$];
+  logic [63:0] beat_words [$];
+
+  // STREAM DRIVER STATE
+  beat_t est_queue [$];
+  bit est_hold = 0;
+  ready_mode_t ready_mode = READY_NEVER;
+  int ready_low_percent = 0;
+  bit defer_writer = 0;
+  beat_t deferred_beats [$];
+
+  // CORE RESET AS SEEN AT THE PORTS
+  logic reset_stage1 = 1'b1;
+  logic reset_stage2 = 1'b1;
+  bit core_reset_active = 0;
+  bit checks_armed = 0;
+  int edges_out_of_reset = 0;
+  realtime core_reset_begin_time = -1000.0;
+  realtime core_reset_end_time = -1000.0;
+  longint core_reset_begin_cycle = 0;
+  bit result_held = 0;
+  logic [63:0] result_held_data = '0;
+  int input_wait = 0;
+  int input_stalls = 0;
+  int longest_wait = 0;
+  bit bist_window = 0;
+  int bist_low_cycles = 0;
+  longint bist_low_first = -1;
+
+  // FAILURES AND END OF RUN
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    $display("RUN %s: %0d result beats, %0d packets ended, %0d malformed, %0d core cycles, %0d errors", test_name,
+             beats_taken, packets_seen, errors_seen, cycle, error_count);
+    $display("RUN %s: input held for %0d cycles, at most %0d in a row", test_name, input_stalls, longest_wait);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
+    if (error_count == 1) first_error = message;
+    if (error_count >= ERROR_LIMIT) finish_run();
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // WRITER MODEL
+  function automatic void kill_record(input int peer);
+    if (live_record[peer] >= 0) begin
+      record_dead[live_record[peer]] = cycle;
+      live_record[peer] = -1;
+    end
+  endfunction
+
+  function automatic void clear_peer(input int peer);
+    peer_f[peer] = 0;
+    peer_r[peer] = 0;
+    peer_v[peer] = 0;
+    kill_record(peer);
+  endfunction
+
+  function automatic void make_record(input int peer);
+    int index;
+    if (record_count == MAX_RECORDS) begin
+      $display("ERROR: record table full");
+      return;
+    end
+    index = record_count;
+    record_count++;
+    for (int k = 0; k < 64; k++) begin
+      record_forward[index][k] = bank_model[peer % 4][{2'(peer / 4), 6'(k)}];
+      record_reverse[index][k] = bank_model[4 + peer % 4][{2'(peer / 4), 6'(k)}];
+    end
+    record_peer[index] = peer;
+    record_ready[index] = cycle;
+    record_dead[index] = NEVER;
+    record_done[index] = 0;
+    live_record[peer] = index;
+  endfunction
+
+  function automatic void writer_accept(input beat_t beat);
+    int peer;
+    if (writer_discard) begin
+      clear_peer(int'(beat.user[3:0]));
+      if (beat.last) writer_discard = 0;
+      return;
+    end
+    if (writer_index == 0) begin
+      writer_peer = beat.user[3:0];
+      writer_dir = beat.user[4];
+      peer = int'(writer_peer);
+      first_beat_was_ready = peer_f[peer] && peer_r[peer];
+      if (!writer_dir) begin
+        clear_peer(peer);
+      end else begin
+        peer_r[peer] = 0;
+        if (peer_v[peer]) peer_f[peer] = 0;
+        peer_v[peer] = 1;
+        kill_record(peer);
+      end
+    end
+    peer = int'(writer_peer);
+    bank_model[4 * int'(writer_dir) + peer % 4][{writer_peer[3:2], 6'(writer_index)}] = beat.data;
+    if (beat.last && writer_index < 63) begin
+      errors_model++;
+      errors_seen++;
+      clear_peer(peer);
+      writer_index = 0;
+    end else if (writer_index == 63) begin
+      if (beat.last) begin
+        packets_model++;
+        packets_seen++;
+        if (writer_dir) peer_r[peer] = 1;
+        else peer_f[peer] = 1;
+        if (peer_f[peer] && peer_r[peer]) make_record(peer);
+      end else begin
+        errors_model++;
+        errors_seen++;
+        clear_peer(peer);
+        writer_discard = 1;
+      end
+      writer_index = 0;
+    end else begin
+      writer_index++;
+    end
+  endfunction
+
+  function automatic bit peer_ready_now(input int peer);
+    return live_record[peer] >= 0 && !record_done[live_record[peer]];
+  endfunction
+
+  function automatic logic [15:0] ready_mask();
+    logic [15:0] mask;
+    for (int p = 0; p < 16; p++) mask[p] = peer_ready_now(p);
+    return mask;
+  endfunction
+
+  // Live exchanges that the engine has not served yet.
+  function automatic int live_pending();
+    int count;
+    count = 0;
+    for (int p = 0; p < 16; p++) if (peer_ready_now(p)) count++;
+    return count;
+  endfunction
+
+  function automatic void forget_all_records();
+    for (int r = 0; r < record_count; r++) begin
+      if (record_dead[r] == NEVER) record_dead[r] = cycle;
+      record_done[r] = 1;
+    end
+    for (int p = 0; p < 16; p++) begin
+      peer_f[p] = 0;
+      peer_r[p] = 0;
+      peer_v[p] = 0;
+      live_record[p] = -1;
+    end
+    pointer_model = 0;
+    combine_floor = cycle;
+    combine_count = 0;
+    period_beats.delete();
+    period_prompt.delete();
+    period_start = cycle;
+  endfunction
+
+  // Reset begins in the core: every flag, counter and register of the model returns to reset.
+  function automatic void core_reset_model();
+    forget_all_records();
+    writer_discard = 0;
+    writer_index = 0;
+    packets_model = '0;
+    errors_model = '0;
+    results_model = '0;
+    if (model_run && epoch_count > 0) epoch_end[epoch_count - 1] = cycle;
+    model_run = 0;
+    model_base = '0;
+    model_step = '0;
+    for (int g = 0; g < 32; g++) begin
+      model_offset[g] = '0;
+      model_slope[g] = '0;
+    end
+    last_beat_cycle = -1;
+    ready_dropped = 1;
+  endfunction
+
+  // BIST leaves zeros in every macro and empties every peer and table.
+  function automatic void bist_model();
+    forget_all_records();
+    writer_discard = 0;
+    writer_index = 0;
+    for (int b = 0; b < 8; b++) for (int a = 0; a < 256; a++) bank_model[b][a] = '0;
+    for (int t = 0; t < 2; t++) for (int a = 0; a < 128; a++) begin
+      table_model[t][a] = '0;
+      table_known[t][a] = 1;
+      table_fresh[t][a] = 0;
+    end
+  endfunction
+
+  // RESULT SCOREBOARD
+  function automatic void epoch_config(input int e, output group16_t offset, output group16_t slope);
+    for (int g = 0; g < 32; g++) begin
+      offset[g] = epoch_offset[e][g];
+      slope[g] = epoch_slope[e][g];
+    end
+  endfunction
+
+  function automatic logic [63:0] record_beat(input int r, input int e);
+    estimate_t forward;
+    estimate_t reverse;
+    group16_t offset;
+    group16_t slope;
+    for (int k = 0; k < 64; k++) begin
+      forward[k] = record_forward[r][k];
+      reverse[k] = record_reverse[r][k];
+    end
+    epoch_config(e, offset, slope);
+    return expected_beat(forward, reverse, 4'(record_peer[r]), offset, slope, epoch_base[e], epoch_step[e], lanes);
+  endfunction
+
+  function automatic group16_t record_phases(input int r);
+    estimate_t forward;
+    estimate_t reverse;
+    for (int k = 0; k < 64; k++) begin
+      forward[k] = record_forward[r][k];
+      reverse[k] = record_reverse[r][k];
+    end
+    return phases(forward, reverse);
+  endfunction
+
+  function automatic string beat_text(input logic [63:0] beat);
+    return $sformatf("peer %0d h %0d quality %0d range %08h", beat[51:48], beat[61:52], beat[47:32], beat[31:0]);
+  endfunction
+
+  task automatic result_taken(input logic [63:0] beat);
+    int peer;
+    longint latest_start;
+    int matched;
+    int matched_epoch;
+    longint match_low;
+    longint match_high;
+    longint start_point;
+    longint start_limit;
+    int early_peer;
+    int index;
+    group16_t phi;
+    int table_index;
+    results_model++;
+    beats_taken++;
+    beat_cycles.push_back(cycle);
+    peer = int'(beat[51:48]);
+    if (trace) note($sformatf("result %s", beat_text(beat)));
+    beat_peers.push_back(peer);
+    beat_words.push_back(beat);
+    if (beat[63:62] != 2'b00) fail($sformatf("result bits [63:62] are %b", beat[63:62]));
+
+    // gap between beats while the consumer is always ready
+    if (gap_check && last_beat_cycle >= 0 && !ready_dropped && cycle - last_beat_cycle > gap_limit)
+      fail($sformatf("result beats %0d cycles apart, limit %0d", cycle - last_beat_cycle, gap_limit));
+    last_beat_cycle = cycle;
+    ready_dropped = 0;
+
+    // the combine started before a full search, and after the previous combine started
+    latest_start = cycle - search_length;
+    matched = -1;
+    match_low = 0;
+    match_high = 0;
+    for (int r = 0; r < record_count && matched < 0; r++) begin
+      longint low;
+      longint high;
+      if (record_done[r] || record_peer[r] != peer) continue;
+      low = (record_ready[r] > combine_floor) ? record_ready[r] : combine_floor;
+      high = (record_dead[r] == NEVER) ? latest_start
+           : ((record_dead[r] + DEAD_SLACK < latest_start) ? record_dead[r] + DEAD_SLACK : latest_start);
+      if (low > high) continue;
+      for (int e = 0; e < epoch_count && matched < 0; e++) begin
+        if (epoch_start[e] > high || epoch_end[e] < low) continue;
+        if (record_beat(r, e) == beat) begin
+          matched = r;
+          matched_epoch = e;
+          match_low = (epoch_start[e] > low) ? epoch_start[e] : low;
+          match_high = (epoch_end[e] < high) ? epoch_end[e] : high;
+        end
+      end
+    end
+
+    if (matched < 0) begin
+      int newest;
+      newest = -1;
+      for (int r = 0; r < record_count; r++) if (record_peer[r] == peer && !record_done[r]) newest = r;
+      // say what the beat does match, outside the rules
+      for (int r = 0; r < record_count; r++) begin
+        if (record_peer[r] != peer) continue;
+        for (int e = 0; e < epoch_count; e++)
+          if (record_beat(r, e) == beat)
+            note($sformatf("the beat matches the exchange ready at cycle %0d (ended %0d) %s %0d", record_ready[r],
+                           record_dead[r] == NEVER ? -1 : record_dead[r], "with the registers of the run from cycle",
+                           epoch_start[e]));
+      end
+      if (newest >= 0 && epoch_count > 0)
+        fail($sformatf("result %s matches no complete exchange (newest exchange of that peer gives %s)",
+                       beat_text(beat), beat_text(record_beat(newest, epoch_count - 1))));
+      else
+        fail($sformatf("result %s for a peer with no complete exchange", beat_text(beat)));
+      return;
+    end
+
+    // The combine had to start once its table was free (the search two beats back had ended), the
+    // combine before it had ended (its search had started), and some peer was ready.
+    index = period_beats.size();
+    start_point = period_start;
+    if (index >= 2 && period_beats[index - 2] > start_point) start_point = period_beats[index - 2];
+    if (index >= 1 && period_beats[index - 1] - search_length > start_point)
+      start_point = period_beats[index - 1] - search_length;
+    if (epoch_start[matched_epoch] > start_point) start_point = epoch_start[matched_epoch];
+    start_limit = NEVER;
+    early_peer = -1;
+    if (epoch_end[matched_epoch] == NEVER) begin
+      for (int r = 0; r < record_count; r++) begin
+        longint ready_at;
+        if (record_done[r]) continue;
+        ready_at = (record_ready[r] + READY_SLACK > start_point) ? record_ready[r] + READY_SLACK : start_point;
+        if (record_dead[r] > ready_at && ready_at < start_limit) begin
+          start_limit = ready_at;
+          early_peer = record_peer[r];
+        end
+      end
+    end
+    // A beat that met no back-pressure left within 10 cycles of its search, which freed the table
+    // that this combine writes.
+    if (index >= 2 && period_prompt[index - 2] && period_beats[index - 2] - 12 > match_low)
+      match_low = period_beats[index - 2] - 12;
+    if (match_low > match_high)
+      fail($sformatf("combine of peer %0d started before cycle %0d, while its table was busy until cycle %0d", peer,
+                     match_high, match_low));
+    if (start_limit != NEVER) begin
+      if (start_limit + START_SLACK < match_low)
+        fail($sformatf("no combine from cycle %0d, when peer %0d was ready and a table free (peer %0d served next)",
+                       start_limit, early_peer, peer));
+      else if (start_limit + START_SLACK < match_high)
+        match_high = start_limit + START_SLACK;
+    end
+
+    if (trace) note($sformatf("combine of peer %0d started in cycles %0d to %0d, pointer %0d", peer, match_low,
+                              match_high, pointer_model));
+
+    // round robin: no peer between the pointer and this one was ready over the whole start window
+    for (int q = pointer_model; q != peer; q = (q + 1) % 16) begin
+      for (int r = 0; r < record_count; r++) begin
+        if (record_done[r] || record_peer[r] != q) continue;
+        if (record_ready[r] + READY_SLACK <= match_low && record_dead[r] > match_high)
+          fail($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, was ready from cycle %0d",
+                         peer, q, pointer_model, record_ready[r]));
+      end
+    end
+
+    // Work in flight when the engine stops completes before IDLE rises, so the search of a combine made
+    // before a stop cannot start after IDLE was seen.
+    if (epoch_end[matched_epoch] != NEVER && idle_seen_cycle > epoch_end[matched_epoch]
+        && cycle - search_length > idle_seen_cycle)
+      fail($sformatf("peer %0d combined before the stop at cycle %0d was searched after IDLE was read at cycle %0d",
+                     peer, epoch_end[matched_epoch], idle_seen_cycle));
+
+    for (int r = 0; r <= matched; r++) if (record_peer[r] == peer) record_done[r] = 1;
+    period_beats.push_back(cycle);
+    period_prompt.push_back(ready_low_last < cycle - search_length - 20);
+    pointer_model = (peer + 1) % 16;
+    combine_floor = match_low + 1;
+
+    // the n-th combine writes table n mod 2
+    phi = record_phases(matched);
+    table_index = combine_count % 2;
+    combine_count++;
+    for (int w = 0; w < 8; w++) begin
+      table_model[table_index][{4'(peer), 3'(w)}] = table_word(phi, w);
+      table_known[table_index][{4'(peer), 3'(w)}] = 1;
+      table_fresh[table_index][{4'(peer), 3'(w)}] = 1;
+    end
+  endtask
+
+  // CORE DOMAIN MONITOR AND STREAM DRIVERS
+  // Transfers are decided at the falling edge before the rising edge that makes them.
+  bit est_will_take = 0;
+  bit est_taken_last = 0;
+  beat_t est_bus_beat;
+  bit res_will_take = 0;
+  logic [63:0] res_bus_data = '0;
+
+  always @(posedge clk) begin : core_edge
+    logic stage2_before;
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d core cycles", cycle_limit));
+      finish_run();
+    end
+
+    // transfers at this edge
+    est_taken_last = est_will_take;
+    if (est_will_take) begin
+      if (est_queue.size() > 0) void'(est_queue.pop_front());
+      if (defer_writer) deferred_beats.push_back(est_bus_beat);
+      else writer_accept(est_bus_beat);
+    end
+    if (res_will_take) result_taken(res_bus_data);
+    est_will_take = 0;
+    res_will_take = 0;
+
+    // core reset two edges after rst_n changes
+    stage2_before = reset_stage2;
+    reset_stage2 = reset_stage1;
+    reset_stage1 = rst_n;
+    if (stage2_before && !reset_stage2) begin
+      core_reset_active = 1;
+      checks_armed = 1;
+      core_reset_begin_time = $realtime;
+      core_reset_begin_cycle = cycle;
+      core_reset_model();
+      result_held = 0;
+      edges_out_of_reset = 0;
+    end else if (!stage2_before && reset_stage2) begin
+      core_reset_active = 0;
+      core_reset_end_time = $realtime;
+      edges_out_of_reset = 0;
+    end else if (!core_reset_active) begin
+      edges_out_of_reset++;
+    end
+  end
+
+  always @(negedge clk) begin : core_sample
+    logic ready;
+    logic res_valid;
+    logic [63:0] res_data;
+    bit long_wait_allowed;
+    ready = s_est_tready;
+    res_valid = m_res_tvalid;
+    res_data = m_res_tdata;
+
+    if (checks_armed) begin
+      if (core_reset_active) begin
+        if (ready !== 1'b0) fail("s_est_tready is not low while the core is in reset");
+        if (res_valid !== 1'b0) fail("m_res_tvalid is not low while the core is in reset");
+      end else begin
+        if ($isunknown(ready)) fail("s_est_tready is unknown");
+        if ($isunknown(res_valid)) fail("m_res_tvalid is unknown");
+        if (res_valid === 1'b1 && $isunknown(res_data)) fail("m_res_tdata is unknown while valid");
+
+        // result held until taken
+        if (result_held) begin
+          if (res_valid !== 1'b1) fail("m_res_tvalid fell before its beat was taken");
+          else if (res_data !== result_held_data)
+            fail($sformatf("m_res_tdata changed from %h to %h while waiting", result_held_data, res_data));
+        end
+      end
+    end
+
+    // BIST time measured as the time the input is held
+    if (bist_window && ready === 1'b0 && !core_reset_active) begin
+      if (bist_low_first < 0) bist_low_first = cycle;
+      bist_low_cycles++;
+    end
+
+    // estimate source: a beat stays on the bus until it is taken
+    if (!(s_est_tvalid && !est_taken_last)) begin
+      if (est_queue.size() > 0 && !est_hold) begin
+        s_est_tvalid = 1'b1;
+        s_est_tdata = est_queue[0].data;
+        s_est_tuser = est_queue[0].user;
+        s_est_tlast = est_queue[0].last;
+      end else begin
+        s_est_tvalid = 1'b0;
+      end
+    end
+    est_taken_last = 0;
+
+    // input flow control
+    if (checks_armed && !core_reset_active && s_est_tvalid && !bist_window
+        && edges_out_of_reset > INPUT_RESUME_CYCLES) begin
+      if (ready === 1'b1) begin
+        input_wait = 0;
+      end else begin
+        input_wait++;
+        input_stalls++;
+        if (input_wait > longest_wait) longest_wait = input_wait;
+        long_wait_allowed = 0;
+        if (!writer_discard && writer_index == 0 && peer_f[s_est_tuser[3:0]] && peer_r[s_est_tuser[3:0]])
+          long_wait_allowed = 1;
+        if (!writer_discard && (writer_index == 1 || writer_index == 2) && first_beat_was_ready)
+          long_wait_allowed = 1;
+        if (!long_wait_allowed && input_wait > 1)
+          fail($sformatf("s_est_tready low for %0d cycles in a row at beat %0d of a packet", input_wait,
+                         writer_index));
+        if (input_wait > COMBINE_LIMIT + 2)
+          fail($sformatf("a first beat waited %0d cycles", input_wait));
+      end
+    end
+    if (!s_est_tvalid) input_wait = 0;
+    est_will_take = checks_armed && s_est_tvalid && ready === 1'b1;
+    est_bus_beat.data = s_est_tdata;
+    est_bus_beat.user = s_est_tuser;
+    est_bus_beat.last = s_est_tlast;
+
+    // result sink
+    case (ready_mode)
+      READY_ALWAYS: m_res_tready = 1'b1;
+      READY_NEVER: m_res_tready = 1'b0;
+      default: m_res_tready = (random_range(0, 99) >= ready_low_percent);
+    endcase
+    if (m_res_tready !== 1'b1) begin
+      ready_dropped = 1;
+      ready_low_last = cycle;
+    end
+    res_will_take = checks_armed && res_valid === 1'b1 && m_res_tready === 1'b1;
+    res_bus_data = res_data;
+    result_held = checks_armed && !core_reset_active && res_valid === 1'b1 && m_res_tready !== 1'b1;
+    result_held_data = res_data;
+  end
+
+  // Stream handshakes may change only in step with the core clock.
+  always @(s_est_tready or m_res_tvalid) begin
+    if (checks_armed && $realtime != clk_rise_time)
+      fail($sformatf("stream handshake changed %0.3f ns after the clock edge", $realtime - clk_rise_time));
+  end
+
+  // FABRIC DOMAIN MONITOR
+  // hresetn changes at falling edges, and this is the value that the slave took at the last rising one.
+  logic hresetn_sampled = 1'b0;
+
+  always @(posedge hclk) begin : fabric_edge
+    hcycle++;
+    hresetn_sampled = hresetn;
+  end
+
+  always @(negedge hclk) begin : fabric_sample
+    if (hcycle > 0 && hresetn_sampled !== 1'b1) begin
+      if (s_ahb_hreadyout !== 1'b1) fail("s_ahb_hreadyout is not 1 while hresetn is low");
+      if (s_ahb_hresp !== 1'b0) fail("s_ahb_hresp is not OKAY while hresetn is low");
+    end
+  end
+
+  // AHB MASTER
+  // Every transfer runs in the one master process below, and the tests post requests to it.
+  int last_transfer_cycles = 0;
+  longint last_address_cycle = 0;
+  longint last_response_cycle = 0;
+  bit request_pending = 0;
+  bit request_write = 0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_wdata = '0;
+  logic [2:0] request_size = 3'd2;
+  expect_t request_expected = EXPECT_ANY;
+  logic [31:0] reply_data = '0;
+  response_t reply_response = RESP_OKAY;
+
+  function automatic string response_text(input response_t response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default: return "aborted";
+    endcase
+  endfunction
+
+  // Register model after a write that was accepted.
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] data);
+    if (address == ADDR_CTRL) begin
+      if (data[0] && !model_run) begin
+        if (epoch_count < MAX_EPOCHS) begin
+          epoch_start[epoch_count] = last_address_cycle;
+          epoch_end[epoch_count] = NEVER;
+          epoch_base[epoch_count] = model_base;
+          epoch_step[epoch_count] = model_step;
+          for (int g = 0; g < 32; g++) begin
+            epoch_offset[epoch_count][g] = model_offset[g];
+            epoch_slope[epoch_count][g] = model_slope[g];
+          end
+          epoch_count++;
+        end
+      end
+      if (!data[0] && model_run) epoch_end[epoch_count - 1] = last_response_cycle;
+      model_run = data[0];
+    end else if (address == ADDR_BASE) begin
+      model_base = data;
+    end else if (address == ADDR_STEP) begin
+      model_step = data[15:0];
+    end else if (address >= ADDR_OFFSET && address < ADDR_SLOPE) begin
+      model_offset[(address - ADDR_OFFSET) / 4] = data[15:0];
+    end else if (address >= ADDR_SLOPE && address < ADDR_SLOPE + 12'h080) begin
+      model_slope[(address - ADDR_SLOPE) / 4] = data[15:0];
+    end
+  endfunction
+
+  task automatic bus_idle();
+    s_ahb_hsel = 1'b0;
+    s_ahb_htrans = 2'b00;
+  endtask
+
+  // A transfer starts its address phase at a falling edge, and the address is taken at the next rising
+  // edge at which HREADY is high. The values read at a falling edge are those of the next rising edge.
+  initial begin : ahb_master
+    int waits;
+    bit error_first;
+    bit aborted;
+    bit address_ready;
+    logic ready_now;
+    logic response_now;
+    logic [31:0] data_now;
+    realtime address_time;
+    realtime response_time;
+    bit reset_at_address;
+    expect_t reset_rule;
+    string kind;
+    forever begin
+      wait (request_pending);
+      if ($realtime != hclk_fall_time) @(negedge hclk);
+      kind = request_write ? "write" : "read";
+      reply_data = '0;
+      reset_rule = EXPECT_FREE;
+      aborted = 0;
+      s_ahb_hsel = 1'b1;
+      s_ahb_htrans = 2'b10;
+      s_ahb_haddr = request_address;
+      s_ahb_hwrite = request_write;
+      s_ahb_hsize = request_size;
+
+      // address phase
+      forever begin
+        address_ready = s_ahb_hready === 1'b1;
+        @(negedge hclk);
+        if (hresetn_sampled !== 1'b1) begin
+          aborted = 1;
+          break;
+        end
+        if (address_ready) break;
+      end
+      s_ahb_hsel = 1'b0;
+      s_ahb_htrans = 2'b00;
+      address_time = $realtime - HCLK_PERIOD / 2.0;
+      last_address_cycle = cycle;
+      reset_at_address = core_reset_active || rst_n === 1'b0;
+      s_ahb_hwdata = request_write ? request_wdata : 32'hDEAD_BEEF;
+
+      // data phase
+      waits = 0;
+      error_first = 0;
+      while (!aborted) begin
+        ready_now = s_ahb_hreadyout;
+        response_now = s_ahb_hresp;
+        data_now = s_ahb_hrdata;
+        @(negedge hclk);
+        waits++;
+        if (hresetn_sampled !== 1'b1) begin
+          aborted = 1;
+          break;
+        end
+        if (ready_now === 1'b1) begin
+          if (response_now === 1'b1) begin
+            if (!error_first) fail($sformatf("ERROR response to %03h without its first cycle", request_address));
+            reply_response = RESP_ERROR;
+          end else begin
+            if (response_now !== 1'b0) fail("s_ahb_hresp unknown");
+            if (error_first) fail($sformatf("ERROR response to %03h ended as OKAY", request_address));
+            reply_response = RESP_OKAY;
+            reply_data = data_now;
+            if (!request_write && $isunknown(reply_data))
+              fail($sformatf("read of %03h returned unknown bits", request_address));
+            if (!request_write && request_address == ADDR_STATUS) check_status_bits(reply_data);
+          end
+          break;
+        end
+        if (ready_now !== 1'b0) begin
+          fail("s_ahb_hreadyout unknown");
+        end else if (response_now === 1'b1) begin
+          if (error_first) fail($sformatf("first ERROR cycle of %03h repeated", request_address));
+          error_first = 1;
+        end else if (error_first) begin
+          fail($sformatf("ERROR response to %03h withdrawn", request_address));
+          error_first = 0;
+        end
+        if (waits == TRANSFER_LIMIT + 1)
+          fail($sformatf("%s of %03h longer than %0d hclk cycles", kind, request_address, TRANSFER_LIMIT));
+        if (waits > 400) begin
+          fail($sformatf("%s of %03h never ends", kind, request_address));
+          aborted = 1;
+        end
+      end
+
+      if (aborted) begin
+        s_ahb_hsel = 1'b0;
+        s_ahb_htrans = 2'b00;
+        reply_response = RESP_ABORTED;
+      end else begin
+        response_time = $realtime - HCLK_PERIOD / 2.0;
+        last_response_cycle = cycle;
+        last_transfer_cycles = waits;
+
+        // what a core reset demands of this response
+        if (reset_at_address) begin
+          reset_rule = EXPECT_ERROR;
+        end else if (core_reset_begin_time > address_time) begin
+          if (core_reset_begin_time <= response_time - RESET_NEWS_CYCLES * HCLK_PERIOD) reset_rule = EXPECT_ERROR;
+          else reset_rule = EXPECT_ANY;
+        end else if (address_time < core_reset_end_time + AHB_RESUME_CYCLES * HCLK_PERIOD) begin
+          reset_rule = EXPECT_ANY;
+        end
+        if (reset_rule == EXPECT_ERROR && reply_response != RESP_ERROR)
+          fail($sformatf("%s of %03h ended OKAY although the core was in reset", kind, request_address));
+        if (reset_rule == EXPECT_FREE && request_expected == EXPECT_OKAY && reply_response != RESP_OKAY)
+          fail($sformatf("%s of %03h got %s, expected OKAY", kind, request_address, response_text(reply_response)));
+        if (reset_rule == EXPECT_FREE && request_expected == EXPECT_ERROR && reply_response != RESP_ERROR)
+          fail($sformatf("%s of %03h got %s, expected ERROR", kind, request_address, response_text(reply_response)));
+
+        // a write caught by a core reset is wiped by it
+        if (request_write && reply_response == RESP_OKAY && request_size == 3'd2
+            && !(core_reset_begin_cycle > last_address_cycle))
+          apply_write(request_address, request_wdata);
+      end
+      if (trace)
+        $display("[%0d] %s %03h %08h size %0d: %s after %0d cycles", cycle, kind, request_address,
+                 request_write ? request_wdata : reply_data, request_size, response_text(reply_response), waits);
+      request_pending = 0;
+    end
+  end
+
+  // Rules that hold in every STATUS value.
+  function automatic void check_status_bits(input logic [31:0] status);
+    if (status[15:6] != 10'h0) fail($sformatf("STATUS reads %08h, reserved bits set", status));
+    if (status[2] && !status[1]) fail($sformatf("STATUS reads %08h, DRAINED without IDLE", status));
+    if (status[1] && (status[0] || status[3] || status[4] || status[5]))
+      fail($sformatf("STATUS reads %08h, IDLE while running or busy", status));
+  endfunction
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input expect_t expected, output logic [31:0] rdata,
+                              output response_t response);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_size = size;
+    request_expected = expected;
+    request_pending = 1;
+    wait (!request_pending);
+    rdata = reply_data;
+    response = reply_response;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input expect_t expected,
+                           output response_t response);
+    logic [31:0] unused;
+    bus_transfer(1, address, data, 3'd2, expected, unused, response);
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    response_t response;
+    reg_write(address, data, EXPECT_OKAY, response);
+  endtask
+
+  task automatic write_error(input logic [11:0] address, input logic [31:0] data);
+    response_t response;
+    reg_write(address, data, EXPECT_ERROR, response);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, input expect_t expected, output logic [31:0] data,
+                          output response_t response);
+    bus_transfer(0, address, 32'h0, 3'd2, expected, data, response);
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    response_t response;
+    reg_read(address, EXPECT_OKAY, data, response);
+  endtask
+
+  task automatic read_error(input logic [11:0] address);
+    response_t response;
+    logic [31:0] data;
+    reg_read(address, EXPECT_ERROR, data, response);
+  endtask
+
+  // Expected contents of a read/write register.
+  function automatic logic [31:0] register_model(input logic [11:0] address);
+    if (address == ADDR_CTRL) return {31'h0, model_run};
+    if (address == ADDR_BASE) return model_base;
+    if (address == ADDR_STEP) return {16'h0, model_step};
+    if (address >= ADDR_OFFSET && address < ADDR_SLOPE) return {16'h0, model_offset[(address - ADDR_OFFSET) / 4]};
+    if (address >= ADDR_SLOPE && address < ADDR_SLOPE + 12'h080)
+      return {16'h0, model_slope[(address - ADDR_SLOPE) / 4]};
+    return 32'h0;
+  endfunction
+
+  task automatic check_register(input logic [11:0] address);
+    logic [31:0] data;
+    response_t response;
+    reg_read(address, EXPECT_OKAY, data, response);
+    if (response == RESP_OKAY && data !== register_model(address))
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, register_model(address)));
+  endtask
+
+  task automatic check_all_registers();
+    check_register(ADDR_CTRL);
+    check_register(ADDR_BASE);
+    check_register(ADDR_STEP);
+    for (int g = 0; g < 32; g++) begin
+      check_register(ADDR_OFFSET + 12'(4 * g));
+      check_register(ADDR_SLOPE + 12'(4 * g));
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    read_ok(ADDR_PACKETS, data);
+    if (data !== packets_model) fail($sformatf("PACKETS reads %0d, expected %0d", data, packets_model));
+    read_ok(ADDR_ERRORS, data);
+    if (data !== errors_model) fail($sformatf("ERRORS reads %0d, expected %0d", data, errors_model));
+    read_ok(ADDR_RESULTS, data);
+    if (data !== results_model) fail($sformatf("RESULTS reads %0d, expected %0d", data, results_model));
+  endtask
+
+  // STATUS while nothing is in flight.
+  task automatic check_status_quiet();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit drained;
+    read_ok(ADDR_STATUS, data);
+    drained = !model_run && writer_index == 0 && !writer_discard && est_queue.size() == 0 && !s_est_tvalid
+              && m_res_tvalid !== 1'b1;
+    expected = {ready_mask(), 10'h0, 3'b000, drained, !model_run, model_run};
+    if (model_run) begin
+      if (data[2:0] !== 3'b001 || data[31:16] !== expected[31:16])
+        fail($sformatf("STATUS reads %08h while running, expected ready peers %04h", data, expected[31:16]));
+    end else if (data !== expected) begin
+      fail($sformatf("STATUS reads %08h, expected %08h", data, expected));
+    end
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    read_ok(ADDR_ID, data);
+    if (data[31:16] !== 16'h4350 || data[15:8] !== 8'h01)
+      fail($sformatf("ID reads %08h, expected 4350_01xx", data));
+    if (data[7:0] < 12 || data[7:0] > 20) begin
+      fail($sformatf("ID gives %0d lanes, outside 12 to 20", data[7:0]));
+    end else begin
+      lanes = int'(data[7:0]);
+    end
+    search_length = search_cycles(lanes);
+    gap_limit = search_length + OVERHEAD_LIMIT;
+  endtask
+
+  // TIME HELPERS
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  task automatic wait_core_ready();
+    @(posedge clk);
+    while (core_reset_active || rst_n !== 1'b1) @(posedge clk);
+    wait_hclk(AHB_RESUME_CYCLES + 1);
+  endtask
+
+  task automatic wait_input_empty();
+    while (est_queue.size() > 0 || s_est_tvalid) @(posedge clk);
+    wait_clk(4);
+  endtask
+
+  task automatic wait_beats(input int count, input int limit);
+    int target;
+    longint start;
+    target = beats_taken + count;
+    start = cycle;
+    while (beats_taken < target && cycle - start < limit) @(posedge clk);
+    if (beats_taken < target) fail($sformatf("%0d of %0d result beats came within %0d cycles",
+                                             count - (target - beats_taken), count, limit));
+  endtask
+
+  // Waits until every live exchange has been served and no beat has left for a while.
+  task automatic wait_served(input int limit);
+    longint start;
+    start = cycle;
+    wait_input_empty();
+    if (limit < COMBINE_LIMIT + (live_pending() + 2) * gap_limit)
+      limit = COMBINE_LIMIT + (live_pending() + 2) * gap_limit;
+    while (live_pending() > 0 && cycle - start < limit) @(posedge clk);
+    if (live_pending() > 0) fail($sformatf("ready peers %04h not served within %0d cycles", ready_mask(), limit));
+    while (cycle - last_beat_cycle < search_length + 200 && cycle - start < limit) @(posedge clk);
+  endtask
+
+  // Stops the engine and waits until nothing is in flight.
+  task automatic stop_engine();
+    logic [31:0] data;
+    write_ok(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < 400; i++) begin
+      read_ok(ADDR_STATUS, data);
+      if (data[1]) break;
+      wait_clk(50);
+    end
+    if (!data[1]) fail("IDLE did not rise after the engine was stopped");
+    else idle_seen_cycle = last_address_cycle;
+    while (m_res_tvalid === 1'b1) @(negedge clk);
+    wait_clk(4);
+  endtask
+
+  // RESETS
+  // Both resets from power-up, then the ID register.
+  task automatic start_up();
+    fork
+      begin
+        #(30.3);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_hclk(16);
+        hresetn = 1'b1;
+      end
+    join
+    wait_core_ready();
+    read_lanes();
+  endtask
+
+  // rst_n alone: falls at a point inside a core clock cycle and rises at another.
+  task automatic pulse_core_reset(input real fall_fraction, input real extra_ns);
+    @(posedge clk);
+    #(fall_fraction * clk_period_ns);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS + extra_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // STIMULUS
+  // The generators are pure and draw from their own seed, so that Verilator keeps them out of line.
+  function automatic logic [15:0] sample(input real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 32767) rounded = 32767;
+    if (rounded < -32768) rounded = -32768;
+    return 16'(rounded);
+  endfunction
+
+  function automatic logic [31:0] tone(input real amplitude, input real turns);
+    real angle;
+    angle = 6.283185307179586 * turns;
+    return {sample(amplitude * $sin(angle)), sample(amplitude * $cos(angle))};
+  endfunction
+
+  function automatic real next_turns(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return real'(state) / 4294967296.0;
+  endfunction
+
+  function automatic estimate_t random_estimate(input real amplitude, input int unsigned seed_word);
+    /* verilator no_inline_task */
+    estimate_t packet;
+    int unsigned state;
+    state = seed_word | 1;
+    for (int k = 0; k < 64; k++) begin
+      packet[k][31:0] = tone(amplitude, next_turns(state));
+      packet[k][63:32] = tone(amplitude, next_turns(state));
+    end
+    return packet;
+  endfunction
+
+  // An exchange whose group phases fit hypothesis h with residuals near 8 units.
+  function automatic void fitted_exchange(input int h, input group16_t offset, input group16_t slope,
+                                          input real amplitude, input int unsigned seed_word,
+                                          output estimate_t forward, output estimate_t reverse);
+    /* verilator no_inline_task */
+    int unsigned state;
+    state = seed_word | 1;
+    for (int t = 0; t < 128; t++) begin
+      int g;
+      logic [15:0] target;
+      real forward_turns;
+      real product_turns;
+      g = t / 4;
+      target = offset[g] + 16'(h * int'(slope[g])) + 16'd8;
+      product_turns = real'(target) / 65536.0;
+      forward_turns = next_turns(state);
+      if (t % 2 == 0) begin
+        forward[t / 2][31:0] = tone(amplitude, forward_turns);
+        reverse[t / 2][31:0] = tone(amplitude, product_turns - forward_turns);
+      end else begin
+        forward[t / 2][63:32] = tone(amplitude, forward_turns);
+        reverse[t / 2][63:32] = tone(amplitude, product_turns - forward_turns);
+      end
+    end
+  endfunction
+
+  // last_at is the beat that carries TLAST: 63 for a good packet, less to end early, -1 for none.
+  task automatic push_packet(input estimate_t packet, input int peer, input bit reverse, input int last_at);
+    beat_t beat;
+    int count;
+    count = (last_at >= 0 && last_at < 63) ? last_at + 1 : 64;
+    for (int k = 0; k < count; k++) begin
+      beat.data = packet[k];
+      beat.user = {reverse, 4'(peer)};
+      beat.last = (k == last_at);
+      est_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic push_random_packet(input int peer, input bit reverse);
+    push_packet(random_estimate(20000.0, random_word()), peer, reverse, 63);
+  endtask
+
+  task automatic push_fitted(input int peer, input int h);
+    estimate_t forward;
+    estimate_t reverse;
+    fitted_exchange(h, model_offset, model_slope, 16000.0, random_word(), forward, reverse);
+    push_packet(forward, peer, 0, 63);
+    push_packet(reverse, peer, 1, 63);
+  endtask
+
+  // The same with a chosen reduced residual in each group, so that the best cost is known.
+  task automatic push_residuals(input int peer, input int h, input group16_t residual);
+    estimate_t forward;
+    estimate_t reverse;
+    group16_t offset;
+    for (int g = 0; g < 32; g++) offset[g] = model_offset[g] + 16'(16 * int'(signed'(residual[g])));
+    fitted_exchange(h, offset, model_slope, 16000.0, random_word(), forward, reverse);
+    push_packet(forward, peer, 0, 63);
+    push_packet(reverse, peer, 1, 63);
+  endtask
+
+  // Continuous traffic: the plan lists peer + 16 * direction, and repeats.
+  int traffic_plan [$];
+  bit traffic_on = 0;
+  real traffic_amplitude = 20000.0;
+
+  task automatic traffic_loop();
+    int position;
+    position = 0;
+    while (traffic_on) begin
+      if (est_queue.size() < 128) begin
+        push_packet(random_estimate(traffic_amplitude, random_word()), traffic_plan[position] % 16,
+                    traffic_plan[position] >= 16, 63);
+        position = (position + 1) % traffic_plan.size();
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    wait_input_empty();
+  endtask
+
+  function automatic void plan_peer_order(input int peers);
+    traffic_plan.delete();
+    for (int p = 0; p < peers; p++) begin
+      traffic_plan.push_back(p);
+      traffic_plan.push_back(16 + p);
+    end
+  endfunction
+
+  function automatic void plan_forward_then_reverse(input int peers);
+    traffic_plan.delete();
+    for (int p = 0; p < peers; p++) traffic_plan.push_back(p);
+    for (int p = 0; p < peers; p++) traffic_plan.push_back(16 + p);
+  endfunction
+
+  // CONFIGURATION
+  task automatic write_random_config();
+    write_ok(ADDR_BASE, random_word());
+    write_ok(ADDR_STEP, random_word());
+    for (int g = 0; g < 32; g++) begin
+      write_ok(ADDR_OFFSET + 12'(4 * g), random_word());
+      write_ok(ADDR_SLOPE + 12'(4 * g), random_word());
+    end
+  endtask
+
+  // A short set after a reset: a few slopes so that hypotheses differ.
+  task automatic write_short_config();
+    write_ok(ADDR_BASE, random_word());
+    write_ok(ADDR_STEP, random_word());
+    for (int g = 0; g < 4; g++) write_ok(ADDR_SLOPE + 12'(4 * (7 * g + 1)), random_word());
+  endtask
+
+  task automatic run_engine();
+    write_ok(ADDR_CTRL, 32'h1);
+  endtask
+
+  // STEADY-STATE FIGURES
+  task automatic gap_figures(input longint from_cycle, input longint to_cycle, input bit print_figures);
+    int first;
+    int count;
+    int required;
+    real mean;
+    longint longest;
+    first = -1;
+    count = 0;
+    longest = 0;
+    for (int i = 0; i < beat_cycles.size(); i++) begin
+      if (beat_cycles[i] < from_cycle) continue;
+      if (first < 0) first = i;
+      else if (beat_cycles[i] - beat_cycles[i - 1] > longest) longest = beat_cycles[i] - beat_cycles[i - 1];
+      count++;
+    end
+    if (count < 2) begin
+      fail($sformatf("only %0d result beats between cycles %0d and %0d", count, from_cycle, to_cycle));
+      return;
+    end
+    required = 1 + int'((to_cycle - beat_cycles[first]) / gap_limit);
+    if (count < required)
+      fail($sformatf("%0d result beats left, at least %0d expected after cycle %0d", count, required,
+                     beat_cycles[first]));
+    mean = real'(beat_cycles[first + count - 1] - beat_cycles[first]) / real'(count - 1);
+    note($sformatf("%0d beats from cycle %0d, mean gap %0.1f, longest %0d, limit %0d", count, beat_cycles[first],
+                   mean, longest, gap_limit));
+    if (print_figures) begin
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE peer_cycles %0.1f", mean);
+    end
+  endtask
+
+  task automatic start_gap_check();
+    last_beat_cycle = -1;
+    gap_check = 1;
+  endtask
+
+  // Peers served in order, each differing from the one before while others were ready.
+  task automatic check_rotation(input int from_index);
+    for (int i = from_index + 1; i < beat_peers.size(); i++) begin
+      if (beat_peers[i] == beat_peers[i - 1])
+        fail($sformatf("peer %0d served twice in a row at cycle %0d", beat_peers[i], beat_cycles[i]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------
+  // TESTS
+  // ------------------------------------------------------------------------------------------------
+
+  // The power virus: all 16 peers in peer order at full rate, every bank and lane in use.
+  task automatic test_workload();
+    longint run_cycle;
+    longint first_ready;
+    cycle_limit = 20000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    plan_peer_order(16);
+    start_traffic();
+    write_random_config();
+    run_engine();
+    run_cycle = last_response_cycle;
+    start_gap_check();
+    while (record_count == 0) @(posedge clk);
+    first_ready = (record_ready[0] > run_cycle) ? record_ready[0] : run_cycle;
+    while (beats_taken == 0 && cycle < first_ready + COMBINE_LIMIT + search_length + OVERHEAD_LIMIT + 40)
+      @(posedge clk);
+    if (beats_taken == 0) fail("no result beat after the first exchange was ready");
+    while (cycle < 19700) @(posedge clk);
+    gap_figures(0, cycle, 1);
+    check_rotation(0);
+    $display("FIGURE cycles %0d", cycle);
+    // steady traffic, from the first result to the end, as a window for the power analysis
+    if (beat_cycles.size() > 0) $display("FIGURE virus_from_ns %0d", int'(real'(beat_cycles[0]) * clk_period_ns));
+    $display("FIGURE virus_to_ns %0d", int'($realtime));
+  endtask
+
+  // All forward packets, then all reverse packets, at full rate.
+  task automatic test_fwd_then_rev();
+    longint start;
+    cycle_limit = 30000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    plan_forward_then_reverse(16);
+    start_traffic();
+    write_random_config();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    while (cycle < start + 7 * gap_limit) @(posedge clk);
+    gap_figures(0, cycle, 0);
+    check_rotation(0);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+    check_counters();
+  endtask
+
+  // One peer back to back, then four peers interleaved, each at full rate.
+  task automatic test_few_peers();
+    longint start;
+    int first_beat;
+    cycle_limit = 40000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    write_random_config();
+
+    note("one peer streaming back to back");
+    traffic_plan.delete();
+    traffic_plan.push_back(9);
+    traffic_plan.push_back(16 + 9);
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    while (cycle < start + 4 * gap_limit + COMBINE_LIMIT) @(posedge clk);
+    gap_figures(start, cycle, 0);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+
+    note("four peers interleaved");
+    plan_peer_order(4);
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    while (cycle < start + 4 * gap_limit + COMBINE_LIMIT) @(posedge clk);
+    gap_figures(start, cycle, 0);
+    check_rotation(first_beat);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Pairing of forward and reverse packets across exchanges.
+  task automatic test_exchange_order();
+    int beats_before;
+    estimate_t forward;
+    estimate_t reverse;
+    logic [31:0] data;
+    cycle_limit = 40000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    write_random_config();
+    run_engine();
+
+    note("exchange k of peer 3");
+    push_fitted(3, 100);
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+
+    note("forward k+1 of peer 3 long before its reverse, meanwhile peers 5 and 6");
+    fitted_exchange(200, model_offset, model_slope, 16000.0, random_word(), forward, reverse);
+    push_packet(forward, 3, 0, 63);
+    // old forward of peer 5, then a lost packet of peer 4 whose resync swallows the new forward of peer 5
+    push_random_packet(5, 0);
+    push_packet(random_estimate(18000.0, random_word()), 4, 0, -1);
+    push_random_packet(5, 0);
+    push_random_packet(5, 1);
+    // a second reverse after one forward, once the first exchange has been served
+    push_fitted(6, 300);
+    beats_before = beats_taken;
+    wait_input_empty();
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+    push_random_packet(6, 1);
+    wait_input_empty();
+    wait_clk(2 * gap_limit + COMBINE_LIMIT);
+    for (int i = beats_before; i < beat_peers.size(); i++)
+      if (beat_peers[i] != 6) fail($sformatf("unexpected result for peer %0d", beat_peers[i]));
+    if (beats_taken - beats_before != 1)
+      fail($sformatf("%0d results while only peer 6 had a complete exchange", beats_taken - beats_before));
+    if (ready_mask() != 16'h0) fail("model still holds a ready peer");
+
+    note("reverse k+1 of peer 3");
+    push_packet(reverse, 3, 1, 63);
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+    if (beat_peers[beat_peers.size() - 1] != 3) fail("the result after reverse k+1 is not for peer 3");
+
+    note("second reverse while stopped");
+    stop_engine();
+    push_fitted(7, 400);
+    push_random_packet(7, 1);
+    push_fitted(5, 500);
+    wait_input_empty();
+    check_status_quiet();
+    beats_before = beats_taken;
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    if (beats_taken - beats_before != 1) fail("peer 7 was served after its second reverse");
+    stop_engine();
+
+    note("orders of reverse, forward and malformed packets");
+    push_random_packet(8, 1);
+    push_fitted(8, 808);
+    push_random_packet(9, 1);
+    push_packet(random_estimate(20000.0, random_word()), 9, 0, 20);
+    push_random_packet(9, 1);
+    push_random_packet(10, 0);
+    push_packet(random_estimate(20000.0, random_word()), 10, 1, 5);
+    push_random_packet(10, 1);
+    push_fitted(11, 111);
+    push_fitted(11, 112);
+    push_random_packet(12, 0);
+    push_packet(random_estimate(20000.0, random_word()), 12, 1, -1);
+    push_random_packet(12, 1);
+    push_random_packet(12, 1);
+    push_random_packet(13, 1);
+    push_random_packet(13, 1);
+    push_fitted(13, 131);
+    wait_input_empty();
+    check_status_quiet();
+    if (ready_mask() != 16'h2900) fail($sformatf("model holds ready peers %04h, expected 2900", ready_mask()));
+    beats_before = beats_taken;
+    run_engine();
+    wait_served(COMBINE_LIMIT + 4 * gap_limit);
+    if (beats_taken - beats_before != 3) fail($sformatf("%0d results, expected 3 (peers 8, 11 and 13)",
+                                                       beats_taken - beats_before));
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Packets that end early or late, and the resync that follows.
+  task automatic test_malformed();
+    estimate_t packet;
+    beat_t beat;
+    logic [31:0] data;
+    int beats_before;
+    cycle_limit = 40000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    write_random_config();
+
+    note("early TLAST");
+    push_packet(random_estimate(20000.0, random_word()), 8, 0, 10);
+    push_fitted(8, 11);
+    push_fitted(9, 12);
+    push_packet(random_estimate(20000.0, random_word()), 9, 1, 0);
+    push_random_packet(9, 1);
+    push_packet(random_estimate(20000.0, random_word()), 10, 1, 62);
+    wait_input_empty();
+    check_status_quiet();
+    check_counters();
+
+    note("missing TLAST, then beats of several peers discarded");
+    push_fitted(11, 13);
+    push_packet(random_estimate(20000.0, random_word()), 10, 0, -1);
+    for (int k = 0; k < 40; k++) begin
+      beat.data = {random_word(), random_word()};
+      beat.user = 5'(random_range(0, 31));
+      if (beat.user[3:0] == 4'd11) beat.user[3:0] = 4'd0;
+      if (k == 5) beat.user = 5'd8;
+      if (k == 6) beat.user = 5'd24;
+      beat.last = (k == 39);
+      est_queue.push_back(beat);
+    end
+    push_fitted(12, 14);
+    wait_input_empty();
+    check_status_quiet();
+    check_counters();
+
+    note("peer and direction taken from the first beat only");
+    packet = random_estimate(20000.0, random_word());
+    for (int k = 0; k < 64; k++) begin
+      beat.data = packet[k];
+      beat.user = (k == 0) ? 5'd13 : 5'(16 + k % 16);
+      beat.last = (k == 63);
+      est_queue.push_back(beat);
+    end
+    push_random_packet(13, 1);
+    wait_input_empty();
+    check_status_quiet();
+
+    note("serving what remains ready");
+    beats_before = beats_taken;
+    run_engine();
+    wait_served(COMBINE_LIMIT + 5 * gap_limit);
+    if (beats_taken - beats_before != 3) fail($sformatf("%0d results, expected 3 (peers 11, 12 and 13)",
+                                                       beats_taken - beats_before));
+    note("a new exchange after malformed packets");
+    push_fitted(8, 15);
+    push_fitted(10, 16);
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    stop_engine();
+    check_counters();
+    check_status_quiet();
+  endtask
+
+  // rst_n alone in mid-traffic, and in every cycle of one register transfer.
+  task automatic test_core_reset();
+    real fractions [5] = '{0.05, 0.3, 0.5, 0.75, 0.97};
+    logic [31:0] data;
+    response_t response;
+    int transfer_cycles;
+    cycle_limit = 60000;
+    start_up();
+    write_short_config();
+    plan_peer_order(6);
+    start_traffic();
+    run_engine();
+
+    for (int n = 0; n < 5; n++) begin
+      ready_mode = (n == 2) ? READY_NEVER : READY_ALWAYS;
+      wait_clk(COMBINE_LIMIT + search_length + random_range(0, search_length));
+      note($sformatf("rst_n falls %0.2f into a core cycle", fractions[n]));
+      pulse_core_reset(fractions[n], random_unit() * 3.0);
+      // an access in the first fabric cycle after rst_n rises
+      reg_read(ADDR_CTRL, EXPECT_ANY, data, response);
+      if (response == RESP_OKAY && data !== 32'h0) fail($sformatf("CTRL reads %08h after reset", data));
+      wait_core_ready();
+      ready_mode = READY_ALWAYS;
+      check_register(ADDR_CTRL);
+      check_register(ADDR_BASE);
+      check_register(ADDR_SLOPE + 12'h004);
+      write_short_config();
+      run_engine();
+      wait_beats(1, 2 * COMBINE_LIMIT + 2 * gap_limit + 2000);
+    end
+
+    note("rst_n in every cycle of one register write");
+    traffic_on = 0;
+    stop_traffic();
+    stop_engine();
+    @(negedge hclk);
+    write_ok(ADDR_OFFSET, 32'h1234);
+    transfer_cycles = last_transfer_cycles;
+    for (int i = 0; i <= transfer_cycles + 1; i++) begin
+      @(negedge hclk);
+      fork
+        reg_write(ADDR_OFFSET + 12'(4 * (i % 32)), 32'h0000_8000 + i, EXPECT_ANY, response);
+        begin
+          wait_hclk(i);
+          #(0.3 + random_unit() * 1.4);
+          rst_n = 1'b0;
+          #(RESET_MIN_NS + random_unit());
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready();
+      check_register(ADDR_OFFSET + 12'(4 * (i % 32)));
+      check_register(ADDR_CTRL);
+    end
+    check_all_registers();
+
+    note("traffic after the sweep");
+    write_short_config();
+    push_fitted(2, 77);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 2 * gap_limit);
+    stop_engine();
+    check_counters();
+  endtask
+
+  // hresetn alone: the engine keeps running, and every cycle of one register transfer.
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    response_t response;
+    int transfer_cycles;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    int g;
+    cycle_limit = 40000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    write_random_config();
+    plan_peer_order(4);
+    start_traffic();
+    run_engine();
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+    gap_check = 1;
+
+    for (int n = 0; n < 3; n++) begin
+      note("hresetn in mid-traffic");
+      wait_hclk(random_range(50, 400));
+      fork
+        reg_read(ADDR_STATUS, EXPECT_ANY, data, response);
+        begin
+          wait_hclk(random_range(0, 3));
+          hresetn = 1'b0;
+          wait_hclk(HRESET_MIN_CYCLES);
+          hresetn = 1'b1;
+        end
+      join
+      // a write and a read in the first cycle after hresetn rises
+      write_ok(ADDR_CTRL, 32'h1);
+      check_register(ADDR_CTRL);
+      wait_beats(1, gap_limit + 100);
+    end
+    gap_check = 0;
+    traffic_on = 0;
+    stop_traffic();
+    stop_engine();
+
+    note("hresetn in every cycle of one register write");
+    @(negedge hclk);
+    write_ok(ADDR_OFFSET, {16'h0, model_offset[0]});
+    transfer_cycles = last_transfer_cycles;
+    for (int i = 0; i <= transfer_cycles + 1; i++) begin
+      g = (3 * i + 1) % 32;
+      old_value = model_offset[g];
+      new_value = old_value ^ 16'h5A5A ^ 16'(i);
+      @(negedge hclk);
+      fork
+        reg_write(ADDR_OFFSET + 12'(4 * g), {16'h0, new_value}, EXPECT_ANY, response);
+        begin
+          wait_hclk(i);
+          hresetn = 1'b0;
+          wait_hclk(HRESET_MIN_CYCLES);
+          hresetn = 1'b1;
+        end
+      join
+      // hresetn rose at this edge: the write below is the first transfer after it
+      write_ok(ADDR_SLOPE + 12'(4 * g), {16'h0, new_value ^ 16'hFFFF});
+      check_register(ADDR_SLOPE + 12'(4 * g));
+      read_ok(ADDR_OFFSET + 12'(4 * g), data);
+      if (data !== {16'h0, old_value} && data !== {16'h0, new_value})
+        fail($sformatf("OFFSET[%0d] reads %08h, neither old %04h nor new %04h", g, data, old_value, new_value));
+      if (response == RESP_OKAY && data !== {16'h0, new_value})
+        fail($sformatf("OFFSET[%0d] write ended OKAY but reads %08h", g, data));
+      model_offset[g] = data[15:0];
+      check_register(ADDR_CTRL);
+    end
+    check_all_registers();
+    read_ok(ADDR_BIST, data);
+    if (data !== 32'h0) fail($sformatf("BIST_RESULT reads %08h after the sweep", data));
+
+    note("traffic after the sweep");
+    push_fitted(1, 1000);
+    push_fitted(14, 20);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Both resets together at their minimum length.
+  task automatic test_reset_both();
+    logic [31:0] data;
+    response_t response;
+    bit core_first;
+    realtime fall_time;
+    cycle_limit = 40000;
+
+    // from power-up, released in an order given by the seed
+    core_first = random_word() % 2 == 0;
+    note($sformatf("power-up, %s released first", core_first ? "rst_n" : "hresetn"));
+    fork
+      begin
+        #(RESET_MIN_NS + (core_first ? 0.1 : 5.0));
+        rst_n = 1'b1;
+      end
+      begin
+        wait_hclk(HRESET_MIN_CYCLES + (core_first ? 3 : 0));
+        hresetn = 1'b1;
+      end
+    join
+    reg_read(ADDR_ID, EXPECT_ANY, data, response);
+    wait_core_ready();
+    read_lanes();
+    check_status_quiet();
+    check_all_registers();
+    check_counters();
+
+    ready_mode = READY_ALWAYS;
+    write_short_config();
+    plan_peer_order(3);
+    start_traffic();
+    run_engine();
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+
+    for (int n = 0; n < 3; n++) begin
+      core_first = (n % 2 == 1);
+      wait_clk(random_range(10, search_length));
+      note($sformatf("both resets in mid-traffic, %s released first", core_first ? "rst_n" : "hresetn"));
+      fork
+        reg_read(ADDR_STATUS, EXPECT_ANY, data, response);
+        begin
+          @(negedge hclk);
+          #(random_unit() * 1.9);
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          @(negedge hclk);
+          hresetn = 1'b0;
+          if (core_first) begin
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+            wait_hclk(HRESET_MIN_CYCLES);
+            hresetn = 1'b1;
+          end else begin
+            wait_hclk(HRESET_MIN_CYCLES);
+            hresetn = 1'b1;
+            #(0.2);
+            if ($realtime < fall_time + RESET_MIN_NS) #(fall_time + RESET_MIN_NS - $realtime);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      while (hresetn !== 1'b1) @(negedge hclk);
+      reg_read(ADDR_CTRL, EXPECT_ANY, data, response);
+      if (response == RESP_OKAY && data !== 32'h0) fail($sformatf("CTRL reads %08h after reset", data));
+      wait_core_ready();
+      check_status_quiet();
+      check_all_registers();
+      write_short_config();
+      run_engine();
+      wait_beats(1, 2 * COMBINE_LIMIT + 2 * gap_limit + 2000);
+    end
+    traffic_on = 0;
+    stop_traffic();
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Long result back-pressure: nothing lost or reordered.
+  task automatic test_backpressure();
+    int beats_before;
+    cycle_limit = 50000;
+    start_up();
+    write_random_config();
+    ready_mode = READY_NEVER;
+
+    note("one exchange on each of five peers, results held back");
+    for (int p = 0; p < 5; p++) push_fitted(p * 2 + 1, 100 * p + 3);
+    run_engine();
+    wait_clk(5000);
+    if (beats_taken != 0) fail("a beat was taken while m_res_tready was low");
+    if (m_res_tvalid !== 1'b1) fail("no result offered after 5000 cycles");
+    ready_mode = READY_ALWAYS;
+    wait_served(COMBINE_LIMIT + 5 * gap_limit);
+    if (beats_taken != 5) fail($sformatf("%0d results for five exchanges", beats_taken));
+    check_rotation(0);
+
+    note("continuous traffic with a random consumer");
+    plan_peer_order(5);
+    start_traffic();
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 70;
+    wait_clk(2 * gap_limit);
+    ready_mode = READY_NEVER;
+    wait_clk(3000);
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 30;
+    wait_clk(gap_limit);
+    traffic_on = 0;
+    stop_traffic();
+    ready_mode = READY_ALWAYS;
+    stop_engine();
+    check_counters();
+  endtask
+
+  // BIST when idle and requested in traffic.
+  int bist_latency = -1;
+
+  task automatic run_bist_idle(input bit measure);
+    logic [31:0] data;
+    response_t response;
+    longint start;
+    bist_window = 1;
+    bist_low_cycles = 0;
+    bist_low_first = -1;
+    defer_writer = 1;
+    start = cycle;
+    reg_write(ADDR_CTRL, 32'h2, EXPECT_ANY, response);
+    if (response == RESP_OKAY) begin
+      bist_model();
+      // status while BIST runs
+      if (measure) begin
+        read_ok(ADDR_STATUS, data);
+        if (data[3] !== 1'b1) fail($sformatf("STATUS reads %08h during BIST", data));
+        read_ok(ADDR_BIST, data);
+        if (data[16] !== 1'b0) fail("BIST_RESULT not cleared when BIST started");
+        write_error(ADDR_CTRL, 32'h0);
+        write_error(ADDR_OFFSET + 12'h008, 32'h1);
+        read_error(ADDR_TABLE + 12'h040);
+      end
+      for (int i = 0; i < 200; i++) begin
+        read_ok(ADDR_BIST, data);
+        if (data[16]) break;
+        wait_clk(20);
+      end
+      if (data[16] !== 1'b1) fail("BIST did not finish");
+      if (data[9:0] !== 10'h0) fail($sformatf("BIST reports failing macros %03h", data[9:0]));
+      if (bist_low_cycles > BIST_LIMIT + 2)
+        fail($sformatf("input held for %0d cycles of BIST, limit %0d", bist_low_cycles, BIST_LIMIT));
+      if (measure) begin
+        bist_latency = int'(bist_low_first - start);
+        $display("FIGURE bist_cycles %0d", bist_low_cycles);
+        note($sformatf("BIST held the input for %0d cycles, from %0d cycles after the write", bist_low_cycles,
+                       bist_latency));
+      end
+    end
+    defer_writer = 0;
+    while (deferred_beats.size() > 0) writer_accept(deferred_beats.pop_front());
+    wait_clk(4);
+    bist_window = 0;
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    response_t response;
+    estimate_t forward;
+    estimate_t reverse;
+    cycle_limit = 60000;
+    start_up();
+    write_random_config();
+    ready_mode = READY_ALWAYS;
+
+    note("peer 3 served so that the pointer moves");
+    push_fitted(3, 33);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 2 * gap_limit);
+    stop_engine();
+
+    note("BIST when idle");
+    run_bist_idle(1);
+    read_ok(ADDR_BIST, data);
+    if (data !== 32'h0001_0000) fail($sformatf("BIST_RESULT reads %08h after BIST", data));
+    for (int t = 0; t < 2; t++) begin
+      for (int a = 0; a < 4; a++) begin
+        read_ok(ADDR_TABLE + 12'(t * 12'h400 + a * 12'h044), data);
+        if (data !== 32'h0) fail($sformatf("table %0d reads %08h after BIST", t, data));
+      end
+    end
+    check_status_quiet();
+
+    note("traffic after BIST: pointer and table count start again");
+    push_fitted(5, 55);
+    push_fitted(2, 22);
+    wait_input_empty();
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    stop_engine();
+    check_table_readback();
+
+    note("BIST requested in traffic");
+    plan_peer_order(4);
+    start_traffic();
+    run_engine();
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+    write_error(ADDR_CTRL, 32'h2);
+    write_error(ADDR_CTRL, 32'h3);
+    check_register(ADDR_CTRL);
+    wait_beats(1, gap_limit + 200);
+
+    note("BIST requested with the input idle and a search in flight");
+    traffic_on = 0;
+    stop_traffic();
+    wait_beats(1, gap_limit + 200);
+    write_error(ADDR_CTRL, 32'h2);
+    write_ok(ADDR_CTRL, 32'h0);
+    write_error(ADDR_CTRL, 32'h2);
+    stop_engine();
+
+    note("BIST requested with a packet in progress");
+    push_random_packet(9, 0);
+    wait_clk(20);
+    write_error(ADDR_CTRL, 32'h2);
+    wait_input_empty();
+    check_counters();
+
+    note("BIST start meeting a first beat");
+    fitted_exchange(444, model_offset, model_slope, 16000.0, random_word(), forward, reverse);
+    for (int d = bist_latency - 3; d <= bist_latency + 1; d++) begin
+      fork
+        run_bist_idle(0);
+        begin
+          wait_clk(d > 0 ? d : 0);
+          push_packet(forward, 14, 0, 63);
+        end
+      join
+      wait_input_empty();
+    end
+    push_packet(reverse, 14, 1, 63);
+    wait_input_empty();
+    check_status_quiet();
+    run_engine();
+    wait_served(COMBINE_LIMIT + 2 * gap_limit);
+    if (beats_taken == 0 || beat_peers[beat_peers.size() - 1] != 14) fail("no result for peer 14 after BIST");
+    stop_engine();
+    check_counters();
+  endtask
+
+  task automatic check_table_readback();
+    logic [31:0] data;
+    int checked;
+    checked = 0;
+    for (int t = 0; t < 2; t++) begin
+      for (int a = 0; a < 128; a++) begin
+        if (!table_known[t][a]) continue;
+        if (a % 8 != 0 && !table_fresh[t][a]) continue;
+        for (int k = 0; k < 2; k++) begin
+          read_ok(ADDR_TABLE + 12'(t * 12'h400 + a * 8 + k * 4), data);
+          if (data !== table_model[t][a][32 * k +: 32]) begin
+            // say whether the word belongs to an exchange whose result has not left
+            for (int r = 0; r < record_count; r++) begin
+              group16_t phi;
+              logic [63:0] word;
+              if (record_peer[r] != a / 8 || record_done[r]) continue;
+              phi = record_phases(r);
+              word = table_word(phi, a % 8);
+              if (word[32 * k +: 32] == data)
+                note($sformatf("the word belongs to the exchange of peer %0d ready at cycle %0d, not yet served",
+                               a / 8, record_ready[r]));
+            end
+            fail($sformatf("table %0d peer %0d word %0d half %0d reads %08h, expected %08h", t, a / 8, a % 8, k,
+                           data, table_model[t][a][32 * k +: 32]));
+          end
+          checked++;
+        end
+      end
+    end
+    note($sformatf("%0d table halves compared", checked));
+  endtask
+
+  // Register map, responses and configuration rules.
+  task automatic test_ahb_access();
+    logic [31:0] data;
+    response_t response;
+    int errors_before_idle;
+    logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h27C, 12'h400, 12'h7FC};
+    logic [11:0] read_only [9] = '{ADDR_ID, ADDR_STATUS, ADDR_PACKETS, ADDR_ERRORS, ADDR_RESULTS, ADDR_BIST,
+                                   12'h800, 12'hC3C, 12'hFFC};
+    cycle_limit = 40000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+
+    note("reset values");
+    check_status_quiet();
+    check_all_registers();
+    check_counters();
+    read_ok(ADDR_BIST, data);
+    if (data !== 32'h0) fail($sformatf("BIST_RESULT reads %08h after reset", data));
+
+    note("reserved bits");
+    write_ok(ADDR_STEP, 32'hFFFF_FFFF);
+    check_register(ADDR_STEP);
+    write_ok(ADDR_OFFSET + 12'h014, 32'hABCD_1234);
+    check_register(ADDR_OFFSET + 12'h014);
+    write_ok(ADDR_SLOPE + 12'h07C, 32'h5555_AAAA);
+    check_register(ADDR_SLOPE + 12'h07C);
+    write_ok(ADDR_BASE, 32'h8765_4321);
+    check_register(ADDR_BASE);
+    write_ok(ADDR_CTRL, 32'hFFFF_FFFD);
+    check_register(ADDR_CTRL);
+    write_ok(ADDR_CTRL, 32'h0);
+
+    note("transfers that are not word transfers");
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      bus_transfer(1, ADDR_BASE, 32'h1111_1111, 3'(size), EXPECT_ERROR, data, response);
+      bus_transfer(0, ADDR_BASE, 32'h0, 3'(size), EXPECT_ERROR, data, response);
+      bus_transfer(1, ADDR_CTRL, 32'h1, 3'(size), EXPECT_ERROR, data, response);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      bus_transfer(1, ADDR_BASE + 12'(offset), 32'h2222_2222, 3'd2, EXPECT_ERROR, data, response);
+      bus_transfer(0, ADDR_CTRL + 12'(offset), 32'h0, 3'd2, EXPECT_ERROR, data, response);
+    end
+
+    note("addresses outside the map and writes to read-only registers");
+    foreach (unmapped[i]) begin
+      write_error(unmapped[i], 32'hFFFF_FFFF);
+      read_error(unmapped[i]);
+    end
+    foreach (read_only[i]) write_error(read_only[i], 32'hFFFF_FFFF);
+    write_error(ADDR_CTRL, 32'h3);
+
+    note("a transfer with hsel low is ignored");
+    @(negedge hclk);
+    s_ahb_hsel = 1'b0;
+    s_ahb_htrans = 2'b10;
+    s_ahb_haddr = ADDR_CTRL;
+    s_ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    s_ahb_htrans = 2'b00;
+    s_ahb_hwdata = 32'h1;
+    repeat (3) begin
+      @(negedge hclk);
+      if (s_ahb_hreadyout !== 1'b1 || s_ahb_hresp !== 1'b0) fail("slave answered a transfer with hsel low");
+    end
+    check_all_registers();
+    read_ok(ADDR_BIST, data);
+    if (data !== 32'h0) fail($sformatf("BIST_RESULT reads %08h after the error cases", data));
+    check_counters();
+
+    note("configuration writes while busy");
+    write_random_config();
+    plan_peer_order(4);
+    start_traffic();
+    run_engine();
+    wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
+    write_error(ADDR_OFFSET + 12'h00C, 32'h1);
+    write_error(ADDR_SLOPE + 12'h010, 32'h2);
+    write_error(ADDR_BASE, 32'h3);
+    write_error(ADDR_STEP, 32'h4);
+    read_error(ADDR_TABLE);
+    read_error(ADDR_TABLE + 12'h7FC);
+    write_error(ADDR_CTRL, 32'h2);
+    wait_beats(2, 2 * gap_limit + 100);
+
+    note("stop with a search in flight");
+    // a search has just started when a beat leaves and STATUS shows a search
+    for (int i = 0; i < 8; i++) begin
+      wait_beats(1, gap_limit + 100);
+      read_ok(ADDR_STATUS, data);
+      if (data[5] && cycle - last_beat_cycle < 200) break;
+    end
+    if (!data[5]) fail("no search seen in STATUS");
+    write_ok(ADDR_CTRL, 32'h0);
+    write_error(ADDR_OFFSET + 12'h004, 32'h0000_7777);
+    read_error(ADDR_TABLE + 12'h008);
+    errors_before_idle = 1;
+    for (int i = 0; i < 400; i++) begin
+      read_ok(ADDR_STATUS, data);
+      reg_write(ADDR_OFFSET + 12'h004, 32'h0000_7777, data[1] ? EXPECT_OKAY : EXPECT_ANY, response);
+      if (response == RESP_OKAY) break;
+      errors_before_idle++;
+    end
+    if (response != RESP_OKAY) fail("configuration writes still refused long after the stop");
+    reg_read(ADDR_TABLE + 12'h008, EXPECT_OKAY, data, response);
+    note($sformatf("%0d configuration writes refused before IDLE", errors_before_idle));
+    traffic_on = 0;
+    stop_traffic();
+    write_ok(ADDR_SLOPE + 12'h004, 32'h0000_1357);
+    while (m_res_tvalid === 1'b1) @(negedge clk);
+    check_status_quiet();
+    check_table_readback();
+    check_counters();
+
+    note("back-to-back transfers");
+    ahb_pipelined_pair();
+
+    note("new configuration in use");
+    push_fitted(6, 606);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 2 * gap_limit);
+    stop_engine();
+    check_counters();
+  endtask
+
+  // A write followed at once by a read of the same register, the read's address in the write's data phase.
+  task automatic ahb_pipelined_pair();
+    logic [31:0] value;
+    logic ready_now;
+    logic response_now;
+    logic [31:0] data_now;
+    int waits;
+    value = random_word();
+    @(negedge hclk);
+    s_ahb_hsel = 1'b1;
+    s_ahb_htrans = 2'b10;
+    s_ahb_haddr = ADDR_BASE;
+    s_ahb_hwrite = 1'b1;
+    s_ahb_hsize = 3'd2;
+    do begin
+      ready_now = s_ahb_hready;
+      @(negedge hclk);
+    end while (ready_now !== 1'b1);
+    last_address_cycle = cycle;
+
+    // write data phase, read address phase
+    s_ahb_hwdata = value;
+    s_ahb_hwrite = 1'b0;
+    waits = 0;
+    do begin
+      ready_now = s_ahb_hreadyout;
+      response_now = s_ahb_hresp;
+      @(negedge hclk);
+      waits++;
+    end while (ready_now !== 1'b1 && waits < 100);
+    if (trace) note($sformatf("pipelined write of %08h ended after %0d wait cycles", value, waits));
+    if (response_now !== 1'b0) fail("pipelined write got ERROR");
+    last_response_cycle = cycle;
+    apply_write(ADDR_BASE, value);
+
+    // read data phase
+    bus_idle();
+    waits = 0;
+    do begin
+      ready_now = s_ahb_hreadyout;
+      response_now = s_ahb_hresp;
+      data_now = s_ahb_hrdata;
+      @(negedge hclk);
+      waits++;
+    end while (ready_now !== 1'b1 && waits < 100);
+    if (response_now !== 1'b0) begin
+      fail("pipelined read got ERROR");
+    end else if (data_now !== value) begin
+      fail($sformatf("pipelined read gives %08h, written %08h", data_now, value));
+      // follow the design from here, so that later checks report faults of their own
+      model_base = data_now;
+    end
+  endtask
+
+  // The stimulus itself is checked here: a fitted exchange must win at its own hypothesis.
+  task automatic expect_result(input int peer, input int h, input int quality);
+    int found;
+    found = 0;
+    for (int i = 0; i < beat_words.size(); i++) begin
+      if (beat_peers[i] != peer) continue;
+      found++;
+      if (int'(beat_words[i][61:52]) != h || int'(beat_words[i][47:32]) != quality)
+        fail($sformatf("peer %0d gives h %0d quality %0d, fitted at h %0d quality %0d", peer, beat_words[i][61:52],
+                       beat_words[i][47:32], h, quality));
+    end
+    if (found != 1) fail($sformatf("%0d results for peer %0d, expected one", found, peer));
+  endtask
+
+  task automatic expect_hypothesis(input int peer, input int h);
+    expect_result(peer, h, 0);
+  endtask
+
+  // Ranges near the top of the window, and ties.
+  task automatic test_window_edge();
+    int last_batch;
+    int outside;
+    group16_t residual;
+    cycle_limit = 50000;
+    start_up();
+    ready_mode = READY_ALWAYS;
+    write_random_config();
+    write_ok(ADDR_BASE, 32'hFFFF_F000);
+    write_ok(ADDR_STEP, 32'h0000_FFFF);
+    last_batch = (search_length / 32 - 1) * lanes;
+    outside = search_length / 32 * lanes > 1024 ? 1024 + (search_length / 32 * lanes - 1024) / 2 : 1026;
+    note($sformatf("%0d lanes, last batch from h %0d, fit outside the window at h %0d", lanes, last_batch, outside));
+
+    push_fitted(0, 1023);
+    push_fitted(1, outside);
+    push_fitted(2, last_batch);
+    push_fitted(3, 0);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 5 * gap_limit);
+    expect_hypothesis(0, 1023);
+    expect_hypothesis(2, last_batch);
+    expect_hypothesis(3, 0);
+    stop_engine();
+
+    note("ties: slope 128 repeats every 512 hypotheses");
+    for (int g = 0; g < 32; g++) write_ok(ADDR_SLOPE + 12'(4 * g), 32'd128);
+    push_fitted(4, 600);
+    push_fitted(5, 1023);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    expect_hypothesis(4, 88);
+    expect_hypothesis(5, 511);
+    stop_engine();
+
+    note("equal costs at every hypothesis, just below and at a quality step");
+    for (int g = 0; g < 32; g++) write_ok(ADDR_SLOPE + 12'(4 * g), 32'd0);
+    for (int g = 0; g < 32; g++) residual[g] = '0;
+    residual[3] = 16'd63;
+    residual[17] = 16'd11;
+    residual[20] = -16'sd2;
+    residual[31] = 16'd1;
+    push_residuals(7, 0, residual);
+    for (int g = 0; g < 32; g++) residual[g] = '0;
+    residual[9] = -16'sd64;
+    push_residuals(8, 0, residual);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    expect_result(7, 0, 0);
+    expect_result(8, 0, 1);
+    stop_engine();
+    check_table_readback();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------
+  // MAIN
+  // ------------------------------------------------------------------------------------------------
+  initial begin : main
+    for (int p = 0; p < 16; p++) live_record[p] = -1;
+    for (int g = 0; g < 32; g++) begin
+      model_offset[g] = '0;
+      model_slope[g] = '0;
+    end
+    for (int t = 0; t < 2; t++) for (int a = 0; a < 128; a++) begin
+      table_known[t][a] = 0;
+      table_fresh[t][a] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 32'h1357_9BDF ^ (seed * 32'h9E37_79B9);
+    for (int i = 0; i < test_name.len(); i++) random_state = random_state * 33 + test_name[i];
+    if (random_state == 0) random_state = 1;
+    $display("RUN %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": selected_test = 0;
+      "fwd_then_rev": selected_test = 1;
+      "few_peers": selected_test = 2;
+      "exchange_order": selected_test = 3;
+      "malformed": selected_test = 4;
+      "core_reset": selected_test = 5;
+      "fabric_reset": selected_test = 6;
+      "reset_both": selected_test = 7;
+      "backpressure": selected_test = 8;
+      "bist": selected_test = 9;
+      "ahb_access": selected_test = 10;
+      "window_edge": selected_test = 11;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Each test runs in a process of its own, which keeps the generated code in pieces of a size that
+  // a C++ compiler handles quickly.
+  initial begin : run_workload
+    wait (selected_test == 0);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin : run_fwd_then_rev
+    wait (selected_test == 1);
+    test_fwd_then_rev();
+    finish_run();
+  end
+
+  initial begin : run_few_peers
+    wait (selected_test == 2);
+    test_few_peers();
+    finish_run();
+  end
+
+  initial begin : run_exchange_order
+    wait (selected_test == 3);
+    test_exchange_order();
+    finish_run();
+  end
+
+  initial begin : run_malformed
+    wait (selected_test == 4);
+    test_malformed();
+    finish_run();
+  end
+
+  initial begin : run_core_reset
+    wait (selected_test == 5);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin : run_fabric_reset
+    wait (selected_test == 6);
+    test_fabric_reset();
+    finish_run();
+  end
+
+  initial begin : run_reset_both
+    wait (selected_test == 7);
+    test_reset_both();
+    finish_run();
+  end
+
+  initial begin : run_backpressure
+    wait (selected_test == 8);
+    test_backpressure();
+    finish_run();
+  end
+
+  initial begin : run_bist
+    wait (selected_test == 9);
+    test_bist();
+    finish_run();
+  end
+
+  initial begin : run_ahb_access
+    wait (selected_test == 10);
+    test_ahb_access();
+    finish_run();
+  end
+
+  initial begin : run_window_edge
+    wait (selected_test == 11);
+    test_window_edge();
+    finish_run();
+  end
+
+endmodule
