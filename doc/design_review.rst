@@ -150,8 +150,11 @@ runs are ``+test=NAME`` runs of the top-level testbench.
        write had just changed, since writes needed only a stop.
      - medium
      - Configuration writes and table reads need ``IDLE``, with no combine,
-       search or result calculation in flight, else ERROR.
-     - ``ahb_access``
+       search or result calculation in flight, else ERROR. The bench then
+       showed a peer combined before a stop waiting for ``RUN`` while
+       ``IDLE`` rose, so searches no longer wait for ``RUN`` and a combined
+       peer keeps ``IDLE`` low.
+     - ``ahb_access``, ``few_peers``
    * - S5
      - With one peer streaming back to back, or four peers in turn at full
        rate, each combine was abandoned by the peer's next packet and no

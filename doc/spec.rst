@@ -147,9 +147,11 @@ The AHB-Lite slave runs on ``hclk``. The registers live on ``clk`` and are
 reached by a four-phase request and acknowledge through two-stage
 synchronisers. Writes to ``BASE``, ``STEP``, ``OFFSET`` and ``SLOPE`` and reads of
 the phase tables need ``IDLE`` (stopped, with no combine, search or result
-calculation in flight) and get ERROR otherwise. A stop alone is not enough,
-because a search still finishing after the stop reads those registers. A BIST
-start needs ``DRAINED``.
+calculation in flight, and no combined peer waiting for its search) and get
+ERROR otherwise. A stop alone is not enough, because a search still finishing
+after the stop reads those registers. Searches do not wait for ``RUN``, so a
+peer combined before a stop is searched with the settings of its combine. A
+BIST start needs ``DRAINED``.
 
 Units and size
 --------------
