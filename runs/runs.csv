@@ -1,0 +1,5 @@
+run,commit,stage,lanes,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_area_um2,ir_drop_pct,record
+synth-16,pre-6a67b8a,synthesis,16,27084,-37.2,,,,,,,sizing.rst
+synth-20,pre-6a67b8a,synthesis,20,29984,-32.8,,,,,,,sizing.rst
+synth-20-mul2,6a67b8a,synthesis,20,30834,-41.7,,,,,,,sizing.rst
+place-1,1fe2408,placement,20,32723,27.2,0.0,-10.9,,,20212,2.03,place-1.rst
