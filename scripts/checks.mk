@@ -1,0 +1,161 @@
+# PROJECT CHECKS
+
+# make checks runs the project's own checks on one layout, the final one
+# unless LAYOUT_DB names another. Each check prints one PASS or FAIL line
+# with its figure, and a missing input is a FAIL.
+LAYOUT_DB ?= build/pnr/final.odb
+LAYOUT_DEF ?= $(LAYOUT_DB:.odb=.def)
+LAYOUT_NETLIST ?= $(LAYOUT_DB:.odb=.v)
+SCAN_CHAINS ?= $(dir $(LAYOUT_DB))scan_chains.tsv
+SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+CHECKS_DIR := build/checks
+CHECKS_RUN ?= $(CHECKS_DIR)/run
+CHECKS := scan reset-x slvt clock-tree floorplan
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+MACRO_MODELS = $(MACROS:%=models/%.v)
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+    $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# $(call verdict,NAME,LOG,STATUS) repeats the check's own verdict line. A run
+# that ends badly after a PASS, or with no verdict at all, fails.
+define verdict
+line=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -1); \
+case "$(3):$${line%% *}" in \
+    0:PASS) echo "$$line" ;; \
+    *:FAIL) echo "$$line"; exit 1 ;; \
+    *:PASS) grep -m 8 -E '^(ERROR|FATAL|Error)' $(2); \
+        echo "FAIL $(1): the run ended with status $(3) after its own pass (see $(2))"; exit 1 ;; \
+    *) tail -5 $(2); echo "FAIL $(1): no verdict, status $(3) (see $(2))"; exit 1 ;; \
+esac
+endef
+
+.PHONY: checks checks-bad $(CHECKS:%=checks-%)
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory checks-$$check || failed=$$((failed + 1)); \
+	    echo "    $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "Project checks: $$failed of $(words $(CHECKS)) failed"; exit 1; fi; \
+	echo "Project checks: all $(words $(CHECKS)) passed"
+
+# SCAN SHIFT
+
+# Every chain of the layout netlist shifts a random pattern in shift mode,
+# with the kit's cell models and no delays.
+checks-scan:
+	@mkdir -p $(CHECKS_RUN)/scan
+	@tclsh scripts/checks/scan_prepare.tcl $(SCAN_CHAINS) $(LAYOUT_NETLIST) $(CHECKS_RUN)/scan \
+	    > $(CHECKS_RUN)/scan/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    $(SIM) --top scan_shift_tb +nospecify $$(cat $(CHECKS_RUN)/scan/plusargs) \
+	        $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_RUN)/scan/netlist.v scripts/checks/scan_shift_tb.sv \
+	        >> $(CHECKS_RUN)/scan/run.log 2>&1; \
+	    status=$$?; \
+	fi; \
+	$(call verdict,scan,$(CHECKS_RUN)/scan/run.log,$$status)
+
+# CONTROL OUTPUTS AFTER RESET
+
+RESET_X_LIST ?= $(RTL_LIST)
+
+checks-reset-x:
+	@mkdir -p $(CHECKS_RUN)/reset-x
+	@$(SIM) --top reset_known_tb -f $(RESET_X_LIST) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+	    scripts/checks/reset_known_tb.sv > $(CHECKS_RUN)/reset-x/run.log 2>&1; \
+	status=$$?; \
+	$(call verdict,reset-x,$(CHECKS_RUN)/reset-x/run.log,$$status)
+
+# SLVT SHARE
+
+checks-slvt:
+	@mkdir -p $(CHECKS_RUN)/slvt
+	@LAYOUT_DB=$(LAYOUT_DB) $(PNR) scripts/checks/slvt_share.tcl > $(CHECKS_RUN)/slvt/run.log 2>&1; \
+	status=$$?; \
+	$(call verdict,slvt,$(CHECKS_RUN)/slvt/run.log,$$status)
+
+# CLOCK SKEW AND INSERTION DELAY
+
+# One timing session a corner, each with its own libraries.
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_ENV = LAYOUT_DEF=$(LAYOUT_DEF) CLOCK_SDC=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) \
+    SLOW_LIBS='$(SLOW_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_VIEWS)'
+
+checks-clock-tree: $(MACRO_VIEWS)
+	@rm -rf $(CHECKS_RUN)/clock-tree
+	@mkdir -p $(CHECKS_RUN)/clock-tree
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    $(CLOCK_ENV) CORNER=$$corner CLOCK_RESULT=$(CHECKS_RUN)/clock-tree/$$corner.tsv \
+	        $(OPENROAD) scripts/checks/clock_tree.tcl > $(CHECKS_RUN)/clock-tree/$$corner.log 2>&1 \
+	        || { status=$$?; cp $(CHECKS_RUN)/clock-tree/$$corner.log $(CHECKS_RUN)/clock-tree/run.log; break; }; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    tclsh scripts/checks/clock_verdict.tcl $(CHECKS_RUN)/clock-tree $(CLOCK_CORNERS) \
+	        > $(CHECKS_RUN)/clock-tree/run.log 2>&1; \
+	    status=$$?; \
+	fi; \
+	$(call verdict,clock-tree,$(CHECKS_RUN)/clock-tree/run.log,$$status)
+
+# FLOORPLAN ON THE FINAL LAYOUT
+
+# The placed design's floorplan check, run again on this layout. It prints
+# findings of its own, so its last lines become the verdict here.
+checks-floorplan:
+	@mkdir -p $(CHECKS_RUN)/floorplan
+	@log=$(CHECKS_RUN)/floorplan/run.log; \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CASE=scripts/checks/without_fill.tcl \
+	    $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
+	status=$$?; \
+	figure=$$(grep -E '^utilisation' $$log | tail -1); \
+	if [ $$status -eq 0 ] && grep -q '^Floorplan check passed' $$log; then \
+	    echo "PASS floorplan: $$figure" >> $$log; \
+	elif grep -q '^Floorplan check failed' $$log; then \
+	    grep -E '^FAIL' $$log | head -20; \
+	    echo "FAIL floorplan: $$(grep '^Floorplan check failed' $$log | cut -d: -f2 | sed "s/^ //"), $$figure" >> $$log; \
+	fi; \
+	$(call verdict,floorplan,$(CHECKS_RUN)/floorplan/run.log,$$status)
+
+# BAD INPUTS
+
+# Each check runs once on a bad input from tests/cases and must end in its own
+# FAIL line for the fault planted there, not in a crash or a pass.
+BAD_RUN := $(CHECKS_DIR)/bad
+
+# $(call expect_fail,NAME,TEXT) passes when the bad run's verdict is a FAIL
+# line that contains TEXT.
+define expect_fail
+grep -E '^FAIL $(1):' $(BAD_RUN)/$(1).out | tail -1 | grep -qF "$(2)" \
+    || { echo "bad input for $(1) was not caught"; cat $(BAD_RUN)/$(1).out; exit 1; }; \
+echo "caught: $$(grep -E '^FAIL $(1):' $(BAD_RUN)/$(1).out | tail -1)"
+endef
+
+checks-bad: $(MACRO_VIEWS)
+	@rm -rf $(BAD_RUN)
+	@mkdir -p $(BAD_RUN)/rtl
+
+	@tclsh tests/cases/scan_broken_chain.tcl $(SCAN_CHAINS) $(LAYOUT_NETLIST) $(BAD_RUN)/broken_chain.v
+	@! $(MAKE) --no-print-directory checks-scan CHECKS_RUN=$(BAD_RUN) LAYOUT_NETLIST=$(BAD_RUN)/broken_chain.v \
+	    > $(BAD_RUN)/scan.out 2>&1
+	@$(call expect_fail,scan,1 of 8 chains broken)
+
+	@sed -f tests/cases/reset_x_bus_state.sed rtl/cpr_ahb_slave.sv > $(BAD_RUN)/rtl/cpr_ahb_slave.sv
+	@sed 's|^rtl/cpr_ahb_slave.sv$$|$(BAD_RUN)/rtl/cpr_ahb_slave.sv|' $(RTL_LIST) > $(BAD_RUN)/rtl/files.f
+	@grep -q '^$(BAD_RUN)/rtl/cpr_ahb_slave.sv$$' $(BAD_RUN)/rtl/files.f
+	@! $(MAKE) --no-print-directory checks-reset-x CHECKS_RUN=$(BAD_RUN) RESET_X_LIST=$(BAD_RUN)/rtl/files.f \
+	    > $(BAD_RUN)/reset-x.out 2>&1
+	@$(call expect_fail,reset-x,samples after reset hold an unknown control output)
+
+	@! $(MAKE) --no-print-directory checks-slvt CHECKS_RUN=$(BAD_RUN) LAYOUT_CASE=tests/cases/slvt_swap.tcl \
+	    > $(BAD_RUN)/slvt.out 2>&1
+	@$(call expect_fail,slvt,limit 32%)
+
+	@! $(MAKE) --no-print-directory checks-clock-tree CHECKS_RUN=$(BAD_RUN) CLOCK_CORNERS=fast \
+	    LAYOUT_CASE=tests/cases/clock_late_sink.tcl > $(BAD_RUN)/clock-tree.out 2>&1
+	@sink=$$(grep -h '^late sink: ' $(BAD_RUN)/clock-tree/fast.log | cut -d' ' -f3); \
+	    test -n "$$sink" || { echo "the late sink was not planted"; exit 1; }; \
+	    $(call expect_fail,clock-tree,latest $$sink)
+	@echo "Every check failed on its bad input"
