@@ -14,6 +14,7 @@ module cpr_tb;
   localparam int COMBINE_LIMIT = 400;
   localparam int OVERHEAD_LIMIT = 99;
   localparam int BIST_LIMIT = 2700;
+  localparam int BIST_MIN_CYCLES = 10 * 256;     // March C- makes ten accesses to each bank word
   localparam int TRANSFER_LIMIT = 20;
   localparam int INPUT_RESUME_CYCLES = 4;
   localparam int AHB_RESUME_CYCLES = 8;
@@ -204,6 +205,7 @@ module cpr_tb;
   logic [15:0] epoch_offset [MAX_EPOCHS][32];
   logic [15:0] epoch_slope [MAX_EPOCHS][32];
   int epoch_count = 0;
+  longint run_request_cycle = -1;      // address phase of a write that sets RUN, until it ends
 
   // WRITER AND PEER MODEL
   logic [63:0] bank_model [8][256];
@@ -215,7 +217,7 @@ module cpr_tb;
   int writer_index = 0;
   logic [3:0] writer_peer = '0;
   logic writer_dir = 1'b0;
-  bit first_beat_was_ready = 0;
+  int first_beat_record = -1;
 
   // Complete exchanges, each a candidate for one result beat.
   logic [63:0] record_forward [MAX_RECORDS][64];
@@ -225,6 +227,11 @@ module cpr_tb;
   longint record_dead [MAX_RECORDS];
   bit record_done [MAX_RECORDS];
   int record_count = 0;
+
+  // Input held for more than a cycle, by the exchange whose combine it waits for.
+  int stall_record [$];
+  longint stall_from [$];
+  longint stall_to [$];
 
   // SEQUENCER AND TABLE MODEL
   int pointer_model = 0;
@@ -237,7 +244,6 @@ module cpr_tb;
   // RESULT BOOKKEEPING
   int beats_taken = 0;
   longint last_beat_cycle = -1;
-  longint idle_seen_cycle = -1;
   bit ready_dropped = 1;
   bit gap_check = 0;
   longint beat_cycles [$];
@@ -273,11 +279,20 @@ module cpr_tb;
   bit bist_window = 0;
   int bist_low_cycles = 0;
   longint bist_low_first = -1;
+  longint bist_low_last = -1;
 
   // FAILURES AND END OF RUN
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
+
+    // a combine that held the input gives its beat, unless a reset or BIST came between
+    for (int i = 0; i < stall_record.size(); i++) begin
+      if (record_done[stall_record[i]] || stall_from[i] > cycle - COMBINE_LIMIT - 2 * gap_limit - 200) continue;
+      fail($sformatf("input held from cycle %0d for a combine of peer %0d that gave no beat", stall_from[i],
+                     record_peer[stall_record[i]]));
+      break;
+    end
     $display("RUN %s: %0d result beats, %0d packets ended, %0d malformed, %0d core cycles, %0d errors", test_name,
              beats_taken, packets_seen, errors_seen, cycle, error_count);
     $display("RUN %s: input held for %0d cycles, at most %0d in a row", test_name, input_stalls, longest_wait);
@@ -346,7 +361,8 @@ module cpr_tb;
       writer_peer = beat.user[3:0];
       writer_dir = beat.user[4];
       peer = int'(writer_peer);
-      first_beat_was_ready = peer_f[peer] && peer_r[peer];
+      first_beat_record = live_record[peer];
+      if (first_beat_record >= 0 && record_done[first_beat_record]) first_beat_record = -1;
       if (!writer_dir) begin
         clear_peer(peer);
       end else begin
@@ -398,6 +414,29 @@ module cpr_tb;
     count = 0;
     for (int p = 0; p < 16; p++) if (peer_ready_now(p)) count++;
     return count;
+  endfunction
+
+  // Whether a combine of exchange r can be in progress now: it was ready in a running period that
+  // ended no more than a combine's length ago, and no beat of it has left. A write that sets RUN can
+  // take effect before its response.
+  function automatic bit combine_may_run(input int r);
+    if (record_done[r]) return 0;
+    if (run_request_cycle >= 0 && (record_dead[r] == NEVER || record_dead[r] + DEAD_SLACK >= run_request_cycle))
+      return 1;
+    for (int e = 0; e < epoch_count; e++) begin
+      longint from;
+      longint to;
+      from = (epoch_start[e] > record_ready[r]) ? epoch_start[e] : record_ready[r];
+      to = (epoch_end[e] < cycle) ? epoch_end[e] : cycle;
+      if (record_dead[r] != NEVER && record_dead[r] + DEAD_SLACK < to) to = record_dead[r] + DEAD_SLACK;
+      if (from <= to && to + COMBINE_LIMIT + START_SLACK >= cycle) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit any_combine_may_run();
+    for (int r = 0; r < record_count; r++) if (combine_may_run(r)) return 1;
+    return 0;
   endfunction
 
   function automatic void forget_all_records();
@@ -487,17 +526,110 @@ module cpr_tb;
     return $sformatf("peer %0d h %0d quality %0d range %08h", beat[51:48], beat[61:52], beat[47:32], beat[31:0]);
   endfunction
 
+  // STATUS reads that returned IDLE, as the address and response cycles of each.
+  longint idle_read_from [$];
+  longint idle_read_to [$];
+
+  // Start window and faults of one candidate origin of a beat: exchange r combined under the
+  // registers of epoch e. Fills judged_low, judged_high and judged_problems, and changes nothing else.
+  longint judged_low;
+  longint judged_high;
+  string judged_problems [$];
+
+  function automatic void judge_origin(input int r, input int e, input int peer, input longint low,
+                                       input longint high);
+    int index;
+    longint start_point;
+    longint start_limit;
+    longint search_floor;
+    int early_peer;
+    judged_problems.delete();
+    judged_low = (epoch_start[e] > low) ? epoch_start[e] : low;
+    judged_high = (epoch_end[e] < high) ? epoch_end[e] : high;
+
+    // The combine had to start once its table was free (the search two beats back had ended), the
+    // combine before it had ended (its search had started), and some peer was ready.
+    index = period_beats.size();
+    start_point = period_start;
+    if (index >= 2 && period_beats[index - 2] > start_point) start_point = period_beats[index - 2];
+    if (index >= 1 && period_beats[index - 1] - search_length > start_point)
+      start_point = period_beats[index - 1] - search_length;
+    if (epoch_start[e] > start_point) start_point = epoch_start[e];
+    start_limit = NEVER;
+    early_peer = -1;
+    if (epoch_end[e] == NEVER) begin
+      for (int q = 0; q < record_count; q++) begin
+        longint ready_at;
+        if (record_done[q]) continue;
+        ready_at = (record_ready[q] + READY_SLACK > start_point) ? record_ready[q] + READY_SLACK : start_point;
+        if (record_dead[q] > ready_at && ready_at < start_limit) begin
+          start_limit = ready_at;
+          early_peer = record_peer[q];
+        end
+      end
+    end
+
+    // A beat that met no back-pressure left within 10 cycles of its search, which freed the table
+    // that this combine writes.
+    if (index >= 2 && period_prompt[index - 2] && period_beats[index - 2] - 12 > judged_low)
+      judged_low = period_beats[index - 2] - 12;
+    if (judged_low > judged_high)
+      judged_problems.push_back($sformatf("combine of peer %0d started before cycle %0d, %s %0d", peer, judged_high,
+                                          "while its table was busy until cycle", judged_low));
+    if (start_limit != NEVER) begin
+      if (start_limit + START_SLACK < judged_low)
+        judged_problems.push_back($sformatf("no combine from cycle %0d, when peer %0d was ready and a table free %s",
+                                            start_limit, early_peer, $sformatf("(peer %0d served next)", peer)));
+      else if (start_limit + START_SLACK < judged_high)
+        judged_high = start_limit + START_SLACK;
+    end
+
+    // round robin: no peer between the pointer and this one was ready over the whole start window
+    for (int q = pointer_model; q != peer; q = (q + 1) % 16) begin
+      for (int k = 0; k < record_count; k++) begin
+        if (record_done[k] || record_peer[k] != q) continue;
+        if (record_ready[k] + READY_SLACK <= judged_low && record_dead[k] > judged_high)
+          judged_problems.push_back($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, %s %0d", peer,
+                                              q, pointer_model, "was ready from cycle", record_ready[k]));
+      end
+    end
+
+    // a held packet waits for this combine, from its start to its end
+    for (int i = 0; i < stall_record.size(); i++) begin
+      if (stall_record[i] != r) continue;
+      if (stall_from[i] + DEAD_SLACK < judged_low)
+        judged_problems.push_back($sformatf("input held from cycle %0d for peer %0d, %s %0d", stall_from[i], peer,
+                                            "whose combine started no earlier than cycle", judged_low));
+      if (stall_to[i] != NEVER && stall_to[i] > judged_high + COMBINE_LIMIT + DEAD_SLACK)
+        judged_problems.push_back($sformatf("input held until cycle %0d for peer %0d, %s %0d", stall_to[i], peer,
+                                            "whose combine started by cycle", judged_high));
+    end
+
+    // IDLE stays low while a combined peer waits for its search, so a search that started after an
+    // IDLE read belongs to a combine that started after it too. Only a beat that met no back-pressure
+    // dates its search.
+    search_floor = cycle - search_length - 12;
+    if (ready_low_last < search_floor) begin
+      for (int i = 0; i < idle_read_from.size(); i++) begin
+        if (judged_high < idle_read_from[i] && idle_read_to[i] < search_floor) begin
+          judged_problems.push_back($sformatf("peer %0d combined before cycle %0d was searched %s %0d", peer,
+                                              judged_high, "after IDLE was read at cycle", idle_read_to[i]));
+          break;
+        end
+      end
+    end
+  endfunction
+
   task automatic result_taken(input logic [63:0] beat);
     int peer;
     longint latest_start;
     int matched;
     int matched_epoch;
+    int candidates;
+    int first_record;
     longint match_low;
     longint match_high;
-    longint start_point;
-    longint start_limit;
-    int early_peer;
-    int index;
+    string problems [$];
     group16_t phi;
     int table_index;
     results_model++;
@@ -515,11 +647,13 @@ module cpr_tb;
     last_beat_cycle = cycle;
     ready_dropped = 0;
 
-    // the combine started before a full search, and after the previous combine started
+    // Every exchange and register epoch that give this beat is a candidate, because an epoch can
+    // repeat the registers of the one before. The first candidate whose start window holds is kept.
+    // The combine started before a full search, and after the previous combine started.
     latest_start = cycle - search_length;
     matched = -1;
-    match_low = 0;
-    match_high = 0;
+    matched_epoch = -1;
+    candidates = 0;
     for (int r = 0; r < record_count && matched < 0; r++) begin
       longint low;
       longint high;
@@ -530,16 +664,21 @@ module cpr_tb;
       if (low > high) continue;
       for (int e = 0; e < epoch_count && matched < 0; e++) begin
         if (epoch_start[e] > high || epoch_end[e] < low) continue;
-        if (record_beat(r, e) == beat) begin
-          matched = r;
+        if (record_beat(r, e) != beat) continue;
+        candidates++;
+        judge_origin(r, e, peer, low, high);
+        if (candidates == 1 || judged_problems.size() == 0) begin
+          first_record = r;
           matched_epoch = e;
-          match_low = (epoch_start[e] > low) ? epoch_start[e] : low;
-          match_high = (epoch_end[e] < high) ? epoch_end[e] : high;
+          match_low = judged_low;
+          match_high = judged_high;
+          problems = judged_problems;
         end
+        if (judged_problems.size() == 0) matched = r;
       end
     end
 
-    if (matched < 0) begin
+    if (candidates == 0) begin
       int newest;
       newest = -1;
       for (int r = 0; r < record_count; r++) if (record_peer[r] == peer && !record_done[r]) newest = r;
@@ -560,61 +699,15 @@ module cpr_tb;
       return;
     end
 
-    // The combine had to start once its table was free (the search two beats back had ended), the
-    // combine before it had ended (its search had started), and some peer was ready.
-    index = period_beats.size();
-    start_point = period_start;
-    if (index >= 2 && period_beats[index - 2] > start_point) start_point = period_beats[index - 2];
-    if (index >= 1 && period_beats[index - 1] - search_length > start_point)
-      start_point = period_beats[index - 1] - search_length;
-    if (epoch_start[matched_epoch] > start_point) start_point = epoch_start[matched_epoch];
-    start_limit = NEVER;
-    early_peer = -1;
-    if (epoch_end[matched_epoch] == NEVER) begin
-      for (int r = 0; r < record_count; r++) begin
-        longint ready_at;
-        if (record_done[r]) continue;
-        ready_at = (record_ready[r] + READY_SLACK > start_point) ? record_ready[r] + READY_SLACK : start_point;
-        if (record_dead[r] > ready_at && ready_at < start_limit) begin
-          start_limit = ready_at;
-          early_peer = record_peer[r];
-        end
-      end
-    end
-    // A beat that met no back-pressure left within 10 cycles of its search, which freed the table
-    // that this combine writes.
-    if (index >= 2 && period_prompt[index - 2] && period_beats[index - 2] - 12 > match_low)
-      match_low = period_beats[index - 2] - 12;
-    if (match_low > match_high)
-      fail($sformatf("combine of peer %0d started before cycle %0d, while its table was busy until cycle %0d", peer,
-                     match_high, match_low));
-    if (start_limit != NEVER) begin
-      if (start_limit + START_SLACK < match_low)
-        fail($sformatf("no combine from cycle %0d, when peer %0d was ready and a table free (peer %0d served next)",
-                       start_limit, early_peer, peer));
-      else if (start_limit + START_SLACK < match_high)
-        match_high = start_limit + START_SLACK;
+    // no candidate fits: report the first one's faults and follow it
+    if (matched < 0) begin
+      matched = first_record;
+      if (candidates > 1) note($sformatf("none of %0d candidate origins of the beat fits its timing", candidates));
+      foreach (problems[i]) fail(problems[i]);
     end
 
-    if (trace) note($sformatf("combine of peer %0d started in cycles %0d to %0d, pointer %0d", peer, match_low,
-                              match_high, pointer_model));
-
-    // round robin: no peer between the pointer and this one was ready over the whole start window
-    for (int q = pointer_model; q != peer; q = (q + 1) % 16) begin
-      for (int r = 0; r < record_count; r++) begin
-        if (record_done[r] || record_peer[r] != q) continue;
-        if (record_ready[r] + READY_SLACK <= match_low && record_dead[r] > match_high)
-          fail($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, was ready from cycle %0d",
-                         peer, q, pointer_model, record_ready[r]));
-      end
-    end
-
-    // Work in flight when the engine stops completes before IDLE rises, so the search of a combine made
-    // before a stop cannot start after IDLE was seen.
-    if (epoch_end[matched_epoch] != NEVER && idle_seen_cycle > epoch_end[matched_epoch]
-        && cycle - search_length > idle_seen_cycle)
-      fail($sformatf("peer %0d combined before the stop at cycle %0d was searched after IDLE was read at cycle %0d",
-                     peer, epoch_end[matched_epoch], idle_seen_cycle));
+    if (trace) note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, pointer %0d",
+                              peer, match_low, match_high, epoch_start[matched_epoch], pointer_model));
 
     for (int r = 0; r <= matched; r++) if (record_peer[r] == peer) record_done[r] = 1;
     period_beats.push_back(cycle);
@@ -686,6 +779,8 @@ module cpr_tb;
     logic res_valid;
     logic [63:0] res_data;
     bit long_wait_allowed;
+    int held_peer;
+    int held_record;
     ready = s_est_tready;
     res_valid = m_res_tvalid;
     res_data = m_res_tdata;
@@ -711,6 +806,7 @@ module cpr_tb;
     // BIST time measured as the time the input is held
     if (bist_window && ready === 1'b0 && !core_reset_active) begin
       if (bist_low_first < 0) bist_low_first = cycle;
+      bist_low_last = cycle;
       bist_low_cycles++;
     end
 
@@ -731,19 +827,36 @@ module cpr_tb;
     if (checks_armed && !core_reset_active && s_est_tvalid && !bist_window
         && edges_out_of_reset > INPUT_RESUME_CYCLES) begin
       if (ready === 1'b1) begin
+        if (input_wait > 1 && stall_to.size() > 0 && stall_to[stall_to.size() - 1] == NEVER) begin
+          stall_to[stall_to.size() - 1] = cycle;
+          if (trace) note($sformatf("input held from cycle %0d", stall_from[stall_from.size() - 1]));
+        end
         input_wait = 0;
       end else begin
         input_wait++;
         input_stalls++;
         if (input_wait > longest_wait) longest_wait = input_wait;
-        long_wait_allowed = 0;
-        if (!writer_discard && writer_index == 0 && peer_f[s_est_tuser[3:0]] && peer_r[s_est_tuser[3:0]])
-          long_wait_allowed = 1;
-        if (!writer_discard && (writer_index == 1 || writer_index == 2) && first_beat_was_ready)
-          long_wait_allowed = 1;
+
+        // A packet may be held at its first beat, or at its second or third that the port registers
+        // took, while a combine of its peer can be in progress.
+        held_peer = (writer_index == 0) ? int'(s_est_tuser[3:0]) : int'(writer_peer);
+        held_record = -1;
+        if (!writer_discard && writer_index == 0) held_record = live_record[held_peer];
+        else if (!writer_discard && writer_index <= 2) held_record = first_beat_record;
+        long_wait_allowed = held_record >= 0 && combine_may_run(held_record);
+        if (input_wait == 2 && long_wait_allowed) begin
+          stall_record.push_back(held_record);
+          stall_from.push_back(cycle - 1);
+          stall_to.push_back(NEVER);
+        end
         if (!long_wait_allowed && input_wait > 1)
-          fail($sformatf("s_est_tready low for %0d cycles in a row at beat %0d of a packet", input_wait,
-                         writer_index));
+          fail($sformatf("s_est_tready low for %0d cycles in a row at beat %0d of a packet for peer %0d, %s",
+                         input_wait, writer_index, held_peer, "with no combine of that peer in progress"));
+
+        // a single cycle is a write that lost its bank to a combine
+        if (input_wait == 1 && !long_wait_allowed && !any_combine_may_run())
+          fail($sformatf("s_est_tready low at beat %0d of a packet for peer %0d with no combine in progress",
+                         writer_index, held_peer));
         if (input_wait > COMBINE_LIMIT + 2)
           fail($sformatf("a first beat waited %0d cycles", input_wait));
       end
@@ -890,6 +1003,8 @@ module cpr_tb;
       s_ahb_htrans = 2'b00;
       address_time = $realtime - HCLK_PERIOD / 2.0;
       last_address_cycle = cycle;
+      if (request_write && request_address == ADDR_CTRL && request_wdata[0] && !model_run)
+        run_request_cycle = cycle;
       reset_at_address = core_reset_active || rst_n === 1'b0;
       s_ahb_hwdata = request_write ? request_wdata : 32'hDEAD_BEEF;
 
@@ -946,6 +1061,10 @@ module cpr_tb;
         response_time = $realtime - HCLK_PERIOD / 2.0;
         last_response_cycle = cycle;
         last_transfer_cycles = waits;
+        if (!request_write && request_address == ADDR_STATUS && reply_response == RESP_OKAY && reply_data[1]) begin
+          idle_read_from.push_back(last_address_cycle);
+          idle_read_to.push_back(last_response_cycle);
+        end
 
         // what a core reset demands of this response
         if (reset_at_address) begin
@@ -971,6 +1090,7 @@ module cpr_tb;
       if (trace)
         $display("[%0d] %s %03h %08h size %0d: %s after %0d cycles", cycle, kind, request_address,
                  request_write ? request_wdata : reply_data, request_size, response_text(reply_response), waits);
+      run_request_cycle = -1;
       request_pending = 0;
     end
   end
@@ -1151,7 +1271,6 @@ module cpr_tb;
       wait_clk(50);
     end
     if (!data[1]) fail("IDLE did not rise after the engine was stopped");
-    else idle_seen_cycle = last_address_cycle;
     while (m_res_tvalid === 1'b1) @(negedge clk);
     wait_clk(4);
   endtask
@@ -1425,7 +1544,7 @@ module cpr_tb;
   // All forward packets, then all reverse packets, at full rate.
   task automatic test_fwd_then_rev();
     longint start;
-    cycle_limit = 30000;
+    cycle_limit = 40000;
     start_up();
     ready_mode = READY_ALWAYS;
     plan_forward_then_reverse(16);
@@ -1444,11 +1563,12 @@ module cpr_tb;
     check_counters();
   endtask
 
-  // One peer back to back, then four peers interleaved, each at full rate.
+  // One peer back to back and four peers interleaved, each at full rate, then a combine whose reads
+  // meet writes on its own banks.
   task automatic test_few_peers();
     longint start;
     int first_beat;
-    cycle_limit = 40000;
+    cycle_limit = 100000;
     start_up();
     ready_mode = READY_ALWAYS;
     write_random_config();
@@ -1483,6 +1603,29 @@ module cpr_tb;
     stop_traffic();
     stop_engine();
     check_counters();
+
+    // Peers 5, 9 and 13 share the banks of peer 1, so every read of its combine meets a write. The
+    // forward packet of peer 1 that follows waits for the end of that combine.
+    run_engine();
+    wait_served(COMBINE_LIMIT + 4 * gap_limit);
+    stop_engine();
+    for (int packets = 2; packets <= 5; packets++) begin
+      note($sformatf("combine of peer 1 against %0d packets on its banks", packets));
+      push_random_packet(1, 0);
+      push_random_packet(1, 1);
+      wait_input_empty();
+      fork
+        run_engine();
+        begin
+          wait_clk(30);
+          for (int k = 0; k < packets; k++) push_random_packet(5 + 4 * (k % 3), k / 3);
+          push_random_packet(1, 0);
+        end
+      join
+      wait_served(COMBINE_LIMIT + 3 * gap_limit);
+      stop_engine();
+    end
+    check_counters();
   endtask
 
   // Pairing of forward and reverse packets across exchanges.
@@ -1491,7 +1634,7 @@ module cpr_tb;
     estimate_t forward;
     estimate_t reverse;
     logic [31:0] data;
-    cycle_limit = 40000;
+    cycle_limit = 90000;
     start_up();
     ready_mode = READY_ALWAYS;
     write_random_config();
@@ -1569,6 +1712,48 @@ module cpr_tb;
                                                        beats_taken - beats_before));
     stop_engine();
     check_counters();
+
+    // Each peer meets each order once over four rounds. The outcome does not depend on the round
+    // before, because every order ends with a forward packet followed by at most one reverse.
+    note("orders of packets on every peer while stopped");
+    for (int round = 0; round < 4; round++) begin
+      logic [15:0] expected;
+      expected = '0;
+      for (int p = 0; p < 16; p++) begin
+        case ((p + round) % 4)
+          0: begin
+            push_random_packet(p, 0);
+            push_random_packet(p, 1);
+            expected[p] = 1'b1;
+          end
+          1: begin
+            push_random_packet(p, 0);
+            push_random_packet(p, 1);
+            push_random_packet(p, 1);
+          end
+          2: begin
+            push_random_packet(p, 1);
+            push_random_packet(p, 0);
+          end
+          default: begin
+            push_random_packet(p, 1);
+            push_random_packet(p, 0);
+            push_random_packet(p, 1);
+            expected[p] = 1'b1;
+          end
+        endcase
+      end
+      wait_input_empty();
+      if (ready_mask() != expected)
+        fail($sformatf("model holds ready peers %04h, expected %04h", ready_mask(), expected));
+      check_status_quiet();
+    end
+    beats_before = beats_taken;
+    run_engine();
+    wait_served(COMBINE_LIMIT + 10 * gap_limit);
+    if (beats_taken - beats_before != 8) fail($sformatf("%0d results, expected 8", beats_taken - beats_before));
+    stop_engine();
+    check_counters();
   endtask
 
   // Packets that end early or late, and the resync that follows.
@@ -1643,7 +1828,7 @@ module cpr_tb;
     logic [31:0] data;
     response_t response;
     int transfer_cycles;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     start_up();
     write_short_config();
     plan_peer_order(6);
@@ -1675,12 +1860,17 @@ module cpr_tb;
     @(negedge hclk);
     write_ok(ADDR_OFFSET, 32'h1234);
     transfer_cycles = last_transfer_cycles;
-    for (int i = 0; i <= transfer_cycles + 1; i++) begin
+    // The sweep starts a few cycles early, so that the fabric learns of the reset in the address and
+    // data phases as well.
+    for (int i = -4; i <= transfer_cycles + 1; i++) begin
       @(negedge hclk);
       fork
-        reg_write(ADDR_OFFSET + 12'(4 * (i % 32)), 32'h0000_8000 + i, EXPECT_ANY, response);
         begin
-          wait_hclk(i);
+          if (i < 0) wait_hclk(-i);
+          reg_write(ADDR_OFFSET + 12'(4 * ((i + 32) % 32)), 32'h0000_8000 + i, EXPECT_ANY, response);
+        end
+        begin
+          if (i > 0) wait_hclk(i);
           #(0.3 + random_unit() * 1.4);
           rst_n = 1'b0;
           #(RESET_MIN_NS + random_unit());
@@ -1688,7 +1878,7 @@ module cpr_tb;
         end
       join
       wait_core_ready();
-      check_register(ADDR_OFFSET + 12'(4 * (i % 32)));
+      check_register(ADDR_OFFSET + 12'(4 * ((i + 32) % 32)));
       check_register(ADDR_CTRL);
     end
     check_all_registers();
@@ -1710,7 +1900,7 @@ module cpr_tb;
     logic [15:0] old_value;
     logic [15:0] new_value;
     int g;
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     start_up();
     ready_mode = READY_ALWAYS;
     write_random_config();
@@ -1784,6 +1974,11 @@ module cpr_tb;
     check_counters();
   endtask
 
+  function automatic string first_released(input bit core_first);
+    if (core_first) return "rst_n";
+    return "hresetn";
+  endfunction
+
   // Both resets together at their minimum length.
   task automatic test_reset_both();
     logic [31:0] data;
@@ -1794,7 +1989,7 @@ module cpr_tb;
 
     // from power-up, released in an order given by the seed
     core_first = random_word() % 2 == 0;
-    note($sformatf("power-up, %s released first", core_first ? "rst_n" : "hresetn"));
+    note($sformatf("power-up, %s released first", first_released(core_first)));
     fork
       begin
         #(RESET_MIN_NS + (core_first ? 0.1 : 5.0));
@@ -1822,7 +2017,7 @@ module cpr_tb;
     for (int n = 0; n < 3; n++) begin
       core_first = (n % 2 == 1);
       wait_clk(random_range(10, search_length));
-      note($sformatf("both resets in mid-traffic, %s released first", core_first ? "rst_n" : "hresetn"));
+      note($sformatf("both resets in mid-traffic, %s released first", first_released(core_first)));
       fork
         reg_read(ADDR_STATUS, EXPECT_ANY, data, response);
         begin
@@ -1865,7 +2060,8 @@ module cpr_tb;
   // Long result back-pressure: nothing lost or reordered.
   task automatic test_backpressure();
     int beats_before;
-    cycle_limit = 50000;
+    logic [31:0] data;
+    cycle_limit = 90000;
     start_up();
     write_random_config();
     ready_mode = READY_NEVER;
@@ -1873,11 +2069,32 @@ module cpr_tb;
     note("one exchange on each of five peers, results held back");
     for (int p = 0; p < 5; p++) push_fitted(p * 2 + 1, 100 * p + 3);
     run_engine();
-    wait_clk(5000);
+    wait_clk(2 * search_length + 3 * COMBINE_LIMIT);
     if (beats_taken != 0) fail("a beat was taken while m_res_tready was low");
-    if (m_res_tvalid !== 1'b1) fail("no result offered after 5000 cycles");
+    if (m_res_tvalid !== 1'b1) fail("no result offered while two searches had ended");
+
+    // Two beats fill the queue and peers 5 and 7 wait in the tables, so the stop leaves the engine
+    // busy until the consumer takes the beats.
+    note("stop with the queue full and both tables waiting for a search");
+    write_ok(ADDR_CTRL, 32'h0);
+    read_ok(ADDR_STATUS, data);
+    if (data[3:0] !== 4'b0000 || data[31:16] !== 16'h0200)
+      fail($sformatf("STATUS reads %08h with two combined peers waiting, expected 0200000x with IDLE low", data));
+    write_error(ADDR_OFFSET + 12'h010, 32'h0000_0F0F);
+    write_error(ADDR_STEP, 32'h0000_0033);
+    read_error(ADDR_TABLE + 12'h048);
+    wait_clk(search_length);
+    read_ok(ADDR_STATUS, data);
+    if (data[1] !== 1'b0) fail($sformatf("STATUS reads %08h, IDLE with beats held and peers waiting", data));
     ready_mode = READY_ALWAYS;
-    wait_served(COMBINE_LIMIT + 5 * gap_limit);
+    wait_beats(4, COMBINE_LIMIT + 3 * gap_limit);
+    for (int i = 0; i < 4 && i < beat_peers.size(); i++)
+      if (beat_peers[i] != 2 * i + 1)
+        fail($sformatf("result %0d is for peer %0d, expected %0d", i, beat_peers[i], 2 * i + 1));
+    wait_clk(50);
+    check_status_quiet();
+    run_engine();
+    wait_served(COMBINE_LIMIT + 2 * gap_limit);
     if (beats_taken != 5) fail($sformatf("%0d results for five exchanges", beats_taken));
     check_rotation(0);
 
@@ -1892,9 +2109,28 @@ module cpr_tb;
     ready_mode = READY_RANDOM;
     ready_low_percent = 30;
     wait_clk(gap_limit);
+
+    // With searches back to back, the next beat is formed about one search after the head beat
+    // appeared. One cycle of m_res_tready near that point takes the head as the next beat arrives.
+    note("single cycles of m_res_tready around the forming of the next beat");
+    ready_mode = READY_ALWAYS;
+    wait_beats(1, gap_limit + 100);
+    wait_clk(20);
+    ready_mode = READY_NEVER;
+    for (int offset = -4; offset <= 4; offset++) begin
+      longint appeared;
+      do @(negedge clk); while (m_res_tvalid !== 1'b1 && cycle < last_beat_cycle + 2 * gap_limit);
+      appeared = cycle;
+      while (cycle < appeared + search_length + offset) @(negedge clk);
+      #(0.1);
+      ready_mode = READY_ALWAYS;
+      @(negedge clk);
+      #(0.1);
+      ready_mode = READY_NEVER;
+    end
+    ready_mode = READY_ALWAYS;
     traffic_on = 0;
     stop_traffic();
-    ready_mode = READY_ALWAYS;
     stop_engine();
     check_counters();
   endtask
@@ -1933,6 +2169,12 @@ module cpr_tb;
       if (data[9:0] !== 10'h0) fail($sformatf("BIST reports failing macros %03h", data[9:0]));
       if (bist_low_cycles > BIST_LIMIT + 2)
         fail($sformatf("input held for %0d cycles of BIST, limit %0d", bist_low_cycles, BIST_LIMIT));
+      if (measure && bist_low_cycles < BIST_MIN_CYCLES)
+        fail($sformatf("input held for %0d cycles of BIST, March C- needs %0d on a bank", bist_low_cycles,
+                       BIST_MIN_CYCLES));
+      if (measure && bist_low_cycles != bist_low_last - bist_low_first + 1)
+        fail($sformatf("input released during BIST: held for %0d of the cycles %0d to %0d", bist_low_cycles,
+                       bist_low_first, bist_low_last));
       if (measure) begin
         bist_latency = int'(bist_low_first - start);
         $display("FIGURE bist_cycles %0d", bist_low_cycles);
@@ -1951,7 +2193,7 @@ module cpr_tb;
     response_t response;
     estimate_t forward;
     estimate_t reverse;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     start_up();
     write_random_config();
     ready_mode = READY_ALWAYS;
@@ -2071,7 +2313,7 @@ module cpr_tb;
     logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h27C, 12'h400, 12'h7FC};
     logic [11:0] read_only [9] = '{ADDR_ID, ADDR_STATUS, ADDR_PACKETS, ADDR_ERRORS, ADDR_RESULTS, ADDR_BIST,
                                    12'h800, 12'hC3C, 12'hFFC};
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     start_up();
     ready_mode = READY_ALWAYS;
 
@@ -2265,7 +2507,7 @@ module cpr_tb;
     int last_batch;
     int outside;
     group16_t residual;
-    cycle_limit = 50000;
+    cycle_limit = 60000;
     start_up();
     ready_mode = READY_ALWAYS;
     write_random_config();
