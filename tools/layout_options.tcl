@@ -1,0 +1,7 @@
+# CLOCK TREE
+
+# The tree builder's own aims, from the flow settings: slew at the register
+# clock pins and skew over the whole tree. It builds with buffers alone and
+# makes no copies of the clock gates, so the scan and gate structure stays as
+# synthesis left it.
+set clock_tree_options [list -no_inverters -no_gate_clones -max_slew $clock_max_slew -max_skew $clock_max_skew]
