@@ -1,4 +1,5 @@
 include tools/tools.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 
@@ -11,7 +12,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) constraints/interface
     $(SIGNOFF_DIR)/sdc.tcl tools/tools.mk
 FLOW_TOOLS = $(shell $(PNR) --version) $(notdir $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
-PNR_ENV = TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) RESULTS=$(PNR_DIR) \
+LAYOUT_OPTIONS := tools/layout_options.tcl
+PNR_ENV = TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) RESULTS=$(PNR_DIR) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
     SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' \
     MACRO_LIBS='$(MACRO_VIEWS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -65,12 +67,36 @@ $(PNR_DIR)/reports/place.txt: $(PNR_DIR)/report.sha256 $(PNR_DIR)/5_place.odb
 	$(call run_stage,flow/report_place.tcl)
 	@cat $@
 
-.PHONY: floorplan grid pins global place
+$(PNR_DIR)/cts.sha256: always_check
+	$(call content_stamp,flow/cts.tcl $(LAYOUT_OPTIONS) $(FLOW_COMMON),$(FLOW_TOOLS))
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/5_place.odb
+	$(call run_stage,flow/cts.tcl)
+
+$(PNR_DIR)/route.sha256: always_check
+	$(call content_stamp,flow/route.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/6_cts.odb
+	$(call run_stage,flow/route.tcl)
+
+$(PNR_DIR)/finish.sha256: always_check
+	$(call content_stamp,flow/finish.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256 $(PNR_DIR)/8_route.odb
+	$(call run_stage,flow/finish.tcl)
+	@cat $(PNR_DIR)/reports/final.txt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+.PHONY: floorplan grid pins global place cts route final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 grid: $(PNR_DIR)/2_grid.odb
 pins: $(PNR_DIR)/3_pins.odb
 global: $(PNR_DIR)/4_global.odb
 place: $(PNR_DIR)/reports/place.txt floorplan-check
+cts: $(PNR_DIR)/6_cts.odb
+route: $(PNR_DIR)/8_route.odb
+final: $(PNR_DIR)/final.odb
 
 # LAYOUT CHECKS
 
@@ -111,10 +137,52 @@ $(PNR_DIR)/image.sha256: always_check
 $(PNR_DIR)/place.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/5_place.def
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd layout=$(PNR_DIR)/5_place.def -rd image=$@ -r scripts/layout_image.py
 
+# GDS
+
+# The GDS is the final DEF with the kit's cell layouts merged in. The SRAM
+# macros have no layout in the kit and stay empty cells.
+$(PNR_DIR)/stream.sha256: always_check
+	$(call content_stamp,scripts/stream_gds.py,$(shell klayout -v))
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(PNR_DIR)/final.def
+	@echo "layout: GDS"
+	@klayout -zz -rd platform=$(PLATFORM_DIR) -rd design=$(PNR_DIR)/final.def -rd top=$(TOP) \
+	    -rd gds=$@.new -rd empty='fakeram.*' -r scripts/stream_gds.py > $(PNR_DIR)/logs/stream_gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/stream_gds.log; exit 1; }
+	@mv -f $@.new $@
+	@tail -1 $(PNR_DIR)/logs/stream_gds.log
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/final.def
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd layout=$(PNR_DIR)/final.def -rd image=$@ -rd routed=1 -r scripts/layout_image.py
+
+.PHONY: gds final-image
+gds: $(PNR_DIR)/final.gds
+final-image: $(PNR_DIR)/final.png
+
+# SIGN-OFF
+
+# The feed points of the supplies follow the bump grid over the placed
+# layout's M9 straps. The generator rewrites the committed file only when
+# the outline or the grid moves it.
+POWER_SOURCES := signoff/$(TOP).power.toml
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+.PHONY: power-sources signoff
+power-sources: $(PNR_DIR)/reports/place.txt
+	tclsh scripts/power_sources.tcl $(PNR_DIR)/reports $(POWER_SOURCES)
+
+# make signoff rebuilds the layout to GDS, then runs the sign-off command and
+# the project's own checks. Both always run, and either one failing fails it.
+signoff: gds final-image power-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-eqcheck ci-early
 ci:
@@ -130,3 +198,5 @@ $(PNR_DIR)/5_place.v: $(PNR_DIR)/5_place.odb
 
 ci-early: $(PNR_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early
+
+include flow/handoff.mk

@@ -64,11 +64,18 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
 
-# rst_n is asynchronous. Its two-stage synchroniser takes both edges, and in
-# test mode it drives the core reset directly. Its wires are bounded by one core
-# period, and a hold check means nothing for it.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# In functional operation rst_n is asynchronous. Its two-stage synchroniser
+# takes both edges, so its wires are bounded by one core period and a hold
+# check means nothing for it. In shift the tester drives it like a scan
+# input, and the bypass takes it straight to the core reset and the stream
+# port gates, so it gets the scan budget of the core clock.
+if {$reset_from_tester} {
+    set_input_delay {*}$core -max $core_scan_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+} else {
+    set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # CLOCK CROSSINGS
 

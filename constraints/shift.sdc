@@ -22,4 +22,7 @@ set est_budget 3000
 set res_budget 3000
 set ahb_budget 3000
 
+# The core reset comes from the tester only in shift.
+set reset_from_tester 1
+
 source [file join [file dirname [info script]] interfaces.sdc]

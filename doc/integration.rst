@@ -159,19 +159,19 @@ The Makefile builds the views from a clean checkout (target ``handoff``).
    * - ``cpr_top.gds``
      - layout, with the SRAM macros merged
    * - ``cpr_top.lef``
-     - abstract with pins, bump pins on M9, obstruction of all layers
-   * - ``cpr_top_ss.lib``, ``cpr_top_tt.lib``, ``cpr_top_ff.lib``
-     - timing views in ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-       FF (0.77 V, 0 C), each written in a separate session and without
-       driving cells
+     - abstract with the signal pins and the supply nets, and obstructions
+   * - ``cpr_top_slow.lib``, ``cpr_top_typical.lib``, ``cpr_top_fast.lib``
+     - timing views in ``func`` at the kit's SS, TT and FF corners, each
+       written in a separate session and without driving cells
    * - ``cpr_top.v``
      - final netlist with scan
-   * - ``cpr_top.spef``
-     - parasitics of the final layout
+   * - ``cpr_top_slow.spef`` and the same for each corner
+     - parasitics of the final layout (the kit has one set of extraction
+       rules, so the three are alike)
    * - ``cpr_top_func.sdc``, ``cpr_top_shift.sdc``
      - the block's constraints for the two modes
-   * - ``cpr_top_chains.txt``
-     - scan chains in shift order, one flip-flop a line
+   * - ``cpr_top_chains.tsv``
+     - scan chains in shift order: chain, position, instance, clock
 
 For gate-level simulation the netlist needs the kit's cell models and
 behavioural models of the two SRAM macros, which the repository holds.

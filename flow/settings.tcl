@@ -35,3 +35,27 @@ set scan_driver BUFx2_ASAP7_75t_R
 
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_slew 60                   ;# ps at the slow corner, under the typical-corner limit
+set clock_max_skew 50                   ;# ps, with room for the macro pins under the 80 ps limit
+set macro_clock_pin clk
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+set hold_margin 10                      ;# ps at the fast corner
+
+# ROUTING
+
+set route_threads 8
+set route_adjustment 0.20               ;# share of each layer's tracks held back from global routing
+set route_congestion_iterations 100     ;# global routing rounds against overflow
+set route_iterations 64
+
+# FILL AND FINAL VIEWS
+
+# Fill takes the flavour of its neighbours, so every flavour's filler is given.
+set filler_cells [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+set physical_cells [concat $tap_cell $filler_cells]

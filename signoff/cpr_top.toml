@@ -1,4 +1,4 @@
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -37,6 +37,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout after the floorplan"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["s_ahb_htrans[0]"]
+reason = "AHB-Lite transfers are told apart by HTRANS[1] alone: NONSEQ and SEQ start a transfer, IDLE and BUSY do not"
 
 # CROSSINGS
 

@@ -1,0 +1,26 @@
+# CLOCKS
+
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# TEST CONTROLS
+
+# The timing views are for functional operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# CLOCK CROSSINGS
+
+# The views keep the bounds of the functional constraints on the crossings
+# and leave the drivers and loads to the chip, so that no arc carries a
+# driving cell of this block's choosing.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
