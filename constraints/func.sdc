@@ -22,7 +22,7 @@ set est_budget 356
 set res_budget 445
 set ahb_budget 1100
 
-# The core reset comes from the tester only in shift.
-set reset_from_tester 0
+# Bound on the asynchronous core reset: one core period.
+set reset_bound 889
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -64,18 +64,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
 
-# In functional operation rst_n is asynchronous. Its two-stage synchroniser
-# takes both edges, so its wires are bounded by one core period and a hold
-# check means nothing for it. In shift the tester drives it like a scan
-# input, and the bypass takes it straight to the core reset and the stream
-# port gates, so it gets the scan budget of the core clock.
-if {$reset_from_tester} {
-    set_input_delay {*}$core -max $core_scan_budget [get_ports rst_n]
-    set_input_delay {*}$core -min 0 [get_ports rst_n]
-} else {
-    set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
-}
+# rst_n is asynchronous. Its two-stage synchroniser takes both edges, so in
+# functional operation its wires are bounded by one core period, and a hold
+# check means nothing for it. In shift the tester changes it between test
+# clocks and the synchroniser's bypass takes it straight to the core reset and
+# the stream port gates, so there the bound leaves the outputs their 30%
+# budget within one shift period.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous reset pin.
+set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 
@@ -84,6 +81,9 @@ if {$reset_from_tester} {
 # period bounds each, so that held data settles before the request is seen,
 # and hold is not checked across the clocks.
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core crossings: one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check from the core clock into the fabric's synchronisers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from the fabric clock into the core's synchronisers.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -22,7 +22,7 @@ set est_budget 3000
 set res_budget 3000
 set ahb_budget 3000
 
-# The core reset comes from the tester only in shift.
-set reset_from_tester 1
+# Bound on the asynchronous core reset: 70% of the shift period.
+set reset_bound 7000
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -19,8 +19,13 @@ set_case_analysis 0 [get_ports scan_en]
 # and leave the drivers and loads to the chip, so that no arc carries a
 # driving cell of this block's choosing.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on the asynchronous reset pin.
 set_false_path -hold -from [get_ports rst_n]
+# Core to fabric crossings: one fabric period.
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core crossings: one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check from the core clock into the fabric's synchronisers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from the fabric clock into the core's synchronisers.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
