@@ -3,3 +3,6 @@ synth-16,pre-6a67b8a,synthesis,16,27084,-37.2,,,,,,,sizing.rst
 synth-20,pre-6a67b8a,synthesis,20,29984,-32.8,,,,,,,sizing.rst
 synth-20-mul2,6a67b8a,synthesis,20,30834,-41.7,,,,,,,sizing.rst
 place-1,1fe2408,placement,20,32723,27.2,0.0,-10.9,,,20212,2.03,place-1.rst
+signoff-1,pre-86a4bfa,signoff,20,34371,26.5,0.0,10.0,0,0,20219,1.58,signoff-1.rst
+signoff-2,86a4bfa,signoff,20,31026,-1590,,-4.7,0,0,20219,,signoff-2.rst
+signoff-3,1953037,signoff PASS,20,31017,26.5,0.0,10.0,0,0,20219,1.58,signoff-3.rst

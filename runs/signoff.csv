@@ -1,0 +1,21 @@
+name,figure,value
+cpr_top,bench_bist_cycles,2562
+cpr_top,bench_cycles,19700
+cpr_top,bench_lanes,20
+cpr_top,bench_peer_cycles,1664
+cpr_top,bench_virus_from_ns,3235
+cpr_top,bench_virus_to_ns,17514
+cpr_top,cell_area_um2,5225.72
+cpr_top,core_area_um2,20218.8
+cpr_top,die_area_um2,20218.8
+cpr_top,excepted_endpoints,8352
+cpr_top,exceptions,10
+cpr_top,hold_slack_ns,0.010043
+cpr_top,max_delays_ns,9.889
+cpr_top,period_ns,0.889
+cpr_top,power_mw,69.9179
+cpr_top,search_overhead_cycles,25.6
+cpr_top,setup_slack_ns,0.026475
+cpr_top,synth_cells,31026
+cpr_top,timed_endpoints,25097
+cpr_top,wire_length_um,257305
