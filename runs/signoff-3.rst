@@ -49,6 +49,19 @@ Figures
    * - mutants, coverage
      - survivors 12, 26, 90 and 93 only; 99.75% lines, 99.44% branches
 
+Worst paths
+-----------
+
+- Setup, func, SS (+26.5 ps): ``u_comb.reverse_word[36]`` to
+  ``u_comb.low_qi[1][23]``, the first stage of the combiner's split
+  multiply. The register crossing ``u_ahb.req_addr_q[7]`` to the phase
+  table's address pins follows at +70.7 ps against its 889 ps bound, and it
+  is also the worst path in shift.
+- Hold, SS and TT (+23.2 and +19.3 ps): ``u_search.g_lane[17].u_lane.residual[1]``
+  to ``u_cordic.tw_data[2]``, both behind clock gates.
+- Hold, FF (+10.0 ps): ``u_search.g_lane[10].u_lane.square[1]`` to
+  ``u_search.g_lane[10].u_lane.cost[2]`` inside a lane.
+
 Map of the static drop
 ----------------------
 
