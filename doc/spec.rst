@@ -686,7 +686,10 @@ Clock tree
 ~~~~~~~~~~
 
 - Skew is within 80 ps over all sinks of ``clk``, macro clock pins included.
-  The macros hang on the register tree.
+  The macros hang on the register tree: each macro clock pin gets a leaf
+  buffer beside it before the tree is built, which the tree builder balances
+  as one more sink. A pin hung on a register leaf after the tree arrived 45
+  to 120 ps late, because it loads 25 fF at a die edge far from any leaf.
 - Registers on port paths lie within 44 ps of the mean arrival, although the
   estimate and result registers sit at opposite edges.
 - Insertion delay is about 300 ps (estimate) with M5 clock wires and strong
