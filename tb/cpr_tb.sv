@@ -1219,7 +1219,7 @@ module cpr_tb;
     gap_limit = search_length + OVERHEAD_LIMIT;
   endtask
 
-  // TIME HELPERS
+  // TIME CONVERSIONS
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
   endtask
