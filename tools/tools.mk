@@ -123,3 +123,17 @@ SIM := poppy sim --threads $(NUM_THREADS)
 .PHONY: sim
 sim:
 	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(BENCH_FILES) +test=$(TEST)
+
+# PRESENCE
+
+# CI asks for these before it starts, so that a missing tool fails at once.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@missing=""; \
+	for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null 2>&1 || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; \
+	echo "tools present: $(TOOL_COMMANDS)"
