@@ -10,8 +10,9 @@ averages the products into 32 carrier groups, turns each group into a phase
 with a CORDIC, and searches a window of 1,024 integer-cycle range hypotheses
 for the one that fits the phases best.
 
-It is one flat block in ASAP7 at 1.125 GHz, with about 50,000 standard cells
-and ten SRAM macros. What is seen at its ports and registers is specified in
+It is one flat block in ASAP7 at 1.125 GHz, with ten SRAM macros and 31,017
+logic cells at 20 lanes (run signoff-3). The statement of work estimates about
+50,000 cells. What is seen at its ports and registers is specified in
 Llanrwst-CPR interface, which verification works from. This document covers
 the implementation and derives its sizes and margins. Figures called
 estimates are plan figures and have not been measured yet.
@@ -207,10 +208,16 @@ The cell counts are plan estimates before buffering.
      - about 45,200
 
 The CORDIC is counted at 2,500 cells because each cycle holds two rows of
-adders and shifters. Buffers and repair bring the total near 50,000 cells,
-with about 5,500 flip-flops.
+adders and shifters. These plan figures, with buffers and repair, come near
+the statement of work's estimate of 50,000 cells and about 5,500 flip-flops.
 ``LANES`` is fixed at the first synthesis as the value in 12 to 20 that comes
 nearest 50,000 cells, and the outline follows from that netlist.
+
+The first synthesis measured far less (First synthesis and the lane count, in
+runs/). A lane came out at about 500 cells, so ``LANES`` is 20, the largest
+value allowed, and the block has 31,017 logic cells with 5,728 flip-flops in
+the signed-off layout of run signoff-3. No logic is added to reach the
+estimate.
 
 Pipeline and latency
 --------------------
@@ -456,8 +463,9 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 56% utilisation, counting cells, taps and
-macros over the core. It is fixed at RTL freeze from the measured netlist.
-The plan estimate is as follows.
+macros over the core. It was fixed at RTL freeze from the measured netlist and
+stands in the floorplan settings as 174.150 x 116.100 um. The plan estimate
+came first.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +490,31 @@ The plan estimate is as follows.
 
 At 20 lanes the cells would grow by about 510 um2 and the core to about
 181 x 121 um.
+
+The frozen netlist at 20 lanes was smaller than planned. At the floorplan it
+has 4,895 um2 of cells with their scan flops, 88 um2 of taps and 6,340 um2 of
+macros, 11,323 um2 in all. At 56% that is a core of 20,220 um2. The 3:2
+rectangle of that area, rounded up to the site grid (0.054 um) in width and
+to the row grid (0.270 um) in height, is the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - width (3,225 sites of 0.054 um)
+     - 174.150 um
+   * - height (430 rows of 0.270 um)
+     - 116.100 um
+   * - die and core area
+     - 20,218.8 um2
+   * - utilisation reached at the floorplan (run signoff-3)
+     - 56.00%
+
+The floorplan stage draws this outline whatever the netlist, and reports the
+utilisation that the netlist reaches in ``reports/floorplan.txt``. A later
+netlist therefore moves the utilisation, never the outline.
 
 Placement
 ~~~~~~~~~

@@ -70,102 +70,89 @@ foreach {inst twin} $scan_swaps {
     set cell_area [expr {$cell_area + $growth * [um [$master getHeight]]}]
 }
 
-# The taps follow from the outline, so it is drawn once without them and
-# again with the tap area that the first one took.
-set tap_area 0.0
-foreach pass {first second} {
-    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilisation}]
-    set width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-    set height [snap [expr {$width / $aspect}] $row_height]
-    initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
-    source $platform_dir/openRoad/make_tracks.tcl
-    set_routing_layers -signal $signal_layers -clock $clock_layers
+# The outline was fixed at RTL freeze from the frozen netlist (3:2 at 56%), so
+# a later netlist changes only the utilisation that it reaches.
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-    # MACRO PLACEMENT
+# MACRO PLACEMENT
 
-    # Each row holds two pairs of banks whose pins face a shared channel. The
-    # north row is the south row turned over, so both rows send their words
-    # to the strip between them. A bank has its pins on the west edge in R0.
-    set columns [list 0.0 \
-        [snap [expr {$bank_width + $pin_channel}] $site_width] \
-        [snap [expr {2 * $bank_width + $pin_channel + 2 * $halo}] $site_width] \
-        [snap [expr {3 * $bank_width + 2 * $pin_channel + 2 * $halo}] $site_width]]
-    set north [expr {floor(($height - $bank_height) / $macro_pin_pitch) * $macro_pin_pitch}]
-    set placements {}
-    foreach inst [lrange $banks 0 3] x $columns orient {MY R0 MY R0} {
-        lappend placements $inst $x $north $orient
-    }
-    foreach inst [lrange $banks 4 7] x $columns orient {R180 MX R180 MX} {
-        lappend placements $inst $x 0.0 $orient
-    }
+# Each row holds two pairs of banks whose pins face a shared channel. The
+# north row is the south row turned over, so both rows send their words
+# to the strip between them. A bank has its pins on the west edge in R0.
+set columns [list 0.0 \
+    [snap [expr {$bank_width + $pin_channel}] $site_width] \
+    [snap [expr {2 * $bank_width + $pin_channel + 2 * $halo}] $site_width] \
+    [snap [expr {3 * $bank_width + 2 * $pin_channel + 2 * $halo}] $site_width]]
+set north [expr {floor(($die_height - $bank_height) / $macro_pin_pitch) * $macro_pin_pitch}]
+set placements {}
+foreach inst [lrange $banks 0 3] x $columns orient {MY R0 MY R0} {
+    lappend placements $inst $x $north $orient
+}
+foreach inst [lrange $banks 4 7] x $columns orient {R180 MX R180 MX} {
+    lappend placements $inst $x 0.0 $orient
+}
 
-    # The tables stand on either side of the middle of the strip at the east
-    # end of the bank rows, pins facing east to the search.
-    set bank_row_end [expr {[lindex $columns 3] + $bank_width}]
-    set table_x [snap [expr {$bank_row_end + 2 * $halo}] $site_width]
-    set middle [expr {$height / 2}]
-    lappend placements [lindex $tables 0] $table_x [expr {$middle + $halo}] MY
-    lappend placements [lindex $tables 1] $table_x [expr {$middle - $halo - $table_height}] R180
+# The tables stand on either side of the middle of the strip at the east
+# end of the bank rows, pins facing east to the search.
+set bank_row_end [expr {[lindex $columns 3] + $bank_width}]
+set table_x [snap [expr {$bank_row_end + 2 * $halo}] $site_width]
+set middle [expr {$die_height / 2}]
+lappend placements [lindex $tables 0] $table_x [expr {$middle + $halo}] MY
+lappend placements [lindex $tables 1] $table_x [expr {$middle - $halo - $table_height}] R180
 
-    # place_macro moves each macro by less than a row so that its pins fall
-    # on the M4 tracks.
-    foreach {inst x y orient} $placements {
-        place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient
-    }
+# place_macro moves each macro by less than a row so that its pins fall
+# on the M4 tracks.
+foreach {inst x y orient} $placements {
+    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient
+}
 
-    # KEEP-OUTS
+# KEEP-OUTS
 
-    # Rows are cut back from each macro by the pin halo on its pin edge and by
-    # the plain halo on the others. A macro's own halo would have to be the
-    # same on both sides.
-    set margin [expr {round($halo * $micron)}]
-    set keepouts {}
-    foreach {inst x y orient} $placements {
-        set box [$inst getBBox]
-        set west [expr {round(($orient in {R0 MX} ? $pin_halo : $halo) * $micron)}]
-        set east [expr {round(($orient in {R0 MX} ? $halo : $pin_halo) * $micron)}]
-        lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $east}] [expr {[$box yMax] + $margin}]]
-    }
-    foreach keepout $keepouts {
-        lassign $keepout left bottom right top
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
-            set name [$row getName]
-            set row_site [$row getSite]
-            set orient [$row getOrient]
-            set step [$row_site getWidth]
-            odb::dbRow_destroy $row
-            set west_sites [expr {($left - [$box xMin]) / $step}]
-            if {$west_sites > 0} {
-                odb::dbRow_create $block ${name}_w $row_site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
-            }
-            set east_start [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
-            set east_sites [expr {([$box xMax] - $east_start) / $step}]
-            if {$east_sites > 0} {
-                odb::dbRow_create $block ${name}_e $row_site $east_start [$box yMin] $orient HORIZONTAL $east_sites $step
-            }
+# Rows are cut back from each macro by the pin halo on its pin edge and by
+# the plain halo on the others. A macro's own halo would have to be the
+# same on both sides.
+set margin [expr {round($halo * $micron)}]
+set keepouts {}
+foreach {inst x y orient} $placements {
+    set box [$inst getBBox]
+    set west [expr {round(($orient in {R0 MX} ? $pin_halo : $halo) * $micron)}]
+    set east [expr {round(($orient in {R0 MX} ? $halo : $pin_halo) * $micron)}]
+    lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $east}] [expr {[$box yMax] + $margin}]]
+}
+foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
+        set name [$row getName]
+        set row_site [$row getSite]
+        set orient [$row getOrient]
+        set step [$row_site getWidth]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($left - [$box xMin]) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $row_site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+        }
+        set east_start [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
+        set east_sites [expr {([$box xMax] - $east_start) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $row_site $east_start [$box yMin] $orient HORIZONTAL $east_sites $step
         }
     }
-
-    # TAPS
-
-    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
-
-    set taps [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tap_cell} continue
-        set inst
-    }]
-    set tap_area [expr {[llength $taps] * [um [[$db findMaster $tap_cell] getWidth]] * $row_height}]
-    if {$pass eq "second"} break
-    foreach inst $taps {
-        odb::dbInst_destroy $inst
-    }
-    foreach {inst x y orient} $placements {
-        $inst setPlacementStatus NONE
-    }
 }
+
+# TAPS
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+set taps [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set inst
+}]
+set tap_area [expr {[llength $taps] * [um [[$db findMaster $tap_cell] getWidth]] * $row_height}]
 
 # SCAN SWAP
 
@@ -206,9 +193,9 @@ puts "Clock gates tied to scan_en: $gate_count"
 
 # RECORD
 
-set reached [expr {100 * ($cell_area + $tap_area + $macro_area) / ($width * $height)}]
+set reached [expr {100 * ($cell_area + $tap_area + $macro_area) / ($die_width * $die_height)}]
 set record [open $results/reports/floorplan.txt w]
-puts $record [format "outline_um %.3f %.3f" $width $height]
+puts $record [format "outline_um %.3f %.3f" $die_width $die_height]
 puts $record [format "cell_area_um2 %.1f" $cell_area]
 puts $record [format "tap_area_um2 %.1f" $tap_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
@@ -220,7 +207,7 @@ foreach {inst x y orient} $placements {
 }
 close $record
 puts [format "Outline %.3f x %.3f um, utilisation %.2f%%, %d scan flops" \
-    $width $height $reached [expr {[llength $scan_swaps] / 2}]]
+    $die_width $die_height $reached [expr {[llength $scan_swaps] / 2}]]
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

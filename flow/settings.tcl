@@ -10,8 +10,8 @@ set site_width 0.054
 
 # FLOORPLAN
 
-set utilisation 0.56                    ;# cells after the scan swap, taps and macros over the core
-set aspect 1.5                          ;# width over height
+set die_width 174.150                   ;# um, 3:2 at 56% of the frozen netlist, fixed at RTL freeze
+set die_height 116.100
 set bank_master fakeram_256x64
 set table_master fakeram7_128x64
 set halo 2.0                            ;# macro edges without pins

@@ -10,9 +10,9 @@ if {[info exists ::env(LAYOUT_CASE)]} {
 
 # TARGETS
 
+set target_outline {174.150 116.100}   ;# um, fixed at RTL freeze
 set target_utilisation 56.0             ;# percent at the floorplan
 set utilisation_margin {1.5 6.0}       ;# points lost to removed buffers, gained by repair
-set target_aspect 1.5
 set target_chains 8
 set top_signal_layer M7
 set supply_layers {M8 M9}
@@ -32,11 +32,8 @@ proc um {value} {
 
 # SETTINGS
 
-if {abs($utilisation * 100 - $target_utilisation) > 1e-6} {
-    fail settings "utilisation is set to $utilisation"
-}
-if {abs($aspect - $target_aspect) > 1e-6} {
-    fail settings "aspect is set to $aspect"
+if {[list $die_width $die_height] ne $target_outline} {
+    fail settings "the outline is set to $die_width x $die_height um"
 }
 if {$scan_chains != $target_chains} {
     fail settings "$scan_chains scan chains are set"
@@ -55,7 +52,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {abs($width / $height - $target_aspect) > 0.01} {
+if {abs($width - [lindex $target_outline 0]) > 1e-3 || abs($height - [lindex $target_outline 1]) > 1e-3
+        || [$die xMin] != [$core xMin] || [$die yMin] != [$core yMin] || [$die dx] != [$core dx] || [$die dy] != [$core dy]} {
     fail outline [format "core is %.3f x %.3f um" $width $height]
 }
 set used 0.0

@@ -102,3 +102,16 @@ max = 99
 [[goal]]
 figure = "workload_ns"             # the power-virus run: at most 20,000 core cycles
 max = 17780
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"            # 174.150 x 116.100 um: 3:2 at 56% utilisation of the frozen netlist
+min = 20218
+max = 20219
+
+[[goal]]
+figure = "die_aspect"              # width over height, 3:2
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501

@@ -1,6 +1,6 @@
 # SETTINGS OFF TARGET
 
-set utilisation 0.60
+set die_width 180.000
 set signal_layers M2-M8
 
 # A BANK TURNED OVER
