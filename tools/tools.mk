@@ -76,7 +76,7 @@ PNR := laypnr -exit -no_init -no_splash -threads $(NUM_THREADS)
 
 # EQUIVALENCE
 
-# make eqcheck EQ_NETLIST=FILE proves FILE equal to the RTL. The checker
+# make equivalence EQ_NETLIST=FILE proves FILE equal to the RTL. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one level below.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -95,8 +95,8 @@ $(EQ_REF_DIR)/$(TOP).v: $(EQ_REF_DIR)/inputs.sha256
 	    --findings $(EQ_REF_DIR)/findings.txt -o $@ -f $(RTL_LIST) > $(EQ_REF_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_REF_DIR)/ref.log; exit 1; }
 
-.PHONY: eqcheck
-eqcheck: $(EQ_REF_DIR)/$(TOP).v $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_REF_DIR)/$(TOP).v $(EQ_NETLIST)
 	@echo "equivalence: $(EQ_NETLIST) against the RTL"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
@@ -137,3 +137,11 @@ tools-present:
 	done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; \
 	echo "tools present: $(TOOL_COMMANDS)"
+
+# START STATES
+
+# $(call sim_random_start,SEED,INSTANCE) starts INSTANCE in two states from
+# values drawn with SEED, and $(call sim_ones_start,INSTANCE) from all ones.
+# Without either, every variable of the simulation starts at X.
+sim_random_start = --two-state=random:$(1) --two-state-scope $(2)
+sim_ones_start = --two-state=1 --two-state-scope $(1)
