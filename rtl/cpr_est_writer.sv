@@ -149,9 +149,21 @@ module cpr_est_writer (
     assign drop = head_valid && discard && !bist_hold;
     assign consume = store || drop;
 
-    idle_combiner_at_take: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take && rd_req));
-    combine_peer_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(comb_busy && !take) || (comb_peer == combine_peer));
-    drained_at_bist_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bist_busy && !bist_hold) || !head_valid);
+    // CHECKS
+    // The checks wait for the first reset, since a simulation may start from any state.
+    // The flag is read as sampled, so the edge that first sees the reset is not checked.
+    // Nothing but the checks reads it, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    idle_combiner_at_take: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(take && rd_req));
+    combine_peer_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(comb_busy && !take) || (comb_peer == combine_peer));
+    drained_at_bist_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(bist_busy && !bist_hold) || !head_valid);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -131,11 +131,22 @@ module cpr_result (
     assign res_taken = m_res_tvalid && m_res_tready;
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reserve || can_reserve);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(format_valid && out_valid && spare_valid && !res_taken));
+    // The checks wait for the first reset, since a simulation may start from any state.
+    // The flag is read as sampled, so the edge that first sees the reset is not checked.
+    // Nothing but the checks reads it, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !reserve || can_reserve);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(format_valid && out_valid && spare_valid && !res_taken));
 
     // A beat that finds the queue empty is on the stream three cycles after the running best,
     // which with the seven cycles from the last broadcast in the search gives the ten-cycle bound.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(best_valid && queue_empty, 3) || m_res_tvalid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reset_seen && best_valid && queue_empty, 3) || m_res_tvalid);
 
 endmodule

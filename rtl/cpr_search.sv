@@ -294,11 +294,22 @@ module cpr_search #(
     assign lanes_active = search_busy || ahb_rd_en;
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !start || search_free);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tw_en && search_read && tw_table == issue_table));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !ahb_rd_en || (!issue_valid && !tw_en));
+    // The checks wait for the first reset, since a simulation may start from any state.
+    // The flag is read as sampled, so the edge that first sees the reset is not checked.
+    // Nothing but the checks reads it, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !start || search_free);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(tw_en && search_read && tw_table == issue_table));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !ahb_rd_en || (!issue_valid && !tw_en));
 
     // The running best of a search is ready seven cycles after its last broadcast.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(broadcast_done && batch_last, 7) || best_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reset_seen && broadcast_done && batch_last, 7) || best_valid);
 
 endmodule
