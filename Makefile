@@ -159,6 +159,8 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 final-image: $(PNR_DIR)/final.png
 
+include eco/eco.mk
+
 # SIGN-OFF
 
 # The feed points of the supplies follow the bump grid over the placed
@@ -171,12 +173,20 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 power-sources: $(PNR_DIR)/reports/place.txt
 	tclsh scripts/power_sources.tcl $(PNR_DIR)/reports $(POWER_SOURCES)
 
-# make signoff rebuilds the layout to GDS, then runs the sign-off command and
-# the project's own checks. Both always run, and either one failing fails it.
+# make signoff rebuilds the layout to GDS and runs the sign-off command on it.
+# The IR-drop ECO then starts from that run's drop map, and the command runs
+# again on the ECO's layout, followed by the project's own checks on it. Every
+# step runs, and any one failing fails the target.
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
+ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
+ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+
 signoff: gds final-image power-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) eco eco-image ECO_IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks $(ECO_CHECKS_ENV) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -184,19 +194,24 @@ signoff: gds final-image power-sources
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-eqcheck ci-early
+.PHONY: ci ci-function ci-equivalence ci-early ci-early-eco
 ci:
 	bash .ci/run
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 
-ci-eqcheck: $(PNR_DIR)/5_place.v
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/5_place.v
+ci-equivalence: $(PNR_DIR)/5_place.v
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/5_place.v
 
 $(PNR_DIR)/5_place.v: $(PNR_DIR)/5_place.odb
 
 ci-early: $(PNR_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early
+
+# The ECO level has no placement of its own in CI, so its constraints and
+# limits are judged on the placed layout of cpr_top, which it starts from.
+ci-early-eco: $(PNR_DIR)/5_place.def
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early_eco
 
 include flow/handoff.mk

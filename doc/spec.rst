@@ -631,6 +631,82 @@ The virus cannot enable all eight banks in one cycle (the writer uses one and
 the combiner two), so the given SRAM figures stand for bank activity in the
 analysis.
 
+IR-drop ECO
+-----------
+
+The ECO is a second sign-off level, ``cpr_top_eco``, with the same locked
+limits. It starts from the routed database of ``cpr_top`` before its fill,
+which the flow rebuilds unchanged, and works on a copy under ``build/eco``.
+The RTL, the constraints and the flow's stages stay as they are, and no patch
+is needed.
+
+The signed-off layout of ``cpr_top`` (run signoff-3) drops 10.19 mV on VDD
+and 11.05 mV on VSS, against 16.8 mV. The worst tiles are not in the lane
+array. They lie in the rows of the pin channels between facing banks, at the
+north and south die edges, 10 to 11 mV against 5 to 7 mV elsewhere. The
+worst pin of each rail there is the clock buffer of a bank's clock pin
+(``clkbuf_0_macro_clock*``, about 20 uW each). It stands at the far end of a
+rail segment whose only via stack up to M5 is 3 to 4 um away, so its current
+runs along the 18 nm M1 and M2 rails (about 28 ohm/um together). The other
+hot tiles are the bank macros' own supply points at the die edges, which are
+furthest from the bumps of their rail.
+
+The ECO works by script in three stages.
+
+- Hot spots. The sign-off run's voltage files of both rails are reduced to
+  10 um tiles, as in the run records. Every tile whose worst drop reaches
+  80% of its rail's worst is treated, 14 tiles in all on that layout.
+- Straps and vias. Next to each of the worst pins of a treated tile, a new M5
+  strap with a via stack to every rail of its net that it crosses, and a via
+  to the M6 strap of its net, is placed wherever the signal wires leave room
+  for it, checked shape by shape on M3 to M6 and the cut layers. The pin
+  channels carry the bank pins' M4 wires, so few such places exist. The grid
+  also leaves a band between the south edge and the first M8 strap, and
+  between the west edge and the first M9 strap. Where treated tiles lie along
+  such an edge the band gets a strap of their net, split halfway between
+  tiles of the two nets, with vias to every crossing strap of that net below
+  and above. No cell moves in this stage. Signals stay on M2 to M7.
+- Clock buffers. A 5 um bin that holds four lane registers or more is inside
+  the lane array. Every clock tree buffer in such a bin moves to the nearest
+  bin that holds fewer, at most one buffer a bin and not into a treated tile,
+  which puts them on the array's edges and in the rows between its lane
+  groups. A clock buffer in a treated tile moves beside the nearest M5 strap
+  of the tile's rail. Only the moved buffers are legalised, every other cell
+  being held, and only the nets on their pins are routed again.
+
+The flow's last stage then fills the rows and writes the final views, and
+the sign-off command runs on the ECO's layout with a frozen table that keeps
+ports, logic, pins, pin order, outline and placement, except for the moved
+buffers, whose names the ECO writes into the table.
+
+The ECO's own targets were set before its recorded run, from the drop of
+``cpr_top`` and from a trial of the three stages on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - worst static drop, either rail (sign-off goal)
+     - at most 1.45%, 8% under the 1.58% of ``cpr_top``
+   * - worst drop of each rail (drop maps of the run record)
+     - at least 8% under that of ``cpr_top``: VDD at most 9.37 mV, VSS at
+       most 10.16 mV
+   * - clock tree buffers inside the lane array (project check)
+     - at most 7, a tenth of the 74 that ``cpr_top`` has there
+   * - setup and hold slack, every mode and corner
+     - not negative
+   * - clock skew over all sinks of ``clk``
+     - within 80 ps, macro clock pins included
+   * - router violations, DRC
+     - none
+
+The trial gave about 11% on each rail. Most of it comes from the clock
+buffers moved next to a via stack, the rest from the new straps. Moving a
+leaf buffer of the lane array by up to 24 um costs the tree some balance, so
+skew and hold margin are expected to fall by a few picoseconds.
+
 Timing budgets
 --------------
 
@@ -733,8 +809,10 @@ Clock tree
 Sign-off
 --------
 
-``make signoff`` rebuilds the block from a clean checkout to GDS, the ECO
-included, and runs the sign-off command and the project's checks. The sign-off
+``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
+sign-off command on ``cpr_top``, builds the ECO from that run's drop map,
+runs the command again on ``cpr_top_eco`` and then the project's checks on
+the ECO's layout. The sign-off
 command covers the testbench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing at SS and FF in both modes with extracted
 parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
@@ -758,6 +836,14 @@ Short project scripts cover the rest.
      - shift simulation from the chain order that the flow writes
    * - no control output unknown after reset
      - short four-state simulation
+   * - each reset at its minimum length, alone and together, from a random
+       start state
+     - the bench's reset runs from three random two-state starts, from all
+       ones and from X
+   * - clock gating throughout
+     - the four coarse gated clocks stand still while their units are idle
+   * - clock buffers out of the lane array (ECO)
+     - count of clock tree buffers in lane-array bins on the ECO's layout
    * - clock-pin slew, if the constraints limit it
      - slew report at each corner and mode
    * - latency of 10 cycles

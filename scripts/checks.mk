@@ -1,16 +1,17 @@
 # PROJECT CHECKS
 
-# make checks runs the project's own checks on one layout, the final one
-# unless LAYOUT_DB names another. Each check prints one PASS or FAIL line
-# with its figure, and a missing input is a FAIL.
-LAYOUT_DB ?= build/pnr/final.odb
+# make checks runs the project's own checks on one layout, the final one of
+# the IR-drop ECO unless LAYOUT_DB names another. Each check prints one PASS or FAIL line
+# with its figure, and a missing input is a FAIL. The checks reset-x,
+# reset-start and clock-gates simulate the RTL and need no layout.
+LAYOUT_DB ?= build/eco/final.odb
 LAYOUT_DEF ?= $(LAYOUT_DB:.odb=.def)
 LAYOUT_NETLIST ?= $(LAYOUT_DB:.odb=.v)
 SCAN_CHAINS ?= $(dir $(LAYOUT_DB))scan_chains.tsv
-SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+SPEF_DIR ?= build/signoff/$(TOP)_eco/parasitics
 CHECKS_DIR := build/checks
 CHECKS_RUN ?= $(CHECKS_DIR)/run
-CHECKS := scan reset-x slvt clock-tree floorplan
+CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates lane-buffers
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 MACRO_MODELS = $(MACROS:%=models/%.v)
@@ -68,6 +69,76 @@ checks-reset-x:
 	    scripts/checks/reset_known_tb.sv > $(CHECKS_RUN)/reset-x/run.log 2>&1; \
 	status=$$?; \
 	$(call verdict,reset-x,$(CHECKS_RUN)/reset-x/run.log,$$status)
+
+# RESETS FROM ANY START STATE
+
+# The bench's reset runs start the core from random values, from all ones and
+# from X. The seeds are drawn afresh unless RESET_START_SEEDS lists them, and
+# the verdict names them, so that RESET_START_SEEDS='...' repeats a run.
+RESET_START_LIST ?= $(RTL_LIST)
+RESET_START_TESTS ?= core_reset fabric_reset reset_both
+RESET_START_SEEDS ?=
+RESET_START_FILES = $(MACRO_MODELS) $(wildcard tb/cells/*.v) -f $(RESET_START_LIST) \
+    tb/cpr_model_pkg.sv tb/cpr_tb.sv scripts/checks/reset_start_probe.sv
+
+checks-reset-start:
+	@rm -rf $(CHECKS_RUN)/reset-start
+	@mkdir -p $(CHECKS_RUN)/reset-start
+	@dir=$(CHECKS_RUN)/reset-start; \
+	seeds='$(RESET_START_SEEDS)'; \
+	[ -n "$$seeds" ] || seeds=$$(od -An -N12 -tu4 /dev/urandom); \
+	bench_run() { \
+	    start=$$1; shift; \
+	    log=$$dir/$$bench_test.$$start.log; \
+	    $(SIM) --top $(BENCH_TOP) --top reset_start_probe "$$@" $(RESET_START_FILES) +test=$$bench_test \
+	        > $$log 2>&1; \
+	    printf '%s\t%s\t%s\t%s\n' $$bench_test $$start $$? $$log >> $$dir/runs.tsv; \
+	}; \
+	for bench_test in $(RESET_START_TESTS); do \
+	    for seed in $$seeds; do \
+	        bench_run seed-$$seed $(call sim_random_start,$$seed,$(BENCH_TOP).dut); \
+	    done; \
+	    bench_run ones $(call sim_ones_start,$(BENCH_TOP).dut); \
+	    bench_run x; \
+	done; \
+	tclsh scripts/checks/reset_start_verdict.tcl $$dir/runs.tsv > $$dir/run.log 2>&1; \
+	status=$$?; \
+	grep '^failed: ' $$dir/run.log; \
+	$(call verdict,reset-start,$$dir/run.log,$$status)
+
+# CLOCK GATES WHILE IDLE
+
+# A wrapper around the bench counts the edges of the four gated clocks while
+# their units are idle, over a few of the bench's runs.
+CLOCK_GATES_LIST ?= $(RTL_LIST)
+CLOCK_GATES_TESTS ?= bist ahb_access few_peers core_reset
+CLOCK_GATES_FILES = $(MACRO_MODELS) $(wildcard tb/cells/*.v) -f $(CLOCK_GATES_LIST) \
+    tb/cpr_model_pkg.sv tb/cpr_tb.sv scripts/checks/clock_gate_tb.sv
+
+checks-clock-gates:
+	@rm -rf $(CHECKS_RUN)/clock-gates
+	@mkdir -p $(CHECKS_RUN)/clock-gates
+	@dir=$(CHECKS_RUN)/clock-gates; \
+	for bench_test in $(CLOCK_GATES_TESTS); do \
+	    $(SIM) --top clock_gate_tb $(CLOCK_GATES_FILES) +test=$$bench_test > $$dir/$$bench_test.log 2>&1; \
+	    printf '%s\t%s\t%s\n' $$bench_test $$? $$dir/$$bench_test.log >> $$dir/runs.tsv; \
+	done; \
+	tclsh scripts/checks/clock_gate_verdict.tcl $$dir/runs.tsv > $$dir/run.log 2>&1; \
+	status=$$?; \
+	$(call verdict,clock-gates,$$dir/run.log,$$status)
+
+# CLOCK BUFFERS IN THE LANE ARRAY
+
+# The ECO moves the clock tree's buffers out of the lane array. At most a
+# tenth of the 74 that stood in it before may be left there.
+LANE_BUFFER_LIMIT ?= 7
+
+checks-lane-buffers:
+	@mkdir -p $(CHECKS_RUN)/lane-buffers
+	@LAYOUT_DB=$(LAYOUT_DB) LANE_BUFFER_LIMIT=$(LANE_BUFFER_LIMIT) $(PNR) scripts/checks/lane_buffers.tcl \
+	    > $(CHECKS_RUN)/lane-buffers/run.log 2>&1; \
+	status=$$?; \
+	$(call verdict,lane-buffers,$(CHECKS_RUN)/lane-buffers/run.log,$$status)
 
 # SLVT SHARE
 
@@ -149,6 +220,24 @@ checks-bad: $(MACRO_VIEWS)
 	    > $(BAD_RUN)/reset-x.out 2>&1
 	@$(call expect_fail,reset-x,samples after reset hold an unknown control output)
 
+	@sed -f tests/cases/reset_start_base.sed rtl/cpr_regs.sv > $(BAD_RUN)/rtl/cpr_regs.sv
+	@! cmp -s rtl/cpr_regs.sv $(BAD_RUN)/rtl/cpr_regs.sv
+	@sed 's|^rtl/cpr_regs.sv$$|$(BAD_RUN)/rtl/cpr_regs.sv|' $(RTL_LIST) > $(BAD_RUN)/rtl/base_files.f
+	@grep -q '^$(BAD_RUN)/rtl/cpr_regs.sv$$' $(BAD_RUN)/rtl/base_files.f
+	@! $(MAKE) --no-print-directory checks-reset-start CHECKS_RUN=$(BAD_RUN) RESET_START_LIST=$(BAD_RUN)/rtl/base_files.f \
+	    RESET_START_SEEDS='1 2 3' > $(BAD_RUN)/reset-start.out 2>&1
+	@grep -q '^failed: .* from random seed .*register 00c reads' $(BAD_RUN)/reset-start.out \
+	    || { echo "no run from a random start caught the lost BASE reset"; cat $(BAD_RUN)/reset-start.out; exit 1; }
+	@$(call expect_fail,reset-start,runs failed)
+
+	@sed -f tests/cases/clock_gate_comb_open.sed rtl/cpr_top.sv > $(BAD_RUN)/rtl/cpr_top.sv
+	@! cmp -s rtl/cpr_top.sv $(BAD_RUN)/rtl/cpr_top.sv
+	@sed 's|^rtl/cpr_top.sv$$|$(BAD_RUN)/rtl/cpr_top.sv|' $(RTL_LIST) > $(BAD_RUN)/rtl/gate_files.f
+	@grep -q '^$(BAD_RUN)/rtl/cpr_top.sv$$' $(BAD_RUN)/rtl/gate_files.f
+	@! $(MAKE) --no-print-directory checks-clock-gates CHECKS_RUN=$(BAD_RUN) CLOCK_GATES_LIST=$(BAD_RUN)/rtl/gate_files.f \
+	    > $(BAD_RUN)/clock-gates.out 2>&1
+	@$(call expect_fail,clock-gates,comb_clk toggled)
+
 	@! $(MAKE) --no-print-directory checks-slvt CHECKS_RUN=$(BAD_RUN) LAYOUT_CASE=tests/cases/slvt_swap.tcl \
 	    > $(BAD_RUN)/slvt.out 2>&1
 	@$(call expect_fail,slvt,limit 32%)
@@ -158,4 +247,7 @@ checks-bad: $(MACRO_VIEWS)
 	@sink=$$(grep -h '^late sink: ' $(BAD_RUN)/clock-tree/fast.log | cut -d' ' -f3); \
 	    test -n "$$sink" || { echo "the late sink was not planted"; exit 1; }; \
 	    $(call expect_fail,clock-tree,latest $$sink)
+	@! $(MAKE) --no-print-directory checks-lane-buffers CHECKS_RUN=$(BAD_RUN) LAYOUT_DB=$(PNR_DIR)/final.odb \
+	    > $(BAD_RUN)/lane-buffers.out 2>&1
+	@$(call expect_fail,lane-buffers,inside the lane array)
 	@echo "Every check failed on its bad input"
