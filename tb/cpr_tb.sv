@@ -9,8 +9,8 @@ module cpr_tb;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam real HCLK_PERIOD = 2.0;
   localparam real HCLK_OFFSET = 0.731;
-  localparam real RESET_MIN_NS = 24.0;           // 12 hclk cycles, longer than 24 clk cycles
-  localparam int HRESET_MIN_CYCLES = 12;
+  localparam int RESET_CLK_CYCLES = 24;          // both resets: 24 clk and 12 hclk cycles, whichever is longer
+  localparam int RESET_HCLK_CYCLES = 12;
   localparam int COMBINE_LIMIT = 400;
   localparam int OVERHEAD_LIMIT = 99;
   localparam int BIST_LIMIT = 2700;
@@ -18,6 +18,11 @@ module cpr_tb;
   localparam int TRANSFER_LIMIT = 20;
   localparam int INPUT_RESUME_CYCLES = 4;
   localparam int AHB_RESUME_CYCLES = 8;
+
+  // A counter or a peer flag changes in the core a few cycles after the beat or transfer that the
+  // model counts at the port.
+  localparam int COUNT_LAG = 8;
+  localparam int HISTORY = 128;
 
   // A peer leaves the ready set a few cycles after its first beat passes the port, and enters it a
   // few cycles after its last beat, because the writer registers its input. The order checks allow
@@ -57,9 +62,9 @@ module cpr_tb;
   } beat_t;
 
   // RUN CONTROL
-  string test_name;
-  int unsigned seed;
-  int unsigned random_state;
+  string test_name = "";
+  int unsigned seed = 1;
+  int unsigned random_state = 1;
   int error_count = 0;
   string first_error = "";
   longint cycle_limit = 60000;
@@ -189,8 +194,8 @@ module cpr_tb;
   bit model_run = 0;
   logic [31:0] model_base = '0;
   logic [15:0] model_step = '0;
-  group16_t model_offset;
-  group16_t model_slope;
+  group16_t model_offset = '{default: '0};
+  group16_t model_slope = '{default: '0};
   logic [31:0] packets_model = '0;
   logic [31:0] errors_model = '0;
   logic [31:0] results_model = '0;
@@ -198,21 +203,21 @@ module cpr_tb;
   int errors_seen = 0;
 
   // Register values in force for the searches of one running period.
-  longint epoch_start [MAX_EPOCHS];
-  longint epoch_end [MAX_EPOCHS];
-  logic [31:0] epoch_base [MAX_EPOCHS];
-  logic [15:0] epoch_step [MAX_EPOCHS];
-  logic [15:0] epoch_offset [MAX_EPOCHS][32];
-  logic [15:0] epoch_slope [MAX_EPOCHS][32];
+  longint epoch_start [MAX_EPOCHS] = '{default: 0};
+  longint epoch_end [MAX_EPOCHS] = '{default: 0};
+  logic [31:0] epoch_base [MAX_EPOCHS] = '{default: '0};
+  logic [15:0] epoch_step [MAX_EPOCHS] = '{default: '0};
+  logic [15:0] epoch_offset [MAX_EPOCHS][32] = '{default: '{default: '0}};
+  logic [15:0] epoch_slope [MAX_EPOCHS][32] = '{default: '{default: '0}};
   int epoch_count = 0;
   longint run_request_cycle = -1;      // address phase of a write that sets RUN, until it ends
 
   // WRITER AND PEER MODEL
-  logic [63:0] bank_model [8][256];
-  bit peer_f [16];
-  bit peer_r [16];
-  bit peer_v [16];
-  int live_record [16];
+  logic [63:0] bank_model [8][256] = '{default: '{default: '0}};
+  bit peer_f [16] = '{default: 1'b0};
+  bit peer_r [16] = '{default: 1'b0};
+  bit peer_v [16] = '{default: 1'b0};
+  int live_record [16] = '{default: -1};
   bit writer_discard = 0;
   int writer_index = 0;
   logic [3:0] writer_peer = '0;
@@ -220,12 +225,12 @@ module cpr_tb;
   int first_beat_record = -1;
 
   // Complete exchanges, each a candidate for one result beat.
-  logic [63:0] record_forward [MAX_RECORDS][64];
-  logic [63:0] record_reverse [MAX_RECORDS][64];
-  int record_peer [MAX_RECORDS];
-  longint record_ready [MAX_RECORDS];
-  longint record_dead [MAX_RECORDS];
-  bit record_done [MAX_RECORDS];
+  logic [63:0] record_forward [MAX_RECORDS][64] = '{default: '{default: '0}};
+  logic [63:0] record_reverse [MAX_RECORDS][64] = '{default: '{default: '0}};
+  int record_peer [MAX_RECORDS] = '{default: 0};
+  longint record_ready [MAX_RECORDS] = '{default: 0};
+  longint record_dead [MAX_RECORDS] = '{default: 0};
+  bit record_done [MAX_RECORDS] = '{default: 1'b0};
   int record_count = 0;
 
   // Input held for more than a cycle, by the exchange whose combine it waits for.
@@ -237,9 +242,9 @@ module cpr_tb;
   int pointer_model = 0;
   longint combine_floor = 0;
   int combine_count = 0;
-  logic [63:0] table_model [2][128];
-  bit table_known [2][128];
-  bit table_fresh [2][128];
+  logic [63:0] table_model [2][128] = '{default: '{default: '0}};
+  bit table_known [2][128] = '{default: '{default: 1'b0}};
+  bit table_fresh [2][128] = '{default: '{default: 1'b0}};
 
   // RESULT BOOKKEEPING
   int beats_taken = 0;
@@ -267,9 +272,10 @@ module cpr_tb;
   logic reset_stage2 = 1'b1;
   bit core_reset_active = 0;
   bit checks_armed = 0;
-  int edges_out_of_reset = 0;
+  int edges_since_release = 0;           // clk edges that sampled rst_n high since it was last low
+  realtime release_time = -1000.0;
+  longint results_possible_from = 0;     // no beat can be formed before this cycle
   realtime core_reset_begin_time = -1000.0;
-  realtime core_reset_end_time = -1000.0;
   longint core_reset_begin_cycle = 0;
   bit result_held = 0;
   logic [63:0] result_held_data = '0;
@@ -280,6 +286,13 @@ module cpr_tb;
   int bist_low_cycles = 0;
   longint bist_low_first = -1;
   longint bist_low_last = -1;
+  logic [31:0] bist_result_model = '0;
+
+  logic [31:0] packets_history [HISTORY] = '{default: '0};
+  logic [31:0] errors_history [HISTORY] = '{default: '0};
+  logic [31:0] results_history [HISTORY] = '{default: '0};
+  logic [15:0] ready_history [HISTORY] = '{default: '0};
+  bit packet_history [HISTORY] = '{default: 1'b0};   // a packet in progress, or a beat taken
 
   // FAILURES AND END OF RUN
   function automatic void finish_run();
@@ -458,8 +471,14 @@ module cpr_tb;
     period_start = cycle;
   endfunction
 
-  // Reset begins in the core: every flag, counter and register of the model returns to reset.
+  // Reset begins in the core: every flag, counter and register of the model returns to reset. The
+  // tables keep their words, except those of a peer whose combine may have been under way or whose
+  // beat had not left, which the model cannot know.
   function automatic void core_reset_model();
+    for (int r = 0; r < record_count; r++) begin
+      if (record_done[r]) continue;
+      for (int t = 0; t < 2; t++) for (int w = 0; w < 8; w++) table_known[t][{4'(record_peer[r]), 3'(w)}] = 0;
+    end
     forget_all_records();
     writer_discard = 0;
     writer_index = 0;
@@ -476,6 +495,7 @@ module cpr_tb;
     end
     last_beat_cycle = -1;
     ready_dropped = 1;
+    bist_result_model = '0;
   endfunction
 
   // BIST leaves zeros in every macro and empties every peer and table.
@@ -532,8 +552,8 @@ module cpr_tb;
 
   // Start window and faults of one candidate origin of a beat: exchange r combined under the
   // registers of epoch e. Fills judged_low, judged_high and judged_problems, and changes nothing else.
-  longint judged_low;
-  longint judged_high;
+  longint judged_low = 0;
+  longint judged_high = 0;
   string judged_problems [$];
 
   function automatic void judge_origin(input int r, input int e, input int peer, input longint low,
@@ -730,7 +750,7 @@ module cpr_tb;
   // Transfers are decided at the falling edge before the rising edge that makes them.
   bit est_will_take = 0;
   bit est_taken_last = 0;
-  beat_t est_bus_beat;
+  beat_t est_bus_beat = '0;
   bit res_will_take = 0;
   logic [63:0] res_bus_data = '0;
 
@@ -754,6 +774,8 @@ module cpr_tb;
     res_will_take = 0;
 
     // core reset two edges after rst_n changes
+    if (rst_n === 1'b1) edges_since_release++;
+    else edges_since_release = 0;
     stage2_before = reset_stage2;
     reset_stage2 = reset_stage1;
     reset_stage1 = rst_n;
@@ -764,14 +786,17 @@ module cpr_tb;
       core_reset_begin_cycle = cycle;
       core_reset_model();
       result_held = 0;
-      edges_out_of_reset = 0;
+      results_possible_from = NEVER;
     end else if (!stage2_before && reset_stage2) begin
       core_reset_active = 0;
-      core_reset_end_time = $realtime;
-      edges_out_of_reset = 0;
-    end else if (!core_reset_active) begin
-      edges_out_of_reset++;
     end
+
+    // model values of this cycle, for reads that take many cycles
+    packets_history[cycle % HISTORY] = packets_model;
+    errors_history[cycle % HISTORY] = errors_model;
+    results_history[cycle % HISTORY] = results_model;
+    ready_history[cycle % HISTORY] = ready_mask();
+    packet_history[cycle % HISTORY] = writer_index != 0 || writer_discard || est_taken_last;
   end
 
   always @(negedge clk) begin : core_sample
@@ -792,6 +817,8 @@ module cpr_tb;
       end else begin
         if ($isunknown(ready)) fail("s_est_tready is unknown");
         if ($isunknown(res_valid)) fail("m_res_tvalid is unknown");
+        if (res_valid === 1'b1 && cycle < results_possible_from)
+          fail("m_res_tvalid high after a core reset, before any search could have ended");
         if (res_valid === 1'b1 && $isunknown(res_data)) fail("m_res_tdata is unknown while valid");
 
         // result held until taken
@@ -825,7 +852,7 @@ module cpr_tb;
 
     // input flow control
     if (checks_armed && !core_reset_active && s_est_tvalid && !bist_window
-        && edges_out_of_reset > INPUT_RESUME_CYCLES) begin
+        && edges_since_release >= INPUT_RESUME_CYCLES) begin
       if (ready === 1'b1) begin
         if (input_wait > 1 && stall_to.size() > 0 && stall_to[stall_to.size() - 1] == NEVER) begin
           stall_to[stall_to.size() - 1] = cycle;
@@ -1003,8 +1030,10 @@ module cpr_tb;
       s_ahb_htrans = 2'b00;
       address_time = $realtime - HCLK_PERIOD / 2.0;
       last_address_cycle = cycle;
-      if (request_write && request_address == ADDR_CTRL && request_wdata[0] && !model_run)
+      if (request_write && request_address == ADDR_CTRL && request_wdata[0] && !model_run) begin
         run_request_cycle = cycle;
+        if (results_possible_from == NEVER) results_possible_from = cycle + search_length;
+      end
       reset_at_address = core_reset_active || rst_n === 1'b0;
       s_ahb_hwdata = request_write ? request_wdata : 32'hDEAD_BEEF;
 
@@ -1072,7 +1101,7 @@ module cpr_tb;
         end else if (core_reset_begin_time > address_time) begin
           if (core_reset_begin_time <= response_time - RESET_NEWS_CYCLES * HCLK_PERIOD) reset_rule = EXPECT_ERROR;
           else reset_rule = EXPECT_ANY;
-        end else if (address_time < core_reset_end_time + AHB_RESUME_CYCLES * HCLK_PERIOD) begin
+        end else if (address_time < release_time + AHB_RESUME_CYCLES * HCLK_PERIOD) begin
           reset_rule = EXPECT_ANY;
         end
         if (reset_rule == EXPECT_ERROR && reply_response != RESP_ERROR)
@@ -1205,6 +1234,115 @@ module cpr_tb;
     end
   endtask
 
+  // REGISTER MAP AFTER A RESET
+  // Values that traffic moves are held to what the model held over the cycles of their own read, from
+  // a little before its address phase to its response.
+  int map_checks = 0;
+
+  function automatic longint history_from();
+    longint from;
+    from = last_address_cycle - COUNT_LAG;
+    if (from < last_response_cycle - HISTORY + 1) from = last_response_cycle - HISTORY + 1;
+    if (from < 1) from = 1;
+    return from;
+  endfunction
+
+  task automatic check_counter(input logic [11:0] address, input string name);
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    read_ok(address, data);
+    low = '1;
+    high = '0;
+    for (longint c = history_from(); c <= last_response_cycle; c++) begin
+      case (address)
+        ADDR_PACKETS: value = packets_history[c % HISTORY];
+        ADDR_ERRORS: value = errors_history[c % HISTORY];
+        default: value = results_history[c % HISTORY];
+      endcase
+      if (value < low) low = value;
+      if (value > high) high = value;
+    end
+    if (data < low || data > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d over the cycles of the read", name, data, low, high));
+  endtask
+
+  // STATUS after a reset. With the engine stopped and nothing in flight, each ready peer and DRAINED are
+  // held to the model over the read, and are free only where the model changed in that time.
+  task automatic check_status_after_reset();
+    logic [31:0] data;
+    logic [15:0] any_ready;
+    logic [15:0] all_ready;
+    bit any_packet;
+    bit all_packet;
+    read_ok(ADDR_STATUS, data);
+    if (model_run) begin
+      if (data[3:0] !== 4'b0001)
+        fail($sformatf("STATUS reads %08h while running, expected RUN alone of bits 3:0", data));
+      return;
+    end
+    if (data[5:3] !== 3'b000 || data[1:0] !== 2'b10)
+      fail($sformatf("STATUS reads %08h, expected IDLE with nothing busy", data));
+    any_ready = '0;
+    all_ready = '1;
+    any_packet = 0;
+    all_packet = 1;
+    for (longint c = history_from(); c <= last_response_cycle; c++) begin
+      any_ready |= ready_history[c % HISTORY];
+      all_ready &= ready_history[c % HISTORY];
+      any_packet |= packet_history[c % HISTORY];
+      all_packet &= packet_history[c % HISTORY];
+    end
+    if ((data[31:16] & ~any_ready) != 16'h0 || (all_ready & ~data[31:16]) != 16'h0)
+      fail($sformatf("STATUS gives ready peers %04h, expected at least %04h and at most %04h", data[31:16],
+                     all_ready, any_ready));
+    if (all_packet && data[2]) fail($sformatf("STATUS reads %08h, DRAINED with a packet in progress", data));
+    if (!any_packet && m_res_tvalid !== 1'b1 && !data[2])
+      fail($sformatf("STATUS reads %08h, not DRAINED with no packet in progress", data));
+  endtask
+
+  // One word of each peer that the model knows in each table, both halves, or an ERROR for each table
+  // while the engine runs.
+  task automatic check_table_sample(input int word);
+    logic [31:0] data;
+    if (model_run) begin
+      read_error(ADDR_TABLE + 12'(8 * word));
+      read_error(ADDR_TABLE + 12'h400 + 12'(8 * word + 4));
+      return;
+    end
+    for (int t = 0; t < 2; t++) begin
+      for (int p = 0; p < 16; p++) begin
+        int a;
+        a = 8 * p + word;
+        if (!table_known[t][a]) continue;
+        for (int k = 0; k < 2; k++) begin
+          read_ok(ADDR_TABLE + 12'(t * 12'h400 + a * 8 + k * 4), data);
+          if (data !== table_model[t][a][32 * k +: 32])
+            fail($sformatf("table %0d peer %0d word %0d half %0d reads %08h after a reset, expected %08h", t, p,
+                           word, k, data, table_model[t][a][32 * k +: 32]));
+        end
+      end
+    end
+  endtask
+
+  // Every register of the map. A core reset leaves the model at its reset values, and a fabric reset
+  // alone leaves it as it was.
+  task automatic check_map();
+    logic [31:0] data;
+    read_ok(ADDR_ID, data);
+    if (data !== {16'h4350, 8'h01, 8'(lanes)}) fail($sformatf("ID reads %08h, expected 4350_01%02h", data, lanes));
+    check_all_registers();
+    check_counter(ADDR_PACKETS, "PACKETS");
+    check_counter(ADDR_ERRORS, "ERRORS");
+    check_counter(ADDR_RESULTS, "RESULTS");
+    read_ok(ADDR_BIST, data);
+    if (data !== bist_result_model) fail($sformatf("BIST_RESULT reads %08h, expected %08h", data, bist_result_model));
+    check_status_after_reset();
+    check_table_sample(map_checks % 8);
+    map_checks++;
+  endtask
+
   task automatic read_lanes();
     logic [31:0] data;
     read_ok(ADDR_ID, data);
@@ -1281,7 +1419,7 @@ module cpr_tb;
     fork
       begin
         #(30.3);
-        rst_n = 1'b1;
+        drive_rst_n(1'b1);
       end
       begin
         wait_hclk(16);
@@ -1292,13 +1430,38 @@ module cpr_tb;
     read_lanes();
   endtask
 
-  // rst_n alone: falls at a point inside a core clock cycle and rises at another.
-  task automatic pulse_core_reset(input real fall_fraction, input real extra_ns);
+  // Minimum low times at the clocks of this run.
+  function automatic real reset_min_ns();
+    real core_ns;
+    core_ns = real'(RESET_CLK_CYCLES) * clk_period_ns;
+    if (core_ns > real'(RESET_HCLK_CYCLES) * HCLK_PERIOD) return core_ns;
+    return real'(RESET_HCLK_CYCLES) * HCLK_PERIOD;
+  endfunction
+
+  function automatic int hreset_min_cycles();
+    int core_cycles;
+    core_cycles = int'($ceil(real'(RESET_CLK_CYCLES) * clk_period_ns / HCLK_PERIOD));
+    return (core_cycles > RESET_HCLK_CYCLES) ? core_cycles : RESET_HCLK_CYCLES;
+  endfunction
+
+  // rst_n never changes within 5 ps of a clk edge, so that the bench and the synchroniser agree on the
+  // first edge that sees it. The change can only move later, which keeps every low time at its minimum.
+  // Every change of rst_n goes through here, which also notes the time of its release.
+  task automatic drive_rst_n(input logic value);
+    realtime phase;
+    phase = $realtime - clk_rise_time;
+    if (phase < 0.005 || phase > clk_period_ns - 0.005) #(0.01);
+    rst_n = value;
+    if (value === 1'b1) release_time = $realtime;
+  endtask
+
+  // rst_n alone for its minimum time: falls at a point inside a core clock cycle and rises at another.
+  task automatic pulse_core_reset(input real fall_fraction);
     @(posedge clk);
     #(fall_fraction * clk_period_ns);
-    rst_n = 1'b0;
-    #(RESET_MIN_NS + extra_ns);
-    rst_n = 1'b1;
+    drive_rst_n(1'b0);
+    #(reset_min_ns());
+    drive_rst_n(1'b1);
   endtask
 
   // STIMULUS
@@ -1820,16 +1983,92 @@ module cpr_tb;
     stop_engine();
     check_counters();
     check_status_quiet();
+
+    // A bad end empties its peer, so a good packet after it in the same direction pairs only with a
+    // packet of the other direction that comes later. Peers 3, 4, 8 and 10 end ready.
+    note("a bad end followed by a good packet of the same peer and direction");
+    push_random_packet(0, 0);
+    push_packet(random_estimate(20000.0, random_word()), 0, 1, 30);
+    push_random_packet(0, 1);
+
+    push_random_packet(1, 0);
+    push_packet(random_estimate(20000.0, random_word()), 1, 1, -1);
+    push_packet(random_estimate(20000.0, random_word()), 1, 1, 4);
+    push_random_packet(1, 1);
+
+    push_random_packet(2, 0);
+    push_random_packet(2, 1);
+    push_packet(random_estimate(20000.0, random_word()), 2, 1, 0);
+    push_random_packet(2, 1);
+
+    push_packet(random_estimate(20000.0, random_word()), 3, 0, 45);
+    push_fitted(3, 303);
+
+    push_random_packet(4, 0);
+    push_packet(random_estimate(20000.0, random_word()), 4, 1, 62);
+    push_fitted(4, 404);
+
+    push_random_packet(5, 0);
+    push_random_packet(5, 1);
+    push_packet(random_estimate(20000.0, random_word()), 5, 0, -1);
+    push_packet(random_estimate(20000.0, random_word()), 5, 0, 9);
+    push_random_packet(5, 1);
+
+    push_packet(random_estimate(20000.0, random_word()), 6, 1, 12);
+    push_random_packet(6, 1);
+    push_random_packet(6, 0);
+
+    push_random_packet(7, 0);
+    push_packet(random_estimate(20000.0, random_word()), 7, 0, 33);
+    push_random_packet(7, 1);
+
+    push_random_packet(8, 0);
+    push_random_packet(8, 1);
+    push_packet(random_estimate(20000.0, random_word()), 8, 1, 50);
+    push_fitted(8, 808);
+
+    push_random_packet(9, 0);
+    push_packet(random_estimate(20000.0, random_word()), 9, 1, 7);
+    push_random_packet(9, 1);
+    push_random_packet(9, 1);
+
+    push_random_packet(10, 0);
+    push_random_packet(10, 1);
+    push_packet(random_estimate(20000.0, random_word()), 10, 0, 20);
+    push_fitted(10, 1010);
+    wait_input_empty();
+    if (ready_mask() != 16'h0518) fail($sformatf("model holds ready peers %04h, expected 0518", ready_mask()));
+    check_status_quiet();
+    check_counters();
+
+    beats_before = beats_taken;
+    run_engine();
+    wait_served(COMBINE_LIMIT + 6 * gap_limit);
+    if (beats_taken - beats_before != 4) fail($sformatf("%0d results, expected 4 (peers 3, 4, 8 and 10)",
+                                                       beats_taken - beats_before));
+    expect_hypothesis(3, 303, beats_before);
+    expect_hypothesis(4, 404, beats_before);
+    expect_hypothesis(8, 808, beats_before);
+    expect_hypothesis(10, 1010, beats_before);
+    stop_engine();
+    check_counters();
+    check_status_quiet();
   endtask
 
-  // rst_n alone in mid-traffic, and in every cycle of one register transfer.
+  // rst_n alone at its minimum length: in mid-traffic, in the middle of a combine, and in every cycle
+  // of one register transfer. After each reset every register reads its reset value, and the first
+  // access, packet and result beat complete.
   task automatic test_core_reset();
     real fractions [5] = '{0.05, 0.3, 0.5, 0.75, 0.97};
+    int combine_offsets [5] = '{15, 70, 130, 190, 235};
     logic [31:0] data;
     response_t response;
     int transfer_cycles;
-    cycle_limit = 80000;
+    int sweep_peer;
+    int first_beat;
+    cycle_limit = 150000;
     start_up();
+    check_map();
     write_short_config();
     plan_peer_order(6);
     start_traffic();
@@ -1839,30 +2078,54 @@ module cpr_tb;
       ready_mode = (n == 2) ? READY_NEVER : READY_ALWAYS;
       wait_clk(COMBINE_LIMIT + search_length + random_range(0, search_length));
       note($sformatf("rst_n falls %0.2f into a core cycle", fractions[n]));
-      pulse_core_reset(fractions[n], random_unit() * 3.0);
-      // an access in the first fabric cycle after rst_n rises
+      pulse_core_reset(fractions[n]);
+
+      // an access in the first fabric cycle after rst_n rises, which may be refused, and the first
+      // that must be taken
       reg_read(ADDR_CTRL, EXPECT_ANY, data, response);
       if (response == RESP_OKAY && data !== 32'h0) fail($sformatf("CTRL reads %08h after reset", data));
+      while ($realtime < release_time + AHB_RESUME_CYCLES * HCLK_PERIOD) @(negedge hclk);
+      check_register(ADDR_CTRL);
+
       wait_core_ready();
       ready_mode = READY_ALWAYS;
-      check_register(ADDR_CTRL);
-      check_register(ADDR_BASE);
-      check_register(ADDR_SLOPE + 12'h004);
+      check_map();
       write_short_config();
       run_engine();
       wait_beats(1, 2 * COMBINE_LIMIT + 2 * gap_limit + 2000);
     end
 
-    note("rst_n in every cycle of one register write");
+    // The CORDIC takes a group about every nine cycles, so these resets fall in different groups of
+    // a combine that started just before the RUN write ended.
+    note("rst_n in the middle of a combine");
     traffic_on = 0;
     stop_traffic();
     stop_engine();
+    for (int n = 0; n < 5; n++) begin
+      push_fitted(3 + n, 40 + 100 * n);
+      wait_input_empty();
+      run_engine();
+      wait_clk(combine_offsets[n]);
+      pulse_core_reset(random_unit());
+      wait_core_ready();
+      check_map();
+      write_short_config();
+      first_beat = beats_taken;
+      push_fitted(8 + n, 60 + 100 * n);
+      run_engine();
+      wait_served(COMBINE_LIMIT + 2 * gap_limit);
+      expect_hypothesis(8 + n, 60 + 100 * n, first_beat);
+      stop_engine();
+    end
+
+    note("rst_n in every cycle of one register write");
     @(negedge hclk);
     write_ok(ADDR_OFFSET, 32'h1234);
     transfer_cycles = last_transfer_cycles;
     // The sweep starts a few cycles early, so that the fabric learns of the reset in the address and
-    // data phases as well.
+    // data phases as well. An exchange waits at the input through each reset.
     for (int i = -4; i <= transfer_cycles + 1; i++) begin
+      sweep_peer = (i + 16) % 16;
       @(negedge hclk);
       fork
         begin
@@ -1872,27 +2135,34 @@ module cpr_tb;
         begin
           if (i > 0) wait_hclk(i);
           #(0.3 + random_unit() * 1.4);
-          rst_n = 1'b0;
-          #(RESET_MIN_NS + random_unit());
-          rst_n = 1'b1;
+          drive_rst_n(1'b0);
+          #(reset_min_ns() / 2.0);
+          push_random_packet(sweep_peer, 0);
+          push_random_packet(sweep_peer, 1);
+          #(reset_min_ns() / 2.0);
+          drive_rst_n(1'b1);
         end
       join
       wait_core_ready();
-      check_register(ADDR_OFFSET + 12'(4 * ((i + 32) % 32)));
-      check_register(ADDR_CTRL);
+      wait_input_empty();
+      if (ready_mask() != 16'(1 << sweep_peer))
+        fail($sformatf("model holds ready peers %04h after the exchange of peer %0d", ready_mask(), sweep_peer));
+      check_map();
     end
-    check_all_registers();
 
     note("traffic after the sweep");
     write_short_config();
+    first_beat = beats_taken;
     push_fitted(2, 77);
     run_engine();
-    wait_served(COMBINE_LIMIT + 2 * gap_limit);
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    expect_hypothesis(2, 77, first_beat);
     stop_engine();
     check_counters();
   endtask
 
-  // hresetn alone: the engine keeps running, and every cycle of one register transfer.
+  // hresetn alone at its minimum length: the engine keeps running and the core registers keep their
+  // values, in mid-traffic and in every cycle of one register transfer.
   task automatic test_fabric_reset();
     logic [31:0] data;
     response_t response;
@@ -1900,8 +2170,9 @@ module cpr_tb;
     logic [15:0] old_value;
     logic [15:0] new_value;
     int g;
-    cycle_limit = 60000;
+    cycle_limit = 90000;
     start_up();
+    check_map();
     ready_mode = READY_ALWAYS;
     write_random_config();
     plan_peer_order(4);
@@ -1918,13 +2189,14 @@ module cpr_tb;
         begin
           wait_hclk(random_range(0, 3));
           hresetn = 1'b0;
-          wait_hclk(HRESET_MIN_CYCLES);
+          wait_hclk(hreset_min_cycles());
           hresetn = 1'b1;
         end
       join
       // a write and a read in the first cycle after hresetn rises
       write_ok(ADDR_CTRL, 32'h1);
       check_register(ADDR_CTRL);
+      check_map();
       wait_beats(1, gap_limit + 100);
     end
     gap_check = 0;
@@ -1946,7 +2218,7 @@ module cpr_tb;
         begin
           wait_hclk(i);
           hresetn = 1'b0;
-          wait_hclk(HRESET_MIN_CYCLES);
+          wait_hclk(hreset_min_cycles());
           hresetn = 1'b1;
         end
       join
@@ -1959,11 +2231,8 @@ module cpr_tb;
       if (response == RESP_OKAY && data !== {16'h0, new_value})
         fail($sformatf("OFFSET[%0d] write ended OKAY but reads %08h", g, data));
       model_offset[g] = data[15:0];
-      check_register(ADDR_CTRL);
+      check_map();
     end
-    check_all_registers();
-    read_ok(ADDR_BIST, data);
-    if (data !== 32'h0) fail($sformatf("BIST_RESULT reads %08h after the sweep", data));
 
     note("traffic after the sweep");
     push_fitted(1, 1000);
@@ -1974,38 +2243,88 @@ module cpr_tb;
     check_counters();
   endtask
 
+  // Both resets together, each for its minimum time, falling and rising in the orders given. The caller
+  // starts it at a falling hclk edge. The first transfer after hresetn rises goes out in its first hclk
+  // cycle, and is refused while the core is in reset or taken once the core has had its time. With a
+  // peer, an exchange of it waits at the input through the reset.
+  task automatic pulse_both_resets(input bit core_falls_first, input bit core_rises_first, input int peer);
+    realtime core_fall;
+    realtime fabric_fall;
+    if (core_falls_first) begin
+      #(0.3 + random_unit() * 1.4);
+      drive_rst_n(1'b0);
+      core_fall = $realtime;
+      @(negedge hclk);
+      hresetn = 1'b0;
+      fabric_fall = $realtime;
+    end else begin
+      hresetn = 1'b0;
+      fabric_fall = $realtime;
+      #(0.3 + random_unit() * 1.4);
+      drive_rst_n(1'b0);
+      core_fall = $realtime;
+    end
+    if (peer >= 0) begin
+      #(reset_min_ns() / 2.0);
+      push_random_packet(peer, 0);
+      push_random_packet(peer, 1);
+    end
+
+    if (core_rises_first) begin
+      #(core_fall + reset_min_ns() - $realtime);
+      drive_rst_n(1'b1);
+      do @(negedge hclk);
+      while ($realtime < fabric_fall + hreset_min_cycles() * HCLK_PERIOD - 0.01
+             || $realtime < release_time + AHB_RESUME_CYCLES * HCLK_PERIOD);
+      hresetn = 1'b1;
+      check_register(ADDR_CTRL);
+    end else begin
+      do @(negedge hclk); while ($realtime < fabric_fall + hreset_min_cycles() * HCLK_PERIOD - 0.01);
+      hresetn = 1'b1;
+      fork
+        check_register(ADDR_CTRL);
+        begin
+          #(0.2);
+          if ($realtime < core_fall + reset_min_ns()) #(core_fall + reset_min_ns() - $realtime);
+          drive_rst_n(1'b1);
+        end
+      join
+    end
+  endtask
+
   function automatic string first_released(input bit core_first);
     if (core_first) return "rst_n";
     return "hresetn";
   endfunction
 
-  // Both resets together at their minimum length.
+  // Both resets together at their minimum length, from power-up, in mid-traffic and in every cycle of
+  // one register transfer, released in either order.
   task automatic test_reset_both();
     logic [31:0] data;
     response_t response;
     bit core_first;
-    realtime fall_time;
-    cycle_limit = 40000;
+    int transfer_cycles;
+    int sweep_peer;
+    int first_beat;
+    cycle_limit = 120000;
 
     // from power-up, released in an order given by the seed
     core_first = random_word() % 2 == 0;
     note($sformatf("power-up, %s released first", first_released(core_first)));
     fork
       begin
-        #(RESET_MIN_NS + (core_first ? 0.1 : 5.0));
-        rst_n = 1'b1;
+        #(reset_min_ns() + (core_first ? 0.1 : 5.0));
+        drive_rst_n(1'b1);
       end
       begin
-        wait_hclk(HRESET_MIN_CYCLES + (core_first ? 3 : 0));
+        wait_hclk(hreset_min_cycles() + (core_first ? 3 : 0));
         hresetn = 1'b1;
       end
     join
     reg_read(ADDR_ID, EXPECT_ANY, data, response);
     wait_core_ready();
     read_lanes();
-    check_status_quiet();
-    check_all_registers();
-    check_counters();
+    check_map();
 
     ready_mode = READY_ALWAYS;
     write_short_config();
@@ -2014,7 +2333,7 @@ module cpr_tb;
     run_engine();
     wait_beats(1, COMBINE_LIMIT + 2 * gap_limit);
 
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 4; n++) begin
       core_first = (n % 2 == 1);
       wait_clk(random_range(10, search_length));
       note($sformatf("both resets in mid-traffic, %s released first", first_released(core_first)));
@@ -2022,37 +2341,51 @@ module cpr_tb;
         reg_read(ADDR_STATUS, EXPECT_ANY, data, response);
         begin
           @(negedge hclk);
-          #(random_unit() * 1.9);
-          rst_n = 1'b0;
-          fall_time = $realtime;
-          @(negedge hclk);
-          hresetn = 1'b0;
-          if (core_first) begin
-            #(RESET_MIN_NS);
-            rst_n = 1'b1;
-            wait_hclk(HRESET_MIN_CYCLES);
-            hresetn = 1'b1;
-          end else begin
-            wait_hclk(HRESET_MIN_CYCLES);
-            hresetn = 1'b1;
-            #(0.2);
-            if ($realtime < fall_time + RESET_MIN_NS) #(fall_time + RESET_MIN_NS - $realtime);
-            rst_n = 1'b1;
-          end
+          pulse_both_resets(n < 2, core_first, -1);
         end
       join
-      while (hresetn !== 1'b1) @(negedge hclk);
-      reg_read(ADDR_CTRL, EXPECT_ANY, data, response);
-      if (response == RESP_OKAY && data !== 32'h0) fail($sformatf("CTRL reads %08h after reset", data));
       wait_core_ready();
-      check_status_quiet();
-      check_all_registers();
+      check_map();
       write_short_config();
       run_engine();
       wait_beats(1, 2 * COMBINE_LIMIT + 2 * gap_limit + 2000);
     end
+
+    note("both resets in every cycle of one register write");
     traffic_on = 0;
     stop_traffic();
+    stop_engine();
+    @(negedge hclk);
+    write_ok(ADDR_OFFSET, 32'h4321);
+    transfer_cycles = last_transfer_cycles;
+    for (int i = 0; i <= transfer_cycles + 1; i++) begin
+      for (int order = 0; order < 2; order++) begin
+        core_first = (order == 1);
+        sweep_peer = (2 * i + order) % 16;
+        @(negedge hclk);
+        fork
+          reg_write(ADDR_OFFSET + 12'(4 * ((2 * i + order) % 32)), 32'h0000_4000 + 2 * i + order, EXPECT_ANY,
+                    response);
+          begin
+            wait_hclk(i);
+            pulse_both_resets(i % 2 == 1, core_first, sweep_peer);
+          end
+        join
+        wait_core_ready();
+        wait_input_empty();
+        if (ready_mask() != 16'(1 << sweep_peer))
+          fail($sformatf("model holds ready peers %04h after the exchange of peer %0d", ready_mask(), sweep_peer));
+        check_map();
+      end
+    end
+
+    note("traffic after the sweep");
+    write_short_config();
+    first_beat = beats_taken;
+    push_fitted(13, 313);
+    run_engine();
+    wait_served(COMBINE_LIMIT + 3 * gap_limit);
+    expect_hypothesis(13, 313, first_beat);
     stop_engine();
     check_counters();
   endtask
@@ -2150,6 +2483,7 @@ module cpr_tb;
     reg_write(ADDR_CTRL, 32'h2, EXPECT_ANY, response);
     if (response == RESP_OKAY) begin
       bist_model();
+      bist_result_model = '0;
       // status while BIST runs
       if (measure) begin
         read_ok(ADDR_STATUS, data);
@@ -2167,6 +2501,7 @@ module cpr_tb;
       end
       if (data[16] !== 1'b1) fail("BIST did not finish");
       if (data[9:0] !== 10'h0) fail($sformatf("BIST reports failing macros %03h", data[9:0]));
+      bist_result_model = data;
       if (bist_low_cycles > BIST_LIMIT + 2)
         fail($sformatf("input held for %0d cycles of BIST, limit %0d", bist_low_cycles, BIST_LIMIT));
       if (measure && bist_low_cycles < BIST_MIN_CYCLES)
@@ -2310,6 +2645,7 @@ module cpr_tb;
     logic [31:0] data;
     response_t response;
     int errors_before_idle;
+    int first_beat;
     logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h27C, 12'h400, 12'h7FC};
     logic [11:0] read_only [9] = '{ADDR_ID, ADDR_STATUS, ADDR_PACKETS, ADDR_ERRORS, ADDR_RESULTS, ADDR_BIST,
                                    12'h800, 12'hC3C, 12'hFFC};
@@ -2428,6 +2764,54 @@ module cpr_tb;
     wait_served(COMBINE_LIMIT + 2 * gap_limit);
     stop_engine();
     check_counters();
+
+    // The combine goes on after the stop and its peer is searched with the settings of its start, while
+    // the other table holds nothing. Table reads in that time are refused and change nothing.
+    note("stop in the middle of a combine, table reads during its search");
+    first_beat = beats_taken;
+    push_fitted(9, 909);
+    wait_input_empty();
+    run_engine();
+    wait_clk(60);
+    write_ok(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < 40; i++) begin
+      read_ok(ADDR_STATUS, data);
+      if (data[5]) break;
+    end
+    if (!data[5]) fail($sformatf("STATUS reads %08h, no search after the stop", data));
+    for (int t = 0; t < 2; t++) begin
+      read_error(ADDR_TABLE + 12'(t * 12'h400 + 9 * 12'h40));
+      read_error(ADDR_TABLE + 12'(t * 12'h400 + 9 * 12'h40 + 12'h3C));
+    end
+    stop_engine();
+    expect_hypothesis(9, 909, first_beat);
+    check_table_readback();
+
+    // With three exchanges each search but the first reads the table that the combine before it has
+    // just written, while the next combine writes the other one.
+    note("table reads while one table is searched and the other written");
+    first_beat = beats_taken;
+    push_fitted(10, 1000);
+    push_fitted(11, 111);
+    push_fitted(12, 222);
+    wait_input_empty();
+    run_engine();
+    for (int i = 0; i < 200; i++) begin
+      read_ok(ADDR_STATUS, data);
+      if (data[5] && data[4]) break;
+    end
+    if (!(data[5] && data[4])) fail($sformatf("STATUS reads %08h, no combine seen beside a search", data));
+    for (int p = 10; p < 13; p++) begin
+      read_error(ADDR_TABLE + 12'(p * 12'h40 + 12'h18));
+      read_error(ADDR_TABLE + 12'h400 + 12'(p * 12'h40 + 12'h2C));
+    end
+    wait_served(COMBINE_LIMIT + 4 * gap_limit);
+    stop_engine();
+    expect_hypothesis(10, 1000, first_beat);
+    expect_hypothesis(11, 111, first_beat);
+    expect_hypothesis(12, 222, first_beat);
+    check_table_readback();
+    check_counters();
   endtask
 
   // A write followed at once by a read of the same register, the read's address in the write's data phase.
@@ -2484,11 +2868,12 @@ module cpr_tb;
     end
   endtask
 
-  // The stimulus itself is checked here: a fitted exchange must win at its own hypothesis.
-  task automatic expect_result(input int peer, input int h, input int quality);
+  // The stimulus itself is checked here: a fitted exchange must win at its own hypothesis. Only beats
+  // from the given one on are looked at.
+  task automatic expect_result(input int peer, input int h, input int quality, input int from_beat = 0);
     int found;
     found = 0;
-    for (int i = 0; i < beat_words.size(); i++) begin
+    for (int i = from_beat; i < beat_words.size(); i++) begin
       if (beat_peers[i] != peer) continue;
       found++;
       if (int'(beat_words[i][61:52]) != h || int'(beat_words[i][47:32]) != quality)
@@ -2498,8 +2883,8 @@ module cpr_tb;
     if (found != 1) fail($sformatf("%0d results for peer %0d, expected one", found, peer));
   endtask
 
-  task automatic expect_hypothesis(input int peer, input int h);
-    expect_result(peer, h, 0);
+  task automatic expect_hypothesis(input int peer, input int h, input int from_beat = 0);
+    expect_result(peer, h, 0, from_beat);
   endtask
 
   // Ranges near the top of the window, and ties.
@@ -2562,15 +2947,6 @@ module cpr_tb;
   // MAIN
   // ------------------------------------------------------------------------------------------------
   initial begin : main
-    for (int p = 0; p < 16; p++) live_record[p] = -1;
-    for (int g = 0; g < 32; g++) begin
-      model_offset[g] = '0;
-      model_slope[g] = '0;
-    end
-    for (int t = 0; t < 2; t++) for (int a = 0; a < 128; a++) begin
-      table_known[t][a] = 0;
-      table_fresh[t][a] = 0;
-    end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
