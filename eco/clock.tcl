@@ -213,6 +213,64 @@ foreach net $touched {
 }
 global_route -end_incremental
 
+# HOLD
+
+# The moved leaf buffers shift some arrivals, which takes hold margin from
+# the paths between their registers and their neighbours'. Hold is repaired
+# on the new routes to the flow's margin. Only the new delay buffers are
+# legalised, and only their nets routed.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set hold [sta::find_scene fast]
+set hold_before [expr {1e12 * [sta::worst_slack_scene $hold min]}]
+set known [dict create]
+foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+}
+# Every cell of the start is held as it is, so that the repair only adds.
+set start_cells [get_cells *]
+set_dont_touch $start_cells
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $start_cells
+set added {}
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+        lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set repaired {}
+foreach inst $added {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[lsearch -exact $repaired $net] < 0} {
+            lappend repaired $net
+        }
+    }
+}
+foreach net $repaired {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set hold_after [expr {1e12 * [sta::worst_slack_scene $hold min]}]
+puts [format "Hold at the fast corner on global routes: %.1f ps before repair, %.1f ps after, %d buffers added" \
+    $hold_before $hold_after [llength $added]]
+
 # RECORD
 
 set inside_after 0
@@ -232,7 +290,10 @@ puts $record "tree_buffers [llength $tree_buffers]"
 puts $record "in_lane_array_before $inside_before"
 puts $record "in_lane_array_after $inside_after"
 puts $record "moved [llength $really_moved]"
-puts $record "nets_rerouted [llength $touched]"
+puts $record "nets_rerouted [expr {[llength $touched] + [llength $repaired]}]"
+puts $record "hold_buffers [llength $added]"
+puts $record [format "hold_before_repair_ps %.1f" $hold_before]
+puts $record [format "hold_after_repair_ps %.1f" $hold_after]
 close $record
 puts "Clock tree buffers in the lane array: $inside_before before, $inside_after after; nets to route again: [llength $touched]"
 
