@@ -93,7 +93,11 @@ runs are ``+test=NAME`` runs of the top-level testbench.
      - low
      - A malformed packet clears both directions of its peer. Coarse gates are
        open while their domain is in reset.
-     - ``malformed``, and gate-level runs from random and all-ones starts
+     - ``malformed``; the sign-off gate simulation, which runs every bench
+       run on the synthesized and the final netlists from three random
+       starts and from all ones; the reset-start check, which runs the reset
+       runs on the RTL from random, all-ones and X starts; the clock-gates
+       check
    * - R11
      - About 90 mW on 177 x 118 um is 4.3 W/mm2, 21 mA a VDD bump. The grid
        as first drawn gave an estimated 2.4% to 5% against a 2.4% limit.

@@ -171,7 +171,8 @@ Flow control
 
 ``s_est_tready`` is low only in these cases:
 
-- while the core is in reset, and up to 4 ``clk`` cycles after it leaves reset;
+- while the core is in reset, and after ``rst_n`` rises until at most its 4th
+  ``clk`` edge (see `Resets`_);
 - while BIST runs;
 - for one cycle when a write loses a bank to the combiner (see `Meetings`_);
 - while the first beat of a packet for a peer whose combine is in progress
@@ -474,8 +475,9 @@ rises is taken normally.
      - ready after release
    * - ``rst_n``
      - 24 ``clk`` cycles and 12 ``hclk`` cycles, whichever is longer
-     - ``s_est_tready`` within 4 ``clk`` cycles; AHB within 8 ``hclk``
-       cycles (earlier transfers get ERROR)
+     - ``s_est_tready`` high by the 4th ``clk`` edge after ``rst_n``
+       rises; every AHB transfer that starts 8 ``hclk`` cycles or more after
+       ``rst_n`` rises gets OKAY, and an earlier one may get ERROR or OKAY
    * - ``hresetn``
      - 12 ``hclk`` cycles and 24 ``clk`` cycles, whichever is longer
      - the first ``hclk`` cycle after release
