@@ -79,8 +79,34 @@ Clocks
 relation between them, since each crossing inside the block is synchronised.
 The uncertainties cover the jitter of the clock sources, so the chip's clocks
 must stay within them. Inside the block, ``clk`` skew is held within
-80 ps over all sinks, and the insertion delay is about 300 ps (estimate). The
-Liberty view gives the measured figure.
+80 ps over all sinks. In the final layout the mean insertion delay of ``clk``
+is 281 ps at SS, and the Liberty views include it in their arcs.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The final layout (run eco-2) has these least slacks in ``func``, with extracted
+parasitics, 5% OCV and the uncertainties above. Shift has more setup slack
+(+70.7 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS (0.63 V, 100 C)
+     - +20.9 ps
+     - +28.8 ps
+   * - TT
+     - +139.6 ps
+     - +19.3 ps
+   * - FF
+     - +196.0 ps
+     - +9.7 ps
+
+Paths through the SRAM macros rest on typical-only views and are
+estimates.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
 synchronous reset.
@@ -98,8 +124,9 @@ Resets
 - Either reset may be asserted alone, or both together and released in either
   order.
 
-After ``rst_n`` rises, ``s_est_tready`` rises within a few ``clk`` cycles and
-AHB transfers end with ERROR until the core is out of reset. The AHB slave
+After ``rst_n`` rises, ``s_est_tready`` is high by the 4th ``clk`` edge, and
+every AHB transfer that starts 8 ``hclk`` cycles or more later gets OKAY.
+Earlier transfers may end with ERROR. The AHB slave
 takes the first transfer after ``hresetn`` rises.
 
 Test mode and scan
@@ -132,23 +159,54 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
 0.77 V (FF), with no power switching or retention.
 
 - Bumps lie on a 50 um grid centred on the block, alternating ``VDD`` and
-  ``VSS`` in both directions. On the planned outline this gives 6 ``VDD`` and 6
-  ``VSS`` bumps. The LEF gives each bump as a 16 um ``VDD`` or ``VSS`` pin shape
-  on M9.
+  ``VSS`` in both directions, 6 of each, as below. Each is taken as a 16 um
+  square pad fed onto every M9 strap of its net under it. The LEF gives the
+  supply pins as the M9 straps themselves, which run over the whole height
+  of the block at a 5.2 um pitch for each net.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - y (um)
+       - x = 12.075
+       - x = 62.075
+       - x = 112.075
+       - x = 162.075
+     * - 108.05
+       - ``VDD``
+       - ``VSS``
+       - ``VDD``
+       - ``VSS``
+     * - 58.05
+       - ``VSS``
+       - ``VDD``
+       - ``VSS``
+       - ``VDD``
+     * - 8.05
+       - ``VDD``
+       - ``VSS``
+       - ``VDD``
+       - ``VSS``
+
 - The block's static drop limit is 3% per rail, from the bumps down to the
-  cells, at TT with 1.25 times the power-virus power. Drop in the bumps and
-  above them is the chip's share.
-- The power-virus power is about 90 mW (estimate), of which 55 mW are the SRAM
-  figures given for the analysis, which are themselves estimates. This is
-  about 21 mA a ``VDD`` bump on average, and about 30 mA at the bumps over the
-  SRAM banks in the western half.
+  cells, at TT with 1.25 times the power-virus power, which the sign-off run
+  checks as 2.4% at the virus power itself. Drop in the bumps and above them
+  is the chip's share.
+- The power at the power-virus workload is 70.0 mW at TT in the sign-off
+  run of the final layout (run eco-2), of which 55 mW are the SRAM figures given
+  for the analysis, themselves estimates. That is about 17 mA a
+  ``VDD`` bump on average. The worst static drop is 9.1 mV on ``VDD``
+  and 9.9 mV on ``VSS``.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout (target ``handoff``).
+The Makefile builds the views from a clean checkout (target ``handoff``),
+from the database of the IR-drop ECO, which is the signed-off layout
+``cpr_top_eco``. Each Liberty view is written in a session that loads only
+its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +215,8 @@ The Makefile builds the views from a clean checkout (target ``handoff``).
    * - file
      - contents
    * - ``cpr_top.gds``
-     - layout, with the SRAM macros merged
+     - layout after the IR-drop ECO; the SRAM macros stay empty cells of
+       their names, since the kit has no layout for them
    * - ``cpr_top.lef``
      - abstract with the signal pins and the supply nets, and obstructions
    * - ``cpr_top_slow.lib``, ``cpr_top_typical.lib``, ``cpr_top_fast.lib``
@@ -175,6 +234,24 @@ The Makefile builds the views from a clean checkout (target ``handoff``).
 
 For gate-level simulation the netlist needs the kit's cell models and
 behavioural models of the two SRAM macros, which the repository holds.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM macros have typical timing views only, and the kit gives no
+  layout, netlist or power model for them. Paths through them carry a 10%
+  derate at every corner and are estimates. Their power in the analysis is
+  the figure given for it (6 mW a bank, 3.5 mW a table), 55 mW in all, also
+  an estimate.
+- The Liberty views are timing models of the ``func`` mode at one corner
+  each. They hold no power, no scan mode and no internal paths, so the chip
+  times scan shift and capture from the netlist and the SPEF.
+- Hold inside the block was signed off with the margin given under Timing
+  margins. Flat timing of a chip that reads the block as a netlist can show
+  a few picoseconds less.
+- The abstract LEF has the pins, the supply shapes and obstructions on every
+  layer up to M9, so nothing can be routed over the block.
+- The GDS has no metal fill and no seal ring.
 
 What the chip provides
 ----------------------

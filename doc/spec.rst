@@ -672,7 +672,9 @@ The ECO works by script in three stages.
   which puts them on the array's edges and in the rows between its lane
   groups. A clock buffer in a treated tile moves beside the nearest M5 strap
   of the tile's rail. Only the moved buffers are legalised, every other cell
-  being held, and only the nets on their pins are routed again.
+  being held, and only the nets on their pins are routed again. Hold is
+  then repaired on the new routes to the flow's 10 ps margin, with every
+  cell of the start held, so that the repair only adds delay buffers.
 
 The flow's last stage then fills the rows and writes the final views, and
 the sign-off command runs on the ECO's layout with a frozen table that keeps
@@ -705,7 +707,8 @@ The ECO's own targets were set before its recorded run, from the drop of
 The trial gave about 11% on each rail. Most of it comes from the clock
 buffers moved next to a via stack, the rest from the new straps. Moving a
 leaf buffer of the lane array by up to 24 um costs the tree some balance, so
-skew and hold margin are expected to fall by a few picoseconds.
+skew rises and setup margin falls by a few picoseconds. The trial lost 4 ps
+of hold at FF as well, which is why the hold repair follows the moves.
 
 Timing budgets
 --------------

@@ -6,3 +6,6 @@ place-1,1fe2408,placement,20,32723,27.2,0.0,-10.9,,,20212,2.03,place-1.rst
 signoff-1,pre-86a4bfa,signoff,20,34371,26.5,0.0,10.0,0,0,20219,1.58,signoff-1.rst
 signoff-2,86a4bfa,signoff,20,31026,-1590,,-4.7,0,0,20219,,signoff-2.rst
 signoff-3,1953037,signoff PASS,20,31017,26.5,0.0,10.0,0,0,20219,1.58,signoff-3.rst
+eco-1,49caf7e,ECO trial (sign-off but bench),20,31017,20.4,0.0,5.8,0,0,20219,1.42,eco-1.rst
+signoff-4,426dbec,signoff PASS,20,31017,26.5,0.0,10.0,0,0,20219,1.58,signoff-4.rst
+eco-2,426dbec,ECO signoff PASS,20,31017,20.9,0.0,9.7,0,0,20219,1.42,eco-2.rst
