@@ -119,8 +119,10 @@ Resets
   later.
 - ``hresetn`` must be asserted and released on ``hclk`` edges, as the AHB-Lite
   bus reset is, and is timed as an ``hclk`` input with the AHB budget.
-- The minimum low times are in Llanrwst-CPR interface, section Resets. At the
-  functional clocks both come to 24 ns, and in shift to 240 ns.
+- The minimum low times are in Llanrwst-CPR interface, section Resets:
+  ``rst_n`` at least 24 ``clk`` and 12 ``hclk`` cycles, ``hresetn`` at least
+  12 ``hclk`` and 24 ``clk`` cycles, whichever is longer. At the functional
+  clocks both come to 24 ns, and in shift to 240 ns.
 - Either reset may be asserted alone, or both together and released in either
   order.
 

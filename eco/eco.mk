@@ -2,12 +2,13 @@
 
 # The ECO works on a copy of the routed database of cpr_top, before its fill,
 # and writes everything under build/eco. The hot spots come from the static
-# drop of that layout, by default from a drop-only sign-off run of its own.
+# drop of that layout: from its whole sign-off run where one exists, else
+# from a drop-only sign-off run of its own.
 ECO_DIR := build/eco
 ECO_TOP := $(TOP)_eco
 ECO_START := $(PNR_DIR)/8_route.odb
 ECO_IR_OUT := build/signoff/$(TOP)_drop
-ECO_IR_DIR ?= $(ECO_IR_OUT)/ir
+ECO_IR_DIR ?= $(if $(wildcard build/signoff/$(TOP)/ir/VDD.voltage.csv),build/signoff/$(TOP)/ir,$(ECO_IR_OUT)/ir)
 ECO_ENV = $(PNR_ENV) RESULTS=$(ECO_DIR) ECO_RESULTS=$(ECO_DIR) ECO_START=$(ECO_START) \
     ECO_HOTSPOTS=$(ECO_DIR)/hotspots.tsv
 
