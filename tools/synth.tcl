@@ -22,7 +22,13 @@ foreach line [split [read $list] "\n"] {
     lappend sources $line
 }
 close $list
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define [split [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : ""}]] {
+    if {$define ne ""} {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # Registers keep their names and polarity, so that the equivalence check and
 # the sign-off netlist comparison pair them one to one.

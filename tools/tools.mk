@@ -69,6 +69,26 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Revision B is the same source with its define, synthesised into a folder of
+# its own.
+REV_B_DEFINES := CPR_REV_B
+REV_B_SYNTH_DIR := build/synth_rev_b
+REV_B_SYNTH_NETLIST := $(REV_B_SYNTH_DIR)/$(TOP).v
+
+$(REV_B_SYNTH_DIR)/inputs.sha256: always_check
+	$(call content_stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_EFFORT) $(SLOW_LIBS) $(DONT_USE_CELLS) $(REV_B_DEFINES))
+
+$(REV_B_SYNTH_NETLIST): $(REV_B_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(TOP), revision B"
+	@SYNTH_TOP=$(TOP) SYNTH_DIR=$(REV_B_SYNTH_DIR) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS='$(SLOW_LIBS) $(KIT_MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_DEFINES='$(REV_B_DEFINES)' \
+	gatesyn --run-record $(REV_B_SYNTH_DIR)/run.json tools/synth.tcl > $(REV_B_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(REV_B_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(REV_B_SYNTH_DIR)/summary.txt
+
+.PHONY: synth-rev-b
+synth-rev-b: $(REV_B_SYNTH_NETLIST)
+
 # PLACE AND ROUTE
 
 # $(PNR) SCRIPT runs one Tcl stage of the layout.
