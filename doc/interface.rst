@@ -12,6 +12,11 @@ This note specifies what is seen at the ports and registers, bit for bit, so
 that the block can be verified from it. Everything inside is free as long as
 this holds.
 
+Two revisions share this note. Revision A is release 1.0's function. Revision
+B is a metal-only change of revision A that differs in two register fields,
+the version in ``ID`` and ``RES_STALL`` in ``STATUS``. Everything else is the
+same in both.
+
 Ports
 -----
 
@@ -331,7 +336,8 @@ writes to them are ignored. The writable registers, the counters and
    * - 0x000
      - ``ID``
      - RO
-     - [7:0] ``LANES``, [15:8] version (1), [31:16] 0x4350
+     - [7:0] ``LANES``, [15:8] version (1 in revision A, 2 in revision B),
+       [31:16] 0x4350
    * - 0x004
      - ``CTRL``
      - RW
@@ -340,7 +346,8 @@ writes to them are ignored. The writable registers, the counters and
      - ``STATUS``
      - RO
      - [0] ``RUN``; [1] ``IDLE``; [2] ``DRAINED``; [3] BIST busy;
-       [4] combine busy; [5] search busy; [31:16] ready peers
+       [4] combine busy; [5] search busy; [6] ``RES_STALL`` (revision B
+       only, 0 in revision A); [31:16] ready peers
    * - 0x00C
      - ``BASE``
      - RW, idle
@@ -386,6 +393,17 @@ unfinished packet taken, and no beat taken but not yet stored).
 
 Counters count in the core and read as they stand when the access reaches the
 core. They clear only on reset.
+
+In revision B, ``RES_STALL`` is a register that samples ``m_res_tvalid`` = 1
+with ``m_res_tready`` = 0 at every ``clk`` edge, so it reads 1 for a result
+beat that waited at the previous edge. ``m_res_tvalid`` is 0 during a core
+reset, so ``RES_STALL`` is 0 from the first ``clk`` edge of the reset. A read samples the core at one
+``clk`` edge of its handshake, and which edge that is cannot be told at the
+ports. A read of ``STATUS`` therefore returns the value of ``RES_STALL`` at
+some ``clk`` edge between the address phase and the end of the transfer. If
+the stall is steady through the whole transfer, that value is exact. If it
+changes during the transfer, either value can be returned. Revision A reads 0
+in this bit.
 
 Responses
 ~~~~~~~~~

@@ -29,6 +29,9 @@ module cpr_regs #(
     input  logic         pkt_ok,
     input  logic         pkt_err,
     input  logic         res_taken,
+`ifdef CPR_REV_B
+    input  logic         res_stall,
+`endif
 
     output logic         run,
     output logic         bist_start,
@@ -263,9 +266,17 @@ module cpr_regs #(
             read_data = {16'd0, slope_q[group]};
         end else begin
             case (word)
+`ifdef CPR_REV_B
+                ID_WORD:          read_data = {16'h4350, 8'd2, 8'(LANES)};
+`else
                 ID_WORD:          read_data = {16'h4350, 8'd1, 8'(LANES)};
+`endif
                 CTRL_WORD:        read_data = {31'd0, run_q};
+`ifdef CPR_REV_B
+                STATUS_WORD:      read_data = {peer_ready, 9'd0, res_stall, search_busy, comb_busy, bist_busy, drained, idle, run_q};
+`else
                 STATUS_WORD:      read_data = {peer_ready, 10'd0, search_busy, comb_busy, bist_busy, drained, idle, run_q};
+`endif
                 BASE_WORD:        read_data = base_q;
                 STEP_WORD:        read_data = {16'd0, step_q};
                 PACKETS_WORD:     read_data = packets_q;

@@ -18,6 +18,9 @@ module cpr_result (
     output logic        m_res_tvalid,
     input  logic        m_res_tready,
     output logic [63:0] m_res_tdata,
+`ifdef CPR_REV_B
+    output logic        res_stall,          // result beat held back at the last edge
+`endif
     output logic        res_taken
 );
 
@@ -129,6 +132,15 @@ module cpr_result (
     assign m_res_tvalid = out_valid && !rst;
     assign m_res_tdata = out_beat;
     assign res_taken = m_res_tvalid && m_res_tready;
+
+`ifdef CPR_REV_B
+    // STALL FLAG
+    // No reset of its own: m_res_tvalid is low in reset, so the first edge of a
+    // reset clears it.
+    always_ff @(posedge clk) begin
+        res_stall <= m_res_tvalid && !m_res_tready;
+    end
+`endif
 
     // CHECKS
     // The checks wait for the first reset, since a simulation may start from any state.

@@ -147,6 +147,9 @@ module cpr_top #(
     logic        pkt_err;
     logic        res_taken;
     logic [15:0] peer_ready;
+`ifdef CPR_REV_B
+    logic        res_stall;
+`endif
 
     cpr_regs #(
         .LANES (LANES)
@@ -175,6 +178,9 @@ module cpr_top #(
         .pkt_ok           (pkt_ok),
         .pkt_err          (pkt_err),
         .res_taken        (res_taken),
+`ifdef CPR_REV_B
+        .res_stall        (res_stall),
+`endif
         .run              (run),
         .bist_start       (bist_start),
         .base             (base),
@@ -410,6 +416,9 @@ module cpr_top #(
         .m_res_tvalid (m_res_tvalid),
         .m_res_tready (m_res_tready),
         .m_res_tdata  (m_res_tdata),
+`ifdef CPR_REV_B
+        .res_stall    (res_stall),
+`endif
         .res_taken    (res_taken)
     );
 
