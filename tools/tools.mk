@@ -130,19 +130,46 @@ equivalence: $(EQ_REF_DIR)/$(TOP).v $(EQ_NETLIST)
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -1 eqcheck.log; exit $$status
 
+# The two revisions' syntheses must agree at every register but the read-data
+# bits that revision B changes, whose D inputs are cut in both. The stall
+# register of revision B then drives nothing that is compared.
+REV_B_REGISTERS := u_regs.rsp_rdata_q[6] u_regs.rsp_rdata_q[8] u_regs.rsp_rdata_q[9]
+REV_EQ_DIR := build/eqcheck/revisions
+
+.PHONY: revision-equivalence
+revision-equivalence: $(SYNTH_NETLIST) $(REV_B_SYNTH_NETLIST)
+	@echo "equivalence: revision A against revision B but $(REV_B_REGISTERS)"
+	@rm -rf $(REV_EQ_DIR)
+	@mkdir -p $(REV_EQ_DIR)/in
+	@tclsh tools/cut_registers.tcl $(SYNTH_NETLIST) $(REV_EQ_DIR)/in/revision_a.v $(REV_B_REGISTERS)
+	@tclsh tools/cut_registers.tcl $(REV_B_SYNTH_NETLIST) $(REV_EQ_DIR)/in/revision_b.v $(REV_B_REGISTERS)
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQ_WALL_S)|g' -e 's|@THREADS@|$(NUM_THREADS)|g' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(KIT_MACRO_LIBS)))|g' \
+	    tools/eqcheck_revisions.yaml > $(REV_EQ_DIR)/job.yaml
+	@cd $$(realpath $(REV_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -1 eqcheck.log; exit $$status
+
+# With bit 9 left uncut the job must find that register's difference.
+.PHONY: revision-equivalence-bad
+revision-equivalence-bad:
+	! $(MAKE) --no-print-directory revision-equivalence REV_B_REGISTERS="u_regs.rsp_rdata_q[6] u_regs.rsp_rdata_q[8]"
+	@grep 'Found difference for PO: u_regs.rsp_rdata_q\[9\]' $(REV_EQ_DIR)/eqcheck.log
+
 # SIMULATION
 
 # make sim TEST=NAME runs one test of the top-level testbench from the RTL.
+# SIM_DEFINES=CPR_REV_B builds RTL and testbench as revision B.
 BENCH_TOP ?= cpr_tb
 BENCH_FILES ?= models/fakeram_256x64.v models/fakeram7_128x64.v $(wildcard tb/cells/*.v) \
     $(RTL_FILES) tb/cpr_model_pkg.sv tb/cpr_tb.sv
 TEST ?= workload
 SEED ?= 1
+SIM_DEFINES ?=
 SIM := poppy sim --threads $(NUM_THREADS)
 
 .PHONY: sim
 sim:
-	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(BENCH_FILES) +test=$(TEST)
+	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(addprefix -D ,$(SIM_DEFINES)) $(BENCH_FILES) +test=$(TEST)
 
 # PRESENCE
 
