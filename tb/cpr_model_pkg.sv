@@ -9,6 +9,24 @@ package cpr_model_pkg;
   localparam int HYPOTHESES = 1024;
   localparam logic [27:0] COST_MAX = 28'hFFF_FFFF;
 
+  // REVISION
+`ifdef CPR_REV_B
+  localparam logic [7:0] VERSION = 8'd2;
+  localparam bit HAS_RES_STALL = 1'b1;
+`else
+  localparam logic [7:0] VERSION = 8'd1;
+  localparam bit HAS_RES_STALL = 1'b0;
+`endif
+
+  function automatic logic [31:0] id_word(input int lanes);
+    return {16'h4350, VERSION, 8'(lanes)};
+  endfunction
+
+  // RES_STALL after a clk edge that saw these values on the result port
+  function automatic logic res_stall_sample(input logic valid, input logic ready);
+    return HAS_RES_STALL && valid === 1'b1 && ready === 1'b0;
+  endfunction
+
   // CORDIC ANGLES
   function automatic int atan_step(input int i);
     case (i)

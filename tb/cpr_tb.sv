@@ -294,6 +294,16 @@ module cpr_tb;
   logic [15:0] ready_history [HISTORY] = '{default: '0};
   bit packet_history [HISTORY] = '{default: 1'b0};   // a packet in progress, or a beat taken
 
+  // RESULT STALL
+  // A read returns RES_STALL as it stood at one edge of its handshake, so the model keeps it for every
+  // edge, beside whether a beat waited at the port at that edge.
+  localparam int STALL_SLACK = 3;              // clk edges from the address phase to the master's note of it
+  logic stall_model = 1'b0;
+  logic stall_next = 1'b0;
+  bit held_next = 0;
+  logic stall_history [HISTORY] = '{default: 1'b0};
+  bit held_history [HISTORY] = '{default: 1'b0};
+
   // FAILURES AND END OF RUN
   function automatic void finish_run();
     if (finished) return;
@@ -791,6 +801,11 @@ module cpr_tb;
       core_reset_active = 0;
     end
 
+    // RES_STALL clears from the first edge of a core reset
+    stall_model = core_reset_active ? 1'b0 : stall_next;
+    stall_history[cycle % HISTORY] = stall_model;
+    held_history[cycle % HISTORY] = held_next;
+
     // model values of this cycle, for reads that take many cycles
     packets_history[cycle % HISTORY] = packets_model;
     errors_history[cycle % HISTORY] = errors_model;
@@ -905,6 +920,8 @@ module cpr_tb;
       ready_low_last = cycle;
     end
     res_will_take = checks_armed && res_valid === 1'b1 && m_res_tready === 1'b1;
+    held_next = res_valid === 1'b1 && m_res_tready === 1'b0;
+    stall_next = res_stall_sample(res_valid, m_res_tready);
     res_bus_data = res_data;
     result_held = checks_armed && !core_reset_active && res_valid === 1'b1 && m_res_tready !== 1'b1;
     result_held_data = res_data;
@@ -1124,9 +1141,37 @@ module cpr_tb;
     end
   end
 
-  // Rules that hold in every STATUS value.
+  // RES_STALL and the port's stall over the edges of the transfer in progress, from its address phase to
+  // the cycle given.
+  bit stall_any = 0;
+  bit stall_all = 0;
+  bit held_any = 0;
+  bit held_all = 0;
+
+  function automatic void stall_window(input longint to);
+    longint from;
+    from = last_address_cycle - STALL_SLACK;
+    if (from < to - HISTORY + 1) from = to - HISTORY + 1;
+    if (from < 1) from = 1;
+    stall_any = 0;
+    stall_all = 1;
+    held_any = 0;
+    held_all = 1;
+    for (longint c = from; c <= to; c++) begin
+      stall_any |= stall_history[c % HISTORY];
+      stall_all &= stall_history[c % HISTORY];
+      held_any |= held_history[c % HISTORY];
+      held_all &= held_history[c % HISTORY];
+    end
+  endfunction
+
+  // Rules that hold in every STATUS value. RES_STALL is exact when it held still over the read.
   function automatic void check_status_bits(input logic [31:0] status);
-    if (status[15:6] != 10'h0) fail($sformatf("STATUS reads %08h, reserved bits set", status));
+    if (status[15:7] != 9'h0) fail($sformatf("STATUS reads %08h, reserved bits set", status));
+    stall_window(cycle);
+    if ((status[6] && !stall_any) || (!status[6] && stall_all))
+      fail($sformatf("STATUS reads %08h, RES_STALL %0d where it was %0d over the whole read", status, status[6],
+                     stall_any));
     if (status[2] && !status[1]) fail($sformatf("STATUS reads %08h, DRAINED without IDLE", status));
     if (status[1] && (status[0] || status[3] || status[4] || status[5]))
       fail($sformatf("STATUS reads %08h, IDLE while running or busy", status));
@@ -1225,7 +1270,7 @@ module cpr_tb;
     read_ok(ADDR_STATUS, data);
     drained = !model_run && writer_index == 0 && !writer_discard && est_queue.size() == 0 && !s_est_tvalid
               && m_res_tvalid !== 1'b1;
-    expected = {ready_mask(), 10'h0, 3'b000, drained, !model_run, model_run};
+    expected = {ready_mask(), 9'h0, data[6], 3'b000, drained, !model_run, model_run};
     if (model_run) begin
       if (data[2:0] !== 3'b001 || data[31:16] !== expected[31:16])
         fail($sformatf("STATUS reads %08h while running, expected ready peers %04h", data, expected[31:16]));
@@ -1331,7 +1376,7 @@ module cpr_tb;
   task automatic check_map();
     logic [31:0] data;
     read_ok(ADDR_ID, data);
-    if (data !== {16'h4350, 8'h01, 8'(lanes)}) fail($sformatf("ID reads %08h, expected 4350_01%02h", data, lanes));
+    if (data !== id_word(lanes)) fail($sformatf("ID reads %08h, expected %08h", data, id_word(lanes)));
     check_all_registers();
     check_counter(ADDR_PACKETS, "PACKETS");
     check_counter(ADDR_ERRORS, "ERRORS");
@@ -1345,9 +1390,10 @@ module cpr_tb;
 
   task automatic read_lanes();
     logic [31:0] data;
+    logic [31:0] expected;
     read_ok(ADDR_ID, data);
-    if (data[31:16] !== 16'h4350 || data[15:8] !== 8'h01)
-      fail($sformatf("ID reads %08h, expected 4350_01xx", data));
+    expected = id_word(0);
+    if (data[31:8] !== expected[31:8]) fail($sformatf("ID reads %08h, expected %06hxx", data, expected[31:8]));
     if (data[7:0] < 12 || data[7:0] > 20) begin
       fail($sformatf("ID gives %0d lanes, outside 12 to 20", data[7:0]));
     end else begin
@@ -1355,6 +1401,27 @@ module cpr_tb;
     end
     search_length = search_cycles(lanes);
     gap_limit = search_length + OVERHEAD_LIMIT;
+  endtask
+
+  // STATUS and ID with the result handshake held over each read, a beat waiting at the port or not.
+  task automatic check_stall_reads(input bit held, input int count);
+    logic [31:0] data;
+    logic expected;
+    string beat;
+    expected = held ? res_stall_sample(1'b1, 1'b0) : 1'b0;
+    beat = held ? "a result beat" : "no result beat";
+    for (int i = 0; i < count; i++) begin
+      wait_clk(random_range(0, 7));
+      read_ok(ADDR_STATUS, data);
+      stall_window(last_response_cycle);
+      if (held_any != held || held_all != held)
+        fail($sformatf("result handshake moved during a STATUS read meant to have %s waiting", beat));
+      else if (data[6] !== expected)
+        fail($sformatf("STATUS reads %08h with %s waiting, expected RES_STALL %0d", data, beat, expected));
+      read_ok(ADDR_ID, data);
+      if (data !== id_word(lanes))
+        fail($sformatf("ID reads %08h with %s waiting, expected %08h", data, beat, id_word(lanes)));
+    end
   endtask
 
   // TIME CONVERSIONS
@@ -2088,8 +2155,8 @@ module cpr_tb;
       check_register(ADDR_CTRL);
 
       wait_core_ready();
-      ready_mode = READY_ALWAYS;
       check_map();
+      ready_mode = READY_ALWAYS;
       write_short_config();
       run_engine();
       wait_beats(1, 2 * COMBINE_LIMIT + 2 * gap_limit + 2000);
@@ -2301,6 +2368,7 @@ module cpr_tb;
   // one register transfer, released in either order.
   task automatic test_reset_both();
     logic [31:0] data;
+    logic [31:0] expected;
     response_t response;
     bit core_first;
     int transfer_cycles;
@@ -2322,6 +2390,9 @@ module cpr_tb;
       end
     join
     reg_read(ADDR_ID, EXPECT_ANY, data, response);
+    expected = id_word(0);
+    if (response == RESP_OKAY && data[31:8] !== expected[31:8])
+      fail($sformatf("ID reads %08h, expected %06hxx", data, expected[31:8]));
     wait_core_ready();
     read_lanes();
     check_map();
@@ -2405,6 +2476,7 @@ module cpr_tb;
     wait_clk(2 * search_length + 3 * COMBINE_LIMIT);
     if (beats_taken != 0) fail("a beat was taken while m_res_tready was low");
     if (m_res_tvalid !== 1'b1) fail("no result offered while two searches had ended");
+    check_stall_reads(1, 4);
 
     // Two beats fill the queue and peers 5 and 7 wait in the tables, so the stop leaves the engine
     // busy until the consumer takes the beats.
@@ -2426,6 +2498,14 @@ module cpr_tb;
         fail($sformatf("result %0d is for peer %0d, expected %0d", i, beat_peers[i], 2 * i + 1));
     wait_clk(50);
     check_status_quiet();
+
+    note("no beat waiting, m_res_tready high and then low");
+    check_stall_reads(0, 3);
+    ready_mode = READY_NEVER;
+    wait_clk(4);
+    check_stall_reads(0, 3);
+    ready_mode = READY_ALWAYS;
+
     run_engine();
     wait_served(COMBINE_LIMIT + 2 * gap_limit);
     if (beats_taken != 5) fail($sformatf("%0d results for five exchanges", beats_taken));
@@ -2466,6 +2546,21 @@ module cpr_tb;
     stop_traffic();
     stop_engine();
     check_counters();
+
+    // m_res_tready stays low through the reset, so that only the reset can clear RES_STALL.
+    note("core reset with a beat waiting");
+    ready_mode = READY_NEVER;
+    push_fitted(4, 404);
+    run_engine();
+    for (int i = 0; i < COMBINE_LIMIT + 2 * gap_limit && m_res_tvalid !== 1'b1; i++) @(negedge clk);
+    if (m_res_tvalid !== 1'b1) fail("no result offered for the exchange of peer 4");
+    wait_clk(8);
+    check_stall_reads(1, 2);
+    pulse_core_reset(random_unit());
+    while ($realtime < release_time + AHB_RESUME_CYCLES * HCLK_PERIOD) @(negedge hclk);
+    check_stall_reads(0, 3);
+    wait_core_ready();
+    check_map();
   endtask
 
   // BIST when idle and requested in traffic.
@@ -2651,6 +2746,7 @@ module cpr_tb;
                                    12'h800, 12'hC3C, 12'hFFC};
     cycle_limit = 60000;
     start_up();
+    check_stall_reads(0, 2);
     ready_mode = READY_ALWAYS;
 
     note("reset values");
