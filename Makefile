@@ -49,7 +49,7 @@ $(PNR_DIR)/3_pins.odb: $(PNR_DIR)/pins.sha256 $(PNR_DIR)/2_grid.odb
 	$(call run_stage,flow/pins.tcl)
 
 $(PNR_DIR)/global.sha256: always_check
-	$(call content_stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/clock_port.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
+	$(call content_stamp,flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/clock_port.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
 
 $(PNR_DIR)/4_global.odb: $(PNR_DIR)/global.sha256 $(PNR_DIR)/3_pins.odb
 	$(call run_stage,flow/global_place.tcl)
@@ -132,7 +132,7 @@ $(PNR_DIR)/5_place.def: $(PNR_DIR)/5_place.odb
 image: $(PNR_DIR)/place.png
 
 $(PNR_DIR)/image.sha256: always_check
-	$(call content_stamp,scripts/layout_image.py,)
+	$(call content_stamp,scripts/layout_image.py flow/settings.tcl,)
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/5_place.def
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd layout=$(PNR_DIR)/5_place.def -rd image=$@ -r scripts/layout_image.py
@@ -144,7 +144,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/5_place.def
 $(PNR_DIR)/stream.sha256: always_check
 	$(call content_stamp,scripts/stream_gds.py,$(shell klayout -v))
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(PNR_DIR)/final.def
+$(PNR_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(PNR_DIR)/final.def $(PNR_DIR)/final.odb
 	@echo "layout: GDS"
 	@klayout -zz -rd platform=$(PLATFORM_DIR) -rd design=$(PNR_DIR)/final.def -rd top=$(TOP) \
 	    -rd gds=$@.new -rd empty='fakeram.*' -r scripts/stream_gds.py > $(PNR_DIR)/logs/stream_gds.log 2>&1 \
@@ -152,7 +152,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(PNR_DIR)/final.def
 	@mv -f $@.new $@
 	@tail -1 $(PNR_DIR)/logs/stream_gds.log
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/final.def
+$(PNR_DIR)/final.png: $(PNR_DIR)/image.sha256 $(PNR_DIR)/final.def $(PNR_DIR)/final.odb
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd layout=$(PNR_DIR)/final.def -rd image=$@ -rd routed=1 -r scripts/layout_image.py
 
 .PHONY: gds final-image
@@ -160,6 +160,7 @@ gds: $(PNR_DIR)/final.gds
 final-image: $(PNR_DIR)/final.png
 
 include eco/eco.mk
+include eco/rev_b/rev_b.mk
 
 # SIGN-OFF
 

@@ -62,7 +62,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.sha256 $(ECO_DIR)/8_route.odb
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(ECO_DIR)/final.def
+$(ECO_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(ECO_DIR)/final.def $(ECO_DIR)/final.odb
 	@echo "eco: GDS"
 	@klayout -zz -rd platform=$(PLATFORM_DIR) -rd design=$(ECO_DIR)/final.def -rd top=$(TOP) \
 	    -rd gds=$@.new -rd empty='fakeram.*' -r scripts/stream_gds.py > $(ECO_DIR)/logs/stream_gds.log 2>&1 \
@@ -70,7 +70,7 @@ $(ECO_DIR)/final.gds: $(PNR_DIR)/stream.sha256 $(ECO_DIR)/final.def
 	@mv -f $@.new $@
 	@tail -1 $(ECO_DIR)/logs/stream_gds.log
 
-$(ECO_DIR)/final.png: $(PNR_DIR)/image.sha256 $(ECO_DIR)/final.def
+$(ECO_DIR)/final.png: $(PNR_DIR)/image.sha256 $(ECO_DIR)/final.def $(ECO_DIR)/final.odb
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd layout=$(ECO_DIR)/final.def -rd image=$@ -rd routed=1 -r scripts/layout_image.py
 
 # The ECO leaves the scan chains as they are.

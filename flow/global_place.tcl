@@ -45,6 +45,10 @@ global_placement -timing_driven -virtual_cts -density 0.60
 # would cover the taps, which the placement checks refuse.
 odb::dbBlockage_destroy $lane_blockage
 
+# SPARE CELLS
+
+source $flow_dir/spares.tcl
+
 # SCAN CHAINS
 
 source $flow_dir/scan_stitch.tcl

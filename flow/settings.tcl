@@ -31,6 +31,23 @@ set sync_first_stage *.stage1_q*
 set scan_skip u_reset_sync.*
 set scan_driver BUFx2_ASAP7_75t_R
 
+# SPARE CELLS
+
+# Any register lies within the reach of a cluster, counted along x and y. A
+# grid of the same pitch reaches every point but those under the macros.
+set spare_pitch 20.0                    ;# um
+set spare_reach 20.0                    ;# um
+set spare_line_width 4.0                ;# um of cells in each row of a cluster
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_mix {
+    NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2
+    AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1 BUFx12f_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+}
+set spare_patch_registers u_regs.rsp_rdata_q*
+set spare_patch_clusters 2
+set spare_patch_mix {NOR2x1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1}
+
 # ROUTING LAYERS
 
 set signal_layers M2-M7
