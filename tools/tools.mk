@@ -165,11 +165,11 @@ BENCH_FILES ?= models/fakeram_256x64.v models/fakeram7_128x64.v $(wildcard tb/ce
 TEST ?= workload
 SEED ?= 1
 SIM_DEFINES ?=
-SIM := poppy sim --threads $(NUM_THREADS)
+SIM = poppy sim --threads $(NUM_THREADS) $(addprefix -D ,$(SIM_DEFINES))
 
 .PHONY: sim
 sim:
-	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(addprefix -D ,$(SIM_DEFINES)) $(BENCH_FILES) +test=$(TEST)
+	$(SIM) --top $(BENCH_TOP) --seed $(SEED) $(BENCH_FILES) +test=$(TEST)
 
 # PRESENCE
 
