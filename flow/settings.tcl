@@ -38,6 +38,7 @@ set scan_driver BUFx2_ASAP7_75t_R
 set spare_pitch 20.0                    ;# um
 set spare_reach 20.0                    ;# um
 set spare_line_width 4.0                ;# um of cells in each row of a cluster
+set spare_edge_keep 10.0                ;# um from the north and south edges
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_mix {
     NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2

@@ -77,6 +77,11 @@ set grid_points [llength $spare_points]
 # own at its place. These are the pin channels between facing banks and the
 # strips beside the macros.
 set reach [expr {round($spare_reach * $spare_micron)}]
+
+# The rows along the north and south edges are the furthest from the bumps,
+# and the pin channels there hold the block's worst drop. A cluster keeps off
+# them and serves their registers from further in.
+set edge_keep [expr {round($spare_edge_keep * $spare_micron)}]
 proc spare_distance {x y} {
     set best 1e12
     foreach point $::spare_points {
@@ -98,6 +103,8 @@ while 1 {
     }
     if {$worst <= $reach} break
     lassign $worst_place x y
+    set y [expr {max($y, [$spare_core yMin] + $edge_keep)}]
+    set y [expr {min($y, [$spare_core yMax] - $edge_keep)}]
     lappend spare_points [list $x $y reach]
 }
 
