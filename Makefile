@@ -176,11 +176,17 @@ power-sources: $(PNR_DIR)/reports/place.txt
 
 # make signoff rebuilds the layout to GDS and runs the sign-off command on it.
 # The IR-drop ECO then starts from that run's drop map, and the command runs
-# again on the ECO's layout, followed by the project's own checks on it. Every
-# step runs, and any one failing fails the target.
+# again on the ECO's layout, followed by the project's own checks on it.
+# Revision B starts from the ECO's final layout and is signed off and checked
+# the same way. Every step runs, and any one failing fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
-ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+    CHECKS_RUN=$(CHECKS_DIR)/$(ECO_TOP)
+REV_B_SIGNOFF_CONFIG := signoff/$(REV_B_TOP).toml
+REV_B_SIGNOFF_OUT := build/signoff/$(REV_B_TOP)
+REV_B_CHECKS_ENV := LAYOUT_DB=$(REV_B_DIR)/final.odb SPEF_DIR=$(REV_B_SIGNOFF_OUT)/parasitics \
+    CHECKS_RUN=$(CHECKS_DIR)/$(REV_B_TOP) SIM_DEFINES=$(REV_B_DEFINES)
 
 signoff: gds final-image power-sources
 	@status=0; \
@@ -188,6 +194,9 @@ signoff: gds final-image power-sources
 	$(MAKE) eco eco-image ECO_IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(ECO_CHECKS_ENV) || status=1; \
+	$(MAKE) revision-equivalence rev-b rev-b-image || status=1; \
+	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -195,12 +204,17 @@ signoff: gds final-image power-sources
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-equivalence ci-early ci-early-eco
+.PHONY: ci ci-function ci-function-rev-b ci-equivalence ci-early ci-early-eco ci-early-rev-b
 ci:
 	bash .ci/run
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
+
+# Revision B differs from A in two register fields, so its bench runs in CI
+# and its mutants and coverage are left to make signoff.
+ci-function-rev-b:
+	signoff run $(REV_B_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function_rev_b
 
 ci-equivalence: $(PNR_DIR)/5_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/5_place.v
@@ -214,5 +228,10 @@ ci-early: $(PNR_DIR)/5_place.def
 # limits are judged on the placed layout of cpr_top, which it starts from.
 ci-early-eco: $(PNR_DIR)/5_place.def
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early_eco
+
+# Revision B is never placed in CI and has logic of its own, so its early
+# checks read its synthesised netlist.
+ci-early-rev-b: $(REV_B_SYNTH_NETLIST)
+	signoff run $(REV_B_SIGNOFF_CONFIG) --early $(REV_B_SYNTH_NETLIST) --out build/signoff/ci_early_rev_b
 
 include flow/handoff.mk

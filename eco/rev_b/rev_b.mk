@@ -58,6 +58,14 @@ $(REV_B_DIR)/final.png: $(PNR_DIR)/image.sha256 $(REV_B_DIR)/final.def
 $(REV_B_DIR)/scan_chains.tsv: $(ECO_DIR)/scan_chains.tsv
 	cp $< $@
 
-.PHONY: rev-b rev-b-image
-rev-b: $(REV_B_DIR)/final.gds $(REV_B_DIR)/final.odb $(REV_B_DIR)/scan_chains.tsv $(REV_B_SYNTH_NETLIST)
+# The frozen table of revision B's sign-off holds every layer that the
+# patch's nets leave alone, before and after.
+REV_B_FROZEN := signoff/$(REV_B_TOP).frozen.toml
+REV_B_START_DEF := $(ECO_DIR)/final.def
+
+.PHONY: rev-b rev-b-image rev-b-frozen
+rev-b: $(REV_B_DIR)/final.gds $(REV_B_DIR)/final.odb $(REV_B_DIR)/scan_chains.tsv $(REV_B_SYNTH_NETLIST) rev-b-frozen
+rev-b-frozen: $(REV_B_DIR)/final.def
+	python3 eco/rev_b/held_nets.py frozen $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(REV_B_START_DEF) \
+	    $(REV_B_DIR)/final.def $(REV_B_DIR)/patch_nets.txt $(REV_B_FROZEN)
 rev-b-image: $(REV_B_DIR)/final.png
