@@ -33,12 +33,23 @@ set clearance {M3 0.036 M4 0.072 M5 0.072 M6 0.072 M7 0.072 M8 0.040 M9 0.040 V2
 # CLOCK BUFFERS
 
 # The lane array is where the lane registers stand: a bin that holds this many
-# of them is inside it. A clock buffer in such a bin moves to the nearest bin
-# that holds fewer, which are the array's edges and the rows between its lane
-# groups.
+# of them is inside it. A clock buffer in such a bin moves to a bin that holds
+# fewer, on the array's edges or in the rows between its lane groups, chosen
+# so that its sinks' clock arrival changes least.
 set lane_registers u_search.g_lane*
 set lane_bin 5.0                        ;# um
 set lane_bin_registers 4
 set lane_bin_buffers 1                  ;# moved buffers that one bin takes, so that they stay apart
 set lane_move_limit 20.0                ;# um, a buffer further from any such bin stays
 set hot_move_limit 6.0                  ;# um, a buffer in a hot tile moves at most this far to a via stack
+set hot_across_weight 0.5               ;# weight of a step across rows against one along the rail
+set lane_rail_reach 3.0                 ;# um along each rail from a moved buffer to the nearest via stack
+set lane_candidates 8                   ;# places timed for each buffer, those of the least detour
+set lane_upsize_delay 2.0               ;# ps, a buffer whose sinks come this much later is tried larger
+
+# HOLD
+
+# Hold is repaired on the extracted routes. The margin covers what sign-off
+# read under the flow's own extracted hold at the fast corner, up to 0.5 ps
+# on cpr_top and its ECO layouts.
+set eco_hold_margin 1.0                 ;# ps
