@@ -293,9 +293,12 @@ lassign $flop_place fx fy
 
 # m_res_tready has no minimum input delay, so its leg gets spare buffers for
 # hold at the fast corner.
+# The first of them stands by the repeater, so that the ready net, which
+# also counts taken beats into RESULTS, gains only a short branch.
 set ready $ready_net
 for {set stage 1} {$stage <= $ready_delay_buffers} {incr stage} {
-    set ready [gate $delay_buffer ready_delay_$stage $flop_place [list A $ready]]
+    set place [expr {$stage == 1 ? "inputs" : $flop_place}]
+    set ready [gate $delay_buffer ready_delay_$stage $place [list A $ready]]
 }
 set not_valid [gate $inv not_valid $flop_place [list A $valid_net]]
 set stall_next [gate $nor2 stall_next $flop_place [list A $not_valid B $ready]]
