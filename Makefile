@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include scripts/checks.mk
+-include formal/formal.mk
 
 .DEFAULT_GOAL := place
 
@@ -178,7 +179,8 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # The IR-drop ECO then starts from that run's drop map, and the command runs
 # again on the ECO's layout, followed by the project's own checks on it.
 # Revision B starts from the ECO's final layout and is signed off and checked
-# the same way. Every step runs, and any one failing fails the target.
+# the same way. The formal proofs behind three surviving mutants run last.
+# Every step runs, and any one failing fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
 ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
@@ -197,6 +199,7 @@ signoff: gds final-image power-sources
 	$(MAKE) revision-equivalence rev-b rev-b-image || status=1; \
 	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
+	$(MAKE) proofs || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

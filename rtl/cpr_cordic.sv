@@ -249,4 +249,38 @@ module cpr_cordic (
         end
     end
 
+    // CHECKS
+    // The checks wait for the first reset, since a simulation may start from any state.
+    // Nothing but the checks reads the flags and the count below, so synthesis removes them.
+    logic       reset_seen = 1'b0;
+    logic       combine_open;          // started and its done not yet seen
+    logic [5:0] groups_left;           // groups the combine has still to hand over
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            combine_open <= 1'b0;
+            groups_left <= '0;
+        end else if (start) begin
+            combine_open <= 1'b1;
+            groups_left <= 6'd32 - 6'(take);
+        end else begin
+            if (done) begin
+                combine_open <= 1'b0;
+            end
+            if (take) begin
+                groups_left <= groups_left - 6'd1;
+            end
+        end
+    end
+
+    start_between_combines: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !start || !combine_open);
+    groups_per_combine: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !grp_valid || start || (groups_left != 6'd0));
+    group_clear_at_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !start || (group == 5'd0));
+
 endmodule

@@ -272,4 +272,26 @@ module cpr_est_writer (
 
     assign peer_ready = flag_f & flag_r;
 
+    // FLAG CHECKS
+    // V is read only at a reverse first beat, and matters then only while F is set. A V flag last cleared
+    // by a bad end alone is marked, and F must never stand on a marked peer. Only the check reads the
+    // mark, so synthesis removes it.
+    logic [15:0] v_cleared_by_bad_end;
+
+    always_ff @(posedge clk) begin
+        if (rst || bist_done) begin
+            v_cleared_by_bad_end <= '0;
+        end else begin
+            for (int p = 0; p < 16; p++) begin
+                if (set_v[p] || drop_hit[p] || (store_hit[p] && first_beat && !head_dir)) begin
+                    v_cleared_by_bad_end[p] <= 1'b0;
+                end else if (store_hit[p] && bad_end) begin
+                    v_cleared_by_bad_end[p] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    forward_flag_unmarked: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || (flag_f & v_cleared_by_bad_end) == '0);
+
 endmodule

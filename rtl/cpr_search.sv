@@ -305,11 +305,16 @@ module cpr_search #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !start || search_free);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(tw_en && search_read && tw_table == issue_table));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !ahb_rd_en || (!issue_valid && !tw_en));
+    start_while_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !start || search_free);
+    write_off_search_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(tw_en && search_read && tw_table == issue_table));
+    ahb_read_while_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !ahb_rd_en || (!issue_valid && !tw_en));
 
     // The running best of a search is ready seven cycles after its last broadcast.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reset_seen && broadcast_done && batch_last, 7) || best_valid);
+    best_after_last_broadcast: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(reset_seen && broadcast_done && batch_last, 7) || best_valid);
+
+    // A table's data is taken only in the cycle after a read of that table for the same user, so a read
+    // that no user asked for changes nothing that is used.
+    phase_word_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(load_valid && load_group[1:0] == 2'd0) || ($past(search_read) && $past(issue_table) == load_table));
+    ahb_data_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !$past(ahb_rd_en && !rst) || (ahb_table == $past(ahb_rd_table)));
 
 endmodule

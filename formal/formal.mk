@@ -1,0 +1,83 @@
+# FORMAL PROOFS
+
+# Each proof is a k-induction run of SymbiYosys on one unit. The invariant
+# proofs check the unit's own assertions, and the mutant proofs compare the
+# unit with a copy that carries a surviving mutant, made here from its patch.
+# Only a finished proof passes: a counterexample, an undecided induction or a
+# run that ends in an error fails the target.
+FORMAL_DIR ?= build/formal
+PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93
+
+UNIT_writer_flags := cpr_est_writer
+UNIT_mutant_26 := cpr_est_writer
+UNIT_cordic_group := cpr_cordic
+UNIT_mutant_90 := cpr_cordic
+UNIT_search_tables := cpr_search
+UNIT_mutant_93 := cpr_search
+
+# Bad case of each proof, and the assertion that it must break
+CASE_writer_flags := writer_bad_end_keeps_f
+CASE_mutant_26 := writer_bad_end_keeps_f
+CASE_cordic_group := cordic_loop_no_reset
+CASE_mutant_90 := cordic_loop_no_reset
+CASE_search_tables := search_other_table
+CASE_mutant_93 := search_other_table
+BROKEN_writer_flags := cpr_est_writer.forward_flag_unmarked
+BROKEN_cordic_group := cpr_cordic.group_clear_at_start
+BROKEN_search_tables := cpr_search.phase_word_after_read
+BROKEN_mutant_26 := miter_check.copies_equal
+BROKEN_mutant_90 := miter_check.copies_equal
+BROKEN_mutant_93 := miter_check.copies_equal
+
+# $(call unit_copy,DIR,UNIT,SED,PATCH) writes the unit into DIR/rtl, changed by
+# the sed script and the patch where they are given, and fails when either
+# leaves the unit as it was.
+define unit_copy
+rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/$(2).sv $(1)/rtl/ \
+    $(if $(3),&& sed -f $(3) rtl/$(2).sv > $(1)/rtl/$(2).sv && ! cmp -s rtl/$(2).sv $(1)/rtl/$(2).sv) \
+    $(if $(4),&& patch -s -p1 --fuzz=0 -d $(1) < $(4)) \
+    || { echo "FAIL $(2): the copy in $(1) could not be made"; exit 1; }
+endef
+
+# $(call run_sby,PROOF,TASK,WORKDIR) runs one task and leaves its status word
+# in verdict and its summary in summary.
+define run_sby
+start=$$(date +%s); \
+sby -f -d $(3) formal/$(1).sby $(2) > $(3).log 2>&1; \
+verdict=$$(cut -d' ' -f1 $(3)/status 2>/dev/null); \
+summary=$$(grep -E 'summary: +(successful proof|failed assertion)' $(3).log | head -1 | sed 's/.*summary: *//'); \
+seconds=$$(( $$(date +%s) - start ))
+endef
+
+.PHONY: proofs proofs-bad $(PROOFS:%=proof-%) $(PROOFS:%=proof-bad-%)
+
+proofs: $(PROOFS:%=proof-%)
+	@echo "Every proof passed"
+
+proofs-bad: $(PROOFS:%=proof-bad-%)
+	@echo "Every proof failed on its bad case"
+
+$(PROOFS:%=proof-%): proof-%:
+	@mkdir -p $(FORMAL_DIR)
+	$(if $(wildcard formal/$*.patch),@$(call unit_copy,$(FORMAL_DIR)/$*_copy,$(UNIT_$*),,formal/$*.patch))
+	@$(if $(wildcard formal/$*.patch),export FORMAL_MUTANT=$(FORMAL_DIR)/$*_copy;) \
+	$(call run_sby,$*,proof,$(FORMAL_DIR)/$*); \
+	if [ "$$verdict" = PASS ] && [ "$$summary" = "successful proof by k-induction." ]; then \
+	    echo "PASS $*: proved by k-induction in $$seconds s"; \
+	else \
+	    echo "FAIL $*: $${verdict:-no status}, $${summary:-no summary} (see $(FORMAL_DIR)/$*.log)"; exit 1; \
+	fi
+
+# The bad case goes into both copies of a mutant proof, so that the mutant
+# then really changes the outputs.
+$(PROOFS:%=proof-bad-%): proof-bad-%:
+	@mkdir -p $(FORMAL_DIR)
+	@$(call unit_copy,$(FORMAL_DIR)/$*_bad_case,$(UNIT_$*),tests/cases/$(CASE_$*).sed,)
+	$(if $(wildcard formal/$*.patch),@$(call unit_copy,$(FORMAL_DIR)/$*_bad_copy,$(UNIT_$*),tests/cases/$(CASE_$*).sed,formal/$*.patch))
+	@export FORMAL_CASE=$(FORMAL_DIR)/$*_bad_case FORMAL_MUTANT=$(FORMAL_DIR)/$*_bad_copy; \
+	$(call run_sby,$*,bad,$(FORMAL_DIR)/$*_bad); \
+	if [ "$$verdict" = FAIL ] && echo "$$summary" | grep -qF "failed assertion $(BROKEN_$*) "; then \
+	    echo "caught: $*: $$summary, in $$seconds s"; \
+	else \
+	    echo "FAIL $*: the bad case $(CASE_$*) was not caught, $${verdict:-no status} (see $(FORMAL_DIR)/$*_bad.log)"; exit 1; \
+	fi
