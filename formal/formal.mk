@@ -5,6 +5,8 @@
 # unit with a copy that carries a surviving mutant, made here from its patch.
 # Only a finished proof passes: a counterexample, an undecided induction or a
 # run that ends in an error fails the target.
+# Every proof runs on Z3, because the installed Yices can pass a false
+# property on wide sums such as the search's cost accumulators.
 FORMAL_DIR ?= build/formal
 PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93
 
