@@ -9,3 +9,8 @@ signoff-3,1953037,signoff PASS,20,31017,26.5,0.0,10.0,0,0,20219,1.58,signoff-3.r
 eco-1,49caf7e,ECO trial (sign-off but bench),20,31017,20.4,0.0,5.8,0,0,20219,1.42,eco-1.rst
 signoff-4,426dbec,signoff PASS,20,31017,26.5,0.0,10.0,0,0,20219,1.58,signoff-4.rst
 eco-2,426dbec,ECO signoff PASS,20,31017,20.9,0.0,9.7,0,0,20219,1.42,eco-2.rst
+spares-1,a57ca7f,signoff (drc and lvs read a stale GDS),20,31017,24.2,0.0,8.9,0,,20219,1.73,spares-1.rst
+signoff-5,1970ff7,signoff PASS,20,31017,19.2,0.0,10.3,0,0,20219,1.59,signoff-5.rst
+eco-3,e6e9ebf,ECO signoff PASS,20,31017,15.2,0.0,5.5,0,0,20219,1.41,eco-3.rst
+rev-b-1,889988f,revision B signoff PASS,20,30982,14.5,0.0,5.5,0,0,20219,1.41,rev-b-1.rst
+record-1.1,889988f,signoff PASS at three levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,record-1.1.rst

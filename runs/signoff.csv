@@ -5,39 +5,60 @@ cpr_top,bench_lanes,20
 cpr_top,bench_peer_cycles,1664
 cpr_top,bench_virus_from_ns,3235
 cpr_top,bench_virus_to_ns,17514
-cpr_top,cell_area_um2,5225.72
+cpr_top,cell_area_um2,5301.16
 cpr_top,core_area_um2,20218.8
 cpr_top,die_area_um2,20218.8
 cpr_top,die_aspect,1.5
 cpr_top,excepted_endpoints,8352
 cpr_top,exceptions,10
-cpr_top,hold_slack_ns,0.010043
+cpr_top,hold_slack_ns,0.010302
 cpr_top,max_delays_ns,9.889
 cpr_top,period_ns,0.889
-cpr_top,power_mw,69.9179
+cpr_top,power_mw,70.1292
 cpr_top,search_overhead_cycles,25.6
-cpr_top,setup_slack_ns,0.026475
+cpr_top,setup_slack_ns,0.019225
 cpr_top,synth_cells,31026
-cpr_top,timed_endpoints,25097
-cpr_top,wire_length_um,257305
+cpr_top,timed_endpoints,25179
+cpr_top,wire_length_um,261251
 cpr_top_eco,bench_bist_cycles,2562
 cpr_top_eco,bench_cycles,19700
 cpr_top_eco,bench_lanes,20
 cpr_top_eco,bench_peer_cycles,1664
 cpr_top_eco,bench_virus_from_ns,3235
 cpr_top_eco,bench_virus_to_ns,17514
-cpr_top_eco,cell_area_um2,5239.03
+cpr_top_eco,cell_area_um2,5301.39
 cpr_top_eco,core_area_um2,20218.8
 cpr_top_eco,die_area_um2,20218.8
 cpr_top_eco,die_aspect,1.5
 cpr_top_eco,excepted_endpoints,8352
 cpr_top_eco,exceptions,10
-cpr_top_eco,hold_slack_ns,0.009681
+cpr_top_eco,hold_slack_ns,0.005527
 cpr_top_eco,max_delays_ns,9.889
 cpr_top_eco,period_ns,0.889
-cpr_top_eco,power_mw,69.9737
+cpr_top_eco,power_mw,70.163
 cpr_top_eco,search_overhead_cycles,25.6
-cpr_top_eco,setup_slack_ns,0.020895
+cpr_top_eco,setup_slack_ns,0.015196
 cpr_top_eco,synth_cells,31026
-cpr_top_eco,timed_endpoints,25097
-cpr_top_eco,wire_length_um,258034
+cpr_top_eco,timed_endpoints,25179
+cpr_top_eco,wire_length_um,261561
+cpr_top_rev_b,bench_bist_cycles,2562
+cpr_top_rev_b,bench_cycles,19700
+cpr_top_rev_b,bench_lanes,20
+cpr_top_rev_b,bench_peer_cycles,1664
+cpr_top_rev_b,bench_virus_from_ns,3235
+cpr_top_rev_b,bench_virus_to_ns,17514
+cpr_top_rev_b,cell_area_um2,5301.39
+cpr_top_rev_b,core_area_um2,20218.8
+cpr_top_rev_b,die_area_um2,20218.8
+cpr_top_rev_b,die_aspect,1.5
+cpr_top_rev_b,excepted_endpoints,8354
+cpr_top_rev_b,exceptions,10
+cpr_top_rev_b,hold_slack_ns,0.005528
+cpr_top_rev_b,max_delays_ns,9.889
+cpr_top_rev_b,period_ns,0.889
+cpr_top_rev_b,power_mw,70.1647
+cpr_top_rev_b,search_overhead_cycles,25.6
+cpr_top_rev_b,setup_slack_ns,0.014543
+cpr_top_rev_b,synth_cells,30991
+cpr_top_rev_b,timed_endpoints,25181
+cpr_top_rev_b,wire_length_um,261994
