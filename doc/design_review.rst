@@ -4,8 +4,9 @@ Llanrwst-CPR design review
 The plan of ``cpr_top`` was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Each row below is a
 fault that was shown with a failing case. R1 to R14 come from the review of
-the first plan, and S1 to S5 from a second review of the revised plan. The
-fixes are carried in the specification and in Llanrwst-CPR interface. Bench
+the first plan, S1 to S5 from a second review of the revised plan, and R15
+to R19 from the review of the release 1.1 plan (spare cells and the
+metal-only revision B). The fixes are carried in the specification and in Llanrwst-CPR interface. Bench
 runs are ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
@@ -167,3 +168,93 @@ runs are ``+test=NAME`` runs of the top-level testbench.
      - A started combine always completes, and the first beat for that peer
        waits up to 400 cycles.
      - ``few_peers``
+   * - R15
+     - Revision B as a define in the RTL and bench changes files frozen at
+       RTL freeze, and the new level had no targets of its own.
+     - medium
+     - The function change is a new requirement, so it stands in the RTL
+       under ``CPR_REV_B``, but revision A's synthesised netlist must stay
+       the same file as release 1.0's. ``cpr_top_rev_b`` has its own goals
+       on drop, setup and hold.
+     - run records signoff-5 and record-1.1 (netlist hashes), goals of
+       ``cpr_top_rev_b``
+   * - R16
+     - A spare flop off the tree and the chains stops the scan stitch, and
+       after the stitch the placement report stops on untimed endpoints and
+       the floorplan check on a flop in no chain.
+     - high
+     - Spare flops are ordinary ``clk`` sinks and chain members from the
+       start, D on a tie cell. An ECO rewires only D and the QN load.
+     - ``make place``, floorplan check, scan shift check on both layouts
+   * - R17
+     - Each changed read-data bit is a whole read multiplexer bit of about
+       72 inputs, some 250 mapped cells, which spares cannot rebuild, and a
+       swept copy of a resynthesised cone removes cells.
+     - high
+     - The changed registers come from the RTL difference, the two
+       syntheses are proved equal elsewhere, and the patch is the smallest
+       logic on existing nets ahead of the register.
+     - ``make revision-equivalence``, sign-off ``equiv`` and ``frozen`` of
+       ``cpr_top_rev_b``
+   * - R18
+     - Rerouting on the routed database moves other nets and clock trunks,
+       so held layers and revision A's timing would change.
+     - high
+     - The changed nets are routed in a scratch design in which every other
+       net is special wiring, and only their wiring is spliced back.
+     - the stage's byte comparison, sign-off ``frozen`` with ``layers``
+   * - R19
+     - ``RES_STALL`` taken from ``m_res_tready`` across the die leaves about
+       365 ps after the 445 ps port budget, with no metal remedy for a miss,
+       and a read's sampling edge passes a synchroniser, so no exact cycle
+       exists at the ports.
+     - high
+     - A spare flop beside the result unit samples the stall every cycle, so
+       the long leg is register to register. The interface note gives the
+       value at some edge of the access, exact when the stall is steady.
+     - ``backpressure``, ``ahb_access`` and ``core_reset`` runs of revision
+       B, new paths' slack in rev-b-1
+
+Release 1.0 layout
+------------------
+
+The signed-off layout of release 1.0 was read in the same way. Its four
+findings were fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The IR-drop ECO moved a lane leaf buffer 22.5 um out of the array,
+       which launched the worst setup path 58 ps after its capture and cost
+       5.6 ps of setup.
+     - medium
+     - Each moved buffer takes, of up to eight free places, the one where
+       its latest sink's arrival changes least, beside a via stack on both
+       rails. No tree buffer is left in the lane array.
+     - run eco-3 (arrival change per moved buffer, lane buffers left)
+   * - L2
+     - The ECO added 179 hold buffers for a 10 ps margin on a global-route
+       estimate, with the fast-corner hold at +5.9 ps before them.
+     - low
+     - Hold is repaired only below 1 ps on the ECO's extracted timing.
+     - run eco-3 (no hold buffer, hold +5.5 ps at sign-off)
+   * - L3
+     - Mutants 26, 90 and 93 were called harmless by argument and by a proof
+       that was not kept.
+     - medium
+     - Each invariant is an RTL assertion that every bench run checks, and
+       its proof is kept with its command. The three stay survivors.
+     - ``make proofs``, ``make proofs-bad``
+   * - L4
+     - The routed picture showed neither the ten macros nor the lane array.
+     - low
+     - The picture draws the macro outlines with their names and the lane
+       array's region over the routed layout.
+     - ``make eco-image``, the README picture

@@ -8,6 +8,12 @@ east side, and software reaches it over AHB-Lite. Port functions, registers
 and reset behaviour are specified in Llanrwst-CPR interface. These notes give
 what the chip must provide around the block.
 
+The block comes in two revisions on the same base masks. Revision A is the
+function of release 1.0. Revision B differs in two register fields and was
+made in metal only on revision A's layout. Both have the same ports, pins,
+bumps, outline and interface timing, so the chip sees no difference but the
+register values described under Revisions.
+
 Ports and budgets
 -----------------
 
@@ -79,31 +85,42 @@ Clocks
 relation between them, since each crossing inside the block is synchronised.
 The uncertainties cover the jitter of the clock sources, so the chip's clocks
 must stay within them. Inside the block, ``clk`` skew is held within
-80 ps over all sinks. In the final layout the mean insertion delay of ``clk``
-is 281 ps at SS, and the Liberty views include it in their arcs.
+80 ps over all sinks. In the final layouts of both revisions the insertion delay of
+``clk`` is 301 to 331 ps at SS over all sinks, and the Liberty views include
+it in their arcs.
 
 Timing margins
 ~~~~~~~~~~~~~~
 
-The final layout (run eco-2) has these least slacks in ``func``, with extracted
-parasitics, 5% OCV and the uncertainties above. Shift has more setup slack
-(+70.7 ps at SS).
+The final layouts have these least slacks in ``func``, with extracted
+parasitics, 5% OCV and the uncertainties above: revision A in run eco-3 and
+revision B in run rev-b-1. Shift has more setup slack: +75.7 ps at SS in
+revision A and +43.5 ps in revision B, whose new address decode is a
+crossing bounded at 889 ps in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup
-     - hold
+     - setup, A
+     - hold, A
+     - setup, B
+     - hold, B
    * - SS (0.63 V, 100 C)
-     - +20.9 ps
-     - +28.8 ps
+     - +15.2 ps
+     - +27.1 ps
+     - +14.5 ps
+     - +27.1 ps
    * - TT
-     - +139.6 ps
-     - +19.3 ps
+     - +135.3 ps
+     - +18.5 ps
+     - +135.1 ps
+     - +18.5 ps
    * - FF
-     - +196.0 ps
-     - +9.7 ps
+     - +198.0 ps
+     - +5.5 ps
+     - +194.8 ps
+     - +5.5 ps
 
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
@@ -194,21 +211,25 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   cells, at TT with 1.25 times the power-virus power, which the sign-off run
   checks as 2.4% at the virus power itself. Drop in the bumps and above them
   is the chip's share.
-- The power at the power-virus workload is 70.0 mW at TT in the sign-off
-  run of the final layout (run eco-2), of which 55 mW are the SRAM figures given
-  for the analysis, themselves estimates. That is about 17 mA a
-  ``VDD`` bump on average. The worst static drop is 9.1 mV on ``VDD``
-  and 9.9 mV on ``VSS``.
+- The power at the power-virus workload is 70.2 mW at TT in the sign-off
+  run of revision A's final layout (run eco-3), of which 55 mW are the SRAM
+  figures given for the analysis, themselves estimates. That is about 17 mA a
+  ``VDD`` bump on average. The worst static drop is 8.9 mV on ``VDD``
+  and 9.9 mV on ``VSS``. Revision B draws the same to within 0.01 mW, with
+  the same drop.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout (target ``handoff``),
-from the database of the IR-drop ECO, which is the signed-off layout
-``cpr_top_eco``. Each Liberty view is written in a session that loads only
-its own corner.
+The Makefile builds the views of both revisions from a clean checkout
+(target ``handoff``), each from its signed-off layout and into its own
+folder: revision A from the IR-drop ECO's database (level ``cpr_top_eco``)
+into ``build/handoff/rev_a``, revision B from its metal-only ECO (level
+``cpr_top_rev_b``) into ``build/handoff/rev_b``. The files have the same
+names in both. Each Liberty view is written in a session that loads only its
+own corner.
 
 .. list-table::
    :header-rows: 1
@@ -217,22 +238,24 @@ its own corner.
    * - file
      - contents
    * - ``cpr_top.gds``
-     - layout after the IR-drop ECO; the SRAM macros stay empty cells of
-       their names, since the kit has no layout for them
+     - final layout; the SRAM macros stay empty cells of their names, since
+       the kit has no layout for them
    * - ``cpr_top.lef``
      - abstract with the signal pins and the supply nets, and obstructions
    * - ``cpr_top_slow.lib``, ``cpr_top_typical.lib``, ``cpr_top_fast.lib``
      - timing views in ``func`` at the kit's SS, TT and FF corners, each
        written in a separate session and without driving cells
    * - ``cpr_top.v``
-     - final netlist with scan
+     - final netlist with scan and the spare cells
    * - ``cpr_top_slow.spef`` and the same for each corner
      - parasitics of the final layout (the kit has one set of extraction
        rules, so the three are alike)
    * - ``cpr_top_func.sdc``, ``cpr_top_shift.sdc``
-     - the block's constraints for the two modes
+     - the block's constraints for the two modes, the same for both
+       revisions
    * - ``cpr_top_chains.tsv``
-     - scan chains in shift order: chain, position, instance, clock
+     - scan chains in shift order: chain, position, instance, clock; the
+       same for both revisions
 
 For gate-level simulation the netlist needs the kit's cell models and
 behavioural models of the two SRAM macros, which the repository holds.
@@ -254,6 +277,73 @@ What the views leave out
 - The abstract LEF has the pins, the supply shapes and obstructions on every
   layer up to M9, so nothing can be routed over the block.
 - The GDS has no metal fill and no seal ring.
+
+Revisions
+---------
+
+Revision B was made on revision A's final layout by rewiring spare cells. No
+cell was moved, added or removed, and the base layers, the ports, the pins
+and their order, the outline, the power grid and layers V0, V7, M8, V8, M9
+and V9 are those of revision A. M1 to M7 and V1 to V6 carry the new wiring,
+so a revision B die needs new masks for those layers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revision A
+     - revision B
+   * - ``ID`` bits [15:8], version
+     - 1
+     - 2
+   * - ``STATUS`` bit 6, ``RES_STALL``
+     - 0
+     - 1 when ``m_res_tvalid`` was high and ``m_res_tready`` low at the
+       ``clk`` edge sampled by the read
+   * - netlist
+     - revision A synthesis with the spare cells unused
+     - the same cells, 25 spare cells connected
+   * - views
+     - ``build/handoff/rev_a``
+     - ``build/handoff/rev_b``
+
+Software tells the revisions apart by the version field. ``RES_STALL`` is
+sampled at one ``clk`` edge within the read, so it reads either value while
+the result stream changes between stalled and flowing during the access. The
+interface note gives the exact rule.
+
+Spare cells for a later fix
+---------------------------
+
+Both revisions carry 41 clusters of spare cells on a 20 um grid over the
+standard-cell area, so that a later fix can again be made in metal only. Every
+register lies within 20 um of a cluster.
+
+- A cluster holds two NAND2, two NOR2, two inverters, an AO21, an OA21, an
+  XOR2, a BUFx4, a BUFx12f, a tie-high and a tie-low cell, and one scan
+  flip-flop (``SDFHx1``) that is clocked by ``clk`` and sits in a scan chain
+  with D on its tie-low cell. The two clusters nearest the register read data
+  hold three more NOR2, two more NAND2 and another AO21.
+- The cells are named ``spare_<cluster>_<index>``, with the tie-low cell
+  ``spare_<cluster>_tie``. The gates carry ``dont_touch`` and the flip-flop
+  does not, because the clock tree builder stops on a ``dont_touch``
+  register. An unused gate has every input on its cluster's tie-low cell.
+- Revision B used 25 of the 586 cells, in the clusters near the register file
+  and the result unit. The stage ``eco/rev_b`` lists them in its report
+  ``patch.txt``.
+
+A further fix follows revision B's stage. A script on the final database of
+the revision to be changed finds the nets and the nearest free spares by
+query, moves only the pins of the patch, and marks the changed nets. The held
+routing of ``eco/rev_b`` then routes those nets alone with every other net
+fixed, splices the new wiring into the DEF and checks that nothing else
+changed. A new sign-off level with a ``[frozen]`` table on the previous
+revision's layout proves that no cell moved and which layers changed. A spare
+flip-flop takes a new D and drives a new load from QN; its clock and scan
+connections stay. A new function in the RTL goes under a define of its own,
+and the equivalence job proves the new synthesis equal to the old one at
+every register but the changed ones.
 
 What the chip provides
 ----------------------

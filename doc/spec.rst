@@ -667,14 +667,22 @@ The ECO works by script in three stages.
   tiles of the two nets, with vias to every crossing strap of that net below
   and above. No cell moves in this stage. Signals stay on M2 to M7.
 - Clock buffers. A 5 um bin that holds four lane registers or more is inside
-  the lane array. Every clock tree buffer in such a bin moves to the nearest
-  bin that holds fewer, at most one buffer a bin and not into a treated tile,
-  which puts them on the array's edges and in the rows between its lane
-  groups. A clock buffer in a treated tile moves beside the nearest M5 strap
-  of the tile's rail. Only the moved buffers are legalised, every other cell
-  being held, and only the nets on their pins are routed again. Hold is
-  then repaired on the new routes to the flow's 10 ps margin, with every
-  cell of the start held, so that the repair only adds delay buffers.
+  the lane array. Every clock tree buffer in such a bin moves to a free site
+  in a bin that holds fewer, at most one buffer a bin, within 20 um and not
+  into a treated tile, which puts them on the array's edges and in the rows
+  between its lane groups. Up to eight such places with the least detour
+  are timed for each buffer on placement parasitics at SS, and the buffer
+  takes the one where its latest sink's arrival moves least. A place must
+  have a via stack within 3 um on both rails, since a buffer on a long
+  unfed rail segment raised the drop to 1.86% in a trial. The tree is
+  settled from the root down, each level timed with its moves in place. A
+  clock buffer in a treated tile moves beside the nearest M5 strap of the
+  tile's rail. Only the moved buffers are legalised, every other cell being
+  held, and only the nets on their pins are routed again.
+- Hold. The routed ECO is extracted and timed at FF with the constraints'
+  8 ps uncertainty. Buffers are added only where hold is below 1 ps, which
+  covers the 0.2 to 0.5 ps by which this estimate read above sign-off,
+  with every start cell held so that a repair only adds delay buffers.
 
 The flow's last stage then fills the rows and writes the final views, and
 the sign-off command runs on the ECO's layout with a frozen table that keeps
@@ -705,10 +713,162 @@ The ECO's own targets were set before its recorded run, from the drop of
      - none
 
 The trial gave about 11% on each rail. Most of it comes from the clock
-buffers moved next to a via stack, the rest from the new straps. Moving a
-leaf buffer of the lane array by up to 24 um costs the tree some balance, so
-skew rises and setup margin falls by a few picoseconds. The trial lost 4 ps
-of hold at FF as well, which is why the hold repair follows the moves.
+buffers moved next to a via stack, the rest from the new straps. In release
+1.0 the lane buffers went to the nearest open bin, and a leaf moved 22.5 um
+launched the worst setup path 58 ps after its capture (5.6 ps of setup
+lost), after which 179 hold buffers restored a 10 ps margin on a global-route
+estimate. Release 1.1 chooses each place by the arrival at its sinks and
+repairs hold only on the extracted timing. On release 1.0's base this moved
+all 74 lane buffers with a mean arrival change of +3.3 ps (worst +12.9 ps)
+and needed no hold buffer.
+
+Spare cells
+-----------
+
+A fix after tapeout is made in metal only, so that the base masks are used
+again. The layout therefore carries clusters of spare cells from release 1.1
+on. The global placement stage places them by script after the cells are
+spread and before the scan stitch.
+
+- Reach. An ECO net should not run further than about 20 um from a register
+  to its spares. Counted along x and y, a square grid of pitch p reaches every
+  point within p, so the grid pitch is 20 um. It is centred on the core, and a
+  grid point on a macro or its pin halo gets no cluster.
+- The registers that no grid cluster reaches lie in the pin channels between
+  facing banks and beside the macros. The stage adds a cluster at the worst of
+  them until every register is within 20 um of one. Clusters keep 10 um from
+  the north and south edges, whose pin channels hold the block's worst drop,
+  and serve those rows from further in.
+- Mix. A cluster holds what a small fix needs: two NAND2, two NOR2, two
+  inverters, an AO21, an OA21, an XOR2, a BUFx4, a BUFx12f for a long wire,
+  a tie-high cell, a tie-low cell for the inputs and one scan flip-flop
+  (``SDFHx1``), 14 cells and 1.62 um2. The two clusters nearest the register
+  read data add three NOR2, two NAND2 and an AO21 for an address decode.
+- Gates have every input on their cluster's tie-low cell and carry
+  ``dont_touch``, so that repair never removes or resizes them. The flip-flop
+  has D on the tie cell and is an ordinary sink of ``clk`` and a member of a
+  scan chain, so the tree, the chains, the placement report, the floorplan
+  check and the shift simulation treat it like any register. An ECO rewires
+  only its D and the load on its QN.
+
+On the frozen netlist this gives 41 clusters, 32 on the grid and 9 added for
+reach, 586 cells (1.9% of the 31,017 logic cells) and 67 um2, and the
+farthest register lies 19.8 um from a cluster (run signoff-5). The outline
+stays as it is, so the utilisation rises by 0.37 points, 0.33 of them the
+spares' own area and the rest from repair buffers.
+
+Revision B
+----------
+
+Revision B changes two register fields of revision A in metal only. The
+interface note gives both revisions' values. One RTL source holds both, and
+revision B is selected by the define ``CPR_REV_B`` in its own design file.
+
+- ``ID`` version reads 2.
+- ``STATUS`` bit 6, ``RES_STALL``, reads a register that samples
+  ``m_res_tvalid`` and not ``m_res_tready`` at every ``clk`` edge.
+
+Revision A's synthesised netlist is the same file as release 1.0's. The two
+revisions' syntheses are proved equal register by register, with the D
+inputs of read-data bits 6, 8 and 9 cut in both (``make
+revision-equivalence``), so the patch needs only those three bits and the
+stall register.
+
+The patch
+~~~~~~~~~
+
+No tool computes a metal patch, so the stage builds the smallest logic on
+existing nets and finds every net and spare by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - spare logic
+   * - address bits
+     - each bit taken after the inverter or buffer that follows its request
+       register, with a spare inverter where only a buffer does. A new branch
+       on a request register's QN costs the read paths tens of picoseconds.
+   * - word 0 and word 2
+     - bits 4 to 11 zero: four NOR2 on neighbouring bits, two NAND2, a NOR2.
+       ``is_id`` adds bits 2 and 3 zero, ``is_status`` bit 3 one and bit 2
+       zero (two NOR2, an inverter, two AO21 with one input tied low)
+   * - stall register
+     - the spare flop nearest the result unit, D = ``m_res_tvalid`` and not
+       ``m_res_tready`` (an inverter and a NOR2). ``m_res_tready`` has no
+       minimum input delay, so its leg passes two spare BUFx4 for hold.
+   * - stall to the read data
+     - the flop's QN through one BUFx12f for each 40 um and an inverter
+       beside the register, about 95 um from register to register
+   * - bit 8
+     - ``d & !is_id``, a NOR2 on the complement that the read multiplexer's
+       last inverter already drives
+   * - bit 9
+     - ``d | is_id``, an OA21 with one input tied high
+   * - bit 6
+     - ``d | (is_status & stall)``, an AO21
+
+Each last gate stands beside its register on the wire that the read
+multiplexer already drives there, ahead of the register's clock gate, so the
+word that an access loads holds still while the acknowledge crosses to
+``hclk``. The new paths are the address decode (``hclk`` to ``clk``, bounded
+by the crossing's 889 ps) and the stall register's leg (``clk`` to ``clk``).
+
+Routing
+~~~~~~~
+
+The stage starts from the final, filled layout of ``cpr_top_eco``. It moves,
+adds and removes no cell. Every net whose pins change loses its wiring and
+is routed again, and no other wire may move. The router moves neighbours and
+clock trunks whatever their wire type says, so the routing runs in a scratch
+design read from the DEF, in which every other net is a special net whose
+wires and vias are fixed shapes. Clock wires under a non-default rule get
+guard shapes at the rule's spacing for the first pass. Only the changed nets'
+new wiring is spliced back into the patched DEF, and the stage checks that
+every other section and net of the DEF is byte for byte the same.
+
+In run rev-b-1 the patch took 25 spare cells and changed 48 nets. 47 of
+them were routed, 1,023 um of wire on M2 to M7 with vias V1 to V6, and the
+48th, the inverter output that bit 8 no longer uses, kept only its driver.
+The router ended with no violation and no antenna fault, and every other
+part of the DEF stayed byte for byte the same. The layers that the patch
+changes are therefore M1 to M7 and V1 to V6, M1 for the lower enclosures
+of the new V1 vias. V0, V7, M8, V8, M9 and V9 stay those of revision A,
+and the frozen table of ``cpr_top_rev_b`` holds them.
+
+Targets of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+``cpr_top_rev_b`` has the locked limits of ``cpr_top``. Its own goals were
+set before its first recorded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - goal
+     - derivation
+   * - worst static drop, either rail
+     - at most 1.45%
+     - the drop goal of ``cpr_top_eco``. The patch adds the switching of 25
+       small gates to a grid that it leaves as it is.
+   * - setup slack, every mode and corner
+     - at least +11 ps
+     - the +15.2 ps of ``cpr_top_eco`` (run eco-3), less 3.1 ps that the
+       flow's estimate gives the ``RESULTS`` counter path for the new branch
+       on the ``m_res_tready`` repeater, and 1 ps of coupling to the new
+       wires
+   * - hold slack, every mode and corner
+     - at least +4.5 ps
+     - the +5.5 ps of ``cpr_top_eco``, less 1 ps of coupling. The ready leg
+       into the stall register has two spare buffers for hold, and the
+       address decode is a crossing with no hold check.
+
+The new paths themselves have far more slack than these goals: the decode
+has the crossing's 889 ps and the stall register's leg a whole ``clk``
+cycle.
 
 Timing budgets
 --------------
