@@ -5,115 +5,184 @@ V2X modem. It stores the forward and reverse channel estimates of up to 16
 peers, multiplies them tone by tone, turns 32 carrier-group averages into
 phases with a CORDIC, and searches 1,024 integer-cycle range hypotheses with
 20 parallel lanes. It is one flat block in ASAP7 at 1.125 GHz with ten SRAM
-macros, signed off as `cpr_top` and again after its IR-drop ECO as
-`cpr_top_eco`, whose layout is the one handed off.
+macros and 41 clusters of spare cells. It is signed off at three levels:
+`cpr_top`, its IR-drop ECO `cpr_top_eco` (revision A, the function of
+release 1.0) and `cpr_top_rev_b`, a metal-only revision B made on the ECO's
+layout from spare cells.
 
-This is release 1.0.
+This is release 1.1.
 
-![Final routed layout of cpr_top_eco: eight banks in two rows on the west, the two phase tables, the lane array on the east](doc/images/layout.png)
+![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
-The picture is the final routed layout of `cpr_top_eco` from run eco-2
-(commit 426dbec), drawn by `make eco-image` (`scripts/layout_image.py`).
+The picture is the final routed layout of `cpr_top_eco` from run
+record-1.1 (commit 889988f), drawn by `make eco-image`
+(`scripts/layout_image.py`). Data flows from west to east: estimates enter
+at the west edge into the eight banks (forward row north, reverse row
+south), the combiner and CORDIC sit between the rows, the two phase tables
+feed the lane array, and results leave at the east edge.
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS** in one `make signoff` from a clean
-checkout of commit 426dbec, and the project's eight own checks pass on the
-ECO's layout: `cpr_top` in run signoff-4 ([runs/signoff-4.rst](runs/signoff-4.rst),
-28 checks passed, 6 not applicable) and `cpr_top_eco` in run eco-2
-([runs/eco-2.rst](runs/eco-2.rst), 29 passed, 5 not applicable). The release
-run from the release commit is recorded in [runs/release-1.0.rst](runs/release-1.0.rst).
-Figures are from those two runs unless another run is named.
+All three levels give **SIGNOFF PASS** in one `make signoff` from an empty
+build folder, and the project's eight own checks pass on both final
+layouts: `cpr_top` (28 checks passed), `cpr_top_eco` and `cpr_top_rev_b`
+(29 each). The figures below come from the runs that decided each level,
+signoff-5 ([runs/signoff-5.rst](runs/signoff-5.rst), commit 1970ff7), eco-3
+([runs/eco-3.rst](runs/eco-3.rst), commit e6e9ebf) and rev-b-1
+([runs/rev-b-1.rst](runs/rev-b-1.rst), commit 889988f). The recorded run of
+all three levels at commit 889988f (record-1.1,
+[runs/record-1.1.rst](runs/record-1.1.rst)) and the release run from a
+clean checkout of the release commit (release-1.1, [runs/release-1.1.rst](runs/release-1.1.rst)) gave the same
+figures. Release 1.0's figures are in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
-| target | specification | `cpr_top` (signoff-4) | `cpr_top_eco` (eco-2) |
-| --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup +26.5 ps (func), +70.7 ps (shift) | setup +20.9 ps (func), +70.7 ps (shift) |
-| hold at SS, TT and FF | >= 0 | +10.0 ps worst (FF) | +9.7 ps worst (FF) |
-| fabric clock | 2.0 ns | met in the same runs | met in the same runs |
-| clock skew | within 80 ps | 22.0 ps; 22.5 ps over all clk sinks with the macro pins (own check, signoff-3) | 33.2 ps; 33.8 ps over all clk sinks (own check) |
-| outline | 3:2 at 56%, fixed at RTL freeze | 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 57.64% routed | the same outline; 57.70% |
-| layers | signals M1-M7, M8-M9 power | signal wire on M2-M7 only | the same |
-| SLVT share | at most 32% | 9.1% (own check, signoff-3) | 9.1% (own check) |
-| static IR drop, 1.25 x virus power at TT | 3%, so 2.4% at the virus power | VDD 1.46%, VSS 1.58% | VDD 1.30%, VSS 1.42% |
-| ECO's own drop target | at most 1.45%, each rail 8% under `cpr_top` | | met: VDD 9.09 mV, VSS 9.93 mV |
-| clock buffers in the lane array (ECO's own target) | at most 7 | 74 of 238 | 5 of 238 (own check) |
-| power at the virus workload | | 69.9 mW, of which macros 55.07 mW | 70.0 mW, of which macros 55.07 mW |
-| macro power in the analysis | 6 and 3.5 mW a macro | 55.07 mW | 55.07 mW |
-| power-virus run | at most 20,000 cycles | 19,700 cycles | the same bench |
-| lanes | 12 to 20 | 20 | 20 |
-| search overhead | under 100 cycles a peer | 25.6 (1,664 cycles between beats, all from rounding 1,024 to 20 lanes) | the same |
-| latency, last search cycle to beat | at most 10 cycles | 10, held by two RTL assertions (7 + 3) | the same RTL |
-| size | about 50,000 cells (estimate) | 31,017 logic cells at 20 lanes, the largest lane count allowed ([runs/sizing.rst](runs/sizing.rst)) | 31,017 logic cells and 179 ECO hold buffers |
-| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.76% lines, 99.45% branches | the same |
+| target | specification | `cpr_top` | `cpr_top_eco` (revision A) | `cpr_top_rev_b` |
+| --- | --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup +19.2 ps (func), +75.5 ps (shift) | setup +15.2 ps (func), +75.7 ps (shift) | setup +14.5 ps (func), +43.5 ps (shift) |
+| hold at SS, TT and FF | >= 0 | +10.3 ps worst (FF) | +5.5 ps worst (FF) | +5.5 ps worst (FF) |
+| fabric clock | 2.0 ns | met in the same run | met in the same run | met in the same run |
+| clock skew | within 80 ps | 22.7 ps | 26.0 ps; 29.7 ps over all clk sinks with the macro pins (own check) | 25.9 ps; 29.6 ps (own check) |
+| outline | 3:2 at 56%, fixed at RTL freeze | 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.01% routed | the same | the same |
+| spare cells | a cluster within about 20 um of every register | 41 clusters, 586 cells, farthest register 19.8 um | the same cells | 25 of them in use |
+| layers | signals M1-M7, M8-M9 power | signal wire on M2-M7 only | the same | the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged |
+| SLVT share | at most 32% | not run at this level; the ECO's layout has the same cells, two resized | 9.9% (own check) | 9.9% (own check) |
+| static IR drop, 1.25 x virus power at TT | 3%, so 2.4% at the virus power | VDD 1.36%, VSS 1.59% | VDD 1.27%, VSS 1.41% | VDD 1.27%, VSS 1.41% |
+| ECO's own drop target | at most 1.45%; VDD 9.37 mV, VSS 10.16 mV | | met: VDD 8.86 mV, VSS 9.90 mV | |
+| clock buffers in the lane array (ECO's own target) | at most 7 | 64 of 254 | 0 of 254 (own check) | 0 of 254 (own check) |
+| revision B's own goals | drop at most 1.45%, setup at least +11 ps, hold at least +4.5 ps | | | met: 1.41%, +14.5 ps, +5.5 ps |
+| power at the virus workload | | 70.1 mW, of which macros 55.07 mW | 70.2 mW | 70.2 mW |
+| macro power in the analysis | 6 and 3.5 mW a macro | 55.07 mW | 55.07 mW | 55.07 mW |
+| power-virus run | at most 20,000 cycles | 19,700 cycles | the same bench | the revision B bench, 19,700 cycles |
+| lanes | 12 to 20 | 20 | 20 | 20 |
+| search overhead | under 100 cycles a peer | 25.6 (1,664 cycles between beats, all from rounding 1,024 to 20 lanes) | the same | the same |
+| latency, last search cycle to beat | at most 10 cycles | 10, held by two RTL assertions (7 + 3) | the same RTL | the same RTL |
+| size | about 50,000 cells (estimate) | 31,017 logic cells at 20 lanes, the largest lane count allowed ([runs/sizing.rst](runs/sizing.rst)), and 586 spare cells | the same, no ECO cell added | the same cells |
+| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.76% lines, 99.47% branches | the same | the same with the revision B bench |
 
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
 deck ran on 44 of the die's 216 windows, as the sign-off command samples.
 Flat timing across a hierarchy does not apply: `cpr_top` is one flat level.
 
+## Revisions and spare cells
+
+The layout carries 41 clusters of spare cells (586 cells, 1.9% of the logic
+cells), 32 on a 20 um grid centred on the core and 9 more where a register
+in a pin channel or beside a macro lay further than 20 um from the grid. A
+cluster holds NAND2, NOR2, inverters, AO21, OA21, XOR2, a BUFx4 and a
+BUFx12f, tie cells and one scan flip-flop on `clk` in a scan chain. The two
+clusters beside the register read data hold an address decode's worth more.
+Revision A's synthesised netlist is the same file as release 1.0's.
+
+Revision B changes two register fields: `ID` version reads 2, and `STATUS`
+bit 6 (`RES_STALL`) reads a register that samples `m_res_tvalid` and not
+`m_res_tready` every `clk` cycle. One RTL source holds both revisions, and
+`designs/cpr_top_rev_b.json` selects B by the define `CPR_REV_B`. The
+stage `eco/rev_b` rewires 25 spare cells on the final, filled layout of
+`cpr_top_eco` and routes only the changed nets with every other wire held.
+No cell moves, and the metal and via layers M1 to M7 and V1 to V6 change,
+while V0, V7, M8, V8, M9 and V9 stay those of revision A. The specification
+(`doc/spec.rst`, sections Spare cells and Revision B) derives the mix, the
+pitch and the goals; `doc/integration.rst` says what differs for the chip.
+
 ## Status
 
 RTL freeze: commit ef16435. The outline is fixed with it. Since then the
-RTL changed once, in its assertions only (commit 41f2889, from a failing
-reset-start run), which left the netlist unchanged.
+RTL changed in its assertions (commits 41f2889 and 7754d69) and by the
+revision B function under `CPR_REV_B`, which leaves revision A's netlist
+unchanged.
 
 Closed:
-- specification, interface, design review table and integration notes
-  (`doc/`);
-- RTL, reference model and testbench: all twelve runs pass in Verilator and
-  in the four-state simulator, and the reset runs also from random, all-ones
-  and X start states (own check reset-start);
-- constraints by mode, synthesis, layout to GDS with the outline fixed in
-  the floorplan settings, and the whole sign-off of `cpr_top`;
-- the IR-drop ECO as its own level `cpr_top_eco` (`eco/`, `make eco`), with
-  straps and vias at the hot spots, the clock buffers moved out of the lane
-  array and a hold repair after them; timing, skew, DRC and frozen clean;
-- hand-off views from the ECO's database (`make handoff`) and the
-  integration notes.
+- specification, interface (both revisions), design review table with the
+  release 1.1 plan's findings, and integration notes (`doc/`);
+- RTL, reference model and testbench: all runs pass in Verilator and in the
+  four-state simulator for both revisions, and the reset runs also from
+  random, all-ones and X start states (own check reset-start);
+- constraints by mode, synthesis, layout to GDS with spare clusters placed
+  before the scan stitch, and the whole sign-off of `cpr_top`;
+- the IR-drop ECO `cpr_top_eco` (`eco/`), whose clock moves are now chosen
+  by the arrival at their sinks and whose hold repair follows the extracted
+  timing: no lane buffer left in the array and no hold buffer added;
+- revision B as the metal-only level `cpr_top_rev_b` (`eco/rev_b/`), with
+  the revision equivalence proof, the held-layer routing and its own goals;
+- proofs for the three surviving mutants' invariants (`formal/`,
+  `make proofs`), each with its bad case (`make proofs-bad`);
+- hand-off views of both revisions (`make handoff`, `build/handoff/rev_a`
+  and `build/handoff/rev_b`).
 
-Misses and weaknesses, each with its figure:
+Open: nothing. Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
   the bars). 12, the combiner's clock gate held open, shows at no port; the
   own check clock-gates catches it. 26, 90 and 93 change nothing at the
-  ports or in the interface's registers: 26 by a k-induction run on a
-  scratch copy that is not kept, 90 and 93 by argument only
-  ([runs/signoff-4.rst](runs/signoff-4.rst));
-- the ECO costs 5.6 ps of setup at SS (+26.5 to +20.9 ps), from leaf
-  buffers moved up to 24 um out of the lane array;
-- the worst drop after the ECO still lies in the south pin channels (VDD
-  9.09 mV, VSS 9.93 mV), where the bank pins' M4 wires leave no free track
-  for more via stacks; five clock buffers stay in the lane array;
-- margins are thin: +20.9 ps setup at SS and +9.7 ps hold at FF in the
-  handed-off layout.
+  ports: the invariant that makes each harmless is an RTL assertion that
+  every bench run checks, and `make proofs` proves the invariants and the
+  mutants' equivalence by k-induction (`formal/`). The proofs have limits:
+  the one for 90 assumes the combiner's side of its interface, which only
+  the bench checks; the one for 93 assumes that no search or table read
+  runs during BIST, which no assertion holds, compares the AHB read data
+  only in the cycle after a read and leaves the lanes' outputs out; all
+  hold from reset only; and the bad case of 26 shortens packets to 4 beats;
+- setup at SS is below release 1.0's at every level: `cpr_top` +19.2 ps
+  against +26.5 ps, because the spare flops make the tree's mean arrival,
+  from which the `m_res_tready` budget counts, 17 ps later, and the layout's
+  repair left the `RESULTS` counter 19 ps longer (signoff-5 splits it cell
+  by cell); `cpr_top_eco` +15.2 ps against +20.9 ps, 4.0 ps of it from the
+  port's reference register after the lane buffer moves (eco-3);
+  `cpr_top_rev_b` loses 0.7 ps more to the branch on the same port's
+  buffer (rev-b-1);
+- hold at FF after the ECO is +5.5 ps against release 1.0's +9.7 ps, from
+  lane 14's moved leaf on `u_reduce.group_cost[3][0]` to
+  `g_lane[14].square[16]`; release 1.0 held +9.7 ps only through 179 hold
+  buffers, and this ECO adds none;
+- revision B's shift setup is +43.5 ps against +75.7 ps: the new address
+  decode is an `hclk` to `clk` crossing bounded at 889 ps in both modes;
+- the ECO's per-rail drop targets (9.37 and 10.16 mV) were set 8% under
+  release 1.0's `cpr_top`. Against release 1.1's `cpr_top` the ECO lowers
+  VDD only 6.7% (9.50 to 8.86 mV) and VSS 10.8%; the worst VSS drop stays
+  in the south pin channel at x 20-30 um, and four clock buffers in hot
+  tiles stay where they are for want of a free site nearer a strap;
+- the sign-off frozen check of `cpr_top_rev_b` reads `cells_added 1` while
+  the start and final layouts list the same 242,270 cells in the same
+  places; we could not tell what the figure counts;
+- the bench checks `RES_STALL` only with `m_res_tready` held steady through
+  each access, as the interface note specifies;
+- margins are thin: +14.5 ps setup at SS and +5.5 ps hold at FF in
+  revision B.
 
-The locked limits file was read against the statement of work and did not
-misstate it.
+The locked limits files of all three levels were read against the statement
+of work and do not misstate it.
 
 ## Use
 
 The project needs the machine's EDA tools: `signoff` (the sign-off command),
 the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), Verilator, OpenROAD and KLayout.
+[tools/README.rst](tools/README.rst), Verilator, SymbiYosys with Z3,
+OpenROAD and KLayout.
 
 - `.ci/run` (or `make ci`) is the test command: the function checks of the
-  sign-off command (lock, design, bench, mutants, coverage), the layout
-  through placement with the floorplan check and its bad case, equivalence of
-  the placed netlist with the RTL, and the early sign-off of both levels on
-  the placed DEF. It prints `N passed, N failed` (about 14 minutes).
-- `make signoff` rebuilds everything to GDS, runs the whole sign-off of
-  `cpr_top` into `build/signoff/cpr_top`, builds the ECO from that run's
-  drop map, runs the whole sign-off of `cpr_top_eco` and then `make checks`
-  on the ECO's layout (scan shift through every chain, four-state reset,
-  resets from any start state, clock gates while idle, SLVT share, clock
-  skew and insertion at three corners, floorplan and layers, clock buffers
-  in the lane array). It takes about 45 minutes. `make checks-bad` shows
-  each own check failing on its bad input.
+  sign-off command on revision A (lock, design, bench, mutants, coverage)
+  and the bench of revision B, the revision equivalence proof and its bad
+  case, the layout through placement with the floorplan check and its bad
+  case, equivalence of the placed netlist with the RTL, and the early
+  sign-off of all three levels. It prints `N passed, N failed` (about
+  15 minutes).
+- `make signoff` rebuilds everything to GDS and signs off the three levels
+  in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
+  run's drop map and `cpr_top_eco`, then the revision equivalence, the
+  revision B stage and `cpr_top_rev_b`. It runs `make checks` on both final
+  layouts (scan shift through every chain, four-state reset, resets from any
+  start state, clock gates while idle, SLVT share, clock skew and insertion
+  at three corners, floorplan and layers, clock buffers in the lane array)
+  and `make proofs`. It takes about 40 minutes.
+  `make checks-bad` and `make proofs-bad` show each own check and proof
+  failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
-  `make gds`, `make eco`, `make handoff`, `make image`, `make eco-image` run
-  single steps. `make eco` alone takes its hot spots from a drop-only
-  sign-off run of `cpr_top`. Each stage is redone when its inputs' content
-  changes. `build/` is best a link to a folder outside the checkout.
+  `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
+  `make rev-b`, `make handoff`, `make image`, `make eco-image` and
+  `make rev-b-image` run single steps. Each stage is redone when its
+  inputs' content changes. `build/` is best a link to a folder outside the
+  checkout.
 
 ## Layout
 
@@ -122,11 +191,13 @@ the synthesis, layout, simulation and equivalence tools named in
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
+| `designs/` | the design file of revision B |
 | `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views |
-| `flow/` | the layout's Tcl stages and the hand-off rules |
-| `eco/` | the IR-drop ECO's stages and settings |
+| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules |
+| `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
+| `formal/` | proofs of the surviving mutants' invariants |
 | `scripts/` | own checks, macro views, bump sources, GDS stream, pictures, drop map |
-| `signoff/` | sign-off configurations of both levels, the specification's limits, generated power sources and frozen table |
+| `signoff/` | sign-off configurations of the three levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
