@@ -14,3 +14,4 @@ signoff-5,1970ff7,signoff PASS,20,31017,19.2,0.0,10.3,0,0,20219,1.59,signoff-5.r
 eco-3,e6e9ebf,ECO signoff PASS,20,31017,15.2,0.0,5.5,0,0,20219,1.41,eco-3.rst
 rev-b-1,889988f,revision B signoff PASS,20,30982,14.5,0.0,5.5,0,0,20219,1.41,rev-b-1.rst
 record-1.1,889988f,signoff PASS at three levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,record-1.1.rst
+release-1.1,2ebd941,release signoff PASS at three levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,release-1.1.rst

@@ -166,7 +166,7 @@ OpenROAD and KLayout.
   case, the layout through placement with the floorplan check and its bad
   case, equivalence of the placed netlist with the RTL, and the early
   sign-off of all three levels. It prints `N passed, N failed` (about
-  15 minutes).
+  10 minutes on this machine).
 - `make signoff` rebuilds everything to GDS and signs off the three levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
