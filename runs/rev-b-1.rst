@@ -95,6 +95,16 @@ nets of clusters 7 and 10 to 14, whose spare inputs left them. From
    NETS rerouted: 47 of 47 listed changed
    PASS: every part outside the listed nets' NETS entries is byte-identical
 
+The comparison was seen to fail once on a bad input: a copy of the final DEF
+with one wire of the held net ``_00001_`` lengthened by 1 nm gives
+
+.. code-block:: text
+
+   NETS held             755014    755014 d1cfddc0bb85e6d2 9766d9b5ace5d1c6 DIFFERS
+   FAIL: 1 parts differ outside the listed nets
+
+and exit code 1 (``held_nets.py compare`` run by hand on that copy).
+
 The router's first pass runs with guard strips beside the clock wires of the
 non-default rule and ends with 5,021 markers, every one of them between a
 guard strip and another shape. With the strips removed, the second pass ends at 0. The layers
