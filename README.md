@@ -174,7 +174,7 @@ OpenROAD and KLayout.
   layouts (scan shift through every chain, four-state reset, resets from any
   start state, clock gates while idle, SLVT share, clock skew and insertion
   at three corners, floorplan and layers, clock buffers in the lane array)
-  and `make proofs`. It takes about 40 minutes.
+  and `make proofs`. It takes about 45 minutes.
   `make checks-bad` and `make proofs-bad` show each own check and proof
   failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
