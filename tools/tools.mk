@@ -51,16 +51,17 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/flow.sdc
 SYNTH_EFFORT := medium
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) constraints/interfaces.sdc \
+SYNTH_DEFINES :=
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(CONSTRAINT_FILES) \
     $(SIGNOFF_DIR)/sdc.tcl tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: always_check
-	$(call content_stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_EFFORT) $(SLOW_LIBS) $(DONT_USE_CELLS))
+	$(call content_stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_EFFORT) $(SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_DEFINES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synthesis: $(TOP)"
+	@echo "synthesis: $(TOP) $(SYNTH_DEFINES)"
 	@SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS='$(SLOW_LIBS) $(KIT_MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	SYNTH_LIBS='$(SLOW_LIBS) $(KIT_MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
