@@ -1,3 +1,14 @@
+# CONSTRAINTS
+
+# The grade file gives the core period and the stream budgets, and the mode
+# files and the interfaces follow from it. The base grade is the default.
+GRADE_SDC := constraints/base_grade.sdc
+CONSTRAINT_FILES = $(GRADE_SDC) $(wildcard constraints/modes/*.sdc) constraints/interfaces.sdc
+
+# A level may add flow settings of its own, read after the common ones.
+LEVEL_SETTINGS :=
+export LEVEL_SETTINGS
+
 include tools/tools.mk
 -include scripts/checks.mk
 -include formal/formal.mk
@@ -9,12 +20,12 @@ include tools/tools.mk
 PNR_DIR := build/pnr
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC := constraints/flow.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) constraints/interfaces.sdc \
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) $(LEVEL_SETTINGS) \
     $(SIGNOFF_DIR)/sdc.tcl tools/tools.mk
 FLOW_TOOLS = $(shell $(PNR) --version) $(notdir $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
 LAYOUT_OPTIONS := tools/layout_options.tcl
-PNR_ENV = TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) RESULTS=$(PNR_DIR) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+PNR_ENV = TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) RESULTS=$(PNR_DIR) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
     SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' \
     MACRO_LIBS='$(MACRO_VIEWS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

@@ -80,9 +80,9 @@ set_false_path -hold -from [get_ports rst_n]
 # register that loads only after a synchronised request. One destination
 # period bounds each, so that held data settles before the request is seen,
 # and hold is not checked across the clocks.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Fabric to core crossings: one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core crossings: one functional core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check from the core clock into the fabric's synchronisers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check from the fabric clock into the core's synchronisers.

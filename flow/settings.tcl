@@ -77,3 +77,10 @@ set route_iterations 64
 # Fill takes the flavour of its neighbours, so every flavour's filler is given.
 set filler_cells [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 set physical_cells [concat $tap_cell $filler_cells]
+
+# LEVEL SETTINGS
+
+# A level that names a settings file of its own changes the values above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -152,7 +152,8 @@ checks-slvt:
 
 # One timing session a corner, each with its own libraries.
 CLOCK_CORNERS ?= slow typical fast
-CLOCK_ENV = LAYOUT_DEF=$(LAYOUT_DEF) CLOCK_SDC=constraints/func.sdc SPEF_DIR=$(SPEF_DIR) \
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_ENV = LAYOUT_DEF=$(LAYOUT_DEF) CLOCK_SDC=$(CLOCK_SDC) SPEF_DIR=$(SPEF_DIR) \
     SLOW_LIBS='$(SLOW_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_VIEWS)'
 
 checks-clock-tree: $(MACRO_VIEWS)

@@ -1,13 +1,3 @@
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 
 # The timer reads copies of the kit's views without their power groups, so

@@ -1,4 +1,4 @@
-include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml", "signoff/common.toml"]
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml", "signoff/common.toml", "signoff/base_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/cpr_top_eco.limits.toml", "signoff/cpr_top.power.toml", "signoff/common.toml",
+include = ["signoff/cpr_top_eco.limits.toml", "signoff/cpr_top.power.toml", "signoff/common.toml", "signoff/base_modes.toml",
     "signoff/cpr_top_eco.frozen.toml"]
 design = "design.json"
 

@@ -1,7 +1,7 @@
 # CLOCKS
 
-set clk_period 889
-set hclk_period 2000
+set clk_period $core_period
+set hclk_period $fabric_period
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -18,11 +18,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORT BUDGETS
 
-set est_budget 356
-set res_budget 445
 set ahb_budget 1100
 
 # Bound on the asynchronous core reset: one core period.
-set reset_bound 889
+set reset_bound $core_period
 
-source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] .. interfaces.sdc]

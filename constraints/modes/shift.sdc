@@ -25,4 +25,4 @@ set ahb_budget 3000
 # Bound on the asynchronous core reset: 70% of the shift period.
 set reset_bound 7000
 
-source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] .. interfaces.sdc]

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] fast_grade.sdc]
+source [file join [file dirname [info script]] modes views.sdc]

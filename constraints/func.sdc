@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] base_grade.sdc]
+source [file join [file dirname [info script]] modes func.sdc]
