@@ -61,7 +61,10 @@ if errors:
     print("stream: %d faults, no GDS written" % errors)
     sys.exit(1)
 
+# The library and cell records get no time stamps, so that the same layout
+# always streams to the same file.
 writing = pya.SaveLayoutOptions()
 writing.format = "GDS2"
+writing.gds2_write_timestamps = False
 result.write(gds, writing)
 print("stream: wrote %s with %d cells" % (gds, result.cells()))
