@@ -243,6 +243,20 @@ module cpr_regs #(
 
     // COUNTERS
 
+`ifdef CPR_FAST
+    // The result handshake arrives late in the cycle at 800 ps, so it is
+    // registered first and RESULTS counts each beat one cycle later.
+    logic res_taken_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            res_taken_q <= 1'b0;
+        end else begin
+            res_taken_q <= res_taken;
+        end
+    end
+
+`endif
     always_ff @(posedge clk) begin
         if (rst) begin
             packets_q <= '0;
@@ -251,7 +265,11 @@ module cpr_regs #(
         end else begin
             packets_q <= packets_q + 32'(pkt_ok);
             errors_q <= errors_q + 32'(pkt_err);
+`ifdef CPR_FAST
+            results_q <= results_q + 32'(res_taken_q);
+`else
             results_q <= results_q + 32'(res_taken);
+`endif
         end
     end
 
