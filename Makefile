@@ -133,6 +133,21 @@ floorplan-check-bad: $(PNR_DIR)/5_place.odb
 	done
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_floorplan_bad.log
 
+# PATHS BY CLASS
+
+# The worst setup path of each class at the slow corner, from a final layout
+# and the parasitics that sign-off extracted from it.
+CLASS_DB ?= $(PNR_DIR)/final.odb
+CLASS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+CLASS_SDC ?= constraints/func.sdc
+
+.PHONY: path-classes
+path-classes:
+	@PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_VIEWS)' LAYOUT_DB=$(CLASS_DB) \
+	    SPEF=$(CLASS_SPEF) CLOCK_SDC=$(CLASS_SDC) $(PNR) scripts/path_classes.tcl > $(dir $(CLASS_DB))path_classes.log 2>&1 \
+	    || { tail -20 $(dir $(CLASS_DB))path_classes.log; exit 1; }
+	@sed -n '/^class /,$$p' $(dir $(CLASS_DB))path_classes.log
+
 # EARLY SIGN-OFF AND PICTURE
 
 .PHONY: early image
@@ -173,6 +188,7 @@ final-image: $(PNR_DIR)/final.png
 
 include eco/eco.mk
 include eco/rev_b/rev_b.mk
+include flow/fast/fast.mk
 
 # SIGN-OFF
 
@@ -190,8 +206,9 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # The IR-drop ECO then starts from that run's drop map, and the command runs
 # again on the ECO's layout, followed by the project's own checks on it.
 # Revision B starts from the ECO's final layout and is signed off and checked
-# the same way. The formal proofs behind three surviving mutants run last.
-# Every step runs, and any one failing fails the target.
+# the same way. The 1.25 GHz grade is then built, signed off and checked. The
+# formal proofs behind three surviving mutants run last. Every step runs, and
+# any one failing fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
 ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
@@ -210,6 +227,8 @@ signoff: gds final-image power-sources
 	$(MAKE) revision-equivalence rev-b rev-b-image || status=1; \
 	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) checks-fast || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 

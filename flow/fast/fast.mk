@@ -1,0 +1,48 @@
+# SPEED GRADE 1.25 GHZ
+
+# The level cpr_top_fast is revision B's function at an 800 ps core clock, in
+# the outline, pins and grid of cpr_top. It reuses every rule of the base
+# level with its own grade constraints, defines, flow settings and folders:
+# make fast-TARGET runs TARGET of the base level so (fast-synth, fast-place,
+# fast-route, fast-gds and the rest).
+FAST_TOP := $(TOP)_fast
+FAST_DIR := build/fast
+FAST_DEFINES := CPR_REV_B CPR_FAST
+FAST_THREADS := 8
+FAST_VARS = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/fast_flow.sdc SYNTH_DEFINES='$(FAST_DEFINES)' \
+    GRADE_SDC=constraints/fast_grade.sdc FLOW_SDC=constraints/fast_flow.sdc PNR_DIR=$(FAST_DIR)/pnr \
+    LEVEL_SETTINGS=flow/fast/settings.tcl NUM_THREADS=$(FAST_THREADS)
+FAST_PNR_DIR := $(FAST_DIR)/pnr
+
+fast-%:
+	@$(MAKE) --no-print-directory $* $(FAST_VARS)
+
+# SIGN-OFF AND CHECKS
+
+FAST_SIGNOFF_CONFIG := signoff/$(FAST_TOP).toml
+FAST_SIGNOFF_OUT := build/signoff/$(FAST_TOP)
+FAST_CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates
+FAST_CHECKS_ENV := LAYOUT_DB=$(FAST_PNR_DIR)/final.odb SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics \
+    CHECKS_RUN=$(CHECKS_DIR)/$(FAST_TOP) SIM_DEFINES='$(FAST_DEFINES)' CLOCK_SDC=constraints/fast_func.sdc \
+    CHECKS='$(FAST_CHECKS)' LEVEL_SETTINGS=flow/fast/settings.tcl
+
+.PHONY: signoff-fast checks-fast path-classes-fast ci-function-fast ci-early-fast
+signoff-fast:
+	$(MAKE) --no-print-directory fast-gds fast-final-image
+	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+checks-fast:
+	$(MAKE) --no-print-directory checks $(FAST_CHECKS_ENV)
+
+path-classes-fast:
+	@$(MAKE) --no-print-directory path-classes CLASS_DB=$(FAST_PNR_DIR)/final.odb \
+	    CLASS_SPEF=$(FAST_SIGNOFF_OUT)/parasitics/SS.spef CLASS_SDC=constraints/fast_func.sdc
+
+ci-function-fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function_fast
+
+# The grade is not placed in CI, so its early checks read its synthesised
+# netlist.
+ci-early-fast:
+	$(MAKE) --no-print-directory fast-synth
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/synth/$(TOP).v --out build/signoff/ci_early_fast

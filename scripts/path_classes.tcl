@@ -1,0 +1,93 @@
+# Worst setup slack of each class of paths at the slow corner, from a routed
+# layout and its extracted parasitics. Classes follow the units and the two
+# crossings, and each line names the class's worst path.
+
+set platform_dir $::env(PLATFORM_DIR)
+foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+}
+read_db $::env(LAYOUT_DB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+
+# CLASSES
+
+# The first class whose pattern matches the endpoint takes the path. The
+# RESULTS counter is matched first, then the crossings and the port classes
+# on the startpoint.
+set start_classes {
+    {result ready port}     {^m_res_tready$}
+    {estimate stream ports} {^s_est_}
+    {AHB-Lite ports}        {^(s_ahb_|hresetn)}
+}
+set end_classes {
+    {RESULTS counter}       {^u_regs\.results_q}
+    {other counters}        {^u_regs\.(packets|errors)_q}
+    {register file}         {^u_regs\.}
+    {AHB-Lite slave}        {^u_ahb\.}
+    {result unit}           {^(u_result\.|m_res_)}
+    {lane arithmetic}       {^u_search\.g_lane}
+    {reduction and best}    {^u_search\.}
+    {combiner}              {^u_comb\.}
+    {CORDIC}                {^u_cordic\.}
+    {estimate writer}       {^(u_writer\.|s_est_)}
+    {memories}              {^g_(bank|table)}
+    {sequencer and BIST}    {^(u_seq|u_mbist)\.}
+}
+
+proc class_of {start end start_clock end_clock} {
+    if {[regexp {^u_regs\.results_q} $end]} {
+        return "RESULTS counter"
+    }
+    if {$start_clock eq "hclk" && $end_clock eq "clk"} {
+        return "hclk to clk crossings"
+    }
+    if {$start_clock eq "clk" && $end_clock eq "hclk"} {
+        return "clk to hclk crossings"
+    }
+    foreach {name pattern} $::start_classes {
+        if {[regexp $pattern $start]} {
+            return $name
+        }
+    }
+    foreach {name pattern} $::end_classes {
+        if {[regexp $pattern $end]} {
+            return $name
+        }
+    }
+    return other
+}
+
+# WORST PATH OF EACH ENDPOINT
+
+set worst [dict create]
+set ends [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000] {
+    set start [get_full_name [$path startpoint]]
+    set end [get_full_name [$path endpoint]]
+    # rst_n is bounded by set_max_delay alone and has no launching clock.
+    set start_clock [$path startpoint_clock]
+    set start_clock [expr {$start_clock in {NULL {}} ? "" : [get_name $start_clock]}]
+    set end_clock [$path endpoint_clock]
+    set end_clock [expr {$end_clock in {NULL {}} ? "" : [get_name $end_clock]}]
+    regsub {/[^/]+$} $start {} start
+    regsub {/[^/]+$} $end {} end
+    set class [class_of $start $end $start_clock $end_clock]
+    set slack [$path slack]
+    dict set ends $class $end 1
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slack $start $end]
+    }
+}
+
+set lines {}
+dict for {class entry} $worst {
+    lassign $entry slack start end
+    lappend lines [list $slack [format "%-24s %8.1f ps %6d endpoints  %s -> %s" \
+        $class [expr {1e12 * $slack}] [dict size [dict get $ends $class]] $start $end]]
+}
+puts "class                     worst slack  endpoints under 1 ns"
+foreach line [lsort -real -index 0 $lines] {
+    puts [lindex $line 1]
+}
