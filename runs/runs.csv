@@ -15,3 +15,7 @@ eco-3,e6e9ebf,ECO signoff PASS,20,31017,15.2,0.0,5.5,0,0,20219,1.41,eco-3.rst
 rev-b-1,889988f,revision B signoff PASS,20,30982,14.5,0.0,5.5,0,0,20219,1.41,rev-b-1.rst
 record-1.1,889988f,signoff PASS at three levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,record-1.1.rst
 release-1.1,2ebd941,release signoff PASS at three levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,release-1.1.rst
+released-1,23b0d64,signoff PASS at three released levels (worst of them),20,31017,14.5,0.0,5.5,0,0,20219,1.59,released-1.rst
+fast-1,pre-df23b0e,trial at 800 ps: routed and timed by sign-off,20,31648,19.8,0.0,9.6,0,0,20219,,fast-1.rst
+fast-1-route,pre-b873f88,global route after repair stopped,20,32186,,,,1,,20219,,fast-1.rst
+fast-2,b873f88,signoff PASS,20,32186,22.2,0.0,10.8,0,0,20219,1.93,fast-2.rst
