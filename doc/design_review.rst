@@ -4,10 +4,12 @@ Llanrwst-CPR design review
 The plan of ``cpr_top`` was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Each row below is a
 fault that was shown with a failing case. R1 to R14 come from the review of
-the first plan, S1 to S5 from a second review of the revised plan, and R15
-to R19 from the review of the release 1.1 plan (spare cells and the
-metal-only revision B). The fixes are carried in the specification and in Llanrwst-CPR interface. Bench
-runs are ``+test=NAME`` runs of the top-level testbench.
+the first plan, S1 to S5 from a second review of the revised plan, R15 to
+R19 from the review of the release 1.1 plan (spare cells and the metal-only
+revision B), and R20 to R23 from the review of the release 1.2 plan (the
+1.25 GHz grade). The fixes are carried in the specification and in
+Llanrwst-CPR interface. Bench runs are ``+test=NAME`` runs of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +217,47 @@ runs are ``+test=NAME`` runs of the top-level testbench.
      - ``backpressure``, ``ahb_access`` and ``core_reset`` runs of revision
        B, new paths' slack in rev-b-1
 
+   * - R20
+     - One CORDIC micro-rotation a cycle makes a group 16 cycles and a
+       combine about 520 cycles, beyond the interface's 400, so in the
+       few-peers run a peer's next forward packet waits too long.
+     - high
+     - The CORDIC keeps two micro-rotations a cycle at the 1.25 GHz grade.
+       The trial at 800 ps found no CORDIC path short, so it is unchanged.
+     - the locked bench at ``cpr_top_fast`` (``few_peers``, ``workload``),
+       run fast-2
+   * - R21
+     - Only the released netlists were protected. A strap added to the
+       shared grid for the grade would rebuild all three released layouts on
+       a new grid, while revision B's frozen table, started from the same
+       run, still passes.
+     - medium
+     - The grade's changes sit under its define, in its own constraint and
+       settings files and in its own folders, and the defaults build release
+       1.1. ``make signoff`` compares the released netlists, DEFs and GDS
+       files with sums recorded from release 1.1.
+     - ``make released-files`` in ``make signoff``, ``make
+       released-files-bad``, run released-1
+   * - R22
+     - The crossing and ``rst_n`` bounds were written as 889 ps in the
+       SDC, the flow's SDC and the views' SDC, longer than one 800 ps
+       destination period, and the grade's views would describe an 889 ps
+       clock.
+     - medium
+     - The bounds are one functional core period, taken from the grade
+       file in every mode and in the views. The grade's views are written
+       from its own constraints, and each mode's SDC is written as the timer
+       read it and read back on the hand-off netlist.
+     - sign-off timing of ``cpr_top_fast`` in both modes, ``make
+       handoff-fast`` (read back), run fast-2
+   * - R23
+     - At exactly 800 ps five ``clk`` cycles equal two ``hclk`` cycles, so
+       the bench's crossing and reset runs would see two alignments only.
+     - low
+     - The grade's design file gives the bench 0.799 ns, within 1% of the
+       800 ps that timing uses.
+     - bench runs of ``cpr_top_fast`` at 0.799 ns (run fast-2)
+
 Release 1.0 layout
 ------------------
 
@@ -258,3 +301,46 @@ findings were fixed in release 1.1.
      - The picture draws the macro outlines with their names and the lane
        array's region over the routed layout.
      - ``make eco-image``, the README picture
+
+Release 1.1 layout and release run
+----------------------------------
+
+The signed-off levels and the release run of release 1.1 were read in the
+same way. Two findings were fixed in release 1.2, and one figure is still
+unexplained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L5
+     - The frozen check of ``cpr_top_rev_b`` reports ``cells_added`` 1,
+       although the start and final layouts hold the same 242,270 cells.
+     - low
+     - None found. The check's items with ``-v`` are all ``0 changes``, and
+       its own listings of both layouts (instances, masters, places,
+       orientations, pins) and the netlists that it writes hold the same
+       cells, by name and by master. The figure is not a failing item and
+       stays listed.
+     - run released-1 (the check read again)
+   * - L6
+     - The release run's clean checkout stood outside the folder that holds
+       the lock, so the lock check did not run there.
+     - medium
+     - The release run's clean checkout is placed beside the working
+       checkout, where the lock check finds the lock.
+     - run release-1.2 (lock at every level)
+   * - L7
+     - The ``RESULTS`` counter's margin at 889 ps rested on which gates
+       repair happened to remap (25.6 ps in signoff-5).
+     - low
+     - The 1.25 GHz grade registers the handshake and counts it a cycle
+       later, so the counter's path starts at a register. The released
+       levels stay as they are.
+     - runs fast-1 and fast-2 (counter path +55.8 ps from the port in the
+       trial, +59.3 ps register to register)

@@ -14,6 +14,10 @@ made in metal only on revision A's layout. Both have the same ports, pins,
 bumps, outline and interface timing, so the chip sees no difference but the
 register values described under Revisions.
 
+From release 1.2 revision B also comes in a 1.25 GHz speed grade with masks
+of its own. It has the same outline, pins, bumps and registers, and differs
+in its core clock, its stream budgets and its power (see Speed grades).
+
 Ports and budgets
 -----------------
 
@@ -34,11 +38,11 @@ its inputs.
    * - ``s_est_*``
      - ``clk``
      - west
-     - 356 ps, inputs and ``s_est_tready``
+     - 356 ps (320 ps in the 1.25 GHz grade), inputs and ``s_est_tready``
    * - ``m_res_*``
      - ``clk``
      - east
-     - 445 ps, outputs and ``m_res_tready``
+     - 445 ps (400 ps in the 1.25 GHz grade), outputs and ``m_res_tready``
    * - ``s_ahb_*``, ``hresetn``
      - ``hclk``
      - west
@@ -71,7 +75,7 @@ Clocks
      - setup uncertainty
      - hold uncertainty
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 889 ps (1.125 GHz), 800 ps (1.25 GHz) in the 1.25 GHz grade
      - 10 ns
      - 27 ps
      - 8 ps
@@ -124,6 +128,11 @@ crossing bounded at 889 ps in both modes.
 
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
+
+The 1.25 GHz grade's final layout (run fast-2) has +22.2 ps of setup at SS
+and +10.8 ps of hold at FF in ``func`` (+137.4 and +197.0 ps of setup at TT
+and FF, +29.9 and +18.2 ps of hold at SS and TT), and +90.5 ps of setup in
+shift. Its ``clk`` insertion delay is 298 to 324 ps at SS.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
 synchronous reset.
@@ -217,19 +226,25 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   ``VDD`` bump on average. The worst static drop is 8.9 mV on ``VDD``
   and 9.9 mV on ``VSS``. Revision B draws the same to within 0.01 mW, with
   the same drop.
+- The 1.25 GHz grade draws 78.4 mW on the same workload (run fast-2), 61.2
+  mW of it in the SRAM figures scaled to its access rate (6.67 mW a bank,
+  3.89 mW a table), about 19 mA a ``VDD`` bump. Its worst static drop is
+  12.5 mV on ``VDD`` and 13.5 mV on ``VSS`` (1.79% and 1.93%), on the same
+  grid and bumps.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
 
 Hand-off views
 --------------
 
-The Makefile builds the views of both revisions from a clean checkout
+The Makefile builds the views of every tapeout from a clean checkout
 (target ``handoff``), each from its signed-off layout and into its own
 folder: revision A from the IR-drop ECO's database (level ``cpr_top_eco``)
 into ``build/handoff/rev_a``, revision B from its metal-only ECO (level
-``cpr_top_rev_b``) into ``build/handoff/rev_b``. The files have the same
-names in both. Each Liberty view is written in a session that loads only its
-own corner.
+``cpr_top_rev_b``) into ``build/handoff/rev_b``, and the 1.25 GHz grade
+(level ``cpr_top_fast``) into ``build/handoff/fast``. The files have the
+same names in all three. Each Liberty view is written in a session that
+loads only its own corner, from the constraints of its grade.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +266,11 @@ own corner.
      - parasitics of the final layout (the kit has one set of extraction
        rules, so the three are alike)
    * - ``cpr_top_func.sdc``, ``cpr_top_shift.sdc``
-     - the block's constraints for the two modes, the same for both
-       revisions
+     - the block's constraints for the two modes as the timer read them on
+       the final layout, with periods, bounds and reference pins as numbers
+       and names, so that they need no file of this repository. Each is read
+       back on the hand-off netlist when it is written. The written reasons
+       of the exceptions are in the repository's constraints.
    * - ``cpr_top_chains.tsv``
      - scan chains in shift order: chain, position, instance, clock; the
        same for both revisions
@@ -313,6 +331,55 @@ sampled at one ``clk`` edge within the read, so it reads either value while
 the result stream changes between stalled and flowing during the access. The
 interface note gives the exact rule.
 
+Speed grades
+------------
+
+Revision B is built in two grades with masks of their own. The chip
+floorplan takes either, and software sees the same registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base grade (``cpr_top_rev_b``)
+     - 1.25 GHz grade (``cpr_top_fast``)
+   * - ``clk`` in ``func``
+     - 889 ps
+     - 800 ps
+   * - estimate stream budget
+     - 356 ps
+     - 320 ps
+   * - result stream budget
+     - 445 ps
+     - 400 ps
+   * - ``rst_n`` and crossing bounds inside the block
+     - 889 ps
+     - 800 ps
+   * - power on the virus workload (TT)
+     - 70.2 mW
+     - 78.4 mW
+   * - worst static drop
+     - 1.41%
+     - 1.93%
+   * - ``RESULTS`` counts a taken beat
+     - at the next ``clk`` edge
+     - one ``clk`` cycle later
+   * - views
+     - ``build/handoff/rev_b``
+     - ``build/handoff/fast``
+
+The outline, pin names, places and order, bumps, ``hclk`` and its AHB-Lite
+budget, the shift timing, the register map and values, the reset lengths in
+cycles and the number of scan chains and their ports are the same in both.
+The grade's netlist is its own synthesis and layout, so cell and net names
+and the order of registers in each chain differ (each folder has its own
+chains file). It carries 41 spare clusters of the same mix: the 32 grid
+clusters at the same places, the two with the extra decode gates beside its
+own register read data and the 9 for reach where its own registers need
+them. Every latency and rate that the interface note gives in cycles holds in
+both, so the grade searches 11% more peers a second.
+
 Spare cells for a later fix
 ---------------------------
 
@@ -348,13 +415,13 @@ every register but the changed ones.
 What the chip provides
 ----------------------
 
-- ``clk`` at 1.125 GHz and ``hclk`` at 500 MHz, within the uncertainties above,
-  running during reset.
+- ``clk`` at 1.125 GHz, or 1.25 GHz for the 1.25 GHz grade, and ``hclk`` at
+  500 MHz, within the uncertainties above, running during reset.
 - ``rst_n`` from the chip's reset controller, low for at least the minimum
   length, and ``hresetn`` from the AHB bus on ``hclk`` edges.
 - The channel estimator within the 356 ps budget on the west edge, the
-  positioning DSP within 445 ps on the east edge, and the AHB-Lite fabric
-  within 1.1 ns.
+  positioning DSP within 445 ps on the east edge (320 and 400 ps for the
+  1.25 GHz grade), and the AHB-Lite fabric within 1.1 ns.
 - ``test_mode``, ``scan_en``, the scan chains and 10 ns tester clocks from the
   TAP and the test logic.
 - The ``VDD`` and ``VSS`` bumps at the LEF's positions and the supply above

@@ -17,6 +17,11 @@ B is a metal-only change of revision A that differs in two register fields,
 the version in ``ID`` and ``RES_STALL`` in ``STATUS``. Everything else is the
 same in both.
 
+Revision B also comes in a 1.25 GHz speed grade (level ``cpr_top_fast``). It
+has revision B's ports and registers, and differs only in its core clock and
+stream budgets (see `Speed grades`_) and in when ``RESULTS`` counts a beat
+(see `Registers`_).
+
 Ports
 -----
 
@@ -31,7 +36,7 @@ Ports
    * - ``clk``
      - in
      - 
-     - core clock, 889 ps
+     - core clock, 889 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - async
@@ -102,6 +107,42 @@ Ports
 A transfer on either stream happens on a rising edge of ``clk`` at which both
 valid and ready are high. ``m_res_tvalid`` stays high, and ``m_res_tdata``
 stays unchanged, until the beat is taken.
+
+Speed grades
+~~~~~~~~~~~~
+
+The stream budgets are the part of the ``clk`` period that the neighbouring
+blocks may use, so they scale with the period. The AHB-Lite budget follows
+``hclk``, which is the same in both grades. Inputs and outputs are timed from
+the registers' mean clock arrival, and minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - base grade
+     - 1.25 GHz grade
+   * - ``clk`` period
+     - 889 ps
+     - 800 ps
+   * - ``hclk`` period
+     - 2.0 ns
+     - 2.0 ns
+   * - ``s_est_*`` inputs and ``s_est_tready``
+     - 356 ps
+     - 320 ps
+   * - ``m_res_*`` outputs and ``m_res_tready``
+     - 445 ps
+     - 400 ps
+   * - ``s_ahb_*`` and ``hresetn``
+     - 1.1 ns
+     - 1.1 ns
+   * - scan ports in shift mode (10 ns)
+     - 3 ns
+     - 3 ns
+
+Every figure counted in ``clk`` cycles in this note holds in both grades.
 
 Estimates
 ---------
@@ -392,7 +433,8 @@ result queue is empty, and no estimate packet is in progress (no beat of an
 unfinished packet taken, and no beat taken but not yet stored).
 
 Counters count in the core and read as they stand when the access reaches the
-core. They clear only on reset.
+core. They clear only on reset. In the 1.25 GHz grade, ``RESULTS`` counts a
+beat one ``clk`` cycle after its transfer.
 
 In revision B, ``RES_STALL`` is a register that samples ``m_res_tvalid`` = 1
 with ``m_res_tready`` = 0 at every ``clk`` edge, so it reads 1 for a result

@@ -11,7 +11,8 @@ with a CORDIC, and searches a window of 1,024 integer-cycle range hypotheses
 for the one that fits the phases best.
 
 It is one flat block in ASAP7 at 1.125 GHz, with ten SRAM macros and 31,017
-logic cells at 20 lanes (run signoff-3). The statement of work estimates about
+logic cells at 20 lanes (run signoff-3), and from release 1.2 also comes in a
+1.25 GHz grade. The statement of work estimates about
 50,000 cells. What is seen at its ports and registers is specified in
 Llanrwst-CPR interface, which verification works from. This document covers
 the implementation and derives its sizes and margins. Figures called
@@ -870,6 +871,180 @@ The new paths themselves have far more slack than these goals: the decode
 has the crossing's 889 ps and the stall register's leg a whole ``clk``
 cycle.
 
+Speed grade 1.25 GHz
+--------------------
+
+The modem's next product runs the block at 1.25 GHz. Release 1.2 adds that
+grade as the level ``cpr_top_fast``: revision B's function with ``clk`` at
+800 ps, in the outline, pin order and bump grid of ``cpr_top``, so that the
+modem floorplan takes either grade. It is a tapeout with masks of its own.
+
+The released levels stay as they are. What the grade changes sits under the
+define ``CPR_FAST``, in the grade file of the constraints, in the level's own
+settings file and in its own build folders, and the defaults build release
+1.1's files. ``make signoff`` compares the released netlists and final
+layouts with sums recorded from release 1.1 (see `Sign-off`_).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The blocks on both streams move to the same grade, so each stream budget
+keeps its share of the period. Whatever is counted in cycles stays, so the
+peer rate rises with the clock by 11%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - target
+     - base grade
+     - 1.25 GHz grade
+     - derivation
+   * - ``clk`` in ``func``
+     - 889 ps
+     - 800 ps
+     - the product's clock
+   * - ``clk`` uncertainty, skew
+     - 27 ps setup, 8 ps hold, skew within 80 ps
+     - the same
+     - the same clock source and tree
+   * - ``hclk``, ``shift``
+     - 2.0 ns, 10 ns
+     - the same
+     - the fabric and the tester do not change
+   * - estimate stream
+     - 356 ps
+     - 320 ps
+     - 40% of the period
+   * - result stream
+     - 445 ps
+     - 400 ps
+     - 50% of the period
+   * - AHB-Lite
+     - 1.1 ns
+     - 1.1 ns
+     - a share of ``hclk``
+   * - ``hclk`` to ``clk`` crossings and ``rst_n``
+     - bounded at 889 ps
+     - bounded at 800 ps
+     - one destination period
+   * - latency, running best
+     - 10 cycles, 1 cycle
+     - 10 cycles (8.0 ns), 1 cycle
+     - counted in cycles
+   * - lanes, overhead a peer
+     - 20, at most 99 cycles
+     - 20, at most 99 cycles
+     - counted in cycles
+   * - peer rate at 20 lanes and 99 cycles of overhead
+     - 0.648 a microsecond
+     - 0.719 a microsecond
+     - 1 / (1,737.4 cycles times the period)
+   * - power-virus run
+     - 20,000 cycles (17.8 us)
+     - 20,000 cycles (16.0 us)
+     - counted in cycles
+   * - SLVT share
+     - at most 32%
+     - at most 32%
+     -
+   * - SRAM power in the drop analysis
+     - 6 and 3.5 mW
+     - 6.67 and 3.89 mW
+     - scaled with the access rate, by 889/800
+   * - static drop, each rail
+     - 2.4% at the virus power
+     - 2.4% at the virus power
+     - 3% at 1.25 times the virus power, since the drop is linear in the
+       current
+   * - outline, pins, bumps
+     - 174.150 x 116.100 um
+     - the same
+     - either grade fits the modem floorplan
+
+The bench takes its ``clk`` period from the level's design file, 0.799 ns,
+within 1% of the 800 ps that timing uses. At exactly 800 ps five ``clk``
+cycles would equal two ``hclk`` cycles, and the crossing and reset runs would
+see two alignments of the clocks only.
+
+Trial at 800 ps
+~~~~~~~~~~~~~~~
+
+We synthesised revision B against the grade's constraints and took it
+through placement, the tree and routing with scan flops, clock gates, OCV and
+uncertainty in (run fast-1). Placed timing at SS with ideal clocks was
++14.1 ps, and sign-off timing of the routed trial +19.8 ps of setup and
++9.6 ps of hold. No class of paths was short, so no stage was cut. The
+worst path of each class, from ``make path-classes`` on the trial's
+extracted parasitics (the project's own report, about 2 ps below sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - class
+     - ``cpr_top`` at 889 ps
+     - trial at 800 ps
+   * - combiner after the bank read
+     - +21.2 ps
+     - +19.7 ps
+   * - lane residual, square and accumulate
+     - +20.7 ps
+     - +21.5 ps
+   * - reduction and running best
+     - +30.3 ps
+     - +25.2 ps
+   * - ``m_res_tready`` into the result queue
+     - +71.4 ps
+     - +27.4 ps
+   * - ``RESULTS`` counter
+     - +16.9 ps
+     - +55.8 ps
+   * - CORDIC
+     - +31.3 ps
+     - +38.6 ps
+   * - ``hclk`` to ``clk`` crossings
+     - +75.5 ps
+     - +69.7 ps
+
+The crossing from ``u_ahb.req_addr_q`` to the phase-table address, which
+the plan expected about 15 ps short at 800 ps, kept its margin: repair
+shortened it by as much as the bound shrank. The CORDIC keeps its two
+micro-rotations a cycle.
+
+The one RTL change is structural. At 889 ps the ``RESULTS`` counter's path
+from ``m_res_tready`` kept its margin only through the gates that repair
+happened to remap (run signoff-5), and in the trial it had +55.8 ps for the
+same reason. Under ``CPR_FAST`` the handshake is registered beside the
+register file and counted one cycle later, so the counter's path starts at a
+register (+59.3 ps in run fast-2). The interface note gives the one-cycle
+delay of the count. Latency and the running best are untouched, and the
+RTL's latency assertions hold in every bench run of the grade.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade uses the floorplan, pins, spares, grid and tree settings of
+``cpr_top``. One routing setting differs. Repair at 800 ps puts more buffers
+into the combiner below the north banks and in front of the phase tables'
+pins, and with a fifth of every layer held back from global routing the
+second global route ended one M4 track short below the gap between banks 1
+and 2. The grade holds back 15%, which leaves M4 at 27% use overall, and
+the router ends without violations.
+
+The drop map after the tree was read from the sign-off analysis of the
+routed grade. Its worst tiles lie in the south pin channels, as in
+``cpr_top``: 1.79% on ``VDD`` and 1.93% on ``VSS`` against the 2.4% limit,
+close to the plan's 1.77%. That leaves 0.47 points, so neither the IR-drop
+ECO's straps nor its clock spreading is needed, and the grade's flow has
+neither.
+
+The grade signed off in run fast-2 with +22.2 ps of setup at SS, +10.8 ps
+of hold at FF, +90.5 ps of setup in shift, 78.36 mW on the virus window
+(61.22 mW of it the scaled SRAM figures), 12.3% SLVT, 25.5 ps of ``clk``
+skew and 58.94% utilisation. The README's table sets every target of the
+grade beside the base grade's.
+
 Timing budgets
 --------------
 
@@ -975,7 +1150,11 @@ Sign-off
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command on ``cpr_top``, builds the ECO from that run's drop map,
 runs the command again on ``cpr_top_eco`` and then the project's checks on
-the ECO's layout. The sign-off
+the ECO's layout. Revision B follows from the ECO's layout and the 1.25 GHz
+grade from its own synthesis, each signed off and checked the same way.
+Between them the released levels' netlists, DEFs and GDS files are compared
+with the sums recorded from release 1.1, so that a change made for the grade
+cannot move a released file unseen. The sign-off
 command covers the testbench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing at SS and FF in both modes with extracted
 parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
@@ -1015,9 +1194,13 @@ Short project scripts cover the rest.
      - goals on the workload run's figures
    * - power virus within 20,000 cycles
      - goal on the workload run's length
-   * - macro power of 55 mW
+   * - macro power of 55 mW (61.2 mW in the 1.25 GHz grade)
      - the power report's macro power
+   * - released levels unchanged by later work
+     - sums of the released netlists, DEFs and GDS files
 
-The block is one flat level, so no flat timing across a hierarchy is needed.
-CI runs the sign-off command's early checks on the placed layout and proves
-the last netlist of the flow equal to the RTL.
+The 1.25 GHz grade runs every check of the table but the lane-array count on
+its final layout, since its flow moves no clock buffer. The block is one
+flat level, so no flat timing across a hierarchy is needed. CI runs the
+sign-off command's early checks on the placed layout and proves the last
+netlist of the flow equal to the RTL.

@@ -134,3 +134,30 @@ revision A moved aside the check failed on the missing file:
 Not checked here: the hand-off views of the released levels are not in the
 comparison, and their SDC files changed on purpose in release 1.2 (written by
 the timer, see fast-2).
+
+The frozen figure of revision B
+-------------------------------
+
+This run's ``cpr_top_rev_b`` again reports ``cells_added`` 1 with no cell
+added. We ran the frozen check alone with ``-v`` and read what it wrote:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 95 s
+           pass ports: 0 changes
+           ...
+           pass layer/Pad: 0 changes
+   figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=48
+
+- ``frozen/start.txt`` and ``frozen/final.txt``, the check's listings of the
+  start and final layouts (units, outline, layers, vias, every instance with
+  master, place and orientation, every pin shape), are the same file, 242,565
+  lines each.
+- ``frozen/start.v`` and ``frozen/final.v``, the netlists it writes, hold the
+  same 242,270 instances by name and master, and read into Yosys as the same
+  cells by name and type. They differ in nets only (the patch's 25 new
+  ``rev_b_*`` wires).
+- The two GDS files hold the same 242 cells by name.
+
+None of these shows an added cell, so the figure stays unexplained. No item
+fails on it, and the README lists it.
