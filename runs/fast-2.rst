@@ -27,7 +27,10 @@ project's checks on the final layout:
    Project checks: all 7 passed
 
 The lane-array buffer count belongs to the IR-drop ECO and is not run on the
-grade, which has no ECO.
+grade, which has no ECO. The constraints set no slew limit on clock paths,
+so the project has no clock-slew check of its own. Sign-off's clock check
+read 38.0 ps at the worst clock pin at TT against 60 ps, and port-register
+skew of 7.2 ps on ``clk`` against 40 ps.
 
 Timing
 ------

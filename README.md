@@ -4,13 +4,14 @@ Llanrwst-CPR (`cpr_top`) is the sidelink carrier-phase ranging engine of a
 V2X modem. It stores the forward and reverse channel estimates of up to 16
 peers, multiplies them tone by tone, turns 32 carrier-group averages into
 phases with a CORDIC, and searches 1,024 integer-cycle range hypotheses with
-20 parallel lanes. It is one flat block in ASAP7 at 1.125 GHz with ten SRAM
-macros and 41 clusters of spare cells. It is signed off at three levels:
-`cpr_top`, its IR-drop ECO `cpr_top_eco` (revision A, the function of
-release 1.0) and `cpr_top_rev_b`, a metal-only revision B made on the ECO's
-layout from spare cells.
+20 parallel lanes. It is one flat block in ASAP7 with ten SRAM macros and 41
+clusters of spare cells, signed off at four levels: `cpr_top` at 1.125 GHz,
+its IR-drop ECO `cpr_top_eco` (revision A, the function of release 1.0),
+`cpr_top_rev_b`, a metal-only revision B made on the ECO's layout from spare
+cells, and `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of
+its own in the same outline, pins and bumps.
 
-This is release 1.1.
+This is release 1.2.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
@@ -23,17 +24,21 @@ feed the lane array, and results leave at the east edge.
 
 ## Targets and results
 
-All three levels give **SIGNOFF PASS** in one `make signoff` from an empty
-build folder, and the project's eight own checks pass on both final
-layouts: `cpr_top` (28 checks passed), `cpr_top_eco` and `cpr_top_rev_b`
-(29 each). The figures below come from the runs that decided each level,
-signoff-5 ([runs/signoff-5.rst](runs/signoff-5.rst), commit 1970ff7), eco-3
-([runs/eco-3.rst](runs/eco-3.rst), commit e6e9ebf) and rev-b-1
-([runs/rev-b-1.rst](runs/rev-b-1.rst), commit 889988f). The recorded run of
-all three levels at commit 889988f (record-1.1,
-[runs/record-1.1.rst](runs/record-1.1.rst)) and the release run from a
-clean checkout of the release commit (release-1.1, [runs/release-1.1.rst](runs/release-1.1.rst)) gave the same
-figures. Release 1.0's figures are in
+All four levels give **SIGNOFF PASS** in one `make signoff` from an empty
+build folder, the project's own checks pass on every final layout, and the
+released levels' netlists, DEFs and GDS files are the files of release 1.1
+(released-file check). The release run from a clean checkout of the release
+commit is [runs/release-1.2.rst](runs/release-1.2.rst).
+
+### The released levels
+
+Their figures are release 1.1's. They come from the runs that decided each
+level, signoff-5 ([runs/signoff-5.rst](runs/signoff-5.rst), commit 1970ff7),
+eco-3 ([runs/eco-3.rst](runs/eco-3.rst), commit e6e9ebf) and rev-b-1
+([runs/rev-b-1.rst](runs/rev-b-1.rst), commit 889988f), and the rebuild of
+all three after release 1.2's constraint change (released-1,
+[runs/released-1.rst](runs/released-1.rst), commit 23b0d64) gave the same
+figures to the last digit. Release 1.0's figures are in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | target | specification | `cpr_top` | `cpr_top_eco` (revision A) | `cpr_top_rev_b` |
@@ -41,11 +46,11 @@ figures. Release 1.0's figures are in
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup +19.2 ps (func), +75.5 ps (shift) | setup +15.2 ps (func), +75.7 ps (shift) | setup +14.5 ps (func), +43.5 ps (shift) |
 | hold at SS, TT and FF | >= 0 | +10.3 ps worst (FF) | +5.5 ps worst (FF) | +5.5 ps worst (FF) |
 | fabric clock | 2.0 ns | met in the same run | met in the same run | met in the same run |
-| clock skew | within 80 ps | 22.7 ps | 26.0 ps; 29.7 ps over all clk sinks with the macro pins (own check) | 25.9 ps; 29.6 ps (own check) |
+| clock skew | within 80 ps | 22.7 ps; 26.2 ps over all clk sinks with the macro pins (own check, fast-2) | 26.0 ps; 29.7 ps (own check) | 25.9 ps; 29.6 ps (own check) |
 | outline | 3:2 at 56%, fixed at RTL freeze | 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.01% routed | the same | the same |
 | spare cells | a cluster within about 20 um of every register | 41 clusters, 586 cells, farthest register 19.8 um | the same cells | 25 of them in use |
 | layers | signals M1-M7, M8-M9 power | signal wire on M2-M7 only | the same | the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged |
-| SLVT share | at most 32% | not run at this level; the ECO's layout has the same cells, two resized | 9.9% (own check) | 9.9% (own check) |
+| SLVT share | at most 32% | 9.9% (own check, fast-2) | 9.9% (own check) | 9.9% (own check) |
 | static IR drop, 1.25 x virus power at TT | 3%, so 2.4% at the virus power | VDD 1.36%, VSS 1.59% | VDD 1.27%, VSS 1.41% | VDD 1.27%, VSS 1.41% |
 | ECO's own drop target | at most 1.45%; VDD 9.37 mV, VSS 10.16 mV | | met: VDD 8.86 mV, VSS 9.90 mV | |
 | clock buffers in the lane array (ECO's own target) | at most 7 | 64 of 254 | 0 of 254 (own check) | 0 of 254 (own check) |
@@ -60,10 +65,60 @@ figures. Release 1.0's figures are in
 | DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.76% lines, 99.47% branches | the same | the same with the revision B bench |
 
+### The 1.25 GHz grade
+
+Figures of run fast-2 ([runs/fast-2.rst](runs/fast-2.rst), commit b873f88),
+with the base grade's targets beside the grade's. The specification
+(`doc/spec.rst`, section Speed grade 1.25 GHz) derives each of them.
+
+| target | base grade | 1.25 GHz grade | `cpr_top_fast` |
+| --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | 800 ps | setup +22.2 ps (func), +90.5 ps (shift) |
+| hold at SS, TT and FF | >= 0 | >= 0 | +10.8 ps worst (FF) |
+| clock uncertainty, skew | 27 ps setup, 8 ps hold, skew within 80 ps | the same | 25.5 ps over all clk sinks (own check) |
+| fabric clock, shift | 2.0 ns, 10 ns | the same | met in the same run |
+| estimate stream budget | 356 ps | 320 ps | met |
+| result stream budget | 445 ps | 400 ps | met |
+| AHB-Lite budget | 1.1 ns | 1.1 ns | met |
+| crossing and `rst_n` bounds | 889 ps | 800 ps | met; worst crossing +86.6 ps (own report) |
+| outline, pins, bumps | 174.150 x 116.100 um, 3:2 | the same | the same; 58.94% routed |
+| layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
+| SLVT share | at most 32% | at most 32% | 12.3% (own check) |
+| static IR drop, 1.25 x virus power at TT | 2.4% at the virus power | 2.4% at the virus power | VDD 1.79%, VSS 1.93% |
+| macro power in the analysis | 6 and 3.5 mW a macro | 6.67 and 3.89 mW | 61.22 mW |
+| power at the virus workload | | | 78.36 mW |
+| power-virus run | at most 20,000 cycles | at most 20,000 cycles (16,000 ns) | 19,700 cycles; window 12,778 ns |
+| lanes | 12 to 20 | 12 to 20 | 20 |
+| search overhead | under 100 cycles a peer | the same | 25.6 |
+| peer rate | | at least 0.719 a microsecond | 0.751 a microsecond |
+| latency, last search cycle to beat | at most 10 cycles | at most 10 cycles (8.0 ns) | 10, the same assertions |
+| running best | one cycle | one cycle | one cycle, unchanged RTL |
+| size | about 50,000 cells (estimate) | at most 100,000 | 32,186 logic cells and 586 spare cells |
+| DRC, LVS, router violations | clean | clean | pass, pass, 0 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | the same | 28 of 30, 18 of 20; 99.77% lines, 99.48% branches |
+| bench clock | | within 1% of the period | 0.799 ns, so that `clk` and `hclk` slide past each other |
+
+What the grade changed:
+- RTL: one change under the define `CPR_FAST`. `RESULTS` counts the
+  registered `m_res_tready` handshake a cycle later, so that its path starts
+  at a register (+59.3 ps, against +55.8 ps from the port in the trial).
+  The trial at 800 ps found no class of paths short
+  ([runs/fast-1.rst](runs/fast-1.rst)), so no stage was cut and the CORDIC
+  keeps two micro-rotations a cycle.
+- Constraints: the grade file `constraints/fast_grade.sdc` (800 ps, 320 and
+  400 ps); the crossing and `rst_n` bounds follow the period in every mode,
+  in both grades.
+- Layout: the floorplan, pins, spares, grid and tree of `cpr_top`. The level
+  holds back 15% of each routing layer from global routing in place of 20%,
+  after one M4 track was short in the combiner (fast-1). The drop map after
+  the tree left 0.47 points under the limit, so the grade has neither the
+  ECO's straps nor its clock spreading.
+
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
 deck ran on 44 of the die's 216 windows, as the sign-off command samples.
-Flat timing across a hierarchy does not apply: `cpr_top` is one flat level.
+Flat timing across a hierarchy does not apply: every level is one flat
+block.
 
 ## Revisions and spare cells
 
@@ -89,48 +144,55 @@ pitch and the goals; `doc/integration.rst` says what differs for the chip.
 ## Status
 
 RTL freeze: commit ef16435. The outline is fixed with it. Since then the
-RTL changed in its assertions (commits 41f2889 and 7754d69) and by the
-revision B function under `CPR_REV_B`, which leaves revision A's netlist
-unchanged.
+RTL changed in its assertions (commits 41f2889 and 7754d69), by the revision
+B function under `CPR_REV_B`, and by the 1.25 GHz grade's `RESULTS` count
+under `CPR_FAST`; neither define changes revision A's netlist.
 
 Closed:
-- specification, interface (both revisions), design review table with the
-  release 1.1 plan's findings, and integration notes (`doc/`);
+- specification, interface (both revisions, both grades), design review
+  table with the release 1.2 plan's findings and the release 1.1 findings,
+  and integration notes (`doc/`);
 - RTL, reference model and testbench: all runs pass in Verilator and in the
-  four-state simulator for both revisions, and the reset runs also from
-  random, all-ones and X start states (own check reset-start);
-- constraints by mode, synthesis, layout to GDS with spare clusters placed
-  before the scan stitch, and the whole sign-off of `cpr_top`;
-- the IR-drop ECO `cpr_top_eco` (`eco/`), whose clock moves are now chosen
-  by the arrival at their sinks and whose hold repair follows the extracted
-  timing: no lane buffer left in the array and no hold buffer added;
-- revision B as the metal-only level `cpr_top_rev_b` (`eco/rev_b/`), with
-  the revision equivalence proof, the held-layer routing and its own goals;
+  four-state simulator for both revisions and both grades, and the reset
+  runs also from random, all-ones and X start states (own check
+  reset-start); the testbench is the locked one of release 1.1;
+- constraints by mode and grade, synthesis, layout to GDS with spare
+  clusters placed before the scan stitch, and the whole sign-off of
+  `cpr_top`;
+- the IR-drop ECO `cpr_top_eco` (`eco/`) and revision B as the metal-only
+  level `cpr_top_rev_b` (`eco/rev_b/`), unchanged since release 1.1 and
+  held to its files by the released-file check;
+- the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), signed off with the
+  project's seven layout and simulation checks on its final layout;
 - proofs for the three surviving mutants' invariants (`formal/`,
   `make proofs`), each with its bad case (`make proofs-bad`);
-- hand-off views of both revisions (`make handoff`, `build/handoff/rev_a`
-  and `build/handoff/rev_b`).
+- hand-off views of both revisions and the grade (`make handoff`,
+  `build/handoff/rev_a`, `rev_b` and `fast`), with each mode's SDC written
+  as the timer read it and read back on the hand-off netlist.
 
 Open: nothing. Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
-  the bars). 12, the combiner's clock gate held open, shows at no port; the
-  own check clock-gates catches it. 26, 90 and 93 change nothing at the
-  ports: the invariant that makes each harmless is an RTL assertion that
-  every bench run checks, and `make proofs` proves the invariants and the
-  mutants' equivalence by k-induction (`formal/`). The proofs have limits:
-  the one for 90 assumes the combiner's side of its interface, which only
-  the bench checks; the one for 93 assumes that no search or table read
-  runs during BIST, which no assertion holds, compares the AHB read data
-  only in the cycle after a read and leaves the lanes' outputs out; all
-  hold from reset only; and the bad case of 26 shortens packets to 4 beats;
-- setup at SS is below release 1.0's at every level: `cpr_top` +19.2 ps
-  against +26.5 ps, because the spare flops make the tree's mean arrival,
-  from which the `m_res_tready` budget counts, 17 ps later, and the layout's
-  repair left the `RESULTS` counter 19 ps longer (signoff-5 splits it cell
-  by cell); `cpr_top_eco` +15.2 ps against +20.9 ps, 4.0 ps of it from the
-  port's reference register after the lane buffer moves (eco-3);
-  `cpr_top_rev_b` loses 0.7 ps more to the branch on the same port's
-  buffer (rev-b-1);
+  the bars, at every level). 12, the combiner's clock gate held open, shows
+  at no port; the own check clock-gates catches it. 26, 90 and 93 change
+  nothing at the ports: the invariant that makes each harmless is an RTL
+  assertion that every bench run checks, and `make proofs` proves the
+  invariants and the mutants' equivalence by k-induction (`formal/`). The
+  proofs have limits: the one for 90 assumes the combiner's side of its
+  interface, which only the bench checks; the one for 93 assumes that no
+  search or table read runs during BIST, which no assertion holds, compares
+  the AHB read data only in the cycle after a read and leaves the lanes'
+  outputs out; all hold from reset only; and the bad case of 26 shortens
+  packets to 4 beats. The proofs read the RTL without defines, and the
+  modules they cover are the same at every level;
+- setup at SS of the released levels is below release 1.0's: `cpr_top`
+  +19.2 ps against +26.5 ps, because the spare flops make the tree's mean
+  arrival, from which the `m_res_tready` budget counts, 17 ps later, and
+  the layout's repair left the `RESULTS` counter 19 ps longer (signoff-5
+  splits it cell by cell); `cpr_top_eco` +15.2 ps against +20.9 ps, 4.0 ps
+  of it from the port's reference register after the lane buffer moves
+  (eco-3); `cpr_top_rev_b` loses 0.7 ps more to the branch on the same
+  port's buffer (rev-b-1). The released levels keep this, since their files
+  may not change; the grade fixes the counter by structure;
 - hold at FF after the ECO is +5.5 ps against release 1.0's +9.7 ps, from
   lane 14's moved leaf on `u_reduce.group_cost[3][0]` to
   `g_lane[14].square[16]`; release 1.0 held +9.7 ps only through 179 hold
@@ -144,13 +206,24 @@ Open: nothing. Misses and weaknesses, each with its figure:
   tiles stay where they are for want of a free site nearer a strap;
 - the sign-off frozen check of `cpr_top_rev_b` reads `cells_added 1` while
   the start and final layouts list the same 242,270 cells in the same
-  places; we could not tell what the figure counts;
+  places. We read the check's items with `-v` (all `0 changes`), its own
+  listings of both layouts and the netlists it writes (the same cells by
+  name and master) and both GDS files (the same 242 cells), and found no
+  added cell, so what the figure counts stays unexplained (released-1);
 - the bench checks `RES_STALL` only with `m_res_tready` held steady through
   each access, as the interface note specifies;
+- the path-class report (`make path-classes`) is the project's own timing
+  session and reads about 2 ps below sign-off; only sign-off's figures are
+  given as results;
+- the four-state reset check drives its own 889 ps clock at every level; it
+  has no delays, so only the order of edges counts;
+- the hand-off SDC files of the released levels changed in release 1.2
+  (written by the timer, so that they read back alone); their Liberty,
+  LEF, netlist, SPEF and GDS are not part of the released-file check;
 - margins are thin: +14.5 ps setup at SS and +5.5 ps hold at FF in
-  revision B.
+  revision B, +22.2 ps and +10.8 ps in the 1.25 GHz grade.
 
-The locked limits files of all three levels were read against the statement
+The locked limits files of all four levels were read against the statement
 of work and do not misstate it.
 
 ## Use
@@ -162,27 +235,32 @@ OpenROAD and KLayout.
 
 - `.ci/run` (or `make ci`) is the test command: the function checks of the
   sign-off command on revision A (lock, design, bench, mutants, coverage)
-  and the bench of revision B, the revision equivalence proof and its bad
-  case, the layout through placement with the floorplan check and its bad
-  case, equivalence of the placed netlist with the RTL, and the early
-  sign-off of all three levels. It prints `N passed, N failed` (about
-  10 minutes on this machine).
-- `make signoff` rebuilds everything to GDS and signs off the three levels
+  and the bench of revision B and of the 1.25 GHz grade, the revision
+  equivalence proof and its bad case, the layout through placement with the
+  floorplan check and its bad case, equivalence of the placed netlist with
+  the RTL, and the early sign-off of all four levels. It prints
+  `N passed, N failed` (12 steps in about 10 minutes on this machine).
+- `make signoff` rebuilds everything to GDS and signs off the four levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
-  revision B stage and `cpr_top_rev_b`. It runs `make checks` on both final
-  layouts (scan shift through every chain, four-state reset, resets from any
-  start state, clock gates while idle, SLVT share, clock skew and insertion
-  at three corners, floorplan and layers, clock buffers in the lane array)
-  and `make proofs`. It takes about 45 minutes.
-  `make checks-bad` and `make proofs-bad` show each own check and proof
-  failing on its bad input.
+  revision B stage and `cpr_top_rev_b`, the released-file check, and the
+  grade `cpr_top_fast`. It runs the project's checks on the final layouts of
+  the ECO, revision B and the grade (scan shift through every chain,
+  four-state reset, resets from any start state, clock gates while idle,
+  SLVT share, clock skew and insertion at three corners, floorplan and
+  layers, and on the base levels clock buffers in the lane array) and
+  `make proofs`. The release run gives its time.
+  `make checks-bad`, `make released-files-bad` and `make proofs-bad` show
+  each own check and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
   `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
   `make rev-b`, `make handoff`, `make image`, `make eco-image` and
-  `make rev-b-image` run single steps. Each stage is redone when its
-  inputs' content changes. `build/` is best a link to a folder outside the
-  checkout.
+  `make rev-b-image` run single steps. `make fast-TARGET` runs a base
+  target for the 1.25 GHz grade (`make fast-synth`, `make fast-place`,
+  `make fast-gds`), and `make signoff-fast`, `make checks-fast`,
+  `make handoff-fast` and `make path-classes-fast` sign off, check, hand off
+  and report it. Each stage is redone when its inputs' content changes.
+  `build/` is best a link to a folder outside the checkout.
 
 ## Layout
 
@@ -191,13 +269,13 @@ OpenROAD and KLayout.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
-| `designs/` | the design file of revision B |
-| `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views |
-| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules |
+| `designs/` | the design files of revision B and the 1.25 GHz grade |
+| `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views of each grade; the mode files in `constraints/modes/` take the period and budgets from the grade files |
+| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/` the grade's make rules and settings |
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
 | `formal/` | proofs of the surviving mutants' invariants |
-| `scripts/` | own checks, macro views, bump sources, GDS stream, pictures, drop map |
-| `signoff/` | sign-off configurations of the three levels, the specification's limits, generated power sources and frozen tables |
+| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class |
+| `signoff/` | sign-off configurations of the four levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
