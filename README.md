@@ -17,18 +17,25 @@ This is release 1.2.
 
 The picture is the final routed layout of `cpr_top_eco` from run
 record-1.1 (commit 889988f), drawn by `make eco-image`
-(`scripts/layout_image.py`). Data flows from west to east: estimates enter
-at the west edge into the eight banks (forward row north, reverse row
-south), the combiner and CORDIC sit between the rows, the two phase tables
-feed the lane array, and results leave at the east edge.
+(`scripts/layout_image.py`); release 1.2 rebuilt it unchanged. Data flows
+from west to east: estimates enter at the west edge into the eight banks
+(forward row north, reverse row south), the combiner and CORDIC sit between
+the rows, the two phase tables feed the lane array, and results leave at the
+east edge. The 1.25 GHz grade has the same floorplan; its layout is
+[doc/images/layout_fast.png](doc/images/layout_fast.png), drawn by `make
+fast-final-image` in run release-1.2.
 
 ## Targets and results
 
-All four levels give **SIGNOFF PASS** in one `make signoff` from an empty
-build folder, the project's own checks pass on every final layout, and the
-released levels' netlists, DEFs and GDS files are the files of release 1.1
-(released-file check). The release run from a clean checkout of the release
-commit is [runs/release-1.2.rst](runs/release-1.2.rst).
+All four levels give **SIGNOFF PASS** in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 3b382ce
+with an empty build folder (release-1.2,
+[runs/release-1.2.rst](runs/release-1.2.rst)): `cpr_top` 29 checks passed,
+`cpr_top_eco` 30, `cpr_top_rev_b` 30 and `cpr_top_fast` 29, lock and record
+included. The project's own checks pass on the final layouts of the ECO,
+revision B and the grade, and the released levels' netlists, DEFs and GDS
+files are the files of release 1.1 (released-file check, 8 of 8). Every
+figure below was repeated to the last digit by that run.
 
 ### The released levels
 
@@ -249,7 +256,7 @@ OpenROAD and KLayout.
   four-state reset, resets from any start state, clock gates while idle,
   SLVT share, clock skew and insertion at three corners, floorplan and
   layers, and on the base levels clock buffers in the lane array) and
-  `make proofs`. The release run gives its time.
+  `make proofs`. It took 48 minutes in the release run (release-1.2).
   `make checks-bad`, `make released-files-bad` and `make proofs-bad` show
   each own check and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
