@@ -75,8 +75,8 @@ figures to the last digit. Release 1.0's figures are in
 ### The 1.25 GHz grade
 
 Figures of run fast-2 ([runs/fast-2.rst](runs/fast-2.rst), commit b873f88),
-with the base grade's targets beside the grade's. The specification
-(`doc/spec.rst`, section Speed grade 1.25 GHz) derives each of them.
+with the base grade's targets beside the grade's. The Llanrwst-CPR
+specification, section Speed grade 1.25 GHz, derives each of them.
 
 | target | base grade | 1.25 GHz grade | `cpr_top_fast` |
 | --- | --- | --- | --- |
@@ -144,9 +144,10 @@ bit 6 (`RES_STALL`) reads a register that samples `m_res_tvalid` and not
 stage `eco/rev_b` rewires 25 spare cells on the final, filled layout of
 `cpr_top_eco` and routes only the changed nets with every other wire held.
 No cell moves, and the metal and via layers M1 to M7 and V1 to V6 change,
-while V0, V7, M8, V8, M9 and V9 stay those of revision A. The specification
-(`doc/spec.rst`, sections Spare cells and Revision B) derives the mix, the
-pitch and the goals; `doc/integration.rst` says what differs for the chip.
+while V0, V7, M8, V8, M9 and V9 stay those of revision A. The Llanrwst-CPR
+specification, sections Spare cells and Revision B, derives the mix, the
+pitch and the goals, and the Llanrwst-CPR integration notes say what differs
+for the chip.
 
 ## Status
 
