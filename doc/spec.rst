@@ -1025,12 +1025,13 @@ Layout of the grade
 ~~~~~~~~~~~~~~~~~~~
 
 The grade uses the floorplan, pins, spares, grid and tree settings of
-``cpr_top``. One routing setting differs. Repair at 800 ps puts more buffers
-into the combiner below the north banks and in front of the phase tables'
-pins, and with a fifth of every layer held back from global routing the
-second global route ended one M4 track short below the gap between banks 1
-and 2. The grade holds back 15%, which leaves M4 at 27% use overall, and
-the router ends without violations.
+``cpr_top``. One routing setting differs. Repair at 800 ps adds cells and
+wire, 3.9% more M4 demand at global route than in ``cpr_top`` and five times
+the repair buffers in front of phase table 0's pins, and with a fifth of
+every layer held back from global routing the second global route ended one
+M4 track short below the gap between banks 1 and 2. The grade holds back
+15%, which leaves M4 at 27% use overall, and the router ends without
+violations.
 
 The drop map after the tree was read from the sign-off analysis of the
 routed grade. Its worst tiles lie in the south pin channels, as in

@@ -99,10 +99,13 @@ route stage stopped after repair:
 
 The one short edge is on M4 below the 4 um gap between banks 1 and 2, where
 the combiner's registers take the read data of all four north banks. The
-tightest area is in front of phase table 0's pins. Both hold more repair
-buffers than in ``cpr_top``, whose tightest area was 97% with no part of the
-die above 100%. M4, the macros' pin layer and the main horizontal layer, was
-30% used overall, so the shortage is local. The grade's settings hold back
+tightest area is in front of phase table 0's pins, where a 5 um window held
+ten repair buffers (``rebuffer*``, ``hold*``) against two in ``cpr_top``.
+``cpr_top``'s tightest area was 97%, with no part of the die above 100%.
+Over the die the grade's second global route carried 3.9% more M4 demand
+than ``cpr_top``'s (108,182 against 104,138) and 2.5% more wire (344,360
+against 335,796 um). M4, the macros' pin layer and the main horizontal
+layer, was 30% used overall, so the shortage is local. The grade's settings hold back
 15% of each layer from global routing in place of 20%. Routed from the same
 tree database in a scratch folder:
 
