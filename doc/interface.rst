@@ -142,7 +142,8 @@ the registers' mean clock arrival, and minimum delays are 0.
      - 3 ns
      - 3 ns
 
-Every figure counted in ``clk`` cycles in this note holds in both grades.
+Every figure counted in ``clk`` cycles in this note holds in both grades,
+but the one cycle by which ``RESULTS`` lags in the 1.25 GHz grade.
 
 Estimates
 ---------
