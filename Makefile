@@ -202,14 +202,17 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 power-sources: $(PNR_DIR)/reports/place.txt
 	tclsh scripts/power_sources.tcl $(PNR_DIR)/reports $(POWER_SOURCES)
 
-# make signoff rebuilds the layout to GDS and runs the sign-off command on it.
-# The IR-drop ECO then starts from that run's drop map, and the command runs
-# again on the ECO's layout, followed by the project's own checks on it.
+# make signoff rebuilds the layout to GDS and runs the sign-off command on it,
+# followed by the project's own checks on it but the lane-array count, which
+# is the ECO's target. The IR-drop ECO then starts from that run's drop map,
+# and the command runs again on the ECO's layout, followed by the checks.
 # Revision B starts from the ECO's final layout and is signed off and checked
 # the same way. The released levels' files are then compared with those of
 # release 1.1, and the 1.25 GHz grade is built, signed off and checked. The
 # formal proofs behind three surviving mutants run last. Every step runs, and
 # any one failing fails the target.
+BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
+    CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates'
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
 ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
@@ -222,6 +225,7 @@ REV_B_CHECKS_ENV := LAYOUT_DB=$(REV_B_DIR)/final.odb SPEF_DIR=$(REV_B_SIGNOFF_OU
 signoff: gds final-image power-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks $(BASE_CHECKS_ENV) || status=1; \
 	$(MAKE) eco eco-image ECO_IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(ECO_CHECKS_ENV) || status=1; \

@@ -1149,9 +1149,9 @@ Sign-off
 --------
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
-sign-off command on ``cpr_top``, builds the ECO from that run's drop map,
-runs the command again on ``cpr_top_eco`` and then the project's checks on
-the ECO's layout. Revision B follows from the ECO's layout and the 1.25 GHz
+sign-off command and the project's checks on ``cpr_top``, builds the ECO
+from that run's drop map, and runs the command and the checks again on
+``cpr_top_eco``. Revision B follows from the ECO's layout and the 1.25 GHz
 grade from its own synthesis, each signed off and checked the same way.
 Between them the released levels' netlists, DEFs and GDS files are compared
 with the sums recorded from release 1.1, so that a change made for the grade
@@ -1200,8 +1200,9 @@ Short project scripts cover the rest.
    * - released levels unchanged by later work
      - sums of the released netlists, DEFs and GDS files
 
-The 1.25 GHz grade runs every check of the table but the lane-array count on
-its final layout, since its flow moves no clock buffer. The block is one
+``cpr_top`` and the 1.25 GHz grade run every check of the table but the
+lane-array count on their final layouts, since that count is the ECO's
+target and the grade's flow moves no clock buffer. The block is one
 flat level, so no flat timing across a hierarchy is needed. CI runs the
 sign-off command's early checks on the placed layout and proves the last
 netlist of the flow equal to the RTL.

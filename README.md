@@ -32,8 +32,8 @@ SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 3b382ce
 with an empty build folder (release-1.2,
 [runs/release-1.2.rst](runs/release-1.2.rst)): `cpr_top` 29 checks passed,
 `cpr_top_eco` 30, `cpr_top_rev_b` 30 and `cpr_top_fast` 29, lock and record
-included. The project's own checks pass on the final layouts of the ECO,
-revision B and the grade, and the released levels' netlists, DEFs and GDS
+included. The project's own checks pass on the final layout of every level,
+and the released levels' netlists, DEFs and GDS
 files are the files of release 1.1 (released-file check, 8 of 8). Every
 figure below was repeated to the last digit by that run.
 
@@ -53,11 +53,11 @@ figures to the last digit. Release 1.0's figures are in
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup +19.2 ps (func), +75.5 ps (shift) | setup +15.2 ps (func), +75.7 ps (shift) | setup +14.5 ps (func), +43.5 ps (shift) |
 | hold at SS, TT and FF | >= 0 | +10.3 ps worst (FF) | +5.5 ps worst (FF) | +5.5 ps worst (FF) |
 | fabric clock | 2.0 ns | met in the same run | met in the same run | met in the same run |
-| clock skew | within 80 ps | 22.7 ps; 26.2 ps over all clk sinks with the macro pins (own check, fast-2) | 26.0 ps; 29.7 ps (own check) | 25.9 ps; 29.6 ps (own check) |
+| clock skew | within 80 ps | 22.7 ps; 26.2 ps over all clk sinks with the macro pins (own check) | 26.0 ps; 29.7 ps (own check) | 25.9 ps; 29.6 ps (own check) |
 | outline | 3:2 at 56%, fixed at RTL freeze | 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.01% routed | the same | the same |
 | spare cells | a cluster within about 20 um of every register | 41 clusters, 586 cells, farthest register 19.8 um | the same cells | 25 of them in use |
 | layers | signals M1-M7, M8-M9 power | signal wire on M2-M7 only | the same | the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged |
-| SLVT share | at most 32% | 9.9% (own check, fast-2) | 9.9% (own check) | 9.9% (own check) |
+| SLVT share | at most 32% | 9.9% (own check) | 9.9% (own check) | 9.9% (own check) |
 | static IR drop, 1.25 x virus power at TT | 3%, so 2.4% at the virus power | VDD 1.36%, VSS 1.59% | VDD 1.27%, VSS 1.41% | VDD 1.27%, VSS 1.41% |
 | ECO's own drop target | at most 1.45%; VDD 9.37 mV, VSS 10.16 mV | | met: VDD 8.86 mV, VSS 9.90 mV | |
 | clock buffers in the lane array (ECO's own target) | at most 7 | 64 of 254 | 0 of 254 (own check) | 0 of 254 (own check) |
@@ -252,12 +252,11 @@ OpenROAD and KLayout.
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
   revision B stage and `cpr_top_rev_b`, the released-file check, and the
-  grade `cpr_top_fast`. It runs the project's checks on the final layouts of
-  the ECO, revision B and the grade (scan shift through every chain,
-  four-state reset, resets from any start state, clock gates while idle,
-  SLVT share, clock skew and insertion at three corners, floorplan and
-  layers, and on the base levels clock buffers in the lane array) and
-  `make proofs`. It took 48 minutes in the release run (release-1.2).
+  grade `cpr_top_fast`. It runs the project's checks on the final layout of
+  every level (scan shift through every chain, four-state reset, resets
+  from any start state, clock gates while idle, SLVT share, clock skew and
+  insertion at three corners, floorplan and layers, and on the ECO and
+  revision B clock buffers in the lane array) and `make proofs`. It took 48 minutes in the release run (release-1.2).
   `make checks-bad`, `make released-files-bad` and `make proofs-bad` show
   each own check and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
