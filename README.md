@@ -28,14 +28,13 @@ fast-final-image` in run release-1.2.
 ## Targets and results
 
 All four levels give **SIGNOFF PASS** in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 3b382ce
-with an empty build folder (release-1.2,
-[runs/release-1.2.rst](runs/release-1.2.rst)): `cpr_top` 29 checks passed,
-`cpr_top_eco` 30, `cpr_top_rev_b` 30 and `cpr_top_fast` 29, lock and record
-included. The project's own checks pass on the final layout of every level,
-and the released levels' netlists, DEFs and GDS
-files are the files of release 1.1 (released-file check, 8 of 8). Every
-figure below was repeated to the last digit by that run.
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit with an
+empty build folder (release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)):
+`cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30 and
+`cpr_top_fast` 29, lock and record included. The project's own checks pass
+on the final layout of every level, and the released levels' netlists, DEFs
+and GDS files are the files of release 1.1 (released-file check, 8 of 8).
+Every figure below was repeated to the last digit by that run.
 
 ### The released levels
 
