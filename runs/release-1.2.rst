@@ -2,15 +2,16 @@ Release 1.2
 ===========
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
-release commit 3b382ce, with an empty build folder, 4 threads for the
-released levels and 8 for the grade, 48 minutes (2,892 s) on this machine.
+release commit ff150f8, with an empty build folder, 4 threads for the
+released levels and 8 for the grade, 49 minutes (2,919 s) on this machine.
 The checkout stood beside the working checkout, where the sign-off command's
 lock check finds the locked limits and testbench, so lock ran at every level.
-``make handoff`` followed from the same checkout (47 s).
+``make handoff`` followed from the same checkout (53 s).
 
 .. code-block:: text
 
    SIGNOFF PASS cpr_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   Project checks: all 7 passed
    SIGNOFF PASS cpr_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    Project checks: all 8 passed
    SIGNOFF PASS cpr_top_rev_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -19,6 +20,11 @@ lock check finds the locked limits and testbench, so lock ran at every level.
    SIGNOFF PASS cpr_top_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    Project checks: all 7 passed
    Every proof passed
+
+An earlier release run of 3b382ce (48 minutes) gave the same verdicts and
+figures. Its ``make signoff`` did not yet run the project's checks on
+``cpr_top``'s own layout, which ff150f8 adds (all 7 passed here: SLVT 9.9%,
+``clk`` skew 26.2 ps).
 
 At each level ``lock`` passed 3 of 3 items and ``record`` 23 of 23 (24 of 24
 for the grade, whose goals include the peer rate). The figures equal those of
@@ -75,8 +81,8 @@ written SDC read back on its hand-off netlist:
 These slacks come from the flow's own extraction at the slow corner alone
 and are not sign-off figures.
 
-The layout picture of the grade, ``doc/images/layout_fast.png``, is this
-run's ``build/fast/pnr/final.png`` from ``make fast-final-image``
+The layout picture of the grade, ``doc/images/layout_fast.png``, is the same
+file as this run's ``build/fast/pnr/final.png`` from ``make fast-final-image``
 (``scripts/layout_image.py``).
 
 Not run here: CI (``.ci/run``), which runs on clean clones of main (the

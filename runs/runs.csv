@@ -19,4 +19,4 @@ released-1,23b0d64,signoff PASS at three released levels (worst of them),20,3101
 fast-1,pre-df23b0e,trial at 800 ps: routed and timed by sign-off,20,31648,19.8,0.0,9.6,0,0,20219,,fast-1.rst
 fast-1-route,pre-b873f88,global route after repair stopped,20,32186,,,,1,,20219,,fast-1.rst
 fast-2,b873f88,signoff PASS,20,32186,22.2,0.0,10.8,0,0,20219,1.93,fast-2.rst
-release-1.2,3b382ce,release signoff PASS at four levels (worst of them),20,32186,14.5,0.0,5.5,0,0,20219,1.93,release-1.2.rst
+release-1.2,ff150f8,release signoff PASS at four levels (worst of them),20,32186,14.5,0.0,5.5,0,0,20219,1.93,release-1.2.rst

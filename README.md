@@ -28,8 +28,8 @@ fast-final-image` in run release-1.2.
 ## Targets and results
 
 All four levels give **SIGNOFF PASS** in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit with an
-empty build folder (release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)):
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit ff150f8
+with an empty build folder (release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)):
 `cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30 and
 `cpr_top_fast` 29, lock and record included. The project's own checks pass
 on the final layout of every level, and the released levels' netlists, DEFs
@@ -246,7 +246,7 @@ OpenROAD and KLayout.
   equivalence proof and its bad case, the layout through placement with the
   floorplan check and its bad case, equivalence of the placed netlist with
   the RTL, and the early sign-off of all four levels. It prints
-  `N passed, N failed` (12 steps in about 10 minutes on this machine).
+  `N passed, N failed` (12 steps in about 9 minutes on this machine).
 - `make signoff` rebuilds everything to GDS and signs off the four levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
@@ -255,7 +255,8 @@ OpenROAD and KLayout.
   every level (scan shift through every chain, four-state reset, resets
   from any start state, clock gates while idle, SLVT share, clock skew and
   insertion at three corners, floorplan and layers, and on the ECO and
-  revision B clock buffers in the lane array) and `make proofs`. It took 48 minutes in the release run (release-1.2).
+  revision B clock buffers in the lane array) and `make proofs`. It took 49
+  minutes in the release run (release-1.2).
   `make checks-bad`, `make released-files-bad` and `make proofs-bad` show
   each own check and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
