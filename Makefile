@@ -207,8 +207,8 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # is the ECO's target. The IR-drop ECO then starts from that run's drop map,
 # and the command runs again on the ECO's layout, followed by the checks.
 # Revision B starts from the ECO's final layout and is signed off and checked
-# the same way. The released levels' files are then compared with those of
-# release 1.1, and the 1.25 GHz grade is built, signed off and checked. The
+# the same way. The 1.25 GHz grade is built, signed off and checked, and the
+# released levels' files are then compared with those of their releases. The
 # formal proofs behind three surviving mutants run last. Every step runs, and
 # any one failing fails the target.
 BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
@@ -232,9 +232,9 @@ signoff: gds final-image power-sources
 	$(MAKE) revision-equivalence rev-b rev-b-image || status=1; \
 	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
-	$(MAKE) released-files || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) checks-fast || status=1; \
+	$(MAKE) released-files || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 
