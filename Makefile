@@ -9,6 +9,10 @@ CONSTRAINT_FILES = $(GRADE_SDC) $(wildcard constraints/modes/*.sdc) constraints/
 LEVEL_SETTINGS :=
 export LEVEL_SETTINGS
 
+# A level may keep the order of the pins along each edge of another layout.
+PIN_ORDER_LAYOUT :=
+export PIN_ORDER_LAYOUT
+
 include tools/tools.mk
 -include scripts/checks.mk
 -include formal/formal.mk
@@ -55,7 +59,7 @@ $(PNR_DIR)/2_grid.odb: $(PNR_DIR)/grid.sha256 $(PNR_DIR)/1_floorplan.odb
 	$(call run_stage,flow/grid.tcl)
 
 $(PNR_DIR)/pins.sha256: always_check
-	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
+	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON) $(PIN_ORDER_LAYOUT),$(FLOW_TOOLS))
 
 $(PNR_DIR)/3_pins.odb: $(PNR_DIR)/pins.sha256 $(PNR_DIR)/2_grid.odb
 	$(call run_stage,flow/pins.tcl)
@@ -133,6 +137,18 @@ floorplan-check-bad: $(PNR_DIR)/5_place.odb
 	done
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_floorplan_bad.log
 
+# A level that keeps another layout's pin order must see two ports that trade
+# places as its one finding.
+.PHONY: pin-order-check-bad
+pin-order-check-bad: $(PNR_DIR)/5_place.odb
+	@test -n "$(PIN_ORDER_LAYOUT)" || { echo "no layout gives the pin order"; exit 1; }
+	! $(CHECK_ENV) LAYOUT_CASE=tests/cases/pin_order_bad.tcl $(PNR) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_pin_order_bad.log 2>&1
+	@grep -E '^FAIL' $(PNR_DIR)/logs/check_pin_order_bad.log
+	@test "$$(grep -c '^FAIL' $(PNR_DIR)/logs/check_pin_order_bad.log)" = "$$(grep -c '^FAIL pin-order:' $(PNR_DIR)/logs/check_pin_order_bad.log)"
+	@grep -q '^FAIL pin-order:' $(PNR_DIR)/logs/check_pin_order_bad.log
+	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_pin_order_bad.log
+
 # PATHS BY CLASS
 
 # The worst setup path of each class at the slow corner, from a final layout
@@ -147,6 +163,29 @@ path-classes:
 	    SPEF=$(CLASS_SPEF) CLOCK_SDC=$(CLASS_SDC) $(PNR) scripts/path_classes.tcl > $(dir $(CLASS_DB))path_classes.log 2>&1 \
 	    || { tail -20 $(dir $(CLASS_DB))path_classes.log; exit 1; }
 	@sed -n '/^class /,$$p' $(dir $(CLASS_DB))path_classes.log
+
+# ROUTABILITY
+
+# A global route of the placed layout, with the flow's layers and the share
+# held back, before any repair. It lists the crowded places and the edges
+# that overflow, and changes nothing.
+ROUTE_CHECK_DB ?= $(PNR_DIR)/5_place.odb
+
+.PHONY: routability
+routability: $(ROUTE_CHECK_DB)
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	$(PNR_ENV) ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(PNR) scripts/routability.tcl > $(PNR_DIR)/logs/routability.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/routability.log; exit 1; }
+	@cat $(PNR_DIR)/reports/routability.txt
+
+# The share of tracks that the routed wires of one layer fill, tile by tile,
+# with the mean and worst tile of a box given as x0 y0 x1 y1 in um.
+ROUTE_MAP_LAYER ?= M4
+ROUTE_MAP_BOX ?=
+
+.PHONY: route-map
+route-map: $(PNR_DIR)/final.def
+	@python3 scripts/route_map.py $(PNR_DIR)/final.def $(ROUTE_MAP_LAYER) 5 $(ROUTE_MAP_BOX)
 
 # EARLY SIGN-OFF AND PICTURE
 
@@ -189,6 +228,7 @@ final-image: $(PNR_DIR)/final.png
 include eco/eco.mk
 include eco/rev_b/rev_b.mk
 include flow/fast/fast.mk
+include flow/small/small.mk
 
 # SIGN-OFF
 
@@ -207,20 +247,21 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # is the ECO's target. The IR-drop ECO then starts from that run's drop map,
 # and the command runs again on the ECO's layout, followed by the checks.
 # Revision B starts from the ECO's final layout and is signed off and checked
-# the same way. The 1.25 GHz grade is built, signed off and checked, and the
-# released levels' files are then compared with those of their releases. The
+# the same way. The 1.25 GHz grade is built, signed off and checked, the
+# released levels' files are compared with those of their releases, and the
+# cost-down derivative is built, signed off and checked. The
 # formal proofs behind three surviving mutants run last. Every step runs, and
 # any one failing fails the target.
 BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
-    CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates'
+    CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates spares'
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 ECO_SIGNOFF_OUT := build/signoff/$(ECO_TOP)
 ECO_CHECKS_ENV := LAYOUT_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-    CHECKS_RUN=$(CHECKS_DIR)/$(ECO_TOP)
+    CHECKS_RUN=$(CHECKS_DIR)/$(ECO_TOP) SPARES_REPORT=$(PNR_DIR)/reports/spares.txt
 REV_B_SIGNOFF_CONFIG := signoff/$(REV_B_TOP).toml
 REV_B_SIGNOFF_OUT := build/signoff/$(REV_B_TOP)
 REV_B_CHECKS_ENV := LAYOUT_DB=$(REV_B_DIR)/final.odb SPEF_DIR=$(REV_B_SIGNOFF_OUT)/parasitics \
-    CHECKS_RUN=$(CHECKS_DIR)/$(REV_B_TOP) SIM_DEFINES=$(REV_B_DEFINES)
+    CHECKS_RUN=$(CHECKS_DIR)/$(REV_B_TOP) SIM_DEFINES=$(REV_B_DEFINES) SPARES_REPORT=$(PNR_DIR)/reports/spares.txt
 
 signoff: gds final-image power-sources
 	@status=0; \
@@ -235,6 +276,8 @@ signoff: gds final-image power-sources
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) checks-fast || status=1; \
 	$(MAKE) released-files || status=1; \
+	$(MAKE) signoff-small || status=1; \
+	$(MAKE) checks-small || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 

@@ -193,6 +193,11 @@ puts "Clock gates tied to scan_en: $gate_count"
 
 # RECORD
 
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
 set reached [expr {100 * ($cell_area + $tap_area + $macro_area) / ($die_width * $die_height)}]
 set record [open $results/reports/floorplan.txt w]
 puts $record [format "outline_um %.3f %.3f" $die_width $die_height]
@@ -200,6 +205,8 @@ puts $record [format "cell_area_um2 %.1f" $cell_area]
 puts $record [format "tap_area_um2 %.1f" $tap_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
 puts $record [format "utilisation_pct %.2f" $reached]
+puts $record [format "row_area_um2 %.1f" $row_area]
+puts $record [format "row_density_pct %.2f" [expr {100 * ($cell_area + $tap_area) / $row_area}]]
 puts $record "scan_flops [expr {[llength $scan_swaps] / 2}]"
 foreach {inst x y orient} $placements {
     set box [$inst getBBox]

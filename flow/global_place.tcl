@@ -39,7 +39,7 @@ puts "Lane array east of $lane_west um held to $average% density"
 
 # GLOBAL PLACEMENT
 
-global_placement -timing_driven -virtual_cts -density 0.60
+global_placement -timing_driven -virtual_cts -density $placement_density
 
 # The blockage has done its work once the cells are spread. Left in place it
 # would cover the taps, which the placement checks refuse.

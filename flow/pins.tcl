@@ -39,10 +39,104 @@ if {[llength $west_ports] + [llength $east_ports] + [llength $south_ports] != [l
     error "some ports have no edge"
 }
 
-set_io_pin_constraint -pin_names $west_ports -region left:$strip_bottom-$strip_top
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$bank_row_end + $pin_halo}]-$width
-place_pins -hor_layers M4 -ver_layers M5
+# ORDER
+
+# A level that keeps the pin order of another layout places each edge's
+# ports in the order in which they lie along that layout's edge. The free
+# tracks of the edge's pin layers within its span, clear of the supply
+# straps, are taken in order of position, and the ports are spread evenly
+# over them, so that the west ports share M4 and M6.
+proc place_in_order {ports axis low high layers} {
+    global block micron reference
+    set keyed {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {![dict exists $reference $name]} {
+            error "$name has no place in $::env(PIN_ORDER_LAYOUT)"
+        }
+        lappend keyed [list $name [lindex [dict get $reference $name] $axis]]
+    }
+    set names [lmap pair [lsort -integer -index 1 $keyed] {lindex $pair 0}]
+
+    set die [$block getDieArea]
+    set tech [[ord::get_db] getTech]
+    set slots {}
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set pin_width($name) [$layer getWidth]
+        set pin_length($name) [expr {max(84, 2 * [$layer getWidth])}]
+        set clearance [expr {2 * [$layer getSpacing] + [$layer getWidth] / 2}]
+        set blocked {}
+        foreach net {VDD VSS} {
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                    lappend blocked [expr {($axis ? [$box yMin] : [$box xMin]) - $clearance}] \
+                        [expr {($axis ? [$box yMax] : [$box xMax]) + $clearance}]
+                }
+            }
+        }
+        set grid [$block findTrackGrid $layer]
+        foreach track [expr {$axis ? [$grid getGridY] : [$grid getGridX]}] {
+            if {$track < round($low * $micron) || $track > round($high * $micron)} continue
+            set free 1
+            foreach {from to} $blocked {
+                if {$track > $from && $track < $to} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                lappend slots [list $track $name]
+            }
+        }
+    }
+    set slots [lsort -integer -index 0 $slots]
+    if {[llength $slots] < [llength $names]} {
+        error "[llength $slots] free tracks for [llength $names] pins"
+    }
+
+    set step [expr {double([llength $slots]) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        lassign [lindex $slots [expr {int(($index + 0.5) * $step)}]] place layer
+        set half [expr {$pin_length($layer) / 2}]
+        switch $axis,[expr {[lindex [dict get $reference $name] 0] > [$die xMax] / 2}] {
+            1,0 {set location [list $half $place]}
+            1,1 {set location [list [expr {[$die xMax] - $half}] $place]}
+            default {set location [list $place $half]}
+        }
+        set size [expr {$axis ? [list $pin_length($layer) $pin_width($layer)] : [list $pin_width($layer) $pin_length($layer)]}]
+        place_pin -pin_name $name -layer $layer -location [lmap value $location {expr {double($value) / $micron}}] \
+            -pin_size [lmap value $size {expr {double($value) / $micron}}]
+        incr index
+    }
+}
+
+if {[info exists ::env(PIN_ORDER_LAYOUT)] && $::env(PIN_ORDER_LAYOUT) ne ""} {
+    set file [open $::env(PIN_ORDER_LAYOUT)]
+    set text [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        error "no pins in $::env(PIN_ORDER_LAYOUT)"
+    }
+    set reference {}
+    regsub -all {\n\s*- } $pin_text \x01 pin_text
+    foreach entry [lrange [split $pin_text \x01] 1 end] {
+        if {![regexp {^(\S+)} $entry -> name]} continue
+        if {![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} continue
+        dict set reference [string map {\\ ""} $name] [list $x $y]
+    }
+    set height [expr {double([[$block getDieArea] yMax]) / $micron}]
+    place_in_order $west_ports 1 $strip_bottom $strip_top $horizontal_pin_layers
+    place_in_order $east_ports 1 [expr {0.3 * $height}] [expr {0.5 * $height}] [lindex $horizontal_pin_layers 0]
+    place_in_order $south_ports 0 [expr {$bank_row_end + $pin_halo}] $width M5
+} else {
+    set_io_pin_constraint -pin_names $west_ports -region left:$strip_bottom-$strip_top
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$bank_row_end + $pin_halo}]-$width
+    place_pins -hor_layers $horizontal_pin_layers -ver_layers M5
+}
 
 write_db $results/3_pins.odb
 write_def $results/3_pins.def

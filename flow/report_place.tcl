@@ -113,14 +113,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# VDD and VSS bumps alternate on a grid centred on the die, as many as fit
-# with their pads inside it. Each pad feeds every M9 strap of its net under
-# it, at the pad's centre line.
+# VDD and VSS bumps alternate on a grid centred on the die, at every
+# position whose centre lies on the die. Each pad feeds every M9 strap of its
+# net under it and inside the die, at the pad's centre line.
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $micron}]
 set height [expr {double([$die yMax]) / $micron}]
-set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
+set columns [expr {int(floor($width / $bump_pitch)) + 1}]
+set rows [expr {int(floor($height / $bump_pitch)) + 1}]
 set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 set bumps(VDD) {}

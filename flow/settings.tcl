@@ -21,6 +21,10 @@ set macro_pin_pitch 0.048               ;# M4 tracks, on which the macro pins mu
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
+# The floorplan check holds a layout to these.
+set target_outline {174.150 116.100}   ;# um, fixed at RTL freeze
+set utilisation_window {54.5 62.0}      ;# percent, 56% at the floorplan less removed buffers, more repair
+
 # SCAN
 
 set scan_chains 8
@@ -48,6 +52,14 @@ set spare_mix {
 set spare_patch_registers u_regs.rsp_rdata_q*
 set spare_patch_clusters 2
 set spare_patch_mix {NOR2x1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1}
+
+# PINS
+
+set horizontal_pin_layers M4                ;# west and east edges
+
+# PLACEMENT
+
+set placement_density 0.60              ;# target of global placement in every bin
 
 # ROUTING LAYERS
 

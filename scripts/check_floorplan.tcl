@@ -10,9 +10,6 @@ if {[info exists ::env(LAYOUT_CASE)]} {
 
 # TARGETS
 
-set target_outline {174.150 116.100}   ;# um, fixed at RTL freeze
-set target_utilisation 56.0             ;# percent at the floorplan
-set utilisation_margin {1.5 6.0}       ;# points lost to removed buffers, gained by repair
 set target_chains 8
 set top_signal_layer M7
 set supply_layers {M8 M9}
@@ -62,8 +59,8 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_utilisation [expr {100 * $used / ($width * $height)}]
-lassign $utilisation_margin below above
-if {$placed_utilisation < $target_utilisation - $below || $placed_utilisation > $target_utilisation + $above} {
+lassign $utilisation_window lowest highest
+if {$placed_utilisation < $lowest || $placed_utilisation > $highest} {
     fail utilisation [format "%.2f%% of the core" $placed_utilisation]
 }
 
@@ -179,6 +176,69 @@ foreach bterm [$block getBTerms] {
         if {$layer in $supply_layers} {
             fail layers "$name has a pin on $layer"
         }
+    }
+}
+
+# PIN ORDER
+
+# A level that keeps the pin order of another layout must list each edge's
+# ports in the same order along the edge as that layout does.
+proc edge_orders {pins} {
+    set orders {}
+    foreach edge {west east south} {
+        set keyed [lmap {name place} $pins {
+            lassign $place side along
+            if {$side ne $edge} continue
+            list $name $along
+        }]
+        dict set orders $edge [lmap pair [lsort -real -index 1 $keyed] {lindex $pair 0}]
+    }
+    return $orders
+}
+
+if {[info exists ::env(PIN_ORDER_LAYOUT)] && $::env(PIN_ORDER_LAYOUT) ne ""} {
+    set file [open $::env(PIN_ORDER_LAYOUT)]
+    set text [read $file]
+    close $file
+    set reference {}
+    if {[regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]
+            && [regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        regsub -all {\n\s*- } $pin_text \x01 pin_text
+        foreach entry [lrange [split $pin_text \x01] 1 end] {
+            if {![regexp {^(\S+)} $entry -> name] || ![string match "*USE SIGNAL*" $entry]} continue
+            if {![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} {
+                fail pin-order "[string map {\\ {}} $name] has no place in $::env(PIN_ORDER_LAYOUT)"
+                continue
+            }
+            set side [expr {$x - $x0 < $micron ? "west" : ($x1 - $x < $micron ? "east" : "south")}]
+            lappend reference [string map {\\ {}} $name] [list $side [expr {$side eq "south" ? $x : $y}]]
+        }
+    }
+    set layout {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] isSpecial]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set side [expr {$x - [$die xMin] < $micron ? "west" : ([$die xMax] - $x < $micron ? "east" : "south")}]
+        lappend layout [$bterm getName] [list $side [expr {$side eq "south" ? $x : $y}]]
+    }
+    if {[llength $reference] != [llength $layout]} {
+        fail pin-order "$::env(PIN_ORDER_LAYOUT) places [expr {[llength $reference] / 2}] ports, this layout [expr {[llength $layout] / 2}]"
+    }
+    set expected [edge_orders $reference]
+    set found [edge_orders $layout]
+    foreach edge {west east south} {
+        set want [dict get $expected $edge]
+        set have [dict get $found $edge]
+        if {$want eq $have} {
+            puts "pin order: [llength $have] ports on the $edge edge as in $::env(PIN_ORDER_LAYOUT)"
+            continue
+        }
+        for {set index 0} {$index < max([llength $want], [llength $have])} {incr index} {
+            if {[lindex $want $index] ne [lindex $have $index]} break
+        }
+        fail pin-order "$edge edge: place [expr {$index + 1}] holds [lindex $have $index], not [lindex $want $index]"
     }
 }
 

@@ -1,0 +1,26 @@
+# FLOORPLAN
+
+# 3:2 on the site and row grid, 3,053 sites by 407 rows, 89.6% of the area of
+# cpr_top. All of the height comes out of the strip between the bank rows.
+set die_width 164.862
+set die_height 109.890
+
+# PINS
+
+# The strip between the bank rows is 6.2 um lower than in cpr_top, so the
+# west ports share it between M4 and M6.
+set horizontal_pin_layers {M4 M6}
+
+# PLACEMENT
+
+# The keep-outs leave 9,057 um2 of rows, 55% filled at the floorplan, and the
+# lane array's blockage holds its part to that average, so the cells take 71%
+# of the sites that global placement may fill. The target leaves two points
+# over that, where the base's 0.60 lay under its 63%.
+set placement_density 0.73
+
+# FLOORPLAN CHECK
+
+# The derivative's outline replaces the base's 56%.
+set target_outline {164.862 109.890}
+set utilisation_window {61.0 68.5}      ;# percent, 62.5% at the floorplan
