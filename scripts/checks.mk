@@ -11,7 +11,7 @@ SCAN_CHAINS ?= $(dir $(LAYOUT_DB))scan_chains.tsv
 SPEF_DIR ?= build/signoff/$(TOP)_eco/parasitics
 CHECKS_DIR := build/checks
 CHECKS_RUN ?= $(CHECKS_DIR)/run
-CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates lane-buffers
+CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates lane-buffers spares
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 MACRO_MODELS = $(MACROS:%=models/%.v)
@@ -148,6 +148,22 @@ checks-slvt:
 	status=$$?; \
 	$(call verdict,slvt,$(CHECKS_RUN)/slvt/run.log,$$status)
 
+# SPARE CELLS WITHIN REACH
+
+# Every register must still lie within the reach of a spare cluster on the
+# final layout. The clusters are counted against the spares report of the run
+# that placed them, by default the one beside LAYOUT_DB; a level that starts
+# from another level's layout names that level's report in SPARES_REPORT.
+SPARES_REPORT ?= $(dir $(LAYOUT_DB))reports/spares.txt
+
+.PHONY: checks-spares
+checks-spares:
+	@mkdir -p $(CHECKS_RUN)/spares
+	@LAYOUT_DB=$(LAYOUT_DB) SPARES_REPORT=$(SPARES_REPORT) $(PNR) scripts/checks/spare_reach.tcl \
+	    > $(CHECKS_RUN)/spares/run.log 2>&1; \
+	status=$$?; \
+	$(call verdict,spares,$(CHECKS_RUN)/spares/run.log,$$status)
+
 # CLOCK SKEW AND INSERTION DELAY
 
 # One timing session a corner, each with its own libraries.
@@ -251,6 +267,10 @@ checks-bad: $(MACRO_VIEWS)
 	@! $(MAKE) --no-print-directory checks-lane-buffers CHECKS_RUN=$(BAD_RUN) LAYOUT_DB=$(PNR_DIR)/final.odb \
 	    > $(BAD_RUN)/lane-buffers.out 2>&1
 	@$(call expect_fail,lane-buffers,inside the lane array)
+	@! $(MAKE) --no-print-directory checks-spares CHECKS_RUN=$(BAD_RUN) LAYOUT_DB=$(PNR_DIR)/final.odb \
+	    SPARES_REPORT=$(PNR_DIR)/reports/spares.txt LAYOUT_CASE=tests/cases/spare_reach_bad.tcl \
+	    > $(BAD_RUN)/spares.out 2>&1
+	@$(call expect_fail,spares,over the reach)
 	@echo "Every check failed on its bad input"
 
 # RELEASED FILES

@@ -21,7 +21,7 @@ fast-%:
 
 FAST_SIGNOFF_CONFIG := signoff/$(FAST_TOP).toml
 FAST_SIGNOFF_OUT := build/signoff/$(FAST_TOP)
-FAST_CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates
+FAST_CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates spares
 FAST_CHECKS_ENV := LAYOUT_DB=$(FAST_PNR_DIR)/final.odb SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics \
     CHECKS_RUN=$(CHECKS_DIR)/$(FAST_TOP) SIM_DEFINES='$(FAST_DEFINES)' CLOCK_SDC=constraints/fast_func.sdc \
     CHECKS='$(FAST_CHECKS)' LEVEL_SETTINGS=flow/fast/settings.tcl
