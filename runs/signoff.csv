@@ -84,3 +84,24 @@ cpr_top_rev_b,setup_slack_ns,0.014543
 cpr_top_rev_b,synth_cells,30991
 cpr_top_rev_b,timed_endpoints,25181
 cpr_top_rev_b,wire_length_um,261994
+cpr_top_small,bench_bist_cycles,2562
+cpr_top_small,bench_cycles,19700
+cpr_top_small,bench_lanes,20
+cpr_top_small,bench_peer_cycles,1664
+cpr_top_small,bench_virus_from_ns,3235
+cpr_top_small,bench_virus_to_ns,17514
+cpr_top_small,cell_area_um2,5287.98
+cpr_top_small,core_area_um2,18116.7
+cpr_top_small,die_area_um2,18116.7
+cpr_top_small,die_aspect,1.50025
+cpr_top_small,excepted_endpoints,8354
+cpr_top_small,exceptions,10
+cpr_top_small,hold_slack_ns,0.010211
+cpr_top_small,max_delays_ns,9.889
+cpr_top_small,period_ns,0.889
+cpr_top_small,power_mw,69.9998
+cpr_top_small,search_overhead_cycles,25.6
+cpr_top_small,setup_slack_ns,0.023618
+cpr_top_small,synth_cells,30991
+cpr_top_small,timed_endpoints,25175
+cpr_top_small,wire_length_um,241995

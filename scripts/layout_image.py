@@ -117,7 +117,12 @@ for box, lines in macros:
     label(lines, box.center(), 2.5)
 
 top.shapes(lane_layer).insert(lane_array)
-label(["lane array"], pya.DPoint(lane_array.center().x, core.bottom + 0.7 * core.height()), 4.5)
+# The lane array's name stands well clear of the results arrow, above it or
+# below it.
+lane_label_height = core.bottom + 0.7 * core.height()
+if abs(lane_label_height - result_height) < 0.2 * core.height():
+    lane_label_height = core.bottom + 0.3 * core.height()
+label(["lane array"], pya.DPoint(lane_array.center().x, lane_label_height), 4.5)
 
 die = top.dbbox()
 arrow = pya.DPolygon([pya.DPoint(0, -1.5), pya.DPoint(4, -1.5), pya.DPoint(4, -3.5), pya.DPoint(9, 0),
