@@ -20,3 +20,6 @@ fast-1,pre-df23b0e,trial at 800 ps: routed and timed by sign-off,20,31648,19.8,0
 fast-1-route,pre-b873f88,global route after repair stopped,20,32186,,,,1,,20219,,fast-1.rst
 fast-2,b873f88,signoff PASS,20,32186,22.2,0.0,10.8,0,0,20219,1.93,fast-2.rst
 release-1.2,ff150f8,release signoff PASS at four levels (worst of them),20,32186,14.5,0.0,5.5,0,0,20219,1.93,release-1.2.rst
+released-2,84a44e3,released-file check of release 1.2: 11 of 11 files,,,,,,,,,,released-2.rst
+small-1,pre-38830e5,signoff: all passed but record,20,30982,19.4,0.0,8.0,0,0,18117,2.02,small-1.rst
+small-2,38830e5,signoff PASS,20,30982,23.6,0.0,10.2,0,0,18117,1.78,small-2.rst
