@@ -7,9 +7,11 @@ fault that was shown with a failing case. R1 to R14 come from the review of
 the first plan, S1 to S5 from a second review of the revised plan, R15 to
 R19 from the review of the release 1.1 plan (spare cells and the metal-only
 revision B), and R20 to R23 from the review of the release 1.2 plan (the
-1.25 GHz grade). The fixes are carried in the specification and in
-Llanrwst-CPR interface. Bench runs are ``+test=NAME`` runs of the top-level
-testbench.
+1.25 GHz grade). R24 to R27 come from the review of the release 1.3 plan
+(the cost-down derivative) and stand in their own part at the end, after
+L8 to L11 from the reading of release 1.2. The fixes
+are carried in the specification and in Llanrwst-CPR interface. Bench runs
+are ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +346,120 @@ unexplained.
        levels stay as they are.
      - runs fast-1 and fast-2 (counter path +55.8 ps from the port in the
        trial, +59.3 ps register to register)
+
+Release 1.2 layout and release run
+----------------------------------
+
+The signed-off levels and the release run of release 1.2 were read in the
+same way. The grade is released, so its files stay as they are, and each
+finding is fixed in the derivative and in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L8
+     - The grade's one short M4 edge, below the gap between north banks 1
+       and 2, was cured by holding back 15% of every layer in place of 20%.
+     - low
+     - The grade keeps the setting, and the README gives its cause. The
+       derivative keeps the 20% and plans that strip locally (R24).
+     - runs small-1 and small-2
+   * - L9
+     - In the grade's layout picture the ``RESULTS`` label was written over
+       ``LANE ARRAY``.
+     - low
+     - The picture moves the lane array's name below the middle when the
+       results arrow stands near its usual place. The grade's picture was
+       drawn again, and the derivative's labels stand clear.
+     - ``doc/images/layout_fast.png``, ``doc/images/layout_small.png``
+   * - L10
+     - The grade's make rules opened with a paragraph that summarised the
+       level, where the team's style gives files other than RTL no header.
+     - low
+     - The paragraph was removed, and new files have none.
+     - the files of release 1.3
+   * - L11
+     - The grade's pins were said to be those of ``cpr_top`` in places and
+       order. The pins stage placed each edge's ports by wire length within
+       the same regions, so 240 of the 246 pins of the grade's released
+       layout stand elsewhere and the order differs on every edge (the east
+       ports at y 67.0 to 85.5 um against 34.1 to 58.9 um).
+     - medium
+     - The grade's layout is released and stays. The documents now give
+       the grade the same pin edges with places of its own, taken from its
+       hand-off LEF. The derivative places its ports in ``cpr_top``'s order,
+       and its floorplan check compares the order (R25).
+     - the pin-order comparison of the grade's final DEF with ``cpr_top``'s
+       (run release-1.3), the derivative's floorplan check
+
+Release 1.3 plan
+----------------
+
+The plan of the cost-down derivative ``cpr_top_small`` was reviewed in the
+same way. Its four findings are fixed in the specification, section
+Cost-down derivative, in the level's settings and in the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The congestion plan looked in front of phase table 0's pins. The
+       1.25 GHz grade's one short M4 edge lay elsewhere, in the strip below
+       the gap between north banks 1 and 2 (x 48.5, y 66.1 um), where the
+       combiner takes the read data of all four banks of a row. All 6.2 um
+       of height that the derivative gives up come out of that strip, 28.04
+       to 21.85 um between keep-outs and 584 to 455 M4 tracks, so local M4
+       demand over capacity rises about 1.28 times.
+     - high
+     - The strip is named as the level's first routing risk and its
+       capacity is planned before the first route. The west ports share M4
+       with M6, and placing the bank select's first 2:1 level in each pair's
+       pin channel is held in reserve. The first global route judges the
+       edge below the gap.
+     - the level's first placement and global routes in runs small-1 and
+       small-2 (tightest area in the strip at 102%, no overflow), detailed
+       routing without violations
+   * - R25
+     - The plan promised ``cpr_top``'s pin order, but the pins stage did
+       not place it and no check compared it.
+     - medium
+     - Each edge keeps ``cpr_top``'s order, which the pins stage reads from
+       ``cpr_top``'s pin placement. The level's floorplan check compares the
+       order on every edge and fails on a swapped pair (``make
+       small-pin-order-check-bad``).
+     - the floorplan check on the level's placed and final layouts, the bad
+       case in CI
+   * - R26
+     - The derivative's checks still held the base's 56%, with a window of
+       54.5 to 62%, while its outline gives 62.5% at the floorplan and about
+       64.7% routed.
+     - medium
+     - The floorplan check takes its outline and utilisation window from
+       the level's settings (62.5%, 61.0 to 68.5%). The README gives the
+       outlines of both products.
+     - the floorplan check on the level's placed and final layouts
+   * - R27
+     - The plan understated the rise in density and kept the placement
+       density at 0.60. With halos and cut rows the rows shrink from about
+       11,200 to 9,100 um2, so the cell density in them rises about 23%, to
+       about 55% at global placement and 59% after repair.
+     - medium
+     - The figure is corrected. The placement density is a level setting
+       derived from the sites that placement may fill, the rows after
+       keep-outs with the lane array's part held to the block's density:
+       the cells fill 71% of them, and the level sets 0.73. A first setting
+       of 0.66 from the rows alone was raised to 0.71 by the placer.
+     - the floorplan report (rows after keep-outs) and the placement logs
+       in runs small-1 and small-2

@@ -15,8 +15,14 @@ bumps, outline and interface timing, so the chip sees no difference but the
 register values described under Revisions.
 
 From release 1.2 revision B also comes in a 1.25 GHz speed grade with masks
-of its own. It has the same outline, pins, bumps and registers, and differs
-in its core clock, its stream budgets and its power (see Speed grades).
+of its own. It has the same outline, ports, pin edges, bumps and registers,
+and differs in its core clock, its stream budgets, its power and the places
+of its pins along each edge (see Speed grades).
+
+From release 1.3 revision B also comes as a cost-down derivative,
+``cpr_top_small``, in a smaller outline with masks of its own. It has the
+ports, pin order, registers and budgets of revisions A and B, and differs in
+its outline and in its pin and bump coordinates (see Cost-down derivative).
 
 Ports and budgets
 -----------------
@@ -369,9 +375,15 @@ floorplan takes either, and software sees the same registers.
      - ``build/handoff/rev_b``
      - ``build/handoff/fast``
 
-The outline, pin names, places and order, bumps, ``hclk`` and its AHB-Lite
+The outline, pin names and edges, bumps, ``hclk`` and its AHB-Lite
 budget, the shift timing, the register map and values, the reset lengths in
 cycles and the number of scan chains and their ports are the same in both.
+The pin places are not. The grade's pins stage placed each edge's ports by
+wire length within the same regions as in ``cpr_top``, so 240 of its 246
+pins stand elsewhere and their order along each edge differs (the result
+stream, for example, at y 67.0 to 85.5 um against 34.1 to 58.9 um). The
+chip takes the grade's pin coordinates from the LEF in its own views
+folder.
 The grade's netlist is its own synthesis and layout, so cell and net names
 and the order of registers in each chain differ (each folder has its own
 chains file). It carries 41 spare clusters of the same mix: the 32 grid
@@ -379,6 +391,161 @@ clusters at the same places, the two with the extra decode gates beside its
 own register read data and the 9 for reach where its own registers need
 them. Every latency and rate that the interface note gives in cycles holds in
 both, so the grade searches 11% more peers a second.
+
+Cost-down derivative
+--------------------
+
+``cpr_top_small`` is revision B at 1.125 GHz in an outline of 164.862 x
+109.890 um (18,116.7 um2), 89.6% of the area of revisions A and B. It is
+built from revision B's synthesised netlist and has masks of its own.
+
+The following are the same as in revisions A and B:
+
+- the function and the registers of revision B, with ``ID`` version 2 and
+  ``RES_STALL``
+- the ports and their order along every edge
+- the clocks, their uncertainties and the budgets given under Ports and
+  budgets, with the same input driver and output load
+- the minimum reset lengths (24 ``clk`` and 12 ``hclk`` cycles) and the
+  reset behaviour
+- the 8 scan chains, one of them on ``hclk``, on the same scan ports
+- the single supply, the drop limit, the 50 um bump grid with its ``VDD``
+  and ``VSS`` pattern, and M8 and M9 as power only
+
+What differs:
+
+- the outline
+- the pin coordinates on every edge, and the layers on the west edge, where
+  69 of the 162 ports are on M6 (``clk`` and ``hclk`` among them) and the
+  rest on M4
+- the bump coordinates, because the grid is centred on the smaller block
+- the cells that the layout adds (repair buffers, clock tree and spare
+  clusters) and the order of registers in each chain, which come from the
+  derivative's own layout
+
+Pins
+~~~~
+
+The table gives each port group's edge, layers and span, which is the first
+and last pin centre along the edge, in um from the block's lower left
+corner (y on the west and east edges, x on the south edge). The groups
+interleave along an edge, so their spans overlap. Every pin is centred
+0.042 um inside its edge. An M4 pin is 0.084 x 0.024 um, an M6 pin
+0.084 x 0.032 um and an M5 pin 0.024 x 0.084 um. The derivative spreads
+the ports of each edge evenly over its span, where those of revisions A and
+B lie in tighter clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 28 28
+
+   * - ports
+     - edge
+     - count
+     - revisions A and B
+     - ``cpr_top_small``
+   * - ``s_est_tdata[63:0]``
+     - west
+     - 64
+     - M4, 48.684 to 59.724
+     - M4 (31) and M6 (33), 50.576 to 65.580
+   * - ``s_est_tuser[4:0]``
+     - west
+     - 5
+     - M4, 57.900 to 58.284
+     - M4, 63.324 to 63.852
+   * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
+     - west
+     - 3
+     - M4, 57.324 to 58.380
+     - M4 (1) and M6 (2), 62.604 to 63.952
+   * - ``s_ahb_haddr[11:0]``
+     - west
+     - 12
+     - M4, 44.268 to 49.356
+     - M4 (8) and M6 (4), 44.460 to 51.468
+   * - ``s_ahb_hwdata[31:0]``
+     - west
+     - 32
+     - M4, 46.860 to 55.500
+     - M4 (20) and M6 (12), 47.824 to 59.964
+   * - ``s_ahb_hrdata[31:0]``
+     - west
+     - 32
+     - M4, 45.132 to 53.388
+     - M4 (18) and M6 (14), 45.584 to 57.084
+   * - AHB-Lite controls (``s_ahb_hsel``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
+     - west
+     - 10
+     - M4, 46.668 to 71.340
+     - M4 (8) and M6 (2), 47.580 to 65.772
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - west
+     - 4
+     - M4, 44.076 to 58.860
+     - M4 (2) and M6 (2), 44.124 to 64.592
+   * - ``m_res_tdata[63:0]``
+     - east
+     - 64
+     - M4, 34.092 to 58.860
+     - M4, 33.132 to 54.780
+   * - ``m_res_tvalid``, ``m_res_tready``
+     - east
+     - 2
+     - M4, 35.052 to 35.532
+     - M4, 36.108 to 36.444
+   * - ``test_mode``, ``scan_en``
+     - south
+     - 2
+     - M5, 103.116 to 115.116
+     - M5, 105.180 to 134.172
+   * - ``scan_in[7:0]``
+     - south
+     - 8
+     - M5, 103.212 to 171.564
+     - M5, 109.548 to 163.404
+   * - ``scan_out[7:0]``
+     - south
+     - 8
+     - M5, 136.236 to 137.100
+     - M5, 137.532 to 159.996
+
+Bumps
+~~~~~
+
+The derivative's bumps follow the same 50 um grid, centred on its own
+outline, with ``VDD`` at the south-west bump and the nets alternating in
+both directions, 6 of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revisions A and B
+     - ``cpr_top_small``
+   * - x of the four columns
+     - 12.075, 62.075, 112.075, 162.075 um
+     - 7.431, 57.431, 107.431, 157.431 um
+   * - y of the three rows
+     - 8.05, 58.05, 108.05 um
+     - 4.945, 54.945, 104.945 um
+   * - M9 straps fed by a bump
+     - 3
+     - 3, but 2 at ``VSS`` (7.431, 54.945) and ``VDD`` (157.431, 54.945)
+   * - 16 um pad beyond the block's edge
+     - none
+     - 0.57 um on the west and east, 3.06 um on the north and south
+
+The outer pads of the derivative reach past the block's edge, which the
+chip's bump plan must allow for. Only straps on the block are fed, so the
+two bumps in the middle row at the west and east edges feed 2 straps each.
+
+In its sign-off run (small-2) the derivative has +23.6 ps of setup at SS in
+``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, ``clk``
+insertion delay of 288 to 321 ps at SS, 70.0 mW on the virus workload and a
+worst static drop of 1.53% on VDD and 1.78% on VSS.
 
 Spare cells for a later fix
 ---------------------------

@@ -876,8 +876,10 @@ Speed grade 1.25 GHz
 
 The modem's next product runs the block at 1.25 GHz. Release 1.2 adds that
 grade as the level ``cpr_top_fast``: revision B's function with ``clk`` at
-800 ps, in the outline, pin order and bump grid of ``cpr_top``, so that the
-modem floorplan takes either grade. It is a tapeout with masks of its own.
+800 ps, in the outline, pin edges and bump grid of ``cpr_top``. It is a
+tapeout with masks of its own. Its pins stage placed the ports of each edge
+by wire length within the regions of ``cpr_top``, so the grade's pin places
+and their order along each edge are its own (see the integration notes).
 
 The released levels stay as they are. What the grade changes sits under the
 define ``CPR_FAST``, in the grade file of the constraints, in the level's own
@@ -957,10 +959,10 @@ peer rate rises with the clock by 11%.
      - 2.4% at the virus power
      - 3% at 1.25 times the virus power, since the drop is linear in the
        current
-   * - outline, pins, bumps
+   * - outline, pin edges, bumps
      - 174.150 x 116.100 um
      - the same
-     - either grade fits the modem floorplan
+     - either grade fits the modem's slot; pin places are each layout's own
 
 The bench takes its ``clk`` period from the level's design file, 0.799 ns,
 within 1% of the 800 ps that timing uses. At exactly 800 ps five ``clk``
@@ -1045,6 +1047,394 @@ of hold at FF, +90.5 ps of setup in shift, 78.36 mW on the virus window
 (61.22 mW of it the scaled SRAM figures), 12.3% SLVT, 25.5 ps of ``clk``
 skew and 58.94% utilisation. The README's table sets every target of the
 grade beside the base grade's.
+
+Cost-down derivative
+--------------------
+
+The modem's cost-down product needs revision B at 1.125 GHz on less silicon.
+Release 1.3 adds it as the level ``cpr_top_small``. Its netlist is revision
+B's synthesis (define ``CPR_REV_B``), the same file that revision B's
+sign-off reads as its synthesised netlist, placed and routed anew in a
+smaller outline. It is a tapeout with masks of its own.
+
+The released levels stay as they are. The derivative has its own flow
+settings, make rules and build folder (``build/small``), and ``make
+small-TARGET`` runs a base target for it. The defaults build the released
+levels, and the released-file check compares their netlists, DEFs and GDS
+files, revision B's netlist among them, with the sums recorded from release
+1.2.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative serves the same neighbours at the same clocks, so every
+timing, power, test and function target is that of ``cpr_top``. Only the
+outline is the product's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - target
+     - ``cpr_top``
+     - ``cpr_top_small``
+     - derivation
+   * - function and registers
+     - revision A (revision B in ``cpr_top_rev_b``)
+     - revision B
+     - revision B's synthesised netlist, a released file
+   * - ``clk`` in ``func``
+     - 889 ps
+     - 889 ps
+     - the product's clock is unchanged
+   * - ``clk`` uncertainty, skew
+     - 27 ps setup, 8 ps hold, skew within 80 ps
+     - the same
+     - the same clock source and tree
+   * - ``hclk``, ``shift``
+     - 2.0 ns, 10 ns
+     - the same
+     - the fabric and the tester do not change
+   * - estimate stream, result stream, AHB-Lite
+     - 356 ps, 445 ps, 1,100 ps
+     - the same
+     - the same neighbours at the same clocks
+   * - ``hclk`` to ``clk`` crossings and ``rst_n``
+     - bounded at 889 ps
+     - the same
+     - one destination period
+   * - hold
+     - not negative at SS, TT and FF
+     - the same
+     -
+   * - layers
+     - signals on M1 to M7, M8 and M9 power only
+     - the same
+     -
+   * - SLVT share
+     - at most 32%
+     - the same
+     -
+   * - static drop, each rail
+     - 2.4% at the virus power
+     - the same
+     - 3% at 1.25 times the virus power
+   * - SRAM power in the drop analysis
+     - 6 and 3.5 mW a macro
+     - the same
+     - the same access rate at the same clock
+   * - latency, running best
+     - 10 cycles, 1 cycle
+     - the same
+     - the same RTL
+   * - lanes, overhead a peer
+     - 20, at most 99 cycles
+     - the same
+     - the same netlist
+   * - power-virus run
+     - at most 20,000 cycles
+     - the same
+     - counted in cycles
+   * - scan
+     - 8 chains, one of them on ``hclk``
+     - the same
+     - the same netlist and chain rule
+   * - outline
+     - 174.150 x 116.100 um, 20,218.8 um2
+     - 164.862 x 109.890 um, 18,116.7 um2 (89.6%)
+     - 3:2 on the site and row grid, at most 90% of ``cpr_top``'s area
+   * - utilisation at the floorplan
+     - 56%
+     - about 62.5%
+     - follows from the outline
+   * - utilisation window of the floorplan check
+     - 54.5 to 62.0%
+     - 61.0 to 68.5%
+     - the target less 1.5 and plus 6 points, as in ``cpr_top``
+   * - pins
+     - 162 west, 66 east, 18 south
+     - the same ports in ``cpr_top``'s order on every edge
+     - the modem's wiring keeps its order
+   * - bumps
+     - 4 x 3, alternating on a 50 um grid centred on the die
+     - the same grid, centred on the smaller die
+     - the same bump pitch and pattern
+
+The 56% of ``cpr_top`` set its outline at RTL freeze. At this level only,
+the product's outline takes its place, and the utilisation follows from it.
+
+Outline
+~~~~~~~
+
+The product allows at most 90% of ``cpr_top``'s 20,218.8 um2, which is
+18,196.9 um2, in the same 3:2 shape. On the row grid (0.270 um) the tallest
+such rectangle has 407 rows, 109.890 um. Its width of 1.5 times the height,
+rounded up to the site grid (0.054 um) as for ``cpr_top``, is 3,053 sites,
+164.862 um. The die is then 18,116.7 um2, 89.6% of ``cpr_top``, with an
+aspect of 1.5002. One more row (408 rows by 3,060 sites) would give
+18,202.8 um2, over the limit. The sign-off limits of the level hold the die
+area to 18,000 to 18,197 um2 and the aspect to 1.499 to 1.501.
+
+The floorplan reports of both levels give the areas below. Rows after
+keep-outs are the rows that remain once they are cut back from every macro
+by its halo, and the cell density in them counts cells and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - cells with their scan flip-flops
+     - 4,895.2 um2
+     - 4,896.6 um2
+   * - scan flip-flops
+     - 5,726
+     - 5,727
+   * - taps
+     - 88.0 um2
+     - 80.5 um2
+   * - macros
+     - 6,340.2 um2
+     - 6,340.2 um2
+   * - die
+     - 20,218.8 um2
+     - 18,116.7 um2
+   * - utilisation at the floorplan
+     - 56.00%
+     - 62.47%
+   * - rows after keep-outs
+     - 11,165.2 um2
+     - 9,057.2 um2
+   * - cell density in the rows
+     - 44.63%
+     - 54.95%
+
+Revision B's netlist has one flip-flop more than revision A's (the stall
+register), and the smaller core needs fewer taps. The macros with their
+halos and the rows cut beside them take about 9,055 um2 in either outline,
+so nearly all of the 2,102 um2 that the outline gives up comes out of the
+rows. They shrink by 19%, and the cell density in them rises by 23%, twice
+the rise in utilisation.
+
+Repair in ``cpr_top`` added about 406 um2 of cells (56.00% at the floorplan,
+58.01% routed). The same amount gives the derivative about 64.7% routed and
+about 59% in the rows.
+
+Floorplan
+~~~~~~~~~
+
+The bank rows, the 14 um pin channels of each pair and the halos (2 um, and
+4 um on pin edges) are those of ``cpr_top``. The floorplan reports place the
+macros as follows (lower left corner in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - macros
+     - orientation
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - banks 0 to 3 (north row)
+     - MY, R0, MY, R0
+     - x 0, 30.726, 51.462, 82.188, y 74.064
+     - the same x, y 67.872
+   * - banks 4 to 7 (south row)
+     - R180, MX, R180, MX
+     - the same x, y 0.024
+     - the same
+   * - phase table 0
+     - MY
+     - 102.924, 60.096
+     - 102.924, 56.976
+   * - phase table 1
+     - R180
+     - 102.924, 34.488
+     - 102.924, 31.368
+
+Every x and the south row stay where they are. The north row stands against
+the north edge, 6.19 um lower, and the tables keep their places either side
+of the middle of the strip, 3.12 um lower. All of the 6.2 um of height
+therefore comes out of the strip between the bank rows. The 9.29 um of width
+all comes out of the lane array east of the tables, whose region starts at
+x 123.644 um in both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - strip between the bank edges
+     - 32.04 um
+     - 25.85 um
+   * - strip between the keep-outs
+     - 28.04 um
+     - 21.85 um
+   * - M4 tracks (0.048 um) across the strip between the keep-outs
+     - 584
+     - 455
+   * - lane array width
+     - 50.51 um
+     - 41.22 um
+
+The lane array's partial blockage holds it to the block's density in the
+rows, 55% in the derivative against 45% in ``cpr_top``.
+
+The strip is the derivative's first routing risk. In run fast-1 of the
+1.25 GHz grade the one short global-routing edge was on M4 in this strip,
+below the 4 um gap between north banks 1 and 2 (x 48.5, y 66.1 um), where
+the combiner's registers take the read data of all four banks of a row. The
+derivative carries the same wiring over 455 tracks in place of 584, so
+local M4 demand over capacity rises about 1.28 times. We plan the capacity
+before the first route:
+
+- The west ports share the strip between M4 and M6 (see Pins), which leaves
+  M4 tracks to the combiner.
+- Held in reserve, the first 2:1 level of the bank select can be placed in
+  each pair's pin channel, so that each pair sends one read word into the
+  strip in place of two.
+
+The level keeps ``cpr_top``'s 20% of each layer held back from global
+routing. The first global route put its tightest area exactly there, at
+x 46.7 to 49.0 and y 58.1 to 60.4 um, asking for 102% of what detailed
+routing fills with ease, with no part of the die above 100% and no
+overflow. The routed M4 wiring fills 59% of the strip's tracks below the
+pair gap, against 46% in ``cpr_top``, and detailed routing ends without
+violations (run small-2). The reserve was therefore not used, and no pin
+channel, halo or keep-out was changed for congestion.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 24 24
+
+   * - edge
+     - ports
+     - count
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - west
+     - estimate stream, AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - 162
+     - M4, y 44.076 to 71.340 um
+     - 93 on M4 and 69 on M6, y 44.124 to 65.772 um
+   * - east
+     - result stream
+     - 66
+     - M4, y 34.092 to 58.860 um
+     - M4, y 33.132 to 54.780 um
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - M5, x 103.116 to 171.564 um
+     - M5, x 105.180 to 163.404 um
+
+All 162 west ports enter in the strip between the keep-outs, y 44.024 to
+65.872 um, so no port wire crosses a bank. On M4 alone they would take one
+track in 2.8. The pins stage therefore takes the free tracks of M4 and M6 in
+that strip, clear of the supply straps, in order of position, and spreads
+the ports evenly over them. That gives 93 ports on M4 and 69 on M6. On the
+east and south edges the ports are spread evenly over about the regions that
+they hold in ``cpr_top``, from 30% to 50% of the height on the east edge and
+east of the reverse bank row on the south edge.
+
+Each edge keeps ``cpr_top``'s order. The pins stage reads the order from
+``cpr_top``'s pin placement, and the level's floorplan check compares the
+order on every edge with it. The check's bad case swaps two west ports
+(``make small-pin-order-check-bad``). The coordinates of each port group are
+given in Llanrwst-CPR integration notes, section Cost-down derivative.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Global placement spreads the cells to a target density in every bin, and
+the target is a level setting. It counts density over the sites that it may
+fill: the rows after keep-outs, with the lane array's part held to the
+block's density in the rows by its partial blockage. A target under the
+density that those sites must hold is raised to it.
+
+- In ``cpr_top`` the cells fill 44.6% of the rows and 63% of the sites that
+  placement may use, so its setting of 0.60 was raised to 0.63.
+- In the derivative they fill 55% of the rows and 71% of those sites. The
+  level sets 0.73, two points over that, and placement takes it as given
+  (run small-2). A first setting of 0.66, derived from the rows alone, was
+  raised to 0.71 (run small-1).
+
+No keep-out was added for congestion or for repair buffers, so the rows
+after keep-outs are those of the floorplan report above.
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The bumps keep the grid of ``cpr_top``. VDD and VSS alternate at 50 um in
+both directions on a grid centred on the die, each a 16 um pad fed onto the
+M9 straps of its net under it. The grid now takes every position whose
+centre lies on the die. The earlier rule took only pads that lie wholly on
+the die, which gives ``cpr_top`` the same 4 x 3 positions but the derivative
+only 3 x 2.
+
+The derivative's 4 x 3 bumps stand at x 7.431, 57.431, 107.431 and
+157.431 um and y 4.945, 54.945 and 104.945 um, with the nets in
+``cpr_top``'s pattern. The outer pads overhang the die by 0.57 um on the
+west and east and by 3.06 um on the north and south. Only feed points on
+straps inside the die count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - M9 feed points (sign-off power sources)
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - a bump
+     - 3 at every bump
+     - 3 at ten bumps, 2 at two
+   * - a rail
+     - 18
+     - 17
+
+The two bumps with 2 feeds are VSS at x 7.431, y 54.945 um and VDD at
+x 157.431, y 54.945 um. For each, the third strap of its net under the pad
+would cross the die edge.
+
+The derivative draws about the same power as ``cpr_top`` on 89.6% of the
+area. With the grid's resistance per area unchanged, the plan scales the
+1.59% of ``cpr_top`` (VSS, run signoff-5) by the area, 1.59 / 0.896 =
+1.77%. The early estimate on the placed layout, with the same flat activity
+for both levels, rises by 5% on VDD and by 9% on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - early drop estimate on the placed layout
+     - ``cpr_top``
+     - ``cpr_top_small``
+   * - VDD
+     - 1.52%
+     - 1.60%
+   * - VSS
+     - 1.81%
+     - 1.98%
+
+The sign-off drop map after the tree (run small-2) reads 1.53% on VDD,
+beside phase table 0, and 1.78% on VSS, in the pin channels of pair 0 at
+the south and north edges, as in ``cpr_top``. The lane array stays under
+8 mV. With 0.62 points left on the worse rail the map calls for neither the
+IR-drop ECO's straps nor its clock spreading, so the level's flow has
+neither.
+
+The derivative signed off in run small-2 with +23.6 ps of setup at SS in
+``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, 32.4 ps of
+``clk`` skew over all sinks, 11.0% SLVT, 70.0 mW on the virus window and
+64.63% utilisation routed. The README's table sets every target of the
+derivative beside ``cpr_top``'s.
 
 Timing budgets
 --------------

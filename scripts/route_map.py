@@ -1,9 +1,6 @@
 import re
 import sys
 
-# Share of each tile's tracks that the routed wires of one layer fill, from a
-# routed DEF: wire length over tracks times tile length. Supply wires are
-# special nets and not counted.
 usage = "usage: route_map.py ROUTED.def LAYER TILE_UM [BOX_UM x0 y0 x1 y1]"
 if len(sys.argv) not in (4, 8):
     sys.exit(usage)
@@ -14,6 +11,7 @@ with open(path) as handle:
     text = handle.read()
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
 die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+# Supply wires are special nets, so only signal and clock wires count.
 nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
 if not units or not die or not nets:
     sys.exit("FAIL route map: no units, die area or nets in %s" % path)

@@ -1,10 +1,5 @@
 # SPEED GRADE 1.25 GHZ
 
-# The level cpr_top_fast is revision B's function at an 800 ps core clock, in
-# the outline, pins and grid of cpr_top. It reuses every rule of the base
-# level with its own grade constraints, defines, flow settings and folders:
-# make fast-TARGET runs TARGET of the base level so (fast-synth, fast-place,
-# fast-route, fast-gds and the rest).
 FAST_TOP := $(TOP)_fast
 FAST_DIR := build/fast
 FAST_DEFINES := CPR_REV_B CPR_FAST
@@ -14,6 +9,8 @@ FAST_VARS = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/fast_flow.sdc SYNT
     LEVEL_SETTINGS=flow/fast/settings.tcl NUM_THREADS=$(FAST_THREADS)
 FAST_PNR_DIR := $(FAST_DIR)/pnr
 
+# make fast-TARGET runs TARGET of the base level with the grade's
+# constraints, defines, settings and folders.
 fast-%:
 	@$(MAKE) --no-print-directory $* $(FAST_VARS)
 

@@ -4,37 +4,46 @@ Llanrwst-CPR (`cpr_top`) is the sidelink carrier-phase ranging engine of a
 V2X modem. It stores the forward and reverse channel estimates of up to 16
 peers, multiplies them tone by tone, turns 32 carrier-group averages into
 phases with a CORDIC, and searches 1,024 integer-cycle range hypotheses with
-20 parallel lanes. It is one flat block in ASAP7 with ten SRAM macros and 41
-clusters of spare cells, signed off at four levels: `cpr_top` at 1.125 GHz,
+20 parallel lanes. It is one flat block in ASAP7 with ten SRAM macros and
+clusters of spare cells, signed off at five levels: `cpr_top` at 1.125 GHz,
 its IR-drop ECO `cpr_top_eco` (revision A, the function of release 1.0),
 `cpr_top_rev_b`, a metal-only revision B made on the ECO's layout from spare
-cells, and `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of
-its own in the same outline, pins and bumps.
+cells, `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of its
+own in the same outline, and `cpr_top_small`, revision B at 1.125 GHz in a
+cost-down outline of 89.6% of the area, with masks of its own.
 
-This is release 1.2.
+This is release 1.3.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
 The picture is the final routed layout of `cpr_top_eco` from run
 record-1.1 (commit 889988f), drawn by `make eco-image`
-(`scripts/layout_image.py`); release 1.2 rebuilt it unchanged. Data flows
-from west to east: estimates enter at the west edge into the eight banks
-(forward row north, reverse row south), the combiner and CORDIC sit between
-the rows, the two phase tables feed the lane array, and results leave at the
-east edge. The 1.25 GHz grade has the same floorplan; its layout is
-[doc/images/layout_fast.png](doc/images/layout_fast.png), drawn by `make
-fast-final-image` in run release-1.2.
+(`scripts/layout_image.py`); releases 1.2 and 1.3 rebuilt it unchanged.
+Data flows from west to east: estimates enter at the west edge into the
+eight banks (forward row north, reverse row south), the combiner and CORDIC
+sit between the rows, the two phase tables feed the lane array, and results
+leave at the east edge. The 1.25 GHz grade has the same floorplan, and the
+derivative the same floorplan in its smaller outline. Their layouts are
+[doc/images/layout_fast.png](doc/images/layout_fast.png) (run release-1.2,
+redrawn in release 1.3 with its labels apart) and
+[doc/images/layout_small.png](doc/images/layout_small.png) (run small-2),
+drawn by `make fast-final-image` and `make small-final-image`.
+
+The two products have their own outlines. `cpr_top`, its ECO, revision B
+and the 1.25 GHz grade are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
+the floorplan, fixed at RTL freeze). The cost-down derivative is 164.862 x
+109.890 um (18,116.7 um2, 3:2, 89.6% of that area, 62.47% at the
+floorplan).
 
 ## Targets and results
 
-All four levels give **SIGNOFF PASS** in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit ff150f8
-with an empty build folder (release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)):
-`cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30 and
-`cpr_top_fast` 29, lock and record included. The project's own checks pass
+All five levels give **SIGNOFF PASS**. The figures below come from the
+runs that decided each level, named in each part; the release run of
+release 1.3 from a clean checkout is recorded in
+[runs/release-1.3.rst](runs/release-1.3.rst). The project's own checks pass
 on the final layout of every level, and the released levels' netlists, DEFs
-and GDS files are the files of release 1.1 (released-file check, 8 of 8).
-Every figure below was repeated to the last digit by that run.
+and GDS files are the files of their releases (released-file check, 11 of
+11).
 
 ### The released levels
 
@@ -87,7 +96,7 @@ specification, section Speed grade 1.25 GHz, derives each of them.
 | result stream budget | 445 ps | 400 ps | met |
 | AHB-Lite budget | 1.1 ns | 1.1 ns | met |
 | crossing and `rst_n` bounds | 889 ps | 800 ps | met; worst crossing +86.6 ps (own report) |
-| outline, pins, bumps | 174.150 x 116.100 um, 3:2 | the same | the same; 58.94% routed |
+| outline, pin edges, bumps | 174.150 x 116.100 um, 3:2 | the same | the same; 58.94% routed; pin places its own (see Status) |
 | layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
 | SLVT share | at most 32% | at most 32% | 12.3% (own check) |
 | static IR drop, 1.25 x virus power at TT | 2.4% at the virus power | 2.4% at the virus power | VDD 1.79%, VSS 1.93% |
@@ -114,11 +123,67 @@ What the grade changed:
 - Constraints: the grade file `constraints/fast_grade.sdc` (800 ps, 320 and
   400 ps); the crossing and `rst_n` bounds follow the period in every mode,
   in both grades.
-- Layout: the floorplan, pins, spares, grid and tree of `cpr_top`. The level
-  holds back 15% of each routing layer from global routing in place of 20%,
-  after one M4 track was short in the combiner (fast-1). The drop map after
-  the tree left 0.47 points under the limit, so the grade has neither the
-  ECO's straps nor its clock spreading.
+- Layout: the floorplan, pin regions, spares, grid and tree of `cpr_top`.
+  The level holds back 15% of each routing layer from global routing in
+  place of 20%, after one M4 track was short below the gap between north
+  banks 1 and 2, where the combiner takes a row's read data (fast-1). The
+  drop map after the tree left 0.47 points under the limit, so the grade has
+  neither the ECO's straps nor its clock spreading.
+
+### The cost-down derivative
+
+Figures of run small-2 ([runs/small-2.rst](runs/small-2.rst), commit
+38830e5), with `cpr_top`'s targets beside the derivative's. Every target but
+the outline is `cpr_top`'s; the Llanrwst-CPR specification, section
+Cost-down derivative, derives each of them.
+
+| target | `cpr_top` | derivative | `cpr_top_small` |
+| --- | --- | --- | --- |
+| outline | 3:2 at 56%, 174.150 x 116.100 um (20,218.8 um2) | 3:2 on the site and row grid, at most 90% of 20,218.8 um2 | 164.862 x 109.890 um, 18,116.7 um2 (89.6%), aspect 1.5002 |
+| utilisation | 56% at the floorplan | about 62.5% at the floorplan, window 61.0 to 68.5% | 62.47% at the floorplan, 64.63% routed |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | 889 ps | setup +23.6 ps (func), +109.5 ps (shift) |
+| hold at SS, TT and FF | >= 0 | >= 0 | +10.2 ps worst (FF) |
+| clock uncertainty, skew | 27 ps setup, 8 ps hold, skew within 80 ps | the same | 32.4 ps over all clk sinks with the macro pins (own check), 30.7 ps (sign-off) |
+| fabric clock, shift | 2.0 ns, 10 ns | the same | met in the same run |
+| port budgets | 356, 445 and 1,100 ps | the same | met; port-register skew 9.1 ps against 44.5 ps |
+| pins | 162 west, 66 east, 18 south | the same ports in `cpr_top`'s order on every edge | order kept (own floorplan check); west ports 93 on M4 and 69 on M6 |
+| bumps | VDD and VSS at 50 um, alternating, centred | the same | 4 x 3, outer pads over the edge; 17 feed points a rail |
+| layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
+| SLVT share | at most 32% | at most 32% | 11.0% (own check) |
+| static IR drop, 1.25 x virus power at TT | 2.4% at the virus power | the same | VDD 1.53%, VSS 1.78% |
+| macro power in the analysis | 6 and 3.5 mW a macro | the same | 55.07 mW |
+| power at the virus workload | | | 70.0 mW |
+| power-virus run | at most 20,000 cycles | the same | 19,700 cycles |
+| lanes, search overhead | 12 to 20, under 100 cycles a peer | the same | 20, 25.6 |
+| latency, running best | 10 cycles, one cycle | the same | the same RTL and assertions |
+| spare cells | a cluster within about 20 um of every register | the same | 37 clusters, 530 cells, farthest register 18.1 um (own check) |
+| size | about 50,000 cells (estimate) | at most 100,000 | 30,982 logic cells (revision B's netlist) |
+| DRC, LVS, router violations | clean | clean | pass, pass, 0 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | the same | 28 of 30, 18 of 20; 99.76% lines, 99.47% branches |
+
+What the derivative changed:
+- RTL and netlist: nothing. It is revision B's synthesised netlist of
+  release 1.1; no area recovery was needed, so no new netlist exists.
+- Floorplan: the outline. The macros keep their x places; the north bank
+  row stands against the north edge, 6.19 um lower, and the tables 3.12 um
+  lower, so all the height comes out of the strip between the bank rows
+  (21.85 um between keep-outs, 455 M4 tracks) and all the width out of the
+  lane array. The first global route put its tightest area in that strip,
+  below the gap between north banks 1 and 2, at 102% of what detailed
+  routing fills with ease and without overflow, so the read select, halos
+  and pin channels stay as in `cpr_top` (small-1, small-2).
+- Pins: each edge keeps `cpr_top`'s order, read from its pin placement; the
+  west ports share M4 and M6 in the strip, spread evenly over the free
+  tracks. The floorplan check compares the order and fails on a swapped
+  pair (`make small-pin-order-check-bad`).
+- Flow: the level's settings file `flow/small/settings.tcl` (outline, pin
+  layers, a placement density of 0.73 derived from the sites that placement
+  may fill, the floorplan check's outline and window). The shared stages
+  gained the settings with defaults that build the released files, and the
+  bump grid takes every position whose centre lies on the die, which gives
+  `cpr_top` the same 12 bumps. The drop map after the tree left 0.62 points
+  on the worse rail, so the derivative has neither the ECO's straps nor its
+  clock spreading. The global-route adjustment stays `cpr_top`'s 20%.
 
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
@@ -157,8 +222,9 @@ under `CPR_FAST`; neither define changes revision A's netlist.
 
 Closed:
 - specification, interface (both revisions, both grades), design review
-  table with the release 1.2 plan's findings and the release 1.1 findings,
-  and integration notes (`doc/`);
+  table with the release 1.3 and 1.2 plans' findings and the findings of
+  the release 1.1 and 1.2 layouts, and integration notes with the
+  derivative's pins and bumps (`doc/`);
 - RTL, reference model and testbench: all runs pass in Verilator and in the
   four-state simulator for both revisions and both grades, and the reset
   runs also from random, all-ones and X start states (own check
@@ -169,13 +235,17 @@ Closed:
 - the IR-drop ECO `cpr_top_eco` (`eco/`) and revision B as the metal-only
   level `cpr_top_rev_b` (`eco/rev_b/`), unchanged since release 1.1 and
   held to its files by the released-file check;
-- the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), signed off with the
-  project's seven layout and simulation checks on its final layout;
+- the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), unchanged since
+  release 1.2 and held to its files by the released-file check;
+- the cost-down derivative `cpr_top_small` (`flow/small/`), signed off with
+  the project's eight layout and simulation checks on its final layout,
+  the pin order among them;
 - proofs for the three surviving mutants' invariants (`formal/`,
   `make proofs`), each with its bad case (`make proofs-bad`);
-- hand-off views of both revisions and the grade (`make handoff`,
-  `build/handoff/rev_a`, `rev_b` and `fast`), with each mode's SDC written
-  as the timer read it and read back on the hand-off netlist.
+- hand-off views of both revisions, the grade and the derivative (`make
+  handoff`, `build/handoff/rev_a`, `rev_b`, `fast` and `small`), with each
+  mode's SDC written as the timer read it and read back on the hand-off
+  netlist.
 
 Open: nothing. Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
@@ -227,10 +297,29 @@ Open: nothing. Misses and weaknesses, each with its figure:
 - the hand-off SDC files of the released levels changed in release 1.2
   (written by the timer, so that they read back alone); their Liberty,
   LEF, netlist, SPEF and GDS are not part of the released-file check;
+- the 1.25 GHz grade's pins do not stand where `cpr_top`'s do: its pins
+  stage placed each edge's ports by wire length within the same regions, so
+  240 of its 246 pins lie elsewhere and the order along every edge differs
+  (the result stream at y 67.0 to 85.5 um against 34.1 to 58.9 um). Release
+  1.2's documents said the pins were the same; they now say that the edges
+  are. The grade's layout is released and stays; the derivative keeps
+  `cpr_top`'s order and checks it;
+- the placement density of 0.60 in `cpr_top` and the grade lay under the
+  density that their free sites must hold, so global placement raised it
+  to 0.63. The released levels keep the setting, since their files may not
+  change; the derivative's 0.73 is derived from those sites;
+- the grade holds back 15% of every layer in global routing, a global cure
+  for one short M4 edge in the combiner; the derivative plans that strip
+  and keeps 20%;
+- the derivative's strip below the gap between north banks 1 and 2 is its
+  tightest routing area (102% at the first global route, 65% of M4 tracks
+  filled after routing) with no part of the die over 100%. The read
+  select's first 2:1 level in the pin channels stays unused in reserve;
 - margins are thin: +14.5 ps setup at SS and +5.5 ps hold at FF in
-  revision B, +22.2 ps and +10.8 ps in the 1.25 GHz grade.
+  revision B, +22.2 ps and +10.8 ps in the 1.25 GHz grade, +23.6 ps and
+  +10.2 ps in the derivative, whose worse rail drops 1.78% against 2.4%.
 
-The locked limits files of all four levels were read against the statement
+The locked limits files of all five levels were read against the statement
 of work and do not misstate it.
 
 ## Use
@@ -243,31 +332,37 @@ OpenROAD and KLayout.
 - `.ci/run` (or `make ci`) is the test command: the function checks of the
   sign-off command on revision A (lock, design, bench, mutants, coverage)
   and the bench of revision B and of the 1.25 GHz grade, the revision
-  equivalence proof and its bad case, the layout through placement with the
-  floorplan check and its bad case, equivalence of the placed netlist with
-  the RTL, and the early sign-off of all four levels. It prints
-  `N passed, N failed` (12 steps in about 9 minutes on this machine).
-- `make signoff` rebuilds everything to GDS and signs off the four levels
+  equivalence proof and its bad case, the layout through placement of
+  `cpr_top` and of the derivative with the floorplan check and its bad
+  cases (the derivative's a swapped pin pair), equivalence of the placed
+  netlist with the RTL, and the early sign-off of all five levels. It
+  prints `N passed, N failed` (15 steps).
+- `make signoff` rebuilds everything to GDS and signs off the five levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
-  revision B stage and `cpr_top_rev_b`, the released-file check, and the
-  grade `cpr_top_fast`. It runs the project's checks on the final layout of
-  every level (scan shift through every chain, four-state reset, resets
-  from any start state, clock gates while idle, SLVT share, clock skew and
-  insertion at three corners, floorplan and layers, and on the ECO and
-  revision B clock buffers in the lane array) and `make proofs`. It took 49
-  minutes in the release run (release-1.2).
-  `make checks-bad`, `make released-files-bad` and `make proofs-bad` show
-  each own check and proof failing on its bad input.
+  revision B stage and `cpr_top_rev_b`, the grade `cpr_top_fast`, the
+  released-file check and the derivative `cpr_top_small`. It runs the
+  project's checks on the final layout of every level (scan shift through
+  every chain, four-state reset, resets from any start state, clock gates
+  while idle, SLVT share, clock skew and insertion at three corners,
+  floorplan and layers with the derivative's pin order, spare cells within
+  reach, and on the ECO and revision B clock buffers in the lane array) and
+  `make proofs`.
+  `make checks-bad`, `make released-files-bad`,
+  `make small-pin-order-check-bad` and `make proofs-bad` show each own
+  check and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
   `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
   `make rev-b`, `make handoff`, `make image`, `make eco-image` and
-  `make rev-b-image` run single steps. `make fast-TARGET` runs a base
-  target for the 1.25 GHz grade (`make fast-synth`, `make fast-place`,
-  `make fast-gds`), and `make signoff-fast`, `make checks-fast`,
-  `make handoff-fast` and `make path-classes-fast` sign off, check, hand off
-  and report it. Each stage is redone when its inputs' content changes.
-  `build/` is best a link to a folder outside the checkout.
+  `make rev-b-image` run single steps. `make fast-TARGET` and
+  `make small-TARGET` run a base target for the 1.25 GHz grade or the
+  derivative (`make small-place`, `make small-gds`), and `make
+  signoff-fast`, `checks-fast`, `handoff-fast`, `path-classes-fast` and
+  their `-small` twins sign off, check, hand off and report them.
+  `make routability` and `make route-map` report a placed layout's global
+  route and a routed layout's track use tile by tile. Each stage is redone
+  when its inputs' content changes. `build/` is best a link to a folder
+  outside the checkout.
 
 ## Layout
 
@@ -276,13 +371,13 @@ OpenROAD and KLayout.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
-| `designs/` | the design files of revision B and the 1.25 GHz grade |
+| `designs/` | the design files of revision B, the 1.25 GHz grade and the derivative |
 | `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views of each grade; the mode files in `constraints/modes/` take the period and budgets from the grade files |
-| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/` the grade's make rules and settings |
+| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/` and `flow/small/` the grade's and the derivative's make rules and settings |
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
 | `formal/` | proofs of the surviving mutants' invariants |
-| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class |
-| `signoff/` | sign-off configurations of the four levels, the specification's limits, generated power sources and frozen tables |
+| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routability and track maps |
+| `signoff/` | sign-off configurations of the five levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
