@@ -1339,7 +1339,9 @@ All 162 west ports enter in the strip between the keep-outs, y 44.024 to
 65.872 um, so no port wire crosses a bank. On M4 alone they would take one
 track in 2.8. The pins stage therefore takes the free tracks of M4 and M6 in
 that strip, clear of the supply straps, in order of position, and spreads
-the ports evenly over them. That gives 93 ports on M4 and 69 on M6. On the
+the ports evenly over them. The strip offers 456 M4 tracks and 285 M6
+tracks clear of the M6 straps, 741 slots for 162 ports, and the ports take
+93 slots on M4 and 69 on M6. On the
 east and south edges the ports are spread evenly over about the regions that
 they hold in ``cpr_top``, from 30% to 50% of the height on the east edge and
 east of the reverse bank row on the south edge.

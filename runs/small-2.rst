@@ -55,6 +55,41 @@ combiner into the strip than in run small-1 (53% and 61%), and the router
 still had room. The read select's first 2:1 level was not moved into the
 pin channels, and no pin channel or halo was widened.
 
+The final global route, per layer (``cpr_top``'s M4 demand was 104,138 of
+363,372 tracks)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              289467         52665           18.19%             0 /  0 /  0
+   M3              415396        109480           26.36%             0 /  0 /  0
+   M4              308104         97822           31.75%             0 /  0 /  0
+   M5              421385         68599           16.28%             0 /  0 /  0
+   M6              319104         78535           24.61%             0 /  0 /  0
+   M7              168462         17827           10.58%             0 /  0 /  0
+   Total          1921918        424928           22.11%             0 /  0 /  0
+
+The routed M4 map in 10 um tiles (``make small-route-map``, share of the
+tracks filled, north up). The strip between the bank rows is the band of
+three rows in the middle of the west part, and its middle row, the band
+the combiner's registers occupy, holds the fullest tiles::
+
+     0   3  11   1   2   1   2  11   1   0  11  16  13  13  14  10   9
+     0   4  12   1   1   1   2  12   1   0  13  17  16  20  17  10   4
+     0   4  15   1   0   0   1  11   3   0  17  26  22  14  13  10   6
+     0   6  25   2   0   0   2  16   4   0   1   3  13  11  17  13   6
+    25  32  26  31  36  47  38  33  18  22   1   1  19  11  17  14   7
+    47  57  41  54  60  57  47  45  45  55  19  16  40  25  15  14  10
+    25  38  35  36  47  49  41  41  31  31   4   1  18  16  18  17  23
+     0   6  23   1   0   0   2  21   3   0   1   1  13  19  13  13  18
+     0   4  20   1   0   0   2  17   3   0  24  22  21  13  12  10   7
+     0   3  11   1   1   1   1  15   3   0  22  18  16  21  10  11   8
+     0   3  10   1   1   1   1  15   3   0  26  18  15  15  15   9   7
+
+``cpr_top``'s strip spreads the same wiring over four rows of tiles, with
+its fullest tile at 51%. The placement picture (``make small-image``) shows
+the strip, the pair channels and the rows beside the tables filled evenly,
+with no cell in a keep-out; it is not committed, and the routed picture is
+``doc/images/layout_small.png``.
+
 Repair and hold buffers stand in front of the tables' pin faces as in
 ``cpr_top``: within 9 um east of the pin faces of tables 0 and 1 there are
 89 and 26 ``rebuffer`` and ``hold`` cells, against 96 and 63 in
