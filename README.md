@@ -336,7 +336,8 @@ OpenROAD and KLayout.
   `cpr_top` and of the derivative with the floorplan check and its bad
   cases (the derivative's a swapped pin pair), equivalence of the placed
   netlist with the RTL, and the early sign-off of all five levels. It
-  prints `N passed, N failed` (15 steps).
+  prints `N passed, N failed` (15 steps in about 10 minutes on this
+  machine).
 - `make signoff` rebuilds everything to GDS and signs off the five levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
