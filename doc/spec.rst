@@ -1543,11 +1543,12 @@ Sign-off
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command and the project's checks on ``cpr_top``, builds the ECO
 from that run's drop map, and runs the command and the checks again on
-``cpr_top_eco``. Revision B follows from the ECO's layout and the 1.25 GHz
-grade from its own synthesis, each signed off and checked the same way.
-Between them the released levels' netlists, DEFs and GDS files are compared
-with the sums recorded from release 1.1, so that a change made for the grade
-cannot move a released file unseen. The sign-off
+``cpr_top_eco``. Revision B follows from the ECO's layout, the 1.25 GHz
+grade from its own synthesis and the cost-down derivative from revision B's
+netlist, each signed off and checked the same way. Before the derivative the
+released levels' netlists, DEFs and GDS files are compared with the sums
+recorded from release 1.2, so that a change made for a new level cannot move
+a released file unseen. The sign-off
 command covers the testbench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing at SS and FF in both modes with extracted
 parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
@@ -1591,10 +1592,17 @@ Short project scripts cover the rest.
      - the power report's macro power
    * - released levels unchanged by later work
      - sums of the released netlists, DEFs and GDS files
+   * - a spare cluster within about 20 um of every register
+     - distance from each register to the nearest spare cell on the final
+       layout
+   * - the derivative's pins in ``cpr_top``'s order on every edge
+     - order comparison in the floorplan check, on the placed and final
+       layouts
 
-``cpr_top`` and the 1.25 GHz grade run every check of the table but the
-lane-array count on their final layouts, since that count is the ECO's
-target and the grade's flow moves no clock buffer. The block is one
+``cpr_top``, the 1.25 GHz grade and the derivative run every check of the
+table but the lane-array count on their final layouts, since that count is
+the ECO's target and their flows move no clock buffer. The ECO and revision
+B count their spare cells against ``cpr_top``'s, whose clusters they keep. The block is one
 flat level, so no flat timing across a hierarchy is needed. CI runs the
 sign-off command's early checks on the placed layout and proves the last
 netlist of the flow equal to the RTL.
