@@ -23,3 +23,4 @@ release-1.2,ff150f8,release signoff PASS at four levels (worst of them),20,32186
 released-2,84a44e3,released-file check of release 1.2: 11 of 11 files,,,,,,,,,,released-2.rst
 small-1,pre-38830e5,signoff: all passed but record,20,30982,19.4,0.0,8.0,0,0,18117,2.02,small-1.rst
 small-2,38830e5,signoff PASS,20,30982,23.6,0.0,10.2,0,0,18117,1.78,small-2.rst
+release-1.3,0c1c485,release signoff PASS at five levels (worst of them),20,30982,14.5,0.0,5.5,0,0,,1.93,release-1.3.rst

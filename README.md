@@ -37,13 +37,15 @@ floorplan).
 
 ## Targets and results
 
-All five levels give **SIGNOFF PASS**. The figures below come from the
-runs that decided each level, named in each part; the release run of
-release 1.3 from a clean checkout is recorded in
-[runs/release-1.3.rst](runs/release-1.3.rst). The project's own checks pass
-on the final layout of every level, and the released levels' netlists, DEFs
-and GDS files are the files of their releases (released-file check, 11 of
-11).
+All five levels give **SIGNOFF PASS** in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 0c1c485
+with an empty build folder (release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst)):
+`cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30,
+`cpr_top_fast` 29 and `cpr_top_small` 29, lock and record included. The
+project's own checks pass on the final layout of every level, and the
+released levels' netlists, DEFs and GDS files are the files of their
+releases (released-file check, 11 of 11). Every figure below was repeated
+to the last digit by that run.
 
 ### The released levels
 
@@ -348,7 +350,7 @@ OpenROAD and KLayout.
   while idle, SLVT share, clock skew and insertion at three corners,
   floorplan and layers with the derivative's pin order, spare cells within
   reach, and on the ECO and revision B clock buffers in the lane array) and
-  `make proofs`.
+  `make proofs`. It took 57 minutes in the release run (release-1.3).
   `make checks-bad`, `make released-files-bad`,
   `make small-pin-order-check-bad` and `make proofs-bad` show each own
   check and proof failing on its bad input.
