@@ -174,7 +174,7 @@ ROUTE_CHECK_DB ?= $(PNR_DIR)/5_place.odb
 .PHONY: routability
 routability: $(ROUTE_CHECK_DB)
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
-	$(PNR_ENV) ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(PNR) scripts/routability.tcl > $(PNR_DIR)/logs/routability.log 2>&1 \
+	$(PNR_ENV) ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(PNR) tools/routability.tcl > $(PNR_DIR)/logs/routability.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/routability.log; exit 1; }
 	@cat $(PNR_DIR)/reports/routability.txt
 
