@@ -95,7 +95,10 @@ route stage stopped after repair:
    Error: route.tcl, 64 global route ends with an overflow of 1, see build/fast/pnr/reports/congestion.rpt
    violation type: Horizontal congestion ... bbox = (48.4500, 66.1200) - (49.0200, 66.69) on Layer -
    M4  363372  108182  29.77%  1 / 0 / 1
-   Tightest area (102.6, 61.6) (104.9, 63.8) um: 105% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+The layout tool put the tightest area at x 102.6 to 104.9 and y 61.6 to
+63.8 um, 105% of what detailed routing can fill, with 0.2% of the die above
+100% (its line in ``tools/log_excerpts.rst``).
 
 The one short edge is on M4 below the 4 um gap between banks 1 and 2, where
 the combiner's registers take the read data of all four north banks. The

@@ -56,11 +56,12 @@ The early drop estimate read 1.64% on ``VDD`` and 2.09% on ``VSS`` against
 1.52% and 1.81% in ``cpr_top`` on the same flat activity.
 
 ``make small-routability`` routed the placed layout globally with
-``cpr_top``'s 20% held back from every layer, before any repair::
-
-   The design will route. The tightest area, (102.6, 50.2) (104.9, 52.4) um, asks for 106% of what detailed routing fills with ease; 0% of the die asks for over 100%
-
-``cpr_top``'s placed layout read 106% at (38.8, 74.1) um in the same way.
+``cpr_top``'s 20% held back from every layer, before any repair. It found
+the layout routable, with the tightest area at x 102.6 to 104.9 and y 50.2
+to 52.4 um asking for 106% of what detailed routing fills with ease and no
+part of the die over 100%. ``cpr_top``'s placed layout read 106% at
+(38.8, 74.1) um in the same way. The layout tool's own lines of these
+reports stand in ``tools/log_excerpts.rst``.
 The route stage's two global routes ended without overflow, the tightest
 areas at 103% (before repair, on the west edge of phase table 1) and
 99% (after repair, at the south edge over bank 6), and

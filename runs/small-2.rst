@@ -39,10 +39,13 @@ the tree and its repair on placement wires (``cpr_top``: +22.7 ps) and
 +16.5 ps on the routed and extracted layout (``cpr_top``: +12.6 ps). The
 route stage's first global route put its tightest area in
 the strip below the gap between north banks 1 and 2, the place that the
-plan named, and after repair in front of phase table 0's west edge::
+plan named (x 46.7 to 49.0, y 58.1 to 60.4 um), and after repair at phase
+table 0's west edge (x 102.6 to 104.9, y 58.1 to 60.4 um). Both asked for
+102% of what detailed routing can fill, no part of the die was over 100%
+(the layout tool's lines in ``tools/log_excerpts.rst``), and the stage
+printed::
 
-   [INFO GRT-9011] Tightest area (46.7, 58.1) (49.0, 60.4) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
-   [INFO GRT-9011] Tightest area (102.6, 58.1) (104.9, 60.4) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+   Global route overflow: 0
    Global route overflow: 0
 
 ``cpr_top``'s route stage read 97% at both routes. Detailed routing ended
