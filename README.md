@@ -379,7 +379,7 @@ OpenROAD and KLayout.
 | `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/` and `flow/small/` the grade's and the derivative's make rules and settings |
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
 | `formal/` | proofs of the surviving mutants' invariants |
-| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routability and track maps |
+| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps |
 | `signoff/` | sign-off configurations of the five levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
