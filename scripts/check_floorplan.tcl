@@ -242,6 +242,70 @@ if {[info exists ::env(PIN_ORDER_LAYOUT)] && $::env(PIN_ORDER_LAYOUT) ne ""} {
     }
 }
 
+# PIN PLACE
+
+# A level that copies the pins of another layout must have every signal pin
+# on the same layer and rectangle as that layout, and the same ports.
+if {[info exists ::env(PIN_PLACE_LAYOUT)] && $::env(PIN_PLACE_LAYOUT) ne ""} {
+    set path $::env(PIN_PLACE_LAYOUT)
+    set place_failures $failures
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set reference {}
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $micron} {
+        fail pin-place "$path is not in units of 1/$micron um"
+    } elseif {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+        fail pin-place "$path has no pins"
+    } else {
+        regsub -all {\n\s*- } $pin_text \x01 pin_text
+        foreach entry [lrange [split $pin_text \x01] 1 end] {
+            if {![regexp {^(\S+)} $entry -> name] || ![string match "*USE SIGNAL*" $entry]} continue
+            set name [string map {\\ {}} $name]
+            set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+            if {[llength $shapes] != 6 || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+                fail pin-place "$name in $path is not one shape placed north"
+                continue
+            }
+            lassign $shapes -> layer left bottom right top
+            dict set reference $name [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+        }
+    }
+
+    set layout {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] isSpecial]} continue
+        set name [$bterm getName]
+        set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+        if {[llength $boxes] != 1} {
+            fail pin-place "$name has [llength $boxes] shapes"
+            continue
+        }
+        set box [lindex $boxes 0]
+        dict set layout $name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    proc pin_text {pin} {
+        lassign $pin layer left bottom right top
+        format "%s (%.3f %.3f) (%.3f %.3f)" $layer [um $left] [um $bottom] [um $right] [um $top]
+    }
+    dict for {name pin} $reference {
+        if {![dict exists $layout $name]} {
+            fail pin-place "$name of $path is not a port of this layout"
+        } elseif {[dict get $layout $name] ne $pin} {
+            fail pin-place "$name is on [pin_text [dict get $layout $name]], not [pin_text $pin] as in $path"
+        }
+    }
+    foreach name [dict keys $layout] {
+        if {![dict exists $reference $name]} {
+            fail pin-place "$name has no pin in $path"
+        }
+    }
+    if {$failures == $place_failures} {
+        puts "pin place: [dict size $layout] ports as in $path"
+    }
+}
+
 # SUPPLY LAYERS
 
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]

@@ -11,6 +11,11 @@ set die_height 109.890
 # west ports share it between M4 and M6.
 set horizontal_pin_layers {M4 M6}
 
+# The result ports of cpr_top lie between 34.092 and 58.860 um of its 116.100
+# um height (pin centres), 29.4% to 50.7%. The derivative keeps that share
+# of its own height, taken to the nearest tenths.
+set east_pin_span {0.30 0.50}           ;# of the die height, the tracks open to east pins
+
 # PLACEMENT
 
 # The keep-outs leave 9,057 um2 of rows, 55% filled at the floorplan, and the
