@@ -5,3 +5,9 @@
 # makes no copies of the clock gates, so the scan and gate structure stays as
 # synthesis left it.
 set clock_tree_options [list -no_inverters -no_gate_clones -max_slew $clock_max_slew -max_skew $clock_max_skew]
+
+# HOLD REPAIR AFTER ROUTING
+
+# Only the ends under the margin are repaired. Without the option, ends that
+# meet it narrowly are padded too: 803 buffers where three ends missed.
+set hold_repair_options [list -hold_missed_only]
