@@ -3,12 +3,14 @@
 # Each proof is a k-induction run of SymbiYosys on one unit. The invariant
 # proofs check the unit's own assertions, and the mutant proofs compare the
 # unit with a copy that carries a surviving mutant, made here from its patch.
+# The power-recovery proofs compare a unit built with its define against the
+# same source built without it, as revision B has it.
 # Only a finished proof passes: a counterexample, an undecided induction or a
 # run that ends in an error fails the target.
 # Every proof runs on Z3, because the installed Yices can pass a false
 # property on wide sums such as the search's cost accumulators.
 FORMAL_DIR ?= build/formal
-PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93
+PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93 lp_reduce lp_bank
 
 UNIT_writer_flags := cpr_est_writer
 UNIT_mutant_26 := cpr_est_writer
@@ -16,6 +18,8 @@ UNIT_cordic_group := cpr_cordic
 UNIT_mutant_90 := cpr_cordic
 UNIT_search_tables := cpr_search
 UNIT_mutant_93 := cpr_search
+UNIT_lp_reduce := cpr_reduce
+UNIT_lp_bank := cpr_sram_256x64
 
 # Bad case of each proof, and the assertion that it must break
 CASE_writer_flags := writer_bad_end_keeps_f
@@ -24,12 +28,16 @@ CASE_cordic_group := cordic_loop_no_reset
 CASE_mutant_90 := cordic_loop_no_reset
 CASE_search_tables := search_other_table
 CASE_mutant_93 := search_other_table
+CASE_lp_reduce := lp_reduce_isolation
+CASE_lp_bank := lp_bank_gate
 BROKEN_writer_flags := cpr_est_writer.forward_flag_unmarked
 BROKEN_cordic_group := cpr_cordic.group_clear_at_start
 BROKEN_search_tables := cpr_search.phase_word_after_read
 BROKEN_mutant_26 := miter_check.copies_equal
 BROKEN_mutant_90 := miter_check.copies_equal
 BROKEN_mutant_93 := miter_check.copies_equal
+BROKEN_lp_reduce := reduce_check.builds_equal
+BROKEN_lp_bank := bank_check.same_write_data
 
 # $(call unit_copy,DIR,UNIT,SED,PATCH) writes the unit into DIR/rtl, changed by
 # the sed script and the patch where they are given, and fails when either

@@ -23,6 +23,25 @@ module cpr_reduce #(
 
     // LANES PAST THE WINDOW
     // A real cost is at most 32 * 2^22, so the all-ones cost never wins.
+`ifdef CPR_LP
+    (* keep *) logic [27:0] lane_cost [LANES];    // synthesis would drop the isolation, unread outside the valid cycle
+    logic [27:0] lane_sum [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        if (LAST_BASE + lane > 1023) begin : g_outside
+            assign lane_sum[lane] = last_batch ? '1 : costs[28*lane +: 28];
+        end else begin : g_inside
+            assign lane_sum[lane] = costs[28*lane +: 28];
+        end
+    end
+
+    // ISOLATION
+    // The lane sums change every cycle, but the tree takes them in one cycle of 32, so the
+    // comparators are held at zero in the others.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_isolate
+        assign lane_cost[lane] = costs_valid ? lane_sum[lane] : '0;
+    end
+`else
     logic [27:0] lane_cost [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -32,6 +51,7 @@ module cpr_reduce #(
             assign lane_cost[lane] = costs[28*lane +: 28];
         end
     end
+`endif
 
     // TREE, STAGE 1
     // Every pair in a group of four is compared at once, and the lower lane wins a tie.

@@ -20,8 +20,15 @@ module cpr_sram_256x64 (
 
     assign ram_ce = bist_mode ? bist_ce : ce;
     assign ram_we = bist_mode ? bist_we : we;
+`ifdef CPR_LP
+    // Every data and address pin of the macro loads its net with 5 fF, and the write data and
+    // address are shared by all eight banks, so a bank sees them only when it is enabled.
+    assign ram_addr = bist_mode ? bist_addr : (ce ? addr : '0);
+    assign ram_wdata = bist_mode ? bist_wdata : (we ? wdata : '0);
+`else
     assign ram_addr = bist_mode ? bist_addr : addr;
     assign ram_wdata = bist_mode ? bist_wdata : wdata;
+`endif
 
     fakeram_256x64 u_ram (
         .rd_out  (rdata),

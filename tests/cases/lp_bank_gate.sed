@@ -1,0 +1,1 @@
+s/(we ? wdata : '0)/(we ? '0 : wdata)/
