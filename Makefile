@@ -13,6 +13,10 @@ export LEVEL_SETTINGS
 PIN_ORDER_LAYOUT :=
 export PIN_ORDER_LAYOUT
 
+# A level may copy every pin of another layout, layer, place and size.
+PIN_PLACE_LAYOUT :=
+export PIN_PLACE_LAYOUT
+
 include tools/tools.mk
 -include scripts/checks.mk
 -include formal/formal.mk
@@ -59,7 +63,7 @@ $(PNR_DIR)/2_grid.odb: $(PNR_DIR)/grid.sha256 $(PNR_DIR)/1_floorplan.odb
 	$(call run_stage,flow/grid.tcl)
 
 $(PNR_DIR)/pins.sha256: always_check
-	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON) $(PIN_ORDER_LAYOUT),$(FLOW_TOOLS))
+	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON) $(PIN_ORDER_LAYOUT) $(PIN_PLACE_LAYOUT),$(FLOW_TOOLS))
 
 $(PNR_DIR)/3_pins.odb: $(PNR_DIR)/pins.sha256 $(PNR_DIR)/2_grid.odb
 	$(call run_stage,flow/pins.tcl)
@@ -95,10 +99,21 @@ $(PNR_DIR)/route.sha256: always_check
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/6_cts.odb
 	$(call run_stage,flow/route.tcl)
 
-$(PNR_DIR)/finish.sha256: always_check
-	$(call content_stamp,flow/finish.tcl $(FLOW_COMMON),$(FLOW_TOOLS))
+# A level may resize cells on the routed layout before the fill, in a stage
+# of its own that writes 8_recover.odb. The fill then starts from it.
+ROUTED_STAGE ?= 8_route
+export ROUTED_STAGE
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256 $(PNR_DIR)/8_route.odb
+$(PNR_DIR)/recover.sha256: always_check
+	$(call content_stamp,flow/lp/recover.tcl $(LAYOUT_OPTIONS) $(FLOW_COMMON),$(FLOW_TOOLS))
+
+$(PNR_DIR)/8_recover.odb: $(PNR_DIR)/recover.sha256 $(PNR_DIR)/8_route.odb
+	$(call run_stage,flow/lp/recover.tcl)
+
+$(PNR_DIR)/finish.sha256: always_check
+	$(call content_stamp,flow/finish.tcl $(FLOW_COMMON),$(FLOW_TOOLS) $(ROUTED_STAGE))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.sha256 $(PNR_DIR)/$(ROUTED_STAGE).odb
 	$(call run_stage,flow/finish.tcl)
 	@cat $(PNR_DIR)/reports/final.txt
 
@@ -148,6 +163,18 @@ pin-order-check-bad: $(PNR_DIR)/5_place.odb
 	@test "$$(grep -c '^FAIL' $(PNR_DIR)/logs/check_pin_order_bad.log)" = "$$(grep -c '^FAIL pin-order:' $(PNR_DIR)/logs/check_pin_order_bad.log)"
 	@grep -q '^FAIL pin-order:' $(PNR_DIR)/logs/check_pin_order_bad.log
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_pin_order_bad.log
+
+# A level that copies another layout's pins must see one pin moved by a track
+# as its one finding.
+.PHONY: pin-place-check-bad
+pin-place-check-bad: $(PNR_DIR)/5_place.odb
+	@test -n "$(PIN_PLACE_LAYOUT)" || { echo "no layout gives the pin places"; exit 1; }
+	! $(CHECK_ENV) LAYOUT_CASE=tests/cases/pin_place_bad.tcl $(PNR) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_pin_place_bad.log 2>&1
+	@grep -E '^FAIL' $(PNR_DIR)/logs/check_pin_place_bad.log
+	@test "$$(grep -c '^FAIL' $(PNR_DIR)/logs/check_pin_place_bad.log)" = 1
+	@grep -q '^FAIL pin-place:' $(PNR_DIR)/logs/check_pin_place_bad.log
+	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_pin_place_bad.log
 
 # PATHS BY CLASS
 
@@ -229,6 +256,7 @@ include eco/eco.mk
 include eco/rev_b/rev_b.mk
 include flow/fast/fast.mk
 include flow/small/small.mk
+include flow/lp/lp.mk
 
 # SIGN-OFF
 
@@ -247,11 +275,11 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # is the ECO's target. The IR-drop ECO then starts from that run's drop map,
 # and the command runs again on the ECO's layout, followed by the checks.
 # Revision B starts from the ECO's final layout and is signed off and checked
-# the same way. The 1.25 GHz grade is built, signed off and checked, the
-# released levels' files are compared with those of their releases, and the
-# cost-down derivative is built, signed off and checked. The
-# formal proofs behind three surviving mutants run last. Every step runs, and
-# any one failing fails the target.
+# the same way. The 1.25 GHz grade and the cost-down derivative are built,
+# signed off and checked, the released levels' files are compared with those
+# of their releases, and the power-recovery level is built, signed off and
+# checked. The formal proofs run last. Every step runs, and any one failing
+# fails the target.
 BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
     CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates spares'
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
@@ -275,9 +303,11 @@ signoff: gds final-image power-sources
 	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) checks-fast || status=1; \
-	$(MAKE) released-files || status=1; \
 	$(MAKE) signoff-small || status=1; \
 	$(MAKE) checks-small || status=1; \
+	$(MAKE) released-files || status=1; \
+	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) checks-lp || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 
@@ -317,3 +347,4 @@ ci-early-rev-b: $(REV_B_SYNTH_NETLIST)
 	signoff run $(REV_B_SIGNOFF_CONFIG) --early $(REV_B_SYNTH_NETLIST) --out build/signoff/ci_early_rev_b
 
 include flow/handoff.mk
+include scripts/lane_toggles.mk

@@ -1,7 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set corners {slow fast typical}
-set design $::env(RESULTS)/8_route.odb
+set design $::env(RESULTS)/$::env(ROUTED_STAGE).odb
 source $flow_dir/load.tcl
 set results $::env(RESULTS)
 set reports $results/reports

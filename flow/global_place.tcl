@@ -10,7 +10,8 @@ set micron [$block getDbUnitsPerMicron]
 
 # The lane array east of the tables toggles every cycle. A partial blockage
 # holds it to the block's average density, so that its current spreads over
-# as many straps as the rest of the block.
+# as many straps as the rest of the block, unless the level sets a density
+# of its own.
 set cell_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -24,6 +25,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set average [expr {int(ceil(100 * $cell_area / $row_area))}]
+set lane_density [expr {[info exists lane_array_density] ? $lane_array_density : $average}]
 
 set table_column_end 0
 foreach inst [$block getInsts] {
@@ -34,8 +36,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set lane_west [expr {double($table_column_end) / $micron + $pin_halo}]
 set lane_blockage [create_blockage -region [list $lane_west [expr {double([$core yMin]) / $micron}] \
-    [expr {double([$core xMax]) / $micron}] [expr {double([$core yMax]) / $micron}]] -max_density $average]
-puts "Lane array east of $lane_west um held to $average% density"
+    [expr {double([$core xMax]) / $micron}] [expr {double([$core yMax]) / $micron}]] -max_density $lane_density]
+puts "Lane array east of $lane_west um held to $lane_density% density"
 
 # GLOBAL PLACEMENT
 

@@ -3,8 +3,8 @@
 # GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of each
 # mode, for each tapeout from its final layout: revision A from the IR-drop
 # ECO into build/handoff/rev_a, revision B into build/handoff/rev_b, the
-# 1.25 GHz grade into build/handoff/fast and the cost-down derivative into
-# build/handoff/small.
+# 1.25 GHz grade into build/handoff/fast, the cost-down derivative into
+# build/handoff/small and the power-recovery level into build/handoff/lp.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
 
@@ -34,7 +34,7 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff-rev-a handoff-rev-b handoff-fast
-handoff: handoff-rev-a handoff-rev-b handoff-fast handoff-small
+handoff: handoff-rev-a handoff-rev-b handoff-fast handoff-small handoff-lp
 
 handoff-rev-a: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/scan_chains.tsv
 	$(call handoff_views,$(ECO_DIR),$(HANDOFF_DIR)/rev_a,)

@@ -1,0 +1,36 @@
+# PLACEMENT
+
+# The keep-outs leave cpr_top's 11,165 um2 of rows, 43.2% filled at the
+# floorplan. With the lane array's blockage at that average, the cells take
+# 60.6% of the sites that global placement may fill, and 62.6% after its
+# timing repair (+3.3% of area). The target leaves two points over that.
+set placement_density 0.65
+
+# The lane array draws 9.5 of the 15.1 mW of logic. Its blockage held it to
+# the block's average of 44% of the rows, so that its current spread over as
+# many straps as the rest. Held to 58%, under the 60.6% at which the cells
+# fill the other sites that placement may fill, its wires and the broadcast
+# into it are shorter (0.28 mW less in the first trial), while the worst
+# drop stays beside the banks.
+set lane_array_density 58               ;# percent
+
+# CLOCK TREE
+
+# The tree is built for power. The leaf buffers of cpr_top were 130 BUFx12f
+# at a 60 ps slew aim, which drew 2.0 of the 2.7 mW of revision B's clock
+# network. On revision B's netlist, a tree of BUFx4 to BUFx8 at 80 ps drew
+# 2.31 mW, and one of BUFx4 and BUFx6f at 110 ps 2.09 mW, while the
+# flip-flops drew 6.28 mW with either. The looser aim cost 8 ps of setup on
+# this level's netlist, which sizing after routing turns into power, so the
+# tree keeps the 80 ps aim.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_max_slew 80                   ;# ps at the slow corner
+
+# SIZING AFTER ROUTING
+
+# Cells are made smaller where setup keeps more than the margin, after hold
+# is repaired up to its own. The flow's setup reads about 6.6 ps under
+# sign-off's and its hold about 0.3 ps over (cpr_top, release 1.1), so the
+# sign-off floors of +19 ps setup and +10 ps hold keep about 3 and 2 ps.
+set recover_setup_margin 20             ;# ps at the slow corner
+set recover_hold_margin 14              ;# ps at the fast corner
