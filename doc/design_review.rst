@@ -8,8 +8,10 @@ the first plan, S1 to S5 from a second review of the revised plan, R15 to
 R19 from the review of the release 1.1 plan (spare cells and the metal-only
 revision B), and R20 to R23 from the review of the release 1.2 plan (the
 1.25 GHz grade). R24 to R27 come from the review of the release 1.3 plan
-(the cost-down derivative) and stand in their own part at the end, after
-L8 to L11 from the reading of release 1.2. The fixes
+(the cost-down derivative) and stand in their own part after L8 to L11
+from the reading of release 1.2. L12 comes from the reading of release 1.3,
+and R28 to R32 from the review of the release 1.4 plan (the power-recovery
+level), each in its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -463,3 +465,107 @@ Cost-down derivative, in the level's settings and in the floorplan check.
        of 0.66 from the rows alone was raised to 0.71 by the placer.
      - the floorplan report (rows after keep-outs) and the placement logs
        in runs small-1 and small-2
+
+Release 1.3 layout and release run
+----------------------------------
+
+The signed-off levels and the release run of release 1.3 were read in the
+same way. The derivative is released, so its files stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L12
+     - The ordered pin placement put the east pins between 30% and 50% of
+       the die height and made every pin 84 database units long, both in
+       code and without a reason.
+     - low
+     - The pins stage takes each layer's pin length from ``cpr_top``'s
+       pins, which are 84 nm long on every layer, the minimum area of M4
+       and M5 over their width. The east span is a setting of the
+       derivative, 30% to 50% of its height, from ``cpr_top``'s east pins
+       at 29.4% to 50.7% of its own. The derivative's pins come out the
+       same.
+     - the released-file check on the derivative's DEF and GDS
+
+Release 1.4 plan
+----------------
+
+The plan of the power-recovery level ``cpr_top_lp`` was reviewed in the
+same way, against the proposed limits, the lane, search and reduction RTL,
+the flow and sign-off files and the per-instance power report of
+``cpr_top``. Its five findings are fixed in the specification, section
+Power recovery, in the locked limits and in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - The power figure takes its activity from a simulation without
+       delays, so it counts no glitches. Dropping the lane's square partials
+       (700 flip-flops, 1.57 mW) and delaying the residual instead shows
+       about 0.9 mW less, while the 12 by 12 squarer then settles every
+       cycle on random residuals, uncounted.
+     - high
+     - The plan says that the figure counts no glitches, and glitch
+       balancing is no lever. A lever that removes a register ahead of
+       logic or deepens a cone stands only where a delay-annotated
+       simulation of one lane, with the routed layout's delays and the
+       virus window's lane inputs, shows fewer toggles with glitches
+       counted than revision B's lane (``make lane-toggles``). The same
+       count covers the reduction's isolated first stage and the gated
+       bank pins.
+     - the lane, tree and bank counts in runs lp-1 and lp-2 (the lane
+       pipeline refused at 451 against 390 toggles a cycle; the bank
+       gating kept on the count weighted by capacitance, listed in the
+       README)
+   * - R29
+     - The power mode, workload, window and corner stood in the project's
+       common sign-off file. At SS the unchanged revision B reads about
+       12.2 mW, and a window that ends where the virus starts catches the
+       lanes gated for half of it. Both pass 13.55 mW.
+     - high
+     - The locked limits of ``cpr_top_lp`` set ``func``, TT, the workload
+       test and the virus window. A project file that sets another value
+       is an error.
+     - the locked limits
+   * - R30
+     - Operand isolation of the lanes in a batch's last pass reaches 16 of
+       20 lanes for 32 of 1,664 cycles, at most about 0.11 mW, and an
+       isolated lane's cost differs from revision B's, so a miter at the
+       lane's outputs fails by design. Squaring the residual's magnitude
+       keeps 12 bits (r = -2048), and the ones' complement shortcut squares
+       -1 to 0.
+     - medium
+     - Both are dropped.
+     - the unit proofs of the changed lane and search unit
+   * - R31
+     - Floors of +15 and +5 ps sat at revision B's ECO figures, while every
+       fresh layout reached at least +19.2 ps setup and +10.2 ps hold.
+       Downsizing to them would pass every goal while giving up 4.2 and
+       5.3 ps.
+     - medium
+     - Setup at least +19 ps and hold at least +10 ps, as ``cpr_top``, the
+       power baseline.
+     - the goals in the locked limits
+   * - R32
+     - CI's function checks ran on ``cpr_top``, whose design JSON sets no
+       define, so every ``CPR_LP`` line was compiled out of its mutants and
+       coverage, and a survivor in the new lane would first show in ``make
+       signoff``.
+     - medium
+     - CI runs this level's lock, design, bench, mutants and coverage. Its
+       time is measured again against the 20-minute aim.
+     - ``.ci/run``

@@ -24,6 +24,11 @@ From release 1.3 revision B also comes as a cost-down derivative,
 ports, pin order, registers and budgets of revisions A and B, and differs in
 its outline and in its pin and bump coordinates (see Cost-down derivative).
 
+From release 1.4 revision B also comes as a power-recovery level,
+``cpr_top_lp``, with masks of its own. It has the outline, ports, pins,
+bumps, registers and budgets of revision B, and differs in its power at the
+virus workload (see Power-recovery level).
+
 Ports and budgets
 -----------------
 
@@ -546,6 +551,43 @@ In its sign-off run (small-2) the derivative has +23.6 ps of setup at SS in
 ``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, ``clk``
 insertion delay of 288 to 321 ps at SS, 70.0 mW on the virus workload and a
 worst static drop of 1.53% on VDD and 1.78% on VSS.
+
+Power-recovery level
+--------------------
+
+``cpr_top_lp`` is revision B at 1.125 GHz with less logic power at the
+virus workload, in ``cpr_top``'s outline. It has masks of its own and takes
+the place of ``cpr_top_rev_b`` in the chip without a change.
+
+A replacement of ``cpr_top_rev_b`` keeps:
+
+- the function and the registers of revision B, with ``ID`` version 2 and
+  ``RES_STALL``, cycle for cycle at every port
+- the outline, 174.150 x 116.100 um
+- every pin, with the layer, position and size that it has in
+  ``cpr_top``'s layout (and so in revision B's)
+- the 50 um bump grid with its ``VDD`` and ``VSS`` pattern, and M8 and M9
+  as power only
+- the clocks, their uncertainties and the budgets given under Ports and
+  budgets, with the same input driver and output load
+- the minimum reset lengths and the reset behaviour
+- the 8 scan chains on the same scan ports, one of them on ``hclk``
+
+What differs:
+
+- the masks: the level is placed and routed anew
+- the power: 13.38 mW of logic power at the virus workload against
+  revision B's 15.09 mW (run lp-2), with the macros' figures unchanged
+- the cells that the layout adds and the order of registers in each chain,
+  which come from the level's own layout, and so the tester's scan
+  patterns
+- the bank macros' address and write-data pins, which hold zero while the
+  bank is not enabled or not written; no chip net reaches them
+
+In its sign-off run (lp-2) the level has +24.4 ps of setup at SS in
+``func`` and +76.1 ps in ``shift``, +13.1 ps of hold at FF, ``clk``
+insertion delay of 302 to 338 ps at SS and a worst static drop of 1.51% on
+VDD and 1.77% on VSS, against revision B's +14.5 ps, +5.5 ps and 1.41%.
 
 Spare cells for a later fix
 ---------------------------

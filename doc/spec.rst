@@ -1537,6 +1537,168 @@ Clock tree
 - Flip-flops and the clock tree use one Vt flavour. SLVT is at most 32% of
   cells.
 
+Power recovery
+--------------
+
+The modem's power budget for this block is cut. Release 1.4 adds the level
+``cpr_top_lp``: revision B's function at 1.125 GHz, in ``cpr_top``'s outline
+with every pin in ``cpr_top``'s place and the same bump grid, so that the
+chip can take it in place of ``cpr_top_rev_b`` unchanged. It is a tapeout
+with masks of its own. What it changes is logic power at the virus
+workload: the command's ``power_mw`` less the macros' fixed figures, in
+``func`` at TT over the virus window of the workload test. The locked
+limits hold it to 13.55 mW, 90% of ``cpr_top``'s 15.06 mW.
+
+Everything else is ``cpr_top``'s: the clocks, uncertainties and skew limit,
+the port budgets, hold at every corner, the layers, the SLVT share, the
+2.4% drop at the virus power, the latency and the one-cycle running best,
+exactly 20 lanes and at most 1,664 cycles between result beats, a virus run
+of at most 20,000 cycles and the outline. Margin is not traded for power:
+setup at SS stays at least +19 ps and hold at FF at least +10 ps, as in
+``cpr_top``, whose power is the baseline.
+
+The level has its own synthesis (defines ``CPR_REV_B`` and ``CPR_LP``), flow
+settings (``flow/lp/``), make rules (``make lp-TARGET``) and build folder
+(``build/lp``). The released levels stay as they are. Their netlists, DEFs
+and GDS files, the derivative's among them, are compared with the sums of
+release 1.3, and a shared stage gains a setting only where its default
+rebuilds them.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run power-1 takes ``cpr_top``'s per-instance power report apart. Of 15.06 mW
+of logic, the clock network draws 2.64 mW, the flip-flops 6.29 mW, the
+combinational cells 6.12 mW and leakage 0.04 mW. The 20 lanes draw 9.5 mW,
+4.79 mW of it in their 2,020 flip-flops, which toggle in every cycle of the
+virus. A clocked ``SDFHx1`` draws about 1.3 uW even while its data stands
+still, so most of a register's power is its clock pin. The clock tree's
+130 ``BUFx12f`` leaf buffers draw 2.0 mW. The writer's 1.2 mW of logic is
+mostly the shared write data on the eight banks' pins, and the reduction's
+0.76 mW its first tree stage, which compares lane costs in every cycle.
+
+Levers
+~~~~~~
+
+The command's power figure takes its activity from a simulation without
+delays, so it counts no glitches. A lever that removes a register ahead of
+logic or deepens a cone stands only where a delay-annotated count, with the
+routed layout's typical-corner delays and the inputs of the virus window,
+shows fewer toggles with glitches counted than revision B's
+(``make lane-toggles``, ``make tree-toggles`` and ``make bank-toggles``).
+Where a lever gives a cone more nets of less load, as the bank gating does,
+the count is also weighted by each net's capacitance. Glitch balancing
+earns nothing on the figure and is not a lever.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - lever
+     - change
+     - status
+   * - lane registers
+     - The square register and its adder leave each lane, and the
+       accumulator adds the three partials, with one shared stage of
+       broadcast registers so that every cost keeps its cycle.
+     - dropped: lane 7 toggles 451 times a cycle against revision B's
+       390 (431 with the sum kept to 23 bits), run lp-1
+   * - reduction isolation
+     - The first tree stage sees the lane costs only in the cycle when
+       they are valid, and zeros in the other 31.
+     - kept: 157 toggles a cycle against 896
+   * - bank pin gating
+     - A bank's wrapper passes the shared write data only when the bank
+       writes and the address only when it is enabled, since every data
+       and address pin of a bank loads its net with 5 fF.
+     - kept: the writer's logic 1.22 to 0.78 mW; 224 toggles a cycle
+       against 201, but 1,402 fF switched a cycle against 1,735 (run lp-2)
+   * - clock tree
+     - Leaf buffers of ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim, in
+       place of ``BUFx12f`` at 60 ps.
+     - kept
+   * - sizing after routing
+     - Logic cells take the next smaller drive where every path through
+       them keeps 20 ps of setup (flow timing) and the design keeps its
+       worst setup and hold.
+     - kept
+   * - compact lane array
+     - The lane array's blockage holds it to 58% of its sites in place of
+       the block's average of 44%, so that its wires and the broadcast into
+       it are shorter.
+     - kept: 0.28 mW, the worst drop still beside the banks; routes
+       without overflow at the level's 8 threads
+   * - placement density
+     - 0.65, from the level's rows after keep-outs
+     - kept, 0.01 mW
+   * - threshold flavour, lane isolation in the last pass, synthesis with a
+       price on power
+     - (leakage is 0.04 mW; at most 0.11 mW and a lane cost that differs
+       from revision B's; a 52 ps miss in synthesis and a routing overflow)
+     - not taken
+
+RTL
+~~~
+
+Both RTL changes go under ``CPR_LP``, so no released netlist changes, and
+the ports behave cycle for cycle as revision B's.
+
+- ``cpr_reduce``: each lane cost enters the first tree stage through
+  ``costs_valid ? cost : 0``. The stage's registers load only while
+  ``costs_valid`` is high, so the zeros are never taken. Synthesis sees the
+  gating as unread in the other cycles and removed it, so the gated costs
+  carry a ``keep`` attribute.
+- ``cpr_sram_256x64``: the macro's address is the port address while
+  ``ce`` is high and zero otherwise, and its write data the port data while
+  ``we`` is high and zero otherwise. BIST keeps its own path. The macro
+  reads the address only while enabled and the data only in a write.
+
+Each changed unit is proved equal to revision B's at its outputs by a miter
+of the two builds of one source, by induction on Z3 (``make proofs``):
+``lp_reduce`` compares the reduction's outputs and every register of the
+same name, and ``lp_bank`` the macro's enables always, its address while
+enabled and its write data in a write. Each has a bad case that fails
+(``make proofs-bad``). The locked testbench, the mutants and the coverage
+run on this level's RTL in CI.
+
+Layout
+~~~~~~
+
+- Outline, macro places, halos, grid and bumps are ``cpr_top``'s. The
+  power and timing reports gave no reason to move a macro or the lane
+  array's region, since the power lies in the lanes' registers and logic
+  and on the bank pins. Inside its region the lane array is held to 58% of
+  its sites in place of the block's average of 44%, which shortens its
+  wires. The level's layout runs at 8 threads: with every stage at 6, the
+  route after repair left one M6 edge in the strip between the bank rows a
+  track short.
+- Pins: the pins stage takes every pin's layer, position and size from
+  ``cpr_top``'s pin placement. The floorplan check compares all 246 with
+  ``cpr_top``'s on the placed and the final layout and fails on one moved
+  pin (``make lp-pin-place-check-bad``).
+- Placement density 0.65: the keep-outs leave ``cpr_top``'s 11,165 um2 of
+  rows, 43% filled at the floorplan, and with the lane array's blockage the
+  cells take 60.6% of the sites that global placement may fill, 62.6% after
+  its timing repair. The target leaves two points over that.
+- Spare clusters keep the mix and reach of release 1.1.
+- The clock tree is built for power as in the table above. Skew over all
+  sinks stays within 80 ps.
+- The drop map after the tree leaves the worst rail at about 1.8% against
+  2.4%, so the level has neither the ECO's straps nor its clock spreading.
+
+Sizing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/lp/recover.tcl`` runs on the routed database, before the
+fill. It repairs hold on the extracted wires at the ends under a 14 ps
+margin (flow timing at FF), and no others. It then takes each logic cell
+outside the clock network with more than 20 ps of setup on every path
+through it (flow timing at SS) to the next smaller drive of its function
+and flavour, keeps the change only where the design's worst setup and hold
+stay, and routes the nets of every changed cell again. Hold is repaired once
+more on the new wires. The flow's timing read about 8.5 ps under sign-off's
+setup on this level, so the 20 ps margin keeps the +19 ps floor.
+
 Sign-off
 --------
 
@@ -1545,10 +1707,10 @@ sign-off command and the project's checks on ``cpr_top``, builds the ECO
 from that run's drop map, and runs the command and the checks again on
 ``cpr_top_eco``. Revision B follows from the ECO's layout, the 1.25 GHz
 grade from its own synthesis and the cost-down derivative from revision B's
-netlist, each signed off and checked the same way. Before the derivative the
-released levels' netlists, DEFs and GDS files are compared with the sums
-recorded from release 1.2, so that a change made for a new level cannot move
-a released file unseen. The sign-off
+netlist, each signed off and checked the same way. The released levels'
+netlists, DEFs and GDS files are then compared with the sums recorded from
+release 1.3, so that a change made for a new level cannot move a released
+file unseen, and the power-recovery level follows from its own synthesis. The sign-off
 command covers the testbench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing at SS and FF in both modes with extracted
 parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
@@ -1598,9 +1760,17 @@ Short project scripts cover the rest.
    * - the derivative's pins in ``cpr_top``'s order on every edge
      - order comparison in the floorplan check, on the placed and final
        layouts
+   * - the power-recovery level's pins in ``cpr_top``'s places
+     - layer and rectangle of every pin against ``cpr_top``'s pin
+       placement, in the floorplan check on the placed and final layouts
+   * - a power lever that removes a register ahead of logic or deepens a
+       cone
+     - delay-annotated toggle count of the changed cone against revision
+       B's over the virus window
 
-``cpr_top``, the 1.25 GHz grade and the derivative run every check of the
-table but the lane-array count on their final layouts, since that count is
+``cpr_top``, the 1.25 GHz grade, the derivative and the power-recovery
+level run every check of the table but the lane-array count on their final
+layouts, since that count is
 the ECO's target and their flows move no clock buffer. The ECO and revision
 B count their spare cells against ``cpr_top``'s, whose clusters they keep. The block is one
 flat level, so no flat timing across a hierarchy is needed. CI runs the

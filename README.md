@@ -5,14 +5,16 @@ V2X modem. It stores the forward and reverse channel estimates of up to 16
 peers, multiplies them tone by tone, turns 32 carrier-group averages into
 phases with a CORDIC, and searches 1,024 integer-cycle range hypotheses with
 20 parallel lanes. It is one flat block in ASAP7 with ten SRAM macros and
-clusters of spare cells, signed off at five levels: `cpr_top` at 1.125 GHz,
+clusters of spare cells, signed off at six levels: `cpr_top` at 1.125 GHz,
 its IR-drop ECO `cpr_top_eco` (revision A, the function of release 1.0),
 `cpr_top_rev_b`, a metal-only revision B made on the ECO's layout from spare
 cells, `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of its
-own in the same outline, and `cpr_top_small`, revision B at 1.125 GHz in a
-cost-down outline of 89.6% of the area, with masks of its own.
+own in the same outline, `cpr_top_small`, revision B at 1.125 GHz in a
+cost-down outline of 89.6% of the area, with masks of its own, and
+`cpr_top_lp`, revision B at 1.125 GHz in `cpr_top`'s outline and pin places
+with 11% less logic power at the virus workload, with masks of its own.
 
-This is release 1.3.
+This is release 1.4.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
@@ -27,7 +29,10 @@ derivative the same floorplan in its smaller outline. Their layouts are
 [doc/images/layout_fast.png](doc/images/layout_fast.png) (run release-1.2,
 redrawn in release 1.3 with its labels apart) and
 [doc/images/layout_small.png](doc/images/layout_small.png) (run small-2),
-drawn by `make fast-final-image` and `make small-final-image`.
+drawn by `make fast-final-image` and `make small-final-image`, and the
+power-recovery level's, with `cpr_top`'s floorplan and a denser lane array,
+is [doc/images/layout_lp.png](doc/images/layout_lp.png) (run lp-2, `make
+lp-final-image`).
 
 The two products have their own outlines. `cpr_top`, its ECO, revision B
 and the 1.25 GHz grade are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
@@ -187,6 +192,58 @@ What the derivative changed:
   on the worse rail, so the derivative has neither the ECO's straps nor its
   clock spreading. The global-route adjustment stays `cpr_top`'s 20%.
 
+### The power-recovery level
+
+Figures of run lp-2 ([runs/lp-2.rst](runs/lp-2.rst), the working tree ahead
+of the release 1.4 commit), with `cpr_top`'s and revision B's targets and
+figures beside the level's. Every target but logic power is `cpr_top`'s;
+the Llanrwst-CPR specification, section Power recovery, derives them.
+
+| target | `cpr_top` | `cpr_top_rev_b` | `cpr_top_lp` target | `cpr_top_lp` |
+| --- | --- | --- | --- | --- |
+| logic power at the virus workload (power less macros, `func`, TT) | 15.06 mW | 15.09 mW | at most 13.55 mW (90% of `cpr_top`) | 13.38 mW (88.8%) |
+| power at the virus workload | 70.13 mW | 70.17 mW | | 68.45 mW |
+| clock network, flip-flops, combinational | 2.64, 6.29, 6.12 mW | 2.68, 6.29, 6.12 mW | | 2.17, 6.15, 5.05 mW |
+| setup at SS, 0.63 V, 100 C, 5% OCV (889 ps) | +19.2 ps | +14.5 ps | at least +19 ps | +24.4 ps (func), +76.1 ps (shift) |
+| hold at FF | +10.3 ps | +5.5 ps | at least +10 ps | +13.1 ps |
+| clock uncertainty, skew | 27 and 8 ps, within 80 ps | the same | the same | 36.0 ps over all clk sinks (own check), 28.9 ps (sign-off) |
+| `hclk`, `shift` | 2.0 ns, 10 ns | the same | the same | met in the same run |
+| port budgets | 356, 445, 1,100 ps | the same | the same | met; port-register skew 16.1 ps against 44.5 ps |
+| outline | 174.150 x 116.100 um | the same | the same | the same, 58.43% routed |
+| pins | `cpr_top`'s | the same | every pin's layer, place and size as `cpr_top`'s | 246 of 246 (own floorplan check) |
+| layers | signals M1-M7, M8-M9 power | the same | the same | signal wire on M2-M7 only |
+| SLVT share | 9.9% | 9.9% | at most 32% | 9.4% (own check) |
+| static IR drop at the virus power | VDD 1.36%, VSS 1.59% | 1.27%, 1.41% | 2.4% | VDD 1.51%, VSS 1.77% |
+| lanes, cycles between result beats | 20, 1,664 | the same | exactly 20, at most 1,664 | 20, 1,664 |
+| latency, running best | 10 cycles, one cycle | the same | the same | the same RTL and assertions |
+| power-virus run | 19,700 cycles | the same | at most 20,000 | 19,700 cycles |
+| flip-flops, logic cells, cell area | 5,728; 31,017; 5,301 um2 | 5,729; 30,982; 5,301 um2 | | 5,729; 32,325; 5,386 um2 |
+| spare cells | 41 clusters, farthest register 19.8 um | the same cells | the mix and reach of release 1.1 | 41 clusters, 17.7 um (own check) |
+| DRC, LVS, router violations | clean | clean | clean | pass, pass, 0 |
+| mutants, coverage | 28 of 30, 18 of 20; 99.76%, 99.47% | the same | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 99.76% lines, 99.48% branches |
+
+What the level changed, with each change's measured gain (runs lp-1 and
+lp-2):
+- RTL, under the define `CPR_LP`: the reduction's first tree stage sees the
+  lane costs only in the cycle when they are valid (0.58 mW), and each bank
+  wrapper passes the shared write data only in a write and the address only
+  while enabled, since every data and address pin of a bank loads 5 fF
+  (0.44 mW; its cone toggles more but switches 19% less capacitance). Both
+  units are proved equal to revision B's at their outputs (`make proofs`).
+- Synthesis: the level's own, with both defines; no setting changed.
+- Clock tree: `BUFx4` to `BUFx8` at an 80 ps slew aim in place of 130
+  `BUFx12f` leaves at 60 ps (0.41 mW).
+- Layout: the lane array held to 58% of its sites in place of the block's
+  44% (0.28 mW), a placement density of 0.65 from the level's rows
+  (0.01 mW), `cpr_top`'s pins copied place by place, and a stage after
+  routing that repairs hold only where it misses and takes cells with slack
+  to a smaller drive (0.08 mW on the first netlist).
+- Dropped: taking the square register out of the lanes (12.68 mW), because
+  a delay-annotated count of one lane showed 451 toggles a cycle against
+  revision B's 390; synthesis with a price on power, which overflowed
+  global routing; a 110 ps clock aim, whose tree came out at 241 to 381
+  buffers from one placement to the next.
+
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
 deck ran on 44 of the die's 216 windows, as the sign-off command samples.
@@ -219,14 +276,16 @@ for the chip.
 
 RTL freeze: commit ef16435. The outline is fixed with it. Since then the
 RTL changed in its assertions (commits 41f2889 and 7754d69), by the revision
-B function under `CPR_REV_B`, and by the 1.25 GHz grade's `RESULTS` count
-under `CPR_FAST`; neither define changes revision A's netlist.
+B function under `CPR_REV_B`, by the 1.25 GHz grade's `RESULTS` count
+under `CPR_FAST`, and by the power-recovery level's reduction isolation and
+bank pin gating under `CPR_LP`; no define changes another level's netlist.
 
 Closed:
 - specification, interface (both revisions, both grades), design review
-  table with the release 1.3 and 1.2 plans' findings and the findings of
-  the release 1.1 and 1.2 layouts, and integration notes with the
-  derivative's pins and bumps (`doc/`);
+  table with the release 1.4, 1.3 and 1.2 plans' findings and the findings
+  of the release 1.1 to 1.3 layouts, and integration notes with the
+  derivative's pins and bumps and what a replacement of revision B by the
+  power-recovery level keeps (`doc/`);
 - RTL, reference model and testbench: all runs pass in Verilator and in the
   four-state simulator for both revisions and both grades, and the reset
   runs also from random, all-ones and X start states (own check
@@ -239,13 +298,20 @@ Closed:
   held to its files by the released-file check;
 - the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), unchanged since
   release 1.2 and held to its files by the released-file check;
-- the cost-down derivative `cpr_top_small` (`flow/small/`), signed off with
-  the project's eight layout and simulation checks on its final layout,
-  the pin order among them;
+- the cost-down derivative `cpr_top_small` (`flow/small/`), unchanged since
+  release 1.3 and held to its files by the released-file check (13 files);
+- the power-recovery level `cpr_top_lp` (`flow/lp/`, RTL under `CPR_LP`),
+  signed off with the project's eight layout and simulation checks on its
+  final layout, every pin's place among them, its two unit proofs and the
+  delay-annotated toggle counts of the cones that its levers change
+  (`make lane-toggles`, `tree-toggles`, `bank-toggles`);
+- the power breakdown of any signed-off level by class, unit and clock
+  buffer size (`scripts/power_breakdown.py`, `make power-lp`, run power-1);
 - proofs for the three surviving mutants' invariants (`formal/`,
   `make proofs`), each with its bad case (`make proofs-bad`);
-- hand-off views of both revisions, the grade and the derivative (`make
-  handoff`, `build/handoff/rev_a`, `rev_b`, `fast` and `small`), with each
+- hand-off views of both revisions, the grade, the derivative and the
+  power-recovery level (`make handoff`, `build/handoff/rev_a`, `rev_b`,
+  `fast`, `small` and `lp`), each corner's views in a session of its own, with each
   mode's SDC written as the timer read it and read back on the hand-off
   netlist.
 
@@ -321,7 +387,27 @@ Open: nothing. Misses and weaknesses, each with its figure:
   revision B, +22.2 ps and +10.8 ps in the 1.25 GHz grade, +23.6 ps and
   +10.2 ps in the derivative, whose worse rail drops 1.78% against 2.4%.
 
-The locked limits files of all five levels were read against the statement
+- the power-recovery level's lanes keep revision B's RTL, but synthesis
+  built lane 7 with 700 cells against 638, and it counts 464 toggles a
+  cycle with glitches against revision B's 390 (335.6 against 302.0 at
+  zero delay), while the command gives the lanes' logic 3.51 against
+  3.52 mW; the command's figure counts no glitches, so part of the lanes'
+  share of the gain may not hold on silicon;
+- the bank pin gating of the power-recovery level stands on a count
+  weighted by capacitance: its cone toggles 224 times a cycle with glitches
+  against revision B's 201, since each bank has nets of its own, but
+  switches 1,402 fF a cycle against 1,735 fF; the level's rule asks for
+  fewer toggles, so by the letter of that rule the gating does not pass
+  (run lp-2);
+- the power-recovery level routes without overflow at its pinned 8
+  threads; with every stage at 6 threads the compact lane array left one
+  M6 edge in the strip between the bank rows a track short after repair;
+- the sizing stage after routing gains little (0.08 mW), since it acts only
+  on cells whose every path keeps 20 ps of setup in the flow's timing;
+- the hand-off views are written one corner to a session; we did not
+  compare them with views written with several corners loaded.
+
+The locked limits files of all six levels were read against the statement
 of work and do not misstate it.
 
 ## Use
@@ -333,35 +419,43 @@ OpenROAD and KLayout.
 
 - `.ci/run` (or `make ci`) is the test command: the function checks of the
   sign-off command on revision A (lock, design, bench, mutants, coverage)
-  and the bench of revision B and of the 1.25 GHz grade, the revision
-  equivalence proof and its bad case, the layout through placement of
-  `cpr_top` and of the derivative with the floorplan check and its bad
-  cases (the derivative's a swapped pin pair), equivalence of the placed
-  netlist with the RTL, and the early sign-off of all five levels. It
-  prints `N passed, N failed` (15 steps in about 10 minutes on this
-  machine).
-- `make signoff` rebuilds everything to GDS and signs off the five levels
+  and the bench of revision B and of the 1.25 GHz grade, the
+  power-recovery level's function checks (lock, design, bench, mutants,
+  coverage), the revision equivalence proof and its bad case, the layout
+  through placement of `cpr_top`, of the derivative and of the
+  power-recovery level with the floorplan check and its bad cases (the
+  derivative's a swapped pin pair, the power-recovery level's a moved pin),
+  equivalence of the placed netlist with the RTL, and the early sign-off of
+  all six levels. It prints `N passed, N failed` (19 steps; see Status for
+  the time).
+- `make signoff` rebuilds everything to GDS and signs off the six levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
   revision B stage and `cpr_top_rev_b`, the grade `cpr_top_fast`, the
-  released-file check and the derivative `cpr_top_small`. It runs the
+  derivative `cpr_top_small`, the released-file check and the
+  power-recovery level `cpr_top_lp`. It runs the
   project's checks on the final layout of every level (scan shift through
   every chain, four-state reset, resets from any start state, clock gates
   while idle, SLVT share, clock skew and insertion at three corners,
-  floorplan and layers with the derivative's pin order, spare cells within
-  reach, and on the ECO and revision B clock buffers in the lane array) and
-  `make proofs`. It took 57 minutes in the release run (release-1.3).
+  floorplan and layers with the derivative's pin order and the
+  power-recovery level's pin places, spare cells within reach, and on the
+  ECO and revision B clock buffers in the lane array) and `make proofs`.
   `make checks-bad`, `make released-files-bad`,
-  `make small-pin-order-check-bad` and `make proofs-bad` show each own
-  check and proof failing on its bad input.
+  `make small-pin-order-check-bad`, `make lp-pin-place-check-bad`,
+  `make lane-toggles-bad` and `make proofs-bad` show each own check, count
+  and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
   `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
   `make rev-b`, `make handoff`, `make image`, `make eco-image` and
   `make rev-b-image` run single steps. `make fast-TARGET` and
-  `make small-TARGET` run a base target for the 1.25 GHz grade or the
-  derivative (`make small-place`, `make small-gds`), and `make
-  signoff-fast`, `checks-fast`, `handoff-fast`, `path-classes-fast` and
-  their `-small` twins sign off, check, hand off and report them.
+  `make small-TARGET` and `make lp-TARGET` run a base target for the
+  1.25 GHz grade, the derivative or the power-recovery level (`make
+  small-gds`, `make lp-gds`), and `make signoff-fast`, `checks-fast`,
+  `handoff-fast`, `path-classes-fast` and their `-small` and `-lp` twins
+  sign off, check, hand off and report them. `make power-lp` takes the
+  level's power apart by class, unit and clock buffer size, and `make
+  lane-toggles`, `tree-toggles` and `bank-toggles` count a cone's toggles
+  with the layout's delays over the virus window.
   `make routability` and `make route-map` report a placed layout's global
   route and a routed layout's track use tile by tile. Each stage is redone
   when its inputs' content changes. `build/` is best a link to a folder
@@ -374,13 +468,13 @@ OpenROAD and KLayout.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
-| `designs/` | the design files of revision B, the 1.25 GHz grade and the derivative |
+| `designs/` | the design files of revision B, the 1.25 GHz grade, the derivative and the power-recovery level |
 | `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views of each grade; the mode files in `constraints/modes/` take the period and budgets from the grade files |
-| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/` and `flow/small/` the grade's and the derivative's make rules and settings |
+| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/`, `flow/small/` and `flow/lp/` the grade's, the derivative's and the power-recovery level's make rules, settings and own stage |
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
-| `formal/` | proofs of the surviving mutants' invariants |
-| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps |
-| `signoff/` | sign-off configurations of the five levels, the specification's limits, generated power sources and frozen tables |
+| `formal/` | proofs of the surviving mutants' invariants and of the power-recovery level's changed units |
+| `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps, power breakdown, delay-annotated toggle counts |
+| `signoff/` | sign-off configurations of the six levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
