@@ -24,3 +24,7 @@ released-2,84a44e3,released-file check of release 1.2: 11 of 11 files,,,,,,,,,,r
 small-1,pre-38830e5,signoff: all passed but record,20,30982,19.4,0.0,8.0,0,0,18117,2.02,small-1.rst
 small-2,38830e5,signoff PASS,20,30982,23.6,0.0,10.2,0,0,18117,1.78,small-2.rst
 release-1.3,0c1c485,release signoff PASS at five levels (worst of them),20,30982,14.5,0.0,5.5,0,0,,1.93,release-1.3.rst
+power-1,pre-7f1107c,power breakdown of cpr_top and revision B (release 1.3 build),20,31017,19.2,0.0,10.3,0,0,20219,1.59,power-1.rst
+lp-1,pre-2b654b2,signoff: all passed but record (lane pipeline lever; refused by the lane count),20,29499,25.7,0.0,12.8,0,0,20219,1.77,lp-1.rst
+released-3,pre-2b654b2,released-file check 13 of 13 after the level's shared-stage changes,,,,,,,,,,released-3.rst
+lp-2,pre-2b654b2,signoff PASS (recorded run; the first run failed only record and a stale pending row),20,32325,24.4,0.0,13.1,0,0,20219,1.77,lp-2.rst

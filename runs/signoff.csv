@@ -63,6 +63,28 @@ cpr_top_fast,setup_slack_ns,0.022163
 cpr_top_fast,synth_cells,32195
 cpr_top_fast,timed_endpoints,25187
 cpr_top_fast,wire_length_um,267740
+cpr_top_lp,bench_bist_cycles,2562
+cpr_top_lp,bench_cycles,19700
+cpr_top_lp,bench_lanes,20
+cpr_top_lp,bench_peer_cycles,1664
+cpr_top_lp,bench_virus_from_ns,3235
+cpr_top_lp,bench_virus_to_ns,17514
+cpr_top_lp,cell_area_um2,5386.36
+cpr_top_lp,core_area_um2,20218.8
+cpr_top_lp,die_area_um2,20218.8
+cpr_top_lp,die_aspect,1.5
+cpr_top_lp,excepted_endpoints,8354
+cpr_top_lp,exceptions,10
+cpr_top_lp,hold_slack_ns,0.013079
+cpr_top_lp,logic_power_mw,13.3768
+cpr_top_lp,max_delays_ns,9.889
+cpr_top_lp,period_ns,0.889
+cpr_top_lp,power_mw,68.454
+cpr_top_lp,search_overhead_cycles,25.6
+cpr_top_lp,setup_slack_ns,0.024394
+cpr_top_lp,synth_cells,32334
+cpr_top_lp,timed_endpoints,25183
+cpr_top_lp,wire_length_um,257876
 cpr_top_rev_b,bench_bist_cycles,2562
 cpr_top_rev_b,bench_cycles,19700
 cpr_top_rev_b,bench_lanes,20
