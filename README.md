@@ -34,23 +34,22 @@ power-recovery level's, with `cpr_top`'s floorplan and a denser lane array,
 is [doc/images/layout_lp.png](doc/images/layout_lp.png) (run lp-2, `make
 lp-final-image`).
 
-The two products have their own outlines. `cpr_top`, its ECO, revision B
-and the 1.25 GHz grade are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
+The two products have their own outlines. `cpr_top`, its ECO, revision B,
+the 1.25 GHz grade and the power-recovery level are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
 the floorplan, fixed at RTL freeze). The cost-down derivative is 164.862 x
 109.890 um (18,116.7 um2, 3:2, 89.6% of that area, 62.47% at the
 floorplan).
 
 ## Targets and results
 
-All five levels give **SIGNOFF PASS** in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 0c1c485
-with an empty build folder (release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst)):
-`cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30,
-`cpr_top_fast` 29 and `cpr_top_small` 29, lock and record included. The
-project's own checks pass on the final layout of every level, and the
-released levels' netlists, DEFs and GDS files are the files of their
-releases (released-file check, 11 of 11). Every figure below was repeated
-to the last digit by that run.
+The release run of release 1.4, one `make signoff SIGNOFF_FLAGS=--release`
+of all six levels from a clean checkout of the release commit with an
+empty build folder, is recorded in [runs/release-1.4.rst](runs/release-1.4.rst).
+Release 1.3's run ([runs/release-1.3.rst](runs/release-1.3.rst), commit
+0c1c485) gave **SIGNOFF PASS** at the five levels of that release, with
+the project's own checks passing on every final layout and the released
+files equal to those of their releases; every figure below for those five
+levels was repeated to the last digit by it.
 
 ### The released levels
 
