@@ -1626,8 +1626,7 @@ earns nothing on the figure and is not a lever.
      - The lane array's blockage holds it to 58% of its sites in place of
        the block's average of 44%, so that its wires and the broadcast into
        it are shorter.
-     - kept: 0.28 mW, the worst drop still beside the banks; routes
-       without overflow at the level's 8 threads
+     - kept: 0.28 mW, the worst drop still beside the banks
    * - placement density
      - 0.65, from the level's rows after keep-outs
      - kept, 0.01 mW
@@ -1669,9 +1668,7 @@ Layout
   array's region, since the power lies in the lanes' registers and logic
   and on the bank pins. Inside its region the lane array is held to 58% of
   its sites in place of the block's average of 44%, which shortens its
-  wires. The level's layout runs at 8 threads: with every stage at 6, the
-  route after repair left one M6 edge in the strip between the bank rows a
-  track short.
+  wires.
 - Pins: the pins stage takes every pin's layer, position and size from
   ``cpr_top``'s pin placement. The floorplan check compares all 246 with
   ``cpr_top``'s on the placed and the final layout and fails on one moved

@@ -122,13 +122,17 @@ sites. Held to 58% (under the 60.6% at which the cells fill the rest of the
 placeable sites), the level's netlist drew 13.38 mW against 13.66 mW: the
 lanes' logic fell from 3.67 to 3.51 mW and their clock from 1.00 to
 0.98 mW, and the worst drop stayed beside the banks (VDD 1.51%, VSS
-1.77%). The first layouts ran every stage at 6 threads, and there the route
-stage's second global route, after repair, left one M6 edge in the strip
-between the bank rows one track short (x 48.5, y 46.2 um, 17 nets on 16
-tracks), also at 55% and 52% (the edge then at x 39.3 um) and with 300
-rounds of global routing. At the level's 8 threads the same settings route
-without overflow, and the sign-off run (lp-2) is that layout. The level
-keeps 58% with its thread count pinned.
+1.77%). The level's netlist routes at 58% without overflow (run lp-2).
+
+Four builds at 58%, 55% and 52% ended the route stage's second global
+route, after repair, with one M6 edge in the strip between the bank rows a
+track short (x 48.5 or 39.3 um, y 46.2 um, 17 nets on 16 tracks), also with
+300 rounds of global routing. They took a netlist that still held the
+dropped lane pipeline's RTL (5,282 flip-flops), which had come back into the
+working tree, so they say nothing of the level's own netlist; we found this
+only afterwards, from the netlist's register count. A region adjustment of
+M6 over that strip takes capacity away and does not add it, and raised the
+overflow to 6 on the same netlist.
 
 Not taken
 ---------

@@ -28,3 +28,4 @@ power-1,pre-7f1107c,power breakdown of cpr_top and revision B (release 1.3 build
 lp-1,pre-2b654b2,signoff: all passed but record (lane pipeline lever; refused by the lane count),20,29499,25.7,0.0,12.8,0,0,20219,1.77,lp-1.rst
 released-3,pre-2b654b2,released-file check 13 of 13 after the level's shared-stage changes,,,,,,,,,,released-3.rst
 lp-2,pre-2b654b2,signoff PASS (recorded run; the first run failed only record and a stale pending row),20,32325,24.4,0.0,13.1,0,0,20219,1.77,lp-2.rst
+release-1.4,6c35b62,release signoff PASS at six levels (worst of them),20,32325,14.5,0.0,5.5,0,0,,1.93,release-1.4.rst

@@ -42,14 +42,15 @@ floorplan).
 
 ## Targets and results
 
-The release run of release 1.4, one `make signoff SIGNOFF_FLAGS=--release`
-of all six levels from a clean checkout of the release commit with an
-empty build folder, is recorded in [runs/release-1.4.rst](runs/release-1.4.rst).
-Release 1.3's run ([runs/release-1.3.rst](runs/release-1.3.rst), commit
-0c1c485) gave **SIGNOFF PASS** at the five levels of that release, with
-the project's own checks passing on every final layout and the released
-files equal to those of their releases; every figure below for those five
-levels was repeated to the last digit by it.
+All six levels give **SIGNOFF PASS** in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 6c35b62
+with an empty build folder (release-1.4, [runs/release-1.4.rst](runs/release-1.4.rst)):
+`cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30,
+`cpr_top_fast` 29, `cpr_top_small` 29 and `cpr_top_lp` 29, lock and record
+included. The project's own checks pass on the final layout of every level,
+the released levels' netlists, DEFs and GDS files are the files of their
+releases (released-file check, 13 of 13), and every proof passes. Every
+figure below was repeated to the last digit by that run.
 
 ### The released levels
 
@@ -194,7 +195,7 @@ What the derivative changed:
 ### The power-recovery level
 
 Figures of run lp-2 ([runs/lp-2.rst](runs/lp-2.rst), the working tree ahead
-of the release 1.4 commit), with `cpr_top`'s and revision B's targets and
+of the release 1.4 commit, repeated by release-1.4), with `cpr_top`'s and revision B's targets and
 figures beside the level's. Every target but logic power is `cpr_top`'s;
 the Llanrwst-CPR specification, section Power recovery, derives them.
 
@@ -398,9 +399,11 @@ Open: nothing. Misses and weaknesses, each with its figure:
   switches 1,402 fF a cycle against 1,735 fF; the level's rule asks for
   fewer toggles, so by the letter of that rule the gating does not pass
   (run lp-2);
-- the power-recovery level routes without overflow at its pinned 8
-  threads; with every stage at 6 threads the compact lane array left one
-  M6 edge in the strip between the bank rows a track short after repair;
+- four trial builds of the compact lane array overflowed one M6 edge in
+  the strip between the bank rows; they had taken a netlist that still held
+  the dropped lane pipeline's RTL, so the level's own netlist was routed
+  at 58% only, clean in its sign-off and release runs (the same DEF); no
+  other density was tried on it;
 - the sizing stage after routing gains little (0.08 mW), since it acts only
   on cells whose every path keeps 20 ps of setup in the flow's timing;
 - the hand-off views are written one corner to a session; we did not
