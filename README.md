@@ -315,6 +315,12 @@ Closed:
   mode's SDC written as the timer read it and read back on the hand-off
   netlist.
 
+CI (`.ci/run`) passes on a clean clone with an empty HOME: 19 passed, 0
+failed in 942 s on commit 3cba094, within the 20-minute aim; the same
+steps took 1,535 s on 2b654b2 while the release run and other work ran
+beside them. The power-recovery level's function checks (mutants and
+coverage on its RTL) take 130 s of it.
+
 Open: nothing. Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
   the bars, at every level). 12, the combiner's clock gate held open, shows
