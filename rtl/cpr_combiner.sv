@@ -69,11 +69,20 @@ module cpr_combiner (
     logic       group_open_next;
 
     assign read_fire = rd_req && rd_gnt;
+`ifdef CPR_WIDE
+    // One wide read brings both words of a group
+    assign read_word_next = read_word + {5'd0, read_fire, 1'b0};
+`else
     assign read_word_next = read_word + {6'd0, read_fire};
+`endif
 
     // One group at a time between the first read and the hand-over keeps the output register free
     always_comb begin
+`ifdef CPR_WIDE
+        if (read_fire) begin
+`else
         if (read_fire && !read_word[0]) begin
+`endif
             group_open_next = 1'b1;
         end else if (grp_taken) begin
             group_open_next = 1'b0;
@@ -94,12 +103,20 @@ module cpr_combiner (
         end else begin
             read_word <= read_word_next;
             group_open <= group_open_next;
+`ifdef CPR_WIDE
+            rd_req <= busy && !read_word_next[6] && !group_open_next;
+`else
             rd_req <= busy && !read_word_next[6] && (read_word_next[0] || !group_open_next);
+`endif
         end
     end
 
     assign rd_bank = peer_q[1:0];
+`ifdef CPR_WIDE
+    assign rd_addr = {peer_q[3:2], peer_q[0], read_word[5:1]};
+`else
     assign rd_addr = {peer_q[3:2], read_word[5:0]};
+`endif
 
     // BANK SELECT
 
@@ -108,6 +125,50 @@ module cpr_combiner (
     logic [63:0] forward_word;
     logic [63:0] reverse_word;
 
+`ifdef CPR_WIDE
+    // The macros do not hold their outputs, so the whole wide word is taken in the cycle after the read.
+    // The operand registers take the even beat's tones and the holding registers the odd beat's, which
+    // the operand registers load in the next cycle.
+    logic        high_valid;
+    logic [63:0] forward_high;
+    logic [63:0] reverse_high;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bank_valid <= 1'b0;
+            high_valid <= 1'b0;
+            word_valid <= 1'b0;
+        end else begin
+            bank_valid <= read_fire;
+            high_valid <= bank_valid;
+            word_valid <= bank_valid || high_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (bank_valid) begin
+            forward_word <= bank_rdata[128 * peer_q[1] +: 64];
+            forward_high <= bank_rdata[128 * peer_q[1] + 64 +: 64];
+            reverse_word <= bank_rdata[128 * {1'b1, peer_q[1]} +: 64];
+            reverse_high <= bank_rdata[128 * {1'b1, peer_q[1]} + 64 +: 64];
+        end else if (high_valid) begin
+            forward_word <= forward_high;
+            reverse_word <= reverse_high;
+        end
+    end
+
+    // The writer relies on this spacing: a word that a read holds back is written in the next cycle.
+    // The check waits for the first reset, and only it reads the flag, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    reads_every_other_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (reset_seen && read_fire) |=> !read_fire);
+`else
     always_ff @(posedge clk) begin
         if (rst) begin
             bank_valid <= 1'b0;
@@ -125,6 +186,7 @@ module cpr_combiner (
             reverse_word <= bank_rdata[64 * {1'b1, peer_q[1:0]} +: 64];
         end
     end
+`endif
 
     // PRODUCTS
     // Each 16 x 16 product takes two stages: the reverse operand is split into its high and low bytes.

@@ -7,10 +7,17 @@ module cpr_est_writer (
     input  logic [63:0] s_est_tdata,
     input  logic [4:0]  s_est_tuser,
     input  logic        s_est_tlast,
+`ifdef CPR_WIDE
+    output logic [3:0]   bank_ce,
+    output logic [3:0]   bank_we,
+    output logic [31:0]  bank_addr,
+    output logic [127:0] bank_wdata,
+`else
     output logic [7:0]  bank_ce,
     output logic [7:0]  bank_we,
     output logic [63:0] bank_addr,
     output logic [63:0] bank_wdata,
+`endif
     input  logic        rd_req,
     input  logic [1:0]  rd_bank,
     input  logic [7:0]  rd_addr,
@@ -122,11 +129,15 @@ module cpr_est_writer (
     logic       busy_wait;
     logic       take_wait;
     logic       write_ready;
+`ifndef CPR_WIDE
     logic       meeting;
     logic       read_first;
+`endif
     logic       store;
     logic       drop;
+`ifndef CPR_WIDE
     logic [3:0] read_lost;             // per bank pair: the combiner lost its last meeting there
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -142,10 +153,23 @@ module cpr_est_writer (
 
     // A combine starts only while the combiner is idle, so take is left out of the grant path
     assign write_ready = head_valid && !discard && !bist_hold && !busy_wait;
+`ifdef CPR_WIDE
+    // A beat is never held for a read: the bank write goes from the word register, and a read that
+    // meets it goes first. A read of a peer whose last word still waits in the word register is held
+    // until that word is written, which can only be the first read of a combine.
+    logic [3:0] read_peer;
+    logic       word_full;
+    logic [3:0] word_peer;
+
+    assign read_peer = {rd_addr[7:6], rd_bank};
+    assign rd_gnt = rd_req && !(word_full && (word_peer == read_peer));
+    assign store = write_ready && !take_wait;
+`else
     assign meeting = write_ready && rd_req && (head_peer[1:0] == rd_bank);
     assign read_first = meeting && read_lost[rd_bank];
     assign rd_gnt = rd_req && !(meeting && !read_first);
     assign store = write_ready && !take_wait && !read_first;
+`endif
     assign drop = head_valid && discard && !bist_hold;
     assign consume = store || drop;
 
@@ -165,6 +189,7 @@ module cpr_est_writer (
     combine_peer_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(comb_busy && !take) || (comb_peer == combine_peer));
     drained_at_bist_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(bist_busy && !bist_hold) || !head_valid);
 
+`ifndef CPR_WIDE
     always_ff @(posedge clk) begin
         if (rst) begin
             read_lost <= '0;
@@ -172,6 +197,7 @@ module cpr_est_writer (
             read_lost[rd_bank] <= !read_lost[rd_bank];
         end
     end
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -201,10 +227,72 @@ module cpr_est_writer (
         end
     end
 
+`ifdef CPR_WIDE
+    assign pkt_active = head_valid || in_packet || discard || word_full;
+`else
     assign pkt_active = head_valid || in_packet || discard;
+`endif
 
     // BANK PORTS
 
+`ifdef CPR_WIDE
+    // Beats 2j and 2j+1 of a packet make one wide word, beat 2j in the low half. Peer p of direction d
+    // lives in wide bank 2*d + p[1] at address {p[3:2], p[0], j}.
+    logic [63:0]  half_data;
+    logic [127:0] word_data;
+    logic [1:0]   word_bank;
+    logic [7:0]   word_addr;
+    logic         word_load;
+    logic         word_blocked;
+    logic         word_write;
+    logic [3:0]   read_select;
+
+    assign word_load = store && head_beat[0];
+    assign word_blocked = rd_gnt && (word_bank[0] == rd_bank[1]);
+    assign word_write = word_full && !word_blocked;
+
+    always_ff @(posedge clk) begin
+        if (store && !head_beat[0]) begin
+            half_data <= head_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (word_load) begin
+            word_data <= {head_data, half_data};
+            word_bank <= {head_dir, head_peer[1]};
+            word_addr <= {head_peer[3:2], head_peer[0], head_beat[5:1]};
+            word_peer <= head_peer;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            word_full <= 1'b0;
+        end else begin
+            word_full <= word_load || (word_full && !word_write);
+        end
+    end
+
+    assign bank_wdata = word_data;
+
+    // A read takes the forward and the reverse bank of its peer's pair
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            read_select[b] = rd_gnt && (rd_bank[1] == b[0]);
+            bank_we[b] = word_write && (word_bank == 2'(b));
+            bank_ce[b] = bank_we[b] || read_select[b];
+            bank_addr[8*b +: 8] = read_select[b] ? rd_addr : word_addr;
+        end
+    end
+
+    // WORD REGISTER CHECKS
+
+    word_never_overwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(word_load && word_full && !word_write));
+    word_waits_one_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (reset_seen && word_full && !word_write) |=> word_write);
+    read_meets_no_waiting_word: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(rd_gnt && word_full && (word_peer == read_peer)));
+    drained_word_at_bist_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_seen || !(bist_busy && !bist_hold) || !word_full);
+`else
     logic [2:0] write_bank;
     logic [7:0] write_addr;
     logic [7:0] read_select;
@@ -222,6 +310,7 @@ module cpr_est_writer (
             bank_addr[8*b +: 8] = read_select[b] ? rd_addr : write_addr;
         end
     end
+`endif
 
     // PEER FLAGS
 

@@ -1,4 +1,4 @@
-// March C- memory test of the eight banks and two phase tables, run on all ten macros at once.
+// March C- memory test of the estimate banks and the two phase tables, run on all macros at once.
 module cpr_mbist (
     input  logic         clk,
     input  logic         rst,
@@ -128,9 +128,17 @@ module cpr_mbist (
     end
 
     always_comb begin
+`ifdef CPR_WIDE
+        // A wide bank holds the peers of two 256 x 64 banks and fails as both of them
+        for (int m = 0; m < 4; m++) begin
+            mismatch[2*m] = check_bank && (check_one ? !(&bank_rdata[128*m +: 128]) : (|bank_rdata[128*m +: 128]));
+            mismatch[2*m+1] = mismatch[2*m];
+        end
+`else
         for (int m = 0; m < 8; m++) begin
             mismatch[m] = check_bank && (check_one ? !(&bank_rdata[64*m +: 64]) : (|bank_rdata[64*m +: 64]));
         end
+`endif
         for (int t = 0; t < 2; t++) begin
             mismatch[8 + t] = check_table && (check_one ? !(&table_rdata[64*t +: 64]) : (|table_rdata[64*t +: 64]));
         end

@@ -195,10 +195,17 @@ module cpr_top #(
 
     // ESTIMATE INPUT AND BANKS
 
+`ifdef CPR_WIDE
+    logic [3:0]   bank_ce;
+    logic [3:0]   bank_we;
+    logic [31:0]  bank_addr;
+    logic [127:0] bank_wdata;
+`else
     logic [7:0]   bank_ce;
     logic [7:0]   bank_we;
     logic [63:0]  bank_addr;
     logic [63:0]  bank_wdata;
+`endif
     logic [511:0] bank_rdata;
     logic         rd_req;
     logic [1:0]   rd_bank;
@@ -245,6 +252,24 @@ module cpr_top #(
     logic [7:0]  bist_addr;
     logic [63:0] bist_wdata;
 
+`ifdef CPR_WIDE
+    // Forward banks 0 and 1, reverse banks 2 and 3, each holding the peers of two 256 x 64 banks
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        cpr_sram_256x128 u_bank (
+            .clk        (clk),
+            .ce         (bank_ce[bank]),
+            .we         (bank_we[bank]),
+            .addr       (bank_addr[8*bank +: 8]),
+            .wdata      (bank_wdata),
+            .rdata      (bank_rdata[128*bank +: 128]),
+            .bist_mode  (bist_mode),
+            .bist_ce    (bist_bank_ce),
+            .bist_we    (bist_we),
+            .bist_addr  (bist_addr),
+            .bist_wdata ({2{bist_wdata}})
+        );
+    end
+`else
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
         cpr_sram_256x64 u_bank (
             .clk        (clk),
@@ -260,6 +285,7 @@ module cpr_top #(
             .bist_wdata (bist_wdata)
         );
     end
+`endif
 
     // COMBINE AND PHASE EXTRACTION
 

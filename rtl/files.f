@@ -2,6 +2,7 @@ rtl/cpr_sync.sv
 rtl/cpr_reset_sync.sv
 rtl/cpr_clock_gate.sv
 rtl/cpr_sram_256x64.sv
+rtl/cpr_sram_256x128.sv
 rtl/cpr_sram_128x64.sv
 rtl/cpr_ahb_slave.sv
 rtl/cpr_regs.sv

@@ -1,0 +1,14 @@
+include = ["signoff/cpr_top_wide.limits.toml", "signoff/cpr_top.power.toml", "signoff/common.toml",
+    "signoff/base_modes.toml"]
+design = "designs/cpr_top_wide.json"
+
+[files]
+synth = "build/wide/synth/cpr_top.v"
+def = "build/wide/pnr/final.def"
+gds = "build/wide/pnr/final.gds"
+
+# The wide banks' timing view without its power groups, as for the other macros.
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "build/wide/views/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.v"]
