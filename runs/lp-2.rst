@@ -49,7 +49,7 @@ Before and after
 =================================  ===============  ===============  ===============
 figure                             ``cpr_top``      ``cpr_top_rev_b``  ``cpr_top_lp``
 =================================  ===============  ===============  ===============
-power at the virus workload        70.13 mW         70.17 mW         68.45 mW
+power at the virus workload        70.13 mW         70.16 mW         68.45 mW
 logic power (less macros)          15.06 mW         15.09 mW         13.38 mW (88.8%)
 clock network                      2.643 mW         2.682 mW         2.173 mW
 flip-flops                         6.293 mW         6.289 mW         6.152 mW

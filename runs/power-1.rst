@@ -4,7 +4,7 @@ Power at the virus workload: where it goes in cpr_top and revision B
 The breakdown behind the power-recovery level, taken before any change from
 the sign-off command's per-instance power table (``power/instances.tsv``)
 of ``cpr_top`` and ``cpr_top_rev_b`` in the build of release 1.3, whose
-power figures are the release run's (release-1.3): 70.13 and 70.17 mW at
+power figures are the release run's (release-1.3): 70.13 and 70.16 mW at
 the virus workload, in ``func`` at TT over the virus window (3,235 to
 17,514 ns). ``scripts/power_breakdown.py`` groups the table by class, by
 unit and by clock buffer size (``make power-lp`` runs it on the new level).

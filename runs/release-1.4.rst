@@ -57,7 +57,7 @@ sha256 d6ac508b), and its figures are those of lp-2:
      - +14.5 ps
      - +5.5 ps
      - 1.41%
-     - 70.17 mW (15.09)
+     - 70.16 mW (15.09)
    * - ``cpr_top_fast``
      - +22.2 ps
      - +10.8 ps

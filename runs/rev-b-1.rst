@@ -144,7 +144,7 @@ Timing against ``cpr_top_eco``
      - 8.86 / 9.90 mV (1.41%)
    * - power at the virus workload
      - 70.16 mW
-     - 70.17 mW
+     - 70.16 mW
    * - clock skew (own check)
      - 29.7 ps
      - 29.6 ps

@@ -202,7 +202,7 @@ the Llanrwst-CPR specification, section Power recovery, derives them.
 | target | `cpr_top` | `cpr_top_rev_b` | `cpr_top_lp` target | `cpr_top_lp` |
 | --- | --- | --- | --- | --- |
 | logic power at the virus workload (power less macros, `func`, TT) | 15.06 mW | 15.09 mW | at most 13.55 mW (90% of `cpr_top`) | 13.38 mW (88.8%) |
-| power at the virus workload | 70.13 mW | 70.17 mW | | 68.45 mW |
+| power at the virus workload | 70.13 mW | 70.16 mW | | 68.45 mW |
 | clock network, flip-flops, combinational | 2.64, 6.29, 6.12 mW | 2.68, 6.29, 6.12 mW | | 2.17, 6.15, 5.05 mW |
 | setup at SS, 0.63 V, 100 C, 5% OCV (889 ps) | +19.2 ps | +14.5 ps | at least +19 ps | +24.4 ps (func), +76.1 ps (shift) |
 | hold at FF | +10.3 ps | +5.5 ps | at least +10 ps | +13.1 ps |
