@@ -168,6 +168,10 @@ module cpr_combiner (
     end
 
     reads_every_other_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (reset_seen && read_fire) |=> !read_fire);
+
+    // A read is asked for only with no group open, and for the group after the last one taken
+    read_follows_groups: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !reset_seen || !rd_req || (!group_open && (read_word == {1'b0, groups_sent, 1'b0})));
 `else
     always_ff @(posedge clk) begin
         if (rst) begin
