@@ -29,3 +29,4 @@ lp-1,pre-2b654b2,signoff: all passed but record (lane pipeline lever; refused by
 released-3,pre-2b654b2,released-file check 13 of 13 after the level's shared-stage changes,,,,,,,,,,released-3.rst
 lp-2,pre-2b654b2,signoff PASS (recorded run; the first run failed only record and a stale pending row),20,32325,24.4,0.0,13.1,0,0,20219,1.77,lp-2.rst
 release-1.4,6c35b62,release signoff PASS at six levels (worst of them),20,32325,14.5,0.0,5.5,0,0,,1.93,release-1.4.rst
+lp-lanes,6c35b62,synthesis of lane 7 with one input changed at a time (cause: the reduction's isolation),20,32334,,,,,,,,lp-lanes.rst
