@@ -10,8 +10,9 @@ revision B), and R20 to R23 from the review of the release 1.2 plan (the
 1.25 GHz grade). R24 to R27 come from the review of the release 1.3 plan
 (the cost-down derivative) and stand in their own part after L8 to L11
 from the reading of release 1.2. L12 comes from the reading of release 1.3,
-and R28 to R32 from the review of the release 1.4 plan (the power-recovery
-level), each in its own part at the end. The fixes
+R28 to R32 from the review of the release 1.4 plan (the power-recovery
+level) and R33 to R36 from the review of the release 1.5 plan (the
+wide-bank derivative), each in its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -569,3 +570,58 @@ Power recovery, in the locked limits and in CI.
      - CI runs this level's lock, design, bench, mutants and coverage. Its
        time is measured again against the 20-minute aim.
      - ``.ci/run``
+
+Release 1.5 plan
+----------------
+
+The plan of the wide-bank derivative ``cpr_top_wide`` was reviewed in the
+same way. Its four findings are fixed in the specification, section
+Wide-bank derivative, in the RTL under ``CPR_WIDE``, in the proofs and in
+CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R33
+     - With a peer's ready flags set only once its last word had left the
+       word register, the first beat of a new forward packet could clear
+       the flags before the delayed set of ``R``. The new forward then
+       paired with the old reverse, the fault of R1.
+     - high
+     - The flags change in the cycle of the beat that causes them, as in
+       revision B. A combine's first read is held while the word register
+       holds a word of its peer.
+     - ``exchange_order``, ``writer_flags_wide``, the assertion
+       ``read_meets_no_waiting_word``
+   * - R34
+     - Selecting the tones of a wide word after the operand registers put
+       the select into the multiplier stage, the combiner's tightest.
+     - medium
+     - The operand registers stay at the multipliers and take the low
+       tones from the bank select, while holding registers take the high
+       tones for the next cycle.
+     - the combiner class in the level's paths by class and its sign-off
+       run (run wide-1 or later)
+   * - R35
+     - CI ran in 942 s against its 20-minute aim. With the level's function
+       checks added beside every other level's, it would run past the aim.
+     - medium
+     - Every level's function checks stay in CI. The aim becomes 25 minutes
+       on an idle machine, and the time is measured before the level lands.
+     - the CI time in the README
+   * - R36
+     - A mutant that survives in the new code could get no better test,
+       since the bench reaches neither a held read nor a failing bank.
+     - medium
+     - Each such survivor is closed by an RTL assertion that every bench
+       run checks or by a proof with ``CPR_WIDE`` set. The writer's proofs
+       run with and without the define. The command simulates mutants
+       without assertions, so the assertions close nothing there, and the
+       level's count of 25 of 30 stays a listed miss.
+     - ``make proofs``, the level's mutant figures

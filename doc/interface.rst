@@ -22,6 +22,11 @@ has revision B's ports and registers, and differs only in its core clock and
 stream budgets (see `Speed grades`_) and in when ``RESULTS`` counts a beat
 (see `Registers`_).
 
+The wide-bank derivative (level ``cpr_top_wide``) has revision B's ports,
+registers and timing. It stores the estimates in four banks of 256 x 128
+bits, which changes the storage, the outcome of a bank meeting and the way
+a failing bank shows in ``BIST_RESULT`` (see `Wide-bank derivative`_).
+
 Ports
 -----
 
@@ -556,3 +561,116 @@ its synchroniser. With ``scan_en`` = 1 every clock gate is open and every
 flip-flop but the two of the reset synchroniser shifts from ``scan_in`` to
 ``scan_out`` in 8 chains. Chains do not mix the two clocks. In functional
 operation both are 0.
+
+Wide-bank derivative
+--------------------
+
+``cpr_top_wide`` has the ports, registers and register values of revision
+B, with ``ID`` version 2 and ``RES_STALL``. Its results and their order are
+those of revision B, and every bound of this note counted in ``clk`` cycles
+holds for it. This section gives what differs.
+
+Bank storage
+~~~~~~~~~~~~
+
+Beats ``2j`` and ``2j+1`` of a packet are stored together as one 128-bit
+word. Four single-port banks of 256 x 128 bits hold the 16 peers, forward
+in banks 0 and 1 and reverse in banks 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - beat ``k`` of peer ``p``, direction ``d``
+     - revision B
+     - ``cpr_top_wide``
+   * - bank
+     - ``4*d + p[1:0]``, 256 x 64
+     - ``2*d + p[1]``, 256 x 128
+   * - address
+     - ``{p[3:2], k[5:0]}``
+     - ``{p[3:2], p[0], k[5:1]}``
+   * - bits of the word
+     - [63:0]
+     - [63:0] for even ``k``, [127:64] for odd ``k``
+
+Wide bank ``m`` thus holds the peers of revision B's banks ``2m`` and
+``2m+1``. A packet that ends early on an even beat leaves that beat
+unstored. Its peer is empty after the packet either way (see `Malformed
+packets`_).
+
+A beat counts as stored only once the word that holds it is written to its
+bank, so ``DRAINED`` also waits for the last word of a packet.
+
+Input flow control
+~~~~~~~~~~~~~~~~~~
+
+``s_est_tready`` is low only in these cases:
+
+- while the core is in reset, and after ``rst_n`` rises until at most its
+  4th ``clk`` edge;
+- while BIST runs;
+- while the first beat of a packet for a peer whose combine is in progress
+  waits for that combine to end, as in revision B.
+
+The one cycle with ``s_est_tready`` low for a write that loses a bank to
+the combiner (see `Flow control`_) stays allowed, but does not occur at this
+level. A neighbour built for revision B needs no change.
+
+Write and read meetings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome in ``cpr_top_wide``
+   * - estimate write and combiner read on one bank
+     - The read wins. The completed word is written in the next cycle, and
+       the input keeps taking beats. Stored data and results do not depend
+       on the outcome.
+
+Every other row of `Meetings`_ holds unchanged.
+
+Bank fail flags
+~~~~~~~~~~~~~~~
+
+BIST runs the same March C- on the four banks and the two tables, with the
+all-zeros and all-ones words 128 bits wide on the banks, and ends within the
+same 2,700 ``clk`` cycles. ``BIST_RESULT`` keeps its ten fail flags and
+their meaning by peer, so flag ``i`` of 0 to 7 stands for the peers
+``p[1:0] = i mod 4`` in direction ``i div 4``. A wide bank that fails sets
+both flags of the peers that it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 38 30
+
+   * - macro
+     - direction
+     - peers
+     - fail flags set
+   * - bank 0
+     - forward
+     - ``p[1]`` = 0 (0, 1, 4, 5, 8, 9, 12, 13)
+     - 0 and 1
+   * - bank 1
+     - forward
+     - ``p[1]`` = 1 (2, 3, 6, 7, 10, 11, 14, 15)
+     - 2 and 3
+   * - bank 2
+     - reverse
+     - ``p[1]`` = 0
+     - 4 and 5
+   * - bank 3
+     - reverse
+     - ``p[1]`` = 1
+     - 6 and 7
+   * - table 0, table 1
+     -
+     -
+     - 8, 9
+
+Software written for revision B reads ``BIST_RESULT`` unchanged and sees a
+failing wide bank as a failing pair of banks.

@@ -1696,6 +1696,442 @@ stay, and routes the nets of every changed cell again. Hold is repaired once
 more on the new wires. The flow's timing read about 8.5 ps under sign-off's
 setup on this level, so the 20 ps margin keeps the +19 ps floor.
 
+Wide-bank derivative
+--------------------
+
+Release 1.5 adds the level ``cpr_top_wide``: revision B's function at
+1.125 GHz, in ``cpr_top``'s outline (174.150 x 116.100 um) and bump grid,
+with four single-port banks of 256 x 128 bits in place of the eight banks
+of 256 x 64 bits. The two 128 x 64 phase tables stay. It is a tapeout with
+masks of its own.
+
+The function, the results, the throughput, the clocks, the budgets and the
+test are those of revision B. Every change in the RTL sits under the define
+``CPR_WIDE``, which only this level's design file sets, beside
+``CPR_REV_B``. The level has its own synthesis, flow settings, make rules
+(``make wide-TARGET``) and build folder (``build/wide``), and the released
+levels stay as they are. Revision B's and the power-recovery level's
+netlists were rebuilt with the new wrapper in the file list and did not
+change.
+
+Targets of the level
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``cpr_top`` stands, and the locked limits of the level hold
+them. Two goals that ``cpr_top`` met by its measured figures become limits,
+so that the wider banks cost no throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - target
+     - ``cpr_top``
+     - ``cpr_top_wide``
+     - derivation
+   * - function and registers
+     - revision A (revision B in ``cpr_top_rev_b``)
+     - revision B
+     - defines ``CPR_REV_B`` and ``CPR_WIDE``
+   * - estimate banks
+     - 8 of 256 x 64 bits (``fakeram_256x64``)
+     - 4 of 256 x 128 bits (``fakeram_256x128``)
+     - the same bits in half as many macros
+   * - ``clk`` in ``func``, uncertainty, skew
+     - 889 ps, 27 ps setup, 8 ps hold, skew within 80 ps
+     - the same
+     - the product's clock is unchanged
+   * - ``hclk``, ``shift``
+     - 2.0 ns, 10 ns
+     - the same
+     -
+   * - estimate stream, result stream, AHB-Lite
+     - 356 ps, 445 ps, 1,100 ps
+     - the same
+     - the same neighbours at the same clocks
+   * - hold
+     - not negative at SS, TT and FF
+     - the same
+     -
+   * - layers, SLVT share
+     - signals on M1 to M7, M8 and M9 power only, at most 32% SLVT
+     - the same
+     -
+   * - static drop, each rail
+     - 2.4% at the virus power
+     - the same
+     - 3% at 1.25 times the virus power
+   * - SRAM power in the drop analysis
+     - 6 mW a bank, 3.5 mW a table, 55 mW
+     - 12 mW a bank, 3.5 mW a table, 55 mW
+     - see `Macros and their power`_
+   * - power analysis
+     - 
+     - ``func``, TT, the workload test over its virus window
+     - set in the locked limits
+   * - lanes
+     - 12 to 20
+     - exactly 20
+     - ``cpr_top``'s lane count
+   * - cycles between result beats
+     - 
+     - at most 1,664
+     - ``cpr_top``'s figure
+   * - search overhead, latency, running best
+     - under 100 cycles a peer, 10 cycles, 1 cycle
+     - the same
+     - counted in cycles
+   * - power-virus run
+     - at most 20,000 cycles
+     - the same (17,780 ns)
+     - counted in cycles
+   * - outline
+     - 174.150 x 116.100 um, 3:2
+     - the same, die area 20,218 to 20,219 um2, aspect 1.499 to 1.501
+     - ``cpr_top``'s outline, fixed at RTL freeze
+   * - cells
+     - at most 100,000
+     - the same
+     - twice the estimate of 50,000
+   * - mutants, coverage
+     - 26 of 30, 14 of 20 in control logic, 90%
+     - the same
+     -
+
+Macros and their power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The wide bank ``fakeram_256x128`` is 16.72 x 84 um, twice the height of the
+256 x 64 bank, with all its pins on one long edge on M4. Its timing view is
+that of the 256 x 64 bank, with the same 218 ps access. Four wide banks
+cover 5,618 um2, the same area as the eight 16.72 x 42 um banks. The macros
+keep ``cpr_top``'s 6,340.2 um2, and only the added logic moves the
+utilisation at the floorplan.
+
+A wide bank takes the accesses of the two 256 x 64 banks whose peers it
+holds, with twice the bits an access. We claim no saving for its shared
+decoder, so the drop analysis counts 12 mW a wide bank and 3.5 mW a table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - macro power in the analysis
+     - ``cpr_top``
+     - ``cpr_top_wide``
+   * - banks
+     - 8 x 6 mW = 48 mW
+     - 4 x 12 mW = 48 mW
+   * - tables
+     - 2 x 3.5 mW = 7 mW
+     - 2 x 3.5 mW = 7 mW
+   * - all macros
+     - 55 mW
+     - 55 mW
+
+As for the other macros, timing and power read a run-time copy of the wide
+bank's view with its power groups removed and its timing unchanged. The
+writer enables one bank a cycle and the combiner two, so the virus cannot
+enable every bank at once, and the given figures stand for bank activity.
+
+Storage
+~~~~~~~
+
+Beats ``2j`` and ``2j+1`` of a packet form one 128-bit word, beat ``2j`` in
+bits 63:0 and beat ``2j+1`` in bits 127:64. Beat ``k`` of a packet for peer
+``p`` in direction ``d`` goes to wide bank ``2*d + p[1]`` at address
+``{p[3:2], p[0], k[5:1]}``. Wide bank ``2*d + j`` thus holds the peers
+of 256 x 64 banks ``4*d + 2*j`` and ``4*d + 2*j + 1``, forward peers
+in banks 0 and 1 and reverse peers in banks 2 and 3. A peer takes 32 words
+of each direction.
+
+The macros have no write mask, so the writer writes whole words. A half
+register holds each even beat, and a word register holds a completed pair
+until it is written. The port registers and the packet check are revision
+B's, and a word completes at most every other cycle.
+
+The peer flags change in the cycle of the beat that causes them, as in
+revision B. A peer can therefore turn ready while its last word still waits
+in the word register. A combine issues its first read only while the word
+register holds no word of its peer, which costs at most one cycle (see
+`Meetings`_), so it never reads a word that is still waiting. Its last word
+is read about 280 cycles after its first, 31 groups of 9 CORDIC cycles
+later.
+
+In this design the hold on the first read never acts. The peer's last
+word enters the word register at the clock edge that sets the peer's flags,
+and the earliest take is in the next cycle. A combine starts (``take``) only
+while the combiner asks for no read, which an assertion in the writer
+checks, so the word is written in the cycle of the take at the latest. The
+first read is asked for in the cycle after the take. The hold and the
+assertion ``read_meets_no_waiting_word`` guard the rule in case the
+sequencer ever starts a combine earlier.
+
+A packet that ends early on an even beat leaves that beat in the half
+register, and it is never written. This is harmless, because a malformed
+packet empties its peer. ``DRAINED``, which a BIST start needs, also waits
+for the word register to be empty, since the writer's packet-active status
+includes it.
+
+Meetings
+~~~~~~~~
+
+The combiner reads a forward and a reverse wide word together, one read per
+carrier group of four tones. It asks for the next read only once the CORDIC
+has taken the group of the last one, so it reads at most once every two
+cycles. A bank
+therefore sees a read at most every other cycle, and the writer completes a
+word at most every other cycle.
+
+The read wins a meeting. The word then waits one cycle in the word register
+and is written in the next, while the next even beat fills the half
+register. The next word can complete no earlier than that cycle, and a word
+register that is written and loaded in one cycle loses nothing. The input
+therefore never waits for a meeting. Llanrwst-CPR interface, section Flow
+control, still allows one cycle with ``s_est_tready`` low for a lost write,
+and at this level that case does not occur.
+
+A first beat for a peer whose combine is in progress still waits for that
+combine to end, as in revision B.
+
+Combiner read side
+~~~~~~~~~~~~~~~~~~
+
+The macro's output is not held after its access cycle. The project's model
+of the wide bank returns unknown after a cycle without access, as the kit's
+own macro models do, so the whole wide word must be registered in the cycle
+after the read. The bank outputs go through a 2:1 bank select per
+direction, forward bank ``p[1]`` and reverse bank ``2 + p[1]``. In that
+cycle revision B's 64-bit forward and reverse operand registers, placed at
+the multipliers, take the low tones, and a 64-bit holding register per
+direction takes the high tones. In the next cycle the operand registers
+load from the holding registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cycle of a group
+     - revision B
+     - ``cpr_top_wide``
+   * - 0
+     - first forward and reverse words read
+     - forward and reverse wide words read
+   * - 1
+     - second words read, first words into the operand registers
+     - low tones into the operand registers, high tones into the holding
+       registers
+   * - 2
+     - second words into the operand registers
+     - holding registers into the operand registers
+
+Registers load at the end of the cycle named. The operands thus reach the
+multipliers in the same cycles as in revision B, and a combine keeps
+revision B's cycle count. The multiplier stage stays revision B's, the
+holding registers add 128 flip-flops, and the extra 2:1 select sits on the
+read path. The CORDIC, the tables, the search and the
+result path do not change.
+
+BIST of the wide banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+March C- runs on the six macros in parallel, over 256 words on the banks
+and 128 on the tables. The banks get 128-bit patterns, the 64-bit pattern
+doubled. The test takes 2,560 cycles plus control as before, and the bench
+measured 2,562 cycles of ``s_est_tready`` low, as in revision B.
+
+``BIST_RESULT`` keeps its ten fail flags and their meaning by peer. A wide
+bank ``m`` that fails sets flags ``2m`` and ``2m+1``, those of the two
+256 x 64 banks whose peers it holds, and flags 8 and 9 stay the tables'.
+Software written for revision B reads the derivative unchanged and sees a
+failing wide bank as a failing pair.
+
+RTL and its checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit
+     - change under ``CPR_WIDE``
+   * - ``cpr_sram_256x128``
+     - new wrapper of the wide bank with the BIST muxes, 4 copies in place
+       of the 8 of ``cpr_sram_256x64``
+   * - ``cpr_est_writer``
+     - half and word registers, the map, the meeting rule and the hold of
+       the first read. The word register counts as a packet in progress.
+   * - ``cpr_combiner``
+     - one read a group, at most every other cycle, the 2:1 bank select and
+       the holding registers
+   * - ``cpr_mbist``
+     - compare of the 128-bit words, fail flags by peer
+   * - ``cpr_top``
+     - the four wide banks and their buses
+
+The level synthesises to 30,726 cells with 6,060 flip-flops, against
+revision B's 5,729. The half and word registers add 192 data flip-flops,
+and the holding registers 128. The level compiles no ``CPR_LP`` logic.
+
+Every bench run checks these RTL assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - assertion
+     - unit
+     - holds that
+   * - ``word_never_overwritten``
+     - writer
+     - a completed word is never loaded while the word register holds a
+       word that is not written in that cycle
+   * - ``word_waits_one_cycle``
+     - writer
+     - a word held back by a read is written in the next cycle
+   * - ``read_meets_no_waiting_word``
+     - writer
+     - no read is granted for a peer whose word waits in the word register
+   * - ``drained_word_at_bist_start``
+     - writer
+     - BIST starts with the word register empty
+   * - ``reads_every_other_cycle``
+     - combiner
+     - no read follows a read in the next cycle
+   * - ``read_follows_groups``
+     - combiner
+     - a read is asked for only with no group open, and for the group after
+       the last one taken
+
+``make proofs`` runs these proofs by k-induction on Z3, each with a bad case
+that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - proof
+     - property
+   * - ``writer_flags_wide``, ``mutant_26_wide``
+     - the writer's flag proofs, ``writer_flags`` and ``mutant_26``, with
+       ``CPR_WIDE`` set. Both also run without it.
+   * - ``wide_word``
+     - the word register never loses a word, and a held word is written in
+       the next cycle, assuming that reads fire at most every other cycle
+   * - ``wide_reads``
+     - the combiner's read spacing and order, which discharges that
+       assumption
+   * - ``wide_map``
+     - the map from peer, direction and beat to bank, address and half is
+       one to one
+   * - ``wide_bist``
+     - a wrong read bit of wide bank ``m`` sets flags ``2m`` and ``2m+1``
+
+The sign-off command's function checks (lock, design, bench, mutants and
+coverage) gave these results on the level's RTL at commit 05ffce3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - target
+     - result
+   * - locked bench
+     - every item passes
+     - 16 of 16
+   * - lanes, cycles between result beats
+     - 20, at most 1,664
+     - 20, 1,664
+   * - power-virus run
+     - at most 20,000 cycles
+     - 19,700 cycles
+   * - coverage
+     - 90%
+     - pass (3 of 3)
+   * - mutants over all modules
+     - 26 of 30
+     - 25 of 30, missed
+   * - mutants in control logic
+     - 14 of 20
+     - 16 of 20
+
+The survivors in the new code are a stuck bit in the BIST zero check of
+wide bank 2, which no bench run of a good memory reaches, the combiner's
+group-open hold, which only a held read reaches, and the combiner's read
+counter, which changes only when a read is issued, within the slack that
+the CORDIC leaves. Outside the new code the survivors are of the kinds
+known from ``cpr_top`` (the combiner's clock gate enable, the writer's ``V``
+clear, the CORDIC's group reset and the search's table hit). The command
+simulates mutants without assertions, so the RTL assertions close none of
+them there. The proofs close the new survivors in the project's record,
+``wide_bist`` the first and ``wide_reads`` the other two, and the count of
+25 of 30 stays a listed miss.
+
+Floorplan
+~~~~~~~~~
+
+Data flows from west to east as in ``cpr_top``: the writer and the banks,
+then the combiner and the CORDIC, the phase tables, the lane array, and the
+result pins on the east edge.
+
+- The four banks stand upright in one row across the western part, mirrored
+  in pairs so that each pair faces a shared pin channel. Forward banks 0
+  and 1 form one pair and reverse banks 2 and 3 the other, so each 2:1 bank
+  select is local to its channel. The row keeps the width of ``cpr_top``'s
+  bank rows, about 100 um.
+- The row is 84 um high in the 116.1 um of the die, which leaves a strip of
+  (116.1 - 84) / 2 = 16.05 um above and below it, 14.05 um clear of a 2 um
+  halo. The two strips together hold about the 28 um between keep-outs of
+  ``cpr_top``'s single strip between its two rows. The combiner, the CORDIC
+  and the write path take the strips and the pin channels.
+- The phase tables, the lane array and its region, and the east and south
+  pins keep ``cpr_top``'s places.
+- The 162 west pins keep ``cpr_top``'s order but enter in the two strips, on
+  M4 and M6, so no port wire crosses a bank below M5. A strip offers about
+  290 M4 tracks (0.048 um).
+- The halos, the channel widths and the split of the west pins between the
+  strips are set from the first placement's global-route congestion map.
+- The spare clusters keep the mix and reach of release 1.1. The placement
+  density is the level's own setting, derived from its rows after
+  keep-outs.
+
+The level's run record gives the macro places, the pin split, the rows
+after keep-outs and the density that follow.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid keeps ``cpr_top``'s layers, strap pitches and bump grid. The
+banks' 48 mW lies on the same 5,618 um2 as before, about 8.5 W/mm2, but in
+one block 84 um high across the middle of the western part, where
+``cpr_top`` had two rows 42 um high along the north and south edges. The
+middle row of bumps (y 58.05 um) crosses that block, with ``VSS`` at
+x 12.075 um and ``VDD`` at x 62.075 um over the banks. The straps over the
+banks and these west-centre bumps therefore carry more of the bank current
+than in ``cpr_top``.
+
+The drop map after the clock tree is read, and the IR-drop ECO's straps and
+clock spreading go into the level's flow only where the map calls for them.
+The level's run record gives the worst drop of each rail and where it lies.
+
+Timing of the read path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B a bank read takes 240 ps with the derate and then passes the
+4:1 bank select and a wire of up to 100 um into the operand registers, with
+about 450 ps to spare (see `Timing budgets`_). The derivative loses one
+level of bank select, since 4:1 becomes 2:1, and gains a 2:1 select ahead of
+the operand registers, which take either the bank data or the holding
+registers. The read path thus keeps its depth. The channels of the forward
+and the reverse pair lie about 50 um apart. The operand registers therefore
+sit at the multipliers, and the long wire is on the read path, where the
+spare is, and stays out of the multiplier stage, the combiner's tightest.
+
+The 128-bit write word comes from the word register and drives two banks a
+direction, where revision B's 64-bit word drove four. The level's run
+record gives the combiner's paths by class and the sign-off slacks.
+
 Sign-off
 --------
 
