@@ -257,6 +257,7 @@ include eco/rev_b/rev_b.mk
 include flow/fast/fast.mk
 include flow/small/small.mk
 include flow/lp/lp.mk
+include flow/wide/wide.mk
 
 # SIGN-OFF
 
@@ -276,10 +277,10 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # and the command runs again on the ECO's layout, followed by the checks.
 # Revision B starts from the ECO's final layout and is signed off and checked
 # the same way. The 1.25 GHz grade and the cost-down derivative are built,
-# signed off and checked, the released levels' files are compared with those
-# of their releases, and the power-recovery level is built, signed off and
-# checked. The formal proofs run last. Every step runs, and any one failing
-# fails the target.
+# signed off and checked, and so is the power-recovery level. The released
+# levels' files are then compared with those of their releases, and the
+# wide-bank derivative is built, signed off and checked. The formal proofs
+# run last. Every step runs, and any one failing fails the target.
 BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
     CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates spares'
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
@@ -305,9 +306,11 @@ signoff: gds final-image power-sources
 	$(MAKE) checks-fast || status=1; \
 	$(MAKE) signoff-small || status=1; \
 	$(MAKE) checks-small || status=1; \
-	$(MAKE) released-files || status=1; \
 	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) checks-lp || status=1; \
+	$(MAKE) released-files || status=1; \
+	$(MAKE) signoff-wide || status=1; \
+	$(MAKE) checks-wide || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 

@@ -10,8 +10,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macros have a typical view only, so they take twice the derate of the cells.
-set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+# The macros have a typical view only, so they take twice the derate of the
+# cells. The pattern takes whichever bank macro the level's libraries hold.
+set macros [get_lib_cells {*/fakeram*}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 

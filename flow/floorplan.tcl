@@ -42,8 +42,9 @@ set tables [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $table_master} continue
     $inst getName
 }]] {$block findInst $name}]
-if {[llength $banks] != 8 || [llength $tables] != 2} {
-    error "expected 8 banks and 2 tables, found [llength $banks] and [llength $tables]"
+set bank_rows [expr {[info exists bank_rows] ? $bank_rows : 2}]
+if {[llength $banks] != 4 * $bank_rows || [llength $tables] != 2} {
+    error "expected [expr {4 * $bank_rows}] banks and 2 tables, found [llength $banks] and [llength $tables]"
 }
 set bank_width [um [[$db findMaster $bank_master] getWidth]]
 set bank_height [um [[$db findMaster $bank_master] getHeight]]
@@ -87,11 +88,20 @@ set columns [list 0.0 \
     [snap [expr {3 * $bank_width + 2 * $pin_channel + 2 * $halo}] $site_width]]
 set north [expr {floor(($die_height - $bank_height) / $macro_pin_pitch) * $macro_pin_pitch}]
 set placements {}
-foreach inst [lrange $banks 0 3] x $columns orient {MY R0 MY R0} {
-    lappend placements $inst $x $north $orient
-}
-foreach inst [lrange $banks 4 7] x $columns orient {R180 MX R180 MX} {
-    lappend placements $inst $x 0.0 $orient
+if {$bank_rows == 1} {
+    # A level with upright banks has one row in the middle of the height, in
+    # the columns of the north row, with a strip above it and one below.
+    set middle_row [expr {floor(($die_height - $bank_height) / 2 / $macro_pin_pitch) * $macro_pin_pitch}]
+    foreach inst $banks x $columns orient {MY R0 MY R0} {
+        lappend placements $inst $x $middle_row $orient
+    }
+} else {
+    foreach inst [lrange $banks 0 3] x $columns orient {MY R0 MY R0} {
+        lappend placements $inst $x $north $orient
+    }
+    foreach inst [lrange $banks 4 7] x $columns orient {R180 MX R180 MX} {
+        lappend placements $inst $x 0.0 $orient
+    }
 }
 
 # The tables stand on either side of the middle of the strip at the east

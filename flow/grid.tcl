@@ -46,7 +46,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins run across them on M4. Extra M5 straps over each
 # macro take their current up to the core grid's M6.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $bank_master $table_master] -halo $halo
+# A level may stop the core straps nearer the macros than the row keep-outs,
+# so that a rail that starts just outside a keep-out still gets its vias.
+set macro_grid_halo [expr {[info exists macro_grid_halo] ? $macro_grid_halo : $halo}]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $bank_master $table_master] -halo $macro_grid_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.540
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -34,7 +34,7 @@ define handoff_views
 endef
 
 .PHONY: handoff handoff-rev-a handoff-rev-b handoff-fast
-handoff: handoff-rev-a handoff-rev-b handoff-fast handoff-small handoff-lp
+handoff: handoff-rev-a handoff-rev-b handoff-fast handoff-small handoff-lp handoff-wide
 
 handoff-rev-a: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/scan_chains.tsv
 	$(call handoff_views,$(ECO_DIR),$(HANDOFF_DIR)/rev_a,)

@@ -149,11 +149,15 @@ proc place_in_order {ports axis low high layers} {
 
 set order_layout [expr {[info exists ::env(PIN_ORDER_LAYOUT)] ? $::env(PIN_ORDER_LAYOUT) : ""}]
 set place_layout [expr {[info exists ::env(PIN_PLACE_LAYOUT)] ? $::env(PIN_PLACE_LAYOUT) : ""}]
-if {$order_layout ne "" && $place_layout ne ""} {
+if {$order_layout ne "" && $place_layout ne "" && ![info exists pin_placement]} {
     error "a level either keeps the pin order of $order_layout or copies the pins of $place_layout"
 }
 
-if {$order_layout ne ""} {
+if {[info exists pin_placement]} {
+    # A level whose edges follow different rules places its pins in a script
+    # of its own, with the procedures above.
+    source $pin_placement
+} elseif {$order_layout ne ""} {
     set reference [reference_pins $order_layout]
     set tech [[ord::get_db] getTech]
 

@@ -73,6 +73,9 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set logic_activity 0.4                  ;# toggles a cycle at inputs and registers
 set bank_power 6.0e-3                   ;# W, given for the analysis
+if {[info exists bank_analysis_power]} {
+    set bank_power $bank_analysis_power
+}
 set table_power 3.5e-3
 
 # The kit gives M8 and M9 no resistance, which stops the drop analysis. These

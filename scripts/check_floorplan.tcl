@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
 }
 set banks [lmap name [lsort -dictionary [lmap inst $banks {$inst getName}]] {$block findInst $name}]
 set tables [lmap name [lsort -dictionary [lmap inst $tables {$inst getName}]] {$block findInst $name}]
-if {[llength $banks] != 8 || [llength $tables] != 2} {
+set bank_rows [expr {[info exists bank_rows] ? $bank_rows : 2}]
+if {[llength $banks] != 4 * $bank_rows || [llength $tables] != 2} {
     fail macros "[llength $banks] banks and [llength $tables] tables"
 }
 
@@ -105,13 +106,25 @@ foreach inst [concat $banks $tables] {
 
 set north [expr {[um [$core yMax]] - $row_height}]
 set south [expr {[um [$core yMin]] + $row_height}]
-foreach inst $banks orient {MY R0 MY R0 R180 MX R180 MX} row {north north north north south south south south} {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne $orient} {
-        fail orientation "[$inst getName] is [$inst getOrient], not $orient"
+if {$bank_rows == 1} {
+    set row_y [[[lindex $banks 0] getBBox] yMin]
+    foreach inst $banks orient {MY R0 MY R0} {
+        if {[$inst getOrient] ne $orient} {
+            fail orientation "[$inst getName] is [$inst getOrient], not $orient"
+        }
+        if {[[$inst getBBox] yMin] != $row_y} {
+            fail macros "[$inst getName] is out of the bank row"
+        }
     }
-    if {($row eq "north" && [um [$box yMax]] < $north) || ($row eq "south" && [um [$box yMin]] > $south)} {
-        fail macros "[$inst getName] is not flush with the $row edge"
+} else {
+    foreach inst $banks orient {MY R0 MY R0 R180 MX R180 MX} row {north north north north south south south south} {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne $orient} {
+            fail orientation "[$inst getName] is [$inst getOrient], not $orient"
+        }
+        if {($row eq "north" && [um [$box yMax]] < $north) || ($row eq "south" && [um [$box yMin]] > $south)} {
+            fail macros "[$inst getName] is not flush with the $row edge"
+        }
     }
 }
 foreach {first second} $banks {
@@ -148,24 +161,47 @@ foreach {inst keepout} $keepouts {
 
 # PIN EDGES
 
-# West ports enter between the bank rows, where no bank covers the edge.
-set strip_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $banks 4 7] {um [[$inst getBBox] yMax]}]]
-set strip_top [tcl::mathfunc::min {*}[lmap inst [lrange $banks 0 3] {um [[$inst getBBox] yMin]}]]
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] isSpecial]} continue
-    set name [$bterm getName]
+# West ports enter where no bank faces the edge: between the bank rows, or
+# below and above a single row. A port wire then crosses no bank below M5.
+if {$bank_rows == 1} {
+    set row_bottom [tcl::mathfunc::min {*}[lmap inst $banks {um [[$inst getBBox] yMin]}]]
+    set row_top [tcl::mathfunc::max {*}[lmap inst $banks {um [[$inst getBBox] yMax]}]]
+    set west_openings [list [um [$core yMin]] $row_bottom $row_top [um [$core yMax]]]
+} else {
+    set strip_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $banks 4 7] {um [[$inst getBBox] yMax]}]]
+    set strip_top [tcl::mathfunc::min {*}[lmap inst [lrange $banks 0 3] {um [[$inst getBBox] yMin]}]]
+    set west_openings [list $strip_bottom $strip_top]
+}
+proc port_edge {name} {
     set edge ""
-    foreach {side patterns} [list west $west_ports east $east_ports south $south_ports] {
+    foreach {side patterns} [list west $::west_ports east $::east_ports south $::south_ports] {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 set edge $side
             }
         }
     }
+    return $edge
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    set name [$bterm getName]
+    set edge [port_edge $name]
     foreach box [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]] {
         set layer [[$box getTechLayer] getName]
         switch $edge {
-            west {set right_edge [expr {[$box xMin] == [$die xMin] && [um [$box yMin]] > $strip_bottom && [um [$box yMax]] < $strip_top}]}
+            west {
+                set right_edge [expr {[$box xMin] == [$die xMin]}]
+                set open 0
+                foreach {low high} $west_openings {
+                    if {[um [$box yMin]] > $low && [um [$box yMax]] < $high} {
+                        set open 1
+                    }
+                }
+                if {$right_edge && !$open} {
+                    fail pins "$name faces a bank"
+                }
+            }
             east {set right_edge [expr {[$box xMax] == [$die xMax]}]}
             south {set right_edge [expr {[$box yMin] == [$die yMin]}]}
             default {set right_edge 0}
@@ -253,6 +289,7 @@ if {[info exists ::env(PIN_PLACE_LAYOUT)] && $::env(PIN_PLACE_LAYOUT) ne ""} {
     set text [read $file]
     close $file
     set reference {}
+    set place_edges [expr {[info exists pin_place_edges] ? $pin_place_edges : ""}]
     if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $micron} {
         fail pin-place "$path is not in units of 1/$micron um"
     } elseif {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
@@ -262,6 +299,7 @@ if {[info exists ::env(PIN_PLACE_LAYOUT)] && $::env(PIN_PLACE_LAYOUT) ne ""} {
         foreach entry [lrange [split $pin_text \x01] 1 end] {
             if {![regexp {^(\S+)} $entry -> name] || ![string match "*USE SIGNAL*" $entry]} continue
             set name [string map {\\ {}} $name]
+            if {$place_edges ne "" && [port_edge $name] ni $place_edges} continue
             set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
             if {[llength $shapes] != 6 || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
                 fail pin-place "$name in $path is not one shape placed north"
@@ -276,6 +314,7 @@ if {[info exists ::env(PIN_PLACE_LAYOUT)] && $::env(PIN_PLACE_LAYOUT) ne ""} {
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] isSpecial]} continue
         set name [$bterm getName]
+        if {$place_edges ne "" && [port_edge $name] ni $place_edges} continue
         set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
         if {[llength $boxes] != 1} {
             fail pin-place "$name has [llength $boxes] shapes"

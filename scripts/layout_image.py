@@ -7,13 +7,18 @@ import pya
 
 # FLOW SETTINGS
 
+# A level's own settings, named in LEVEL_SETTINGS, are read after the common
+# ones and take their place.
 settings = {}
-settings_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
-with open(settings_file) as lines:
-    for line in lines:
-        match = re.match(r"\s*set\s+(\w+)\s+([^\s;\[{$]+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+settings_files = [os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")]
+if os.environ.get("LEVEL_SETTINGS"):
+    settings_files.append(os.environ["LEVEL_SETTINGS"])
+for settings_file in settings_files:
+    with open(settings_file) as lines:
+        for line in lines:
+            match = re.match(r"\s*set\s+(\w+)\s+([^\s;\[{$]+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
 bank_master = settings["bank_master"]
 table_master = settings["table_master"]
 
@@ -60,13 +65,15 @@ with open(layout) as lines:
 
 # MACROS
 
-# Banks 0 to 3 hold the forward estimates and 4 to 7 the reverse ones, one
-# bank of each direction per peer pair.
+# The first half of the banks holds the forward estimates and the second
+# half the reverse ones: banks 0 to 3 and 4 to 7, or 0 and 1 and 2 and 3 where
+# four wide banks take their place.
 macros = []
+bank_count = sum(1 for instance in top.each_inst() if instance.cell.name == bank_master)
 for instance in top.each_inst():
     name = str(instance.property("name"))
     if instance.cell.name == bank_master:
-        direction, peer = divmod(int(re.search(r"g_bank\\?\[(\d+)", name).group(1)), 4)
+        direction, peer = divmod(int(re.search(r"g_bank\\?\[(\d+)", name).group(1)), bank_count // 2)
         macros.append((instance.dbbox(), [("fwd", "rev")[direction], "bank %d" % peer]))
     elif instance.cell.name == table_master:
         macros.append((instance.dbbox(), ["table " + re.search(r"g_table\\?\[(\d+)", name).group(1)]))
@@ -86,8 +93,10 @@ for layer_index in chip.layer_indexes():
             for prefix in port_heights:
                 if shape.text_string.startswith(prefix):
                     port_heights[prefix].append(shape.text_dpos.y)
-estimate_height = sum(port_heights["s_est_"]) / len(port_heights["s_est_"])
-result_height = sum(port_heights["m_res_"]) / len(port_heights["m_res_"])
+# The arrows stand at the middle port of each stream, which lies in one strip
+# where the west ports are split between two.
+estimate_height = sorted(port_heights["s_est_"])[len(port_heights["s_est_"]) // 2]
+result_height = sorted(port_heights["m_res_"])[len(port_heights["m_res_"]) // 2]
 
 # ANNOTATIONS
 

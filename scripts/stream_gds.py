@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -5,6 +6,17 @@ import pya
 
 # Variables from the command line: platform, design (the DEF), top, gds (the
 # output) and empty, a pattern of cells that may have no layout.
+
+# MACROS
+
+# A level's own settings, named in LEVEL_SETTINGS, may give another bank macro.
+macros = ["fakeram_256x64", "fakeram7_128x64"]
+if os.environ.get("LEVEL_SETTINGS"):
+    with open(os.environ["LEVEL_SETTINGS"]) as lines:
+        for line in lines:
+            match = re.match(r"\s*set\s+bank_master\s+(\w+)", line)
+            if match:
+                macros[0] = match.group(1)
 
 # LEF AND DEF
 
@@ -17,7 +29,7 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"]
 config.lef_files += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
-config.lef_files += [platform + "/lef/%s.lef" % macro for macro in ("fakeram_256x64", "fakeram7_128x64")]
+config.lef_files += [platform + "/lef/%s.lef" % macro for macro in macros]
 config.produce_placement_blockages = False
 config.produce_regions = False
 
