@@ -161,7 +161,7 @@ revision-equivalence-bad:
 # make sim TEST=NAME runs one test of the top-level testbench from the RTL.
 # SIM_DEFINES=CPR_REV_B builds RTL and testbench as revision B.
 BENCH_TOP ?= cpr_tb
-BENCH_FILES ?= models/fakeram_256x64.v models/fakeram7_128x64.v $(wildcard tb/cells/*.v) \
+BENCH_FILES ?= $(MACROS:%=models/%.v) $(wildcard tb/cells/*.v) \
     $(RTL_FILES) tb/cpr_model_pkg.sv tb/cpr_tb.sv
 TEST ?= workload
 SEED ?= 1
