@@ -14,12 +14,13 @@ read_sdc $::env(CLOCK_SDC)
 # CLASSES
 
 # The first class whose pattern matches the endpoint takes the path. The
-# RESULTS counter is matched first, then the crossings and the port classes
-# on the startpoint.
+# RESULTS counter is matched first, then the crossings, and the port classes
+# and the bank reads on the startpoint.
 set start_classes {
     {result ready port}     {^m_res_tready$}
     {estimate stream ports} {^s_est_}
     {AHB-Lite ports}        {^(s_ahb_|hresetn)}
+    {bank reads}            {^g_bank}
 }
 set end_classes {
     {RESULTS counter}       {^u_regs\.results_q}

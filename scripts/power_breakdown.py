@@ -143,6 +143,7 @@ def main():
     units = collections.defaultdict(lambda: collections.defaultdict(float))
     clock_sizes = collections.defaultdict(lambda: [0, 0.0])
     registers = collections.Counter()
+    unit_cells = collections.Counter()
     lane_parts = collections.defaultdict(lambda: collections.defaultdict(float))
     for name, row in power.items():
         if name not in cells:
@@ -172,6 +173,8 @@ def main():
             continue
         unit = owner.get(name, "unattributed")
         units[unit][kind] += total
+        if kind != "macros":
+            unit_cells[unit] += 1
         if unit == "lanes":
             part = lane_group(name) or group.get(name, "other")
             lane_parts[part][kind] += total
@@ -182,12 +185,12 @@ def main():
         print(f"{kind:24s} {classes[kind]:8.3f}")
     print(f"{'logic (all but macros)':24s} {logic:8.3f}")
     print()
-    print("unit           registers   clock  flip-flops  combinational   total mW")
+    print("unit           cells  registers   clock  flip-flops  combinational   total mW")
     for unit, kinds in sorted(units.items(), key=lambda item: -sum(item[1].values())):
         total = sum(v for k, v in kinds.items() if k != "macros")
         if total < 0.0005:
             continue
-        print(f"{unit:14s} {registers[unit]:9d} {kinds['clock network']:7.3f} {kinds['flip-flops']:11.3f}"
+        print(f"{unit:14s} {unit_cells[unit]:5d} {registers[unit]:10d} {kinds['clock network']:7.3f} {kinds['flip-flops']:11.3f}"
               f" {kinds['combinational']:14.3f} {total:10.3f}")
     print()
     print("clock buffer        count      mW")
