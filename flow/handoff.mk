@@ -4,7 +4,8 @@
 # mode, for each tapeout from its final layout: revision A from the IR-drop
 # ECO into build/handoff/rev_a, revision B into build/handoff/rev_b, the
 # 1.25 GHz grade into build/handoff/fast, the cost-down derivative into
-# build/handoff/small and the power-recovery level into build/handoff/lp.
+# build/handoff/small, the power-recovery level into build/handoff/lp and the
+# wide-bank derivative into build/handoff/wide.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
 

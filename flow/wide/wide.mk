@@ -53,6 +53,10 @@ path-classes-wide:
 power-wide:
 	@python3 scripts/power_breakdown.py $(WIDE_SIGNOFF_OUT)/power/instances.tsv $(WIDE_PNR_DIR)/final.v
 
+# The views are written with the level's settings and macro views, which
+# name the wide banks' LEF and timing.
+handoff-wide: LEVEL_SETTINGS = $(WIDE_SETTINGS)
+handoff-wide: MACRO_VIEWS = $(WIDE_MACROS:%=$(WIDE_DIR)/views/%.lib)
 handoff-wide:
 	@$(MAKE) --no-print-directory wide-gds
 	$(call handoff_views,$(WIDE_PNR_DIR),$(HANDOFF_DIR)/wide,)
