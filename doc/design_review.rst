@@ -606,8 +606,8 @@ CI.
      - The operand registers stay at the multipliers and take the low
        tones from the bank select, while holding registers take the high
        tones for the next cycle.
-     - the combiner class in the level's paths by class and its sign-off
-       run (run wide-1 or later)
+     - the combiner class in the level's paths by class, +24.8 ps against
+       revision B's +21.3 ps (run wide-2)
    * - R35
      - CI ran in 942 s against its 20-minute aim. With the level's function
        checks added beside every other level's, it would run past the aim.
@@ -624,4 +624,6 @@ CI.
        run with and without the define. The command simulates mutants
        without assertions, so the assertions close nothing there, and the
        level's count of 25 of 30 stays a listed miss.
-     - ``make proofs``, the level's mutant figures
+     - ``make proofs`` (``writer_flags_wide``, ``mutant_26_wide``,
+       ``wide_bist``, ``wide_no_hold``, ``wide_mutant_19``), the level's
+       mutant figures (run wide-2, ``signoff/pending``)

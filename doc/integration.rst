@@ -29,6 +29,12 @@ From release 1.4 revision B also comes as a power-recovery level,
 bumps, registers and budgets of revision B, and differs in its power at the
 virus workload (see Power-recovery level).
 
+From release 1.5 revision B also comes as a wide-bank derivative,
+``cpr_top_wide``, with four 256 x 128 banks in place of the eight 256 x 64
+banks and masks of its own. It has the outline, ports, bumps, registers and
+budgets of revision B, the east and south pins in their places, and the west
+pins in their order but in other places (see Wide-bank derivative).
+
 Ports and budgets
 -----------------
 
@@ -588,6 +594,111 @@ In its sign-off run (lp-2) the level has +24.4 ps of setup at SS in
 ``func`` and +76.1 ps in ``shift``, +13.1 ps of hold at FF, ``clk``
 insertion delay of 302 to 338 ps at SS and a worst static drop of 1.51% on
 VDD and 1.77% on VSS, against revision B's +14.5 ps, +5.5 ps and 1.41%.
+
+Wide-bank derivative
+--------------------
+
+``cpr_top_wide`` is revision B at 1.125 GHz in ``cpr_top``'s outline, built
+with four single-port macros of 256 x 128 bits (``fakeram_256x128``) in
+place of the eight of 256 x 64 bits. The two 128 x 64 phase tables stay. It
+has masks of its own.
+
+The following are the same as in revision B:
+
+- the function and the registers, with ``ID`` version 2 and ``RES_STALL``,
+  and the throughput (20 lanes, 1,664 cycles between result beats)
+- the outline, 174.150 x 116.100 um, and the 50 um bump grid with its
+  ``VDD`` and ``VSS`` pattern, with M8 and M9 as power only
+- the east and south pins, with the layer, position and size that they have
+  in ``cpr_top``'s layout
+- the order of the west pins from south to north
+- the clocks, their uncertainties and the budgets given under Ports and
+  budgets, with the same input driver and output load
+- the minimum reset lengths and the reset behaviour
+- the 8 scan chains on the same scan ports, one of them on ``hclk``
+- ``BIST_RESULT``: its ten fail flags keep their meaning by peer, so a
+  failing wide bank sets the flags of both 256 x 64 banks whose peers it
+  holds (flags 0 and 1 for wide bank 0, up to 6 and 7 for wide bank 3), and
+  BIST keeps ``s_est_tready`` low for the same 2,562 cycles
+
+What differs for the chip:
+
+- the masks and the macro list: four ``fakeram_256x128`` and two
+  ``fakeram7_128x64``
+- the places of the west pins, which no longer lie in one group at
+  mid-height but in two strips, below and above the bank row (table below)
+- the cells that the layout adds and the order of registers in each chain,
+  and so the tester's scan patterns
+- the drop map: the worst tiles of both rails lie in the reverse banks' pin
+  channel at mid-height (x 68 to 82 um), 1.56% on ``VDD`` and 1.53% on
+  ``VSS`` in run wide-2, against revision B's worst at the bank rows' edges
+
+What differs for software: nothing at the registers. ``s_est_tready`` no
+longer falls for a write that meets a combiner read (the read wins and the
+write follows a cycle later from a word register), which the interface
+allowed and software never saw. A failing wide bank reads as a failing pair
+in ``BIST_RESULT``.
+
+West pins
+~~~~~~~~~
+
+The west ports keep ``cpr_top``'s order from south to north. The first 81
+lie in the strip below the bank row (y 0.060 to 13.980 um) and the other
+81 in the strip above it (y 102.096 to 116.028 um), 50 on M4 and 31 on M6
+in each, so that no port wire crosses a bank below M5. Every pin is
+centred 0.042 um inside the west edge, with the sizes given under
+Cost-down derivative. Pin centres in um from the block's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 29 29
+
+   * - ports
+     - count
+     - south strip
+     - north strip
+   * - ``s_est_tdata[63:0]``
+     - 64
+     - 12 (M4 6, M6 6), 8.464 to 13.008
+     - 52 (M4 28, M6 24), 102.096 to 115.856
+   * - ``s_est_tuser[4:0]``
+     - 5
+     -
+     - 5 (M4 3, M6 2), 112.912 to 113.580
+   * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
+     - 3
+     -
+     - 3 (M4 2, M6 1), 111.952 to 113.724
+   * - ``s_ahb_haddr[11:0]``
+     - 12
+     - 12 (M4 9, M6 3), 0.444 to 9.612
+     -
+   * - ``s_ahb_hwdata[31:0]``
+     - 32
+     - 18 (M4 13, M6 5), 5.072 to 13.980
+     - 14 (M4 11, M6 3), 102.588 to 108.780
+   * - ``s_ahb_hrdata[31:0]``
+     - 32
+     - 27 (M4 14, M6 13), 2.192 to 13.648
+     - 5 (M4 5), 103.452 to 105.036
+   * - AHB-Lite controls
+     - 10
+     - 9 (M4 6, M6 3), 4.752 to 10.716
+     - 1 (M4), 116.028
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - 4
+     - ``hresetn`` M4 0.060, ``rst_n`` M6 0.208, ``hclk`` M4 13.164
+     - ``clk`` M6 114.896
+
+The first and last west pins stand at the block's south-west and north-west
+corners, which the chip's routing to them must allow for.
+
+In its sign-off run (wide-2) the derivative has +23.4 ps of setup at SS in
+``func`` and +106.6 ps in ``shift``, +7.1 ps of hold at FF, ``clk``
+insertion delay of 315 to 341 ps at SS and 70.15 mW at the virus workload,
+with the macros counted at 12 mW a wide bank and 3.5 mW a table (55 mW). It
+is not signed off: its mutant score is 25 of 30 against 26 (see the
+README).
 
 Spare cells for a later fix
 ---------------------------

@@ -1969,8 +1969,8 @@ RTL and its checks
    * - ``cpr_top``
      - the four wide banks and their buses
 
-The level synthesises to 30,726 cells with 6,060 flip-flops, against
-revision B's 5,729. The half and word registers add 192 data flip-flops,
+The level synthesises to 30,702 cells with 6,060 flip-flops (run wide-2),
+against revision B's 30,991 and 5,729. The half and word registers add 192 data flip-flops,
 and the holding registers 128. The level compiles no ``CPR_LP`` logic.
 
 Every bench run checks these RTL assertions.
@@ -2025,7 +2025,20 @@ that must fail.
      - the map from peer, direction and beat to bank, address and half is
        one to one
    * - ``wide_bist``
-     - a wrong read bit of wide bank ``m`` sets flags ``2m`` and ``2m+1``
+     - a wrong read bit of wide bank ``m`` sets flags ``2m`` and ``2m+1``,
+       and no flag rises without one
+   * - ``wide_no_hold``
+     - the writer grants every read, assuming that a combine starts only
+       for a ready peer while the combiner asks for no read
+   * - ``wide_mutant_19``
+     - with every read granted, the combiner with mutant 19 (its group-open
+       hold stuck open) is equal to the combiner at every register and
+       output that a combine reads
+
+The frontend of the formal tools reads no SVA implication, so the proofs
+read a copy of each unit in which ``formal/next_cycle.sed`` has turned
+``word_waits_one_cycle`` and ``reads_every_other_cycle`` into a register and
+a plain check of the same name.
 
 The sign-off command's function checks (lock, design, bench, mutants and
 coverage) gave these results on the level's RTL at commit 05ffce3.
@@ -2057,16 +2070,17 @@ coverage) gave these results on the level's RTL at commit 05ffce3.
      - 16 of 20
 
 The survivors in the new code are a stuck bit in the BIST zero check of
-wide bank 2, which no bench run of a good memory reaches, the combiner's
-group-open hold, which only a held read reaches, and the combiner's read
-counter, which changes only when a read is issued, within the slack that
-the CORDIC leaves. Outside the new code the survivors are of the kinds
+wide bank 2 (6), which no bench run of a good memory reaches, the
+combiner's group-open hold (19), which only a held read reaches, and the
+top bit of the combiner's read counter inverted (26), which delays a read
+by a cycle within the slack that the CORDIC leaves. Outside the new code the survivors are of the kinds
 known from ``cpr_top`` (the combiner's clock gate enable, the writer's ``V``
 clear, the CORDIC's group reset and the search's table hit). The command
 simulates mutants without assertions, so the RTL assertions close none of
-them there. The proofs close the new survivors in the project's record,
-``wide_bist`` the first and ``wide_reads`` the other two, and the count of
-25 of 30 stays a listed miss.
+them there. The proofs close two of the new survivors in the project's record,
+``wide_bist`` survivor 6 (its bad case is that mutant) and ``wide_no_hold``
+with ``wide_mutant_19`` survivor 19. Survivor 26 has neither a test nor a
+proof, and the count of 25 of 30 stays a listed miss.
 
 Floorplan
 ~~~~~~~~~
