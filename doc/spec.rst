@@ -2110,8 +2110,19 @@ result pins on the east edge.
   density is the level's own setting, derived from its rows after
   keep-outs.
 
-The level's run record gives the macro places, the pin split, the rows
-after keep-outs and the density that follow.
+In the level's layout (run wide-1) the banks stand at y 16.032 um in the
+columns of ``cpr_top``'s north row (x 0, 30.726, 51.462 and 82.188 um;
+MY, R0, MY, R0), which leaves 14.03 um between the core edge and the
+keep-out below the row and 14.07 um above it. The halos stay 2 um, and
+4 um on pin edges, and the channels 14 um, since the first placement's
+global route overflowed nowhere (tightest area 103%, in the north strip
+above the gap between the pairs) and its guides filled under a third of
+the channels' M4 tracks. Both strips carried the same load (M4 68% and
+69%), so each takes 81 of the west ports, 50 on M4 and 31 on M6. The rows
+after keep-outs cover 11,190.7 um2, 45.7% filled at the floorplan. With
+the lane array held to that average, the cells take 63.2% of the sites
+that global placement may fill and 65.3% after its repair, so the
+placement density is 0.67.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -2125,9 +2136,20 @@ x 12.075 um and ``VDD`` at x 62.075 um over the banks. The straps over the
 banks and these west-centre bumps therefore carry more of the bank current
 than in ``cpr_top``.
 
+With the core straps stopped at the 2 um keep-outs, the rail just above
+the bank row, 0.03 um outside its keep-out, and the one above table 0 got
+no via up along the macros, and the early drop estimate read 4.19% on
+``VSS``. The macro grid therefore stops the core straps 1.9 um from every
+macro, and the early estimate read 1.80% on ``VDD`` and 1.94% on ``VSS``
+(run wide-1).
+
 The drop map after the clock tree is read, and the IR-drop ECO's straps and
 clock spreading go into the level's flow only where the map calls for them.
-The level's run record gives the worst drop of each rail and where it lies.
+In the sign-off run (wide-2) the worst drop is 1.56% on ``VDD`` and 1.53%
+on ``VSS``, both in the reverse pair's pin channel at mid-height
+(x 70 to 80 um), where the read select and a clock leaf meet the banks'
+feed. That leaves 0.84 points under the limit, so the level has neither
+ECO straps nor clock spreading.
 
 Timing of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2143,8 +2165,11 @@ sit at the multipliers, and the long wire is on the read path, where the
 spare is, and stays out of the multiplier stage, the combiner's tightest.
 
 The 128-bit write word comes from the word register and drives two banks a
-direction, where revision B's 64-bit word drove four. The level's run
-record gives the combiner's paths by class and the sign-off slacks.
+direction, where revision B's 64-bit word drove four. In the sign-off run
+(wide-2) the combiner's worst path, operand register to partial product,
+keeps +24.8 ps against revision B's +21.3 ps, and the worst path from a
+bank through the select into an operand register keeps +382.1 ps (run
+wide-1).
 
 Sign-off
 --------
@@ -2153,11 +2178,12 @@ Sign-off
 sign-off command and the project's checks on ``cpr_top``, builds the ECO
 from that run's drop map, and runs the command and the checks again on
 ``cpr_top_eco``. Revision B follows from the ECO's layout, the 1.25 GHz
-grade from its own synthesis and the cost-down derivative from revision B's
-netlist, each signed off and checked the same way. The released levels'
-netlists, DEFs and GDS files are then compared with the sums recorded from
-release 1.3, so that a change made for a new level cannot move a released
-file unseen, and the power-recovery level follows from its own synthesis. The sign-off
+grade from its own synthesis, the cost-down derivative from revision B's
+netlist and the power-recovery level from its own synthesis, each signed
+off and checked the same way. The released levels' netlists, DEFs and GDS
+files are then compared with the sums recorded from release 1.4, so that a
+change made for a new level cannot move a released file unseen, and the
+wide-bank derivative follows from its own synthesis. The sign-off
 command covers the testbench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing at SS and FF in both modes with extracted
 parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and

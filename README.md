@@ -5,16 +5,21 @@ V2X modem. It stores the forward and reverse channel estimates of up to 16
 peers, multiplies them tone by tone, turns 32 carrier-group averages into
 phases with a CORDIC, and searches 1,024 integer-cycle range hypotheses with
 20 parallel lanes. It is one flat block in ASAP7 with ten SRAM macros and
-clusters of spare cells, signed off at six levels: `cpr_top` at 1.125 GHz,
+clusters of spare cells, built at seven levels: `cpr_top` at 1.125 GHz,
 its IR-drop ECO `cpr_top_eco` (revision A, the function of release 1.0),
 `cpr_top_rev_b`, a metal-only revision B made on the ECO's layout from spare
 cells, `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of its
 own in the same outline, `cpr_top_small`, revision B at 1.125 GHz in a
 cost-down outline of 89.6% of the area, with masks of its own, and
 `cpr_top_lp`, revision B at 1.125 GHz in `cpr_top`'s outline and pin places
-with 11% less logic power at the virus workload, with masks of its own.
+with 11% less logic power at the virus workload, with masks of its own, and
+`cpr_top_wide`, revision B at 1.125 GHz in `cpr_top`'s outline with four
+256 x 128 banks in place of the eight 256 x 64 banks, with masks of its own.
+The first six are signed off. The wide-bank derivative passes every check
+but the mutant score of its new RTL (25 of 30 against 26), so it is not
+signed off (see Status).
 
-This is release 1.4.
+This is release 1.5.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
@@ -32,25 +37,31 @@ redrawn in release 1.3 with its labels apart) and
 drawn by `make fast-final-image` and `make small-final-image`, and the
 power-recovery level's, with `cpr_top`'s floorplan and a denser lane array,
 is [doc/images/layout_lp.png](doc/images/layout_lp.png) (run lp-2, `make
-lp-final-image`).
+lp-final-image`). The wide-bank derivative stands its four banks upright in
+one row across the western part, with the combiner and CORDIC in the strips
+above and below the row and in the pin channels:
+[doc/images/layout_wide.png](doc/images/layout_wide.png) (run wide-2, `make
+wide-final-image`).
 
 The two products have their own outlines. `cpr_top`, its ECO, revision B,
-the 1.25 GHz grade and the power-recovery level are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
+the 1.25 GHz grade, the power-recovery level and the wide-bank derivative are 174.150 x 116.100 um (20,218.8 um2, 3:2, 56% at
 the floorplan, fixed at RTL freeze). The cost-down derivative is 164.862 x
 109.890 um (18,116.7 um2, 3:2, 89.6% of that area, 62.47% at the
 floorplan).
 
 ## Targets and results
 
-All six levels give **SIGNOFF PASS** in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 6c35b62
+The six released levels gave **SIGNOFF PASS** in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of release 1.4's commit 6c35b62
 with an empty build folder (release-1.4, [runs/release-1.4.rst](runs/release-1.4.rst)):
 `cpr_top` 29 checks passed, `cpr_top_eco` 30, `cpr_top_rev_b` 30,
 `cpr_top_fast` 29, `cpr_top_small` 29 and `cpr_top_lp` 29, lock and record
 included. The project's own checks pass on the final layout of every level,
 the released levels' netlists, DEFs and GDS files are the files of their
 releases (released-file check, 13 of 13), and every proof passes. Every
-figure below was repeated to the last digit by that run.
+figure of those levels below was repeated to the last digit by that run.
+The wide-bank derivative's figures come from its recorded sign-off run
+wide-2 (commit 1fe783c), in which every check but `mutants` passes.
 
 ### The released levels
 
@@ -244,6 +255,67 @@ lp-2):
   global routing; a 110 ps clock aim, whose tree came out at 241 to 381
   buffers from one placement to the next.
 
+### The wide-bank derivative
+
+Figures of run wide-2 ([runs/wide-2.rst](runs/wide-2.rst), commit 1fe783c;
+the function checks at commit 05ffce3), with revision B's beside the
+level's. Every target is `cpr_top`'s; the Llanrwst-CPR specification,
+section Wide-bank derivative, derives them, and the locked limits take
+12 mW a wide bank for the drop analysis.
+
+| target | `cpr_top_rev_b` | `cpr_top_wide` target | `cpr_top_wide` |
+| --- | --- | --- | --- |
+| estimate banks | 8 of 256 x 64 bits | 4 of 256 x 128 bits | 4 `fakeram_256x128` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps; setup +14.5 ps | 889 ps | setup +23.4 ps (func), +106.6 ps (shift) |
+| hold at SS, TT and FF | +5.5 ps worst (FF) | >= 0 | +7.1 ps worst (FF) |
+| clock uncertainty, skew | 27 and 8 ps; 29.6 ps (own check) | the same, within 80 ps | 26.3 ps over all clk sinks (own check), 28.5 ps (sign-off); insertion 315 to 341 ps |
+| `hclk`, `shift` | 2.0 ns, 10 ns | the same | met in the same run |
+| port budgets | 356, 445 and 1,100 ps | the same | met; port-register skew 9.8 ps against 44.5 ps |
+| outline | 174.150 x 116.100 um | the same | the same; 56.65% at the floorplan, 58.86% routed |
+| pins | `cpr_top`'s | east and south in `cpr_top`'s places, west in its order | 84 of 84 east and south pins in place, 162 west pins in order, 81 in each strip (own floorplan check) |
+| layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
+| SLVT share | 9.9% | at most 32% | 8.5% (own check) |
+| static IR drop at the virus power | VDD 1.27%, VSS 1.41% | 2.4% | VDD 1.56%, VSS 1.53%, worst tiles in the reverse pair's pin channel |
+| power at the virus workload | 70.16 mW, macros 55.07 mW | | 70.15 mW, macros 55.08 mW |
+| lanes, cycles between result beats | 20, 1,664 | exactly 20, at most 1,664 | 20, 1,664 |
+| latency, running best, virus run | 10 cycles, one cycle, 19,700 cycles | the same, at most 20,000 | the same RTL and assertions, 19,700 cycles |
+| BIST | 2,562 cycles, ten flags | within 2,700 cycles, flags by peer | 2,562 cycles, a wide bank's fail sets both its peers' flags |
+| flip-flops, logic cells, cell area | 5,729; 30,982; 5,301 um2 | | 6,060; 30,693; 5,479 um2 |
+| wire | 261,994 um | | 257,855 um |
+| spare cells | 41 clusters, farthest register 17.9 um | the mix and reach of release 1.1 | 41 clusters, 18.0 um (own check) |
+| DRC, LVS, router violations | clean | clean | pass, pass, 0 |
+| mutants, coverage | 28 of 30, 18 of 20; 99.76%, 99.47% | 26 of 30, 14 of 20; 90% | **25 of 30 (missed)**, 16 of 20; coverage passes |
+
+What the level changed:
+- RTL, under the define `CPR_WIDE`: the wide bank wrapper
+  (`rtl/cpr_sram_256x128.sv`), the writer's map (bank `2*d + p[1]`,
+  address `{p[3:2], p[0], k[5:1]}`) with a half register for each even
+  beat and a word register for each completed pair, which a read of the
+  same bank pair defers by one cycle, so the input never waits for a
+  meeting; the combiner's read side (one read a group, a 2:1 bank select,
+  revision B's operand registers at the multipliers and a 64-bit holding
+  register per direction, so the multiplier stage and the cycle count stay
+  revision B's); BIST on six macros with 128-bit patterns, a failing wide
+  bank setting both flags of the peers it holds. Revision B's and the
+  power-recovery level's netlists are unchanged. Six RTL assertions and
+  eight proofs (`make proofs`) cover the new logic.
+- Floorplan: the four banks upright in one row at mid-height in the columns
+  of `cpr_top`'s north row, mirrored in pairs facing 14 um pin channels
+  (forward pair west, reverse pair east); strips of 14 um between
+  keep-outs above and below; the tables, the lane array and the east and
+  south pins in `cpr_top`'s places; the 162 west ports in `cpr_top`'s
+  order, 81 in each strip on M4 and M6, from the first placement's route
+  guides (run wide-1); placement density 0.67 from the level's rows.
+- Power grid and IR: `cpr_top`'s layers, pitches and bumps, with the macro
+  grid stopped 1.9 um from the macros instead of at the 2 um keep-outs, so
+  that the rails just outside the row's and table 0's keep-outs get their
+  vias (early drop 4.19% on VSS before, 1.94% after). The drop map after
+  the tree calls for no ECO straps or clock spreading.
+- Flow: `flow/wide/` (settings, pin script, make rules) and settings of
+  four shared stages and of the floorplan check whose defaults keep the
+  released levels; the macro derate of the constraints matches any bank
+  macro.
+
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
 deck ran on 44 of the die's 216 windows, as the sign-off command samples.
@@ -277,15 +349,19 @@ for the chip.
 RTL freeze: commit ef16435. The outline is fixed with it. Since then the
 RTL changed in its assertions (commits 41f2889 and 7754d69), by the revision
 B function under `CPR_REV_B`, by the 1.25 GHz grade's `RESULTS` count
-under `CPR_FAST`, and by the power-recovery level's reduction isolation and
-bank pin gating under `CPR_LP`; no define changes another level's netlist.
+under `CPR_FAST`, by the power-recovery level's reduction isolation and
+bank pin gating under `CPR_LP`, and by the wide-bank derivative's bank
+wrapper, writer, combiner read side and BIST under `CPR_WIDE`; no define
+changes another level's netlist.
 
 Closed:
-- specification, interface (both revisions, both grades), design review
-  table with the release 1.4, 1.3 and 1.2 plans' findings and the findings
-  of the release 1.1 to 1.3 layouts, and integration notes with the
-  derivative's pins and bumps and what a replacement of revision B by the
-  power-recovery level keeps (`doc/`);
+- specification, interface (both revisions, both grades, the wide-bank
+  derivative), design review table with the release 1.5, 1.4, 1.3 and 1.2
+  plans' findings and the findings of the release 1.1 to 1.3 layouts, and
+  integration notes with the derivative's pins and bumps, what a
+  replacement of revision B by the power-recovery level keeps, and what the
+  wide-bank derivative keeps and changes with its west pins' places
+  (`doc/`);
 - RTL, reference model and testbench: all runs pass in Verilator and in the
   four-state simulator for both revisions and both grades, and the reset
   runs also from random, all-ones and X start states (own check
@@ -299,19 +375,32 @@ Closed:
 - the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), unchanged since
   release 1.2 and held to its files by the released-file check;
 - the cost-down derivative `cpr_top_small` (`flow/small/`), unchanged since
-  release 1.3 and held to its files by the released-file check (13 files);
+  release 1.3 and held to its files by the released-file check;
 - the power-recovery level `cpr_top_lp` (`flow/lp/`, RTL under `CPR_LP`),
   signed off with the project's eight layout and simulation checks on its
   final layout, every pin's place among them, its two unit proofs and the
   delay-annotated toggle counts of the cones that its levers change
-  (`make lane-toggles`, `tree-toggles`, `bank-toggles`);
+  (`make lane-toggles`, `tree-toggles`, `bank-toggles`); unchanged since
+  release 1.4 and held to its files by the released-file check (16 files
+  in all);
+- why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
+  isolation makes synthesis build a shared `3 * slope` term for eight
+  lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
+  isolation and keeps revision B's lane form;
+- the wide-bank derivative `cpr_top_wide` (`flow/wide/`, RTL under
+  `CPR_WIDE`): built to GDS, every sign-off check but `mutants` passing,
+  the project's eight checks on its final layout, its floorplan check with
+  a moved east pin and a west pin facing a bank as bad cases, and its
+  hand-off views;
 - the power breakdown of any signed-off level by class, unit and clock
   buffer size (`scripts/power_breakdown.py`, `make power-lp`, run power-1);
-- proofs for the three surviving mutants' invariants (`formal/`,
-  `make proofs`), each with its bad case (`make proofs-bad`);
+- proofs for the three surviving mutants' invariants, the power-recovery
+  level's units and the wide-bank RTL (`formal/`, `make proofs`, 16
+  proofs), each with its bad case (`make proofs-bad`);
 - hand-off views of both revisions, the grade, the derivative and the
-  power-recovery level (`make handoff`, `build/handoff/rev_a`, `rev_b`,
-  `fast`, `small` and `lp`), each corner's views in a session of its own, with each
+  power-recovery level and the wide-bank derivative (`make handoff`,
+  `build/handoff/rev_a`, `rev_b`, `fast`, `small`, `lp` and `wide`), each
+  corner's views in a session of its own, with each
   mode's SDC written as the timer read it and read back on the hand-off
   netlist.
 
@@ -321,7 +410,21 @@ steps took 1,535 s on 2b654b2 while the release run and other work ran
 beside them. The power-recovery level's function checks (mutants and
 coverage on its RTL) take 130 s of it.
 
-Open: nothing. Misses and weaknesses, each with its figure:
+Open: the wide-bank derivative's mutant score, 25 of 30 over all modules
+against the bar of 26 (`signoff/pending`). Three survivors lie in its new
+RTL, and the locked bench has no run that shows them: 6, a read bit of wide
+bank 2 stuck at 0 in the BIST zero check, which only a failing memory
+shows; 19, the combiner's group-open hold stuck open, which only a held
+read reaches; 26, the top bit of the combiner's read counter inverted,
+which delays a read by a cycle within the slack that the CORDIC leaves.
+The command simulates mutants without the RTL's assertions, so no
+assertion can count there. Proofs with `CPR_WIDE` set close 6
+(`wide_bist`, whose bad case is that mutant) and 19 (`wide_no_hold` with
+`wide_mutant_19`); 26 has neither a test nor a proof. The bench is locked
+and a further bench does not count at a release, so the level stays not
+signed off.
+
+Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
   the bars, at every level). 12, the combiner's clock gate held open, shows
   at no port; the own check clock-gates catches it. 26, 90 and 93 change
@@ -397,8 +500,30 @@ Open: nothing. Misses and weaknesses, each with its figure:
   built lane 7 with 700 cells against 638, and it counts 464 toggles a
   cycle with glitches against revision B's 390 (335.6 against 302.0 at
   zero delay), while the command gives the lanes' logic 3.51 against
-  3.52 mW; the command's figure counts no glitches, so part of the lanes'
-  share of the gain may not hold on silicon;
+  3.52 mW. Run lp-lanes found the cause: a `3 * slope` term that synthesis
+  shares among eight lanes once the reduction's isolation is compiled, and
+  that lane 7's count takes in whole, so its rise cannot be scaled by 20;
+  the 20 lanes hold about the same cells (9,910 against 9,819 routed), and
+  the array's glitches as a whole were not counted;
+- in the wide-bank derivative the hold of a combine's first read (R33)
+  never acts: a combine starts only while the combiner asks for no read,
+  so the peer's last word, loaded at the edge that sets its flags, is
+  written in the cycle of the take, before the first read
+  (`wide_no_hold` proves that the writer grants every read under the
+  sequencer's and combiner's assumptions, which the bench checks but no
+  proof discharges). The hold stays as the guard that R33 asks for;
+- the wide-bank proofs read a copy of the RTL in which a sed script turns
+  its two next-cycle assertions into plain checks, since the formal
+  frontend reads no SVA implication; `wide_reads` leaves the combiner's
+  tone arithmetic out; `wide_word` assumes that BIST starts only while the
+  writer is drained, which the register block's check holds but no proof
+  covers;
+- the wide-bank derivative's worst drop moved from the bank rows' edges to
+  the reverse pair's pin channel at mid-height (VDD 1.56%, VSS 1.53%,
+  against revision B's 1.27% and 1.41%); its first and last west pins
+  stand at the block's south-west and north-west corners; the worst path
+  from a bank into an operand register (+382.1 ps) was read once from a
+  timing session in run wide-1 and is not part of a committed report;
 - the bank pin gating of the power-recovery level stands on a count
   weighted by capacitance: its cone toggles 224 times a cycle with glitches
   against revision B's 201, since each bank has nets of its own, but
@@ -415,8 +540,8 @@ Open: nothing. Misses and weaknesses, each with its figure:
 - the hand-off views are written one corner to a session; we did not
   compare them with views written with several corners loaded.
 
-The locked limits files of all six levels were read against the statement
-of work and do not misstate it.
+The locked limits files of all seven levels were read against the
+statement of work and do not misstate it.
 
 ## Use
 
@@ -428,40 +553,46 @@ OpenROAD and KLayout.
 - `.ci/run` (or `make ci`) is the test command: the function checks of the
   sign-off command on revision A (lock, design, bench, mutants, coverage)
   and the bench of revision B and of the 1.25 GHz grade, the
-  power-recovery level's function checks (lock, design, bench, mutants,
-  coverage), the revision equivalence proof and its bad case, the layout
-  through placement of `cpr_top`, of the derivative and of the
-  power-recovery level with the floorplan check and its bad cases (the
-  derivative's a swapped pin pair, the power-recovery level's a moved pin),
-  equivalence of the placed netlist with the RTL, and the early sign-off of
-  all six levels. It prints `N passed, N failed` (19 steps; see Status for
-  the time).
-- `make signoff` rebuilds everything to GDS and signs off the six levels
+  power-recovery level's and the wide-bank derivative's function checks
+  (lock, design, bench, mutants, coverage), the revision equivalence proof
+  and its bad case, the layout through placement of `cpr_top`, of the
+  derivative, of the power-recovery level and of the wide-bank derivative
+  with the floorplan check and its bad cases (the derivative's a swapped
+  pin pair, the power-recovery level's a moved pin, the wide-bank
+  derivative's a moved east pin and a west pin facing a bank), equivalence
+  of the placed netlist with the RTL, and the early sign-off of all seven
+  levels. It prints `N passed, N failed` (24 steps; see Status for the
+  time). The wide-bank derivative's function step ends `SIGNOFF PARTIAL`
+  with its mutant score open, as `signoff/pending` lists it.
+- `make signoff` rebuilds everything to GDS and signs off the seven levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
   revision B stage and `cpr_top_rev_b`, the grade `cpr_top_fast`, the
-  derivative `cpr_top_small`, the released-file check and the
-  power-recovery level `cpr_top_lp`. It runs the
+  derivative `cpr_top_small`, the power-recovery level `cpr_top_lp`, the
+  released-file check and the wide-bank derivative `cpr_top_wide`. It runs the
   project's checks on the final layout of every level (scan shift through
   every chain, four-state reset, resets from any start state, clock gates
   while idle, SLVT share, clock skew and insertion at three corners,
-  floorplan and layers with the derivative's pin order and the
-  power-recovery level's pin places, spare cells within reach, and on the
+  floorplan and layers with the derivative's pin order, the
+  power-recovery level's pin places and the wide-bank derivative's east and
+  south places and west order, spare cells within reach, and on the
   ECO and revision B clock buffers in the lane array) and `make proofs`.
   `make checks-bad`, `make released-files-bad`,
   `make small-pin-order-check-bad`, `make lp-pin-place-check-bad`,
+  `make wide-pin-place-check-bad`, `make wide-west-pin-check-bad`,
   `make lane-toggles-bad` and `make proofs-bad` show each own check, count
   and proof failing on its bad input.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
   `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
   `make rev-b`, `make handoff`, `make image`, `make eco-image` and
   `make rev-b-image` run single steps. `make fast-TARGET` and
-  `make small-TARGET` and `make lp-TARGET` run a base target for the
-  1.25 GHz grade, the derivative or the power-recovery level (`make
-  small-gds`, `make lp-gds`), and `make signoff-fast`, `checks-fast`,
-  `handoff-fast`, `path-classes-fast` and their `-small` and `-lp` twins
-  sign off, check, hand off and report them. `make power-lp` takes the
-  level's power apart by class, unit and clock buffer size, and `make
+  `make small-TARGET`, `make lp-TARGET` and `make wide-TARGET` run a base
+  target for the 1.25 GHz grade, the derivative, the power-recovery level
+  or the wide-bank derivative (`make small-gds`, `make wide-gds`), and
+  `make signoff-fast`, `checks-fast`, `handoff-fast`, `path-classes-fast`
+  and their `-small`, `-lp` and `-wide` twins sign off, check, hand off and
+  report them. `make power-lp` and `make power-wide` take a level's power
+  apart by class, unit and clock buffer size, and `make
   lane-toggles`, `tree-toggles` and `bank-toggles` count a cone's toggles
   with the layout's delays over the virus window.
   `make routability` and `make route-map` report a placed layout's global
@@ -474,15 +605,15 @@ OpenROAD and KLayout.
 | path | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
-| `models/` | behavioural models of the two SRAM macros |
+| `models/` | behavioural models of the three SRAM macros |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
-| `designs/` | the design files of revision B, the 1.25 GHz grade, the derivative and the power-recovery level |
+| `designs/` | the design files of revision B, the 1.25 GHz grade, the derivative, the power-recovery level and the wide-bank derivative |
 | `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views of each grade; the mode files in `constraints/modes/` take the period and budgets from the grade files |
-| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/`, `flow/small/` and `flow/lp/` the grade's, the derivative's and the power-recovery level's make rules, settings and own stage |
+| `flow/` | the layout's Tcl stages, the spare clusters and the hand-off rules; `flow/fast/`, `flow/small/`, `flow/lp/` and `flow/wide/` the grade's, the derivative's, the power-recovery level's and the wide-bank derivative's make rules, settings and own stages |
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
-| `formal/` | proofs of the surviving mutants' invariants and of the power-recovery level's changed units |
+| `formal/` | proofs of the surviving mutants' invariants, of the power-recovery level's changed units and of the wide-bank RTL |
 | `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps, power breakdown, delay-annotated toggle counts |
-| `signoff/` | sign-off configurations of the six levels, the specification's limits, generated power sources and frozen tables |
+| `signoff/` | sign-off configurations of the seven levels, the specification's limits, generated power sources, frozen tables and the open items (`pending`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
