@@ -404,11 +404,10 @@ Closed:
   mode's SDC written as the timer read it and read back on the hand-off
   netlist.
 
-CI (`.ci/run`) passes on a clean clone with an empty HOME: 19 passed, 0
-failed in 942 s on commit 3cba094, within the 20-minute aim; the same
-steps took 1,535 s on 2b654b2 while the release run and other work ran
-beside them. The power-recovery level's function checks (mutants and
-coverage on its RTL) take 130 s of it.
+CI (`.ci/run`) passes on a clean clone with an empty HOME: 24 passed, 0
+failed, its steps taking 1,111 s together on commit 47e45eb on an otherwise
+idle machine, within the 25-minute aim (R35). The wide-bank derivative's
+four steps take 300 s of it, its function checks 194 s.
 
 Open: the wide-bank derivative's mutant score, 25 of 30 over all modules
 against the bar of 26 (`signoff/pending`). Three survivors lie in its new
