@@ -202,18 +202,24 @@ The combiner gains the two 64-bit holding registers.
 Drop map after the tree
 -----------------------
 
-Worst tiles of 10 um at the virus power, from the sign-off drop files:
+The three worst tiles of 10 um of each rail at the virus power, from the
+sign-off drop files of the final layouts (``cpr_top`` and revision B from
+the release 1.4 build; the worst tile of each from ``scripts/ir_map.py``,
+the next two from the same files sorted once by hand):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
+     - ``cpr_top``
      - ``cpr_top_rev_b``
      - ``cpr_top_wide``
    * - VDD
+     - 9.50 mV at x 70-80, y 110-120 um; 9.17 mV at x 70-80, y 0-10; 9.02 mV at x 50-60, y 20-30
      - 8.86 mV at x 50-60, y 20-30 um; 8.68 mV at x 0-10, y 60-70; 8.59 mV at x 70-80, y 110-120
      - 10.93 mV at x 70-80, y 60-70 um; 8.95 mV at x 20-30, y 60-70; 8.75 mV at x 70-80, y 90-100
    * - VSS
+     - 11.10 mV at x 20-30, y 0-10 um; 11.09 mV at x 20-30, y 110-120; 9.84 mV at x 0-10, y 20-30
      - 9.90 mV at x 20-30, y 0-10 um; 9.88 mV at x 20-30, y 110-120; 9.66 mV at x 0-10, y 20-30
      - 10.74 mV at x 70-80, y 70-80 um; 9.42 mV at x 0-10, y 110-120; 9.19 mV at x 10-20, y 100-110
 
