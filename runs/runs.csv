@@ -32,3 +32,4 @@ release-1.4,6c35b62,release signoff PASS at six levels (worst of them),20,32325,
 lp-lanes,6c35b62,synthesis of lane 7 with one input changed at a time (cause: the reduction's isolation),20,32334,,,,,,,,lp-lanes.rst
 wide-1,pre-1fe783c,signoff FAIL on mutants only (25 of 30) and record; every layout check passed,20,30693,23.4,0.0,7.1,0,0,20219,1.56,wide-1.rst
 wide-2,1fe783c,signoff FAIL on mutants only (25 of 30; recorded run; the miss stands in signoff/pending),20,30693,23.4,0.0,7.1,0,0,20219,1.56,wide-2.rst
+release-1.5,69e4e29,release signoff PASS at six levels and FAIL at cpr_top_wide on mutants only (25 of 30); released files 16 of 16,20,30693,14.5,0.0,5.5,0,0,,1.93,release-1.5.rst
