@@ -215,6 +215,42 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# WEST CORNERS
+
+# A level that sets west_pin_corner_clearance keeps every west pin shape at
+# least that far from the north and south edges, out of the block's corners.
+if {[info exists west_pin_corner_clearance]} {
+    set clearance [expr {round($west_pin_corner_clearance * $micron)}]
+    set corner_failures $failures
+    set least_south ""
+    set least_north ""
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] isSpecial] || [port_edge [$bterm getName]] ne "west"} continue
+        foreach box [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]] {
+            set south [expr {[$box yMin] - [$die yMin]}]
+            set north [expr {[$die yMax] - [$box yMax]}]
+            if {$south < $clearance} {
+                fail pin-corner [format "%s is %.3f um from the south edge, under %.3f um" [$bterm getName] [um $south] [um $clearance]]
+            }
+            if {$north < $clearance} {
+                fail pin-corner [format "%s is %.3f um from the north edge, under %.3f um" [$bterm getName] [um $north] [um $clearance]]
+            }
+            if {$least_south eq "" || $south < [lindex $least_south 0]} {
+                set least_south [list $south [$bterm getName]]
+            }
+            if {$least_north eq "" || $north < [lindex $least_north 0]} {
+                set least_north [list $north [$bterm getName]]
+            }
+        }
+    }
+    if {$least_south eq ""} {
+        fail pin-corner "no west pin to measure"
+    } elseif {$failures == $corner_failures} {
+        puts [format "pin corners: west pins at least %.3f um from the south edge (%s) and %.3f um from the north edge (%s)" \
+            [um [lindex $least_south 0]] [lindex $least_south 1] [um [lindex $least_north 0]] [lindex $least_north 1]]
+    }
+}
+
 # PIN ORDER
 
 # A level that keeps the pin order of another layout must list each edge's

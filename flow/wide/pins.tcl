@@ -14,6 +14,14 @@ foreach inst [$block getInsts] {
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $micron}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $micron}]
 
+# The strips stop short of the corners by the clearance, counted to the edge
+# of the widest pin shape.
+set half_width [tcl::mathfunc::max {*}[lmap name $horizontal_pin_layers {
+    expr {[[[[ord::get_db] getTech] findLayer $name] getWidth] / 2.0 / $micron}
+}]]
+set south_low [expr {$core_bottom + $west_pin_corner_clearance + $half_width}]
+set north_high [expr {$core_top - $west_pin_corner_clearance - $half_width}]
+
 # WEST ORDER
 
 # The west ports keep cpr_top's order from south to north. The first
@@ -40,9 +48,9 @@ foreach layer $horizontal_pin_layers {
 }
 
 place_in_order [lrange $ordered 0 [expr {$west_pin_split - 1}]] 1 \
-    $core_bottom [expr {$row_bottom - $halo}] $horizontal_pin_layers
+    $south_low [expr {$row_bottom - $halo}] $horizontal_pin_layers
 place_in_order [lrange $ordered $west_pin_split end] 1 \
-    [expr {$row_top + $halo}] $core_top $horizontal_pin_layers
+    [expr {$row_top + $halo}] $north_high $horizontal_pin_layers
 
 # EAST AND SOUTH
 

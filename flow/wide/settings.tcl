@@ -28,6 +28,12 @@ set pin_placement [file join [file dirname [info script]] pins.tcl]
 set pin_place_edges {east south}
 set west_pin_split 81                   ;# west ports in the south strip, counted from the south
 
+# In the block's corners the chip's router also meets the north and south
+# edges. The west pins keep 1 um (about 20 M4 tracks) from both edges, counted
+# to the pin shape, to leave the corners to the chip. The floorplan check
+# holds the level to it.
+set west_pin_corner_clearance 1.0       ;# um
+
 # PLACEMENT
 
 # The keep-outs leave 11,190.7 um2 of rows, 45.7% filled at the floorplan.

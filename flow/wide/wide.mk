@@ -103,3 +103,18 @@ west-pin-check-bad: $(PNR_DIR)/5_place.odb
 	@grep -q '^FAIL pins: s_est_tvalid faces a bank$$' $(PNR_DIR)/logs/check_west_pin_bad.log
 	@test "$$(grep -c '^FAIL' $(PNR_DIR)/logs/check_west_pin_bad.log)" = 2
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_west_pin_bad.log
+
+# A west port moved back into the south-west corner must be the one finding,
+# with its distance to the south edge.
+.PHONY: wide-corner-pin-check-bad corner-pin-check-bad
+wide-corner-pin-check-bad:
+	@$(MAKE) --no-print-directory $(WIDE_PIN_LAYOUT)
+	@$(MAKE) --no-print-directory corner-pin-check-bad $(WIDE_VARS)
+
+corner-pin-check-bad: $(PNR_DIR)/5_place.odb
+	! $(CHECK_ENV) LAYOUT_CASE=tests/cases/wide_corner_pin_bad.tcl $(PNR) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_corner_pin_bad.log 2>&1
+	@grep -E '^FAIL' $(PNR_DIR)/logs/check_corner_pin_bad.log
+	@test "$$(grep -E '^FAIL' $(PNR_DIR)/logs/check_corner_pin_bad.log)" = \
+	    "FAIL pin-corner: hresetn is 0.048 um from the south edge, under 1.000 um"
+	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_corner_pin_bad.log
