@@ -14,8 +14,11 @@ read_sdc $::env(CLOCK_SDC)
 # CLASSES
 
 # The first class whose pattern matches the endpoint takes the path. The
-# RESULTS counter is matched first, then the crossings, and the port classes
-# and the bank reads on the startpoint.
+# RESULTS counter is matched first, then the crossings, the classes named by
+# both ends, and the port classes and the bank reads on the startpoint.
+set pair_classes {
+    {bank reads to combiner} {^g_bank} {^u_comb\.}
+}
 set start_classes {
     {result ready port}     {^m_res_tready$}
     {estimate stream ports} {^s_est_}
@@ -47,6 +50,11 @@ proc class_of {start end start_clock end_clock} {
     if {$start_clock eq "clk" && $end_clock eq "hclk"} {
         return "clk to hclk crossings"
     }
+    foreach {name start_pattern end_pattern} $::pair_classes {
+        if {[regexp $start_pattern $start] && [regexp $end_pattern $end]} {
+            return $name
+        }
+    }
     foreach {name pattern} $::start_classes {
         if {[regexp $pattern $start]} {
             return $name
@@ -64,7 +72,7 @@ proc class_of {start end start_clock end_clock} {
 
 set worst [dict create]
 set ends [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000] {
+proc add_path {path} {
     set start [get_full_name [$path startpoint]]
     set end [get_full_name [$path endpoint]]
     # rst_n is bounded by set_max_delay alone and has no launching clock.
@@ -76,9 +84,39 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     regsub {/[^/]+$} $end {} end
     set class [class_of $start $end $start_clock $end_clock]
     set slack [$path slack]
-    dict set ends $class $end 1
-    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-        dict set worst $class [list $slack $start $end]
+    dict set ::ends $class $end 1
+    if {![dict exists $::worst $class] || $slack < [lindex [dict get $::worst $class] 0]} {
+        dict set ::worst $class [list $slack $start $end]
+    }
+    return $class
+}
+
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000] {
+    add_path $path
+}
+
+# The worst path into an endpoint of a class named by both ends often starts
+# elsewhere, so those classes are searched again between their own cells.
+# Their endpoints stay counted in the class of their worst path as well.
+set cells [get_cells *]
+foreach {name start_pattern end_pattern} $pair_classes {
+    set starts {}
+    set finishes {}
+    foreach cell $cells {
+        set cell_name [get_full_name $cell]
+        if {[regexp $start_pattern $cell_name]} {
+            lappend starts $cell
+        }
+        if {[regexp $end_pattern $cell_name]} {
+            lappend finishes $cell
+        }
+    }
+    if {![llength $starts] || ![llength $finishes]} continue
+    foreach path [find_timing_paths -from $starts -to $finishes -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000] {
+        if {[add_path $path] ne $name} {
+            error "a path from [get_full_name [$path startpoint]] to [get_full_name [$path endpoint]] is not in $name"
+        }
     }
 }
 
