@@ -202,4 +202,90 @@ package cpr_model_pkg;
     return 32 * ((HYPOTHESES + lanes - 1) / lanes);
   endfunction
 
+  // BIST FAULT WALK
+  // Macros of the walk are the banks, then table 0 and table 1. Each pass places one stuck cell in some
+  // of them. A macro is faulty in 2 x its word width passes, once for each bit and stuck value.
+`ifdef CPR_WIDE
+  localparam int BANKS = 4;
+  localparam int BANK_BITS = 128;
+`else
+  localparam int BANKS = 8;
+  localparam int BANK_BITS = 64;
+`endif
+  localparam int TABLE_BITS = 64;
+  localparam int WALK_MACROS = BANKS + 2;
+  localparam int CODE_BITS = $clog2(WALK_MACROS);
+
+  // Split passes leave clean the macros whose index has a given value in one bit, so that for any two
+  // macros some pass has the first faulty and the second clean. A macro is clean in CODE_BITS of them.
+  localparam int SPLIT_PASSES = 2 * CODE_BITS;
+  localparam int WALK_PASSES = 2 * BANK_BITS + CODE_BITS;
+  localparam int REGULAR_PASSES = WALK_PASSES - SPLIT_PASSES;
+
+  function automatic bit is_bank(input int m);
+    return m < BANKS;
+  endfunction
+
+  function automatic string walk_macro_name(input int m);
+    return is_bank(m) ? $sformatf("bank%0d", m) : $sformatf("table%0d", m - BANKS);
+  endfunction
+
+  function automatic int macro_bits(input int m);
+    return is_bank(m) ? BANK_BITS : TABLE_BITS;
+  endfunction
+
+  function automatic int macro_words(input int m);
+    return is_bank(m) ? 256 : 128;
+  endfunction
+
+  // BIST_RESULT flags of a failing macro. A wide bank m stands for the banks 2m and 2m+1 of the
+  // narrow levels and sets both their flags.
+  function automatic logic [9:0] macro_flags(input int m);
+    if (!is_bank(m)) return 10'(1) << (8 + m - BANKS);
+`ifdef CPR_WIDE
+    return 10'(3) << (2 * m);
+`else
+    return 10'(1) << m;
+`endif
+  endfunction
+
+  function automatic int split_of_pass(input int pass);
+    for (int j = 0; j < SPLIT_PASSES; j++) if (pass == (j + 1) * WALK_PASSES / (SPLIT_PASSES + 1)) return j;
+    return -1;
+  endfunction
+
+  // A macro with fewer cells in a word than the banks spreads its faulty passes evenly over the
+  // regular ones.
+  function automatic bit walk_faulty(input int m, input int pass);
+    int split;
+    int regular;
+    int needed;
+    split = split_of_pass(pass);
+    if (split >= 0) return ((m >> (split / 2)) & 1) != split % 2;
+    regular = pass;
+    for (int p = 0; p < pass; p++) if (split_of_pass(p) >= 0) regular--;
+    needed = 2 * macro_bits(m) - CODE_BITS;
+    return (regular + 1) * needed / REGULAR_PASSES != regular * needed / REGULAR_PASSES;
+  endfunction
+
+  // The k-th fault of macro m. Faults 2i and 2i+1 stick one bit at both values, and the bits follow a
+  // stride coprime to the width, so every bit is taken once. A quarter of the pairs sit on address 0
+  // or the last address, the rest inside the array.
+  function automatic void walk_fault(input int m, input int k, output int address, output int bit_index,
+                                     output bit value);
+    int width;
+    int words;
+    int pair;
+    width = macro_bits(m);
+    words = macro_words(m);
+    pair = (k % (2 * width)) / 2;
+    bit_index = (5 * pair + 11 * m) % width;
+    value = 1'((k + m) % 2);
+    case ((pair + 3 * m) % 8)
+      0: address = 0;
+      4: address = words - 1;
+      default: address = 1 + (37 * k + 53 * m) % (words - 2);
+    endcase
+  endfunction
+
 endpackage

@@ -1,4 +1,5 @@
 `timescale 1ns / 1ps
+`include "models/cpr_mem_fault.svh"
 
 module cpr_tb;
   import cpr_model_pkg::*;
@@ -2565,6 +2566,24 @@ module cpr_tb;
 
   // BIST when idle and requested in traffic.
   int bist_latency = -1;
+  int bist_cycles_measured = -1;
+  logic [9:0] bist_flags_expected = '0;          // macros with a stuck cell in this pass
+  bit bist_walking = 0;
+
+  // The flags in a read of BIST_RESULT against the macros that carry a fault. During the run a flag may
+  // still be missing, never one too many.
+  function automatic void judge_flags(input logic [31:0] data, input bit ended, input string when);
+    logic [9:0] extra;
+    logic [9:0] missed;
+    extra = data[9:0] & ~bist_flags_expected;
+    missed = ended ? bist_flags_expected & ~data[9:0] : '0;
+    if (extra != 0)
+      fail($sformatf("BIST_RESULT %s sets flags %03h of macros with no fault (reads %08h, expected flags %03h)", when,
+                     extra, data, bist_flags_expected));
+    if (missed != 0)
+      fail($sformatf("BIST_RESULT %s misses flags %03h of faulty macros (reads %08h, expected flags %03h)", when,
+                     missed, data, bist_flags_expected));
+  endfunction
 
   task automatic run_bist_idle(input bit measure);
     logic [31:0] data;
@@ -2576,6 +2595,8 @@ module cpr_tb;
     defer_writer = 1;
     start = cycle;
     reg_write(ADDR_CTRL, 32'h2, EXPECT_ANY, response);
+    if (bist_walking && response != RESP_OKAY)
+      fail($sformatf("BIST start got %s while drained", response_text(response)));
     if (response == RESP_OKAY) begin
       bist_model();
       bist_result_model = '0;
@@ -2589,24 +2610,37 @@ module cpr_tb;
         write_error(ADDR_OFFSET + 12'h008, 32'h1);
         read_error(ADDR_TABLE + 12'h040);
       end
+
+      // the first reads of March C- come after a whole up(w0), so nothing is flagged yet
+      if (bist_walking) begin
+        read_ok(ADDR_BIST, data);
+        if (data !== 32'h0) fail($sformatf("BIST_RESULT reads %08h just after BIST started, not cleared", data));
+      end
+
       for (int i = 0; i < 200; i++) begin
         read_ok(ADDR_BIST, data);
         if (data[16]) break;
+        if (bist_walking) judge_flags(data, 0, "during BIST");
         wait_clk(20);
       end
       if (data[16] !== 1'b1) fail("BIST did not finish");
-      if (data[9:0] !== 10'h0) fail($sformatf("BIST reports failing macros %03h", data[9:0]));
+      if (bist_walking) judge_flags(data, 1, "after BIST");
+      else if (data[9:0] !== 10'h0) fail($sformatf("BIST reports failing macros %03h", data[9:0]));
       bist_result_model = data;
       if (bist_low_cycles > BIST_LIMIT + 2)
         fail($sformatf("input held for %0d cycles of BIST, limit %0d", bist_low_cycles, BIST_LIMIT));
-      if (measure && bist_low_cycles < BIST_MIN_CYCLES)
+      if ((measure || bist_walking) && bist_low_cycles < BIST_MIN_CYCLES)
         fail($sformatf("input held for %0d cycles of BIST, March C- needs %0d on a bank", bist_low_cycles,
                        BIST_MIN_CYCLES));
-      if (measure && bist_low_cycles != bist_low_last - bist_low_first + 1)
+      if ((measure || bist_walking) && bist_low_cycles != bist_low_last - bist_low_first + 1)
         fail($sformatf("input released during BIST: held for %0d of the cycles %0d to %0d", bist_low_cycles,
                        bist_low_first, bist_low_last));
+      if (bist_walking && bist_low_cycles != bist_cycles_measured)
+        fail($sformatf("input held for %0d cycles of BIST with stuck cells, %0d with none", bist_low_cycles,
+                       bist_cycles_measured));
       if (measure) begin
         bist_latency = int'(bist_low_first - start);
+        bist_cycles_measured = bist_low_cycles;
         $display("FIGURE bist_cycles %0d", bist_low_cycles);
         note($sformatf("BIST held the input for %0d cycles, from %0d cycles after the write", bist_low_cycles,
                        bist_latency));
@@ -2701,6 +2735,86 @@ module cpr_tb;
     if (beats_taken == 0 || beat_peers[beat_peers.size() - 1] != 14) fail("no result for peer 14 after BIST");
     stop_engine();
     check_counters();
+
+    note("BIST on stuck cells");
+    bist_walk();
+    read_ok(ADDR_BIST, data);
+    if (data !== 32'h0001_0000) fail($sformatf("BIST_RESULT reads %08h after the clean pass", data));
+    check_status_quiet();
+  endtask
+
+  // BIST FAULT WALK
+  // Every pass places at most one stuck cell in each macro through the models' fault package, and
+  // predicts the flags from the macros that carry one. A clean pass ends the walk.
+  localparam int WALK_PASS_LIMIT = BIST_LIMIT + 400;     // core cycles of one pass with its register traffic
+
+  int walk_faults [WALK_MACROS] = '{default: 0};
+  bit walk_stuck [WALK_MACROS][2][BANK_BITS] = '{default: '{default: '{default: 1'b0}}};
+  int walk_first [WALK_MACROS] = '{default: 0};
+  int walk_last [WALK_MACROS] = '{default: 0};
+
+  function automatic int walk_bits_stuck(input int m, input int value);
+    int count;
+    count = 0;
+    for (int b = 0; b < macro_bits(m); b++) if (walk_stuck[m][value][b]) count++;
+    return count;
+  endfunction
+
+  task automatic bist_walk();
+    int address;
+    int bit_index;
+    bit value;
+    int partial;
+    string text;
+    cycle_limit = cycle + (WALK_PASSES + 1) * WALK_PASS_LIMIT;
+    for (int m = 0; m < WALK_MACROS; m++)
+      if (!cpr_mem_fault::is_attached(walk_macro_name(m)))
+        fail($sformatf("the model of %s takes no faults", walk_macro_name(m)));
+    bist_walking = 1;
+    partial = 0;
+    for (int pass = 0; pass < WALK_PASSES; pass++) begin
+      bist_flags_expected = '0;
+      for (int m = 0; m < WALK_MACROS; m++) begin
+        if (!walk_faulty(m, pass)) begin
+          cpr_mem_fault::clear(walk_macro_name(m));
+          continue;
+        end
+        walk_fault(m, walk_faults[m], address, bit_index, value);
+        void'(cpr_mem_fault::place(walk_macro_name(m), address, bit_index, value));
+        if (trace)
+          note($sformatf("pass %0d: %s address %0d bit %0d stuck at %0d", pass, walk_macro_name(m), address,
+                         bit_index, value));
+        bist_flags_expected |= macro_flags(m);
+        walk_faults[m]++;
+        walk_stuck[m][value][bit_index] = 1;
+        if (address == 0) walk_first[m]++;
+        if (address == macro_words(m) - 1) walk_last[m]++;
+      end
+      if (bist_flags_expected != 10'h3FF) partial++;
+      run_bist_idle(0);
+      if (error_count > 0) begin
+        note($sformatf("walk stopped at pass %0d, expected flags %03h", pass, bist_flags_expected));
+        break;
+      end
+    end
+
+    // the clean pass clears every flag
+    cpr_mem_fault::clear_all();
+    bist_flags_expected = '0;
+    run_bist_idle(0);
+    bist_walking = 0;
+
+    text = $sformatf("WALK %0d passes with faults and 1 clean, %0d with some macros clean; faults placed", WALK_PASSES,
+                     partial);
+    for (int m = 0; m < WALK_MACROS; m++) text = {text, $sformatf(" %s %0d", walk_macro_name(m), walk_faults[m])};
+    text = {text, "; bits stuck at 0 and at 1 of"};
+    for (int m = 0; m < WALK_MACROS; m++)
+      text = {text, $sformatf(" %s %0d+%0d/%0d", walk_macro_name(m), walk_bits_stuck(m, 0), walk_bits_stuck(m, 1),
+                              macro_bits(m))};
+    text = {text, "; at the first and last address of"};
+    for (int m = 0; m < WALK_MACROS; m++)
+      text = {text, $sformatf(" %s %0d+%0d", walk_macro_name(m), walk_first[m], walk_last[m])};
+    $display("%s", text);
   endtask
 
   task automatic check_table_readback();
@@ -3069,6 +3183,12 @@ module cpr_tb;
         finish_run();
       end
     endcase
+  end
+
+  // Faults named on the command line are placed while the models start.
+  initial begin : fault_names
+    #1;
+    cpr_mem_fault::check_placed();
   end
 
   // Each test runs in a process of its own, which keeps the generated code in pieces of a size that
