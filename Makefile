@@ -314,6 +314,43 @@ signoff: gds final-image power-sources
 	$(MAKE) proofs || status=1; \
 	exit $$status
 
+# BIST WALK BAD CASES
+
+# The bench's BIST walk must fail when the models ignore the faults that it
+# places, and when its own model predicts no flag. Each case changes one file
+# of a copy of the models and the bench under build/bench_bad with its sed
+# script, runs the walk at RTL, and passes only on the failure it names.
+BENCH_BAD_DIR := build/bench_bad
+BENCH_BAD_THREADS ?= 4
+BENCH_BAD_COPY := models/cpr_mem_fault.svh $(MACROS:%=models/%.v) tb/cpr_model_pkg.sv tb/cpr_tb.sv
+BIST_WALK_FILE_models := models/cpr_mem_fault.svh
+BIST_WALK_FILE_predict := tb/cpr_tb.sv
+BIST_WALK_FAILS_models := BENCH FAIL: BIST_RESULT after BIST misses flags [0-9a-f]+ of faulty macros
+BIST_WALK_FAILS_predict := BENCH FAIL: BIST_RESULT (during|after) BIST sets flags [0-9a-f]+ of macros with no fault
+
+.PHONY: bist-walk-bad-models bist-walk-bad-predict
+bist-walk-bad-models bist-walk-bad-predict: bist-walk-bad-%:
+	@dir=$(BENCH_BAD_DIR)/bist_walk_$*; \
+	rm -rf $$dir && mkdir -p $$dir && cp --parents $(BENCH_BAD_COPY) $$dir/ \
+	    && sed -f tests/cases/bist_walk_bad_$*.sed $(BIST_WALK_FILE_$*) > $$dir/$(BIST_WALK_FILE_$*) \
+	    && ! cmp -s $(BIST_WALK_FILE_$*) $$dir/$(BIST_WALK_FILE_$*) \
+	    || { echo "FAIL bist-walk-bad-$*: the copy in $$dir could not be made"; exit 1; }; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_BAD_THREADS) \
+	    --Mdir $$dir/obj --top-module $(BENCH_TOP) -o bench -I$$dir \
+	    $(addprefix $$dir/,$(MACROS:%=models/%.v)) $(wildcard tb/cells/*.v) $(RTL_FILES) \
+	    $$dir/tb/cpr_model_pkg.sv $$dir/tb/cpr_tb.sv > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "FAIL bist-walk-bad-$*: the bench did not build"; exit 1; }; \
+	$$dir/obj/bench +test=bist > $$dir/run.log 2>&1; \
+	status=$$?; \
+	line=$$(grep -m1 -E '$(BIST_WALK_FAILS_$*)' $$dir/run.log); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	    echo "PASS bist-walk-bad-$*: the walk fails with '$$line'"; \
+	else \
+	    grep -m3 -E 'BENCH|ERROR' $$dir/run.log; \
+	    echo "FAIL bist-walk-bad-$*: status $$status, no '$(BIST_WALK_FAILS_$*)' (see $$dir/run.log)"; exit 1; \
+	fi
+
 # CONTINUOUS INTEGRATION
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml

@@ -1,0 +1,1 @@
+/word\[fault_bit\[index\]\] = fault_value\[index\];/d

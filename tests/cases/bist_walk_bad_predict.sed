@@ -1,0 +1,1 @@
+/bist_flags_expected |= macro_flags(m);/d
