@@ -133,18 +133,18 @@ cpr_top_wide,bench_lanes,20
 cpr_top_wide,bench_peer_cycles,1664
 cpr_top_wide,bench_virus_from_ns,3219
 cpr_top_wide,bench_virus_to_ns,17514
-cpr_top_wide,cell_area_um2,5478.93
+cpr_top_wide,cell_area_um2,5454.22
 cpr_top_wide,core_area_um2,20218.8
 cpr_top_wide,die_area_um2,20218.8
 cpr_top_wide,die_aspect,1.5
 cpr_top_wide,excepted_endpoints,8348
 cpr_top_wide,exceptions,10
-cpr_top_wide,hold_slack_ns,0.007079
+cpr_top_wide,hold_slack_ns,0.007033
 cpr_top_wide,max_delays_ns,9.889
 cpr_top_wide,period_ns,0.889
-cpr_top_wide,power_mw,70.1543
+cpr_top_wide,power_mw,70.091
 cpr_top_wide,search_overhead_cycles,25.6
-cpr_top_wide,setup_slack_ns,0.02343
+cpr_top_wide,setup_slack_ns,0.019914
 cpr_top_wide,synth_cells,30702
-cpr_top_wide,timed_endpoints,26541
-cpr_top_wide,wire_length_um,257855
+cpr_top_wide,timed_endpoints,26539
+cpr_top_wide,wire_length_um,257729

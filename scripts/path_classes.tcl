@@ -130,3 +130,33 @@ puts "class                     worst slack  endpoints under 1 ns"
 foreach line [lsort -real -index 0 $lines] {
     puts [lindex $line 1]
 }
+
+# PORT BUDGETS
+
+# The worst path from each interface's inputs and into its outputs, with
+# the port's budget taken as the constraints give it.
+proc worst_port_path {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        error "no timed path $args"
+    }
+    set path [lindex $paths 0]
+    return [format "%8.1f ps  %s -> %s" [expr {1e12 * [$path slack]}] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+
+set interfaces {
+    {estimate stream} {s_est_tvalid s_est_tdata[*] s_est_tuser[*] s_est_tlast} {s_est_tready}
+    {AHB-Lite}        {s_ahb_hsel s_ahb_haddr[*] s_ahb_htrans[*] s_ahb_hwrite s_ahb_hsize[*] s_ahb_hwdata[*] s_ahb_hready}
+                      {s_ahb_hreadyout s_ahb_hrdata[*] s_ahb_hresp}
+    {result stream}   {m_res_tready} {m_res_tvalid m_res_tdata[*]}
+    {hresetn}         {hresetn} {}
+}
+puts ""
+puts "port budget               worst slack"
+foreach {name inputs outputs} $interfaces {
+    puts [format "%-24s in %s" $name [worst_port_path -from [get_ports $inputs]]]
+    if {[llength $outputs]} {
+        puts [format "%-24s out %s" $name [worst_port_path -to [get_ports $outputs]]]
+    }
+}
