@@ -11,8 +11,9 @@ revision B), and R20 to R23 from the review of the release 1.2 plan (the
 (the cost-down derivative) and stand in their own part after L8 to L11
 from the reading of release 1.2. L12 comes from the reading of release 1.3,
 R28 to R32 from the review of the release 1.4 plan (the power-recovery
-level) and R33 to R36 from the review of the release 1.5 plan (the
-wide-bank derivative), each in its own part at the end. The fixes
+level), R33 to R36 from the review of the release 1.5 plan (the
+wide-bank derivative) and L13 to L16 from the reading of release 1.5, each
+in its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -627,3 +628,65 @@ CI.
      - ``make proofs`` (``writer_flags_wide``, ``mutant_26_wide``,
        ``wide_bist``, ``wide_no_hold``, ``wide_mutant_19``), the level's
        mutant figures (run wide-2, ``signoff/pending``)
+
+Release 1.5 layout and release run
+----------------------------------
+
+The release 1.5 run, its bench and the wide-bank derivative's layout were
+read in the same way. The six released levels keep their files, so every
+fix below is in the bench, the models, the proofs or the derivative's
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L13
+     - No bench run at any level had made a memory fail. BIST's compare was
+       seen only on clean macros, so a compare bit that sees nothing, such
+       as read bit 96 of wide bank 2 in the all-zero check (the wide
+       level's survivor 6), passed every run.
+     - high
+     - The macro models take a stuck-at fault that plusargs or the bench
+       name, absent unless named. The ``bist`` run walks one fault a macro
+       through every bit of every macro in both polarities, at both ends
+       and inside each array, and checks every flag, the cycle count and
+       the clean pass after it.
+     - the ``bist`` run at every level, its two bad cases in CI, the
+       mutant figures of run bench-1
+   * - L14
+     - The wide level's first and last west pins stood 0.060 and 0.072 um
+       from the south and north edges, in the block's corners, where the
+       chip's router meets the neighbouring edge.
+     - medium
+     - Every west pin shape keeps 1 um from both edges, in ``cpr_top``'s
+       order and the same strips and layers. The floorplan check holds the
+       distance.
+     - the floorplan check's pin-corner item on the placed and final
+       layouts, ``wide-corner-pin-check-bad`` in CI, run wide-3
+   * - L15
+     - The worst path from a bank through the 2:1 select into an operand
+       register (+382.1 ps) was read once from a timing session and stood
+       in no committed report.
+     - low
+     - The path-class report has a class named by both ends, bank reads
+       into the combiner, searched between its own cells.
+     - the level's paths by class in run wide-3
+   * - L16
+     - The wide level's survivor 26 (the combiner's read counter's top bit
+       inverted) was said to delay a read within the CORDIC's slack, and
+       had neither a test nor a proof.
+     - medium
+     - Traced cycle by cycle, the inverted bit toggles while a group is
+       open and lines up with the original at every read request, so no
+       read moves in any run the bench makes. It would differ only after a
+       held first read or a held group, and neither happens. The proof
+       ``wide_mutant_26`` compares the combiner and the CORDIC with and
+       without it.
+     - ``make proofs`` (``wide_mutant_26`` with its bad case, a first read
+       held for a cycle)

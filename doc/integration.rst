@@ -643,11 +643,14 @@ West pins
 ~~~~~~~~~
 
 The west ports keep ``cpr_top``'s order from south to north. The first 81
-lie in the strip below the bank row (y 0.060 to 13.980 um) and the other
-81 in the strip above it (y 102.096 to 116.028 um), 50 on M4 and 31 on M6
-in each, so that no port wire crosses a bank below M5. Every pin is
-centred 0.042 um inside the west edge, with the sizes given under
-Cost-down derivative. Pin centres in um from the block's lower left corner:
+lie in the strip below the bank row (y 1.116 to 13.980 um) and the other
+81 in the strip above it (y 102.096 to 115.020 um), 50 on M4 and 31 on M6
+in the south strip and 49 and 32 in the north one, so that no port wire
+crosses a bank below M5. Every pin shape keeps at least 1 um (about 20 M4
+tracks) from the north and south edges, so the block's corners are left to
+the chip's routing along the neighbouring edges. Every pin is centred
+0.042 um inside the west edge, with the sizes given under Cost-down
+derivative. Pin centres in um from the block's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -659,46 +662,48 @@ Cost-down derivative. Pin centres in um from the block's lower left corner:
      - north strip
    * - ``s_est_tdata[63:0]``
      - 64
-     - 12 (M4 6, M6 6), 8.464 to 13.008
-     - 52 (M4 28, M6 24), 102.096 to 115.856
+     - 12 (M4 8, M6 4), 8.784 to 13.072
+     - 52 (M4 33, M6 19), 102.096 to 114.832
    * - ``s_est_tuser[4:0]``
      - 5
      -
-     - 5 (M4 3, M6 2), 112.912 to 113.580
+     - 5 (M4 3, M6 2), 112.140 to 112.720
    * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
      - 3
      -
-     - 3 (M4 2, M6 1), 111.952 to 113.724
+     - 3 (M4 1, M6 2), 111.248 to 112.860
    * - ``s_ahb_haddr[11:0]``
      - 12
-     - 12 (M4 9, M6 3), 0.444 to 9.612
+     - 12 (M4 7, M6 5), 1.424 to 9.808
      -
    * - ``s_ahb_hwdata[31:0]``
      - 32
-     - 18 (M4 13, M6 5), 5.072 to 13.980
-     - 14 (M4 11, M6 3), 102.588 to 108.780
+     - 18 (M4 13, M6 5), 5.532 to 13.980
+     - 14 (M4 8, M6 6), 102.540 to 108.060
    * - ``s_ahb_hrdata[31:0]``
      - 32
-     - 27 (M4 14, M6 13), 2.192 to 13.648
-     - 5 (M4 5), 103.452 to 105.036
+     - 27 (M4 14, M6 13), 2.796 to 13.692
+     - 5 (M4 3, M6 2), 103.308 to 104.844
    * - AHB-Lite controls
      - 10
-     - 9 (M4 6, M6 3), 4.752 to 10.716
-     - 1 (M4), 116.028
+     - 9 (M4 6, M6 3), 5.244 to 10.896
+     - 1 (M4), 115.020
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 4
-     - ``hresetn`` M4 0.060, ``rst_n`` M6 0.208, ``hclk`` M4 13.164
-     - ``clk`` M6 114.896
+     - ``hresetn`` M4 1.116, ``rst_n`` M6 1.296, ``hclk`` M4 13.212
+     - ``clk`` M6 113.616
 
-The first and last west pins stand at the block's south-west and north-west
-corners, which the chip's routing to them must allow for.
+The southmost and northmost west pins, ``hresetn`` and ``s_ahb_htrans[0]``,
+keep 1.104 and 1.068 um from the south and north edges to their shapes.
+The floorplan check holds every west pin to the 1 um on the placed and
+final layouts.
 
-In its sign-off run (wide-2) the derivative has +23.4 ps of setup at SS in
-``func`` and +106.6 ps in ``shift``, +7.1 ps of hold at FF, ``clk``
-insertion delay of 315 to 341 ps at SS and 70.15 mW at the virus workload,
-with the macros counted at 12 mW a wide bank and 3.5 mW a table (55 mW). It
-is not signed off: its mutant score is 25 of 30 against 26 (see the
-README).
+In its sign-off run (wide-3) the derivative has +19.9 ps of setup at SS in
+``func`` and +106.2 ps in ``shift``, +7.0 ps of hold at FF, ``clk``
+insertion delay of 306 to 342 ps at SS and 70.09 mW at the virus workload,
+with the macros counted at 12 mW a wide bank and 3.5 mW a table (55 mW). Its
+worst port-budget slack is +39.8 ps, on ``m_res_tready`` into the
+``RESULTS`` counter.
 
 Spare cells for a later fix
 ---------------------------

@@ -486,6 +486,46 @@ peer is empty, both tables are marked empty, the table count ``n`` and the
 pointer are 0, and ``s_est_tready`` is released. A beat taken in the cycle in
 which BIST starts is stored after BIST ends, as the first beat after it.
 
+Memory faults in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro models in ``models/`` can hold a stuck cell, so that a rerun of
+the testbench can watch BIST find a failing memory. A fault is named by a
+plusarg and is absent unless named. Without one, every model reads and
+writes exactly as the macro.
+
+.. code-block:: none
+
+   +mem_fault=MACRO:ADDRESS:BIT:VALUE[,MACRO:ADDRESS:BIT:VALUE ...]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - meaning
+   * - ``MACRO``
+     - ``bank0`` to ``bank7`` (``bank0`` to ``bank3`` in the wide-bank
+       derivative), ``table0`` or ``table1``, the macros of ``g_bank[N]``
+       and ``g_table[N]``
+   * - ``ADDRESS``
+     - word address, decimal, below the macro's depth (256 or 128)
+   * - ``BIT``
+     - bit of the word, decimal, below its width (64, or 128 for a wide
+       bank)
+   * - ``VALUE``
+     - 0 or 1, the value that the cell reads
+
+One fault per macro is allowed. The cell reads as ``VALUE`` at every read of
+its address, and so does the old word that a write cycle of these models
+puts on the read port. A malformed entry, a cell outside the macro or a
+macro that the level does not have ends the run with an error. The testbench
+places its own faults in the same way during the ``bist`` run (see the
+Llanrwst-CPR specification, section BIST fault walk), and a plusarg fault
+stays in place for the whole run, so it is meant for runs of the testbench
+by hand, such as ``+test=bist +mem_fault=bank2:17:40:1``, in which the
+testbench reports bank 2's flag as a failure it did not expect.
+
 Meetings
 --------
 

@@ -460,6 +460,56 @@ through muxes in the SRAM wrappers. March C- takes 10 operations a word, so the
 256-word banks need 2,560 cycles. With a few cycles of read latency and
 control this stays within the 2,700 cycles that the interface allows.
 
+BIST fault walk
+~~~~~~~~~~~~~~~
+
+BIST is only as good as its compare, and a compare bit that sees nothing
+passes every run on clean memories. The testbench's ``bist`` run therefore
+ends with a walk that makes the macros fail, one stuck cell at a time,
+through the fault that the macro models take (Llanrwst-CPR interface,
+section Memory faults in simulation). The plan comes from March C- itself.
+A cell stuck at 1 shows in the reads that expect the all-zeros word, and a
+cell stuck at 0 in those that expect all ones, so each bit of the compare
+needs a fault at each value.
+
+- Each pass places at most one stuck cell in each macro. Two cells in one
+  macro would let one hide the other's dead compare bit, while the macros'
+  own flags keep faults in different macros apart, so all macros fail in
+  the same pass.
+- Over the walk every macro takes every bit of its word at both values:
+  128 faults for a 64-bit macro and 256 for a wide bank, both halves of its
+  word included. The two faults of a bit follow each other, and the bits
+  follow a stride that is prime to the width, so that neighbouring macros
+  differ in bit and address.
+- A quarter of the bit pairs sit at address 0 or at the last address (255
+  or 127), the ends at which March C- turns, and the rest inside the array.
+- Split passes leave the macros clean whose index has a given value in one
+  bit, so that for any two macros a pass has the first failing and the
+  second clean, and a flag that answers another macro's fault shows.
+- The walk has 132 passes at the levels with eight banks (124 in which
+  every macro fails and 8 split passes) and 259 at the wide-bank
+  derivative (253 and 6), whose tables fail in 128 of them, followed by
+  one clean pass.
+
+After each start the testbench checks that ``BIST_RESULT`` reads 0, that no
+flag of a clean macro rises while BIST runs, that the flags at ``done``
+are the predicted ones (in the wide-bank derivative both peers' flags of a
+failing wide bank), and that the input is held for exactly the cycles of a
+clean run (2,562). The clean pass at the end must read ``done`` alone. The
+walk adds about 345,000 ``clk`` cycles to the ``bist`` run at the levels with
+eight banks and about 675,000 at the wide-bank derivative, which is 2 to 4 s
+of RTL simulation a level, and it runs whole on the netlists too.
+
+The walk places stuck cells only. Faults between cells, in the address
+decoders or slow to switch are left to March C- as specified, and no
+fault is placed while the engine reads or writes the macros.
+
+Two bad cases show that the walk can fail: with the stuck cell taken out
+of a copy of the models the flags of the faulty macros are missing, and
+with a copy of the testbench that predicts no flag the first flag is taken
+for a fault of a clean macro (``make bist-walk-bad-models`` and
+``bist-walk-bad-predict``, both in CI).
+
 Floorplan
 ---------
 
@@ -2034,6 +2084,11 @@ that must fail.
      - with every read granted, the combiner with mutant 19 (its group-open
        hold stuck open) is equal to the combiner at every register and
        output that a combine reads
+   * - ``wide_mutant_26``
+     - with every read granted and a combine started only while the CORDIC
+       has none open, the combiner and the CORDIC with mutant 26 (the read
+       counter's top bit inverted) are equal to the originals at every
+       output and every register but that counter
 
 The frontend of the formal tools reads no SVA implication, so the proofs
 read a copy of each unit in which ``formal/next_cycle.sed`` has turned
@@ -2041,7 +2096,8 @@ read a copy of each unit in which ``formal/next_cycle.sed`` has turned
 a plain check of the same name.
 
 The sign-off command's function checks (lock, design, bench, mutants and
-coverage) gave these results on the level's RTL at commit 05ffce3.
+coverage) gave these results on the level's RTL at commit b8fc6da (run
+wide-3), with the bench of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -2050,7 +2106,7 @@ coverage) gave these results on the level's RTL at commit 05ffce3.
    * - check
      - target
      - result
-   * - locked bench
+   * - bench
      - every item passes
      - 16 of 16
    * - lanes, cycles between result beats
@@ -2064,23 +2120,28 @@ coverage) gave these results on the level's RTL at commit 05ffce3.
      - pass (3 of 3)
    * - mutants over all modules
      - 26 of 30
-     - 25 of 30, missed
+     - 26 of 30
    * - mutants in control logic
      - 14 of 20
      - 16 of 20
 
-The survivors in the new code are a stuck bit in the BIST zero check of
-wide bank 2 (6), which no bench run of a good memory reaches, the
-combiner's group-open hold (19), which only a held read reaches, and the
-top bit of the combiner's read counter inverted (26), which delays a read
-by a cycle within the slack that the CORDIC leaves. Outside the new code the survivors are of the kinds
-known from ``cpr_top`` (the combiner's clock gate enable, the writer's ``V``
-clear, the CORDIC's group reset and the search's table hit). The command
-simulates mutants without assertions, so the RTL assertions close none of
-them there. The proofs close two of the new survivors in the project's record,
-``wide_bist`` survivor 6 (its bad case is that mutant) and ``wide_no_hold``
-with ``wide_mutant_19`` survivor 19. Survivor 26 has neither a test nor a
-proof, and the count of 25 of 30 stays a listed miss.
+Release 1.5's bench passed no fault through a macro, so the stuck bit in
+the BIST zero check of wide bank 2 (survivor 6) survived it. The fault
+walk of the ``bist`` run (see BIST fault walk) catches it. Two survivors of
+the draw over all modules lie in the new code. The combiner's group-open
+hold (19) shows only after a held read, and the writer grants every read
+(``wide_no_hold``). The top bit of the combiner's read counter inverted (26)
+toggles while a group is open and lines up with the original bit at every
+read request, so it moves no read in any run. It would differ only after a
+held first read or a group that the CORDIC holds, and neither happens.
+``wide_mutant_19`` and ``wide_mutant_26`` prove both equal to the original
+under those conditions. The others are of the kinds known from
+``cpr_top`` (the combiner's clock gate enable, the writer's ``V`` clear, the
+CORDIC's group reset and the search's table hit). Two survivors of the
+control draw lie in the read counter as well (100, its next value at a
+start, and 105, its value after reset), within the bar and with neither a
+test nor a proof. The command simulates mutants without assertions, so the
+RTL assertions close none of them there.
 
 Floorplan
 ~~~~~~~~~
@@ -2103,7 +2164,9 @@ result pins on the east edge.
   pins keep ``cpr_top``'s places.
 - The 162 west pins keep ``cpr_top``'s order but enter in the two strips, on
   M4 and M6, so no port wire crosses a bank below M5. A strip offers about
-  290 M4 tracks (0.048 um).
+  290 M4 tracks (0.048 um). Every pin shape keeps 1 um (about 20 M4 tracks)
+  from the north and south edges, since in the block's corners the chip's
+  router also serves the neighbouring edge; the floorplan check holds it.
 - The halos, the channel widths and the split of the west pins between the
   strips are set from the first placement's global-route congestion map.
 - The spare clusters keep the mix and reach of release 1.1. The placement
@@ -2145,11 +2208,14 @@ macro, and the early estimate read 1.80% on ``VDD`` and 1.94% on ``VSS``
 
 The drop map after the clock tree is read, and the IR-drop ECO's straps and
 clock spreading go into the level's flow only where the map calls for them.
-In the sign-off run (wide-2) the worst drop is 1.56% on ``VDD`` and 1.53%
-on ``VSS``, both in the reverse pair's pin channel at mid-height
-(x 70 to 80 um), where the read select and a clock leaf meet the banks'
-feed. That leaves 0.84 points under the limit, so the level has neither
-ECO straps nor clock spreading.
+In the sign-off run of the first layout (wide-2) the worst drop was 1.56% on
+``VDD`` and 1.53% on ``VSS``, both in the reverse pair's pin channel at
+mid-height (x 70 to 80 um), where the read select and a clock leaf meet the
+banks' feed. With the west pins off the corners (run wide-3) the layout was
+placed anew, and the worst drop is 1.33% on ``VDD`` at a clock leaf at the
+top of that channel and 1.38% on ``VSS`` at a clock leaf in the north
+strip. That leaves 1.0 point under the limit, so the level has neither ECO
+straps nor clock spreading.
 
 Timing of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2166,10 +2232,11 @@ spare is, and stays out of the multiplier stage, the combiner's tightest.
 
 The 128-bit write word comes from the word register and drives two banks a
 direction, where revision B's 64-bit word drove four. In the sign-off run
-(wide-2) the combiner's worst path, operand register to partial product,
-keeps +24.8 ps against revision B's +21.3 ps, and the worst path from a
-bank through the select into an operand register keeps +382.1 ps (run
-wide-1).
+(wide-3) the combiner's worst path, from an operand register through the
+multiplier's first stage, keeps +19.9 ps against revision B's +21.3 ps, and
+the worst path from a bank through the select into an operand register
+keeps +406.5 ps (class bank reads to combiner of the level's paths by
+class).
 
 Sign-off
 --------
@@ -2236,6 +2303,10 @@ Short project scripts cover the rest.
    * - the power-recovery level's pins in ``cpr_top``'s places
      - layer and rectangle of every pin against ``cpr_top``'s pin
        placement, in the floorplan check on the placed and final layouts
+   * - the wide-bank derivative's west pins at least 1 um from the north
+       and south edges
+     - distance of every west pin shape to both edges, in the floorplan
+       check on the placed and final layouts
    * - a power lever that removes a register ahead of logic or deepens a
        cone
      - delay-annotated toggle count of the changed cone against revision

@@ -15,11 +15,9 @@ cost-down outline of 89.6% of the area, with masks of its own, and
 with 11% less logic power at the virus workload, with masks of its own, and
 `cpr_top_wide`, revision B at 1.125 GHz in `cpr_top`'s outline with four
 256 x 128 banks in place of the eight 256 x 64 banks, with masks of its own.
-The first six are signed off. The wide-bank derivative passes every check
-but the mutant score of its new RTL (25 of 30 against 26), so it is not
-signed off (see Status).
+All seven are signed off.
 
-This is release 1.5.
+This is release 1.6.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
@@ -40,7 +38,7 @@ is [doc/images/layout_lp.png](doc/images/layout_lp.png) (run lp-2, `make
 lp-final-image`). The wide-bank derivative stands its four banks upright in
 one row across the western part, with the combiner and CORDIC in the strips
 above and below the row and in the pin channels:
-[doc/images/layout_wide.png](doc/images/layout_wide.png) (run wide-2, `make
+[doc/images/layout_wide.png](doc/images/layout_wide.png) (run wide-3, `make
 wide-final-image`).
 
 The two products have their own outlines. `cpr_top`, its ECO, revision B,
@@ -260,34 +258,35 @@ lp-2):
 
 ### The wide-bank derivative
 
-Figures of run wide-2 ([runs/wide-2.rst](runs/wide-2.rst), commit 1fe783c;
-the function checks at commit 05ffce3), with revision B's beside the
-level's. Every target is `cpr_top`'s; the Llanrwst-CPR specification,
+Figures of run wide-3 ([runs/wide-3.rst](runs/wide-3.rst), commit b8fc6da,
+with the bench of release 1.6), with revision B's beside the level's. Run
+wide-2 ([runs/wide-2.rst](runs/wide-2.rst)) signed off the first layout,
+whose first and last west pins stood in the block's corners. Every target is `cpr_top`'s; the Llanrwst-CPR specification,
 section Wide-bank derivative, derives them, and the locked limits take
 12 mW a wide bank for the drop analysis.
 
 | target | `cpr_top_rev_b` | `cpr_top_wide` target | `cpr_top_wide` |
 | --- | --- | --- | --- |
 | estimate banks | 8 of 256 x 64 bits | 4 of 256 x 128 bits | 4 `fakeram_256x128` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps; setup +14.5 ps | 889 ps | setup +23.4 ps (func), +106.6 ps (shift) |
-| hold at SS, TT and FF | +5.5 ps worst (FF) | >= 0 | +7.1 ps worst (FF) |
-| clock uncertainty, skew | 27 and 8 ps; 29.6 ps (own check) | the same, within 80 ps | 26.3 ps over all clk sinks (own check), 28.5 ps (sign-off); insertion 315 to 341 ps |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps; setup +14.5 ps | 889 ps | setup +19.9 ps (func), +106.2 ps (shift) |
+| hold at SS, TT and FF | +5.5 ps worst (FF) | >= 0 | +7.0 ps worst (FF) |
+| clock uncertainty, skew | 27 and 8 ps; 29.6 ps (own check) | the same, within 80 ps | 35.7 ps over all clk sinks (own check), 32.7 ps (sign-off); insertion 306 to 342 ps |
 | `hclk`, `shift` | 2.0 ns, 10 ns | the same | met in the same run |
-| port budgets | 356, 445 and 1,100 ps | the same | met; port-register skew 9.8 ps against 44.5 ps |
-| outline | 174.150 x 116.100 um | the same | the same; 56.65% at the floorplan, 58.86% routed |
-| pins | `cpr_top`'s | east and south in `cpr_top`'s places, west in its order | 84 of 84 east and south pins in place, 162 west pins in order, 81 in each strip (own floorplan check) |
+| port budgets | 356, 445 and 1,100 ps | the same | met, worst +39.8 ps (`m_res_tready` into the `RESULTS` counter); port-register skew 14.7 ps against 44.5 ps |
+| outline | 174.150 x 116.100 um | the same | the same; 56.65% at the floorplan, 58.74% routed |
+| pins | `cpr_top`'s | east and south in `cpr_top`'s places, west in its order, at least 1 um from the north and south edges | 84 of 84 east and south pins in place, 162 west pins in order, 81 in each strip, at least 1.068 um from both edges (own floorplan check) |
 | layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
-| SLVT share | 9.9% | at most 32% | 8.5% (own check) |
-| static IR drop at the virus power | VDD 1.27%, VSS 1.41% | 2.4% | VDD 1.56%, VSS 1.53%, worst tiles in the reverse pair's pin channel |
-| power at the virus workload | 70.16 mW, macros 55.07 mW | | 70.15 mW, macros 55.08 mW |
+| SLVT share | 9.9% | at most 32% | 10.2% (own check) |
+| static IR drop at the virus power | VDD 1.27%, VSS 1.41% | 2.4% | VDD 1.33%, VSS 1.38%, worst at clock leaves at the top of the reverse pair's pin channel and in the north strip |
+| power at the virus workload | 70.16 mW, macros 55.07 mW | | 70.09 mW, macros 55.09 mW |
 | lanes, cycles between result beats | 20, 1,664 | exactly 20, at most 1,664 | 20, 1,664 |
 | latency, running best, virus run | 10 cycles, one cycle, 19,700 cycles | the same, at most 20,000 | the same RTL and assertions, 19,700 cycles |
-| BIST | 2,562 cycles, ten flags | within 2,700 cycles, flags by peer | 2,562 cycles, a wide bank's fail sets both its peers' flags |
-| flip-flops, logic cells, cell area | 5,729; 30,982; 5,301 um2 | | 6,060; 30,693; 5,479 um2 |
-| wire | 261,994 um | | 257,855 um |
-| spare cells | 41 clusters, farthest register 17.9 um | the mix and reach of release 1.1 | 41 clusters, 18.0 um (own check) |
+| BIST | 2,562 cycles, ten flags | within 2,700 cycles, flags by peer | 2,562 cycles, a wide bank's fail sets both its peers' flags; every bit of every macro failed at both values in the bench's fault walk |
+| flip-flops, logic cells, cell area | 5,729; 30,982; 5,301 um2 | | 6,060; 30,693; 5,454 um2 |
+| wire | 261,994 um | | 257,729 um |
+| spare cells | 41 clusters, farthest register 17.9 um | the mix and reach of release 1.1 | 40 clusters, 17.8 um (own check) |
 | DRC, LVS, router violations | clean | clean | pass, pass, 0 |
-| mutants, coverage | 28 of 30, 18 of 20; 99.76%, 99.47% | 26 of 30, 14 of 20; 90% | **25 of 30 (missed)**, 16 of 20; coverage passes |
+| mutants, coverage | 28 of 30, 18 of 20; 99.76%, 99.47% | 26 of 30, 14 of 20; 90% | 26 of 30, 16 of 20; 99.77%, 99.48% |
 
 What the level changed:
 - RTL, under the define `CPR_WIDE`: the wide bank wrapper
@@ -301,14 +300,16 @@ What the level changed:
   revision B's); BIST on six macros with 128-bit patterns, a failing wide
   bank setting both flags of the peers it holds. Revision B's and the
   power-recovery level's netlists are unchanged. Six RTL assertions and
-  eight proofs (`make proofs`) cover the new logic.
+  nine proofs (`make proofs`) cover the new logic.
 - Floorplan: the four banks upright in one row at mid-height in the columns
   of `cpr_top`'s north row, mirrored in pairs facing 14 um pin channels
   (forward pair west, reverse pair east); strips of 14 um between
   keep-outs above and below; the tables, the lane array and the east and
   south pins in `cpr_top`'s places; the 162 west ports in `cpr_top`'s
   order, 81 in each strip on M4 and M6, from the first placement's route
-  guides (run wide-1); placement density 0.67 from the level's rows.
+  guides (run wide-1), every pin at least 1 um from the north and south
+  edges, out of the block's corners (run wide-3); placement density 0.67
+  from the level's rows.
 - Power grid and IR: `cpr_top`'s layers, pitches and bumps, with the macro
   grid stopped 1.9 um from the macros instead of at the 2 um keep-outs, so
   that the rails just outside the row's and table 0's keep-outs get their
@@ -359,8 +360,9 @@ changes another level's netlist.
 
 Closed:
 - specification, interface (both revisions, both grades, the wide-bank
-  derivative), design review table with the release 1.5, 1.4, 1.3 and 1.2
-  plans' findings and the findings of the release 1.1 to 1.3 layouts, and
+  derivative, the models' fault plusargs), design review table with the
+  release 1.5, 1.4, 1.3 and 1.2 plans' findings and the findings of the
+  release 1.1 to 1.3 and 1.5 layouts and runs, and
   integration notes with the derivative's pins and bumps, what a
   replacement of revision B by the power-recovery level keeps, and what the
   wide-bank derivative keeps and changes with its west pins' places
@@ -368,7 +370,11 @@ Closed:
 - RTL, reference model and testbench: all runs pass in Verilator and in the
   four-state simulator for both revisions and both grades, and the reset
   runs also from random, all-ones and X start states (own check
-  reset-start); the testbench is the locked one of release 1.1;
+  reset-start); the testbench is that of release 1.1, which release 1.6
+  grew by a BIST fault walk at the end of its `bist` run (run bench-1): the
+  macro models take a stuck cell that plusargs or the testbench name, and
+  the walk makes every macro fail in every bit at both values and checks
+  every flag, with two bad cases;
 - constraints by mode and grade, synthesis, layout to GDS with spare
   clusters placed before the scan stitch, and the whole sign-off of
   `cpr_top`;
@@ -391,15 +397,17 @@ Closed:
   lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
   isolation and keeps revision B's lane form;
 - the wide-bank derivative `cpr_top_wide` (`flow/wide/`, RTL under
-  `CPR_WIDE`): built to GDS, every sign-off check but `mutants` passing,
-  the project's eight checks on its final layout, its floorplan check with
-  a moved east pin and a west pin facing a bank as bad cases, and its
-  hand-off views;
+  `CPR_WIDE`): signed off, with the project's eight checks on its final
+  layout, its floorplan check with a moved east pin, a west pin facing a
+  bank and a west pin in a corner as bad cases, its west pins 1 um clear of
+  the corners, the bank reads into the combiner in its paths by class, and
+  its hand-off views;
 - the power breakdown of any signed-off level by class, unit and clock
   buffer size (`scripts/power_breakdown.py`, `make power-lp`, run power-1);
 - proofs for the three surviving mutants' invariants, the power-recovery
-  level's units and the wide-bank RTL (`formal/`, `make proofs`, 16
-  proofs), each with its bad case (`make proofs-bad`);
+  level's units and the wide-bank RTL with its survivors 19 and 26
+  (`formal/`, `make proofs`, 17 proofs), each with its bad case (`make
+  proofs-bad`);
 - hand-off views of both revisions, the grade, the derivative and the
   power-recovery level and the wide-bank derivative (`make handoff`,
   `build/handoff/rev_a`, `rev_b`, `fast`, `small`, `lp` and `wide`), each
@@ -412,23 +420,13 @@ failed, its steps taking 1,111 s together on commit 47e45eb on an otherwise
 idle machine, within the 25-minute aim (R35). The wide-bank derivative's
 four steps take 300 s of it, its function checks 194 s.
 
-Open: the wide-bank derivative's mutant score, 25 of 30 over all modules
-against the bar of 26 (`signoff/pending`). Three survivors lie in its new
-RTL, and the locked bench has no run that shows them: 6, a read bit of wide
-bank 2 stuck at 0 in the BIST zero check, which only a failing memory
-shows; 19, the combiner's group-open hold stuck open, which only a held
-read reaches; 26, the top bit of the combiner's read counter inverted,
-which delays a read by a cycle within the slack that the CORDIC leaves.
-The command simulates mutants without the RTL's assertions, so no
-assertion can count there. Proofs with `CPR_WIDE` set close 6
-(`wide_bist`, whose bad case is that mutant) and 19 (`wide_no_hold` with
-`wide_mutant_19`); 26 has neither a test nor a proof. The bench is locked
-and a further bench does not count at a release, so the level stays not
-signed off.
+Open: nothing. The wide-bank derivative's mutant score, 25 of 30 in
+release 1.5, is 26 of 30 with the bench's fault walk, which catches its
+survivor 6 (a read bit of wide bank 2 stuck at 0 in the BIST zero check).
 
 Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
-  the bars, at every level). 12, the combiner's clock gate held open, shows
+  the bars) at every level but the wide-bank derivative. 12, the combiner's clock gate held open, shows
   at no port; the own check clock-gates catches it. 26, 90 and 93 change
   nothing at the ports: the invariant that makes each harmless is an RTL
   assertion that every bench run checks, and `make proofs` proves the
@@ -440,6 +438,22 @@ Misses and weaknesses, each with its figure:
   outputs out; all hold from reset only; and the bad case of 26 shortens
   packets to 4 beats. The proofs read the RTL without defines, and the
   modules they cover are the same at every level;
+- the wide-bank derivative keeps four survivors over all modules (12, 19,
+  26, 27; 26 of 30, exactly the bar) and four in control logic (90, 94,
+  100, 105; 16 of 20). 12 and 27 are the combiner's clock gate and the
+  writer's `V` clear known from `cpr_top`. 19 (the combiner's group-open
+  hold stuck open) and 26 (its read counter's top bit inverted) show only
+  after a held read or a group that the CORDIC holds, which never happen;
+  `wide_no_hold` with `wide_mutant_19` and `wide_mutant_26` prove them
+  equal to the original under the sequencer's start rule and every read
+  granted, conditions that the bench checks but no proof of the sequencer
+  discharges. Release 1.5 said that 26 delays a read within the CORDIC's
+  slack; traced cycle by cycle, it moves no read in any run. 100 and 105
+  (the read counter at a start and after reset) have neither a test nor a
+  proof;
+- the BIST fault walk places single stuck cells only, never while the
+  engine uses the macros, and leaves faults between cells, in the address
+  decoders and slow to switch to March C- as specified.;
 - setup at SS of the released levels is below release 1.0's: `cpr_top`
   +19.2 ps against +26.5 ps, because the spare flops make the tree's mean
   arrival, from which the `m_res_tready` budget counts, 17 ps later, and
@@ -521,11 +535,12 @@ Misses and weaknesses, each with its figure:
   writer is drained, which the register block's check holds but no proof
   covers;
 - the wide-bank derivative's worst drop moved from the bank rows' edges to
-  the reverse pair's pin channel at mid-height (VDD 1.56%, VSS 1.53%,
-  against revision B's 1.27% and 1.41%); its first and last west pins
-  stand at the block's south-west and north-west corners; the worst path
-  from a bank into an operand register (+382.1 ps) was read once from a
-  timing session in run wide-1 and is not part of a committed report;
+  clock leaves at the top of the reverse pair's pin channel and in the
+  north strip (VDD 1.33%, VSS 1.38%, against revision B's 1.27% and
+  1.41%). Placed anew with its west pins off the corners, it lost 3.5 ps
+  of setup on a combiner path (+19.9 ps against +23.4 ps), its `RESULTS`
+  counter keeps +39.8 ps against +78.8 ps, and its skew over all `clk`
+  sinks rose from 26.3 to 35.7 ps (run wide-3);
 - the bank pin gating of the power-recovery level stands on a count
   weighted by capacitance: its cone toggles 224 times a cycle with glitches
   against revision B's 201, since each bank has nets of its own, but
@@ -561,11 +576,11 @@ OpenROAD and KLayout.
   derivative, of the power-recovery level and of the wide-bank derivative
   with the floorplan check and its bad cases (the derivative's a swapped
   pin pair, the power-recovery level's a moved pin, the wide-bank
-  derivative's a moved east pin and a west pin facing a bank), equivalence
-  of the placed netlist with the RTL, and the early sign-off of all seven
-  levels. It prints `N passed, N failed` (24 steps; see Status for the
-  time). The wide-bank derivative's function step ends `SIGNOFF PARTIAL`
-  with its mutant score open, as `signoff/pending` lists it.
+  derivative's a moved east pin, a west pin facing a bank and a west pin
+  in a corner), the two bad cases of the bench's BIST fault walk,
+  equivalence of the placed netlist with the RTL, and the early sign-off of
+  all seven levels. It prints `N passed, N failed` (27 steps; see Status
+  for the time).
 - `make signoff` rebuilds everything to GDS and signs off the seven levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
@@ -577,13 +592,16 @@ OpenROAD and KLayout.
   while idle, SLVT share, clock skew and insertion at three corners,
   floorplan and layers with the derivative's pin order, the
   power-recovery level's pin places and the wide-bank derivative's east and
-  south places and west order, spare cells within reach, and on the
+  south places, west order and west pins off the corners, spare cells
+  within reach, and on the
   ECO and revision B clock buffers in the lane array) and `make proofs`.
   `make checks-bad`, `make released-files-bad`,
   `make small-pin-order-check-bad`, `make lp-pin-place-check-bad`,
   `make wide-pin-place-check-bad`, `make wide-west-pin-check-bad`,
-  `make lane-toggles-bad` and `make proofs-bad` show each own check, count
-  and proof failing on its bad input.
+  `make wide-corner-pin-check-bad`, `make lane-toggles-bad` and `make
+  proofs-bad` show each own check, count and proof failing on its bad
+  input, and `make bist-walk-bad-models` and `bist-walk-bad-predict` the
+  bench's fault walk.
 - `make synth`, `make place`, `make cts`, `make route`, `make final`,
   `make gds`, `make eco`, `make synth-rev-b`, `make revision-equivalence`,
   `make rev-b`, `make handoff`, `make image`, `make eco-image` and
@@ -607,7 +625,7 @@ OpenROAD and KLayout.
 | path | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
-| `models/` | behavioural models of the three SRAM macros |
+| `models/` | behavioural models of the three SRAM macros, with the stuck cell that the testbench or a plusarg places |
 | `tb/` | reference model, top-level testbench, cell models for simulation |
 | `designs/` | the design files of revision B, the 1.25 GHz grade, the derivative, the power-recovery level and the wide-bank derivative |
 | `constraints/` | SDC for the flow, the `func` and `shift` modes and the timing views of each grade; the mode files in `constraints/modes/` take the period and budgets from the grade files |
@@ -615,7 +633,7 @@ OpenROAD and KLayout.
 | `eco/` | the IR-drop ECO's stages and settings; `eco/rev_b/` the revision B stage |
 | `formal/` | proofs of the surviving mutants' invariants, of the power-recovery level's changed units and of the wide-bank RTL |
 | `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps, power breakdown, delay-annotated toggle counts |
-| `signoff/` | sign-off configurations of the seven levels, the specification's limits, generated power sources, frozen tables and the open items (`pending`) |
+| `signoff/` | sign-off configurations of the seven levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
