@@ -627,7 +627,7 @@ CI.
        level's count of 25 of 30 stays a listed miss.
      - ``make proofs`` (``writer_flags_wide``, ``mutant_26_wide``,
        ``wide_bist``, ``wide_no_hold``, ``wide_mutant_19``), the level's
-       mutant figures (run wide-2, ``signoff/pending``)
+       mutant figures (runs wide-2 and wide-3)
 
 Release 1.5 layout and release run
 ----------------------------------
