@@ -415,10 +415,11 @@ Closed:
   mode's SDC written as the timer read it and read back on the hand-off
   netlist.
 
-CI (`.ci/run`) passes on a clean clone with an empty HOME: 24 passed, 0
-failed, its steps taking 1,111 s together on commit 47e45eb on an otherwise
+CI (`.ci/run`) passes on a clean clone with an empty HOME: 27 passed, 0
+failed, its steps taking 1,199 s together on commit 99f7b35 on an otherwise
 idle machine, within the 25-minute aim (R35). The wide-bank derivative's
-four steps take 300 s of it, its function checks 194 s.
+five steps take 330 s of it, its function checks 213 s, and the two bad
+cases of the fault walk 66 s.
 
 Open: nothing. The wide-bank derivative's mutant score, 25 of 30 in
 release 1.5, is 26 of 30 with the bench's fault walk, which catches its
