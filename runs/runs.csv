@@ -35,3 +35,4 @@ wide-2,1fe783c,signoff FAIL on mutants only (25 of 30; recorded run; the miss st
 release-1.5,69e4e29,release signoff PASS at six levels and FAIL at cpr_top_wide on mutants only (25 of 30); released files 16 of 16,20,30693,14.5,0.0,5.5,0,0,,1.93,release-1.5.rst
 bench-1,9ecbd62,function checks of all seven levels with the BIST fault walk (mutants 28 of 30 at six levels and 26 of 30 at cpr_top_wide; coverage unchanged),20,,,,,,,,,bench-1.rst
 wide-3,b8fc6da,signoff PASS (recorded run; west pins 1 um from the corners; mutants 26 of 30),20,30693,19.9,0.0,7.0,0,0,20219,1.38,wide-3.rst
+release-1.6,396ec35,release signoff PASS at all seven levels; released files 16 of 16; 17 proofs,20,30693,14.5,0.0,5.5,0,0,,1.93,release-1.6.rst

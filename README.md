@@ -50,19 +50,19 @@ floorplan).
 ## Targets and results
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 69e4e29 with an empty build folder (release-1.5,
-[runs/release-1.5.rst](runs/release-1.5.rst)) gave **SIGNOFF PASS** at the
-six released levels: `cpr_top` 29 checks passed, `cpr_top_eco` 30,
-`cpr_top_rev_b` 30, `cpr_top_fast` 29, `cpr_top_small` 29 and `cpr_top_lp`
-29, lock and record included. `cpr_top_wide` passed 28 checks and failed
-one, `mutants` (25 of 30 caught, at least 26), so it is **not signed off**.
-The project's own checks pass on the final layout of every level, the
-released levels' netlists, DEFs and GDS files are the files of their
-releases (released-file check, 16 of 16), and every proof passes. Every
-figure of the released levels below equals that of their decisive runs and
-of release 1.4's run, and every figure of the wide-bank derivative equals
-that of its recorded sign-off run wide-2 (commit 1fe783c), both to the
-last digit.
+release commit 396ec35 with an empty build folder (release-1.6,
+[runs/release-1.6.rst](runs/release-1.6.rst)) gave **SIGNOFF PASS** at all
+seven levels: `cpr_top` 29 checks passed, `cpr_top_eco` 30,
+`cpr_top_rev_b` 30, `cpr_top_fast` 29, `cpr_top_small` 29, `cpr_top_lp` 29
+and `cpr_top_wide` 29, lock and record included. The project's own checks
+pass on the final layout of every level, the released levels' netlists,
+DEFs and GDS files are the files of their releases (released-file check,
+16 of 16), and all 17 proofs pass. Every figure of the released levels
+below equals that of their decisive runs and of release 1.5's run, and
+every figure of the wide-bank derivative equals that of its recorded
+sign-off run wide-3 (commit b8fc6da), both to the last digit, but the
+bench's run time. The bench grew in release 1.6 by a BIST fault walk (run
+bench-1), which left every released level's function figures as they were.
 
 ### The released levels
 
