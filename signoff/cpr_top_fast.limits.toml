@@ -108,6 +108,16 @@ min = 0.719                        # 20 lanes with the full 99 cycles of overhea
 figure = "workload_ns"             # the power-virus run: at most 20,000 core cycles
 max = 16000
 
+# MARGIN, KEPT THROUGH THE PIN-COMPATIBLE RE-SPIN
+
+[[goal]]
+figure = "setup_slack_ns"          # the grade's +22.2 ps at SS, less what a placement may move
+min = 0.019
+
+[[goal]]
+figure = "hold_slack_ns"           # the grade's +10.8 ps at FF
+min = 0.010
+
 # OUTLINE, FIXED AT RTL FREEZE
 
 [[goal]]
