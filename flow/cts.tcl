@@ -64,7 +64,7 @@ read_sdc $::env(SDC)
 # Setup is repaired at the slow corner and hold at the fast one. scan_en is
 # free in the flow constraints, so the shift paths get their hold repair too.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

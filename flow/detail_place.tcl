@@ -15,7 +15,7 @@ repair_design
 
 # With ideal clocks the setup repair here mends the scan_en tree and the
 # longest data paths before the clock tree is built. Hold waits for the tree.
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 global_connect
 
 # DETAILED PLACEMENT

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

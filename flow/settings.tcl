@@ -75,6 +75,7 @@ set clock_max_slew 60                   ;# ps at the slow corner, under the typi
 set clock_max_skew 50                   ;# ps, with room for the macro pins under the 80 ps limit
 set macro_clock_pin clk
 set macro_clock_buffer BUFx8_ASAP7_75t_R
+set setup_margin 0                      ;# ps at the slow corner
 set hold_margin 10                      ;# ps at the fast corner
 
 # ROUTING

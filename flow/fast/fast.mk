@@ -4,14 +4,17 @@ FAST_TOP := $(TOP)_fast
 FAST_DIR := build/fast
 FAST_DEFINES := CPR_REV_B CPR_FAST
 FAST_THREADS := 8
+FAST_PIN_LAYOUT := build/pnr/3_pins.def
 FAST_VARS = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_SDC=constraints/fast_flow.sdc SYNTH_DEFINES='$(FAST_DEFINES)' \
     GRADE_SDC=constraints/fast_grade.sdc FLOW_SDC=constraints/fast_flow.sdc PNR_DIR=$(FAST_DIR)/pnr \
-    LEVEL_SETTINGS=flow/fast/settings.tcl NUM_THREADS=$(FAST_THREADS)
+    LEVEL_SETTINGS=flow/fast/settings.tcl PIN_PLACE_LAYOUT=$(FAST_PIN_LAYOUT) NUM_THREADS=$(FAST_THREADS)
 FAST_PNR_DIR := $(FAST_DIR)/pnr
 
 # make fast-TARGET runs TARGET of the base level with the grade's
-# constraints, defines, settings and folders.
+# constraints, defines, settings and folders, after cpr_top's pins, which
+# the grade takes over so that either grade fits the same place in the chip.
 fast-%:
+	@$(MAKE) --no-print-directory $(FAST_PIN_LAYOUT)
 	@$(MAKE) --no-print-directory $* $(FAST_VARS)
 
 # SIGN-OFF AND CHECKS
@@ -21,7 +24,7 @@ FAST_SIGNOFF_OUT := build/signoff/$(FAST_TOP)
 FAST_CHECKS := scan reset-x slvt clock-tree floorplan reset-start clock-gates spares
 FAST_CHECKS_ENV := LAYOUT_DB=$(FAST_PNR_DIR)/final.odb SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics \
     CHECKS_RUN=$(CHECKS_DIR)/$(FAST_TOP) SIM_DEFINES='$(FAST_DEFINES)' CLOCK_SDC=constraints/fast_func.sdc \
-    CHECKS='$(FAST_CHECKS)' LEVEL_SETTINGS=flow/fast/settings.tcl
+    CHECKS='$(FAST_CHECKS)' LEVEL_SETTINGS=flow/fast/settings.tcl PIN_PLACE_LAYOUT=$(FAST_PIN_LAYOUT)
 
 .PHONY: signoff-fast checks-fast path-classes-fast ci-function-fast ci-early-fast
 signoff-fast:
@@ -38,8 +41,6 @@ path-classes-fast:
 ci-function-fast:
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function_fast
 
-# The grade is not placed in CI, so its early checks read its synthesised
-# netlist.
 ci-early-fast:
-	$(MAKE) --no-print-directory fast-synth
-	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/synth/$(TOP).v --out build/signoff/ci_early_fast
+	$(MAKE) --no-print-directory fast-place
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_PNR_DIR)/5_place.def --out build/signoff/ci_early_fast

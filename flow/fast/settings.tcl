@@ -5,3 +5,14 @@
 # the second global route ended one M4 track short there (fast-1). A sixth
 # less held back leaves M4 at 30% use overall and routes without violations.
 set route_adjustment 0.15
+
+# REPAIR MARGINS
+
+# Repair stops near zero slack in the flow, whose setup reads about 6.6 ps
+# under sign-off's, so a mended path would sign off near +7 ps against the
+# grade's +19 ps floor. Setup repair aims at the floor less that difference.
+set setup_margin 13                     ;# ps at the slow corner
+
+# The flow reads hold up to 0.5 ps over sign-off, so the default margin of
+# 10 ps would sign off at about +9.5 ps against the +10 ps floor.
+set hold_margin 11.5                    ;# ps at the fast corner
