@@ -1,15 +1,24 @@
 # Worst setup slack of each class of paths at the slow corner, from a routed
-# layout and its extracted parasitics. Classes follow the units and the two
-# crossings, and each line names the class's worst path.
+# layout and its extracted parasitics or from a placed one. Classes follow
+# the units and the two crossings, and each line names the class's worst path.
 
 set platform_dir $::env(PLATFORM_DIR)
 foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $library
 }
 read_db $::env(LAYOUT_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
+
+# A placed layout has no parasitics of its own. Its wires are estimated as
+# the placement stages estimate them, and its clocks are ideal.
+if {$::env(SPEF) eq "placement"} {
+    read_sdc $::env(CLOCK_SDC)
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_SDC)
+}
 
 # CLASSES
 
