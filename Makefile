@@ -308,9 +308,9 @@ signoff: gds final-image power-sources
 	$(MAKE) checks-small || status=1; \
 	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) checks-lp || status=1; \
-	$(MAKE) released-files || status=1; \
 	$(MAKE) signoff-wide || status=1; \
 	$(MAKE) checks-wide || status=1; \
+	$(MAKE) released-files || status=1; \
 	$(MAKE) proofs || status=1; \
 	exit $$status
 
