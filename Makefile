@@ -279,8 +279,11 @@ power-sources: $(PNR_DIR)/reports/place.txt
 # the same way. The 1.25 GHz grade and the cost-down derivative are built,
 # signed off and checked, and so is the power-recovery level. The released
 # levels' files are then compared with those of their releases, and the
-# wide-bank derivative is built, signed off and checked. The formal proofs
-# run last. Every step runs, and any one failing fails the target.
+# wide-bank derivative is built, signed off and checked. Each tapeout's
+# hand-off views are written before its sign-off run, which compares them
+# with the committed ones, and the grade's new abstract is held to revision
+# B's. The formal proofs run last. Every step runs, and any one failing
+# fails the target.
 BASE_CHECKS_ENV := LAYOUT_DB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECKS_RUN=$(CHECKS_DIR)/$(TOP) \
     CHECKS='scan reset-x slvt clock-tree floorplan reset-start clock-gates spares'
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
@@ -297,13 +300,16 @@ signoff: gds final-image power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(BASE_CHECKS_ENV) || status=1; \
 	$(MAKE) eco eco-image ECO_IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	$(MAKE) handoff-views-rev-a || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(ECO_CHECKS_ENV) || status=1; \
 	$(MAKE) revision-equivalence rev-b rev-b-image || status=1; \
+	$(MAKE) handoff-views-rev-b || status=1; \
 	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(REV_B_CHECKS_ENV) || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) checks-fast || status=1; \
+	$(MAKE) drop-in DROP_IN_REF=$(HANDOFF_DIR)/rev_b/$(TOP).lef DROP_IN_LEF=$(HANDOFF_DIR)/fast/$(TOP).lef || status=1; \
 	$(MAKE) signoff-small || status=1; \
 	$(MAKE) checks-small || status=1; \
 	$(MAKE) signoff-lp || status=1; \

@@ -273,6 +273,50 @@ checks-bad: $(MACRO_VIEWS)
 	@$(call expect_fail,spares,over the reach)
 	@echo "Every check failed on its bad input"
 
+# DROP-IN ABSTRACT
+
+# The 1.25 GHz grade must take revision B's place in the chip, so its
+# abstract must have the same pins with the same directions, uses, layers,
+# shapes and places, the same size and the same obstruction layers. The
+# check reads the committed views unless DROP_IN_LEF and DROP_IN_REF name
+# others, and prints one FAIL line a finding.
+DROP_IN_REF ?= handoff/rev_b/$(TOP).lef
+DROP_IN_LEF ?= handoff/fast/$(TOP).lef
+DROP_IN_RUN ?= $(CHECKS_DIR)/drop-in
+
+.PHONY: drop-in drop-in-bad
+drop-in:
+	@mkdir -p $(DROP_IN_RUN)
+	@python3 scripts/drop_in.py $(DROP_IN_REF) $(DROP_IN_LEF) > $(DROP_IN_RUN)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^FAIL ' $(DROP_IN_RUN)/run.log | grep -v '^FAIL drop-in:' | head -20; \
+	$(call verdict,drop-in,$(DROP_IN_RUN)/run.log,$$status)
+
+# A copy of DROP_IN_LEF with one east pin moved up by one M4 track must give
+# exactly one finding, which names that pin. The copy is held to the file
+# it was made from, so the result does not depend on how the grade's pins
+# compare with revision B's.
+DROP_IN_BAD_PIN := m_res_tvalid
+DROP_IN_BAD_TRACK := 0.048
+
+drop-in-bad:
+	@mkdir -p $(BAD_RUN)/drop-in
+	@awk -v pin=$(DROP_IN_BAD_PIN) -v track=$(DROP_IN_BAD_TRACK) -f tests/cases/drop_in_pin_moved.awk $(DROP_IN_LEF) \
+	    > $(BAD_RUN)/drop-in/$(TOP).lef \
+	    || { echo "FAIL drop-in-bad: $(DROP_IN_BAD_PIN) could not be moved in a copy of $(DROP_IN_LEF)"; exit 1; }
+	@if $(MAKE) --no-print-directory drop-in DROP_IN_REF=$(DROP_IN_LEF) DROP_IN_LEF=$(BAD_RUN)/drop-in/$(TOP).lef \
+	    DROP_IN_RUN=$(BAD_RUN)/drop-in > $(BAD_RUN)/drop-in.out 2>&1; then \
+	    cat $(BAD_RUN)/drop-in.out; echo "FAIL drop-in-bad: the check passed the copy with $(DROP_IN_BAD_PIN) moved"; exit 1; \
+	fi
+	@log=$(BAD_RUN)/drop-in/run.log; \
+	findings=$$(grep -E '^FAIL ' $$log | grep -cv '^FAIL drop-in:'); \
+	if [ "$$findings" = 1 ] && grep -q '^FAIL pin-place: $(DROP_IN_BAD_PIN) ' $$log && grep -q '^FAIL drop-in: 1 finding ' $$log; then \
+	    echo "PASS drop-in-bad: the one finding is '$$(grep -E '^FAIL pin-place:' $$log)'"; \
+	else \
+	    cat $(BAD_RUN)/drop-in.out; \
+	    echo "FAIL drop-in-bad: $$findings findings, not one that names $(DROP_IN_BAD_PIN) (see $$log)"; exit 1; \
+	fi
+
 # RELEASED FILES
 
 # The released levels keep the synthesised netlists and final layouts of

@@ -15,3 +15,22 @@ gds = "build/eco/final.gds"
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.45
+
+# HAND-OFF VIEWS
+
+# The views written from this layout before the run equal the committed ones.
+[[rebuilt]]
+committed = "handoff/rev_a/*.lef"
+built = "build/handoff/rev_a/*.lef"
+
+[[rebuilt]]
+committed = "handoff/rev_a/*.lib"
+built = "build/handoff/rev_a/*.lib"
+
+[[rebuilt]]
+committed = "handoff/rev_a/*.sdc"
+built = "build/handoff/rev_a/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rev_a/*.tsv"
+built = "build/handoff/rev_a/*.tsv"

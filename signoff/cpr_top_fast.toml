@@ -6,3 +6,22 @@ design = "designs/cpr_top_fast.json"
 synth = "build/fast/synth/cpr_top.v"
 def = "build/fast/pnr/final.def"
 gds = "build/fast/pnr/final.gds"
+
+# HAND-OFF VIEWS
+
+# The views written from this layout before the run equal the committed ones.
+[[rebuilt]]
+committed = "handoff/fast/*.lef"
+built = "build/handoff/fast/*.lef"
+
+[[rebuilt]]
+committed = "handoff/fast/*.lib"
+built = "build/handoff/fast/*.lib"
+
+[[rebuilt]]
+committed = "handoff/fast/*.sdc"
+built = "build/handoff/fast/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/fast/*.tsv"
+built = "build/handoff/fast/*.tsv"

@@ -28,3 +28,22 @@ min = 0.011
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0045
+
+# HAND-OFF VIEWS
+
+# The views written from this layout before the run equal the committed ones.
+[[rebuilt]]
+committed = "handoff/rev_b/*.lef"
+built = "build/handoff/rev_b/*.lef"
+
+[[rebuilt]]
+committed = "handoff/rev_b/*.lib"
+built = "build/handoff/rev_b/*.lib"
+
+[[rebuilt]]
+committed = "handoff/rev_b/*.sdc"
+built = "build/handoff/rev_b/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rev_b/*.tsv"
+built = "build/handoff/rev_b/*.tsv"

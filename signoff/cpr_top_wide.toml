@@ -12,3 +12,22 @@ gds = "build/wide/pnr/final.gds"
 name = "fakeram_256x128"
 lib = { typical = "build/wide/views/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.v"]
+
+# HAND-OFF VIEWS
+
+# The views written from this layout before the run equal the committed ones.
+[[rebuilt]]
+committed = "handoff/wide/*.lef"
+built = "build/handoff/wide/*.lef"
+
+[[rebuilt]]
+committed = "handoff/wide/*.lib"
+built = "build/handoff/wide/*.lib"
+
+[[rebuilt]]
+committed = "handoff/wide/*.sdc"
+built = "build/handoff/wide/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/wide/*.tsv"
+built = "build/handoff/wide/*.tsv"

@@ -29,6 +29,7 @@ FAST_CHECKS_ENV := LAYOUT_DB=$(FAST_PNR_DIR)/final.odb SPEF_DIR=$(FAST_SIGNOFF_O
 .PHONY: signoff-fast checks-fast path-classes-fast ci-function-fast ci-early-fast
 signoff-fast:
 	$(MAKE) --no-print-directory fast-gds fast-final-image
+	$(MAKE) --no-print-directory handoff-views-fast
 	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 checks-fast:

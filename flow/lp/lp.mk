@@ -27,9 +27,10 @@ LP_CHECKS_ENV := LAYOUT_DB=$(LP_PNR_DIR)/final.odb SPEF_DIR=$(LP_SIGNOFF_OUT)/pa
     CHECKS_RUN=$(CHECKS_DIR)/$(LP_TOP) SIM_DEFINES='$(LP_DEFINES)' CHECKS='$(LP_CHECKS)' \
     LEVEL_SETTINGS=flow/lp/settings.tcl PIN_PLACE_LAYOUT=$(LP_PIN_LAYOUT)
 
-.PHONY: signoff-lp checks-lp path-classes-lp power-lp handoff-lp ci-function-lp ci-early-lp
+.PHONY: signoff-lp checks-lp path-classes-lp power-lp handoff-lp handoff-views-lp ci-function-lp ci-early-lp
 signoff-lp:
 	$(MAKE) --no-print-directory lp-gds lp-final-image
+	$(MAKE) --no-print-directory handoff-views-lp
 	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 checks-lp:
@@ -43,9 +44,13 @@ path-classes-lp:
 power-lp:
 	@python3 scripts/power_breakdown.py $(LP_SIGNOFF_OUT)/power/instances.tsv $(LP_PNR_DIR)/final.v
 
+handoff-views-lp: $(LP_PNR_DIR)/final.odb $(LP_PNR_DIR)/scan_chains.tsv
+	$(call handoff_views,$(LP_PNR_DIR),$(HANDOFF_DIR)/lp,)
+
 handoff-lp:
 	@$(MAKE) --no-print-directory lp-gds
-	$(call handoff_views,$(LP_PNR_DIR),$(HANDOFF_DIR)/lp,)
+	@$(MAKE) --no-print-directory handoff-views-lp
+	$(call handoff_gds,$(LP_PNR_DIR),$(HANDOFF_DIR)/lp)
 
 # The level's changed RTL gets its own function checks, mutants and coverage
 # included, since those of cpr_top compile none of it.

@@ -26,9 +26,10 @@ SMALL_CHECKS_ENV := LAYOUT_DB=$(SMALL_PNR_DIR)/final.odb SPEF_DIR=$(SMALL_SIGNOF
     CHECKS_RUN=$(CHECKS_DIR)/$(SMALL_TOP) SIM_DEFINES='$(SMALL_DEFINES)' CHECKS='$(SMALL_CHECKS)' \
     LEVEL_SETTINGS=flow/small/settings.tcl PIN_ORDER_LAYOUT=$(SMALL_PIN_ORDER)
 
-.PHONY: signoff-small checks-small path-classes-small handoff-small ci-early-small
+.PHONY: signoff-small checks-small path-classes-small handoff-small handoff-views-small ci-early-small
 signoff-small:
 	$(MAKE) --no-print-directory small-gds small-final-image small-power-sources
+	$(MAKE) --no-print-directory handoff-views-small
 	signoff run $(SMALL_SIGNOFF_CONFIG) --out $(SMALL_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 checks-small:
@@ -38,9 +39,13 @@ path-classes-small:
 	@$(MAKE) --no-print-directory path-classes CLASS_DB=$(SMALL_PNR_DIR)/final.odb \
 	    CLASS_SPEF=$(SMALL_SIGNOFF_OUT)/parasitics/SS.spef
 
+handoff-views-small: $(SMALL_PNR_DIR)/final.odb $(SMALL_PNR_DIR)/scan_chains.tsv
+	$(call handoff_views,$(SMALL_PNR_DIR),$(HANDOFF_DIR)/small,)
+
 handoff-small:
 	@$(MAKE) --no-print-directory small-gds
-	$(call handoff_views,$(SMALL_PNR_DIR),$(HANDOFF_DIR)/small,)
+	@$(MAKE) --no-print-directory handoff-views-small
+	$(call handoff_gds,$(SMALL_PNR_DIR),$(HANDOFF_DIR)/small)
 
 ci-early-small:
 	$(MAKE) --no-print-directory small-place

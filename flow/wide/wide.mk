@@ -37,9 +37,10 @@ WIDE_CHECKS_ENV := LAYOUT_DB=$(WIDE_PNR_DIR)/final.odb SPEF_DIR=$(WIDE_SIGNOFF_O
     LEVEL_SETTINGS=$(WIDE_SETTINGS) PIN_ORDER_LAYOUT=$(WIDE_PIN_LAYOUT) PIN_PLACE_LAYOUT=$(WIDE_PIN_LAYOUT) \
     MACROS='$(WIDE_MACROS)' MACRO_VIEW_DIR=$(WIDE_DIR)/views
 
-.PHONY: signoff-wide checks-wide path-classes-wide power-wide handoff-wide ci-function-wide ci-early-wide
+.PHONY: signoff-wide checks-wide path-classes-wide power-wide handoff-wide handoff-views-wide ci-function-wide ci-early-wide
 signoff-wide:
 	$(MAKE) --no-print-directory wide-gds wide-final-image
+	$(MAKE) --no-print-directory handoff-views-wide
 	signoff run $(WIDE_SIGNOFF_CONFIG) -j $(WIDE_THREADS) --out $(WIDE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 checks-wide:
@@ -55,11 +56,15 @@ power-wide:
 
 # The views are written with the level's settings and macro views, which
 # name the wide banks' LEF and timing.
-handoff-wide: LEVEL_SETTINGS = $(WIDE_SETTINGS)
-handoff-wide: MACRO_VIEWS = $(WIDE_MACROS:%=$(WIDE_DIR)/views/%.lib)
+handoff-views-wide: LEVEL_SETTINGS = $(WIDE_SETTINGS)
+handoff-views-wide: MACRO_VIEWS = $(WIDE_MACROS:%=$(WIDE_DIR)/views/%.lib)
+handoff-views-wide: $(WIDE_PNR_DIR)/final.odb $(WIDE_PNR_DIR)/scan_chains.tsv
+	$(call handoff_views,$(WIDE_PNR_DIR),$(HANDOFF_DIR)/wide,)
+
 handoff-wide:
 	@$(MAKE) --no-print-directory wide-gds
-	$(call handoff_views,$(WIDE_PNR_DIR),$(HANDOFF_DIR)/wide,)
+	@$(MAKE) --no-print-directory handoff-views-wide
+	$(call handoff_gds,$(WIDE_PNR_DIR),$(HANDOFF_DIR)/wide)
 
 # The wide banks' wrappers and bank selects are RTL of this level alone, so
 # it gets its own function checks, mutants and coverage included.
