@@ -13,6 +13,8 @@ set route_adjustment 0.15
 # grade's +19 ps floor. Setup repair aims at the floor less that difference.
 set setup_margin 13                     ;# ps at the slow corner
 
-# The flow reads hold up to 0.5 ps over sign-off, so the default margin of
-# 10 ps would sign off at about +9.5 ps against the +10 ps floor.
-set hold_margin 11.5                    ;# ps at the fast corner
+# Hold is last repaired on the global routes. With 11.5 ps there, the
+# grade's detailed routes read +10.6 ps in the flow and +9.95 ps at sign-off
+# on a scan path in the combiner (run fast-4's first trial), under the
+# +10 ps floor. The margin covers both losses with 1.5 ps to spare.
+set hold_margin 13                      ;# ps at the fast corner
