@@ -36,3 +36,6 @@ release-1.5,69e4e29,release signoff PASS at six levels and FAIL at cpr_top_wide 
 bench-1,9ecbd62,function checks of all seven levels with the BIST fault walk (mutants 28 of 30 at six levels and 26 of 30 at cpr_top_wide; coverage unchanged),20,,,,,,,,,bench-1.rst
 wide-3,b8fc6da,signoff PASS (recorded run; west pins 1 um from the corners; mutants 26 of 30),20,30693,19.9,0.0,7.0,0,0,20219,1.38,wide-3.rst
 release-1.6,396ec35,release signoff PASS at all seven levels; released files 16 of 16; 17 proofs,20,30693,14.5,0.0,5.5,0,0,,1.93,release-1.6.rst
+fast-3,637095f,placement with cpr_top's pins against the grade's own pins (the flow's setup +28.8 and +22.7 ps),20,35030,28.8,0.0,,,,20219,,fast-3.rst
+fast-4-trial,pre-fb785b8,signoff FAIL on the hold goal only (+9.95 ps at FF with a hold margin of 11.5 ps),20,32186,32.1,0.0,9.95,0,0,20219,1.92,fast-4.rst
+fast-4,fb785b8,signoff PASS (recorded run; all 246 pins at cpr_top's places),20,32186,33.6,0.0,11.5,0,0,20219,1.92,fast-4.rst

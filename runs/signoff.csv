@@ -47,22 +47,22 @@ cpr_top_fast,bench_lanes,20
 cpr_top_fast,bench_peer_cycles,1664
 cpr_top_fast,bench_virus_from_ns,2963
 cpr_top_fast,bench_virus_to_ns,15741
-cpr_top_fast,cell_area_um2,5489.17
+cpr_top_fast,cell_area_um2,5533.18
 cpr_top_fast,core_area_um2,20218.8
 cpr_top_fast,die_area_um2,20218.8
 cpr_top_fast,die_aspect,1.5
 cpr_top_fast,excepted_endpoints,8356
 cpr_top_fast,exceptions,10
-cpr_top_fast,hold_slack_ns,0.010804
+cpr_top_fast,hold_slack_ns,0.011463
 cpr_top_fast,max_delays_ns,9.8
 cpr_top_fast,peer_rate_per_us,0.751202
 cpr_top_fast,period_ns,0.8
-cpr_top_fast,power_mw,78.3566
+cpr_top_fast,power_mw,78.3976
 cpr_top_fast,search_overhead_cycles,25.6
-cpr_top_fast,setup_slack_ns,0.022163
+cpr_top_fast,setup_slack_ns,0.03361
 cpr_top_fast,synth_cells,32195
-cpr_top_fast,timed_endpoints,25187
-cpr_top_fast,wire_length_um,267740
+cpr_top_fast,timed_endpoints,25193
+cpr_top_fast,wire_length_um,266794
 cpr_top_lp,bench_bist_cycles,2562
 cpr_top_lp,bench_cycles,19700
 cpr_top_lp,bench_lanes,20
