@@ -15,7 +15,7 @@
 FORMAL_DIR ?= build/formal
 PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93 lp_reduce lp_bank
 PROOFS += writer_flags_wide mutant_26_wide wide_word wide_reads wide_map wide_bist wide_no_hold wide_mutant_19
-PROOFS += wide_mutant_26
+PROOFS += wide_mutant_26 wide_mutant_100 wide_mutant_105
 
 UNIT_writer_flags := cpr_est_writer
 UNIT_mutant_26 := cpr_est_writer
@@ -34,6 +34,8 @@ UNIT_wide_bist := cpr_mbist
 UNIT_wide_no_hold := cpr_est_writer
 UNIT_wide_mutant_19 := cpr_combiner
 UNIT_wide_mutant_26 := cpr_combiner
+UNIT_wide_mutant_100 := cpr_combiner
+UNIT_wide_mutant_105 := cpr_combiner
 
 # Bad case of each proof, and the assertion that it must break. A check in a
 # bound helper is reported with its instance name escaped, and the rule's echo
@@ -56,6 +58,8 @@ CASE_wide_bist := wide_bist_bit_96_unread
 CASE_wide_no_hold := wide_no_hold_take_unguarded
 CASE_wide_mutant_19 := wide_request_after_open_group
 CASE_wide_mutant_26 := wide_first_read_late
+CASE_wide_mutant_100 := wide_read_after_group_late
+CASE_wide_mutant_105 := wide_first_read_late
 BROKEN_writer_flags := cpr_est_writer.forward_flag_unmarked
 BROKEN_cordic_group := cpr_cordic.group_clear_at_start
 BROKEN_search_tables := cpr_search.phase_word_after_read
@@ -73,6 +77,8 @@ BROKEN_wide_bist := cpr_mbist.\helpers.differing_read_sets_both_flags
 BROKEN_wide_no_hold := cpr_est_writer.\helpers.read_never_held
 BROKEN_wide_mutant_19 := miter_check.copies_equal
 BROKEN_wide_mutant_26 := miter_check.copies_equal
+BROKEN_wide_mutant_100 := miter_check.copies_equal
+BROKEN_wide_mutant_105 := miter_check.copies_equal
 
 # $(call unit_copy,DIR,UNIT,SED,PATCH) writes the unit into DIR/rtl, changed by
 # the sed script and the patch where they are given, and fails when either
