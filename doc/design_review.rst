@@ -12,8 +12,9 @@ revision B), and R20 to R23 from the review of the release 1.2 plan (the
 from the reading of release 1.2. L12 comes from the reading of release 1.3,
 R28 to R32 from the review of the release 1.4 plan (the power-recovery
 level), R33 to R36 from the review of the release 1.5 plan (the
-wide-bank derivative) and L13 to L16 from the reading of release 1.5, each
-in its own part at the end. The fixes
+wide-bank derivative), L13 to L16 from the reading of release 1.5 and R37
+to R41 from the review of the release 1.7 plan (the 1.25 GHz grade re-spun
+with ``cpr_top``'s pins), each in its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -690,3 +691,90 @@ layout.
        without it.
      - ``make proofs`` (``wide_mutant_26`` with its bad case, a first read
        held for a cycle)
+
+Release 1.7 plan
+----------------
+
+The plan to re-spin the 1.25 GHz grade with ``cpr_top``'s pins was reviewed
+in the same way, against the grade's limits, its run records and the
+released-file check. Its five findings are fixed in the specification,
+section Speed grade 1.25 GHz, in the grade's settings, in the released sums
+and in CI. Each cover names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R37
+     - With ``cpr_top``'s pins the estimate stream's input class reads
+       +42.1 ps at 889 ps and a 356 ps budget, about -11 ps at 800 ps and
+       320 ps, while the plan named the result stream. Setup repair ran
+       with no margin, and the flow reads setup about 6.6 ps under
+       sign-off, so a repaired path would sign off near +7 ps, under the
+       +19 ps floor, and never show as short in the flow.
+     - high
+     - The writer's input side is named as the cost, and a path is short
+       when it would sign off under the floor. Setup repair takes a level
+       margin of 13 ps. The expected cost did not appear (estimate stream
+       +95.2 ps against +23.7 ps), so the guidance held ready for the
+       writer was not set and the RTL did not change.
+     - runs fast-3 and fast-4, the level's setup goal (+33.6 ps in run
+       fast-4)
+   * - R38
+     - The grade kept the flow's 10 ps hold margin, and the flow reads hold
+       up to 0.5 ps over sign-off, so a repaired path would sign off near
+       +9.5 ps, under the +10 ps floor.
+     - medium
+     - Hold repair takes a level margin, 11.5 ps as planned. The first
+       trial of run fast-4 signed off at +9.95 ps on a combiner scan path,
+       since the detailed routes lost about 0.9 ps after the last repair
+       and sign-off read 0.65 ps under the flow, so the margin was raised
+       to 13 ps.
+     - the level's hold goal (+11.5 ps in run fast-4)
+   * - R39
+     - The released-file check held 16 files of releases 1.1 to 1.4 and
+       none of the wide-bank derivative's, while the re-spin changes shared
+       stages. A re-sum of every file from the current build would also
+       accept drift in the other files.
+     - medium
+     - The wide-bank derivative's netlist, DEF and GDS were added with
+       release 1.6's sums, and the check runs after that level is built.
+       The grade's DEF and GDS lines were replaced by hand with the
+       re-spin's. ``make released-sums`` writes the current sums into the
+       build folder for comparison and never into the sums file.
+     - the released-file check (19 of 19 on the working build) and its bad
+       case
+   * - R40
+     - Run fast-2's class figures come from a routed layout with extracted
+       parasitics and a built tree, while a first placement has ideal
+       clocks and estimated wires, so comparing the two would mix the
+       placement-to-route difference into the pins' cost.
+     - medium
+     - The paths by class also read a placed layout on estimated wires. The
+       grade was placed with its own pins and with ``cpr_top``'s and
+       compared class by class, and the routed re-spin was compared with
+       run fast-2.
+     - runs fast-3 and fast-4
+   * - R41
+     - CI places the grade for the floorplan check's bad case, yet its
+       early sign-off still read the synthesised netlist, where no tap is
+       judged.
+     - medium
+     - CI's early sign-off of the grade reads its placed layout, as at the
+       power-recovery and wide-bank levels.
+     - ``.ci/run``: steps ``early-fast``, ``fast-pin-place-check-bad``,
+       ``drop-in`` and ``drop-in-bad``; 30 steps in 1,406 s on a clean
+       clone of 00f1f08, within the 25-minute aim
+
+One item of release 1.6 was still open. The wide level's control survivors
+100 and 105, both in the combiner's read counter, had neither a test nor a
+proof. The proofs ``wide_mutant_100`` and ``wide_mutant_105`` now cover
+them, each with its bad case (run wide-4). Like those of 19 and 26, they
+rest on the sequencer's start rule, which the bench checks and no proof
+discharges. The command's mutant figures stay 26 of 30 and 16 of 20, since
+it reads no proof.

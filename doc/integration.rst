@@ -15,9 +15,9 @@ bumps, outline and interface timing, so the chip sees no difference but the
 register values described under Revisions.
 
 From release 1.2 revision B also comes in a 1.25 GHz speed grade with masks
-of its own. It has the same outline, ports, pin edges, bumps and registers,
-and differs in its core clock, its stream budgets, its power and the places
-of its pins along each edge (see Speed grades).
+of its own. Since release 1.7 it has the same outline, ports, pins, bumps
+and registers as revision B and takes its place in the chip, and it differs
+in its core clock, its stream budgets and its power (see Speed grades).
 
 From release 1.3 revision B also comes as a cost-down derivative,
 ``cpr_top_small``, in a smaller outline with masks of its own. It has the
@@ -146,10 +146,10 @@ crossing bounded at 889 ps in both modes.
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
 
-The 1.25 GHz grade's final layout (run fast-2) has +22.2 ps of setup at SS
-and +10.8 ps of hold at FF in ``func`` (+137.4 and +197.0 ps of setup at TT
-and FF, +29.9 and +18.2 ps of hold at SS and TT), and +90.5 ps of setup in
-shift. Its ``clk`` insertion delay is 298 to 324 ps at SS.
+The 1.25 GHz grade's final layout (run fast-4) has +33.6 ps of setup at SS
+and +11.5 ps of hold at FF in ``func`` (+163.2 and +209.7 ps of setup at TT
+and FF, +26.2 and +20.4 ps of hold at SS and TT), and +76.2 ps of setup in
+shift. Its ``clk`` insertion delay is 298 to 336 ps at SS.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
 synchronous reset.
@@ -243,10 +243,10 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   ``VDD`` bump on average. The worst static drop is 8.9 mV on ``VDD``
   and 9.9 mV on ``VSS``. Revision B draws the same to within 0.01 mW, with
   the same drop.
-- The 1.25 GHz grade draws 78.4 mW on the same workload (run fast-2), 61.2
+- The 1.25 GHz grade draws 78.4 mW on the same workload (run fast-4), 61.2
   mW of it in the SRAM figures scaled to its access rate (6.67 mW a bank,
   3.89 mW a table), about 19 mA a ``VDD`` bump. Its worst static drop is
-  12.5 mV on ``VDD`` and 13.5 mV on ``VSS`` (1.79% and 1.93%), on the same
+  11.9 mV on ``VDD`` and 13.5 mV on ``VSS`` (1.70% and 1.92%), on the same
   grid and bumps.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
@@ -256,12 +256,35 @@ Hand-off views
 
 The Makefile builds the views of every tapeout from a clean checkout
 (target ``handoff``), each from its signed-off layout and into its own
-folder: revision A from the IR-drop ECO's database (level ``cpr_top_eco``)
-into ``build/handoff/rev_a``, revision B from its metal-only ECO (level
-``cpr_top_rev_b``) into ``build/handoff/rev_b``, and the 1.25 GHz grade
-(level ``cpr_top_fast``) into ``build/handoff/fast``. The files have the
-same names in all three. Each Liberty view is written in a session that
-loads only its own corner, from the constraints of its grade.
+folder under ``build/handoff``. The files have the same names in all six
+folders. Each Liberty view is written in a session that loads only its own
+corner, from the constraints of its grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - folder
+     - tapeout
+     - sign-off level
+   * - ``rev_a``
+     - revision A, from the IR-drop ECO's database
+     - ``cpr_top_eco``
+   * - ``rev_b``
+     - revision B, from its metal-only ECO
+     - ``cpr_top_rev_b``
+   * - ``fast``
+     - 1.25 GHz grade
+     - ``cpr_top_fast``
+   * - ``small``
+     - cost-down derivative
+     - ``cpr_top_small``
+   * - ``lp``
+     - power-recovery level
+     - ``cpr_top_lp``
+   * - ``wide``
+     - wide-bank derivative
+     - ``cpr_top_wide``
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +316,22 @@ loads only its own corner, from the constraints of its grade.
        same for both revisions
 
 For gate-level simulation the netlist needs the kit's cell models and
-behavioural models of the two SRAM macros, which the repository holds.
+behavioural models of the SRAM macros, which the repository holds.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The abstract LEF, the three Liberty views, the two SDC files and the scan
+chain table of every tapeout are also committed, under ``handoff/`` in
+folders of the same names. With the note ``handoff/README.rst`` that is
+25,556,918 bytes in 43 files, 4.1 to 4.5 MB a tapeout. The views carry no
+date and no line naming the program that wrote them, so a committed view
+changes only with the design. Every sign-off run of a tapeout writes its
+views again from the final layout and compares them with the committed
+ones. The LEF, the SDC and the chain table must be equal, and the Liberty
+figures may differ by 1% or 0.5 ps. The netlist, the SPEF and the GDS are
+not committed. ``make handoff`` builds them, and the released-file check
+holds the synthesised netlists and the GDS files by their sums.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,8 +378,8 @@ so a revision B die needs new masks for those layers only.
      - revision A synthesis with the spare cells unused
      - the same cells, 25 spare cells connected
    * - views
-     - ``build/handoff/rev_a``
-     - ``build/handoff/rev_b``
+     - ``handoff/rev_a``, built in ``build/handoff/rev_a``
+     - ``handoff/rev_b``, built in ``build/handoff/rev_b``
 
 Software tells the revisions apart by the version field. ``RES_STALL`` is
 sampled at one ``clk`` edge within the read, so it reads either value while
@@ -351,14 +389,31 @@ interface note gives the exact rule.
 Speed grades
 ------------
 
-Revision B is built in two grades with masks of their own. The chip
-floorplan takes either, and software sees the same registers.
+Revision B is built in two grades with masks of their own. Since release
+1.7 the 1.25 GHz grade is a drop-in for ``cpr_top_rev_b``. The chip
+floorplan takes either in the same slot with no change to its routing or
+bumps, and software sees the same registers.
+
+The following are the same in both grades:
+
+- the pin names, directions, layers, shapes and places, all 246 signal pins
+  and the supply shapes
+- the block's size and the layers of its obstructions
+- the outline, the 50 um bump grid with its ``VDD`` and ``VSS`` pattern,
+  and M8 and M9 as power only
+- ``hclk`` and its AHB-Lite budget, the shift timing, the register map and
+  values, the reset lengths in cycles, and the number of scan chains and
+  their ports
+
+The drop-in check compares the grade's abstract LEF with revision B's, pin
+by pin and shape by shape, in every ``make signoff`` and in CI on the
+committed views. It fails on one moved pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - item
+   * - what differs
      - base grade (``cpr_top_rev_b``)
      - 1.25 GHz grade (``cpr_top_fast``)
    * - ``clk`` in ``func``
@@ -373,35 +428,37 @@ floorplan takes either, and software sees the same registers.
    * - ``rst_n`` and crossing bounds inside the block
      - 889 ps
      - 800 ps
+   * - timing models
+     - Liberty views at 889 ps
+     - Liberty views of its own at 800 ps
    * - power on the virus workload (TT)
      - 70.2 mW
      - 78.4 mW
    * - worst static drop
      - 1.41%
-     - 1.93%
+     - 1.92%
    * - ``RESULTS`` counts a taken beat
      - at the next ``clk`` edge
      - one ``clk`` cycle later
+   * - spare clusters
+     - 41
+     - 44
    * - views
-     - ``build/handoff/rev_b``
-     - ``build/handoff/fast``
+     - ``handoff/rev_b``
+     - ``handoff/fast``
 
-The outline, pin names and edges, bumps, ``hclk`` and its AHB-Lite
-budget, the shift timing, the register map and values, the reset lengths in
-cycles and the number of scan chains and their ports are the same in both.
-The pin places are not. The grade's pins stage placed each edge's ports by
-wire length within the same regions as in ``cpr_top``, so 240 of its 246
-pins stand elsewhere and their order along each edge differs (the result
-stream, for example, at y 67.0 to 85.5 um against 34.1 to 58.9 um). The
-chip takes the grade's pin coordinates from the LEF in its own views
-folder.
 The grade's netlist is its own synthesis and layout, so cell and net names
-and the order of registers in each chain differ (each folder has its own
-chains file). It carries 41 spare clusters of the same mix: the 32 grid
-clusters at the same places, the two with the extra decode gates beside its
-own register read data and the 9 for reach where its own registers need
-them. Every latency and rate that the interface note gives in cycles holds in
-both, so the grade searches 11% more peers a second.
+and the order of registers in each chain differ, and each views folder has
+its own chains file. The grade carries 44 spare clusters of the same mix.
+The 32 grid clusters stand at the same places, two of them with the extra
+decode gates, and 12 more stand for reach where its own registers need
+them, against 9 in revision B. Every latency and rate that the interface
+note gives in cycles holds in both, so the grade searches 11% more peers a
+second.
+
+Release 1.2's layout of the grade had pins of its own, placed by wire
+length along each edge, and the chip took them from that grade's own LEF.
+Release 1.7 replaces that layout.
 
 Cost-down derivative
 --------------------

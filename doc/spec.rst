@@ -926,16 +926,17 @@ Speed grade 1.25 GHz
 
 The modem's next product runs the block at 1.25 GHz. Release 1.2 adds that
 grade as the level ``cpr_top_fast``: revision B's function with ``clk`` at
-800 ps, in the outline, pin edges and bump grid of ``cpr_top``. It is a
-tapeout with masks of its own. Its pins stage placed the ports of each edge
-by wire length within the regions of ``cpr_top``, so the grade's pin places
-and their order along each edge are its own (see the integration notes).
+800 ps, in the outline and bump grid of ``cpr_top``. It is a tapeout with
+masks of its own. Since release 1.7 it also has ``cpr_top``'s pins. Its pins
+stage takes the layer, place and size of every one of the 246 pins from
+``cpr_top``'s pin placement, as the power-recovery level does, so the chip
+takes either grade with one abstract (see `Pin-compatible re-spin`_).
 
-The released levels stay as they are. What the grade changes sits under the
+The other levels stay as they are. What the grade changes sits under the
 define ``CPR_FAST``, in the grade file of the constraints, in the level's own
-settings file and in its own build folders, and the defaults build release
-1.1's files. ``make signoff`` compares the released netlists and final
-layouts with sums recorded from release 1.1 (see `Sign-off`_).
+settings file and in its own build folders, and the defaults build the
+released files of the other levels. ``make signoff`` compares the released
+netlists and final layouts with their recorded sums (see `Sign-off`_).
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -1009,10 +1010,10 @@ peer rate rises with the clock by 11%.
      - 2.4% at the virus power
      - 3% at 1.25 times the virus power, since the drop is linear in the
        current
-   * - outline, pin edges, bumps
-     - 174.150 x 116.100 um
-     - the same
-     - either grade fits the modem's slot; pin places are each layout's own
+   * - outline, pins, bumps
+     - 174.150 x 116.100 um, 246 pins, 4 x 3 bumps
+     - the same, every pin on ``cpr_top``'s layer, place and size
+     - either grade fits the modem's slot with one abstract
 
 The bench takes its ``clk`` period from the level's design file, 0.799 ns,
 within 1% of the 800 ps that timing uses. At exactly 800 ps five ``clk``
@@ -1083,20 +1084,182 @@ the repair buffers in front of phase table 0's pins, and with a fifth of
 every layer held back from global routing the second global route ended one
 M4 track short below the gap between banks 1 and 2. The grade holds back
 15%, which leaves M4 at 27% use overall, and the router ends without
-violations.
+violations. Setup and hold repair take margins of their own (see
+`Pin-compatible re-spin`_).
 
-The drop map after the tree was read from the sign-off analysis of the
-routed grade. Its worst tiles lie in the south pin channels, as in
-``cpr_top``: 1.79% on ``VDD`` and 1.93% on ``VSS`` against the 2.4% limit,
-close to the plan's 1.77%. That leaves 0.47 points, so neither the IR-drop
-ECO's straps nor its clock spreading is needed, and the grade's flow has
-neither.
+Release 1.2's layout of the grade (run fast-2) placed each edge's ports by
+wire length within ``cpr_top``'s regions, so 240 of its 246 pins stood
+elsewhere. It signed off with +22.2 ps of setup at SS and +10.8 ps of hold
+at FF, and release 1.7 replaces it.
 
-The grade signed off in run fast-2 with +22.2 ps of setup at SS, +10.8 ps
-of hold at FF, +90.5 ps of setup in shift, 78.36 mW on the virus window
-(61.22 mW of it the scaled SRAM figures), 12.3% SLVT, 25.5 ps of ``clk``
-skew and 58.94% utilisation. The README's table sets every target of the
-grade beside the base grade's.
+Pin-compatible re-spin
+~~~~~~~~~~~~~~~~~~~~~~
+
+With pins of its own the grade needed a second abstract for the same slot
+in the chip. Release 1.7 therefore lays the grade out again with
+``cpr_top``'s pins, as new masks of the same product. The level keeps its
+name, its released synthesised netlist (release 1.2's), its RTL, its locked
+limits and its outline. The layout and two repair settings change. The
+floorplan check compares all 246 pins with ``cpr_top``'s on the placed and
+the final layout and fails on one moved pin (``make
+fast-pin-place-check-bad``, in CI).
+
+Margin is not given away for the pins. Two goals were added to the grade's
+locked limits before the re-spin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - goal
+     - value
+     - derivation
+   * - setup at SS
+     - at least +19 ps
+     - release 1.2's +22.2 ps, less what one placement may move
+   * - hold at FF
+     - at least +10 ps
+     - release 1.2's +10.8 ps
+
+Repair stops near zero slack in the flow's own timing, so it must aim at
+these floors. Both margins are level settings, and their defaults keep the
+other levels as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - setting
+     - default
+     - grade
+     - derivation
+   * - setup repair margin at SS
+     - 0 ps
+     - 13 ps
+     - the +19 ps floor less the 6.6 ps by which the flow reads setup under
+       sign-off
+   * - hold repair margin at FF
+     - 10 ps
+     - 13 ps
+     - the +10 ps floor, 0.9 ps lost by the routes after the last repair,
+       0.65 ps read under the flow by sign-off, and 1.5 ps to spare
+
+Without a setup margin a repaired path would sign off near +7 ps, under
+the floor, and never show as short in the flow. The plan
+set hold repair at 11.5 ps, because the flow reads hold up to 0.5 ps over
+sign-off. That margin signed off at +9.95 ps in the first trial of run
+fast-4, on a scan path in the combiner (``u_comb.high_qi[0][13]`` into
+``u_comb.product_qi[0][21]``). Hold is last repaired on the global routes,
+and the path read +10.6 ps on the detailed routes in the flow. The margin
+was raised to 13 ps, and nothing else changed.
+
+Where the pins cost
+^^^^^^^^^^^^^^^^^^^
+
+The plan expected the estimate stream to pay for the pins. With
+``cpr_top``'s pins its input class reads +42.1 ps at 889 ps and a 356 ps
+budget, so at 800 ps and 320 ps, with 53 ps less room, it scales to about
+-11 ps, on ``s_est_tvalid`` into the writer's entry registers. Release
+1.2's wire-length order had lifted that path to +23.7 ps. We read the cost
+twice, to keep what routing and the tree add apart from what the pins
+cost.
+
+- Placement against placement (run fast-3). The grade's flow was taken to
+  placement from the same netlist with its own pins and with ``cpr_top``'s,
+  both with the 13 ps setup margin, and the paths by class were read with
+  estimated wires and ideal clocks. No class lost more than one placement
+  differs from the next. The CORDIC lost 3.2 ps, and the worst path from
+  ``s_est_tvalid`` gained 19.6 ps.
+- Routed against release 1.2's layout (run fast-4 against fast-2), on
+  sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - worst path of the class at SS
+     - fast-2
+     - fast-4
+   * - combiner
+     - +23.0 ps
+     - +29.9 ps
+   * - lane residual, square, accumulate
+     - +22.0 ps
+     - +33.4 ps
+   * - reduction and running best
+     - +20.0 ps
+     - +40.3 ps
+   * - ``m_res_tready`` into the result unit
+     - +22.4 ps
+     - +68.1 ps
+   * - estimate stream in (port budget)
+     - +23.7 ps
+     - +95.2 ps
+
+The expected cost did not appear. ``s_est_tvalid`` stands within 1 um of
+its place in release 1.2's layout (y 58.38 against 57.42 um), and the
+writer's entry registers sit as close to it as before, so the pins did not
+move this path. The setup margin did. In fast-2 repair had left this path
+near zero slack in the flow, and now every path is repaired to 13 ps there.
+
+We made no placement guidance of the writer's input side, no buffering of
+``s_est_tvalid`` beyond the flow's and no RTL change, because no path came
+near the +19 ps floor. The closest class is the combiner at +29.9 ps.
+
+Drop and sign-off
+^^^^^^^^^^^^^^^^^
+
+The drop map after the tree (run fast-4) reads 1.70% on ``VDD`` and 1.92% on
+``VSS``, in the south bank pin channels (``VDD`` at x 60 to 80 um, ``VSS``
+at x 20 to 40 um), where release 1.2's layout had 1.79% and 1.93%. That
+leaves 0.48 points under the 2.4% limit, so the grade needs neither the
+IR-drop ECO's straps nor its clock spreading, and its flow has neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (fast-2)
+     - release 1.7 (fast-4)
+   * - pins at ``cpr_top``'s places
+     - 6 of 246
+     - 246 of 246
+   * - setup in ``func`` at SS, TT, FF
+     - +22.2, +137.4, +197.0 ps
+     - +33.6, +163.2, +209.7 ps
+   * - setup in ``shift`` at SS
+     - +90.5 ps
+     - +76.2 ps
+   * - hold in ``func`` at SS, TT, FF
+     - +29.9, +18.2, +10.8 ps
+     - +26.2, +20.4, +11.5 ps
+   * - ``clk`` skew over all sinks, insertion at SS
+     - 25.5 ps, 298 to 324 ps
+     - 37.5 ps, 298 to 336 ps
+   * - power on the virus window
+     - 78.36 mW
+     - 78.40 mW
+   * - SLVT share
+     - 12.3%
+     - 14.6%
+   * - placed cells, cell area, utilisation
+     - 36,542, 5,489.2 um2, 58.94%
+     - 36,892, 5,533.2 um2, 59.16%
+   * - spare clusters, farthest register
+     - 41, 17.93 um
+     - 44, 18.09 um
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+
+The two margins cost 350 cells (44 um2) and 2.3 points of SLVT. The skew
+stays within the 80 ps limit, and ``shift`` keeps 76 ps of setup. Sign-off
+passed with 29 checks, the comparison of the rebuilt views among them. A
+second build gave the same DEF and GDS byte for byte, and their sums
+(``d9526c2a`` and ``8b43ba34``) replace release 1.2's among the released
+files, while the netlist's (``0bc85fc9``) stays. The README's table sets
+every target of the grade beside the base grade's.
 
 Cost-down derivative
 --------------------
@@ -2054,7 +2217,10 @@ Every bench run checks these RTL assertions.
        the last one taken
 
 ``make proofs`` runs these proofs by k-induction on Z3, each with a bad case
-that must fail.
+that must fail. With the proofs of the other levels it runs 19 in all. The
+bad case of ``wide_mutant_100`` asks for each read after a group a cycle
+late, and those of ``wide_mutant_26`` and ``wide_mutant_105`` ask for the
+first read of a combine a cycle late.
 
 .. list-table::
    :header-rows: 1
@@ -2089,6 +2255,15 @@ that must fail.
        has none open, the combiner and the CORDIC with mutant 26 (the read
        counter's top bit inverted) are equal to the originals at every
        output and every register but that counter
+   * - ``wide_mutant_100``
+     - under the conditions of ``wide_mutant_26``, the same comparison with
+       mutant 100 (bit 1 of the read counter's next value inverted outside
+       reset and a start). The read address is compared only while a read
+       is asked for, since the writer uses it only then.
+   * - ``wide_mutant_105``
+     - under the same conditions, the same comparison with mutant 105 (bit
+       6 of the read counter inverted in every cycle, reset and start
+       included), the read address compared in every cycle
 
 The frontend of the formal tools reads no SVA implication, so the proofs
 read a copy of each unit in which ``formal/next_cycle.sed`` has turned
@@ -2137,11 +2312,23 @@ held first read or a group that the CORDIC holds, and neither happens.
 ``wide_mutant_19`` and ``wide_mutant_26`` prove both equal to the original
 under those conditions. The others are of the kinds known from
 ``cpr_top`` (the combiner's clock gate enable, the writer's ``V`` clear, the
-CORDIC's group reset and the search's table hit). Two survivors of the
-control draw lie in the read counter as well (100, its next value at a
-start, and 105, its value after reset), within the bar and with neither a
-test nor a proof. The command simulates mutants without assertions, so the
-RTL assertions close none of them there.
+CORDIC's group reset and the search's table hit).
+
+Two survivors of the control draw lie in the read counter as well, within
+the bar (run wide-4). Mutant 100 inverts bit 1 of the counter's next value
+in every cycle outside reset and a start. The bit toggles between reads,
+which come exactly eight cycles apart after the first, so it lines up with
+the original at every read, and the writer takes the address only with a
+request. Mutant 105, as the sign-off command draws it, inverts bit 6 of
+the counter's value in every cycle, reset and start included, so from the
+first reset on it acts as mutant 26. ``wide_mutant_100`` and
+``wide_mutant_105`` prove both equal to the original.
+
+All four proofs of the survivors assume that every read is granted, as
+``wide_no_hold`` proves, and the sequencer's start rule, which the bench
+checks and no proof discharges. The command simulates mutants without
+assertions and reads no proof, so its figures at this level stay 26 of 30
+and 16 of 20.
 
 Floorplan
 ~~~~~~~~~
@@ -2246,16 +2433,35 @@ sign-off command and the project's checks on ``cpr_top``, builds the ECO
 from that run's drop map, and runs the command and the checks again on
 ``cpr_top_eco``. Revision B follows from the ECO's layout, the 1.25 GHz
 grade from its own synthesis, the cost-down derivative from revision B's
-netlist and the power-recovery level from its own synthesis, each signed
-off and checked the same way. The released levels' netlists, DEFs and GDS
-files are then compared with the sums recorded from release 1.4, so that a
-change made for a new level cannot move a released file unseen, and the
-wide-bank derivative follows from its own synthesis. The sign-off
-command covers the testbench on RTL and netlists, coverage, mutants,
-equivalence, crossings, timing at SS and FF in both modes with extracted
-parasitics and 5% OCV, port budgets, port-register skew, slew, capacitance and
-fanout, placement, routing, the grid, power, static IR drop, DRC and LVS.
-Short project scripts cover the rest.
+netlist, and the power-recovery level and the wide-bank derivative from
+their own syntheses, each signed off and checked the same way. Right after
+the grade's checks the drop-in check compares the grade's abstract with
+revision B's. Once the wide-bank derivative is built, the released-file
+check compares 19 files, the synthesised netlists, final DEFs and GDS files
+of the released levels, with their sums, so that a change made for a new
+level cannot move a released file unseen.
+
+A line of the sums changes only by hand, for a tapeout that is released
+anew, and each line holds the sum of the release that taped its file out.
+The wide-bank derivative's netlist, DEF and GDS carry release 1.6's sums
+(``8afea3cc``, ``06cfd283``, ``51fe5c16``). The grade's DEF and GDS lines
+were replaced with the re-spin's (``d9526c2a``, ``8b43ba34``), and its
+netlist keeps ``0bc85fc9``.
+
+Each tapeout's hand-off views are written from its final layout just before
+its sign-off run. The command's rebuilt check then compares them with the
+views committed under ``handoff/``. The abstract LEF, the SDC of both modes
+and the scan chain table must be equal, and the Liberty views may differ by
+1% or 0.5 ps. The drop-in check of the grade compares pin names,
+directions, uses, layers, shapes and places, the size and the obstruction
+layers. In ``make signoff`` it reads the views just written, and in CI the
+committed ones.
+
+The sign-off command covers the testbench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing at SS and FF in both modes with
+extracted parasitics and 5% OCV, port budgets, port-register skew, slew,
+capacitance and fanout, placement, routing, the grid, power, static IR drop,
+DRC and LVS. Short project scripts cover the rest.
 
 .. list-table::
    :header-rows: 1
@@ -2293,16 +2499,22 @@ Short project scripts cover the rest.
    * - macro power of 55 mW (61.2 mW in the 1.25 GHz grade)
      - the power report's macro power
    * - released levels unchanged by later work
-     - sums of the released netlists, DEFs and GDS files
+     - sums of the 19 released netlists, DEFs and GDS files, after the
+       wide-bank derivative is built
    * - a spare cluster within about 20 um of every register
      - distance from each register to the nearest spare cell on the final
        layout
    * - the derivative's pins in ``cpr_top``'s order on every edge
      - order comparison in the floorplan check, on the placed and final
        layouts
-   * - the power-recovery level's pins in ``cpr_top``'s places
+   * - the power-recovery level's and the 1.25 GHz grade's pins in
+       ``cpr_top``'s places
      - layer and rectangle of every pin against ``cpr_top``'s pin
        placement, in the floorplan check on the placed and final layouts
+   * - the 1.25 GHz grade a drop-in for revision B
+     - the grade's abstract against revision B's, after the grade in
+       ``make signoff`` and on the committed views in CI, with a moved pin
+       as its bad case
    * - the wide-bank derivative's west pins at least 1 um from the north
        and south edges
      - distance of every west pin shape to both edges, in the floorplan
