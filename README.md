@@ -9,7 +9,7 @@ clusters of spare cells, built at seven levels: `cpr_top` at 1.125 GHz,
 its IR-drop ECO `cpr_top_eco` (revision A, the function of release 1.0),
 `cpr_top_rev_b`, a metal-only revision B made on the ECO's layout from spare
 cells, `cpr_top_fast`, revision B in a 1.25 GHz speed grade with masks of its
-own in the same outline, `cpr_top_small`, revision B at 1.125 GHz in a
+own in the same outline and pin places, `cpr_top_small`, revision B at 1.125 GHz in a
 cost-down outline of 89.6% of the area, with masks of its own, and
 `cpr_top_lp`, revision B at 1.125 GHz in `cpr_top`'s outline and pin places
 with 11% less logic power at the virus workload, with masks of its own, and
@@ -17,7 +17,7 @@ with 11% less logic power at the virus workload, with masks of its own, and
 256 x 128 banks in place of the eight 256 x 64 banks, with masks of its own.
 All seven are signed off.
 
-This is release 1.6.
+This is release 1.7.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
@@ -29,8 +29,8 @@ eight banks (forward row north, reverse row south), the combiner and CORDIC
 sit between the rows, the two phase tables feed the lane array, and results
 leave at the east edge. The 1.25 GHz grade has the same floorplan, and the
 derivative the same floorplan in its smaller outline. Their layouts are
-[doc/images/layout_fast.png](doc/images/layout_fast.png) (run release-1.2,
-redrawn in release 1.3 with its labels apart) and
+[doc/images/layout_fast.png](doc/images/layout_fast.png) (run fast-4, the
+grade re-spun with `cpr_top`'s pins in release 1.7) and
 [doc/images/layout_small.png](doc/images/layout_small.png) (run small-2),
 drawn by `make fast-final-image` and `make small-final-image`, and the
 power-recovery level's, with `cpr_top`'s floorplan and a denser lane array,
@@ -48,6 +48,20 @@ the floorplan, fixed at RTL freeze). The cost-down derivative is 164.862 x
 floorplan).
 
 ## Targets and results
+
+| level | function | outline | `clk` | setup at SS | hold at FF | worse drop | power | logic cells | mutants | release, run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +19.2 ps | +10.3 ps | 1.59% | 70.13 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, signoff-5 |
+| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +15.2 ps | +5.5 ps | 1.41% | 70.2 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, eco-3 |
+| `cpr_top_rev_b` | revision B, metal-only | the same | 889 ps | +14.5 ps | +5.5 ps | 1.41% | 70.16 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, rev-b-1 |
+| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +33.6 ps | +11.5 ps | 1.92% | 78.40 mW | 32,186 | 28 of 30, 18 of 20 | 1.7, fast-4 |
+| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +23.6 ps | +10.2 ps | 1.78% | 70.0 mW | 30,982 | 28 of 30, 18 of 20 | 1.3, small-2 |
+| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +24.4 ps | +13.1 ps | 1.77% | 68.45 mW | 32,325 | 28 of 30, 18 of 20 | 1.4, lp-2 |
+| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +19.9 ps | +7.0 ps | 1.38% | 70.09 mW | 30,693 | 26 of 30, 16 of 20 | 1.6, wide-3 |
+
+Drop is the static drop of the worse rail at the virus power against the
+2.4% limit, and power is taken over the virus window at TT. The tables
+below give every target of each level beside its figure.
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
 release commit 396ec35 with an empty build folder (release-1.6,
@@ -101,33 +115,37 @@ figures to the last digit. Release 1.0's figures are in
 
 ### The 1.25 GHz grade
 
-Figures of run fast-2 ([runs/fast-2.rst](runs/fast-2.rst), commit b873f88),
-with the base grade's targets beside the grade's. The Llanrwst-CPR
-specification, section Speed grade 1.25 GHz, derives each of them.
+Figures of run fast-4 ([runs/fast-4.rst](runs/fast-4.rst), commit fb785b8),
+the grade re-spun in release 1.7 with `cpr_top`'s pins, with the base
+grade's targets beside the grade's. Run fast-2
+([runs/fast-2.rst](runs/fast-2.rst)) signed off release 1.2's layout, whose
+pins its pins stage had placed by wire length. The Llanrwst-CPR
+specification, section Speed grade 1.25 GHz, derives each target.
 
 | target | base grade | 1.25 GHz grade | `cpr_top_fast` |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | 800 ps | setup +22.2 ps (func), +90.5 ps (shift) |
-| hold at SS, TT and FF | >= 0 | >= 0 | +10.8 ps worst (FF) |
-| clock uncertainty, skew | 27 ps setup, 8 ps hold, skew within 80 ps | the same | 25.5 ps over all clk sinks (own check) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | 800 ps; setup at least +19 ps | setup +33.6 ps (func), +76.2 ps (shift) |
+| hold at SS, TT and FF | >= 0 | >= 0; at least +10 ps at FF | +11.5 ps worst (FF) |
+| clock uncertainty, skew | 27 ps setup, 8 ps hold, skew within 80 ps | the same | 37.5 ps over all clk sinks (own check), 34.3 ps (sign-off); insertion 298 to 336 ps |
 | fabric clock, shift | 2.0 ns, 10 ns | the same | met in the same run |
-| estimate stream budget | 356 ps | 320 ps | met |
-| result stream budget | 445 ps | 400 ps | met |
+| estimate stream budget | 356 ps | 320 ps | met, worst +95.2 ps (`s_est_tvalid`) |
+| result stream budget | 445 ps | 400 ps | met, worst +68.1 ps (`m_res_tready`); port-register skew 12.4 ps |
 | AHB-Lite budget | 1.1 ns | 1.1 ns | met |
-| crossing and `rst_n` bounds | 889 ps | 800 ps | met; worst crossing +86.6 ps (own report) |
-| outline, pin edges, bumps | 174.150 x 116.100 um, 3:2 | the same | the same; 58.94% routed; pin places its own (see Status) |
+| crossing and `rst_n` bounds | 889 ps | 800 ps | met; worst crossing +75.2 ps (own report) |
+| outline, bumps | 174.150 x 116.100 um, 3:2 | the same | the same; 59.16% routed |
+| pins | `cpr_top`'s | every pin's layer, place and size as `cpr_top`'s | 246 of 246 (own floorplan check); abstract equal to revision B's (drop-in check) |
 | layers | signals M1-M7, M8-M9 power | the same | signal wire on M2-M7 only |
-| SLVT share | at most 32% | at most 32% | 12.3% (own check) |
-| static IR drop, 1.25 x virus power at TT | 2.4% at the virus power | 2.4% at the virus power | VDD 1.79%, VSS 1.93% |
+| SLVT share | at most 32% | at most 32% | 14.6% (own check) |
+| static IR drop, 1.25 x virus power at TT | 2.4% at the virus power | 2.4% at the virus power | VDD 1.70%, VSS 1.92% |
 | macro power in the analysis | 6 and 3.5 mW a macro | 6.67 and 3.89 mW | 61.22 mW |
-| power at the virus workload | | | 78.36 mW |
+| power at the virus workload | | | 78.40 mW |
 | power-virus run | at most 20,000 cycles | at most 20,000 cycles (16,000 ns) | 19,700 cycles; window 12,778 ns |
 | lanes | 12 to 20 | 12 to 20 | 20 |
 | search overhead | under 100 cycles a peer | the same | 25.6 |
 | peer rate | | at least 0.719 a microsecond | 0.751 a microsecond |
 | latency, last search cycle to beat | at most 10 cycles | at most 10 cycles (8.0 ns) | 10, the same assertions |
 | running best | one cycle | one cycle | one cycle, unchanged RTL |
-| size | about 50,000 cells (estimate) | at most 100,000 | 32,186 logic cells and 586 spare cells |
+| size | about 50,000 cells (estimate) | at most 100,000 | 32,186 logic cells, 36,892 placed, 5,533 um2, with 44 spare clusters |
 | DRC, LVS, router violations | clean | clean | pass, pass, 0 |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | the same | 28 of 30, 18 of 20; 99.77% lines, 99.48% branches |
 | bench clock | | within 1% of the period | 0.799 ns, so that `clk` and `hclk` slide past each other |
@@ -142,12 +160,24 @@ What the grade changed:
 - Constraints: the grade file `constraints/fast_grade.sdc` (800 ps, 320 and
   400 ps); the crossing and `rst_n` bounds follow the period in every mode,
   in both grades.
-- Layout: the floorplan, pin regions, spares, grid and tree of `cpr_top`.
-  The level holds back 15% of each routing layer from global routing in
-  place of 20%, after one M4 track was short below the gap between north
-  banks 1 and 2, where the combiner takes a row's read data (fast-1). The
-  drop map after the tree left 0.47 points under the limit, so the grade has
-  neither the ECO's straps nor its clock spreading.
+- Layout: the floorplan, spares, grid and tree of `cpr_top`, and since
+  release 1.7 its pins: the pins stage copies every pin's layer, place and
+  size from `cpr_top`'s pin placement, as at the power-recovery level, so
+  one abstract serves both grades in the chip. The level holds back 15% of
+  each routing layer from global routing in place of 20%, after one M4
+  track was short below the gap between north banks 1 and 2, where the
+  combiner takes a row's read data (fast-1). The drop map after the tree
+  leaves 0.48 points under the limit, so the grade has neither the ECO's
+  straps nor its clock spreading.
+- Repair margins (release 1.7): setup repair aims 13 ps over zero, since
+  the flow reads setup about 6.6 ps under sign-off, and hold repair 13 ps at
+  the fast corner, after 11.5 ps signed off at +9.95 ps (fast-4). The
+  estimate stream, which the plan expected to cost about 11 ps with
+  `cpr_top`'s pins, gained instead (+95.2 against +23.7 ps), from the setup
+  margin: compared placement against placement (fast-3) the pins cost no
+  class more than one placement differs from the next. No placement
+  guidance and no RTL change were needed; the synthesised netlist is
+  release 1.2's.
 
 ### The cost-down derivative
 
@@ -361,12 +391,12 @@ changes another level's netlist.
 Closed:
 - specification, interface (both revisions, both grades, the wide-bank
   derivative, the models' fault plusargs), design review table with the
-  release 1.5, 1.4, 1.3 and 1.2 plans' findings and the findings of the
+  release 1.7, 1.5, 1.4, 1.3 and 1.2 plans' findings and the findings of the
   release 1.1 to 1.3 and 1.5 layouts and runs, and
   integration notes with the derivative's pins and bumps, what a
-  replacement of revision B by the power-recovery level keeps, and what the
-  wide-bank derivative keeps and changes with its west pins' places
-  (`doc/`);
+  replacement of revision B by the power-recovery level or by the 1.25 GHz
+  grade keeps, and what the wide-bank derivative keeps and changes with its
+  west pins' places (`doc/`);
 - RTL, reference model and testbench: all runs pass in Verilator and in the
   four-state simulator for both revisions and both grades, and the reset
   runs also from random, all-ones and X start states (own check
@@ -381,8 +411,13 @@ Closed:
 - the IR-drop ECO `cpr_top_eco` (`eco/`) and revision B as the metal-only
   level `cpr_top_rev_b` (`eco/rev_b/`), unchanged since release 1.1 and
   held to its files by the released-file check;
-- the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), unchanged since
-  release 1.2 and held to its files by the released-file check;
+- the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), re-spun in release 1.7
+  with every pin at `cpr_top`'s place, layer and size (runs fast-3 and
+  fast-4), from release 1.2's synthesised netlist, with its setup and hold
+  goals met and its new DEF and GDS in the released-file check; its
+  floorplan check compares all 246 pins on the placed and final layouts,
+  with a moved pin as bad case, and the drop-in check holds its abstract to
+  revision B's;
 - the cost-down derivative `cpr_top_small` (`flow/small/`), unchanged since
   release 1.3 and held to its files by the released-file check;
 - the power-recovery level `cpr_top_lp` (`flow/lp/`, RTL under `CPR_LP`),
@@ -390,8 +425,7 @@ Closed:
   final layout, every pin's place among them, its two unit proofs and the
   delay-annotated toggle counts of the cones that its levers change
   (`make lane-toggles`, `tree-toggles`, `bank-toggles`); unchanged since
-  release 1.4 and held to its files by the released-file check (16 files
-  in all);
+  release 1.4 and held to its files by the released-file check;
 - why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
   isolation makes synthesis build a shared `3 * slope` term for eight
   lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
@@ -401,29 +435,37 @@ Closed:
   layout, its floorplan check with a moved east pin, a west pin facing a
   bank and a west pin in a corner as bad cases, its west pins 1 um clear of
   the corners, the bank reads into the combiner in its paths by class, and
-  its hand-off views;
+  its hand-off views, and held to its files by the released-file check
+  since release 1.7 (19 files in all: the netlists, final DEFs and GDS
+  files of every tapeout);
 - the power breakdown of any signed-off level by class, unit and clock
   buffer size (`scripts/power_breakdown.py`, `make power-lp`, run power-1);
 - proofs for the three surviving mutants' invariants, the power-recovery
-  level's units and the wide-bank RTL with its survivors 19 and 26
-  (`formal/`, `make proofs`, 17 proofs), each with its bad case (`make
+  level's units and the wide-bank RTL with its survivors 19, 26, 100 and
+  105 (`formal/`, `make proofs`, 19 proofs), each with its bad case (`make
   proofs-bad`);
 - hand-off views of both revisions, the grade, the derivative and the
   power-recovery level and the wide-bank derivative (`make handoff`,
   `build/handoff/rev_a`, `rev_b`, `fast`, `small`, `lp` and `wide`), each
-  corner's views in a session of its own, with each
-  mode's SDC written as the timer read it and read back on the hand-off
-  netlist.
+  corner's views in a session of its own, with each mode's SDC written as
+  the timer read it and read back on the hand-off netlist. The abstract
+  LEF, the three Liberty views, both SDC files and the scan chain table of
+  every tapeout are committed under `handoff/` (43 files, 25.6 MB, written
+  without dates by `make handoff-views-LEVEL` and copied by `make
+  committed-views`), and each tapeout's sign-off writes its views anew and
+  compares them with the committed ones (the command's rebuilt check); the
+  netlists, SPEF and GDS stay built.
 
-CI (`.ci/run`) passes on a clean clone with an empty HOME: 27 passed, 0
-failed, its steps taking 1,199 s together on commit 99f7b35 on an otherwise
-idle machine, within the 25-minute aim (R35). The wide-bank derivative's
-five steps take 330 s of it, its function checks 213 s, and the two bad
-cases of the fault walk 66 s.
+CI (`.ci/run`) passes on a clean clone with an empty HOME: 30 passed, 0
+failed, its steps taking 1,406 s together on commit 00f1f08 on a machine
+with no other run going, within the 25-minute aim (R35, R41). The 1.25 GHz
+grade's steps take 162 s of it: its function checks 45 s, its placement
+with the early sign-off on the placed layout 116 s, and the moved-pin and
+drop-in checks with their bad cases 1 s.
 
-Open: nothing. The wide-bank derivative's mutant score, 25 of 30 in
-release 1.5, is 26 of 30 with the bench's fault walk, which catches its
-survivor 6 (a read bit of wide bank 2 stuck at 0 in the BIST zero check).
+Open: nothing. The wide-bank derivative's mutant score stays 26 of 30,
+exactly the bar: its remaining survivors are closed by proofs, which the
+command does not count (run wide-4).
 
 Misses and weaknesses, each with its figure:
 - four mutants survive (12, 26, 90, 93; 28 of 30 and 18 of 20 caught, above
@@ -449,12 +491,16 @@ Misses and weaknesses, each with its figure:
   equal to the original under the sequencer's start rule and every read
   granted, conditions that the bench checks but no proof of the sequencer
   discharges. Release 1.5 said that 26 delays a read within the CORDIC's
-  slack; traced cycle by cycle, it moves no read in any run. 100 and 105
-  (the read counter at a start and after reset) have neither a test nor a
-  proof;
+  slack; traced cycle by cycle, it moves no read in any run. 100 (bit 1
+  of the read counter's next value inverted outside reset and a start) and
+  105 (its top bit inverted in every cycle, which acts as 26) show only
+  after a read that fires an odd number of cycles after the one before,
+  which needs the same held read or held group; `wide_mutant_100` and
+  `wide_mutant_105` prove them equal under the same conditions. The
+  command's mutant figure does not read proofs and stays 26 of 30;
 - the BIST fault walk places single stuck cells only, never while the
   engine uses the macros, and leaves faults between cells, in the address
-  decoders and slow to switch to March C- as specified.;
+  decoders and slow to switch to March C- as specified;
 - setup at SS of the released levels is below release 1.0's: `cpr_top`
   +19.2 ps against +26.5 ps, because the spare flops make the tree's mean
   arrival, from which the `m_res_tready` budget counts, 17 ps later, and
@@ -489,15 +535,18 @@ Misses and weaknesses, each with its figure:
 - the four-state reset check drives its own 889 ps clock at every level; it
   has no delays, so only the order of edges counts;
 - the hand-off SDC files of the released levels changed in release 1.2
-  (written by the timer, so that they read back alone); their Liberty,
-  LEF, netlist, SPEF and GDS are not part of the released-file check;
-- the 1.25 GHz grade's pins do not stand where `cpr_top`'s do: its pins
-  stage placed each edge's ports by wire length within the same regions, so
-  240 of its 246 pins lie elsewhere and the order along every edge differs
-  (the result stream at y 67.0 to 85.5 um against 34.1 to 58.9 um). Release
-  1.2's documents said the pins were the same; they now say that the edges
-  are. The grade's layout is released and stays; the derivative keeps
-  `cpr_top`'s order and checks it;
+  (written by the timer, so that they read back alone). The committed
+  views of release 1.7 were written from the working build's layouts,
+  which the released-file check holds to the released files; the SPEF is
+  neither committed nor summed;
+- release 1.2's grade stood 240 of its 246 pins away from `cpr_top`'s
+  places, and its documents said the pins were the same. Release 1.7's
+  re-spin is a new mask set in every layer, with a new DEF and GDS, so dies
+  of release 1.2 and 1.7 differ in their pins. The expected cost on the
+  estimate stream (R37) did not appear, so the planned guidance of the
+  writer's input side was never tried. The re-spin's `clk` skew rose from
+  25.5 to 37.5 ps and its shift setup fell from +90.5 to +76.2 ps; its
+  hold margin is 13 ps, over the plan's 11.5 ps;
 - the placement density of 0.60 in `cpr_top` and the grade lay under the
   density that their free sites must hold, so global placement raised it
   to 0.63. The released levels keep the setting, since their files may not
@@ -510,9 +559,8 @@ Misses and weaknesses, each with its figure:
   filled after routing) with no part of the die over 100%. The read
   select's first 2:1 level in the pin channels stays unused in reserve;
 - margins are thin: +14.5 ps setup at SS and +5.5 ps hold at FF in
-  revision B, +22.2 ps and +10.8 ps in the 1.25 GHz grade, +23.6 ps and
-  +10.2 ps in the derivative, whose worse rail drops 1.78% against 2.4%.
-
+  revision B, +23.6 ps and +10.2 ps in the derivative, whose worse rail
+  drops 1.78% against 2.4%, and +11.5 ps hold at FF in the 1.25 GHz grade;
 - the power-recovery level's lanes keep revision B's RTL, but synthesis
   built lane 7 with 700 cells against 638, and it counts 464 toggles a
   cycle with glitches against revision B's 390 (335.6 against 302.0 at
@@ -574,30 +622,35 @@ OpenROAD and KLayout.
   power-recovery level's and the wide-bank derivative's function checks
   (lock, design, bench, mutants, coverage), the revision equivalence proof
   and its bad case, the layout through placement of `cpr_top`, of the
-  derivative, of the power-recovery level and of the wide-bank derivative
-  with the floorplan check and its bad cases (the derivative's a swapped
-  pin pair, the power-recovery level's a moved pin, the wide-bank
-  derivative's a moved east pin, a west pin facing a bank and a west pin
-  in a corner), the two bad cases of the bench's BIST fault walk,
-  equivalence of the placed netlist with the RTL, and the early sign-off of
-  all seven levels. It prints `N passed, N failed` (27 steps; see Status
-  for the time).
+  1.25 GHz grade, of the derivative, of the power-recovery level and of the
+  wide-bank derivative with the floorplan check and its bad cases (the
+  grade's and the power-recovery level's a moved pin, the derivative's a
+  swapped pin pair, the wide-bank derivative's a moved east pin, a west pin
+  facing a bank and a west pin in a corner), the drop-in check of the
+  grade's committed abstract against revision B's and its bad case, the
+  two bad cases of the bench's BIST fault walk, equivalence of the placed
+  netlist with the RTL, and the early sign-off of all seven levels. It
+  prints `N passed, N failed` (30 steps; see Status for the time).
 - `make signoff` rebuilds everything to GDS and signs off the seven levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
-  revision B stage and `cpr_top_rev_b`, the grade `cpr_top_fast`, the
-  derivative `cpr_top_small`, the power-recovery level `cpr_top_lp`, the
-  released-file check and the wide-bank derivative `cpr_top_wide`. It runs the
+  revision B stage and `cpr_top_rev_b`, the grade `cpr_top_fast` with the
+  drop-in check of its abstract, the derivative `cpr_top_small`, the
+  power-recovery level `cpr_top_lp`, the wide-bank derivative
+  `cpr_top_wide` and the released-file check. Each tapeout's hand-off
+  views are written just before its sign-off run, which compares them with
+  the committed ones. It runs the
   project's checks on the final layout of every level (scan shift through
   every chain, four-state reset, resets from any start state, clock gates
   while idle, SLVT share, clock skew and insertion at three corners,
-  floorplan and layers with the derivative's pin order, the
+  floorplan and layers with the derivative's pin order, the grade's and the
   power-recovery level's pin places and the wide-bank derivative's east and
   south places, west order and west pins off the corners, spare cells
   within reach, and on the
   ECO and revision B clock buffers in the lane array) and `make proofs`.
   `make checks-bad`, `make released-files-bad`,
-  `make small-pin-order-check-bad`, `make lp-pin-place-check-bad`,
+  `make small-pin-order-check-bad`, `make fast-pin-place-check-bad`,
+  `make lp-pin-place-check-bad`, `make drop-in-bad`,
   `make wide-pin-place-check-bad`, `make wide-west-pin-check-bad`,
   `make wide-corner-pin-check-bad`, `make lane-toggles-bad` and `make
   proofs-bad` show each own check, count and proof failing on its bad
@@ -612,7 +665,10 @@ OpenROAD and KLayout.
   or the wide-bank derivative (`make small-gds`, `make wide-gds`), and
   `make signoff-fast`, `checks-fast`, `handoff-fast`, `path-classes-fast`
   and their `-small`, `-lp` and `-wide` twins sign off, check, hand off and
-  report them. `make power-lp` and `make power-wide` take a level's power
+  report them. `make handoff-views-LEVEL` (LEVEL `rev-a`, `rev-b`, `fast`,
+  `small`, `lp`, `wide`) writes a tapeout's views without the GDS, `make
+  committed-views` copies the built views into `handoff/` after a
+  release's layouts change, and `make drop-in` compares two abstracts. `make power-lp` and `make power-wide` take a level's power
   apart by class, unit and clock buffer size, and `make
   lane-toggles`, `tree-toggles` and `bank-toggles` count a cone's toggles
   with the layout's delays over the virus window.
@@ -636,6 +692,7 @@ OpenROAD and KLayout.
 | `scripts/` | own checks, the released files' sums, macro views, bump sources, GDS stream, pictures, drop map, paths by class, routed track maps, power breakdown, delay-annotated toggle counts |
 | `signoff/` | sign-off configurations of the seven levels, the specification's limits, generated power sources and frozen tables |
 | `doc/` | specification, interface, design review, integration notes |
+| `handoff/` | the committed hand-off views of the six tapeouts (generated; see its note) |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/cases/` | the bad inputs of the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
