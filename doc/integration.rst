@@ -324,7 +324,7 @@ Committed views
 The abstract LEF, the three Liberty views, the two SDC files and the scan
 chain table of every tapeout are also committed, under ``handoff/`` in
 folders of the same names. With the note ``handoff/README.rst`` that is
-25,556,918 bytes in 43 files, 4.1 to 4.5 MB a tapeout. The views carry no
+25,582,147 bytes in 43 files, 4.1 to 4.5 MB a tapeout. The views carry no
 date and no line naming the program that wrote them, so a committed view
 changes only with the design. Every sign-off run of a tapeout writes its
 views again from the final layout and compares them with the committed

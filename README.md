@@ -537,7 +537,11 @@ Misses and weaknesses, each with its figure:
 - the hand-off SDC files of the released levels changed in release 1.2
   (written by the timer, so that they read back alone). The committed
   views of release 1.7 were written from the working build's layouts,
-  which the released-file check holds to the released files; the SPEF is
+  which the released-file check holds to the released files, but a view
+  that is not written from the final layout can be stale: the
+  power-recovery level's chain table came from a later trial placement
+  left in the working build, and the first release run failed its rebuilt
+  check on it, so that table was taken from the release build. The SPEF is
   neither committed nor summed;
 - release 1.2's grade stood 240 of its 246 pins away from `cpr_top`'s
   places, and its documents said the pins were the same. Release 1.7's
