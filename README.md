@@ -52,8 +52,8 @@ floorplan).
 | level | function | outline | `clk` | setup at SS | hold at FF | worse drop | power | logic cells | mutants | release, run |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +19.2 ps | +10.3 ps | 1.59% | 70.13 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, signoff-5 |
-| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +15.2 ps | +5.5 ps | 1.41% | 70.2 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, eco-3 |
-| `cpr_top_rev_b` | revision B, metal-only | the same | 889 ps | +14.5 ps | +5.5 ps | 1.41% | 70.16 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, rev-b-1 |
+| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +15.2 ps | +5.5 ps | 1.41% | 70.16 mW | 31,017 | 28 of 30, 18 of 20 | 1.1, eco-3 |
+| `cpr_top_rev_b` | revision B, metal-only | the same | 889 ps | +14.5 ps | +5.5 ps | 1.41% | 70.16 mW | 30,982 | 28 of 30, 18 of 20 | 1.1, rev-b-1 |
 | `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +33.6 ps | +11.5 ps | 1.92% | 78.40 mW | 32,186 | 28 of 30, 18 of 20 | 1.7, fast-4 |
 | `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +23.6 ps | +10.2 ps | 1.78% | 70.0 mW | 30,982 | 28 of 30, 18 of 20 | 1.3, small-2 |
 | `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +24.4 ps | +13.1 ps | 1.77% | 68.45 mW | 32,325 | 28 of 30, 18 of 20 | 1.4, lp-2 |
@@ -64,19 +64,22 @@ Drop is the static drop of the worse rail at the virus power against the
 below give every target of each level beside its figure.
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 396ec35 with an empty build folder (release-1.6,
-[runs/release-1.6.rst](runs/release-1.6.rst)) gave **SIGNOFF PASS** at all
-seven levels: `cpr_top` 29 checks passed, `cpr_top_eco` 30,
-`cpr_top_rev_b` 30, `cpr_top_fast` 29, `cpr_top_small` 29, `cpr_top_lp` 29
-and `cpr_top_wide` 29, lock and record included. The project's own checks
-pass on the final layout of every level, the released levels' netlists,
-DEFs and GDS files are the files of their releases (released-file check,
-16 of 16), and all 17 proofs pass. Every figure of the released levels
-below equals that of their decisive runs and of release 1.5's run, and
-every figure of the wide-bank derivative equals that of its recorded
-sign-off run wide-3 (commit b8fc6da), both to the last digit, but the
-bench's run time. The bench grew in release 1.6 by a BIST fault walk (run
-bench-1), which left every released level's function figures as they were.
+release commit 8199460 with an empty build folder (release-1.7,
+[runs/release-1.7.rst](runs/release-1.7.rst)) gave **SIGNOFF PASS** at all
+seven levels: `cpr_top` 29 checks passed, `cpr_top_eco` 31,
+`cpr_top_rev_b` 31, `cpr_top_fast` 30, `cpr_top_small` 30, `cpr_top_lp` 30
+and `cpr_top_wide` 30, lock and record included, and at the six tapeouts
+the views written from each final layout equal to the committed ones. The
+project's own checks pass on the final layout of every level, the grade's
+abstract equals revision B's (drop-in check), the released levels'
+netlists, DEFs and GDS files are the files of their releases
+(released-file check, 19 of 19), and all 19 proofs pass. Every figure below
+equals that of the level's decisive run and of the working build to the
+last digit, but the bench's run time: the grade's are run fast-4's (commit
+fb785b8), the wide-bank derivative's run wide-3's (commit b8fc6da), and
+the other five levels' those of their releases. A first release run of
+commit 2727dad failed the rebuilt check at `cpr_top_lp` on a stale chain
+table and was stopped (see the run record).
 
 ### The released levels
 
