@@ -464,7 +464,9 @@ failed, its steps taking 1,406 s together on commit 00f1f08 on a machine
 with no other run going, within the 25-minute aim (R35, R41). The 1.25 GHz
 grade's steps take 162 s of it: its function checks 45 s, its placement
 with the early sign-off on the placed layout 116 s, and the moved-pin and
-drop-in checks with their bad cases 1 s.
+drop-in checks with their bad cases 1 s. On a clean clone of 261b98c,
+partly beside the release checkout's proofs and hand-off, CI passed again:
+30 passed, 0 failed, 1,504 s.
 
 Open: nothing. The wide-bank derivative's mutant score stays 26 of 30,
 exactly the bar: its remaining survivors are closed by proofs, which the
