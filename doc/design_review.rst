@@ -721,10 +721,11 @@ and in CI. Each cover names the run that shows it.
      - The writer's input side is named as the cost, and a path is short
        when it would sign off under the floor. Setup repair takes a level
        margin of 13 ps. The expected cost did not appear (estimate stream
-       +95.2 ps against +23.7 ps), so the guidance held ready for the
-       writer was not set and the RTL did not change.
-     - runs fast-3 and fast-4, the level's setup goal (+33.6 ps in run
-       fast-4)
+       +95.2 ps against +23.7 ps), and the RTL did not change. The
+       writer's guidance, tried at placement, cost more than it gained
+       and was not kept.
+     - runs fast-3, fast-4 and fast-5, the level's setup goal (+33.6 ps
+       in run fast-4)
    * - R38
      - The grade kept the flow's 10 ps hold margin, and the flow reads hold
        up to 0.5 ps over sign-off, so a repaired path would sign off near

@@ -1202,9 +1202,15 @@ writer's entry registers sit as close to it as before, so the pins did not
 move this path. The setup margin did. In fast-2 repair had left this path
 near zero slack in the flow, and now every path is repaired to 13 ps there.
 
-We made no placement guidance of the writer's input side, no buffering of
-``s_est_tvalid`` beyond the flow's and no RTL change, because no path came
-near the +19 ps floor. The closest class is the combiner at +29.9 ps.
+We made no RTL change, because no path came near the +19 ps floor. The
+closest class is the combiner at +29.9 ps. A region that held the writer's
+port registers (``ready_q``, ``count``, ``write_entry``, ``read_entry``)
+beside the estimate pins was tried at placement (run fast-5). It gained
+24.7 ps on the input paths and lost 132.7 ps on ``s_est_tready``, whose
+reset gate stays with the reset tree, and 3 to 11 ps on every core class,
+so the layout keeps no guide. The entry enables keep the flow's buffering
+(one buffer per entry for 43 to 47 registers), since their paths have
+48.6 ps more than the worst input path.
 
 Drop and sign-off
 ^^^^^^^^^^^^^^^^^

@@ -250,7 +250,8 @@ Not run
 
 - Placement guidance of the writer's input side and the
   ``s_est_tvalid`` restructuring that the plan held ready, since no path
-  asked for them (above).
+  asked for them (above). The guidance was later tried at placement in run
+  fast-5 and not kept.
 - A gate-level comparison of the new layout's netlist with the released
   grade's beyond what sign-off runs: both come from the same synthesised
   netlist, and sign-off's equivalence check passed on this one.

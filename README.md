@@ -178,9 +178,11 @@ What the grade changed:
   estimate stream, which the plan expected to cost about 11 ps with
   `cpr_top`'s pins, gained instead (+95.2 against +23.7 ps), from the setup
   margin: compared placement against placement (fast-3) the pins cost no
-  class more than one placement differs from the next. No placement
-  guidance and no RTL change were needed; the synthesised netlist is
-  release 1.2's.
+  class more than one placement differs from the next. No RTL change was
+  needed, and the synthesised netlist is release 1.2's. Guiding the
+  writer's port registers toward the estimate pins, tried at placement
+  (fast-5), gained 24.7 ps on that input and lost 132.7 ps on its output,
+  so it was not kept.
 
 ### The cost-down derivative
 
@@ -416,7 +418,8 @@ Closed:
   held to its files by the released-file check;
 - the 1.25 GHz grade `cpr_top_fast` (`flow/fast/`), re-spun in release 1.7
   with every pin at `cpr_top`'s place, layer and size (runs fast-3 and
-  fast-4), from release 1.2's synthesised netlist, with its setup and hold
+  fast-4, and the writer's guidance tried at placement in
+  [fast-5](runs/fast-5.rst)), from release 1.2's synthesised netlist, with its setup and hold
   goals met and its new DEF and GDS in the released-file check; its
   floorplan check compares all 246 pins on the placed and final layouts,
   with a moved pin as bad case, and the drop-in check holds its abstract to
@@ -552,8 +555,10 @@ Misses and weaknesses, each with its figure:
   places, and its documents said the pins were the same. Release 1.7's
   re-spin is a new mask set in every layer, with a new DEF and GDS, so dies
   of release 1.2 and 1.7 differ in their pins. The expected cost on the
-  estimate stream (R37) did not appear, so the planned guidance of the
-  writer's input side was never tried. The re-spin's `clk` skew rose from
+  estimate stream (R37) did not appear. The planned guidance of the
+  writer's input side was tried at placement only (fast-5) and not kept,
+  and buffering of its entry enables beyond the flow's repair was not
+  tried. The re-spin's `clk` skew rose from
   25.5 to 37.5 ps and its shift setup fell from +90.5 to +76.2 ps; its
   hold margin is 13 ps, over the plan's 11.5 ps;
 - the placement density of 0.60 in `cpr_top` and the grade lay under the
