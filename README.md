@@ -462,14 +462,16 @@ Closed:
   compares them with the committed ones (the command's rebuilt check); the
   netlists, SPEF and GDS stay built.
 
-CI (`.ci/run`) passes on a clean clone with an empty HOME: 30 passed, 0
-failed, its steps taking 1,406 s together on commit 00f1f08 on a machine
-with no other run going, within the 25-minute aim (R35, R41). The 1.25 GHz
-grade's steps take 162 s of it: its function checks 45 s, its placement
-with the early sign-off on the placed layout 116 s, and the moved-pin and
-drop-in checks with their bad cases 1 s. On a clean clone of 261b98c,
-partly beside the release checkout's proofs and hand-off, CI passed again:
-30 passed, 0 failed, 1,504 s.
+CI (`.ci/run`) passes on a clean clone of commit f2202b6 with an empty
+HOME: 30 passed, 0 failed, in 924 s, within the 20 minutes that CI aims at and R35's and
+R41's 25 minutes. The function checks run in a lane of their own (768 s)
+beside the layout steps (924 s), which stay in order; the steps take
+1,692 s together. The 1.25 GHz grade's steps take 202 s of it: its
+function checks 59 s, its placement with the early sign-off on the placed
+layout 142 s, and the moved-pin and drop-in checks with their bad cases
+1 s. Run one step after another, as before that commit, the same 30 steps
+took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
+25-minute aim, where they had taken 1,406 s on 00f1f08 a day before.
 
 Open: nothing. The wide-bank derivative's mutant score stays 26 of 30,
 exactly the bar: its remaining survivors are closed by proofs, which the
@@ -643,8 +645,9 @@ OpenROAD and KLayout.
   facing a bank and a west pin in a corner), the drop-in check of the
   grade's committed abstract against revision B's and its bad case, the
   two bad cases of the bench's BIST fault walk, equivalence of the placed
-  netlist with the RTL, and the early sign-off of all seven levels. It
-  prints `N passed, N failed` (30 steps; see Status for the time).
+  netlist with the RTL, and the early sign-off of all seven levels. The
+  function checks run beside the layout steps, and it prints `N passed, N
+  failed` (30 steps; see Status for the time).
 - `make signoff` rebuilds everything to GDS and signs off the seven levels
   in order: `cpr_top` into `build/signoff/cpr_top`, the ECO built from that
   run's drop map and `cpr_top_eco`, then the revision equivalence, the
