@@ -466,7 +466,8 @@ CI (`.ci/run`) passes on a clean clone of commit f2202b6 with an empty
 HOME: 30 passed, 0 failed, in 924 s, within the 20 minutes that CI aims
 at and R35's and R41's 25 minutes. The function checks run in a lane of
 their own (768 s) beside the layout steps (924 s), which stay in order,
-and the steps take 1,692 s together. The 1.25 GHz grade's steps take 202 s of it: its
+and the steps take 1,692 s together. On a clean clone of f6c819c, which
+changes only this README, it passed again in 1,063 s. The 1.25 GHz grade's steps take 202 s of it: its
 function checks 59 s, its placement with the early sign-off on the placed
 layout 142 s, and the moved-pin and drop-in checks with their bad cases
 1 s. Run one step after another, as before that commit, the same 30 steps
