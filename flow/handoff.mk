@@ -45,7 +45,11 @@ define handoff_views
 	        || { tail -20 $(2)/logs/read_$$mode.log; exit 1; }; \
 	    grep '^read back' $(2)/logs/read_$$mode.log; \
 	done
-	cp $(1)/scan_chains.tsv $(2)/$(TOP)_chains.tsv
+	@echo "hand-off chains: $(notdir $(2))"
+	@$(PNR_ENV) RESULTS=$(1) VIEWS=$(2) $(PNR) flow/handoff_chains.tcl > $(2)/logs/chains.log 2>&1 \
+	    || { tail -20 $(2)/logs/chains.log; exit 1; }
+	@grep '^scan chain' $(2)/logs/chains.log
+	@sha256sum $(1)/final.def > $(2)/layout.sha256
 endef
 
 # $(call handoff_gds,LAYOUT_DIR,VIEWS_DIR)
@@ -61,19 +65,19 @@ endef
 .PHONY: handoff handoff-rev-a handoff-rev-b handoff-fast handoff-views-rev-a handoff-views-rev-b handoff-views-fast
 handoff: handoff-rev-a handoff-rev-b handoff-fast handoff-small handoff-lp handoff-wide
 
-handoff-views-rev-a: $(ECO_DIR)/final.odb $(ECO_DIR)/scan_chains.tsv
+handoff-views-rev-a: $(ECO_DIR)/final.odb
 	$(call handoff_views,$(ECO_DIR),$(HANDOFF_DIR)/rev_a,)
 
 handoff-rev-a: handoff-views-rev-a $(ECO_DIR)/final.gds
 	$(call handoff_gds,$(ECO_DIR),$(HANDOFF_DIR)/rev_a)
 
-handoff-views-rev-b: $(REV_B_DIR)/final.odb $(REV_B_DIR)/scan_chains.tsv
+handoff-views-rev-b: $(REV_B_DIR)/final.odb
 	$(call handoff_views,$(REV_B_DIR),$(HANDOFF_DIR)/rev_b,)
 
 handoff-rev-b: handoff-views-rev-b $(REV_B_DIR)/final.gds
 	$(call handoff_gds,$(REV_B_DIR),$(HANDOFF_DIR)/rev_b)
 
-handoff-views-fast: $(FAST_PNR_DIR)/final.odb $(FAST_PNR_DIR)/scan_chains.tsv
+handoff-views-fast: $(FAST_PNR_DIR)/final.odb
 	$(call handoff_views,$(FAST_PNR_DIR),$(HANDOFF_DIR)/fast,fast_)
 
 # The grade's layout is built by its own settings first.
@@ -84,17 +88,54 @@ handoff-fast:
 
 # COMMITTED VIEWS
 
+# The released netlist, final DEF and GDS of each tapeout, as the released
+# sums name them.
+HANDOFF_RELEASED_rev_a = build/synth/$(TOP).v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+HANDOFF_RELEASED_rev_b = $(REV_B_SYNTH_NETLIST) $(REV_B_DIR)/final.def $(REV_B_DIR)/final.gds
+HANDOFF_RELEASED_fast = $(FAST_DIR)/synth/$(TOP).v $(FAST_PNR_DIR)/final.def $(FAST_PNR_DIR)/final.gds
+HANDOFF_RELEASED_small = $(REV_B_SYNTH_NETLIST) $(SMALL_PNR_DIR)/final.def $(SMALL_PNR_DIR)/final.gds
+HANDOFF_RELEASED_lp = $(LP_DIR)/synth/$(TOP).v $(LP_PNR_DIR)/final.def $(LP_PNR_DIR)/final.gds
+HANDOFF_RELEASED_wide = $(WIDE_DIR)/synth/$(TOP).v $(WIDE_PNR_DIR)/final.def $(WIDE_PNR_DIR)/final.gds
+HANDOFF_RELEASED = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level):,$(HANDOFF_RELEASED_$(level))))
+
 # make committed-views copies the built views of HANDOFF_LEVELS into
 # handoff/. It is run by hand after a release's layouts change, and its
 # output is committed. Sign-off then holds the views that each run writes to
-# the committed ones.
-.PHONY: committed-views
+# the committed ones. No view is copied unless every level's netlist, DEF
+# and GDS in the build folder equal their released sums and each level's
+# views were written from that DEF (layout.sha256, written with the views),
+# since a trial in the same build folder can leave a layout that was never
+# released.
+.PHONY: committed-views committed-views-bad
 committed-views:
+	@status=0; \
+	for entry in $(HANDOFF_RELEASED); do \
+	    level=$${entry%%:*}; file=$${entry#*:}; \
+	    released=$$(grep -v '^#' $(RELEASED_SUMS) | awk -v file="$$file" '$$2 == file {print $$1}'); \
+	    if [ -z "$$released" ]; then \
+	        echo "FAIL committed-views: $$level: $$file has no released sum in $(RELEASED_SUMS)"; status=1; continue; \
+	    fi; \
+	    if [ ! -f "$$file" ]; then \
+	        echo "FAIL committed-views: $$level: $$file is missing"; status=1; continue; \
+	    fi; \
+	    if [ "$$(sha256sum < $$file | cut -d' ' -f1)" != "$$released" ]; then \
+	        echo "FAIL committed-views: $$level: $$file differs from its released sum"; status=1; continue; \
+	    fi; \
+	    case $$file in *.def) \
+	        written=$$(cat $(HANDOFF_DIR)/$$level/layout.sha256 2>/dev/null); \
+	        if [ "$$written" != "$$released  $$file" ]; then \
+	            echo "FAIL committed-views: $$level: $(HANDOFF_DIR)/$$level was not written from the released $$file"; status=1; \
+	        fi;; \
+	    esac; \
+	done; \
+	[ $$status = 0 ] || exit 1
 	@for level in $(HANDOFF_LEVELS); do \
 	    for view in $(HANDOFF_VIEWS); do \
 	        test -f $(HANDOFF_DIR)/$$level/$$view \
 	            || { echo "no $(HANDOFF_DIR)/$$level/$$view: write the level's views first"; exit 1; }; \
 	    done; \
+	done
+	@for level in $(HANDOFF_LEVELS); do \
 	    mkdir -p $(HANDOFF_COMMITTED)/$$level; \
 	    for view in $(HANDOFF_VIEWS); do \
 	        cp $(HANDOFF_DIR)/$$level/$$view $(HANDOFF_COMMITTED)/$$level/$$view; \
@@ -102,3 +143,39 @@ committed-views:
 	    done; \
 	    echo "committed views: $$level, $$(du -sk $(HANDOFF_COMMITTED)/$$level | cut -f1) kB"; \
 	done
+
+# Bad cases, on small stand-in files so that no layout is needed: a level
+# whose files equal their sums is copied, and the same level is refused,
+# with nothing copied, once its DEF changes and once its views were written
+# from another DEF.
+VIEWS_BAD_DIR := build/views_bad
+VIEWS_BAD_FILES := $(addprefix $(VIEWS_BAD_DIR)/layout/,cpr_top.v final.def final.gds)
+VIEWS_BAD_MAKE = $(MAKE) --no-print-directory committed-views HANDOFF_LEVELS=stand_in \
+    HANDOFF_RELEASED_stand_in='$(VIEWS_BAD_FILES)' RELEASED_SUMS=$(VIEWS_BAD_DIR)/sums \
+    HANDOFF_DIR=$(VIEWS_BAD_DIR)/built HANDOFF_COMMITTED=$(VIEWS_BAD_DIR)/committed
+
+committed-views-bad:
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)/layout $(VIEWS_BAD_DIR)/built/stand_in
+	@for file in $(VIEWS_BAD_FILES); do echo "stand-in $$(basename $$file)" > $$file; done
+	@sha256sum $(VIEWS_BAD_FILES) > $(VIEWS_BAD_DIR)/sums
+	@for view in $(HANDOFF_VIEWS); do echo "stand-in $$view" > $(VIEWS_BAD_DIR)/built/stand_in/$$view; done
+	@sha256sum $(VIEWS_BAD_DIR)/layout/final.def > $(VIEWS_BAD_DIR)/built/stand_in/layout.sha256
+	@$(VIEWS_BAD_MAKE) > $(VIEWS_BAD_DIR)/good.out 2>&1 \
+	    || { echo "committed views refused a build equal to its sums"; cat $(VIEWS_BAD_DIR)/good.out; exit 1; }
+	@test -f $(VIEWS_BAD_DIR)/committed/stand_in/$(TOP)_chains.tsv
+	@rm -rf $(VIEWS_BAD_DIR)/committed
+	@echo "- COMPONENTS 1 ;" >> $(VIEWS_BAD_DIR)/layout/final.def
+	@! $(VIEWS_BAD_MAKE) > $(VIEWS_BAD_DIR)/def.out 2>&1
+	@grep -qxF 'FAIL committed-views: stand_in: $(VIEWS_BAD_DIR)/layout/final.def differs from its released sum' $(VIEWS_BAD_DIR)/def.out \
+	    || { echo "a changed DEF was not caught"; cat $(VIEWS_BAD_DIR)/def.out; exit 1; }
+	@test ! -e $(VIEWS_BAD_DIR)/committed
+	@echo "caught: $$(grep '^FAIL' $(VIEWS_BAD_DIR)/def.out)"
+	@echo "stand-in final.def" > $(VIEWS_BAD_DIR)/layout/final.def
+	@echo "0000000000000000000000000000000000000000000000000000000000000000  $(VIEWS_BAD_DIR)/layout/final.def" \
+	    > $(VIEWS_BAD_DIR)/built/stand_in/layout.sha256
+	@! $(VIEWS_BAD_MAKE) > $(VIEWS_BAD_DIR)/views.out 2>&1
+	@grep -qxF 'FAIL committed-views: stand_in: $(VIEWS_BAD_DIR)/built/stand_in was not written from the released $(VIEWS_BAD_DIR)/layout/final.def' $(VIEWS_BAD_DIR)/views.out \
+	    || { echo "views written from another DEF were not caught"; cat $(VIEWS_BAD_DIR)/views.out; exit 1; }
+	@test ! -e $(VIEWS_BAD_DIR)/committed
+	@echo "caught: $$(grep '^FAIL' $(VIEWS_BAD_DIR)/views.out)"

@@ -44,7 +44,7 @@ path-classes-lp:
 power-lp:
 	@python3 scripts/power_breakdown.py $(LP_SIGNOFF_OUT)/power/instances.tsv $(LP_PNR_DIR)/final.v
 
-handoff-views-lp: $(LP_PNR_DIR)/final.odb $(LP_PNR_DIR)/scan_chains.tsv
+handoff-views-lp: $(LP_PNR_DIR)/final.odb
 	$(call handoff_views,$(LP_PNR_DIR),$(HANDOFF_DIR)/lp,)
 
 handoff-lp:

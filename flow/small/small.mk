@@ -39,7 +39,7 @@ path-classes-small:
 	@$(MAKE) --no-print-directory path-classes CLASS_DB=$(SMALL_PNR_DIR)/final.odb \
 	    CLASS_SPEF=$(SMALL_SIGNOFF_OUT)/parasitics/SS.spef
 
-handoff-views-small: $(SMALL_PNR_DIR)/final.odb $(SMALL_PNR_DIR)/scan_chains.tsv
+handoff-views-small: $(SMALL_PNR_DIR)/final.odb
 	$(call handoff_views,$(SMALL_PNR_DIR),$(HANDOFF_DIR)/small,)
 
 handoff-small:

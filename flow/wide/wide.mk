@@ -58,7 +58,7 @@ power-wide:
 # name the wide banks' LEF and timing.
 handoff-views-wide: LEVEL_SETTINGS = $(WIDE_SETTINGS)
 handoff-views-wide: MACRO_VIEWS = $(WIDE_MACROS:%=$(WIDE_DIR)/views/%.lib)
-handoff-views-wide: $(WIDE_PNR_DIR)/final.odb $(WIDE_PNR_DIR)/scan_chains.tsv
+handoff-views-wide: $(WIDE_PNR_DIR)/final.odb
 	$(call handoff_views,$(WIDE_PNR_DIR),$(HANDOFF_DIR)/wide,)
 
 handoff-wide:
