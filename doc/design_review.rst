@@ -134,7 +134,7 @@ are ``+test=NAME`` runs of the top-level testbench.
      - low
      - None. It is a ceiling, and synthesis settings alone move the count by
        half.
-     - cell count against 50,000 in the README
+     - cell count against 50,000 in the Llanrwst-CPR results
    * - S1
      - With abandon and retry, full-rate input in peer order can leave peer 0
        with each combine abandoned by its own next packet, so it gets no
@@ -372,7 +372,7 @@ finding is fixed in the derivative and in the documents.
      - The grade's one short M4 edge, below the gap between north banks 1
        and 2, was cured by holding back 15% of every layer in place of 20%.
      - low
-     - The grade keeps the setting, and the README gives its cause. The
+     - The grade keeps the setting, and the Llanrwst-CPR results give its cause. The
        derivative keeps the 20% and plans that strip locally (R24).
      - runs small-1 and small-2
    * - L9
@@ -533,7 +533,7 @@ Power recovery, in the locked limits and in CI.
      - the lane, tree and bank counts in runs lp-1 and lp-2 (the lane
        pipeline refused at 451 against 390 toggles a cycle; the bank
        gating kept on the count weighted by capacitance, listed in the
-       README)
+       Llanrwst-CPR results, section Misses and weaknesses)
    * - R29
      - The power mode, workload, window and corner stood in the project's
        common sign-off file. At SS the unchanged revision B reads about
@@ -779,3 +779,68 @@ them, each with its bad case (run wide-4). Like those of 19 and 26, they
 rest on the sequencer's start rule, which the bench checks and no proof
 discharges. The command's mutant figures stay 26 of 30 and 16 of 20, since
 it reads no proof.
+
+Release 1.7 hand-off
+--------------------
+
+The release 1.7 hand-off (README, committed views, run records) was read
+as an integrator and a physical design engineer taking the block over
+would read it. The layouts do not change, so every fix is in the documents
+and the hand-off rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - L17
+     - The README had grown to about 50,000 characters. Five per-level
+       target tables and 25 paragraphs of misses and weaknesses hid what is
+       closed and what is open.
+     - medium
+     - The README keeps the design, one table of all seven levels, the
+       make targets and what is closed and open. The per-level tables move
+       unchanged into the Llanrwst-CPR results, and the misses and
+       weaknesses stand there as a table, one row each, with level,
+       figure, run and reason.
+     - the README's length, the results' section Misses and weaknesses
+   * - L18
+     - No document said why sign-off reports ``antenna``, ``frozen``,
+       ``levels`` and ``faults`` as not applicable, so a reader could not
+       tell a check that does not apply from one that was left out.
+     - medium
+     - The README gives each such check with the report's line, the
+       reason and the source read: the kit's technology LEF has no antenna
+       rule on any layer and no cell pin has antenna data; only the ECO and
+       revision B start from a database; no sub-block is hardened; no
+       configuration plants faults, and the project's bad cases run
+       instead.
+     - the README's section Checks that do not apply
+   * - L19
+     - ``make handoff-views-LEVEL`` copied the placement's chain table,
+       which any later trial placement in the same build folder rewrites,
+       and ``make committed-views`` copied whatever the build folder held.
+       The power-recovery level's table reached ``handoff/`` stale, and
+       release 1.7's first release run failed on it.
+     - medium
+     - Each tapeout's chain table is traced from its final database, as
+       its LEF and Liberty views are. ``make committed-views`` copies
+       nothing unless every tapeout's netlist, final DEF and GDS equal the
+       released sums and its views were written from that DEF. The six
+       traced tables equal the committed ones byte for byte.
+     - the command's rebuilt check in run release-1.8,
+       ``committed-views-bad`` in CI
+   * - L20
+     - The re-spun grade's ``hclk`` insertion at SS rose from 159 to 166 ps
+       to 194 to 198 ps, and no record said why.
+     - low
+     - Read from the tree's reports: eight write-data registers of the AHB
+       slave were placed about 35 um further east, and the tree answered
+       the wider spread with a root 42 um from the pin and one more level
+       for 10 sinks. ``hclk`` has no insertion limit, and the AHB-Lite
+       budgets keep more than 470 ps, so nothing changes.
+     - run fast-4, section Fabric clock insertion

@@ -1260,12 +1260,24 @@ IR-drop ECO's straps nor its clock spreading, and its flow has neither.
      - 0, pass, 0
 
 The two margins cost 350 cells (44 um2) and 2.3 points of SLVT. The skew
-stays within the 80 ps limit, and ``shift`` keeps 76 ps of setup. Sign-off
+stays within the 80 ps limit, and ``shift`` keeps 76 ps of setup.
+
+The ``hclk`` insertion at SS rose from 159 to 166 ps to 194 to 198 ps. The
+pin moved 14.8 um south with the AHB-Lite pins and their registers, which
+left the pin's distance to the sinks' centre at 37 to 38 um, so the pin is
+not the cause. Placement took eight write-data registers of the AHB slave
+about 35 um east toward their ``clk`` loads, which widened the 84 sinks'
+span from 75.8 to 99.0 um. The tree builder then put its root 42 um from
+the pin in place of 21 um and gave 10 sinks one more level, and the first
+three stages hold 27.8 ps of the 33.7 ps mean rise (run fast-4, section
+Fabric clock insertion). ``hclk`` has no insertion or skew limit, and the
+AHB-Lite budgets keep more than 470 ps. Sign-off
 passed with 29 checks, the comparison of the rebuilt views among them. A
 second build gave the same DEF and GDS byte for byte, and their sums
 (``d9526c2a`` and ``8b43ba34``) replace release 1.2's among the released
-files, while the netlist's (``0bc85fc9``) stays. The README's table sets
-every target of the grade beside the base grade's.
+files, while the netlist's (``0bc85fc9``) stays. The Llanrwst-CPR results,
+section The 1.25 GHz grade, set every target of the grade beside the base
+grade's and the level's figure.
 
 Cost-down derivative
 --------------------
@@ -1654,8 +1666,9 @@ neither.
 The derivative signed off in run small-2 with +23.6 ps of setup at SS in
 ``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, 32.4 ps of
 ``clk`` skew over all sinks, 11.0% SLVT, 70.0 mW on the virus window and
-64.63% utilisation routed. The README's table sets every target of the
-derivative beside ``cpr_top``'s.
+64.63% utilisation routed. The Llanrwst-CPR results, section The cost-down
+derivative, set every target of the derivative beside ``cpr_top``'s and the
+level's figure.
 
 Timing budgets
 --------------
@@ -1914,6 +1927,9 @@ and flavour, keeps the change only where the design's worst setup and hold
 stay, and routes the nets of every changed cell again. Hold is repaired once
 more on the new wires. The flow's timing read about 8.5 ps under sign-off's
 setup on this level, so the 20 ps margin keeps the +19 ps floor.
+
+The level signed off in run lp-2. The Llanrwst-CPR results, section The
+power-recovery level, give every target of the level beside its figure.
 
 Wide-bank derivative
 --------------------
@@ -2429,7 +2445,8 @@ direction, where revision B's 64-bit word drove four. In the sign-off run
 multiplier's first stage, keeps +19.9 ps against revision B's +21.3 ps, and
 the worst path from a bank through the select into an operand register
 keeps +406.5 ps (class bank reads to combiner of the level's paths by
-class).
+class). The Llanrwst-CPR results, section The wide-bank derivative, give
+every target of the level beside its figure.
 
 Sign-off
 --------
@@ -2455,8 +2472,15 @@ were replaced with the re-spin's (``d9526c2a``, ``8b43ba34``), and its
 netlist keeps ``0bc85fc9``.
 
 Each tapeout's hand-off views are written from its final layout just before
-its sign-off run. The command's rebuilt check then compares them with the
-views committed under ``handoff/``. The abstract LEF, the SDC of both modes
+its sign-off run. The scan chain table among them is traced in the final
+database from each scan input through buffers and inverters to the scan
+output, since repair rebuffers scan nets after the stitch and a later trial
+in the same build folder rewrites the stitch's own table. The command's
+rebuilt check then compares the views with those committed under
+``handoff/``. ``make committed-views`` copies built views there only from a
+build folder whose netlist, final DEF and GDS of every tapeout equal the
+released sums and whose views were written from that DEF, and names each
+file that is not. The abstract LEF, the SDC of both modes
 and the scan chain table must be equal, and the Liberty views may differ by
 1% or 0.5 ps. The drop-in check of the grade compares pin names,
 directions, uses, layers, shapes and places, the size and the obstruction

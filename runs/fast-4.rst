@@ -207,6 +207,68 @@ tree's insertion grew by 12 ps at its late end and the skew from 25.5 to
 37.5 ps, within the 80 ps limit. The shift mode lost 14 ps of setup at SS
 and keeps 76 ps.
 
+Fabric clock insertion
+----------------------
+
+The ``hclk`` insertion at SS rose from 159 to 166 ps (fast-2) to 194 to
+198 ps. The rise was already in the tree as first built, before routing
+(153.6 to 159.7 ps against 189.2 to 194.3 ps in the tree builder's log),
+so it comes from where the sinks were placed and not from the routes. Both
+trees have 84 sinks and a ``BUFx12f`` root. The ``hclk`` pin moved 14.8 um
+south with the AHB-Lite pins, and the AHB registers moved with it, so the
+distance from the pin to the sinks' centre stayed 37 to 38 um.
+
+What changed is the spread of the leaves. Eight write-data registers
+(``u_ahb.req_wdata_q`` bits 17, 18, 19, 21, 27, 28, 30 and 31) were placed
+at x 90.6 to 99.4 um, part of the way toward their ``clk`` loads
+(``u_regs.base_q``, x about 135 um), where fast-2 and fast-3's placement
+with the grade's own pins had them at x 57 to 59 um. The tree builder
+answered the wider spread with a root buffer 42 um from the pin in place of
+21 um, and one more buffer level for 10 sinks. The first three stages
+account for 27.8 ps of the 33.7 ps mean rise, 12 ps of it on the longer
+wire from the pin, which the interface constraints drive with a weak
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``hclk`` tree
+     - fast-2
+     - fast-4
+   * - insertion at SS, extracted (mean)
+     - 158.9 to 165.7 ps (162.6)
+     - 194.1 to 198.3 ps (196.3)
+   * - sinks, their span in x
+     - 84, 75.8 um
+     - 84, 99.0 um
+   * - root buffer's distance from the pin
+     - 20.7 um
+     - 42.2 um
+   * - root net wire, loads
+     - 58.4 um, 4
+     - 84.1 um, 6
+   * - buffers, leaf buffers
+     - 21, 15
+     - 18, 11
+   * - cells from pin to sink
+     - 4 for all sinks
+     - 4 for 74 sinks, 5 for 10
+   * - mean stage delay, pin to root, root, first level
+     - 21.0, 44.4, 35.6 ps
+     - 33.2, 52.6, 43.0 ps
+
+The tree stage was repeated in memory on each placement, where unchanged
+it gives the flow's log lines exactly. Moving the eight registers to the
+other layout's places changed the tree by -48.7 ps (fast-4) and +18.4 ps
+(fast-2), while moving the pin alone changed it by -20.4 and +2.2 ps, so
+the leaf spread is the cause. These trial trees were neither legalised nor
+routed, and their figures are estimates. Why placement took the eight
+registers east with ``cpr_top``'s pins cannot be told from one placement
+per pin set. ``hclk`` has no insertion or skew limit, and the AHB-Lite
+budgets count from its mean arrival (+507.5 ps in and +472.9 ps out,
+against +513.4 and +502.3 ps in fast-2).
+
 Drop map
 --------
 
