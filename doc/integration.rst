@@ -117,7 +117,9 @@ The final layouts have these least slacks in ``func``, with extracted
 parasitics, 5% OCV and the uncertainties above: revision A in run eco-3 and
 revision B in run rev-b-1. Shift has more setup slack: +75.7 ps at SS in
 revision A and +43.5 ps in revision B, whose new address decode is a
-crossing bounded at 889 ps in both modes.
+crossing bounded at 889 ps in both modes. The Llanrwst-CPR results, section
+The released levels, give every target of both revisions beside its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,9 @@ estimates.
 The 1.25 GHz grade's final layout (run fast-4) has +33.6 ps of setup at SS
 and +11.5 ps of hold at FF in ``func`` (+163.2 and +209.7 ps of setup at TT
 and FF, +26.2 and +20.4 ps of hold at SS and TT), and +76.2 ps of setup in
-shift. Its ``clk`` insertion delay is 298 to 336 ps at SS.
+shift. Its ``clk`` insertion delay is 298 to 336 ps at SS. The
+Llanrwst-CPR results, section The 1.25 GHz grade, give every target of the
+grade beside its figure.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
 synchronous reset.
@@ -613,7 +617,9 @@ two bumps in the middle row at the west and east edges feed 2 straps each.
 In its sign-off run (small-2) the derivative has +23.6 ps of setup at SS in
 ``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, ``clk``
 insertion delay of 288 to 321 ps at SS, 70.0 mW on the virus workload and a
-worst static drop of 1.53% on VDD and 1.78% on VSS.
+worst static drop of 1.53% on VDD and 1.78% on VSS. The Llanrwst-CPR
+results, section The cost-down derivative, give every target beside its
+figure.
 
 Power-recovery level
 --------------------
@@ -651,6 +657,8 @@ In its sign-off run (lp-2) the level has +24.4 ps of setup at SS in
 ``func`` and +76.1 ps in ``shift``, +13.1 ps of hold at FF, ``clk``
 insertion delay of 302 to 338 ps at SS and a worst static drop of 1.51% on
 VDD and 1.77% on VSS, against revision B's +14.5 ps, +5.5 ps and 1.41%.
+The Llanrwst-CPR results, section The power-recovery level, give every
+target beside its figure.
 
 Wide-bank derivative
 --------------------
@@ -760,7 +768,8 @@ In its sign-off run (wide-3) the derivative has +19.9 ps of setup at SS in
 insertion delay of 306 to 342 ps at SS and 70.09 mW at the virus workload,
 with the macros counted at 12 mW a wide bank and 3.5 mW a table (55 mW). Its
 worst port-budget slack is +39.8 ps, on ``m_res_tready`` into the
-``RESULTS`` counter.
+``RESULTS`` counter. The Llanrwst-CPR results, section The wide-bank
+derivative, give every target beside its figure.
 
 Spare cells for a later fix
 ---------------------------

@@ -42,3 +42,4 @@ fast-4,fb785b8,signoff PASS (recorded run; all 246 pins at cpr_top's places),20,
 wide-4,00f1f08,proofs of the control survivors 100 and 105 (19 proofs); function checks with mutants 26 of 30 and 16 of 20 as before,20,,,,,,,,,wide-4.rst
 release-1.7,8199460,release signoff PASS at all seven levels with rebuilt views at six tapeouts; released files 19 of 19; 19 proofs (a first run of 2727dad failed rebuilt at cpr_top_lp on a stale chain table),20,,14.5,0.0,5.5,0,0,,1.92,release-1.7.rst
 fast-5,7204779+trial,placement with the writer's port registers guided toward the estimate pins (not kept; input +24.7 ps and output -132.7 ps),20,34854,22.2,0.0,-10.6,,,,,fast-5.rst
+release-1.8,59a2d19,release signoff PASS at all seven levels with rebuilt views at six tapeouts (chain tables traced from the final databases); released files 19 of 19; 19 proofs,20,,14.5,0.0,5.5,0,0,,1.92,release-1.8.rst

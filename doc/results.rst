@@ -1,0 +1,1206 @@
+Llanrwst-CPR results
+====================
+
+Llanrwst-CPR (``cpr_top``) is signed off at seven levels: ``cpr_top`` at
+1.125 GHz, its IR-drop ECO ``cpr_top_eco`` (revision A), the metal-only
+revision B ``cpr_top_rev_b``, the 1.25 GHz grade ``cpr_top_fast``, the
+cost-down derivative ``cpr_top_small``, the power-recovery level
+``cpr_top_lp`` and the wide-bank derivative ``cpr_top_wide``. Each
+level's targets stand beside the specification's limits and the level's
+figures, with the run and commit that made them. Drop is the static drop of the worse rail at the virus power
+against the 2.4% limit, and power is taken over the virus window at TT.
+
+Sign-off
+--------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
+release commit 59a2d19 with an empty build folder (release-1.8,
+`runs/release-1.8.rst <../runs/release-1.8.rst>`_) gave **SIGNOFF PASS**
+at all seven levels in 129 minutes, with lock and record at each, the views
+rebuilt from each final layout equal to the committed ones at the six
+tapeouts, the project's checks on every final layout, the drop-in check,
+the released-file check (19 of 19) and all 19 proofs. Every figure equals
+that of release 1.7's run but the bench's run time, so the tables below
+keep the runs and commits that decided each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - function
+     - outline
+     - ``clk``
+     - setup at SS
+     - hold at FF
+     - worse drop
+     - power
+     - logic cells
+     - mutants
+     - release, run
+   * - ``cpr_top``
+     - revision A
+     - 174.150 x 116.100 um
+     - 889 ps
+     - +19.2 ps
+     - +10.3 ps
+     - 1.59%
+     - 70.13 mW
+     - 31,017
+     - 28 of 30, 18 of 20
+     - 1.1, signoff-5
+   * - ``cpr_top_eco``
+     - revision A after the IR-drop ECO
+     - the same
+     - 889 ps
+     - +15.2 ps
+     - +5.5 ps
+     - 1.41%
+     - 70.16 mW
+     - 31,017
+     - 28 of 30, 18 of 20
+     - 1.1, eco-3
+   * - ``cpr_top_rev_b``
+     - revision B, metal-only
+     - the same
+     - 889 ps
+     - +14.5 ps
+     - +5.5 ps
+     - 1.41%
+     - 70.16 mW
+     - 30,982
+     - 28 of 30, 18 of 20
+     - 1.1, rev-b-1
+   * - ``cpr_top_fast``
+     - revision B, 1.25 GHz grade
+     - the same, ``cpr_top``'s pins
+     - 800 ps
+     - +33.6 ps
+     - +11.5 ps
+     - 1.92%
+     - 78.40 mW
+     - 32,186
+     - 28 of 30, 18 of 20
+     - 1.7, fast-4
+   * - ``cpr_top_small``
+     - revision B, cost-down
+     - 164.862 x 109.890 um
+     - 889 ps
+     - +23.6 ps
+     - +10.2 ps
+     - 1.78%
+     - 70.0 mW
+     - 30,982
+     - 28 of 30, 18 of 20
+     - 1.3, small-2
+   * - ``cpr_top_lp``
+     - revision B, power recovery
+     - 174.150 x 116.100 um
+     - 889 ps
+     - +24.4 ps
+     - +13.1 ps
+     - 1.77%
+     - 68.45 mW
+     - 32,325
+     - 28 of 30, 18 of 20
+     - 1.4, lp-2
+   * - ``cpr_top_wide``
+     - revision B, four 256 x 128 banks
+     - the same
+     - 889 ps
+     - +19.9 ps
+     - +7.0 ps
+     - 1.38%
+     - 70.09 mW
+     - 30,693
+     - 26 of 30, 16 of 20
+     - 1.6, wide-3
+
+Release 1.7's run, one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of the release commit 8199460 with an empty build folder (release-1.7,
+`runs/release-1.7.rst <../runs/release-1.7.rst>`_) gave **SIGNOFF PASS** at all
+seven levels: ``cpr_top`` 29 checks passed, ``cpr_top_eco`` 31,
+``cpr_top_rev_b`` 31, ``cpr_top_fast`` 30, ``cpr_top_small`` 30, ``cpr_top_lp`` 30
+and ``cpr_top_wide`` 30, lock and record included, and at the six tapeouts
+the views written from each final layout equal to the committed ones. The
+project's own checks pass on the final layout of every level, the grade's
+abstract equals revision B's (drop-in check), the released levels'
+netlists, DEFs and GDS files are the files of their releases
+(released-file check, 19 of 19), and all 19 proofs pass. Every figure below
+equals that of the level's decisive run and of the working build to the
+last digit, but the bench's run time: the grade's are run fast-4's (commit
+fb785b8), the wide-bank derivative's run wide-3's (commit b8fc6da), and
+the other five levels' those of their releases. A first release run of
+commit 2727dad failed the rebuilt check at ``cpr_top_lp`` on a stale chain
+table and was stopped (see the run record).
+
+The released levels
+-------------------
+
+Their figures are release 1.1's. They come from the runs that decided each
+level, signoff-5 (`runs/signoff-5.rst <../runs/signoff-5.rst>`_, commit 1970ff7),
+eco-3 (`runs/eco-3.rst <../runs/eco-3.rst>`_, commit e6e9ebf) and rev-b-1
+(`runs/rev-b-1.rst <../runs/rev-b-1.rst>`_, commit 889988f), and the rebuild of
+all three after release 1.2's constraint change (released-1,
+`runs/released-1.rst <../runs/released-1.rst>`_, commit 23b0d64) gave the same
+figures to the last digit. Release 1.0's figures are in
+`runs/release-1.0.rst <../runs/release-1.0.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - ``cpr_top``
+     - ``cpr_top_eco`` (revision A)
+     - ``cpr_top_rev_b``
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 889 ps
+     - setup +19.2 ps (func), +75.5 ps (shift)
+     - setup +15.2 ps (func), +75.7 ps (shift)
+     - setup +14.5 ps (func), +43.5 ps (shift)
+   * - hold at SS, TT and FF
+     - >= 0
+     - +10.3 ps worst (FF)
+     - +5.5 ps worst (FF)
+     - +5.5 ps worst (FF)
+   * - fabric clock
+     - 2.0 ns
+     - met in the same run
+     - met in the same run
+     - met in the same run
+   * - clock skew
+     - within 80 ps
+     - 22.7 ps; 26.2 ps over all clk sinks with the macro pins (own check)
+     - 26.0 ps; 29.7 ps (own check)
+     - 25.9 ps; 29.6 ps (own check)
+   * - outline
+     - 3:2 at 56%, fixed at RTL freeze
+     - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.01% routed
+     - the same
+     - the same
+   * - spare cells
+     - a cluster within about 20 um of every register
+     - 41 clusters, 586 cells, farthest register 19.8 um
+     - the same cells
+     - 25 of them in use
+   * - layers
+     - signals M1-M7, M8-M9 power
+     - signal wire on M2-M7 only
+     - the same
+     - the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged
+   * - SLVT share
+     - at most 32%
+     - 9.9% (own check)
+     - 9.9% (own check)
+     - 9.9% (own check)
+   * - static IR drop, 1.25 x virus power at TT
+     - 3%, so 2.4% at the virus power
+     - VDD 1.36%, VSS 1.59%
+     - VDD 1.27%, VSS 1.41%
+     - VDD 1.27%, VSS 1.41%
+   * - ECO's own drop target
+     - at most 1.45%; VDD 9.37 mV, VSS 10.16 mV
+     -
+     - met: VDD 8.86 mV, VSS 9.90 mV
+     -
+   * - clock buffers in the lane array (ECO's own target)
+     - at most 7
+     - 64 of 254
+     - 0 of 254 (own check)
+     - 0 of 254 (own check)
+   * - revision B's own goals
+     - drop at most 1.45%, setup at least +11 ps, hold at least +4.5 ps
+     -
+     -
+     - met: 1.41%, +14.5 ps, +5.5 ps
+   * - power at the virus workload
+     -
+     - 70.1 mW, of which macros 55.07 mW
+     - 70.2 mW
+     - 70.2 mW
+   * - macro power in the analysis
+     - 6 and 3.5 mW a macro
+     - 55.07 mW
+     - 55.07 mW
+     - 55.07 mW
+   * - power-virus run
+     - at most 20,000 cycles
+     - 19,700 cycles
+     - the same bench
+     - the revision B bench, 19,700 cycles
+   * - lanes
+     - 12 to 20
+     - 20
+     - 20
+     - 20
+   * - search overhead
+     - under 100 cycles a peer
+     - 25.6 (1,664 cycles between beats, all from rounding 1,024 to 20 lanes)
+     - the same
+     - the same
+   * - latency, last search cycle to beat
+     - at most 10 cycles
+     - 10, held by two RTL assertions (7 + 3)
+     - the same RTL
+     - the same RTL
+   * - size
+     - about 50,000 cells (estimate)
+     - 31,017 logic cells at 20 lanes, the largest lane count allowed (`runs/sizing.rst <../runs/sizing.rst>`_), and 586 spare cells
+     - the same, no ECO cell added
+     - the same cells
+   * - DRC, LVS, router violations
+     - clean
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - 28 of 30, 18 of 20; 99.76% lines, 99.47% branches
+     - the same
+     - the same with the revision B bench
+
+The 1.25 GHz grade
+------------------
+
+Figures of run fast-4 (`runs/fast-4.rst <../runs/fast-4.rst>`_, commit fb785b8),
+the grade re-spun in release 1.7 with ``cpr_top``'s pins, with the base
+grade's targets beside the grade's. Run fast-2
+(`runs/fast-2.rst <../runs/fast-2.rst>`_) signed off release 1.2's layout, whose
+pins its pins stage had placed by wire length. The Llanrwst-CPR
+specification, section Speed grade 1.25 GHz, derives each target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - base grade
+     - 1.25 GHz grade
+     - ``cpr_top_fast``
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 889 ps
+     - 800 ps; setup at least +19 ps
+     - setup +33.6 ps (func), +76.2 ps (shift)
+   * - hold at SS, TT and FF
+     - >= 0
+     - >= 0; at least +10 ps at FF
+     - +11.5 ps worst (FF)
+   * - clock uncertainty, skew
+     - 27 ps setup, 8 ps hold, skew within 80 ps
+     - the same
+     - 37.5 ps over all clk sinks (own check), 34.3 ps (sign-off); insertion 298 to 336 ps
+   * - fabric clock, shift
+     - 2.0 ns, 10 ns
+     - the same
+     - met in the same run
+   * - estimate stream budget
+     - 356 ps
+     - 320 ps
+     - met, worst +95.2 ps (``s_est_tvalid``)
+   * - result stream budget
+     - 445 ps
+     - 400 ps
+     - met, worst +68.1 ps (``m_res_tready``); port-register skew 12.4 ps
+   * - AHB-Lite budget
+     - 1.1 ns
+     - 1.1 ns
+     - met
+   * - crossing and ``rst_n`` bounds
+     - 889 ps
+     - 800 ps
+     - met; worst crossing +75.2 ps (own report)
+   * - outline, bumps
+     - 174.150 x 116.100 um, 3:2
+     - the same
+     - the same; 59.16% routed
+   * - pins
+     - ``cpr_top``'s
+     - every pin's layer, place and size as ``cpr_top``'s
+     - 246 of 246 (own floorplan check); abstract equal to revision B's (drop-in check)
+   * - layers
+     - signals M1-M7, M8-M9 power
+     - the same
+     - signal wire on M2-M7 only
+   * - SLVT share
+     - at most 32%
+     - at most 32%
+     - 14.6% (own check)
+   * - static IR drop, 1.25 x virus power at TT
+     - 2.4% at the virus power
+     - 2.4% at the virus power
+     - VDD 1.70%, VSS 1.92%
+   * - macro power in the analysis
+     - 6 and 3.5 mW a macro
+     - 6.67 and 3.89 mW
+     - 61.22 mW
+   * - power at the virus workload
+     -
+     -
+     - 78.40 mW
+   * - power-virus run
+     - at most 20,000 cycles
+     - at most 20,000 cycles (16,000 ns)
+     - 19,700 cycles; window 12,778 ns
+   * - lanes
+     - 12 to 20
+     - 12 to 20
+     - 20
+   * - search overhead
+     - under 100 cycles a peer
+     - the same
+     - 25.6
+   * - peer rate
+     -
+     - at least 0.719 a microsecond
+     - 0.751 a microsecond
+   * - latency, last search cycle to beat
+     - at most 10 cycles
+     - at most 10 cycles (8.0 ns)
+     - 10, the same assertions
+   * - running best
+     - one cycle
+     - one cycle
+     - one cycle, unchanged RTL
+   * - size
+     - about 50,000 cells (estimate)
+     - at most 100,000
+     - 32,186 logic cells, 36,892 placed, 5,533 um2, with 44 spare clusters
+   * - DRC, LVS, router violations
+     - clean
+     - clean
+     - pass, pass, 0
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - the same
+     - 28 of 30, 18 of 20; 99.77% lines, 99.48% branches
+   * - bench clock
+     -
+     - within 1% of the period
+     - 0.799 ns, so that ``clk`` and ``hclk`` slide past each other
+
+What the grade changed:
+
+- RTL: one change under the define ``CPR_FAST``. ``RESULTS`` counts the
+  registered ``m_res_tready`` handshake a cycle later, so that its path starts
+  at a register (+59.3 ps, against +55.8 ps from the port in the trial).
+  The trial at 800 ps found no class of paths short
+  (`runs/fast-1.rst <../runs/fast-1.rst>`_), so no stage was cut and the CORDIC
+  keeps two micro-rotations a cycle.
+- Constraints: the grade file ``constraints/fast_grade.sdc`` (800 ps, 320 and
+  400 ps); the crossing and ``rst_n`` bounds follow the period in every mode,
+  in both grades.
+- Layout: the floorplan, spares, grid and tree of ``cpr_top``, and since
+  release 1.7 its pins: the pins stage copies every pin's layer, place and
+  size from ``cpr_top``'s pin placement, as at the power-recovery level, so
+  one abstract serves both grades in the chip. The level holds back 15% of
+  each routing layer from global routing in place of 20%, after one M4
+  track was short below the gap between north banks 1 and 2, where the
+  combiner takes a row's read data (fast-1). The drop map after the tree
+  leaves 0.48 points under the limit, so the grade has neither the ECO's
+  straps nor its clock spreading.
+- Repair margins (release 1.7): setup repair aims 13 ps over zero, since
+  the flow reads setup about 6.6 ps under sign-off, and hold repair 13 ps at
+  the fast corner, after 11.5 ps signed off at +9.95 ps (fast-4). The
+  estimate stream, which the plan expected to cost about 11 ps with
+  ``cpr_top``'s pins, gained instead (+95.2 against +23.7 ps), from the setup
+  margin: compared placement against placement (fast-3) the pins cost no
+  class more than one placement differs from the next. No RTL change was
+  needed, and the synthesised netlist is release 1.2's. Guiding the
+  writer's port registers toward the estimate pins, tried at placement
+  (fast-5), gained 24.7 ps on that input and lost 132.7 ps on its output,
+  so it was not kept.
+
+The cost-down derivative
+------------------------
+
+Figures of run small-2 (`runs/small-2.rst <../runs/small-2.rst>`_, commit
+38830e5), with ``cpr_top``'s targets beside the derivative's. Every target but
+the outline is ``cpr_top``'s; the Llanrwst-CPR specification, section
+Cost-down derivative, derives each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``cpr_top``
+     - derivative
+     - ``cpr_top_small``
+   * - outline
+     - 3:2 at 56%, 174.150 x 116.100 um (20,218.8 um2)
+     - 3:2 on the site and row grid, at most 90% of 20,218.8 um2
+     - 164.862 x 109.890 um, 18,116.7 um2 (89.6%), aspect 1.5002
+   * - utilisation
+     - 56% at the floorplan
+     - about 62.5% at the floorplan, window 61.0 to 68.5%
+     - 62.47% at the floorplan, 64.63% routed
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 889 ps
+     - 889 ps
+     - setup +23.6 ps (func), +109.5 ps (shift)
+   * - hold at SS, TT and FF
+     - >= 0
+     - >= 0
+     - +10.2 ps worst (FF)
+   * - clock uncertainty, skew
+     - 27 ps setup, 8 ps hold, skew within 80 ps
+     - the same
+     - 32.4 ps over all clk sinks with the macro pins (own check), 30.7 ps (sign-off)
+   * - fabric clock, shift
+     - 2.0 ns, 10 ns
+     - the same
+     - met in the same run
+   * - port budgets
+     - 356, 445 and 1,100 ps
+     - the same
+     - met; port-register skew 9.1 ps against 44.5 ps
+   * - pins
+     - 162 west, 66 east, 18 south
+     - the same ports in ``cpr_top``'s order on every edge
+     - order kept (own floorplan check); west ports 93 on M4 and 69 on M6
+   * - bumps
+     - VDD and VSS at 50 um, alternating, centred
+     - the same
+     - 4 x 3, outer pads over the edge; 17 feed points a rail
+   * - layers
+     - signals M1-M7, M8-M9 power
+     - the same
+     - signal wire on M2-M7 only
+   * - SLVT share
+     - at most 32%
+     - at most 32%
+     - 11.0% (own check)
+   * - static IR drop, 1.25 x virus power at TT
+     - 2.4% at the virus power
+     - the same
+     - VDD 1.53%, VSS 1.78%
+   * - macro power in the analysis
+     - 6 and 3.5 mW a macro
+     - the same
+     - 55.07 mW
+   * - power at the virus workload
+     -
+     -
+     - 70.0 mW
+   * - power-virus run
+     - at most 20,000 cycles
+     - the same
+     - 19,700 cycles
+   * - lanes, search overhead
+     - 12 to 20, under 100 cycles a peer
+     - the same
+     - 20, 25.6
+   * - latency, running best
+     - 10 cycles, one cycle
+     - the same
+     - the same RTL and assertions
+   * - spare cells
+     - a cluster within about 20 um of every register
+     - the same
+     - 37 clusters, 530 cells, farthest register 18.1 um (own check)
+   * - size
+     - about 50,000 cells (estimate)
+     - at most 100,000
+     - 30,982 logic cells (revision B's netlist)
+   * - DRC, LVS, router violations
+     - clean
+     - clean
+     - pass, pass, 0
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - the same
+     - 28 of 30, 18 of 20; 99.76% lines, 99.47% branches
+
+What the derivative changed:
+
+- RTL and netlist: nothing. It is revision B's synthesised netlist of
+  release 1.1; no area recovery was needed, so no new netlist exists.
+- Floorplan: the outline. The macros keep their x places; the north bank
+  row stands against the north edge, 6.19 um lower, and the tables 3.12 um
+  lower, so all the height comes out of the strip between the bank rows
+  (21.85 um between keep-outs, 455 M4 tracks) and all the width out of the
+  lane array. The first global route put its tightest area in that strip,
+  below the gap between north banks 1 and 2, at 102% of what detailed
+  routing fills with ease and without overflow, so the read select, halos
+  and pin channels stay as in ``cpr_top`` (small-1, small-2).
+- Pins: each edge keeps ``cpr_top``'s order, read from its pin placement; the
+  west ports share M4 and M6 in the strip, spread evenly over the free
+  tracks. The floorplan check compares the order and fails on a swapped
+  pair (``make small-pin-order-check-bad``).
+- Flow: the level's settings file ``flow/small/settings.tcl`` (outline, pin
+  layers, a placement density of 0.73 derived from the sites that placement
+  may fill, the floorplan check's outline and window). The shared stages
+  gained the settings with defaults that build the released files, and the
+  bump grid takes every position whose centre lies on the die, which gives
+  ``cpr_top`` the same 12 bumps. The drop map after the tree left 0.62 points
+  on the worse rail, so the derivative has neither the ECO's straps nor its
+  clock spreading. The global-route adjustment stays ``cpr_top``'s 20%.
+
+The power-recovery level
+------------------------
+
+Figures of run lp-2 (`runs/lp-2.rst <../runs/lp-2.rst>`_, the working tree ahead
+of the release 1.4 commit, repeated by release-1.4), with ``cpr_top``'s and revision B's targets and
+figures beside the level's. Every target but logic power is ``cpr_top``'s;
+the Llanrwst-CPR specification, section Power recovery, derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``cpr_top``
+     - ``cpr_top_rev_b``
+     - ``cpr_top_lp`` target
+     - ``cpr_top_lp``
+   * - logic power at the virus workload (power less macros, ``func``, TT)
+     - 15.06 mW
+     - 15.09 mW
+     - at most 13.55 mW (90% of ``cpr_top``)
+     - 13.38 mW (88.8%)
+   * - power at the virus workload
+     - 70.13 mW
+     - 70.16 mW
+     -
+     - 68.45 mW
+   * - clock network, flip-flops, combinational
+     - 2.64, 6.29, 6.12 mW
+     - 2.68, 6.29, 6.12 mW
+     -
+     - 2.17, 6.15, 5.05 mW
+   * - setup at SS, 0.63 V, 100 C, 5% OCV (889 ps)
+     - +19.2 ps
+     - +14.5 ps
+     - at least +19 ps
+     - +24.4 ps (func), +76.1 ps (shift)
+   * - hold at FF
+     - +10.3 ps
+     - +5.5 ps
+     - at least +10 ps
+     - +13.1 ps
+   * - clock uncertainty, skew
+     - 27 and 8 ps, within 80 ps
+     - the same
+     - the same
+     - 36.0 ps over all clk sinks (own check), 28.9 ps (sign-off)
+   * - ``hclk``, ``shift``
+     - 2.0 ns, 10 ns
+     - the same
+     - the same
+     - met in the same run
+   * - port budgets
+     - 356, 445, 1,100 ps
+     - the same
+     - the same
+     - met; port-register skew 16.1 ps against 44.5 ps
+   * - outline
+     - 174.150 x 116.100 um
+     - the same
+     - the same
+     - the same, 58.43% routed
+   * - pins
+     - ``cpr_top``'s
+     - the same
+     - every pin's layer, place and size as ``cpr_top``'s
+     - 246 of 246 (own floorplan check)
+   * - layers
+     - signals M1-M7, M8-M9 power
+     - the same
+     - the same
+     - signal wire on M2-M7 only
+   * - SLVT share
+     - 9.9%
+     - 9.9%
+     - at most 32%
+     - 9.4% (own check)
+   * - static IR drop at the virus power
+     - VDD 1.36%, VSS 1.59%
+     - 1.27%, 1.41%
+     - 2.4%
+     - VDD 1.51%, VSS 1.77%
+   * - lanes, cycles between result beats
+     - 20, 1,664
+     - the same
+     - exactly 20, at most 1,664
+     - 20, 1,664
+   * - latency, running best
+     - 10 cycles, one cycle
+     - the same
+     - the same
+     - the same RTL and assertions
+   * - power-virus run
+     - 19,700 cycles
+     - the same
+     - at most 20,000
+     - 19,700 cycles
+   * - flip-flops, logic cells, cell area
+     - 5,728; 31,017; 5,301 um2
+     - 5,729; 30,982; 5,301 um2
+     -
+     - 5,729; 32,325; 5,386 um2
+   * - spare cells
+     - 41 clusters, farthest register 19.8 um
+     - the same cells
+     - the mix and reach of release 1.1
+     - 41 clusters, 17.7 um (own check)
+   * - DRC, LVS, router violations
+     - clean
+     - clean
+     - clean
+     - pass, pass, 0
+   * - mutants, coverage
+     - 28 of 30, 18 of 20; 99.76%, 99.47%
+     - the same
+     - 26 of 30, 14 of 20; 90%
+     - 28 of 30, 18 of 20; 99.76% lines, 99.48% branches
+
+What the level changed, with each change's measured gain (runs lp-1 and
+lp-2):
+
+- RTL, under the define ``CPR_LP``: the reduction's first tree stage sees the
+  lane costs only in the cycle when they are valid (0.58 mW), and each bank
+  wrapper passes the shared write data only in a write and the address only
+  while enabled, since every data and address pin of a bank loads 5 fF
+  (0.44 mW; its cone toggles more but switches 19% less capacitance). Both
+  units are proved equal to revision B's at their outputs (``make proofs``).
+- Synthesis: the level's own, with both defines; no setting changed.
+- Clock tree: ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim in place of 130
+  ``BUFx12f`` leaves at 60 ps (0.41 mW).
+- Layout: the lane array held to 58% of its sites in place of the block's
+  44% (0.28 mW), a placement density of 0.65 from the level's rows
+  (0.01 mW), ``cpr_top``'s pins copied place by place, and a stage after
+  routing that repairs hold only where it misses and takes cells with slack
+  to a smaller drive (0.08 mW on the first netlist).
+- Dropped: taking the square register out of the lanes (12.68 mW), because
+  a delay-annotated count of one lane showed 451 toggles a cycle against
+  revision B's 390; synthesis with a price on power, which overflowed
+  global routing; a 110 ps clock aim, whose tree came out at 241 to 381
+  buffers from one placement to the next.
+
+The wide-bank derivative
+------------------------
+
+Figures of run wide-3 (`runs/wide-3.rst <../runs/wide-3.rst>`_, commit b8fc6da,
+with the bench of release 1.6), with revision B's beside the level's. Run
+wide-2 (`runs/wide-2.rst <../runs/wide-2.rst>`_) signed off the first layout,
+whose first and last west pins stood in the block's corners. Every target is ``cpr_top``'s; the Llanrwst-CPR specification,
+section Wide-bank derivative, derives them, and the locked limits take
+12 mW a wide bank for the drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``cpr_top_rev_b``
+     - ``cpr_top_wide`` target
+     - ``cpr_top_wide``
+   * - estimate banks
+     - 8 of 256 x 64 bits
+     - 4 of 256 x 128 bits
+     - 4 ``fakeram_256x128``
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 889 ps; setup +14.5 ps
+     - 889 ps
+     - setup +19.9 ps (func), +106.2 ps (shift)
+   * - hold at SS, TT and FF
+     - +5.5 ps worst (FF)
+     - >= 0
+     - +7.0 ps worst (FF)
+   * - clock uncertainty, skew
+     - 27 and 8 ps; 29.6 ps (own check)
+     - the same, within 80 ps
+     - 35.7 ps over all clk sinks (own check), 32.7 ps (sign-off); insertion 306 to 342 ps
+   * - ``hclk``, ``shift``
+     - 2.0 ns, 10 ns
+     - the same
+     - met in the same run
+   * - port budgets
+     - 356, 445 and 1,100 ps
+     - the same
+     - met, worst +39.8 ps (``m_res_tready`` into the ``RESULTS`` counter); port-register skew 14.7 ps against 44.5 ps
+   * - outline
+     - 174.150 x 116.100 um
+     - the same
+     - the same; 56.65% at the floorplan, 58.74% routed
+   * - pins
+     - ``cpr_top``'s
+     - east and south in ``cpr_top``'s places, west in its order, at least 1 um from the north and south edges
+     - 84 of 84 east and south pins in place, 162 west pins in order, 81 in each strip, at least 1.068 um from both edges (own floorplan check)
+   * - layers
+     - signals M1-M7, M8-M9 power
+     - the same
+     - signal wire on M2-M7 only
+   * - SLVT share
+     - 9.9%
+     - at most 32%
+     - 10.2% (own check)
+   * - static IR drop at the virus power
+     - VDD 1.27%, VSS 1.41%
+     - 2.4%
+     - VDD 1.33%, VSS 1.38%, worst at clock leaves at the top of the reverse pair's pin channel and in the north strip
+   * - power at the virus workload
+     - 70.16 mW, macros 55.07 mW
+     -
+     - 70.09 mW, macros 55.09 mW
+   * - lanes, cycles between result beats
+     - 20, 1,664
+     - exactly 20, at most 1,664
+     - 20, 1,664
+   * - latency, running best, virus run
+     - 10 cycles, one cycle, 19,700 cycles
+     - the same, at most 20,000
+     - the same RTL and assertions, 19,700 cycles
+   * - BIST
+     - 2,562 cycles, ten flags
+     - within 2,700 cycles, flags by peer
+     - 2,562 cycles, a wide bank's fail sets both its peers' flags; every bit of every macro failed at both values in the bench's fault walk
+   * - flip-flops, logic cells, cell area
+     - 5,729; 30,982; 5,301 um2
+     -
+     - 6,060; 30,693; 5,454 um2
+   * - wire
+     - 261,994 um
+     -
+     - 257,729 um
+   * - spare cells
+     - 41 clusters, farthest register 17.9 um
+     - the mix and reach of release 1.1
+     - 40 clusters, 17.8 um (own check)
+   * - DRC, LVS, router violations
+     - clean
+     - clean
+     - pass, pass, 0
+   * - mutants, coverage
+     - 28 of 30, 18 of 20; 99.76%, 99.47%
+     - 26 of 30, 14 of 20; 90%
+     - 26 of 30, 16 of 20; 99.77%, 99.48%
+
+What the level changed:
+
+- RTL, under the define ``CPR_WIDE``: the wide bank wrapper
+  (``rtl/cpr_sram_256x128.sv``), the writer's map (bank ``2*d + p[1]``,
+  address ``{p[3:2], p[0], k[5:1]}``) with a half register for each even
+  beat and a word register for each completed pair, which a read of the
+  same bank pair defers by one cycle, so the input never waits for a
+  meeting; the combiner's read side (one read a group, a 2:1 bank select,
+  revision B's operand registers at the multipliers and a 64-bit holding
+  register per direction, so the multiplier stage and the cycle count stay
+  revision B's); BIST on six macros with 128-bit patterns, a failing wide
+  bank setting both flags of the peers it holds. Revision B's and the
+  power-recovery level's netlists are unchanged. Six RTL assertions and
+  nine proofs (``make proofs``) cover the new logic.
+- Floorplan: the four banks upright in one row at mid-height in the columns
+  of ``cpr_top``'s north row, mirrored in pairs facing 14 um pin channels
+  (forward pair west, reverse pair east); strips of 14 um between
+  keep-outs above and below; the tables, the lane array and the east and
+  south pins in ``cpr_top``'s places; the 162 west ports in ``cpr_top``'s
+  order, 81 in each strip on M4 and M6, from the first placement's route
+  guides (run wide-1), every pin at least 1 um from the north and south
+  edges, out of the block's corners (run wide-3); placement density 0.67
+  from the level's rows.
+- Power grid and IR: ``cpr_top``'s layers, pitches and bumps, with the macro
+  grid stopped 1.9 um from the macros instead of at the 2 um keep-outs, so
+  that the rails just outside the row's and table 0's keep-outs get their
+  vias (early drop 4.19% on VSS before, 1.94% after). The drop map after
+  the tree calls for no ECO straps or clock spreading.
+- Flow: ``flow/wide/`` (settings, pin script, make rules) and settings of
+  four shared stages and of the floorplan check whose defaults keep the
+  released levels; the macro derate of the constraints matches any bank
+  macro.
+
+Paths through the SRAM macros, the macro power and so the drop rest on
+typical-only views and the given SRAM figures, and are estimates. The DRC
+deck ran on 44 of the die's 216 windows, as the sign-off command samples.
+Flat timing across a hierarchy does not apply: every level is one flat
+block.
+
+Revisions and spare cells
+-------------------------
+
+The layout carries 41 clusters of spare cells (586 cells, 1.9% of the logic
+cells), 32 on a 20 um grid centred on the core and 9 more where a register
+in a pin channel or beside a macro lay further than 20 um from the grid. A
+cluster holds NAND2, NOR2, inverters, AO21, OA21, XOR2, a BUFx4 and a
+BUFx12f, tie cells and one scan flip-flop on ``clk`` in a scan chain. The two
+clusters beside the register read data hold an address decode's worth more.
+Revision A's synthesised netlist is the same file as release 1.0's.
+
+Revision B changes two register fields: ``ID`` version reads 2, and ``STATUS``
+bit 6 (``RES_STALL``) reads a register that samples ``m_res_tvalid`` and not
+``m_res_tready`` every ``clk`` cycle. One RTL source holds both revisions, and
+``designs/cpr_top_rev_b.json`` selects B by the define ``CPR_REV_B``. The
+stage ``eco/rev_b`` rewires 25 spare cells on the final, filled layout of
+``cpr_top_eco`` and routes only the changed nets with every other wire held.
+No cell moves, and the metal and via layers M1 to M7 and V1 to V6 change,
+while V0, V7, M8, V8, M9 and V9 stay those of revision A. The Llanrwst-CPR
+specification, sections Spare cells and Revision B, derives the mix, the
+pitch and the goals, and the Llanrwst-CPR integration notes say what differs
+for the chip.
+
+Hand-off views
+--------------
+
+The views of the six tapeouts are written from their final layouts by
+``make handoff-views-LEVEL`` and committed under ``handoff/``. Release 1.8
+changed how two of them are made, and no committed file changed:
+
+- The scan chain table is traced in the final database, from each scan
+  input through buffers and inverters to the scan output, where it was the
+  stitch's own table, which a later trial placement in the same build folder
+  rewrites. Traced on the released layouts, all six tables equal the
+  committed ones byte for byte, so every chain, its order and its length
+  are the same (rev_a and rev_b 5,767 flops, fast 5,772, small 5,764, lp
+  5,768, wide 6,098).
+- ``make committed-views`` copies nothing unless every tapeout's netlist,
+  final DEF and GDS in the build folder equal the released sums and its
+  views were written from that DEF; it names each file that is not. Its
+  bad case (``make committed-views-bad``, in CI) works on stand-in files,
+  so it needs no layout: a level whose files equal their sums is copied,
+  a changed DEF is refused with ``stand_in: .../final.def differs from its
+  released sum``, and views written from another DEF are refused, with
+  nothing copied in either case.
+
+Work closed
+-----------
+
+RTL freeze: commit ef16435. The outline is fixed with it. Since then the
+RTL changed in its assertions (commits 41f2889 and 7754d69), by the revision
+B function under ``CPR_REV_B``, by the 1.25 GHz grade's ``RESULTS`` count
+under ``CPR_FAST``, by the power-recovery level's reduction isolation and
+bank pin gating under ``CPR_LP``, and by the wide-bank derivative's bank
+wrapper, writer, combiner read side and BIST under ``CPR_WIDE``; no define
+changes another level's netlist.
+
+Closed:
+
+- specification, interface (both revisions, both grades, the wide-bank
+  derivative, the models' fault plusargs), design review table with the
+  release 1.7, 1.5, 1.4, 1.3 and 1.2 plans' findings and the findings of the
+  release 1.1 to 1.3 and 1.5 layouts and runs, and
+  integration notes with the derivative's pins and bumps, what a
+  replacement of revision B by the power-recovery level or by the 1.25 GHz
+  grade keeps, and what the wide-bank derivative keeps and changes with its
+  west pins' places (``doc/``);
+- RTL, reference model and testbench: all runs pass in Verilator and in the
+  four-state simulator for both revisions and both grades, and the reset
+  runs also from random, all-ones and X start states (own check
+  reset-start); the testbench is that of release 1.1, which release 1.6
+  grew by a BIST fault walk at the end of its ``bist`` run (run bench-1): the
+  macro models take a stuck cell that plusargs or the testbench name, and
+  the walk makes every macro fail in every bit at both values and checks
+  every flag, with two bad cases;
+- constraints by mode and grade, synthesis, layout to GDS with spare
+  clusters placed before the scan stitch, and the whole sign-off of
+  ``cpr_top``;
+- the IR-drop ECO ``cpr_top_eco`` (``eco/``) and revision B as the metal-only
+  level ``cpr_top_rev_b`` (``eco/rev_b/``), unchanged since release 1.1 and
+  held to its files by the released-file check;
+- the 1.25 GHz grade ``cpr_top_fast`` (``flow/fast/``), re-spun in release 1.7
+  with every pin at ``cpr_top``'s place, layer and size (runs fast-3 and
+  fast-4, and the writer's guidance tried at placement in
+  `fast-5 <../runs/fast-5.rst>`_), from release 1.2's synthesised netlist, with its setup and hold
+  goals met and its new DEF and GDS in the released-file check; its
+  floorplan check compares all 246 pins on the placed and final layouts,
+  with a moved pin as bad case, and the drop-in check holds its abstract to
+  revision B's;
+- the cost-down derivative ``cpr_top_small`` (``flow/small/``), unchanged since
+  release 1.3 and held to its files by the released-file check;
+- the power-recovery level ``cpr_top_lp`` (``flow/lp/``, RTL under ``CPR_LP``),
+  signed off with the project's eight layout and simulation checks on its
+  final layout, every pin's place among them, its two unit proofs and the
+  delay-annotated toggle counts of the cones that its levers change
+  (``make lane-toggles``, ``tree-toggles``, ``bank-toggles``); unchanged since
+  release 1.4 and held to its files by the released-file check;
+- why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
+  isolation makes synthesis build a shared ``3 * slope`` term for eight
+  lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
+  isolation and keeps revision B's lane form;
+- the wide-bank derivative ``cpr_top_wide`` (``flow/wide/``, RTL under
+  ``CPR_WIDE``): signed off, with the project's eight checks on its final
+  layout, its floorplan check with a moved east pin, a west pin facing a
+  bank and a west pin in a corner as bad cases, its west pins 1 um clear of
+  the corners, the bank reads into the combiner in its paths by class, and
+  its hand-off views, and held to its files by the released-file check
+  since release 1.7 (19 files in all: the netlists, final DEFs and GDS
+  files of every tapeout);
+- the power breakdown of any signed-off level by class, unit and clock
+  buffer size (``scripts/power_breakdown.py``, ``make power-lp``, run power-1);
+- proofs for the three surviving mutants' invariants, the power-recovery
+  level's units and the wide-bank RTL with its survivors 19, 26, 100 and
+  105 (``formal/``, ``make proofs``, 19 proofs), each with its bad case (``make
+  proofs-bad``);
+- hand-off views of both revisions, the grade, the derivative and the
+  power-recovery level and the wide-bank derivative (``make handoff``,
+  ``build/handoff/rev_a``, ``rev_b``, ``fast``, ``small``, ``lp`` and ``wide``), each
+  corner's views in a session of its own, with each mode's SDC written as
+  the timer read it and read back on the hand-off netlist. The abstract
+  LEF, the three Liberty views, both SDC files and the scan chain table of
+  every tapeout are committed under ``handoff/`` (43 files, 25.6 MB, written
+  without dates by ``make handoff-views-LEVEL`` and copied by ``make
+  committed-views``), and each tapeout's sign-off writes its views anew and
+  compares them with the committed ones (the command's rebuilt check); the
+  netlists, SPEF and GDS stay built.
+
+CI (``.ci/run``) passes on a clean clone of commit f2202b6 with an empty
+HOME: 30 passed, 0 failed, in 924 s, within the 20 minutes that CI aims
+at and R35's and R41's 25 minutes. The function checks run in a lane of
+their own (768 s) beside the layout steps (924 s), which stay in order,
+and the steps take 1,692 s together. On a clean clone of f6c819c, which
+changes only the README, it passed again in 1,063 s. The 1.25 GHz grade's steps take 202 s of it: its
+function checks 59 s, its placement with the early sign-off on the placed
+layout 142 s, and the moved-pin and drop-in checks with their bad cases
+1 s. Run one step after another, as before that commit, the same 30 steps
+took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
+25-minute aim, where they had taken 1,406 s on 00f1f08 a day before.
+
+Misses and weaknesses
+---------------------
+
+Each row is one miss or weakness that stands, 47 rows in all, with
+its level, its figure, the run that shows it and why it stands. The rows
+carry every item that release 1.7 listed, one item a row, and add release
+1.8's one (the fabric clock's insertion in the re-spun grade). None of
+them is a pending row: every level meets every limit of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 14 26
+
+   * - level
+     - miss or weakness
+     - figure
+     - run (commit)
+     - why it stands
+   * - all but ``cpr_top_wide``
+     - four mutants survive the command's mutant run (12, 26, 90, 93)
+     - 28 of 30, 18 of 20 (bars 26 and 14)
+     - release-1.7 (8199460)
+     - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the bench is locked
+   * - all but ``cpr_top_wide``
+     - the proof for mutant 90 assumes the combiner's side of its interface
+     - assumed, not proved
+     - signoff-5 (1970ff7), proofs rerun in release-1.7
+     - only the bench checks that side; no proof of the combiner discharges it
+   * - all but ``cpr_top_wide``
+     - the proof for mutant 93 assumes that no search or table read runs during BIST, compares the AHB read data only in the cycle after a read and leaves the lanes' outputs out
+     - assumed, not proved
+     - signoff-5 (1970ff7), proofs rerun in release-1.7
+     - no assertion holds the assumption; a wider comparison was not written
+   * - all levels
+     - the survivor proofs hold from reset only, and the bad case of mutant 26 shortens packets to 4 beats
+     - 4-beat packets in the bad case
+     - signoff-5 (1970ff7)
+     - the proofs read the RTL without defines, and the modules they cover are the same at every level; the short packets keep the bad case's depth within reach
+   * - ``cpr_top_wide``
+     - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 105
+     - 26 of 30 (bar 26), 16 of 20 (bar 14)
+     - wide-4 (00f1f08), release-1.7 (8199460)
+     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 105 are closed by proofs, which the command does not count; the bench is locked and the design may not change to remove a survivor
+   * - ``cpr_top_wide``
+     - the proofs that close 19, 26, 100 and 105 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
+     - 5 proofs
+     - release-1.6 (396ec35), wide-4 (00f1f08)
+     - the bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 105 only after reads an odd number of cycles apart; neither happens in any bench run
+   * - ``cpr_top_wide``
+     - release 1.5's documents said that mutant 26 delays a read within the CORDIC's slack
+     - traced cycle by cycle, it moves no read in any run
+     - release-1.6 (396ec35)
+     - the statement was corrected in release 1.6; the correction is kept on record
+   * - every level
+     - the BIST fault walk places single stuck cells only, never while the engine uses the macros, and leaves faults between cells, in the address decoders and slow to switch to March C-
+     - 132 passes and a clean pass (259 at ``cpr_top_wide``)
+     - bench-1 (9ecbd62)
+     - the macro models hold one stuck cell a macro; March C- as specified is the coverage claimed
+   * - ``cpr_top``
+     - setup at SS is below release 1.0's
+     - +19.2 ps against +26.5 ps
+     - signoff-5 (1970ff7)
+     - the spare flops make the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell). The released files may not change; the grade fixes the counter by structure
+   * - ``cpr_top_eco``
+     - setup at SS is below release 1.0's
+     - +15.2 ps against +20.9 ps
+     - eco-3 (e6e9ebf)
+     - 4.0 ps of it comes from the port's reference register after the lane buffers move; the released files may not change
+   * - ``cpr_top_rev_b``
+     - setup at SS is 0.7 ps below the ECO's
+     - +14.5 ps
+     - rev-b-1 (889988f)
+     - the branch on the same port's buffer; the released files may not change
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - hold at FF after the ECO is below release 1.0's
+     - +5.5 ps against +9.7 ps
+     - eco-3 (e6e9ebf)
+     - lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``; release 1.0 held +9.7 ps only through 179 hold buffers, and the ECO adds none
+   * - ``cpr_top_rev_b``
+     - shift setup is below revision A's
+     - +43.5 ps against +75.7 ps
+     - rev-b-1 (889988f)
+     - the new address decode is an ``hclk`` to ``clk`` crossing bounded at 889 ps in both modes
+   * - ``cpr_top_eco``
+     - the ECO's per-rail drop targets were set 8% under release 1.0's ``cpr_top``, and against release 1.1's ``cpr_top`` the ECO lowers VDD only 6.7%
+     - VDD 9.50 to 8.86 mV, VSS 10.8% lower
+     - eco-3 (e6e9ebf)
+     - the worst VSS drop stays in the south pin channel at x 20 to 30 um; the targets are the ECO's own and are met
+   * - ``cpr_top_eco``
+     - four clock buffers in hot tiles stay where they are
+     - 4 buffers
+     - eco-3 (e6e9ebf)
+     - no free site lies nearer a strap
+   * - ``cpr_top_rev_b``
+     - the sign-off frozen check reads ``cells_added 1`` while the start and final layouts list the same cells in the same places
+     - 242,270 cells
+     - released-1 (23b0d64)
+     - we read the check's items with ``-v`` (all ``0 changes``), its listings of both layouts, the netlists it writes and both GDS files, and found no added cell, so what the figure counts stays unexplained
+   * - ``cpr_top_rev_b`` and the levels on revision B
+     - the bench checks ``RES_STALL`` only with ``m_res_tready`` held steady through each access
+     - steady ``m_res_tready`` only
+     - rev-b-1 (889988f)
+     - the interface specifies the value only for a steady ``m_res_tready``
+   * - every level
+     - the path-class report is the project's own timing session and reads below sign-off
+     - about 2 ps
+     - fast-1 (before df23b0e)
+     - only sign-off's figures are given as results
+   * - every level
+     - the four-state reset check drives its own 889 ps clock, also at the 800 ps grade
+     - 889 ps, no delays
+     - own-checks
+     - the check has no delays, so only the order of edges counts
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - the hand-off SDC files of the released levels changed in release 1.2
+     - every mode's SDC
+     - release-1.2 (ff150f8)
+     - they are written by the timer so that they read back alone; the layouts did not change
+   * - the six tapeouts
+     - views copied from a working build can be stale: the power-recovery level's chain table came from a later trial placement, and release 1.7's first release run failed its rebuilt check on it
+     - 1 of 43 files
+     - release-1.7 (8199460)
+     - release 1.8 removes the cause: the chain table is traced from the final database, and ``make committed-views`` copies only from a build whose released files equal their sums (this document, section Hand-off views)
+   * - the six tapeouts
+     - the SPEF is neither committed nor summed
+     - not committed, not summed
+     - release-1.7 (8199460)
+     - it is built with the views from the final layout; the released-file check holds the netlists, DEFs and GDS files
+   * - ``cpr_top_fast``
+     - release 1.2's grade stood most of its pins away from ``cpr_top``'s places while its documents said they were the same
+     - 240 of 246 pins
+     - fast-2 (b873f88), fast-3 (637095f)
+     - release 1.7's re-spin is a new mask set in every layer, so dies of releases 1.2 and 1.7 differ in their pins
+   * - ``cpr_top_fast``
+     - the expected cost on the estimate stream (design review R37) did not appear
+     - +95.2 ps against fast-2's +23.7 ps
+     - fast-4 (fb785b8)
+     - the setup margin moved it, not the pins; compared placement against placement, no class lost more than a placement's spread (fast-3)
+   * - ``cpr_top_fast``
+     - the planned guidance of the writer's input side was tried at placement only and not kept; buffering of its entry enables beyond the flow's repair was not tried
+     - +24.7 ps on the input, -132.7 ps on ``s_est_tready``, 3 to 11 ps lost on every core class
+     - fast-5 (7204779 with a trial patch)
+     - the guidance cost more than it gained; the entry-enable paths keep 48.6 ps more than the worst input path
+   * - ``cpr_top_fast``
+     - the re-spin's ``clk`` skew rose and its shift setup fell
+     - skew 25.5 to 37.5 ps (limit 80 ps), shift setup +90.5 to +76.2 ps
+     - fast-4 (fb785b8)
+     - both stay well inside their limits, so the tree was not rebuilt
+   * - ``cpr_top_fast``
+     - the hold repair margin is over the plan's
+     - 13 ps against 11.5 ps
+     - fast-4 (fb785b8)
+     - 11.5 ps signed off at +9.95 ps on a combiner scan path, since the routes lose about 0.9 ps after the last repair and sign-off reads 0.65 ps under the flow
+   * - ``cpr_top``, ``cpr_top_fast``
+     - the placement density of 0.60 lay under the density that the free sites must hold, so global placement raised it
+     - 0.63
+     - small-1 (before 38830e5)
+     - the released levels keep the setting, since their files may not change; the derivative's 0.73 is derived from its sites
+   * - ``cpr_top_fast``
+     - global routing holds back 15% of every layer, a global cure for one short M4 edge in the combiner
+     - 15% against 20%
+     - fast-1 (before df23b0e)
+     - the grade's layout is built so; the derivative plans that strip and keeps 20%
+   * - ``cpr_top_small``
+     - the strip below the gap between north banks 1 and 2 is the tightest routing area
+     - 102% at the first global route, 65% of M4 tracks filled after routing
+     - small-1 (before 38830e5), small-2 (38830e5)
+     - no part of the die is over 100%; the read select's first 2:1 level in the pin channels stays unused in reserve
+   * - ``cpr_top_rev_b``
+     - thin margins
+     - +14.5 ps setup at SS, +5.5 ps hold at FF
+     - rev-b-1 (889988f)
+     - revision B's own goals (+11 and +4.5 ps) are met; the released files may not change
+   * - ``cpr_top_small``
+     - thin margins
+     - +23.6 ps setup, +10.2 ps hold, worse rail 1.78% against 2.4%
+     - small-2 (38830e5)
+     - every limit and goal is met
+   * - ``cpr_top_fast``
+     - thin hold margin
+     - +11.5 ps at FF against the +10 ps floor
+     - fast-4 (fb785b8)
+     - the floor is met with the 13 ps repair margin
+   * - ``cpr_top_lp``
+     - synthesis built lane 7 otherwise than the other lanes
+     - 700 cells against 638; 464 toggles a cycle with glitches against revision B's 390 (335.6 against 302.0 at zero delay); lanes' logic 3.51 against 3.52 mW
+     - lp-lanes (6c35b62)
+     - a ``3 * slope`` term that synthesis shares among eight lanes once the reduction's isolation is compiled, which lane 7's count takes in whole, so its rise cannot be scaled by 20; the 20 lanes hold about the same cells (9,910 against 9,819 routed); the array's glitches as a whole were not counted
+   * - ``cpr_top_wide``
+     - the hold of a combine's first read (design review R33) never acts
+     - no held read in any bench run
+     - wide-2 (1fe783c)
+     - a combine starts only while the combiner asks for no read, so the peer's last word is written before the first read; ``wide_no_hold`` proves that the writer grants every read under the sequencer's and combiner's assumptions, which the bench checks but no proof discharges. The hold stays as the guard that R33 asks for
+   * - ``cpr_top_wide``
+     - the wide-bank proofs read a copy of the RTL in which a sed script turns its two next-cycle assertions into plain checks
+     - 2 assertions
+     - wide-2 (1fe783c)
+     - the formal frontend reads no SVA implication
+   * - ``cpr_top_wide``
+     - ``wide_reads`` leaves the combiner's tone arithmetic out
+     - tone arithmetic not covered
+     - wide-2 (1fe783c)
+     - the proof covers the read order; the arithmetic is revision B's and the bench checks it
+   * - ``cpr_top_wide``
+     - ``wide_word`` assumes that BIST starts only while the writer is drained
+     - assumed, not proved
+     - wide-2 (1fe783c)
+     - the register block's check holds it, but no proof covers it
+   * - ``cpr_top_wide``
+     - the worst drop moved from the bank rows' edges to clock leaves at the top of the reverse pair's pin channel and in the north strip
+     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%
+     - wide-3 (b8fc6da)
+     - within the 2.4% limit; the drop map calls for no ECO straps or clock spreading
+   * - ``cpr_top_wide``
+     - placed anew with its west pins off the corners, the level lost setup on a combiner path
+     - +19.9 ps against +23.4 ps
+     - wide-3 (b8fc6da)
+     - the limit and the +19 ps of the other fresh layouts are met
+   * - ``cpr_top_wide``
+     - the ``RESULTS`` counter keeps less margin
+     - +39.8 ps against +78.8 ps
+     - wide-3 (b8fc6da)
+     - the port budget is met
+   * - ``cpr_top_wide``
+     - skew over all ``clk`` sinks rose
+     - 26.3 to 35.7 ps (limit 80 ps)
+     - wide-3 (b8fc6da)
+     - within the limit; the port-register skew is 14.7 ps
+   * - ``cpr_top_lp``
+     - the bank pin gating stands on a count weighted by capacitance; by the letter of the level's rule, which asks for fewer toggles, it does not pass
+     - 224 toggles a cycle with glitches against revision B's 201; 1,402 fF against 1,735 fF switched a cycle
+     - lp-2 (before 2b654b2)
+     - each bank has nets of its own, so the toggles rise while the switched capacitance falls by 19%
+   * - ``cpr_top_lp``
+     - four trial builds of the compact lane array overflowed one M6 edge in the strip between the bank rows
+     - lane array at 58% of its sites
+     - lp-2 (before 2b654b2)
+     - the trials had taken a netlist that still held the dropped lane pipeline's RTL; the level's own netlist was routed at 58% only, clean in its sign-off and release runs, and no other density was tried on it
+   * - ``cpr_top_lp``
+     - the sizing stage after routing gains little
+     - 0.08 mW
+     - lp-1 (before 2b654b2)
+     - it acts only on cells whose every path keeps 20 ps of setup in the flow's timing
+   * - the six tapeouts
+     - the hand-off views are written one corner to a session; they were not compared with views written with several corners loaded
+     - not compared
+     - release-1.7 (8199460)
+     - a session with several corners gives the fast view the slow delays, so only single-corner views are written
+   * - ``cpr_top_fast``
+     - the re-spin's ``hclk`` insertion at SS rose, and why placement took eight AHB write-data registers about 35 um east with ``cpr_top``'s pins is not known
+     - 159 to 166 ps to 194 to 198 ps
+     - fast-4 (fb785b8)
+     - ``hclk`` has no insertion or skew limit and the AHB-Lite budgets keep more than 470 ps; one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion)
