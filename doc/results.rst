@@ -842,9 +842,9 @@ The views of the six tapeouts are written from their final layouts by
 changed how two of them are made, and no committed file changed:
 
 - The scan chain table is traced in the final database, from each scan
-  input through buffers and inverters to the scan output, where it was the
-  stitch's own table, which a later trial placement in the same build folder
-  rewrites. Traced on the released layouts, all six tables equal the
+  input through buffers and inverters to the scan output. It used to be
+  the stitch's own table, which a later trial placement in the same build
+  folder rewrites. Traced on the released layouts, all six tables equal the
   committed ones byte for byte, so every chain, its order and its length
   are the same (rev_a and rev_b 5,767 flops, fast 5,772, small 5,764, lp
   5,768, wide 6,098).
@@ -873,7 +873,8 @@ Closed:
 - specification, interface (both revisions, both grades, the wide-bank
   derivative, the models' fault plusargs), design review table with the
   release 1.7, 1.5, 1.4, 1.3 and 1.2 plans' findings and the findings of the
-  release 1.1 to 1.3 and 1.5 layouts and runs, and
+  release 1.1 to 1.3 and 1.5 layouts and runs and of release 1.7's
+  hand-off, this results document, and
   integration notes with the derivative's pins and bumps, what a
   replacement of revision B by the power-recovery level or by the 1.25 GHz
   grade keeps, and what the wide-bank derivative keeps and changes with its
@@ -937,10 +938,16 @@ Closed:
   committed-views``), and each tapeout's sign-off writes its views anew and
   compares them with the committed ones (the command's rebuilt check); the
   netlists, SPEF and GDS stay built.
+- since release 1.8, every chain table traced from its final database and
+  ``make committed-views`` guarded by the released sums (section Hand-off
+  views above), with its bad case in CI; the README brief, with the checks
+  that do not apply, and these results with the misses and weaknesses as a
+  table; the ``hclk`` insertion of the re-spun grade explained (run fast-4,
+  section Fabric clock insertion).
 
-CI (``.ci/run``) passes on a clean clone of commit f2202b6 with an empty
-HOME: 30 passed, 0 failed, in 924 s, within the 20 minutes that CI aims
-at and R35's and R41's 25 minutes. The function checks run in a lane of
+In release 1.7, CI (``.ci/run``) passed on a clean clone of commit
+f2202b6 with an empty HOME: 30 passed, 0 failed, in 924 s, within the 20
+minutes that CI aims at and R35's and R41's 25 minutes. The function checks run in a lane of
 their own (768 s) beside the layout steps (924 s), which stay in order,
 and the steps take 1,692 s together. On a clean clone of f6c819c, which
 changes only the README, it passed again in 1,063 s. The 1.25 GHz grade's steps take 202 s of it: its

@@ -67,7 +67,9 @@ abstract equal to revision B's, the released netlists, DEFs and GDS files
 19 of 19, and all 19 proofs. Every figure of that run equals release 1.7's
 and the deciding run's in the table, but the bench's run time. The
 figures of this README come from that run of commit 59a2d19, and CI's
-time from a clean clone of commit f6c819c (30 steps, 1,063 s).
+time from a clean clone of commit 22e608f with an empty HOME: 31 passed,
+0 failed in 1,057 s, within the 25-minute aim. The function checks ran in
+a lane of their own (848 s) beside the layout steps (1,057 s).
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -85,7 +87,7 @@ inputs' content changes, not their dates.
 
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
-| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,063 s, 30 steps, clean clone of f6c819c |
+| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,057 s, 31 steps, clean clone of 22e608f |
 | `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 129 minutes, release-1.8 |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 160 s, after release-1.8 |
 | `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 160 s |
