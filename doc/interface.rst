@@ -337,13 +337,25 @@ register values at that time, which cannot change while it is in flight (see
 Order of service
 ----------------
 
-The engine runs while ``CTRL.RUN`` is 1.
+The engine runs while ``CTRL.RUN`` is 1. A peer is active once it has been
+ready since the last reset or BIST. The target is the first active peer at or
+after a pointer, counting upward from the pointer and wrapping from 15 to 0.
+The pointer is 0 after reset and after BIST.
 
-- A combine starts when the engine runs, no combine is in progress, a peer is
-  ready, and a table is free (holds no peer that waits for or is in a search).
-  It takes the first ready peer at or after a pointer, counting upward from the
-  pointer and wrapping from 15 to 0. When the combine ends, the pointer moves
-  to the peer after it. The pointer is 0 after reset and after BIST.
+- A combine can start when the engine runs, no combine is in progress, a peer
+  is ready, and a table is free (holds no peer that waits for a search, and
+  its search, if any, has read its last word, up to 6 cycles before that
+  search's last cycle).
+- The combine waits for the target while the other table holds a peer that
+  waits for its search, or while the search of the other table is in its
+  first ``32 * (ceil(1024 / LANES) - 13)`` cycles (1,248 at 20 lanes). It
+  then takes the target once the target is ready. Otherwise it takes the first
+  ready peer at or after the pointer.
+- A combine starts in the first cycle in which these conditions hold. A peer
+  turns ready at most 2 cycles after the transfer of its last beat, unless
+  that beat waits in the port registers.
+- When a combine starts, the pointer moves to the peer after the target,
+  whichever peer the combine takes.
 - A search starts when the previous search has issued its last cycle, a
   table holds a combined peer, and the result queue can reserve a place for
   its beat. It does not wait for ``RUN``, so a peer combined before a stop is
@@ -354,6 +366,14 @@ The engine runs while ``CTRL.RUN`` is 1.
 - Stopping the engine (``RUN`` = 0) starts no new combine. Combines in
   progress complete, combined peers are searched, and their beats leave. The
   writer keeps taking estimates.
+
+A combine that starts while it may still wait ends before the other table's
+search does, so waiting for the target does not slow the results. An active
+peer that is ready at some time in every such window is therefore combined
+once in each turn of the pointer. At full input rate with all 16 peers in
+peer order, each forward shortly before its reverse or all forwards before all
+reverses, at most 1,088 cycles pass from the first beat of a peer's forward
+packet to the last beat of its reverse, so every peer qualifies.
 
 Timing
 ~~~~~~
@@ -552,7 +572,7 @@ Where two requests can meet on one resource, the outcome is as follows.
    * - ``RUN`` cleared while work is in flight
      - The work completes; ``IDLE`` rises when it has.
    * - two peers ready at once
-     - Round robin from the pointer, as in `Order of service`_.
+     - The target if it is ready, as in `Order of service`_.
    * - counter read and counter event in one cycle
      - The read returns the value before the event.
 

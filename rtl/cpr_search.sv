@@ -10,6 +10,7 @@ module cpr_search #(
     input  logic [3:0]   peer,
     output logic         search_free,
     output logic         table_released,
+    output logic         search_late,     // at most 13 batches left to issue
     output logic         search_busy,
     output logic         lanes_active,
 
@@ -52,6 +53,11 @@ module cpr_search #(
     assign issue_last_batch = issue_base == LAST_BASE;
     assign issue_last = issue_valid && issue_group == 5'd31 && issue_last_batch;
     assign search_free = !issue_valid || issue_last;
+
+    // A combine that starts before the last 13 batches (416 cycles) ends before the search does.
+    localparam logic [9:0] LATE_BASE = 10'(LANES * (BATCHES - 13));
+
+    assign search_late = issue_valid && issue_base >= LATE_BASE;
 
     always_ff @(posedge clk) begin
         if (rst) begin

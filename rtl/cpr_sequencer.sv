@@ -18,6 +18,7 @@ module cpr_sequencer (
     output logic [3:0]  search_peer,
     input  logic        search_free,
     input  logic        search_table_released,
+    input  logic        search_late,
     input  logic        result_can_reserve,
     output logic        search_pending,         // a table holds a combined peer not yet searched
 
@@ -40,16 +41,27 @@ module cpr_sequencer (
     table_state_t table_state_q [2];
     logic [3:0]   table_peer_q [2];
 
+    logic [15:0]  active_q;          // ready at least once since reset or BIST
+    logic [15:0]  active;
     logic [31:0]  ready_twice;
     logic [15:0]  ready_rotated;
     logic [3:0]   ready_offset;
+    logic [31:0]  active_twice;
+    logic [15:0]  active_rotated;
+    logic [3:0]   target_offset;
+    logic         target_ready;
+    logic         may_wait;
 
     // ROUND ROBIN
-    // Rotate the ready flags so that the pointer lands on bit 0, then take the
-    // lowest set bit.
+    // The target is the first active peer at or after the pointer. Rotate the
+    // flags so that the pointer lands on bit 0, then take the lowest set bit.
+
+    assign active = active_q | peer_ready;
 
     assign ready_twice = {peer_ready, peer_ready};
     assign ready_rotated = 16'(ready_twice >> pointer_q);
+    assign active_twice = {active, active};
+    assign active_rotated = 16'(active_twice >> pointer_q);
 
     always_comb begin
         ready_offset = '0;
@@ -60,11 +72,39 @@ module cpr_sequencer (
         end
     end
 
+    always_comb begin
+        target_offset = '0;
+        for (int i = 15; i >= 0; i--) begin
+            if (active_rotated[i]) begin
+                target_offset = 4'(i);
+            end
+        end
+    end
+
+    // Every ready peer is active, so the first ready peer is the target
+    // exactly when the target is ready.
+    assign target_ready = ready_offset == target_offset;
     assign take_peer = pointer_q + ready_offset;
 
-    // START RULES
+    always_ff @(posedge clk) begin
+        if (rst || bist_done) begin
+            active_q <= '0;
+        end else begin
+            active_q <= active;
+        end
+    end
 
-    assign take = run && !combining_q && (|peer_ready) && (table_state_q[write_table_q] == EMPTY);
+    // START RULES
+    // While the other table waits for its search, or its search has more than
+    // 13 batches left, a combine started later still ends in time, so the
+    // combine waits for the target. A peer whose phase falls in the same part
+    // of every search is then still taken in its turn.
+
+    assign may_wait = (table_state_q[!write_table_q] == FULL) ||
+                      (table_state_q[!write_table_q] == SEARCHING && !search_late);
+
+    assign take = run && !combining_q && (|peer_ready) && (table_state_q[write_table_q] == EMPTY) &&
+                  (target_ready || !may_wait);
 
     // A combined peer is searched even after a stop, so that its beat leaves with
     // the settings that were in force when its combine started.
@@ -82,10 +122,10 @@ module cpr_sequencer (
             write_table_q <= 1'b0;
         end else if (take) begin
             combining_q <= 1'b1;
+            pointer_q <= pointer_q + target_offset + 4'd1;
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;
             write_table_q <= !write_table_q;
-            pointer_q <= comb_peer_q + 4'd1;
         end
     end
 

@@ -363,6 +363,7 @@ module cpr_top #(
     logic [3:0] search_peer;
     logic       search_free;
     logic       search_table_released;
+    logic       search_late;
     logic       result_can_reserve;
 
     cpr_sequencer u_seq (
@@ -381,6 +382,7 @@ module cpr_top #(
         .search_peer           (search_peer),
         .search_free           (search_free),
         .search_table_released (search_table_released),
+        .search_late           (search_late),
         .result_can_reserve    (result_can_reserve),
         .search_pending        (search_pending),
         .bist_done             (bist_done)
@@ -403,6 +405,7 @@ module cpr_top #(
         .peer           (search_peer),
         .search_free    (search_free),
         .table_released (search_table_released),
+        .search_late    (search_late),
         .search_busy    (search_busy),
         .lanes_active   (lanes_active),
         .offsets        (offsets),
