@@ -229,7 +229,9 @@ Flow control
 - for one cycle when a write loses a bank to the combiner (see `Meetings`_);
 - while the first beat of a packet for a peer whose combine is in progress
   waits for that combine to end (at most 400 cycles). The port registers may
-  take up to two beats of that packet before ``s_est_tready`` falls.
+  take up to two beats, the second of the next packet when the waiting packet
+  is a single beat, before ``s_est_tready`` falls. A beat counts, and acts on
+  the peer flags, when it leaves the port registers, after any wait.
 
 Otherwise the input takes one beat every cycle.
 
@@ -414,7 +416,7 @@ writes to them are ignored. The writable registers, the counters and
      - RO
      - [0] ``RUN``; [1] ``IDLE``; [2] ``DRAINED``; [3] BIST busy;
        [4] combine busy; [5] search busy; [6] ``RES_STALL`` (revision B
-       only, 0 in revision A); [31:16] ready peers
+       only, 0 in revision A); [31:16] ready peers, bit 16 + ``p`` for peer ``p``
    * - 0x00C
      - ``BASE``
      - RW, idle
@@ -422,7 +424,7 @@ writes to them are ignored. The writable registers, the counters and
    * - 0x010
      - ``STEP``
      - RW, idle
-     - [15:0] range step per hypothesis
+     - [15:0] range step per hypothesis, unsigned
    * - 0x014
      - ``PACKETS``
      - RO
@@ -456,7 +458,8 @@ writes to them are ignored. The writable registers, the counters and
 result calculation is in flight, and no table holds a combined peer that waits
 for its search. ``DRAINED`` is 1 when ``IDLE`` is 1, the
 result queue is empty, and no estimate packet is in progress (no beat of an
-unfinished packet taken, and no beat taken but not yet stored).
+unfinished packet taken, no beat taken but not yet stored, and no discard
+under way).
 
 Counters count in the core and read as they stand when the access reaches the
 core. They clear only on reset. In the 1.25 GHz grade, ``RESULTS`` counts a
@@ -477,8 +480,8 @@ Responses
 ~~~~~~~~~
 
 Every access to a register crosses to the core and back, so the slave inserts
-wait states. A transfer ends within 20 ``hclk`` cycles at the functional
-clocks. These transfers end with a two-cycle ERROR response and have no
+wait states. A transfer ends within 20 ``hclk`` cycles of the edge that
+samples its address phase, at the functional clocks. These transfers end with a two-cycle ERROR response and have no
 effect:
 
 - a transfer that is not a word transfer;
@@ -490,7 +493,9 @@ effect:
 - a write to ``CTRL`` with ``BIST_START`` = 1 while ``DRAINED`` is 0, or with
   ``RUN`` = 1 in the same value;
 - any transfer while the core is in reset, and a transfer in flight when the
-  core reset begins.
+  core reset begins (such a write can have acted before the reset: a BIST
+  start caught so can hold ``s_est_tready`` low, and overwrite the first words
+  of each macro, in the cycles before the reset begins).
 
 BIST
 ----
@@ -602,8 +607,8 @@ rises is taken normally.
    * - ``rst_n``
      - 24 ``clk`` cycles and 12 ``hclk`` cycles, whichever is longer
      - ``s_est_tready`` high by the 4th ``clk`` edge after ``rst_n``
-       rises; every AHB transfer that starts 8 ``hclk`` cycles or more after
-       ``rst_n`` rises gets OKAY, and an earlier one may get ERROR or OKAY
+       rises; every AHB transfer that starts 8 ``hclk`` cycles, and at least 3
+       ``clk`` plus 4 ``hclk`` cycles, after ``rst_n`` rises gets OKAY, and an earlier one may get ERROR or OKAY
    * - ``hresetn``
      - 12 ``hclk`` cycles and 24 ``clk`` cycles, whichever is longer
      - the first ``hclk`` cycle after release
@@ -656,8 +661,8 @@ in banks 0 and 1 and reverse in banks 2 and 3.
 
 Wide bank ``m`` thus holds the peers of revision B's banks ``2m`` and
 ``2m+1``. A packet that ends early on an even beat leaves that beat
-unstored. Its peer is empty after the packet either way (see `Malformed
-packets`_).
+unstored, and that beat does not hold ``DRAINED`` at 0. Its peer is empty
+after the packet either way (see `Malformed packets`_).
 
 A beat counts as stored only once the word that holds it is written to its
 bank, so ``DRAINED`` also waits for the last word of a packet.
