@@ -339,10 +339,10 @@ register values at that time, which cannot change while it is in flight (see
 Order of service
 ----------------
 
-The engine runs while ``CTRL.RUN`` is 1. A peer is active once it has been
-ready since the last reset or BIST. The target is the first active peer at or
-after a pointer, counting upward from the pointer and wrapping from 15 to 0.
-The pointer is 0 after reset and after BIST.
+The engine runs while ``CTRL.RUN`` is 1. A peer is active from the cycle
+after it is first ready since the last reset or BIST. The target is the first
+active peer at or after a pointer, counting upward from the pointer and
+wrapping from 15 to 0. The pointer is 0 after reset and after BIST.
 
 - A combine can start when the engine runs, no combine is in progress, a peer
   is ready, and a table is free (holds no peer that waits for a search, and
@@ -357,7 +357,7 @@ The pointer is 0 after reset and after BIST.
   turns ready at most 2 cycles after the transfer of its last beat, unless
   that beat waits in the port registers.
 - When a combine starts, the pointer moves to the peer after the target,
-  whichever peer the combine takes.
+  whichever peer the combine takes. While no peer is active it stays.
 - A search starts when the previous search has issued its last cycle, a
   table holds a combined peer, and the result queue can reserve a place for
   its beat. It does not wait for ``RUN``, so a peer combined before a stop is

@@ -41,27 +41,25 @@ module cpr_sequencer (
     table_state_t table_state_q [2];
     logic [3:0]   table_peer_q [2];
 
-    logic [15:0]  active_q;          // ready at least once since reset or BIST
-    logic [15:0]  active;
+    logic [15:0]  active_q;          // ready in an earlier cycle since reset or BIST
+    logic [15:0]  active_next;
+    logic [3:0]   target_q;          // first active peer at or after the pointer
+    logic         target_valid_q;
     logic [31:0]  ready_twice;
     logic [15:0]  ready_rotated;
     logic [3:0]   ready_offset;
     logic [31:0]  active_twice;
     logic [15:0]  active_rotated;
-    logic [3:0]   target_offset;
+    logic [3:0]   active_offset;
     logic         target_ready;
     logic         may_wait;
 
     // ROUND ROBIN
-    // The target is the first active peer at or after the pointer. Rotate the
-    // flags so that the pointer lands on bit 0, then take the lowest set bit.
-
-    assign active = active_q | peer_ready;
+    // Rotate the flags so that the pointer lands on bit 0, then take the
+    // lowest set bit.
 
     assign ready_twice = {peer_ready, peer_ready};
     assign ready_rotated = 16'(ready_twice >> pointer_q);
-    assign active_twice = {active, active};
-    assign active_rotated = 16'(active_twice >> pointer_q);
 
     always_comb begin
         ready_offset = '0;
@@ -72,27 +70,38 @@ module cpr_sequencer (
         end
     end
 
+    // TARGET
+    // The target is registered to keep the search for it off the start path.
+    // It follows the pointer a cycle late, which is harmless because no
+    // combine can start in the cycle after one has started.
+
+    assign active_next = active_q | peer_ready;
+    assign active_twice = {active_next, active_next};
+    assign active_rotated = 16'(active_twice >> pointer_q);
+
     always_comb begin
-        target_offset = '0;
+        active_offset = '0;
         for (int i = 15; i >= 0; i--) begin
             if (active_rotated[i]) begin
-                target_offset = 4'(i);
+                active_offset = 4'(i);
             end
         end
     end
 
-    // Every ready peer is active, so the first ready peer is the target
-    // exactly when the target is ready.
-    assign target_ready = ready_offset == target_offset;
-    assign take_peer = pointer_q + ready_offset;
-
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
             active_q <= '0;
+            target_q <= '0;
+            target_valid_q <= 1'b0;
         end else begin
-            active_q <= active;
+            active_q <= active_next;
+            target_q <= pointer_q + active_offset;
+            target_valid_q <= |active_next;
         end
     end
+
+    assign target_ready = target_valid_q && peer_ready[target_q];
+    assign take_peer = target_ready ? target_q : pointer_q + ready_offset;
 
     // START RULES
     // While the other table waits for its search, or its search has more than
@@ -122,7 +131,9 @@ module cpr_sequencer (
             write_table_q <= 1'b0;
         end else if (take) begin
             combining_q <= 1'b1;
-            pointer_q <= pointer_q + target_offset + 4'd1;
+            if (target_valid_q) begin
+                pointer_q <= target_q + 4'd1;
+            end
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;
             write_table_q <= !write_table_q;
