@@ -340,9 +340,9 @@ Order of service
 ----------------
 
 The engine runs while ``CTRL.RUN`` is 1. A peer is active from the cycle
-after it is first ready since the last reset or BIST. The target is the first
-active peer at or after a pointer, counting upward from the pointer and
-wrapping from 15 to 0. The pointer is 0 after reset and after BIST.
+after it is ready, until it is dropped (below). The target is the first active
+peer at or after a pointer, counting upward from the pointer and wrapping from
+15 to 0. The pointer is 0, and no peer is active, after reset and after BIST.
 
 - A combine can start when the engine runs, no combine is in progress, a peer
   is ready, and a table is free (holds no peer that waits for a search, and
@@ -350,14 +350,16 @@ wrapping from 15 to 0. The pointer is 0 after reset and after BIST.
   search's last cycle).
 - The combine waits for the target while the other table holds a peer that
   waits for its search, or while the search of the other table is in its
-  first ``32 * (ceil(1024 / LANES) - 13)`` cycles (1,248 at 20 lanes). It
-  then takes the target once the target is ready. Otherwise it takes the first
-  ready peer at or after the pointer.
+  first ``32 * (ceil(1024 / LANES) - 13)`` cycles (1,248 at 20 lanes), and
+  takes the target once it is ready. Otherwise it takes the first ready peer
+  at or after the pointer, which is the target whenever the target is ready.
 - A combine starts in the first cycle in which these conditions hold. A peer
   turns ready at most 2 cycles after the transfer of its last beat, unless
   that beat waits in the port registers.
-- When a combine starts, the pointer moves to the peer after the target,
-  whichever peer the combine takes. While no peer is active it stays.
+- A combine that takes the target moves the pointer to the peer after the
+  target. A combine that takes another peer leaves the pointer where it is,
+  unless it is the eighth such combine since the pointer last moved. The
+  pointer then moves to the peer after the target, and the target is dropped.
 - A search starts when the previous search has issued its last cycle, a
   table holds a combined peer, and the result queue can reserve a place for
   its beat. It does not wait for ``RUN``, so a peer combined before a stop is
@@ -370,12 +372,16 @@ wrapping from 15 to 0. The pointer is 0 after reset and after BIST.
   writer keeps taking estimates.
 
 A combine that starts while it may still wait ends before the other table's
-search does, so waiting for the target does not slow the results. An active
-peer that is ready at some time in every such window is therefore combined
-once in each turn of the pointer. At full input rate with all 16 peers in
-peer order, each forward shortly before its reverse or all forwards before all
-reverses, at most 1,088 cycles pass from the first beat of a peer's forward
-packet to the last beat of its reverse, so every peer qualifies.
+search does, so waiting for the target does not delay the next search.
+Successive waits are separated by at most 416 cycles, so a target that stays
+ready for at least 416 cycles at a time, and turns ready within eight
+searches, is combined in its turn, whatever the phase of the input. A peer
+that has gone silent is dropped after eight searches. While the combine waits,
+a peer that was ready earlier in the wait can lose its exchange to its next
+forward packet, and if no peer is ready when the wait ends, the next search
+starts late. The end of each wait can be dated at the ports from the beat of
+the search that it overlaps, which leaves at most 10 cycles after that
+search's last cycle when the queue is empty.
 
 Timing
 ~~~~~~
@@ -415,7 +421,8 @@ writes to them are ignored. The writable registers, the counters and
      - ``STATUS``
      - RO
      - [0] ``RUN``; [1] ``IDLE``; [2] ``DRAINED``; [3] BIST busy;
-       [4] combine busy; [5] search busy; [6] ``RES_STALL`` (revision B
+       [4] combine busy (from a combine's start to its end, 0 while it
+       waits for the target); [5] search busy; [6] ``RES_STALL`` (revision B
        only, 0 in revision A); [31:16] ready peers, bit 16 + ``p`` for peer ``p``
    * - 0x00C
      - ``BASE``
@@ -577,7 +584,9 @@ Where two requests can meet on one resource, the outcome is as follows.
    * - ``RUN`` cleared while work is in flight
      - The work completes; ``IDLE`` rises when it has.
    * - two peers ready at once
-     - The target if it is ready, as in `Order of service`_.
+     - The target if it is ready. Otherwise, while the combine may wait,
+       neither, and after the wait the first ready peer at or after the
+       pointer, as in `Order of service`_.
    * - counter read and counter event in one cycle
      - The read returns the value before the event.
 

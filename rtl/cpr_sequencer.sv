@@ -41,8 +41,11 @@ module cpr_sequencer (
     table_state_t table_state_q [2];
     logic [3:0]   table_peer_q [2];
 
-    logic [15:0]  active_q;          // ready in an earlier cycle since reset or BIST
+    logic [15:0]  active_q;          // ready in an earlier cycle, and not dropped since
     logic [15:0]  active_next;
+    logic [15:0]  dropped;
+    logic [2:0]   passes_q;          // combines of other peers since the pointer moved
+    logic         drop_target;
     logic [3:0]   target_q;          // first active peer at or after the pointer
     logic         target_valid_q;
     logic [31:0]  ready_twice;
@@ -75,7 +78,7 @@ module cpr_sequencer (
     // It follows the pointer a cycle late, which is harmless because no
     // combine can start in the cycle after one has started.
 
-    assign active_next = active_q | peer_ready;
+    assign active_next = (active_q & ~dropped) | peer_ready;
     assign active_twice = {active_next, active_next};
     assign active_rotated = 16'(active_twice >> pointer_q);
 
@@ -103,11 +106,22 @@ module cpr_sequencer (
     assign target_ready = target_valid_q && peer_ready[target_q];
     assign take_peer = target_ready ? target_q : pointer_q + ready_offset;
 
+    // The pointer stays on a target that another peer's combine passed over, so
+    // that input locked in phase to the searches cannot keep missing it. After
+    // eight such combines the target is dropped, so that a peer that has gone
+    // silent does not hold the pointer.
+    assign drop_target = take && target_valid_q && !target_ready && passes_q == 3'd7;
+
+    always_comb begin
+        for (int p = 0; p < 16; p++) begin
+            dropped[p] = drop_target && target_q == 4'(p);
+        end
+    end
+
     // START RULES
     // While the other table waits for its search, or its search has more than
-    // 13 batches left, a combine started later still ends in time, so the
-    // combine waits for the target. A peer whose phase falls in the same part
-    // of every search is then still taken in its turn.
+    // 13 batches left, a combine that starts later still ends in time, so the
+    // combine waits for the target.
 
     assign may_wait = (table_state_q[!write_table_q] == FULL) ||
                       (table_state_q[!write_table_q] == SEARCHING && !search_late);
@@ -127,12 +141,16 @@ module cpr_sequencer (
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
             pointer_q <= '0;
+            passes_q <= '0;
             combining_q <= 1'b0;
             write_table_q <= 1'b0;
         end else if (take) begin
             combining_q <= 1'b1;
-            if (target_valid_q) begin
+            if (target_ready || drop_target) begin
                 pointer_q <= target_q + 4'd1;
+                passes_q <= '0;
+            end else if (target_valid_q) begin
+                passes_q <= passes_q + 3'd1;
             end
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;
