@@ -29,3 +29,13 @@ set placement_density 0.73
 # The derivative's outline replaces the base's 56%.
 set target_outline {164.862 109.890}
 set utilisation_window {61.0 68.5}      ;# percent, 62.5% at the floorplan
+
+# ROUTING
+
+# After the repairs on the global routes, the second global route ended one
+# M6 track short in one gcell over the east edge of phase table 1 (9 wires
+# on 8 tracks at x 119.1 um, y 48.5 um, the rest of M6 at 26%), with a fifth
+# of every layer held back. A sixth less held back, as at the 1.25 GHz grade,
+# gives that gcell its track and leaves the detailed router the same room
+# elsewhere.
+set route_adjustment 0.15

@@ -41,3 +41,13 @@ set west_pin_corner_clearance 1.0       ;# um
 # of the 7,959 um2 of sites that global placement may fill, and 65.3% after
 # its timing repair (+3.2% of area). The target leaves two points over that.
 set placement_density 0.67
+
+# ROUTING
+
+# The register file and the fabric's read-data wires share the north strip
+# above the gap between the bank pairs. With a fifth of every layer held
+# back, both global routes ended one horizontal track short in two gcells
+# there (18 wires on 17 tracks at x 46 to 49 um, y 106.6 to 107.2 um) while
+# M4 stood at 31% overall. A sixth less held back, as at the 1.25 GHz grade,
+# leaves the detailed router the same room elsewhere.
+set route_adjustment 0.15
