@@ -74,14 +74,18 @@ proc route_changes {places name} {
     return [list $changed [dict size $touched] $violations]
 }
 
-# HOLD
+# SETUP AND HOLD
 
-# Hold is repaired on the extracted wires first, at the ends that the route
-# stage left under the margin, and no others.
+# Setup is repaired on the extracted wires first, up to its own margin. Hold
+# is then repaired at the ends that the route stage left under the margin,
+# and no others.
 source $::env(LAYOUT_OPTIONS)
 set places [cell_places]
 set masters [dict map {name place} $places {lindex $place 0}]
 global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
+set setup_repaired [timing_line setup_repaired]
+puts $setup_repaired
 repair_timing -hold -hold_margin $recover_hold_margin {*}$hold_repair_options
 
 # DOWNSIZING
@@ -181,6 +185,7 @@ puts $after
 
 set summary [open $reports/recover.txt w]
 puts $summary $before
+puts $summary $setup_repaired
 puts $summary $after
 puts $summary "downsized_cells $downsized"
 puts $summary "resized_cells $resized"

@@ -26,6 +26,17 @@ set lane_array_density 58               ;# percent
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_max_slew 80                   ;# ps at the slow corner
 
+# SETUP ON ROUTED WIRES
+
+# With this level's smaller clock buffers the detailed routes cost the worst
+# setup paths about 10 ps against the global routes (+9.7 to +0.3 ps in the
+# flow), and sign-off then read +6.9 ps against the +19 ps floor. Setup is
+# repaired once more on the extracted wires, up to the floor less the 6.4 ps
+# by which the flow reads under sign-off, plus what the routes of the repairs
+# and the downsizing after it took in the first trial (+16.4 to +13.5 ps), and
+# 3.5 ps to spare.
+set routed_setup_margin 19              ;# ps at the slow corner
+
 # SIZING AFTER ROUTING
 
 # Cells are made smaller where setup keeps more than the margin, after hold
