@@ -108,12 +108,17 @@ foreach inst [$block getInsts] {
 }
 set used [dict create]
 
+# The AO21 spare_19_18 reaches its B pin, tied low, only from the M2 track
+# that its A2 pin needs, and the router left three end-of-line faults there
+# with either of two nets on A2 (run rev-b-2), so it is never taken.
+set unusable {spare_19_18}
+
 # take MASTER X Y gives the nearest spare of that master not yet used.
 proc take {master x y} {
     set best ""
     set best_distance 0
     foreach inst $::spares {
-        if {[dict exists $::used [$inst getName]]} continue
+        if {[dict exists $::used [$inst getName]] || [$inst getName] in $::unusable} continue
         if {[[$inst getMaster] getName] ne $master} continue
         lassign [centre $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
