@@ -320,13 +320,10 @@ drop-in-bad:
 # RELEASED FILES
 
 # The released levels keep the synthesised netlists and final layouts of
-# their releases: the wide-bank derivative's from release 1.6, the
-# power-recovery level's from release 1.4, the derivative's from release
-# 1.3, the 1.25 GHz grade's from release 1.2 and the rest from release 1.1.
-# Every make signoff compares the files with the sums file. A line changes
-# only by hand, for a tapeout that is released anew, so that drift in any
-# other file is still found.
-RELEASED_SUMS ?= scripts/checks/release_1.4.sha256
+# their release, release 1.9 for every level. Every make signoff compares the
+# files with the sums file. A line changes only by hand, for a tapeout that is
+# released anew, so that drift in any other file is still found.
+RELEASED_SUMS ?= scripts/checks/released.sha256
 RELEASED_FILES := $(SYNTH_NETLIST) $(REV_B_SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds \
     build/eco/final.def build/eco/final.gds build/rev_b/final.def build/rev_b/final.gds \
     build/fast/synth/$(TOP).v build/fast/pnr/final.def build/fast/pnr/final.gds \
