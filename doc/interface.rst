@@ -360,6 +360,9 @@ peer at or after a pointer, counting upward from the pointer and wrapping from
   target. A combine that takes another peer leaves the pointer where it is,
   unless it is the eighth such combine since the pointer last moved. The
   pointer then moves to the peer after the target, and the target is dropped.
+  While no peer is active a combine has no target, does not count among
+  these eight, and moves the pointer to the peer after the one it takes. The
+  count is 0 after reset and after BIST.
 - A search starts when the previous search has issued its last cycle, a
   table holds a combined peer, and the result queue can reserve a place for
   its beat. It does not wait for ``RUN``, so a peer combined before a stop is

@@ -151,6 +151,8 @@ module cpr_sequencer (
                 passes_q <= '0;
             end else if (target_valid_q) begin
                 passes_q <= passes_q + 3'd1;
+            end else begin
+                pointer_q <= take_peer + 4'd1;
             end
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;
