@@ -5,7 +5,7 @@ module cpr_tb;
   import cpr_model_pkg::*;
 
   localparam int ERROR_LIMIT = 8;
-  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_RECORDS = 2048;
   localparam int MAX_EPOCHS = 256;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam real HCLK_PERIOD = 2.0;
@@ -34,6 +34,10 @@ module cpr_tb;
   // A combine must start once a table is free, the previous combine has ended and a peer is ready.
   // The bench allows this many cycles for the decision.
   localparam int START_SLACK = 16;
+
+  // A table turns free once its search has read the last word, up to this many cycles before the
+  // search's last cycle.
+  localparam int READ_AHEAD = 6;
 
   // An acknowledge that left the core just before its reset began can still reach the fabric side
   // first, so an OKAY is accepted up to this many hclk cycles after the core reset began.
@@ -190,6 +194,7 @@ module cpr_tb;
   int lanes = 16;
   int search_length = 2048;
   int gap_limit = 2147;
+  int wait_length = 1632;               // first cycles of a search in which the next combine may wait
 
   // REGISTER MODEL
   bit model_run = 0;
@@ -240,7 +245,16 @@ module cpr_tb;
   longint stall_to [$];
 
   // SEQUENCER AND TABLE MODEL
-  int pointer_model = 0;
+  // The order of service is known as a set of states, because a peer that turns active during a start
+  // window may or may not have been the target.
+  typedef struct packed {
+    logic [3:0] pointer;
+    logic [3:0] passes;                  // combines that took another peer since the pointer moved
+    logic [15:0][63:0] dropped_from;     // start window of the combine that dropped each peer
+    logic [15:0][63:0] dropped_to;
+  } order_t;
+  order_t order_states [$];
+  longint active_from [16] = '{default: NEVER};     // first ready since reset or BIST
   longint combine_floor = 0;
   int combine_count = 0;
   logic [63:0] table_model [2][128] = '{default: '{default: '0}};
@@ -358,7 +372,7 @@ module cpr_tb;
   function automatic void make_record(input int peer);
     int index;
     if (record_count == MAX_RECORDS) begin
-      $display("ERROR: record table full");
+      fail("record table full");
       return;
     end
     index = record_count;
@@ -372,6 +386,7 @@ module cpr_tb;
     record_dead[index] = NEVER;
     record_done[index] = 0;
     live_record[peer] = index;
+    if (active_from[peer] == NEVER) active_from[peer] = cycle;
   endfunction
 
   function automatic void writer_accept(input beat_t beat);
@@ -473,8 +488,10 @@ module cpr_tb;
       peer_r[p] = 0;
       peer_v[p] = 0;
       live_record[p] = -1;
+      active_from[p] = NEVER;
     end
-    pointer_model = 0;
+    order_states.delete();
+    order_states.push_back(order_reset());
     combine_floor = cycle;
     combine_count = 0;
     period_beats.delete();
@@ -562,23 +579,235 @@ module cpr_tb;
   longint idle_read_to [$];
 
   // Start window and faults of one candidate origin of a beat: exchange r combined under the
-  // registers of epoch e. Fills judged_low, judged_high and judged_problems, and changes nothing else.
+  // registers of epoch e. Fills judged_low, judged_high, judged_states and judged_problems, and
+  // changes nothing else.
   longint judged_low = 0;
   longint judged_high = 0;
+  order_t judged_states [$];
   string judged_problems [$];
+
+  // The same for one state of the order of service, from the exchanges that can be ready from the
+  // start point on and the cycles at which a start can fall due.
+  longint state_low = 0;
+  longint state_high = 0;
+  order_t state_next [$];
+  string state_problems [$];
+  int nearby_records [$];
+  longint start_moments [$];
+  int forced_peer = -1;
+  bit forced_target = 0;
+
+  // A peer may be active in the cycles after maybe_active, and surely is from surely_active on.
+  longint maybe_active [16] = '{default: NEVER};
+  longint surely_active [16] = '{default: NEVER};
+
+  function automatic order_t order_reset();
+    order_t state;
+    state.pointer = 4'd0;
+    state.passes = 4'd0;
+    for (int q = 0; q < 16; q++) begin
+      state.dropped_from[q] = 64'(NEVER);
+      state.dropped_to[q] = 64'(NEVER);
+    end
+    return state;
+  endfunction
+
+  // A dropped peer turns active again once it is next ready.
+  function automatic void load_activity(input order_t state);
+    for (int q = 0; q < 16; q++) begin
+      longint from;
+      longint to;
+      from = longint'(state.dropped_from[q]);
+      to = longint'(state.dropped_to[q]);
+      maybe_active[q] = active_from[q];
+      surely_active[q] = (active_from[q] == NEVER) ? NEVER : active_from[q] + READY_SLACK;
+      if (from == NEVER) continue;
+      maybe_active[q] = NEVER;
+      surely_active[q] = NEVER;
+      for (int k = 0; k < record_count; k++) begin
+        if (record_peer[k] != q) continue;
+        if (record_ready[k] >= from && record_ready[k] < maybe_active[q]) maybe_active[q] = record_ready[k];
+        if (record_ready[k] > to && record_ready[k] + READY_SLACK < surely_active[q])
+          surely_active[q] = record_ready[k] + READY_SLACK;
+      end
+    end
+  endfunction
+
+  function automatic void add_state(input order_t base, input int pointer, input int passes, input int dropped,
+                                    input longint from, input longint to);
+    order_t state;
+    state = base;
+    state.pointer = 4'(pointer);
+    state.passes = 4'(passes);
+    if (dropped >= 0) begin
+      state.dropped_from[dropped] = 64'(from);
+      state.dropped_to[dropped] = 64'(to);
+    end
+    foreach (state_next[i]) if (state_next[i] == state) return;
+    state_next.push_back(state);
+  endfunction
+
+  // The first peer from the pointer on that is surely active in this cycle, or -1.
+  function automatic int first_active(input int pointer, input longint when);
+    for (int step = 0; step < 16; step++)
+      if (surely_active[(pointer + step) % 16] <= when) return (pointer + step) % 16;
+    return -1;
+  endfunction
+
+  // Whether the rule surely starts a combine in this cycle, once a table is free and no combine is in
+  // progress: the target is ready, or the wait is over and some peer is ready. A peer that may have
+  // turned active only now may be the target, and is then ready as well unless its exchange has ended.
+  function automatic bit start_forced(input int pointer, input longint when, input longint wait_end);
+    forced_peer = -1;
+    forced_target = 0;
+    if (when >= wait_end) begin
+      foreach (nearby_records[i]) begin
+        int k;
+        k = nearby_records[i];
+        if (record_ready[k] + READY_SLACK <= when && record_dead[k] > when) begin
+          forced_peer = record_peer[k];
+          return 1;
+        end
+      end
+    end
+    for (int step = 0; step < 16; step++) begin
+      int q;
+      bit maybe;
+      bit surely;
+      q = (pointer + step) % 16;
+      if (maybe_active[q] >= when) continue;
+      maybe = 0;
+      surely = 0;
+      foreach (nearby_records[i]) begin
+        int k;
+        k = nearby_records[i];
+        if (record_peer[k] != q || record_ready[k] > when || record_dead[k] <= when) continue;
+        maybe = 1;
+        if (record_ready[k] + READY_SLACK <= when) surely = 1;
+      end
+      if (surely_active[q] <= when) begin
+        forced_peer = q;
+        forced_target = 1;
+        return surely;
+      end
+      if (!maybe) return 0;
+    end
+    return 0;
+  endfunction
+
+  function automatic void judge_state(input order_t state, input int peer, input longint low, input longint high,
+                                      input longint start_point, input longint wait_earliest,
+                                      input longint wait_latest, input bit running);
+    int pointer;
+    int passes;
+    int target;
+    int blocker;
+    longint taken_from;
+    bit may_be_target;
+    bit may_pass;
+    longint limit;
+    int limit_peer;
+    bit limit_target;
+    pointer = int'(state.pointer);
+    passes = int'(state.passes);
+    load_activity(state);
+    state_problems.delete();
+    state_next.delete();
+    state_low = low;
+    state_high = high;
+
+    // Only the target can be taken while the combine may wait. A peer turns active in the cycle after it
+    // is ready, so the peer taken is not the target before then, nor once a peer between the pointer
+    // and it is active. With no peer active there is no target to wait for.
+    target = first_active(pointer, state_low);
+    taken_from = (maybe_active[peer] + 1 > state_low) ? maybe_active[peer] + 1 : state_low;
+    blocker = first_active(pointer, taken_from);
+    may_be_target = taken_from <= state_high
+                    && (blocker < 0 || (blocker - pointer + 16) % 16 >= (peer - pointer + 16) % 16);
+    if (!may_be_target && target >= 0 && wait_earliest > state_low) begin
+      if (wait_earliest > state_high)
+        state_problems.push_back($sformatf("peer %0d combined by cycle %0d, while the combine waited for %s %0d",
+                                           peer, state_high, $sformatf("the target, peer %0d, until cycle", target),
+                                           wait_earliest));
+      else
+        state_low = wait_earliest;
+    end
+
+    // The combine had to start in the first cycle from the start point at which the rule surely starts one.
+    if (running) begin
+      limit = NEVER;
+      limit_peer = -1;
+      limit_target = 0;
+      for (int i = 0; i < start_moments.size() + 16; i++) begin
+        longint when;
+        when = (i < start_moments.size()) ? start_moments[i] : surely_active[i - start_moments.size()];
+        if (when < start_point || when >= limit) continue;
+        if (start_forced(pointer, when, wait_latest)) begin
+          limit = when;
+          limit_peer = forced_peer;
+          limit_target = forced_target;
+        end
+      end
+      if (limit != NEVER) begin
+        string reason;
+        reason = limit_target ? "as the target" : "after the wait";
+        if (limit + START_SLACK < state_low)
+          state_problems.push_back($sformatf("no combine from cycle %0d, when peer %0d was ready %s %s", limit,
+                                             limit_peer, reason,
+                                             $sformatf("and a table free (peer %0d served next)", peer)));
+        else if (limit + START_SLACK < state_high)
+          state_high = limit + START_SLACK;
+      end
+    end
+
+    // round robin: no peer between the pointer and this one was ready over the whole start window
+    for (int q = pointer; q != peer; q = (q + 1) % 16) begin
+      for (int k = 0; k < record_count; k++) begin
+        if (record_done[k] || record_peer[k] != q) continue;
+        if (record_ready[k] + READY_SLACK <= state_low && record_dead[k] > state_high)
+          state_problems.push_back($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, %s %0d", peer,
+                                             q, pointer, "was ready from cycle", record_ready[k]));
+      end
+    end
+
+    // Taking the target moves the pointer past it. Taking another peer leaves the pointer, unless it is
+    // the eighth such combine since the pointer moved, which moves the pointer past the target and drops
+    // the target. Every target that the window allows is followed, and a combine with no target at all
+    // is taken both to count and not to.
+    may_pass = state_low < surely_active[peer];
+    for (int q = pointer; q != peer; q = (q + 1) % 16) if (maybe_active[q] < state_high) may_pass = 1;
+    if (may_be_target) add_state(state, (peer + 1) % 16, 0, -1, 0, 0);
+    if (may_pass) begin
+      if (passes < 7) begin
+        add_state(state, pointer, passes + 1, -1, 0, 0);
+      end else begin
+        for (int step = 0; step < 16; step++) begin
+          int q;
+          q = (pointer + step) % 16;
+          if (q != peer && maybe_active[q] < state_high) add_state(state, (q + 1) % 16, 0, q, state_low, state_high);
+          if (surely_active[q] <= state_low) break;
+        end
+        if (target < 0) add_state(state, pointer, 0, -1, 0, 0);
+      end
+      if (target < 0) add_state(state, pointer, passes, -1, 0, 0);
+    end
+  endfunction
 
   function automatic void judge_origin(input int r, input int e, input int peer, input longint low,
                                        input longint high);
     int index;
     longint start_point;
-    longint start_limit;
+    longint wait_earliest;
+    longint wait_latest;
     longint search_floor;
-    int early_peer;
+    bit passed;
+    string fallback [$];
     judged_problems.delete();
-    judged_low = (epoch_start[e] > low) ? epoch_start[e] : low;
-    judged_high = (epoch_end[e] < high) ? epoch_end[e] : high;
+    judged_states.delete();
+    if (epoch_start[e] > low) low = epoch_start[e];
+    if (epoch_end[e] < high) high = epoch_end[e];
 
-    // The combine had to start once its table was free (the search two beats back had ended), the
+    // The combine could start once its table was free (the search two beats back had ended), the
     // combine before it had ended (its search had started), and some peer was ready.
     index = period_beats.size();
     start_point = period_start;
@@ -586,44 +815,63 @@ module cpr_tb;
     if (index >= 1 && period_beats[index - 1] - search_length > start_point)
       start_point = period_beats[index - 1] - search_length;
     if (epoch_start[e] > start_point) start_point = epoch_start[e];
-    start_limit = NEVER;
-    early_peer = -1;
-    if (epoch_end[e] == NEVER) begin
-      for (int q = 0; q < record_count; q++) begin
-        longint ready_at;
-        if (record_done[q]) continue;
-        ready_at = (record_ready[q] + READY_SLACK > start_point) ? record_ready[q] + READY_SLACK : start_point;
-        if (record_dead[q] > ready_at && ready_at < start_limit) begin
-          start_limit = ready_at;
-          early_peer = record_peer[q];
-        end
-      end
-    end
 
     // A beat that met no back-pressure left within 10 cycles of its search, which freed the table
     // that this combine writes.
-    if (index >= 2 && period_prompt[index - 2] && period_beats[index - 2] - 12 > judged_low)
-      judged_low = period_beats[index - 2] - 12;
-    if (judged_low > judged_high)
-      judged_problems.push_back($sformatf("combine of peer %0d started before cycle %0d, %s %0d", peer, judged_high,
-                                          "while its table was busy until cycle", judged_low));
-    if (start_limit != NEVER) begin
-      if (start_limit + START_SLACK < judged_low)
-        judged_problems.push_back($sformatf("no combine from cycle %0d, when peer %0d was ready and a table free %s",
-                                            start_limit, early_peer, $sformatf("(peer %0d served next)", peer)));
-      else if (start_limit + START_SLACK < judged_high)
-        judged_high = start_limit + START_SLACK;
+    if (index >= 2 && period_prompt[index - 2] && period_beats[index - 2] - 12 - READ_AHEAD > low)
+      low = period_beats[index - 2] - 12 - READ_AHEAD;
+    if (low > high)
+      judged_problems.push_back($sformatf("combine of peer %0d started before cycle %0d, %s %0d", peer, high,
+                                          "while its table was busy until cycle", low));
+
+    // The combine after another may wait while the other table's search has not started or is in its
+    // first wait_length cycles. That search started a search length before its beat at the latest, and
+    // 12 cycles before that at the earliest if the beat met no back-pressure.
+    wait_earliest = 0;
+    wait_latest = 0;
+    if (index >= 1) begin
+      wait_latest = period_beats[index - 1] - search_length + wait_length;
+      if (period_prompt[index - 1]) wait_earliest = wait_latest - 12;
     end
 
-    // round robin: no peer between the pointer and this one was ready over the whole start window
-    for (int q = pointer_model; q != peer; q = (q + 1) % 16) begin
-      for (int k = 0; k < record_count; k++) begin
-        if (record_done[k] || record_peer[k] != q) continue;
-        if (record_ready[k] + READY_SLACK <= judged_low && record_dead[k] > judged_high)
-          judged_problems.push_back($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, %s %0d", peer,
-                                              q, pointer_model, "was ready from cycle", record_ready[k]));
+    nearby_records.delete();
+    for (int k = 0; k < record_count; k++)
+      if (!record_done[k] && record_dead[k] > start_point) nearby_records.push_back(k);
+    start_moments.delete();
+    start_moments.push_back(start_point);
+    start_moments.push_back(wait_latest);
+    foreach (nearby_records[i]) start_moments.push_back(record_ready[nearby_records[i]] + READY_SLACK);
+
+    // The window is the widest that some state allows, and the states that follow are those of every
+    // state that fits. With none, the first state's faults are reported.
+    passed = 0;
+    judged_low = low;
+    judged_high = high;
+    foreach (order_states[i]) begin
+      judge_state(order_states[i], peer, low, high, start_point, wait_earliest, wait_latest, epoch_end[e] == NEVER);
+      if (state_problems.size() == 0) begin
+        if (!passed) begin
+          judged_low = state_low;
+          judged_high = state_high;
+          judged_states.delete();
+        end
+        if (state_low < judged_low) judged_low = state_low;
+        if (state_high > judged_high) judged_high = state_high;
+        foreach (state_next[j]) begin
+          bit known;
+          known = 0;
+          foreach (judged_states[k]) if (judged_states[k] == state_next[j]) known = 1;
+          if (!known) judged_states.push_back(state_next[j]);
+        end
+        passed = 1;
+      end else if (!passed && fallback.size() == 0) begin
+        fallback = state_problems;
+        judged_low = state_low;
+        judged_high = state_high;
+        judged_states = state_next;
       end
     end
+    if (!passed) foreach (fallback[i]) judged_problems.push_back(fallback[i]);
 
     // a held packet waits for this combine, from its start to its end
     for (int i = 0; i < stall_record.size(); i++) begin
@@ -660,6 +908,7 @@ module cpr_tb;
     int first_record;
     longint match_low;
     longint match_high;
+    order_t match_states [$];
     string problems [$];
     group16_t phi;
     int table_index;
@@ -703,6 +952,7 @@ module cpr_tb;
           matched_epoch = e;
           match_low = judged_low;
           match_high = judged_high;
+          match_states = judged_states;
           problems = judged_problems;
         end
         if (judged_problems.size() == 0) matched = r;
@@ -737,13 +987,19 @@ module cpr_tb;
       foreach (problems[i]) fail(problems[i]);
     end
 
-    if (trace) note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, pointer %0d",
-                              peer, match_low, match_high, epoch_start[matched_epoch], pointer_model));
+    if (trace) begin
+      string states;
+      states = "";
+      foreach (order_states[i])
+        states = {states, $sformatf(" %0d/%0d", order_states[i].pointer, order_states[i].passes)};
+      note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, pointer/passes%s",
+                     peer, match_low, match_high, epoch_start[matched_epoch], states));
+    end
 
     for (int r = 0; r <= matched; r++) if (record_peer[r] == peer) record_done[r] = 1;
     period_beats.push_back(cycle);
     period_prompt.push_back(ready_low_last < cycle - search_length - 20);
-    pointer_model = (peer + 1) % 16;
+    order_states = match_states;
     combine_floor = match_low + 1;
 
     // the n-th combine writes table n mod 2
@@ -905,6 +1161,7 @@ module cpr_tb;
       end
     end
     if (!s_est_tvalid) input_wait = 0;
+    if (traffic_on && !s_est_tvalid) traffic_gaps++;
     est_will_take = checks_armed && s_est_tvalid && ready === 1'b1;
     est_bus_beat.data = s_est_tdata;
     est_bus_beat.user = s_est_tuser;
@@ -1402,6 +1659,7 @@ module cpr_tb;
     end
     search_length = search_cycles(lanes);
     gap_limit = search_length + OVERHEAD_LIMIT;
+    wait_length = search_length - 13 * 32;
   endtask
 
   // STATUS and ID with the result handshake held over each read, a beat waiting at the port or not.
@@ -1632,6 +1890,8 @@ module cpr_tb;
   // Continuous traffic: the plan lists peer + 16 * direction, and repeats.
   int traffic_plan [$];
   bit traffic_on = 0;
+  int traffic_gaps = 0;                 // cycles without a beat offered while traffic runs
+  int traffic_gap_percent = 0;          // packets after an idle gap of 1 to 12 cycles
   real traffic_amplitude = 20000.0;
 
   task automatic traffic_loop();
@@ -1639,6 +1899,11 @@ module cpr_tb;
     position = 0;
     while (traffic_on) begin
       if (est_queue.size() < 128) begin
+        if (traffic_gap_percent > 0 && random_range(0, 99) < traffic_gap_percent) begin
+          while (est_queue.size() > 0) @(posedge clk);
+          repeat (random_range(1, 12)) @(posedge clk);
+          if (!traffic_on) break;
+        end
         push_packet(random_estimate(traffic_amplitude, random_word()), traffic_plan[position] % 16,
                     traffic_plan[position] >= 16, 63);
         position = (position + 1) % traffic_plan.size();
@@ -1650,6 +1915,7 @@ module cpr_tb;
 
   task automatic start_traffic();
     traffic_on = 1;
+    traffic_gaps = 0;
     fork
       traffic_loop();
     join_none
@@ -1741,6 +2007,53 @@ module cpr_tb;
     end
   endtask
 
+  // Every active peer ranged in turn. The first turn may start anywhere and repeat its first peer,
+  // which the pointer passes only once that peer is active. After it, the results between two of one
+  // peer hold exactly one of every other active peer, and every peer has one in each later turn.
+  task automatic check_turns(input int from_index, input logic [15:0] active, input int turns);
+    int size;
+    int counts [16];
+    size = $countones(active);
+    counts = '{default: 0};
+    if (beat_peers.size() - from_index < turns * size)
+      fail($sformatf("%0d results for %0d turns of %0d peers", beat_peers.size() - from_index, turns, size));
+    for (int i = from_index; i < beat_peers.size(); i++) begin
+      if (!active[beat_peers[i]])
+        fail($sformatf("result for peer %0d at cycle %0d, outside the active peers %04h", beat_peers[i],
+                       beat_cycles[i], active));
+      if (i >= from_index + size) counts[beat_peers[i]]++;
+    end
+    for (int p = 0; p < 16; p++)
+      if (active[p] && counts[p] < turns - 1)
+        fail($sformatf("peer %0d ranged %0d times after the first turn, at least %0d expected", p, counts[p],
+                       turns - 1));
+
+    for (int i = from_index + size; i < beat_peers.size(); i++) begin
+      int next;
+      logic [15:0] between;
+      bit twice;
+      next = -1;
+      for (int j = i + 1; j < beat_peers.size() && next < 0; j++) if (beat_peers[j] == beat_peers[i]) next = j;
+      if (next < 0) continue;
+      between = '0;
+      twice = 0;
+      for (int j = i + 1; j < next; j++) begin
+        if (between[beat_peers[j]]) twice = 1;
+        between[beat_peers[j]] = 1'b1;
+      end
+      if (twice || between != (active & ~(16'h1 << beat_peers[i]))) begin
+        string repeated;
+        repeated = twice ? ", some twice" : "";
+        fail($sformatf("peer %0d ranged at cycles %0d and %0d with peers %04h between%s, %s %04h once each",
+                       beat_peers[i], beat_cycles[i], beat_cycles[next], between, repeated, "expected",
+                       active & ~(16'h1 << beat_peers[i])));
+        break;
+      end
+    end
+    note($sformatf("%0d results for peers %04h, in turn after the first %0d", beat_peers.size() - from_index,
+                   active, size));
+  endtask
+
   // ------------------------------------------------------------------------------------------------
   // TESTS
   // ------------------------------------------------------------------------------------------------
@@ -1772,11 +2085,14 @@ module cpr_tb;
     $display("FIGURE virus_to_ns %0d", int'($realtime));
   endtask
 
-  // All forward packets, then all reverse packets, at full rate.
+  // All forward packets, then all reverse packets, at full rate for 48 searches, and then the same order
+  // on eight peers after a core reset, each peer ranged in turn.
   task automatic test_fwd_then_rev();
     longint start;
+    int first_beat;
     cycle_limit = 40000;
     start_up();
+    cycle_limit = cycle + 10000 + 80 * gap_limit;
     ready_mode = READY_ALWAYS;
     plan_forward_then_reverse(16);
     start_traffic();
@@ -1784,9 +2100,32 @@ module cpr_tb;
     run_engine();
     start_gap_check();
     start = cycle;
-    while (cycle < start + 7 * gap_limit) @(posedge clk);
+    while (cycle < start + 48 * search_length) @(posedge clk);
+    if (beats_taken < 3 * 16) wait_beats(3 * 16 - beats_taken, 2 * gap_limit);
+    if (traffic_gaps > 0)
+      fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
     gap_figures(0, cycle, 0);
     check_rotation(0);
+    check_turns(0, 16'hFFFF, 3);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+    check_counters();
+
+    note("eight peers, forwards then reverses, after a core reset");
+    pulse_core_reset(random_unit());
+    wait_core_ready();
+    write_random_config();
+    plan_forward_then_reverse(8);
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    wait_beats(3 * 8, 2 * COMBINE_LIMIT + 25 * gap_limit);
+    gap_figures(start, cycle, 0);
+    check_turns(first_beat, 16'h00FF, 3);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
@@ -1795,12 +2134,15 @@ module cpr_tb;
   endtask
 
   // One peer back to back and four peers interleaved, each at full rate, then a combine whose reads
-  // meet writes on its own banks.
+  // meet writes on its own banks. Last, three peers with all forwards before all reverses and four
+  // peers each exchange in turn, after BIST and after a core reset, each peer ranged in turn.
   task automatic test_few_peers();
     longint start;
     int first_beat;
+    int trio [3] = '{1, 6, 11};
     cycle_limit = 100000;
     start_up();
+    cycle_limit = cycle + 70 * gap_limit;
     ready_mode = READY_ALWAYS;
     write_random_config();
 
@@ -1856,6 +2198,53 @@ module cpr_tb;
       wait_served(COMBINE_LIMIT + 3 * gap_limit);
       stop_engine();
     end
+    check_counters();
+
+    note("peers 1, 6 and 11, forwards then reverses, after BIST");
+    check_status_quiet();
+    run_bist_idle(0);
+    traffic_plan.delete();
+    foreach (trio[i]) traffic_plan.push_back(trio[i]);
+    foreach (trio[i]) traffic_plan.push_back(16 + trio[i]);
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    wait_beats(3 * 3, 2 * COMBINE_LIMIT + 10 * gap_limit);
+    gap_figures(start, cycle, 0);
+    check_turns(first_beat, 16'h0842, 3);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+
+    // Idle gaps move the input's phase against the searches. At full rate and 20 lanes a search is
+    // 3.25 rounds of this order, so the peer next in turn is ready whenever a table frees, and a
+    // sequencer that never waits for its target serves the same peers.
+    note("peers 3 to 6, each exchange in turn with gaps, after a core reset");
+    pulse_core_reset(random_unit());
+    wait_core_ready();
+    write_random_config();
+    traffic_plan.delete();
+    for (int p = 3; p <= 6; p++) begin
+      traffic_plan.push_back(p);
+      traffic_plan.push_back(16 + p);
+    end
+    traffic_gap_percent = 30;
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    wait_beats(3 * 4, 2 * COMBINE_LIMIT + 13 * gap_limit);
+    gap_figures(start, cycle, 0);
+    check_turns(first_beat, 16'h0078, 3);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    traffic_gap_percent = 0;
+    stop_engine();
     check_counters();
   endtask
 
@@ -2471,8 +2860,12 @@ module cpr_tb;
     write_random_config();
     ready_mode = READY_NEVER;
 
+    // The exchanges are complete before the run, so that every peer is active at the first combine and
+    // each later combine finds its target ready. A peer first ready as the engine runs is not yet active
+    // when its combine starts, the pointer stays, and the next combine waits for that peer again.
     note("one exchange on each of five peers, results held back");
     for (int p = 0; p < 5; p++) push_fitted(p * 2 + 1, 100 * p + 3);
+    wait_input_empty();
     run_engine();
     wait_clk(2 * search_length + 3 * COMBINE_LIMIT);
     if (beats_taken != 0) fail("a beat was taken while m_res_tready was low");
@@ -3159,6 +3552,7 @@ module cpr_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    order_states.push_back(order_reset());
     trace = $test$plusargs("trace");
     random_state = 32'h1357_9BDF ^ (seed * 32'h9E37_79B9);
     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 33 + test_name[i];
