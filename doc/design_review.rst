@@ -14,7 +14,8 @@ R28 to R32 from the review of the release 1.4 plan (the power-recovery
 level), R33 to R36 from the review of the release 1.5 plan (the
 wide-bank derivative), L13 to L16 from the reading of release 1.5 and R37
 to R41 from the review of the release 1.7 plan (the 1.25 GHz grade re-spun
-with ``cpr_top``'s pins), each in its own part at the end. The fixes
+with ``cpr_top``'s pins), and R42 to R48 from the review of the order of
+service in release 1.9, each in its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -141,8 +142,10 @@ are ``+test=NAME`` runs of the top-level testbench.
        result while the other peers do.
      - high
      - A started combine always completes, and the first beat for that peer
-       waits.
-     - ``workload``
+       waits. Each combine also waits for the target peer while it can still
+       end before the running search, so every active peer is ranged in turn
+       (R42).
+     - ``fwd_then_rev``, ``few_peers``
    * - S2
      - A missing TLAST in peer 4's packet makes the writer discard peer 5's
        next forward. Peer 5's old forward then pairs with the newer reverse.
@@ -844,3 +847,89 @@ and the hand-off rules.
        for 10 sinks. ``hclk`` has no insertion limit, and the AHB-Lite
        budgets keep more than 470 ps, so nothing changes.
      - run fast-4, section Fabric clock insertion
+
+Release 1.9 order of service
+----------------------------
+
+A run of the power-virus order over 48 searches showed that the first rule
+left peers unranged, and the new rule was reviewed in the same way, against
+the interface's Order of service and Timing, with a cycle model of the rule
+as written. The fixes are in the interface, section Order of service, and in
+the specification, section Combine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R42
+     - Input at full rate in the order F0 to F15 then R0 to R15, for 48
+       searches at 20 lanes. A combine took the first ready peer at or
+       after the pointer in the cycle its table turned free, once a search.
+       The first-beat wait locked the input's phase to the search, so the
+       ready sets at those instants repeated, and 11 of 16 peers were never
+       ranged. The workload run lasted nine beats and checked only that
+       successive beats differ.
+     - high
+     - Each combine waits for the target, the first active peer at or after
+       the pointer, while it can still end before the running search, and
+       the pointer moves past the target.
+     - ``fwd_then_rev``, ``few_peers``; run order-1
+   * - R43
+     - The same order with 72 idle cycles before every packet. A peer is not
+       ready for 2,239 cycles at a time, longer than a wait of 1,248
+       cycles, and with the pointer moving past it after a miss, the phase
+       lock repeated the miss in every turn: two peers never ranged in the
+       review's model.
+     - high
+     - The pointer stays on a target that another peer's combine passed
+       over, so the next wait, at most 416 cycles later, meets it. After
+       eight such combines the target is dropped until it is next ready.
+     - run order-1 (every peer ranged at 72, 150 and 400 idle cycles)
+   * - R44
+     - Whether the third search's wait still holds when a target turns ready
+       depends on the first combine's length, which the ports do not show,
+       so the peer of a beat could not be predicted.
+     - medium
+     - The interface dates the end of each wait from the beat of the search
+       that it overlaps (at most 10 cycles after its last cycle), and gives
+       how soon a peer turns ready and a table turns free, so a testbench
+       checks each beat's peer against the waits it can date.
+     - ``fwd_then_rev``, ``few_peers``
+   * - R45
+     - The interface claimed that at most 1,088 cycles pass from a peer's
+       forward first beat to its reverse last beat at full rate. First-beat
+       waits stretch this to 1,343 to 1,471 cycles, longer than a wait.
+     - low
+     - The claim is removed. The rule no longer needs a peer to be ready
+       within one wait.
+     - none needed
+   * - R46
+     - STATUS bit 4 and the meetings table did not say what a combine that
+       waits for its target shows.
+     - low
+     - Bit 4 reads 0 while a combine waits. The meetings table says that
+       neither peer is taken during the wait.
+     - none (the interface only)
+   * - R47
+     - At reduced input rate a wait can end with no peer ready, after a
+       ready peer earlier in the wait lost its exchange to its next forward
+       packet. The next search then starts late.
+     - low
+     - None. The interface states it, since waiting is what keeps every peer
+       ranged. With 400 idle cycles before every packet the mean gap was
+       1,672 against 1,664 cycles.
+     - run order-1
+   * - R48
+     - After reset or BIST the first combine has no target and left the
+       pointer at 0, so the next combine waited for the same peer, which was
+       ranged twice in a row while other ready peers waited behind a full
+       result queue (``backpressure``).
+     - medium
+     - A combine taken while no peer is active moves the pointer past its
+       own peer and does not count towards dropping a target.
+     - ``backpressure``

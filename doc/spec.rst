@@ -96,13 +96,31 @@ waits twice in a row.
 Combine
 ~~~~~~~
 
-The sequencer takes ready peers in round robin from a pointer, which moves on
-only when a combine completes. A combine that has started always completes.
-The first beat of a packet for the peer being combined waits with
-``s_est_tready`` low until that combine ends, which is at most 400 cycles. We
-chose this over abandoning the combine and retrying it later, because at full
-input rate the retry could starve a peer or stop all results (see the design
-review table).
+The sequencer serves the peers in turn. A pointer names the next peer to
+serve, and the target is the first active peer at or after it (a peer turns
+active in the cycle after it is ready). While the other table waits for its
+search, or that search is in its first ``32 * (ceil(1024 / LANES) - 13)``
+cycles, the combine waits for the target, because a combine of at most 400
+cycles that starts then still ends before the search does. Otherwise it takes
+the first ready peer at or after the pointer. The pointer moves past the
+target when the target is combined, and stays when another peer is, so that
+the next wait, at most 416 cycles later, tries the same target again. After
+eight combines of other peers the target is dropped until it is next ready,
+so that a peer that has gone silent does not hold the pointer.
+
+A rule that only picks among the peers ready at the instant a table frees
+misses the same peers in every turn under periodic input, because the
+first-beat wait locks the input's phase to the search. Waiting costs no
+throughput while some peer is ready when the wait ends. At reduced input
+rates it can end with none ready, and the next search then starts late (a
+mean gap of 1,672 against 1,664 cycles with 400 idle cycles before every
+packet, run order-1).
+
+A combine that has started always completes. The first beat of a packet for
+the peer being combined waits with ``s_est_tready`` low until that combine
+ends, which is at most 400 cycles. We chose this over abandoning the combine
+and retrying it later, because at full input rate the retry could starve a
+peer or stop all results (see the design review table).
 
 The combiner reads one forward and one reverse word a cycle. Bank outputs go
 through the 4:1 bank select straight into registers, since the 218 ps access
@@ -314,10 +332,11 @@ against the overhead target of under 100 cycles a peer.
      - 1,638.4
      - 25.6
 
-At 16 lanes the block gives about 549,000 results a second, so with 16 active
-peers each is ranged about every 29 us. An exchange is 128 beats, so input at
-full rate brings 16 exchanges per search. The engine ranges the newest
-complete exchange of each peer in turn, and older ones are replaced before
+At 20 lanes the block gives about 676,000 results a second (one every 1,664
+cycles), so with 16 active peers each is ranged once in every 16 results,
+about every 24 us. An exchange is 128 beats, so input at full rate brings
+13 exchanges per search. The engine ranges the newest complete exchange of
+each active peer in turn (see Combine), and older ones are replaced before
 they are combined.
 
 The input waits only for a lost bank meeting (one cycle at a time), for
