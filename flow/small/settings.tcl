@@ -32,10 +32,13 @@ set utilisation_window {61.0 68.5}      ;# percent, 62.5% at the floorplan
 
 # ROUTING
 
-# After the repairs on the global routes, the second global route ended one
-# M6 track short in one gcell over the east edge of phase table 1 (9 wires
-# on 8 tracks at x 119.1 um, y 48.5 um, the rest of M6 at 26%), with a fifth
-# of every layer held back. A sixth less held back, as at the 1.25 GHz grade,
-# gives that gcell its track and leaves the detailed router the same room
-# elsewhere.
-set route_adjustment 0.15
+# The smaller outline packs the combiner tighter between the bank rows. With
+# a fifth of every layer held back, the second global route ended one M6
+# track short over the east edge of phase table 1 (9 wires on 8 tracks at x
+# 119.1 um, y 48.5 um) on the netlist of commit 1ae0668, and with a sixth
+# held back both routes ended one horizontal track short in six gcells at x
+# 37.6 to 38.2 um, y 46 to 57.6 um, on that of commit 3109fa9. There the
+# combiner's cells crowd a core strap pair, whose via stacks take tracks at
+# every row (10 to 23 left). The layers stand at 22% overall, so a tenth is
+# held back, and the detailed router leaves no violation.
+set route_adjustment 0.10
