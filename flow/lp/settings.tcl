@@ -20,11 +20,13 @@ set lane_array_density 58               ;# percent
 # at a 60 ps slew aim, which drew 2.0 of the 2.7 mW of revision B's clock
 # network. On revision B's netlist, a tree of BUFx4 to BUFx8 at 80 ps drew
 # 2.31 mW, and one of BUFx4 and BUFx6f at 110 ps 2.09 mW, while the
-# flip-flops drew 6.28 mW with either. The looser aim cost 8 ps of setup on
-# this level's netlist, which sizing after routing turns into power, so the
-# tree keeps the 80 ps aim.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set clock_max_slew 80                   ;# ps at the slow corner
+# flip-flops drew 6.28 mW with either. The looser aim costs about 8 ps of
+# setup, which the 80 ps tree was kept to spare. With the sequencer of
+# release 1.9 the level drew 13.645 mW of logic at 80 ps, over its
+# 13.55 mW limit, and 13.527 mW at 110 ps, where the setup repair on the
+# routed wires below gives the setup back (+21.6 ps at sign-off).
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set clock_max_slew 110                  ;# ps at the slow corner
 
 # SETUP ON ROUTED WIRES
 
@@ -45,3 +47,11 @@ set routed_setup_margin 19              ;# ps at the slow corner
 # sign-off floors of +19 ps setup and +10 ps hold keep about 3 and 2 ps.
 set recover_setup_margin 20             ;# ps at the slow corner
 set recover_hold_margin 14              ;# ps at the fast corner
+
+# ROUTING
+
+# On the netlist of commit 3109fa9 the second global route, after the
+# repairs, ended one horizontal track short in one gcell under the north
+# bank row (x 57.0 um, y 69.5 um) with a fifth of every layer held back. A
+# sixth less held back, as at the 1.25 GHz grade, routes it without overflow.
+set route_adjustment 0.15
