@@ -18,3 +18,12 @@ set setup_margin 13                     ;# ps at the slow corner
 # on a scan path in the combiner (run fast-4's first trial), under the
 # +10 ps floor. The margin covers both losses with 1.5 ps to spare.
 set hold_margin 13                      ;# ps at the fast corner
+
+# POWER GRID
+
+# The row just above phase table 0 starts exactly at the table's 2 um
+# keep-out, where the core straps stop, so its VSS rail from x 101 to 103.5 um
+# got no via up. With a clock gate placed on it, sign-off read 19.1 mV
+# (2.73% against the 2.4% limit) on that rail alone. Stopped 0.1 um nearer
+# the macros, as at the wide-bank derivative, the straps reach it.
+set macro_grid_halo 1.9                 ;# um
