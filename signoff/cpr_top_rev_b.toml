@@ -9,25 +9,26 @@ gds = "build/rev_b/final.gds"
 
 # REVISION B TARGETS
 
-# The drop of the ECO level it starts from. The patch adds 25 gates' worth of
-# switching to a grid that it leaves as it is.
+# The drop goal of the ECO level it starts from. The patch adds 26 gates'
+# worth of switching to a grid that it leaves as it is.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.45
+max = 1.52
 
-# The setup of cpr_top_eco (eco-3, +15.2 ps), less what the new wiring
-# explains: 3.1 ps on the RESULTS counter path for the new branch on the
-# m_res_tready repeater, by the flow's estimate, and 1 ps of coupling.
+# The setup of cpr_top_eco (+29.2 ps in release 1.9), less what the new
+# wiring explains: 3.1 ps on the RESULTS counter path for the new branch on
+# the m_res_tready repeater, by the flow's estimate in release 1.1, and 1 ps
+# of coupling.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.011
+min = 0.025
 
-# The hold of cpr_top_eco (eco-3, +5.5 ps), less 1 ps of coupling. The new
-# paths are the ready leg into the stall flop, which has two spare buffers
-# for hold, and the address decode, a crossing with no hold check.
+# The hold of cpr_top_eco (+4.6 ps in release 1.9), less 1 ps of coupling.
+# The new paths are the ready leg into the stall flop, which has two spare
+# buffers for hold, and the address decode, a crossing with no hold check.
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0045
+min = 0.0036
 
 # HAND-OFF VIEWS
 
