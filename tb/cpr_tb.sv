@@ -705,6 +705,7 @@ module cpr_tb;
     longint taken_from;
     bit may_be_target;
     bit may_pass;
+    longint pass_until;
     longint limit;
     int limit_peer;
     bit limit_target;
@@ -770,13 +771,25 @@ module cpr_tb;
       end
     end
 
+    // Another peer can be the target once it may be active, and one beyond this peer only while this
+    // peer may not yet be active.
+    may_pass = 0;
+    pass_until = state_high;
+    for (int step = 0; step < 16; step++) begin
+      int q;
+      q = (pointer + step) % 16;
+      if (q == peer) begin
+        if (surely_active[peer] - 1 < pass_until) pass_until = surely_active[peer] - 1;
+      end else if (maybe_active[q] < pass_until && state_low <= pass_until) begin
+        may_pass = 1;
+      end
+    end
+
     // Taking the target moves the pointer past it. Taking another peer leaves the pointer, unless it is
     // the eighth such combine since the pointer moved, which moves the pointer past the target and drops
-    // the target. Every target that the window allows is followed, and a combine with no target at all
-    // is taken both to count and not to.
-    may_pass = state_low < surely_active[peer];
-    for (int q = pointer; q != peer; q = (q + 1) % 16) if (maybe_active[q] < state_high) may_pass = 1;
-    if (may_be_target) add_state(state, (peer + 1) % 16, 0, -1, 0, 0);
+    // the target. With no peer active the combine has no target, is not counted, and moves the pointer
+    // past the peer it takes. Every outcome that the window allows is followed.
+    if (may_be_target || target < 0) add_state(state, (peer + 1) % 16, 0, -1, 0, 0);
     if (may_pass) begin
       if (passes < 7) begin
         add_state(state, pointer, passes + 1, -1, 0, 0);
@@ -787,9 +800,7 @@ module cpr_tb;
           if (q != peer && maybe_active[q] < state_high) add_state(state, (q + 1) % 16, 0, q, state_low, state_high);
           if (surely_active[q] <= state_low) break;
         end
-        if (target < 0) add_state(state, pointer, 0, -1, 0, 0);
       end
-      if (target < 0) add_state(state, pointer, passes, -1, 0, 0);
     end
   endfunction
 
@@ -2007,9 +2018,8 @@ module cpr_tb;
     end
   endtask
 
-  // Every active peer ranged in turn. The first turn may start anywhere and repeat its first peer,
-  // which the pointer passes only once that peer is active. After it, the results between two of one
-  // peer hold exactly one of every other active peer, and every peer has one in each later turn.
+  // Every active peer ranged in turn from the first result on, whichever peer that is: the results
+  // between two of one peer hold exactly one of every other active peer.
   task automatic check_turns(input int from_index, input logic [15:0] active, input int turns);
     int size;
     int counts [16];
@@ -2021,14 +2031,13 @@ module cpr_tb;
       if (!active[beat_peers[i]])
         fail($sformatf("result for peer %0d at cycle %0d, outside the active peers %04h", beat_peers[i],
                        beat_cycles[i], active));
-      if (i >= from_index + size) counts[beat_peers[i]]++;
+      counts[beat_peers[i]]++;
     end
     for (int p = 0; p < 16; p++)
-      if (active[p] && counts[p] < turns - 1)
-        fail($sformatf("peer %0d ranged %0d times after the first turn, at least %0d expected", p, counts[p],
-                       turns - 1));
+      if (active[p] && counts[p] < turns)
+        fail($sformatf("peer %0d ranged %0d times, at least %0d expected", p, counts[p], turns));
 
-    for (int i = from_index + size; i < beat_peers.size(); i++) begin
+    for (int i = from_index; i < beat_peers.size(); i++) begin
       int next;
       logic [15:0] between;
       bit twice;
@@ -2050,8 +2059,7 @@ module cpr_tb;
         break;
       end
     end
-    note($sformatf("%0d results for peers %04h, in turn after the first %0d", beat_peers.size() - from_index,
-                   active, size));
+    note($sformatf("%0d results for peers %04h, in turn", beat_peers.size() - from_index, active));
   endtask
 
   // ------------------------------------------------------------------------------------------------
@@ -2860,12 +2868,8 @@ module cpr_tb;
     write_random_config();
     ready_mode = READY_NEVER;
 
-    // The exchanges are complete before the run, so that every peer is active at the first combine and
-    // each later combine finds its target ready. A peer first ready as the engine runs is not yet active
-    // when its combine starts, the pointer stays, and the next combine waits for that peer again.
     note("one exchange on each of five peers, results held back");
     for (int p = 0; p < 5; p++) push_fitted(p * 2 + 1, 100 * p + 3);
-    wait_input_empty();
     run_engine();
     wait_clk(2 * search_length + 3 * COMBINE_LIMIT);
     if (beats_taken != 0) fail("a beat was taken while m_res_tready was low");
