@@ -39,7 +39,10 @@ set clearance {M3 0.036 M4 0.072 M5 0.072 M6 0.072 M7 0.072 M8 0.040 M9 0.040 V2
 set lane_registers u_search.g_lane*
 set lane_bin 5.0                        ;# um
 set lane_bin_registers 4
-set lane_bin_buffers 1                  ;# moved buffers that one bin takes, so that they stay apart
+# The tree of release 1.9 put 112 buffers in the array, against 64 before,
+# and at one buffer a bin, 25 of them found every open bin within reach
+# taken. Two a bin still keep them 2.5 um apart on average.
+set lane_bin_buffers 2                  ;# moved buffers that one bin takes, so that they stay apart
 set lane_move_limit 20.0                ;# um, a buffer further from any such bin stays
 set hot_move_limit 6.0                  ;# um, a buffer in a hot tile moves at most this far to a via stack
 set hot_across_weight 0.5               ;# weight of a step across rows against one along the rail
