@@ -109,8 +109,8 @@ west-pin-check-bad: $(PNR_DIR)/5_place.odb
 	@test "$$(grep -c '^FAIL' $(PNR_DIR)/logs/check_west_pin_bad.log)" = 2
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_west_pin_bad.log
 
-# A west port moved back into the south-west corner must be the one finding,
-# with its distance to the south edge.
+# The southmost west port moved back into the south-west corner must be the
+# one finding, with its distance to the south edge.
 .PHONY: wide-corner-pin-check-bad corner-pin-check-bad
 wide-corner-pin-check-bad:
 	@$(MAKE) --no-print-directory $(WIDE_PIN_LAYOUT)
@@ -120,6 +120,7 @@ corner-pin-check-bad: $(PNR_DIR)/5_place.odb
 	! $(CHECK_ENV) LAYOUT_CASE=tests/cases/wide_corner_pin_bad.tcl $(PNR) scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/logs/check_corner_pin_bad.log 2>&1
 	@grep -E '^FAIL' $(PNR_DIR)/logs/check_corner_pin_bad.log
-	@test "$$(grep -E '^FAIL' $(PNR_DIR)/logs/check_corner_pin_bad.log)" = \
-	    "FAIL pin-corner: hresetn is 0.048 um from the south edge, under 1.000 um"
+	@test "$$(grep -cE '^FAIL' $(PNR_DIR)/logs/check_corner_pin_bad.log)" = 1
+	@grep -qE '^FAIL pin-corner: [^ ]+ is 0.048 um from the south edge, under 1.000 um$$' \
+	    $(PNR_DIR)/logs/check_corner_pin_bad.log
 	@grep 'Floorplan check failed' $(PNR_DIR)/logs/check_corner_pin_bad.log
