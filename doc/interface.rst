@@ -351,8 +351,8 @@ peer at or after a pointer, counting upward from the pointer and wrapping from
 - The combine waits for the target while the other table holds a peer that
   waits for its search, or while the search of the other table is in its
   first ``32 * (ceil(1024 / LANES) - 13)`` cycles (1,248 at 20 lanes), and
-  takes the target once it is ready. Otherwise it takes the first ready peer
-  at or after the pointer, which is the target whenever the target is ready.
+  takes the target once it is ready. Otherwise it takes the target if the
+  target is ready, and else the first ready peer at or after the pointer.
 - A combine starts in the first cycle in which these conditions hold. A peer
   turns ready at most 2 cycles after the transfer of its last beat, unless
   that beat waits in the port registers.
