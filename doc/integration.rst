@@ -107,17 +107,17 @@ relation between them, since each crossing inside the block is synchronised.
 The uncertainties cover the jitter of the clock sources, so the chip's clocks
 must stay within them. Inside the block, ``clk`` skew is held within
 80 ps over all sinks. In the final layouts of both revisions the insertion delay of
-``clk`` is 301 to 331 ps at SS over all sinks, and the Liberty views include
-it in their arcs.
+``clk`` is 286 to 319 ps at SS over all sinks (run release-1.9), and the
+Liberty views include it in their arcs.
 
 Timing margins
 ~~~~~~~~~~~~~~
 
 The final layouts have these least slacks in ``func``, with extracted
-parasitics, 5% OCV and the uncertainties above: revision A in run eco-3 and
-revision B in run rev-b-1. Shift has more setup slack: +75.7 ps at SS in
-revision A and +43.5 ps in revision B, whose new address decode is a
-crossing bounded at 889 ps in both modes. The Llanrwst-CPR results, section
+parasitics, 5% OCV and the uncertainties above, both revisions in run
+release-1.9. Shift has more setup slack: +89.5 ps at SS in revision A and
++61.9 ps in revision B, whose new address decode is a crossing bounded at
+889 ps in both modes. The Llanrwst-CPR results, section
 The released levels, give every target of both revisions beside its
 figure.
 
@@ -130,28 +130,28 @@ figure.
      - setup, B
      - hold, B
    * - SS (0.63 V, 100 C)
-     - +15.2 ps
-     - +27.1 ps
-     - +14.5 ps
-     - +27.1 ps
+     - +29.1 ps
+     - +27.5 ps
+     - +27.4 ps
+     - +27.5 ps
    * - TT
-     - +135.3 ps
-     - +18.5 ps
-     - +135.1 ps
-     - +18.5 ps
+     - +147.1 ps
+     - +15.5 ps
+     - +148.9 ps
+     - +15.5 ps
    * - FF
-     - +198.0 ps
-     - +5.5 ps
-     - +194.8 ps
-     - +5.5 ps
+     - +209.7 ps
+     - +8.9 ps
+     - +209.7 ps
+     - +8.9 ps
 
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
 
-The 1.25 GHz grade's final layout (run fast-4) has +33.6 ps of setup at SS
-and +11.5 ps of hold at FF in ``func`` (+163.2 and +209.7 ps of setup at TT
-and FF, +26.2 and +20.4 ps of hold at SS and TT), and +76.2 ps of setup in
-shift. Its ``clk`` insertion delay is 298 to 336 ps at SS. The
+The 1.25 GHz grade's final layout (run release-1.9) has +27.1 ps of setup
+at SS and +10.5 ps of hold at FF in ``func`` (+143.8 and +192.2 ps of setup
+at TT and FF, +33.0 and +22.7 ps of hold at SS and TT), and +107.9 ps of
+setup in shift. Its ``clk`` insertion delay is 302 to 326 ps at SS. The
 Llanrwst-CPR results, section The 1.25 GHz grade, give every target of the
 grade beside its figure.
 
@@ -241,17 +241,16 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   cells, at TT with 1.25 times the power-virus power, which the sign-off run
   checks as 2.4% at the virus power itself. Drop in the bumps and above them
   is the chip's share.
-- The power at the power-virus workload is 70.2 mW at TT in the sign-off
-  run of revision A's final layout (run eco-3), of which 55 mW are the SRAM
-  figures given for the analysis, themselves estimates. That is about 17 mA a
-  ``VDD`` bump on average. The worst static drop is 8.9 mV on ``VDD``
-  and 9.9 mV on ``VSS``. Revision B draws the same to within 0.01 mW, with
-  the same drop.
-- The 1.25 GHz grade draws 78.4 mW on the same workload (run fast-4), 61.2
-  mW of it in the SRAM figures scaled to its access rate (6.67 mW a bank,
-  3.89 mW a table), about 19 mA a ``VDD`` bump. Its worst static drop is
-  11.9 mV on ``VDD`` and 13.5 mV on ``VSS`` (1.70% and 1.92%), on the same
-  grid and bumps.
+- The power at the power-virus workload is 70.5 mW at TT in the sign-off
+  run of revision A's final layout (run release-1.9), of which 55 mW are the
+  SRAM figures given for the analysis, themselves estimates. That is about
+  17 mA a ``VDD`` bump on average. The worst static drop is 10.5 mV (1.50%)
+  on the worse rail. Revision B draws the same to within 0.01 mW, with the
+  same drop.
+- The 1.25 GHz grade draws 78.6 mW on the same workload (run release-1.9),
+  61.2 mW of it in the SRAM figures scaled to its access rate (6.67 mW a
+  bank, 3.89 mW a table), about 19 mA a ``VDD`` bump. Its worst static drop
+  is 12.1 mV (1.73%) on the worse rail, on the same bumps and grid layers.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
 
@@ -328,7 +327,7 @@ Committed views
 The abstract LEF, the three Liberty views, the two SDC files and the scan
 chain table of every tapeout are also committed, under ``handoff/`` in
 folders of the same names. With the note ``handoff/README.rst`` that is
-25,582,147 bytes in 43 files, 4.1 to 4.5 MB a tapeout. The views carry no
+25,523,890 bytes in 43 files, 4.0 to 4.5 MB a tapeout. The views carry no
 date and no line naming the program that wrote them, so a committed view
 changes only with the design. Every sign-off run of a tapeout writes its
 views again from the final layout and compares them with the committed
@@ -380,7 +379,7 @@ so a revision B die needs new masks for those layers only.
        ``clk`` edge sampled by the read
    * - netlist
      - revision A synthesis with the spare cells unused
-     - the same cells, 25 spare cells connected
+     - the same cells, 26 spare cells connected
    * - views
      - ``handoff/rev_a``, built in ``build/handoff/rev_a``
      - ``handoff/rev_b``, built in ``build/handoff/rev_b``
@@ -435,30 +434,30 @@ committed views. It fails on one moved pin.
    * - timing models
      - Liberty views at 889 ps
      - Liberty views of its own at 800 ps
-   * - power on the virus workload (TT)
-     - 70.2 mW
-     - 78.4 mW
-   * - worst static drop
-     - 1.41%
-     - 1.92%
+   * - power on the virus workload (TT), run release-1.9
+     - 70.5 mW
+     - 78.6 mW
+   * - worst static drop, run release-1.9
+     - 1.50%
+     - 1.73%
    * - ``RESULTS`` counts a taken beat
      - at the next ``clk`` edge
      - one ``clk`` cycle later
    * - spare clusters
      - 41
-     - 44
+     - 41
    * - views
      - ``handoff/rev_b``
      - ``handoff/fast``
 
 The grade's netlist is its own synthesis and layout, so cell and net names
 and the order of registers in each chain differ, and each views folder has
-its own chains file. The grade carries 44 spare clusters of the same mix.
-The 32 grid clusters stand at the same places, two of them with the extra
-decode gates, and 12 more stand for reach where its own registers need
-them, against 9 in revision B. Every latency and rate that the interface
-note gives in cycles holds in both, so the grade searches 11% more peers a
-second.
+its own chains file. The grade carries 41 spare clusters of the same mix,
+as revision B does (run release-1.9). The 32 grid clusters stand at the
+same places, two of them with the extra decode gates, and 9 more stand for
+reach where its own registers need them. Every latency and rate that the
+interface note gives in cycles holds in both, so the grade searches 11% more
+peers a second.
 
 Release 1.2's layout of the grade had pins of its own, placed by wire
 length along each edge, and the chip took them from that grade's own LEF.
@@ -614,12 +613,11 @@ The outer pads of the derivative reach past the block's edge, which the
 chip's bump plan must allow for. Only straps on the block are fed, so the
 two bumps in the middle row at the west and east edges feed 2 straps each.
 
-In its sign-off run (small-2) the derivative has +23.6 ps of setup at SS in
-``func`` and +109.5 ps in ``shift``, +10.2 ps of hold at FF, ``clk``
-insertion delay of 288 to 321 ps at SS, 70.0 mW on the virus workload and a
-worst static drop of 1.53% on VDD and 1.78% on VSS. The Llanrwst-CPR
-results, section The cost-down derivative, give every target beside its
-figure.
+In run release-1.9 the derivative has +25.2 ps of setup at SS in ``func``
+and +104.0 ps in ``shift``, +9.9 ps of hold at FF, ``clk`` insertion delay
+of 293 to 317 ps at SS, 70.4 mW on the virus workload and a worst static
+drop of 1.76% on the worse rail. The Llanrwst-CPR results, section The
+cost-down derivative, give every target beside its figure.
 
 Power-recovery level
 --------------------
@@ -645,20 +643,21 @@ A replacement of ``cpr_top_rev_b`` keeps:
 What differs:
 
 - the masks: the level is placed and routed anew
-- the power: 13.38 mW of logic power at the virus workload against
-  revision B's 15.09 mW (run lp-2), with the macros' figures unchanged
+- the power: 13.53 mW of logic power at the virus workload against
+  revision B's 15.48 mW (run release-1.9), with the macros' figures
+  unchanged
 - the cells that the layout adds and the order of registers in each chain,
   which come from the level's own layout, and so the tester's scan
   patterns
 - the bank macros' address and write-data pins, which hold zero while the
   bank is not enabled or not written; no chip net reaches them
 
-In its sign-off run (lp-2) the level has +24.4 ps of setup at SS in
-``func`` and +76.1 ps in ``shift``, +13.1 ps of hold at FF, ``clk``
-insertion delay of 302 to 338 ps at SS and a worst static drop of 1.51% on
-VDD and 1.77% on VSS, against revision B's +14.5 ps, +5.5 ps and 1.41%.
-The Llanrwst-CPR results, section The power-recovery level, give every
-target beside its figure.
+In run release-1.9 the level has +21.6 ps of setup at SS in ``func`` and
++64.1 ps in ``shift``, +12.9 ps of hold at FF, ``clk`` insertion delay of
+310 to 350 ps at SS and a worst static drop of 1.73% on the worse rail,
+against revision B's +27.4 ps, +8.9 ps and 1.50%. The Llanrwst-CPR
+results, section The power-recovery level, give every target beside its
+figure.
 
 Wide-bank derivative
 --------------------
@@ -694,9 +693,8 @@ What differs for the chip:
   mid-height but in two strips, below and above the bank row (table below)
 - the cells that the layout adds and the order of registers in each chain,
   and so the tester's scan patterns
-- the drop map: the worst tiles of both rails lie in the reverse banks' pin
-  channel at mid-height (x 68 to 82 um), 1.56% on ``VDD`` and 1.53% on
-  ``VSS`` in run wide-2, against revision B's worst at the bank rows' edges
+- the drop map, 1.55% on the worse rail in run release-1.9 against
+  revision B's 1.50%
 
 What differs for software: nothing at the registers. ``s_est_tready`` no
 longer falls for a write that meets a combiner read (the read wins and the
@@ -763,13 +761,12 @@ keep 1.104 and 1.068 um from the south and north edges to their shapes.
 The floorplan check holds every west pin to the 1 um on the placed and
 final layouts.
 
-In its sign-off run (wide-3) the derivative has +19.9 ps of setup at SS in
-``func`` and +106.2 ps in ``shift``, +7.0 ps of hold at FF, ``clk``
-insertion delay of 306 to 342 ps at SS and 70.09 mW at the virus workload,
-with the macros counted at 12 mW a wide bank and 3.5 mW a table (55 mW). Its
-worst port-budget slack is +39.8 ps, on ``m_res_tready`` into the
-``RESULTS`` counter. The Llanrwst-CPR results, section The wide-bank
-derivative, give every target beside its figure.
+In run release-1.9 the derivative has +16.2 ps of setup at SS in ``func``
+and +146.4 ps in ``shift``, +7.4 ps of hold at FF, ``clk`` insertion delay
+of 303 to 338 ps at SS and 70.36 mW at the virus workload, with the macros
+counted at 12 mW a wide bank and 3.5 mW a table (55 mW). The Llanrwst-CPR
+results, section The wide-bank derivative, give every target beside its
+figure.
 
 Spare cells for a later fix
 ---------------------------
@@ -787,8 +784,10 @@ register lies within 20 um of a cluster.
   ``spare_<cluster>_tie``. The gates carry ``dont_touch`` and the flip-flop
   does not, because the clock tree builder stops on a ``dont_touch``
   register. An unused gate has every input on its cluster's tie-low cell.
-- Revision B used 25 of the 586 cells, in the clusters near the register file
-  and the result unit. The stage ``eco/rev_b`` lists them in its report
+- Revision B uses 26 of the 586 cells, in the clusters near the register
+  file and the result unit (run release-1.9). It never takes
+  ``spare_19_18``, whose tied-low B pin can only be reached from the track
+  that its A2 pin needs. The stage ``eco/rev_b`` lists them in its report
   ``patch.txt``.
 
 A further fix follows revision B's stage. A script on the final database of

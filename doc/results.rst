@@ -14,14 +14,15 @@ Sign-off
 --------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
-release commit 59a2d19 with an empty build folder (release-1.8,
-`runs/release-1.8.rst <../runs/release-1.8.rst>`_) gave **SIGNOFF PASS**
+release commit 6df2bba with an empty build folder (release-1.9,
+`runs/release-1.9.rst <../runs/release-1.9.rst>`_) gave **SIGNOFF PASS**
 at all seven levels in 129 minutes, with lock and record at each, the views
 rebuilt from each final layout equal to the committed ones at the six
 tapeouts, the project's checks on every final layout, the drop-in check,
-the released-file check (19 of 19) and all 19 proofs. Every figure equals
-that of release 1.7's run but the bench's run time, so the tables below
-keep the runs and commits that decided each level.
+the released-file check (19 of 19) and all 19 proofs. Its figures equal
+those of the recording runs of the working build at the same commit, which
+ran every check but the function checks, so every table below gives run
+release-1.9.
 
 .. list-table::
    :header-rows: 1
@@ -41,109 +42,94 @@ keep the runs and commits that decided each level.
      - revision A
      - 174.150 x 116.100 um
      - 889 ps
-     - +19.2 ps
-     - +10.3 ps
-     - 1.59%
-     - 70.13 mW
-     - 31,017
+     - +26.2 ps
+     - +9.7 ps
+     - 1.66%
+     - 70.43 mW
+     - 30,823
      - 28 of 30, 18 of 20
-     - 1.1, signoff-5
+     - 1.9, release-1.9
    * - ``cpr_top_eco``
      - revision A after the IR-drop ECO
      - the same
      - 889 ps
-     - +15.2 ps
-     - +5.5 ps
-     - 1.41%
-     - 70.16 mW
-     - 31,017
+     - +29.1 ps
+     - +8.9 ps
+     - 1.50%
+     - 70.55 mW
+     - 30,823
      - 28 of 30, 18 of 20
-     - 1.1, eco-3
+     - 1.9, release-1.9
    * - ``cpr_top_rev_b``
      - revision B, metal-only
      - the same
      - 889 ps
-     - +14.5 ps
-     - +5.5 ps
-     - 1.41%
-     - 70.16 mW
-     - 30,982
+     - +27.4 ps
+     - +8.9 ps
+     - 1.50%
+     - 70.55 mW
+     - 30,285
      - 28 of 30, 18 of 20
-     - 1.1, rev-b-1
+     - 1.9, release-1.9
    * - ``cpr_top_fast``
      - revision B, 1.25 GHz grade
      - the same, ``cpr_top``'s pins
      - 800 ps
-     - +33.6 ps
-     - +11.5 ps
-     - 1.92%
-     - 78.40 mW
-     - 32,186
+     - +27.1 ps
+     - +10.5 ps
+     - 1.73%
+     - 78.58 mW
+     - 31,328
      - 28 of 30, 18 of 20
-     - 1.7, fast-4
+     - 1.9, release-1.9
    * - ``cpr_top_small``
      - revision B, cost-down
      - 164.862 x 109.890 um
      - 889 ps
-     - +23.6 ps
-     - +10.2 ps
-     - 1.78%
-     - 70.0 mW
-     - 30,982
+     - +25.2 ps
+     - +9.9 ps
+     - 1.76%
+     - 70.40 mW
+     - 30,285
      - 28 of 30, 18 of 20
-     - 1.3, small-2
+     - 1.9, release-1.9
    * - ``cpr_top_lp``
      - revision B, power recovery
      - 174.150 x 116.100 um
      - 889 ps
-     - +24.4 ps
-     - +13.1 ps
-     - 1.77%
-     - 68.45 mW
-     - 32,325
+     - +21.6 ps
+     - +12.9 ps
+     - 1.73%
+     - 68.60 mW
+     - 31,092
      - 28 of 30, 18 of 20
-     - 1.4, lp-2
+     - 1.9, release-1.9
    * - ``cpr_top_wide``
      - revision B, four 256 x 128 banks
      - the same
      - 889 ps
-     - +19.9 ps
-     - +7.0 ps
-     - 1.38%
-     - 70.09 mW
-     - 30,693
+     - +16.2 ps
+     - +7.4 ps
+     - 1.55%
+     - 70.36 mW
+     - 31,118
      - 26 of 30, 16 of 20
-     - 1.6, wide-3
-
-Release 1.7's run, one ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of the release commit 8199460 with an empty build folder (release-1.7,
-`runs/release-1.7.rst <../runs/release-1.7.rst>`_) gave **SIGNOFF PASS** at all
-seven levels: ``cpr_top`` 29 checks passed, ``cpr_top_eco`` 31,
-``cpr_top_rev_b`` 31, ``cpr_top_fast`` 30, ``cpr_top_small`` 30, ``cpr_top_lp`` 30
-and ``cpr_top_wide`` 30, lock and record included, and at the six tapeouts
-the views written from each final layout equal to the committed ones. The
-project's own checks pass on the final layout of every level, the grade's
-abstract equals revision B's (drop-in check), the released levels'
-netlists, DEFs and GDS files are the files of their releases
-(released-file check, 19 of 19), and all 19 proofs pass. Every figure below
-equals that of the level's decisive run and of the working build to the
-last digit, but the bench's run time: the grade's are run fast-4's (commit
-fb785b8), the wide-bank derivative's run wide-3's (commit b8fc6da), and
-the other five levels' those of their releases. A first release run of
-commit 2727dad failed the rebuilt check at ``cpr_top_lp`` on a stale chain
-table and was stopped (see the run record).
+     - 1.9, release-1.9
 
 The released levels
 -------------------
 
-Their figures are release 1.1's. They come from the runs that decided each
-level, signoff-5 (`runs/signoff-5.rst <../runs/signoff-5.rst>`_, commit 1970ff7),
-eco-3 (`runs/eco-3.rst <../runs/eco-3.rst>`_, commit e6e9ebf) and rev-b-1
-(`runs/rev-b-1.rst <../runs/rev-b-1.rst>`_, commit 889988f), and the rebuild of
-all three after release 1.2's constraint change (released-1,
-`runs/released-1.rst <../runs/released-1.rst>`_, commit 23b0d64) gave the same
-figures to the last digit. Release 1.0's figures are in
-`runs/release-1.0.rst <../runs/release-1.0.rst>`_.
+Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
+commit 6df2bba). Release 1.9 synthesised, placed and routed ``cpr_top`` again
+with the new order of service, and the IR-drop ECO and revision B's metal
+patch ran again on the new layouts (`runs/layout-1.9.rst
+<../runs/layout-1.9.rst>`_). The new tree put 112 clock buffers in the lane
+array, so the ECO now lets two moved buffers share a bin. Revision B's patch
+never takes ``spare_19_18`` (`runs/rev-b-2.rst <../runs/rev-b-2.rst>`_). The
+ECO's and revision B's own goals were derived again from their new start
+layouts. The layouts of releases 1.0 and 1.1 are recorded in
+`runs/release-1.0.rst <../runs/release-1.0.rst>`_ and in runs signoff-5,
+eco-3 and rev-b-1.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +141,14 @@ figures to the last digit. Release 1.0's figures are in
      - ``cpr_top_rev_b``
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
-     - setup +19.2 ps (func), +75.5 ps (shift)
-     - setup +15.2 ps (func), +75.7 ps (shift)
-     - setup +14.5 ps (func), +43.5 ps (shift)
+     - setup +26.2 ps (func), +89.5 ps (shift)
+     - setup +29.1 ps (func), +89.5 ps (shift)
+     - setup +27.4 ps (func), +61.9 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
-     - +10.3 ps worst (FF)
-     - +5.5 ps worst (FF)
-     - +5.5 ps worst (FF)
+     - +9.7 ps worst (FF)
+     - +8.9 ps worst (FF)
+     - +8.9 ps worst (FF)
    * - fabric clock
      - 2.0 ns
      - met in the same run
@@ -170,19 +156,19 @@ figures to the last digit. Release 1.0's figures are in
      - met in the same run
    * - clock skew
      - within 80 ps
-     - 22.7 ps; 26.2 ps over all clk sinks with the macro pins (own check)
-     - 26.0 ps; 29.7 ps (own check)
-     - 25.9 ps; 29.6 ps (own check)
+     - 30.5 ps; 31.8 ps over all clk sinks with the macro pins (own check)
+     - 32.1 ps; 32.9 ps (own check)
+     - 32.1 ps; 32.9 ps (own check)
    * - outline
      - 3:2 at 56%, fixed at RTL freeze
-     - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.01% routed
-     - the same
-     - the same
+     - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.48% routed
+     - the same; 58.49% routed
+     - the same; 58.49% routed
    * - spare cells
      - a cluster within about 20 um of every register
-     - 41 clusters, 586 cells, farthest register 19.8 um
+     - 41 clusters, 586 cells, farthest register 18.0 um
      - the same cells
-     - 25 of them in use
+     - 26 of them in use
    * - layers
      - signals M1-M7, M8-M9 power
      - signal wire on M2-M7 only
@@ -190,34 +176,34 @@ figures to the last digit. Release 1.0's figures are in
      - the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged
    * - SLVT share
      - at most 32%
-     - 9.9% (own check)
-     - 9.9% (own check)
-     - 9.9% (own check)
+     - 11.2% (own check)
+     - 11.2% (own check)
+     - 11.2% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 3%, so 2.4% at the virus power
-     - VDD 1.36%, VSS 1.59%
-     - VDD 1.27%, VSS 1.41%
-     - VDD 1.27%, VSS 1.41%
+     - VDD 1.57%, VSS 1.66%
+     - 1.50% on the worse rail
+     - 1.50% on the worse rail
    * - ECO's own drop target
      - at most 1.45%; VDD 9.37 mV, VSS 10.16 mV
      -
-     - met: VDD 8.86 mV, VSS 9.90 mV
+     - 1.50% (10.53 mV), within release 1.9's goal of at most 1.52%, 8% under ``cpr_top``'s 1.66%
      -
    * - clock buffers in the lane array (ECO's own target)
      - at most 7
-     - 64 of 254
-     - 0 of 254 (own check)
-     - 0 of 254 (own check)
+     - 112 of 335
+     - 1 of 335 (own check)
+     - 1 of 335 (own check)
    * - revision B's own goals
      - drop at most 1.45%, setup at least +11 ps, hold at least +4.5 ps
      -
      -
-     - met: 1.41%, +14.5 ps, +5.5 ps
+     - release 1.9's goals (at most 1.52%, at least +25 ps, at least +7.8 ps) met: 1.50%, +27.4 ps, +8.9 ps
    * - power at the virus workload
      -
-     - 70.1 mW, of which macros 55.07 mW
-     - 70.2 mW
-     - 70.2 mW
+     - 70.4 mW, of which macros 55.07 mW
+     - 70.5 mW
+     - 70.5 mW
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
      - 55.07 mW
@@ -245,7 +231,7 @@ figures to the last digit. Release 1.0's figures are in
      - the same RTL
    * - size
      - about 50,000 cells (estimate)
-     - 31,017 logic cells at 20 lanes, the largest lane count allowed (`runs/sizing.rst <../runs/sizing.rst>`_), and 586 spare cells
+     - 30,823 logic cells at 20 lanes, the largest lane count allowed (`runs/sizing.rst <../runs/sizing.rst>`_), and 586 spare cells
      - the same, no ECO cell added
      - the same cells
    * - DRC, LVS, router violations
@@ -255,18 +241,21 @@ figures to the last digit. Release 1.0's figures are in
      - pass, pass, 0
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
-     - 28 of 30, 18 of 20; 99.76% lines, 99.47% branches
+     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
      - the same
      - the same with the revision B bench
 
 The 1.25 GHz grade
 ------------------
 
-Figures of run fast-4 (`runs/fast-4.rst <../runs/fast-4.rst>`_, commit fb785b8),
-the grade re-spun in release 1.7 with ``cpr_top``'s pins, with the base
-grade's targets beside the grade's. Run fast-2
-(`runs/fast-2.rst <../runs/fast-2.rst>`_) signed off release 1.2's layout, whose
-pins its pins stage had placed by wire length. The Llanrwst-CPR
+Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
+commit 6df2bba), with the base grade's targets beside the grade's. Release
+1.9 synthesised, placed and routed the grade again with the new order of
+service. Its combine target is a register (commit 32137ee), because the
+first form of the rule left the start path at +16.1 ps against the grade's
++19 ps floor. The core straps now stop 1.9 um from the macros, as at the
+wide-bank derivative, so that the rail just above phase table 0 gets its
+vias (`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). The Llanrwst-CPR
 specification, section Speed grade 1.25 GHz, derives each target.
 
 .. list-table::
@@ -279,15 +268,15 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
      - 800 ps; setup at least +19 ps
-     - setup +33.6 ps (func), +76.2 ps (shift)
+     - setup +27.1 ps (func), +107.9 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
      - >= 0; at least +10 ps at FF
-     - +11.5 ps worst (FF)
+     - +10.5 ps worst (FF)
    * - clock uncertainty, skew
      - 27 ps setup, 8 ps hold, skew within 80 ps
      - the same
-     - 37.5 ps over all clk sinks (own check), 34.3 ps (sign-off); insertion 298 to 336 ps
+     - 23.9 ps over all clk sinks (own check), 25.4 ps (sign-off); insertion 302 to 326 ps
    * - fabric clock, shift
      - 2.0 ns, 10 ns
      - the same
@@ -299,7 +288,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - result stream budget
      - 445 ps
      - 400 ps
-     - met, worst +68.1 ps (``m_res_tready``); port-register skew 12.4 ps
+     - met, worst +68.1 ps (``m_res_tready``); port-register skew 7.5 ps
    * - AHB-Lite budget
      - 1.1 ns
      - 1.1 ns
@@ -311,7 +300,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - outline, bumps
      - 174.150 x 116.100 um, 3:2
      - the same
-     - the same; 59.16% routed
+     - the same; 59.03% routed
    * - pins
      - ``cpr_top``'s
      - every pin's layer, place and size as ``cpr_top``'s
@@ -323,11 +312,11 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - SLVT share
      - at most 32%
      - at most 32%
-     - 14.6% (own check)
+     - 17.9% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 2.4% at the virus power
      - 2.4% at the virus power
-     - VDD 1.70%, VSS 1.92%
+     - 1.73% on the worse rail
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
      - 6.67 and 3.89 mW
@@ -335,7 +324,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - power at the virus workload
      -
      -
-     - 78.40 mW
+     - 78.58 mW
    * - power-virus run
      - at most 20,000 cycles
      - at most 20,000 cycles (16,000 ns)
@@ -363,7 +352,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - size
      - about 50,000 cells (estimate)
      - at most 100,000
-     - 32,186 logic cells, 36,892 placed, 5,533 um2, with 44 spare clusters
+     - 31,328 logic cells, 36,297 placed, 5,507 um2, with 41 spare clusters
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -388,15 +377,20 @@ What the grade changed:
 - Constraints: the grade file ``constraints/fast_grade.sdc`` (800 ps, 320 and
   400 ps); the crossing and ``rst_n`` bounds follow the period in every mode,
   in both grades.
-- Layout: the floorplan, spares, grid and tree of ``cpr_top``, and since
-  release 1.7 its pins: the pins stage copies every pin's layer, place and
-  size from ``cpr_top``'s pin placement, as at the power-recovery level, so
-  one abstract serves both grades in the chip. The level holds back 15% of
-  each routing layer from global routing in place of 20%, after one M4
-  track was short below the gap between north banks 1 and 2, where the
-  combiner takes a row's read data (fast-1). The drop map after the tree
-  leaves 0.48 points under the limit, so the grade has neither the ECO's
-  straps nor its clock spreading.
+- Layout: the floorplan, spares, grid layers and pitches and tree of
+  ``cpr_top``, and since release 1.7 its pins: the pins stage copies every
+  pin's layer, place and size from ``cpr_top``'s pin placement, as at the
+  power-recovery level, so one abstract serves both grades in the chip. The
+  level holds back 15% of each routing layer from global routing in place
+  of 20%, after one M4 track was short below the gap between north banks 1
+  and 2, where the combiner takes a row's read data (fast-1). Since release
+  1.9 the core straps stop 1.9 um from the macros in place of at the 2 um
+  keep-outs. The row just above phase table 0 starts exactly at that
+  keep-out, so its rail had no via up, and with a clock gate on it the
+  first sign-off of the new netlist read 2.73% on ``VSS`` (layout-1.9). In
+  release 1.7 the drop map after the tree left 0.48 points under the limit
+  (fast-4), so the grade has neither the ECO's straps nor its clock
+  spreading.
 - Repair margins (release 1.7): setup repair aims 13 ps over zero, since
   the flow reads setup about 6.6 ps under sign-off, and hold repair 13 ps at
   the fast corner, after 11.5 ps signed off at +9.95 ps (fast-4). The
@@ -404,7 +398,7 @@ What the grade changed:
   ``cpr_top``'s pins, gained instead (+95.2 against +23.7 ps), from the setup
   margin: compared placement against placement (fast-3) the pins cost no
   class more than one placement differs from the next. No RTL change was
-  needed, and the synthesised netlist is release 1.2's. Guiding the
+  needed, and the synthesised netlist was release 1.2's. Guiding the
   writer's port registers toward the estimate pins, tried at placement
   (fast-5), gained 24.7 ps on that input and lost 132.7 ps on its output,
   so it was not kept.
@@ -412,10 +406,15 @@ What the grade changed:
 The cost-down derivative
 ------------------------
 
-Figures of run small-2 (`runs/small-2.rst <../runs/small-2.rst>`_, commit
-38830e5), with ``cpr_top``'s targets beside the derivative's. Every target but
-the outline is ``cpr_top``'s; the Llanrwst-CPR specification, section
-Cost-down derivative, derives each of them.
+Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
+commit 6df2bba), with ``cpr_top``'s targets beside the derivative's. Release
+1.9 placed and routed the derivative again from revision B's new netlist.
+Global routing now holds back 10% of every layer in place of 20%, since at
+15% both global routes of that netlist ended with an overflow of 6 at x 37.6
+to 38.2 um, where the combiner's cells crowd a core strap pair
+(`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). Every target but the
+outline is ``cpr_top``'s; the Llanrwst-CPR specification, section Cost-down
+derivative, derives each of them.
 
 .. list-table::
    :header-rows: 1
@@ -431,19 +430,19 @@ Cost-down derivative, derives each of them.
    * - utilisation
      - 56% at the floorplan
      - about 62.5% at the floorplan, window 61.0 to 68.5%
-     - 62.47% at the floorplan, 64.63% routed
+     - 62.47% at the floorplan, 65.00% routed
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
      - 889 ps
-     - setup +23.6 ps (func), +109.5 ps (shift)
+     - setup +25.2 ps (func), +104.0 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
      - >= 0
-     - +10.2 ps worst (FF)
+     - +9.9 ps worst (FF)
    * - clock uncertainty, skew
      - 27 ps setup, 8 ps hold, skew within 80 ps
      - the same
-     - 32.4 ps over all clk sinks with the macro pins (own check), 30.7 ps (sign-off)
+     - 23.9 ps over all clk sinks with the macro pins (own check), 21.5 ps (sign-off)
    * - fabric clock, shift
      - 2.0 ns, 10 ns
      - the same
@@ -451,7 +450,7 @@ Cost-down derivative, derives each of them.
    * - port budgets
      - 356, 445 and 1,100 ps
      - the same
-     - met; port-register skew 9.1 ps against 44.5 ps
+     - met; port-register skew 6.7 ps against 44.5 ps
    * - pins
      - 162 west, 66 east, 18 south
      - the same ports in ``cpr_top``'s order on every edge
@@ -467,11 +466,11 @@ Cost-down derivative, derives each of them.
    * - SLVT share
      - at most 32%
      - at most 32%
-     - 11.0% (own check)
+     - 13.3% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 2.4% at the virus power
      - the same
-     - VDD 1.53%, VSS 1.78%
+     - 1.76% on the worse rail
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
      - the same
@@ -479,7 +478,7 @@ Cost-down derivative, derives each of them.
    * - power at the virus workload
      -
      -
-     - 70.0 mW
+     - 70.4 mW
    * - power-virus run
      - at most 20,000 cycles
      - the same
@@ -495,11 +494,11 @@ Cost-down derivative, derives each of them.
    * - spare cells
      - a cluster within about 20 um of every register
      - the same
-     - 37 clusters, 530 cells, farthest register 18.1 um (own check)
+     - 40 clusters, farthest register 18.3 um (own check)
    * - size
      - about 50,000 cells (estimate)
      - at most 100,000
-     - 30,982 logic cells (revision B's netlist)
+     - 30,285 logic cells (revision B's netlist)
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -511,8 +510,9 @@ Cost-down derivative, derives each of them.
 
 What the derivative changed:
 
-- RTL and netlist: nothing. It is revision B's synthesised netlist of
-  release 1.1; no area recovery was needed, so no new netlist exists.
+- RTL and netlist: nothing. It is revision B's synthesised netlist, that of
+  release 1.9 since the new order of service; no area recovery was needed,
+  so the level has no netlist of its own.
 - Floorplan: the outline. The macros keep their x places; the north bank
   row stands against the north edge, 6.19 um lower, and the tables 3.12 um
   lower, so all the height comes out of the strip between the bank rows
@@ -531,16 +531,25 @@ What the derivative changed:
   gained the settings with defaults that build the released files, and the
   bump grid takes every position whose centre lies on the die, which gives
   ``cpr_top`` the same 12 bumps. The drop map after the tree left 0.62 points
-  on the worse rail, so the derivative has neither the ECO's straps nor its
-  clock spreading. The global-route adjustment stays ``cpr_top``'s 20%.
+  on the worse rail (small-2), so the derivative has neither the ECO's
+  straps nor its clock spreading. Since release 1.9 global routing holds
+  back 10% of every layer in place of ``cpr_top``'s 20% (layout-1.9).
 
 The power-recovery level
 ------------------------
 
-Figures of run lp-2 (`runs/lp-2.rst <../runs/lp-2.rst>`_, the working tree ahead
-of the release 1.4 commit, repeated by release-1.4), with ``cpr_top``'s and revision B's targets and
-figures beside the level's. Every target but logic power is ``cpr_top``'s;
-the Llanrwst-CPR specification, section Power recovery, derives them.
+Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
+commit 6df2bba), with ``cpr_top``'s and revision B's targets and figures
+beside the level's. On the new netlist the level drew 13.645 mW of logic
+power with its 80 ps clock tree, over its limit, so release 1.9 builds the
+tree of ``BUFx4`` and ``BUFx6f`` at a 110 ps slew aim. The level also
+repairs setup on the extracted wires before the sizing stage, since the
+detailed routes had cost its worst paths about 10 ps, and holds back 15% of
+every routing layer from global routing in place of 20%, after the second
+global route ended one track short under the north bank row
+(`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). Every target but logic
+power is ``cpr_top``'s; the Llanrwst-CPR specification, section Power
+recovery, derives them.
 
 .. list-table::
    :header-rows: 1
@@ -551,35 +560,35 @@ the Llanrwst-CPR specification, section Power recovery, derives them.
      - ``cpr_top_lp`` target
      - ``cpr_top_lp``
    * - logic power at the virus workload (power less macros, ``func``, TT)
-     - 15.06 mW
-     - 15.09 mW
+     - 15.35 mW
+     - 15.48 mW
      - at most 13.55 mW (90% of ``cpr_top``)
-     - 13.38 mW (88.8%)
+     - 13.53 mW (88.1%)
    * - power at the virus workload
-     - 70.13 mW
-     - 70.16 mW
+     - 70.43 mW
+     - 70.55 mW
      -
-     - 68.45 mW
+     - 68.60 mW
    * - clock network, flip-flops, combinational
-     - 2.64, 6.29, 6.12 mW
-     - 2.68, 6.29, 6.12 mW
+     - 2.78, 6.31, 6.27 mW
+     - 2.90, 6.31, 6.27 mW
      -
-     - 2.17, 6.15, 5.05 mW
+     - 2.19, 6.17, 5.17 mW
    * - setup at SS, 0.63 V, 100 C, 5% OCV (889 ps)
-     - +19.2 ps
-     - +14.5 ps
+     - +26.2 ps
+     - +27.4 ps
      - at least +19 ps
-     - +24.4 ps (func), +76.1 ps (shift)
+     - +21.6 ps (func), +64.1 ps (shift)
    * - hold at FF
-     - +10.3 ps
-     - +5.5 ps
+     - +9.7 ps
+     - +8.9 ps
      - at least +10 ps
-     - +13.1 ps
+     - +12.9 ps
    * - clock uncertainty, skew
      - 27 and 8 ps, within 80 ps
      - the same
      - the same
-     - 36.0 ps over all clk sinks (own check), 28.9 ps (sign-off)
+     - 40.3 ps over all clk sinks (own check), 35.4 ps (sign-off)
    * - ``hclk``, ``shift``
      - 2.0 ns, 10 ns
      - the same
@@ -589,12 +598,12 @@ the Llanrwst-CPR specification, section Power recovery, derives them.
      - 356, 445, 1,100 ps
      - the same
      - the same
-     - met; port-register skew 16.1 ps against 44.5 ps
+     - met; port-register skew 17.9 ps against 44.5 ps
    * - outline
      - 174.150 x 116.100 um
      - the same
      - the same
-     - the same, 58.43% routed
+     - the same, 58.44% routed
    * - pins
      - ``cpr_top``'s
      - the same
@@ -606,15 +615,15 @@ the Llanrwst-CPR specification, section Power recovery, derives them.
      - the same
      - signal wire on M2-M7 only
    * - SLVT share
-     - 9.9%
-     - 9.9%
+     - 11.2%
+     - 11.2%
      - at most 32%
-     - 9.4% (own check)
+     - 12.0% (own check)
    * - static IR drop at the virus power
-     - VDD 1.36%, VSS 1.59%
-     - 1.27%, 1.41%
+     - VDD 1.57%, VSS 1.66%
+     - 1.50% on the worse rail
      - 2.4%
-     - VDD 1.51%, VSS 1.77%
+     - 1.73% on the worse rail
    * - lanes, cycles between result beats
      - 20, 1,664
      - the same
@@ -631,28 +640,28 @@ the Llanrwst-CPR specification, section Power recovery, derives them.
      - at most 20,000
      - 19,700 cycles
    * - flip-flops, logic cells, cell area
-     - 5,728; 31,017; 5,301 um2
-     - 5,729; 30,982; 5,301 um2
+     - 5,748; 30,823; 5,397 um2
+     - 5,749; 30,285; 5,398 um2
      -
-     - 5,729; 32,325; 5,386 um2
+     - 5,749; 31,092; 5,388 um2
    * - spare cells
-     - 41 clusters, farthest register 19.8 um
+     - 41 clusters, farthest register 18.0 um
      - the same cells
      - the mix and reach of release 1.1
-     - 41 clusters, 17.7 um (own check)
+     - 41 clusters, 17.8 um (own check)
    * - DRC, LVS, router violations
      - clean
      - clean
      - clean
      - pass, pass, 0
    * - mutants, coverage
-     - 28 of 30, 18 of 20; 99.76%, 99.47%
+     - 28 of 30, 18 of 20; 99.77%, 99.49%
      - the same
      - 26 of 30, 14 of 20; 90%
      - 28 of 30, 18 of 20; 99.76% lines, 99.48% branches
 
-What the level changed, with each change's measured gain (runs lp-1 and
-lp-2):
+What the level changed, with each change's measured gain (runs lp-1, lp-2
+and layout-1.9):
 
 - RTL, under the define ``CPR_LP``: the reduction's first tree stage sees the
   lane costs only in the cycle when they are valid (0.58 mW), and each bank
@@ -662,27 +671,35 @@ lp-2):
   units are proved equal to revision B's at their outputs (``make proofs``).
 - Synthesis: the level's own, with both defines; no setting changed.
 - Clock tree: ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim in place of 130
-  ``BUFx12f`` leaves at 60 ps (0.41 mW).
+  ``BUFx12f`` leaves at 60 ps (0.41 mW). Since release 1.9 the tree takes
+  ``BUFx4`` and ``BUFx6f`` at a 110 ps aim, which on the new netlist draws
+  2.19 mW of clock power against 2.28 mW at 80 ps.
 - Layout: the lane array held to 58% of its sites in place of the block's
   44% (0.28 mW), a placement density of 0.65 from the level's rows
   (0.01 mW), ``cpr_top``'s pins copied place by place, and a stage after
   routing that repairs hold only where it misses and takes cells with slack
-  to a smaller drive (0.08 mW on the first netlist).
+  to a smaller drive (0.08 mW on the first netlist). Since release 1.9 that
+  stage first repairs setup on the extracted wires, to 19 ps in the flow,
+  and global routing holds back 15% of every layer.
 - Dropped: taking the square register out of the lanes (12.68 mW), because
   a delay-annotated count of one lane showed 451 toggles a cycle against
   revision B's 390; synthesis with a price on power, which overflowed
-  global routing; a 110 ps clock aim, whose tree came out at 241 to 381
-  buffers from one placement to the next.
+  global routing. A 110 ps clock aim, whose tree came out at 241 to 381
+  buffers from one placement to the next, was dropped in release 1.4 and
+  taken in release 1.9.
 
 The wide-bank derivative
 ------------------------
 
-Figures of run wide-3 (`runs/wide-3.rst <../runs/wide-3.rst>`_, commit b8fc6da,
-with the bench of release 1.6), with revision B's beside the level's. Run
-wide-2 (`runs/wide-2.rst <../runs/wide-2.rst>`_) signed off the first layout,
-whose first and last west pins stood in the block's corners. Every target is ``cpr_top``'s; the Llanrwst-CPR specification,
-section Wide-bank derivative, derives them, and the locked limits take
-12 mW a wide bank for the drop analysis.
+Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
+commit 6df2bba), with revision B's beside the level's. Release 1.9
+synthesised, placed and routed the level again with the new order of
+service. Global routing now holds back 15% of every layer in place of 20%,
+since both global routes of the new netlist ended one track short in the
+north strip above the gap between the bank pairs (`runs/layout-1.9.rst
+<../runs/layout-1.9.rst>`_). Every target is ``cpr_top``'s; the
+Llanrwst-CPR specification, section Wide-bank derivative, derives them, and
+the locked limits take 12 mW a wide bank for the drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -696,17 +713,17 @@ section Wide-bank derivative, derives them, and the locked limits take
      - 4 of 256 x 128 bits
      - 4 ``fakeram_256x128``
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
-     - 889 ps; setup +14.5 ps
+     - 889 ps; setup +27.4 ps
      - 889 ps
-     - setup +19.9 ps (func), +106.2 ps (shift)
+     - setup +16.2 ps (func), +146.4 ps (shift)
    * - hold at SS, TT and FF
-     - +5.5 ps worst (FF)
+     - +8.9 ps worst (FF)
      - >= 0
-     - +7.0 ps worst (FF)
+     - +7.4 ps worst (FF)
    * - clock uncertainty, skew
-     - 27 and 8 ps; 29.6 ps (own check)
+     - 27 and 8 ps; 32.9 ps (own check)
      - the same, within 80 ps
-     - 35.7 ps over all clk sinks (own check), 32.7 ps (sign-off); insertion 306 to 342 ps
+     - 35.7 ps over all clk sinks (own check), 33.1 ps (sign-off); insertion 303 to 338 ps
    * - ``hclk``, ``shift``
      - 2.0 ns, 10 ns
      - the same
@@ -714,11 +731,11 @@ section Wide-bank derivative, derives them, and the locked limits take
    * - port budgets
      - 356, 445 and 1,100 ps
      - the same
-     - met, worst +39.8 ps (``m_res_tready`` into the ``RESULTS`` counter); port-register skew 14.7 ps against 44.5 ps
+     - met, worst +39.8 ps (``m_res_tready`` into the ``RESULTS`` counter); port-register skew 10.4 ps against 44.5 ps
    * - outline
      - 174.150 x 116.100 um
      - the same
-     - the same; 56.65% at the floorplan, 58.74% routed
+     - the same; 56.65% at the floorplan, 59.12% routed
    * - pins
      - ``cpr_top``'s
      - east and south in ``cpr_top``'s places, west in its order, at least 1 um from the north and south edges
@@ -728,17 +745,17 @@ section Wide-bank derivative, derives them, and the locked limits take
      - the same
      - signal wire on M2-M7 only
    * - SLVT share
-     - 9.9%
+     - 11.2%
      - at most 32%
-     - 10.2% (own check)
+     - 8.4% (own check)
    * - static IR drop at the virus power
-     - VDD 1.27%, VSS 1.41%
+     - 1.50% on the worse rail
      - 2.4%
-     - VDD 1.33%, VSS 1.38%, worst at clock leaves at the top of the reverse pair's pin channel and in the north strip
+     - 1.55% on the worse rail
    * - power at the virus workload
-     - 70.16 mW, macros 55.07 mW
+     - 70.55 mW, macros 55.07 mW
      -
-     - 70.09 mW, macros 55.09 mW
+     - 70.36 mW, macros 55.09 mW
    * - lanes, cycles between result beats
      - 20, 1,664
      - exactly 20, at most 1,664
@@ -752,17 +769,17 @@ section Wide-bank derivative, derives them, and the locked limits take
      - within 2,700 cycles, flags by peer
      - 2,562 cycles, a wide bank's fail sets both its peers' flags; every bit of every macro failed at both values in the bench's fault walk
    * - flip-flops, logic cells, cell area
-     - 5,729; 30,982; 5,301 um2
+     - 5,749; 30,285; 5,398 um2
      -
-     - 6,060; 30,693; 5,454 um2
+     - 6,080; 31,118; 5,531 um2
    * - wire
-     - 261,994 um
+     - 267,989 um
      -
-     - 257,729 um
+     - 260,919 um
    * - spare cells
-     - 41 clusters, farthest register 17.9 um
+     - 41 clusters, farthest register 18.0 um
      - the mix and reach of release 1.1
-     - 40 clusters, 17.8 um (own check)
+     - 39 clusters, 18.3 um (own check)
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -770,7 +787,7 @@ section Wide-bank derivative, derives them, and the locked limits take
    * - mutants, coverage
      - 28 of 30, 18 of 20; 99.76%, 99.47%
      - 26 of 30, 14 of 20; 90%
-     - 26 of 30, 16 of 20; 99.77%, 99.48%
+     - 26 of 30, 16 of 20; 99.78%, 99.49%
 
 What the level changed:
 
@@ -803,7 +820,7 @@ What the level changed:
 - Flow: ``flow/wide/`` (settings, pin script, make rules) and settings of
   four shared stages and of the floorplan check whose defaults keep the
   released levels; the macro derate of the constraints matches any bank
-  macro.
+  macro. Since release 1.9 global routing holds back 15% of every layer.
 
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
@@ -820,16 +837,23 @@ in a pin channel or beside a macro lay further than 20 um from the grid. A
 cluster holds NAND2, NOR2, inverters, AO21, OA21, XOR2, a BUFx4 and a
 BUFx12f, tie cells and one scan flip-flop on ``clk`` in a scan chain. The two
 clusters beside the register read data hold an address decode's worth more.
-Revision A's synthesised netlist is the same file as release 1.0's.
+Revision A's synthesised netlist is that of release 1.9, with the new
+order of service.
 
 Revision B changes two register fields: ``ID`` version reads 2, and ``STATUS``
 bit 6 (``RES_STALL``) reads a register that samples ``m_res_tvalid`` and not
 ``m_res_tready`` every ``clk`` cycle. One RTL source holds both revisions, and
 ``designs/cpr_top_rev_b.json`` selects B by the define ``CPR_REV_B``. The
-stage ``eco/rev_b`` rewires 25 spare cells on the final, filled layout of
-``cpr_top_eco`` and routes only the changed nets with every other wire held.
-No cell moves, and the metal and via layers M1 to M7 and V1 to V6 change,
-while V0, V7, M8, V8, M9 and V9 stay those of revision A. The Llanrwst-CPR
+stage ``eco/rev_b`` rewires 26 spare cells on the final, filled layout of
+``cpr_top_eco`` and routes only the 50 changed nets with every other wire
+held (release-1.9). No cell moves. The new wires lie on M2 to M7 with vias
+V1 to V6, so the metal and via layers M1 to M7 (M1 for the lower
+enclosures of the new V1 vias) and V1 to V6 change, while V0, V7, M8, V8,
+M9 and V9 stay those of revision A. The patch never takes the AO21
+``spare_19_18``, whose B pin, tied low, can only be reached from the M2
+track that its A2 pin needs. Taken on the release 1.9 layout, it left the
+router three end-of-line faults on M2 between the tie net and the new net
+on A2, whichever net that was (rev-b-2). The Llanrwst-CPR
 specification, sections Spare cells and Revision B, derives the mix, the
 pitch and the goals, and the Llanrwst-CPR integration notes say what differs
 for the chip.
@@ -838,16 +862,17 @@ Hand-off views
 --------------
 
 The views of the six tapeouts are written from their final layouts by
-``make handoff-views-LEVEL`` and committed under ``handoff/``. Release 1.8
-changed how two of them are made, and no committed file changed:
+``make handoff-views-LEVEL`` and committed under ``handoff/``. Release 1.9
+wrote every committed view anew from the new layouts, and ``make
+committed-views`` copied them only after checking every tapeout's netlist,
+final DEF and GDS against the new released sums. The scan chains hold
+5,787 flops at rev_a and rev_b, 5,789 at fast, 5,787 at small, 5,788 at lp
+and 6,117 at wide. Two rules of release 1.8 govern how the views are made:
 
 - The scan chain table is traced in the final database, from each scan
   input through buffers and inverters to the scan output. It used to be
   the stitch's own table, which a later trial placement in the same build
-  folder rewrites. Traced on the released layouts, all six tables equal the
-  committed ones byte for byte, so every chain, its order and its length
-  are the same (rev_a and rev_b 5,767 flops, fast 5,772, small 5,764, lp
-  5,768, wide 6,098).
+  folder rewrites.
 - ``make committed-views`` copies nothing unless every tapeout's netlist,
   final DEF and GDS in the build folder equal the released sums and its
   views were written from that DEF; it names each file that is not. Its
@@ -866,7 +891,8 @@ B function under ``CPR_REV_B``, by the 1.25 GHz grade's ``RESULTS`` count
 under ``CPR_FAST``, by the power-recovery level's reduction isolation and
 bank pin gating under ``CPR_LP``, and by the wide-bank derivative's bank
 wrapper, writer, combiner read side and BIST under ``CPR_WIDE``; no define
-changes another level's netlist.
+changes another level's netlist. In release 1.9 the order of service changed
+the sequencer and the search at every level.
 
 Closed:
 
@@ -886,29 +912,32 @@ Closed:
   grew by a BIST fault walk at the end of its ``bist`` run (run bench-1): the
   macro models take a stuck cell that plusargs or the testbench name, and
   the walk makes every macro fail in every bit at both values and checks
-  every flag, with two bad cases;
+  every flag, with two bad cases, and release 1.9 by the order of service,
+  judged combine by combine in the scoreboard, and by runs of sustained
+  input in which every active peer must be ranged in turn;
 - constraints by mode and grade, synthesis, layout to GDS with spare
   clusters placed before the scan stitch, and the whole sign-off of
   ``cpr_top``;
 - the IR-drop ECO ``cpr_top_eco`` (``eco/``) and revision B as the metal-only
-  level ``cpr_top_rev_b`` (``eco/rev_b/``), unchanged since release 1.1 and
-  held to its files by the released-file check;
+  level ``cpr_top_rev_b`` (``eco/rev_b/``), run again on the layout of
+  release 1.9 and held to its files by the released-file check;
 - the 1.25 GHz grade ``cpr_top_fast`` (``flow/fast/``), re-spun in release 1.7
   with every pin at ``cpr_top``'s place, layer and size (runs fast-3 and
   fast-4, and the writer's guidance tried at placement in
-  `fast-5 <../runs/fast-5.rst>`_), from release 1.2's synthesised netlist, with its setup and hold
-  goals met and its new DEF and GDS in the released-file check; its
+  `fast-5 <../runs/fast-5.rst>`_), and laid out again in release 1.9 from
+  its new netlist, with its setup and hold goals met and its files in the
+  released-file check; its
   floorplan check compares all 246 pins on the placed and final layouts,
   with a moved pin as bad case, and the drop-in check holds its abstract to
   revision B's;
-- the cost-down derivative ``cpr_top_small`` (``flow/small/``), unchanged since
-  release 1.3 and held to its files by the released-file check;
+- the cost-down derivative ``cpr_top_small`` (``flow/small/``), laid out again
+  in release 1.9 and held to its files by the released-file check;
 - the power-recovery level ``cpr_top_lp`` (``flow/lp/``, RTL under ``CPR_LP``),
   signed off with the project's eight layout and simulation checks on its
   final layout, every pin's place among them, its two unit proofs and the
   delay-annotated toggle counts of the cones that its levers change
-  (``make lane-toggles``, ``tree-toggles``, ``bank-toggles``); unchanged since
-  release 1.4 and held to its files by the released-file check;
+  (``make lane-toggles``, ``tree-toggles``, ``bank-toggles``); laid out again
+  in release 1.9 and held to its files by the released-file check;
 - why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
   isolation makes synthesis build a shared ``3 * slope`` term for eight
   lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
@@ -933,7 +962,7 @@ Closed:
   corner's views in a session of its own, with each mode's SDC written as
   the timer read it and read back on the hand-off netlist. The abstract
   LEF, the three Liberty views, both SDC files and the scan chain table of
-  every tapeout are committed under ``handoff/`` (43 files, 25.6 MB, written
+  every tapeout are committed under ``handoff/`` (43 files, 25.5 MB, written
   without dates by ``make handoff-views-LEVEL`` and copied by ``make
   committed-views``), and each tapeout's sign-off writes its views anew and
   compares them with the committed ones (the command's rebuilt check); the
@@ -944,6 +973,28 @@ Closed:
   that do not apply, and these results with the misses and weaknesses as a
   table; the ``hclk`` insertion of the re-spun grade explained (run fast-4,
   section Fabric clock insertion).
+
+Release 1.9 changes the sequencer's order of service (Llanrwst-CPR
+interface, section Order of service, and specification, section Combine).
+Each combine waits for the next active peer in the pointer's order while it
+can still end before the running search, so every active peer is ranged in
+turn under sustained input, where the earlier rule left peers unranged
+under periodic input (run order-1). That changed the RTL of every level, so
+every level was synthesised, placed and routed again from commit 3109fa9
+onwards, the ECO and revision B's patch ran again on the new layouts, and
+every level was signed off again (layout-1.9, release-1.9). The flow changed
+on the way:
+
+- the wide-bank and power-recovery levels hold back 15% of every layer from
+  global routing and the cost-down derivative 10%, in place of 20%;
+- the power-recovery level repairs setup on the routed wires and builds its
+  clock tree of ``BUFx4`` and ``BUFx6f`` at a 110 ps slew aim;
+- the 1.25 GHz grade stops its core straps 1.9 um from the macros;
+- the ECO lets two moved clock buffers share a lane-array bin;
+- revision B's patch never takes ``spare_19_18`` (rev-b-2);
+- the ECO's and revision B's own goals are derived from their new start
+  layouts (at most 1.52% drop for both, and at least +25 ps setup and
+  +7.8 ps hold for revision B).
 
 In release 1.7, CI (``.ci/run``) passed on a clean clone of commit
 f2202b6 with an empty HOME: 30 passed, 0 failed, in 924 s, within the 20
@@ -960,12 +1011,12 @@ took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
 Misses and weaknesses
 ---------------------
 
-Each row is one miss or weakness that stands, 47 rows in all, with
+Each row is one miss or weakness that stands, 54 rows in all, with
 its level, its figure, the run that shows it and why it stands. The rows
-carry every item that release 1.7 listed, one item a row, and add release
-1.8's one (the fabric clock's insertion in the re-spun grade). None of
-them is a pending row: every level meets every limit of the
-specification.
+carry every item that release 1.8 listed, one item a row, with the figures
+of the release 1.9 layouts where those changed, and add seven of release
+1.9 (the last seven rows). None of them is a pending row: every level meets
+every limit of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -979,17 +1030,17 @@ specification.
    * - all but ``cpr_top_wide``
      - four mutants survive the command's mutant run (12, 26, 90, 93)
      - 28 of 30, 18 of 20 (bars 26 and 14)
-     - release-1.7 (8199460)
+     - release-1.9 (6df2bba)
      - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the bench is locked
    * - all but ``cpr_top_wide``
      - the proof for mutant 90 assumes the combiner's side of its interface
      - assumed, not proved
-     - signoff-5 (1970ff7), proofs rerun in release-1.7
+     - signoff-5 (1970ff7), proofs rerun in release-1.9
      - only the bench checks that side; no proof of the combiner discharges it
    * - all but ``cpr_top_wide``
      - the proof for mutant 93 assumes that no search or table read runs during BIST, compares the AHB read data only in the cycle after a read and leaves the lanes' outputs out
      - assumed, not proved
-     - signoff-5 (1970ff7), proofs rerun in release-1.7
+     - signoff-5 (1970ff7), proofs rerun in release-1.9
      - no assertion holds the assumption; a wider comparison was not written
    * - all levels
      - the survivor proofs hold from reset only, and the bad case of mutant 26 shortens packets to 4 beats
@@ -999,7 +1050,7 @@ specification.
    * - ``cpr_top_wide``
      - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 105
      - 26 of 30 (bar 26), 16 of 20 (bar 14)
-     - wide-4 (00f1f08), release-1.7 (8199460)
+     - wide-4 (00f1f08), release-1.9 (6df2bba)
      - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 105 are closed by proofs, which the command does not count; the bench is locked and the design may not change to remove a survivor
    * - ``cpr_top_wide``
      - the proofs that close 19, 26, 100 and 105 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
@@ -1018,34 +1069,34 @@ specification.
      - the macro models hold one stuck cell a macro; March C- as specified is the coverage claimed
    * - ``cpr_top``
      - setup at SS is below release 1.0's
-     - +19.2 ps against +26.5 ps
-     - signoff-5 (1970ff7)
-     - the spare flops make the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell). The released files may not change; the grade fixes the counter by structure
+     - +26.2 ps against +26.5 ps (+19.2 ps in release 1.1)
+     - release-1.9 (6df2bba), signoff-5 (1970ff7)
+     - the limit is met. In release 1.1 the spare flops made the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell); the grade fixes the counter by structure
    * - ``cpr_top_eco``
-     - setup at SS is below release 1.0's
-     - +15.2 ps against +20.9 ps
-     - eco-3 (e6e9ebf)
-     - 4.0 ps of it comes from the port's reference register after the lane buffers move; the released files may not change
+     - setup at SS was below release 1.0's from release 1.1 to 1.8
+     - +15.2 ps against +20.9 ps; +29.1 ps in release 1.9
+     - eco-3 (e6e9ebf), release-1.9 (6df2bba)
+     - in release 1.1, 4.0 ps of it came from the port's reference register after the lane buffers moved; the release 1.9 layout is above release 1.0's, and the row is kept on record
    * - ``cpr_top_rev_b``
-     - setup at SS is 0.7 ps below the ECO's
-     - +14.5 ps
-     - rev-b-1 (889988f)
-     - the branch on the same port's buffer; the released files may not change
+     - setup at SS is 1.7 ps below the ECO's
+     - +27.4 ps against +29.1 ps
+     - release-1.9 (6df2bba)
+     - revision B's setup goal allows 4.1 ps for the new wiring (3.1 ps for the branch on the same port's buffer, 1 ps of coupling) and is met
    * - ``cpr_top_eco``, ``cpr_top_rev_b``
      - hold at FF after the ECO is below release 1.0's
-     - +5.5 ps against +9.7 ps
-     - eco-3 (e6e9ebf)
-     - lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``; release 1.0 held +9.7 ps only through 179 hold buffers, and the ECO adds none
+     - +8.9 ps against +9.7 ps (+5.5 ps in release 1.1)
+     - release-1.9 (6df2bba), eco-3 (e6e9ebf)
+     - the ECO repairs hold only below 1 ps, its flow read +9.1 ps on the release 1.9 layout, and it adds no hold buffer. In release 1.1 the worst path was lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``; release 1.0 held +9.7 ps only through 179 hold buffers
    * - ``cpr_top_rev_b``
      - shift setup is below revision A's
-     - +43.5 ps against +75.7 ps
-     - rev-b-1 (889988f)
+     - +61.9 ps against +89.5 ps
+     - release-1.9 (6df2bba)
      - the new address decode is an ``hclk`` to ``clk`` crossing bounded at 889 ps in both modes
    * - ``cpr_top_eco``
-     - the ECO's per-rail drop targets were set 8% under release 1.0's ``cpr_top``, and against release 1.1's ``cpr_top`` the ECO lowers VDD only 6.7%
+     - in release 1.1 the ECO's per-rail drop targets were set 8% under release 1.0's ``cpr_top``, and against release 1.1's ``cpr_top`` the ECO lowered VDD only 6.7%
      - VDD 9.50 to 8.86 mV, VSS 10.8% lower
      - eco-3 (e6e9ebf)
-     - the worst VSS drop stays in the south pin channel at x 20 to 30 um; the targets are the ECO's own and are met
+     - the worst VSS drop stayed in the south pin channel at x 20 to 30 um. Since release 1.9 the goal is set 8% under the worse rail of the layout that the ECO starts from (at most 1.52% against ``cpr_top``'s 1.66%), and the ECO reaches 1.50%
    * - ``cpr_top_eco``
      - four clock buffers in hot tiles stay where they are
      - 4 buffers
@@ -1054,7 +1105,7 @@ specification.
    * - ``cpr_top_rev_b``
      - the sign-off frozen check reads ``cells_added 1`` while the start and final layouts list the same cells in the same places
      - 242,270 cells
-     - released-1 (23b0d64)
+     - released-1 (23b0d64); ``cells_added 1`` again in release-1.9 (6df2bba)
      - we read the check's items with ``-v`` (all ``0 changes``), its listings of both layouts, the netlists it writes and both GDS files, and found no added cell, so what the figure counts stays unexplained
    * - ``cpr_top_rev_b`` and the levels on revision B
      - the bench checks ``RES_STALL`` only with ``m_res_tready`` held steady through each access
@@ -1103,9 +1154,9 @@ specification.
      - the guidance cost more than it gained; the entry-enable paths keep 48.6 ps more than the worst input path
    * - ``cpr_top_fast``
      - the re-spin's ``clk`` skew rose and its shift setup fell
-     - skew 25.5 to 37.5 ps (limit 80 ps), shift setup +90.5 to +76.2 ps
-     - fast-4 (fb785b8)
-     - both stay well inside their limits, so the tree was not rebuilt
+     - skew 25.5 to 37.5 ps (limit 80 ps), shift setup +90.5 to +76.2 ps; 23.9 ps and +107.9 ps in release 1.9
+     - fast-4 (fb785b8), release-1.9 (6df2bba)
+     - both stayed well inside their limits, so the tree was not rebuilt; the release 1.9 layout has less skew and more shift setup than release 1.2's
    * - ``cpr_top_fast``
      - the hold repair margin is over the plan's
      - 13 ps against 11.5 ps
@@ -1115,31 +1166,31 @@ specification.
      - the placement density of 0.60 lay under the density that the free sites must hold, so global placement raised it
      - 0.63
      - small-1 (before 38830e5)
-     - the released levels keep the setting, since their files may not change; the derivative's 0.73 is derived from its sites
+     - both levels keep the setting, which release 1.9 did not change; the derivative's 0.73 is derived from its sites
    * - ``cpr_top_fast``
      - global routing holds back 15% of every layer, a global cure for one short M4 edge in the combiner
      - 15% against 20%
      - fast-1 (before df23b0e)
-     - the grade's layout is built so; the derivative plans that strip and keeps 20%
+     - the grade's layout is built so; the derivative plans that strip, and holds back 10% since release 1.9 for a crowded strap pair elsewhere (layout-1.9)
    * - ``cpr_top_small``
      - the strip below the gap between north banks 1 and 2 is the tightest routing area
      - 102% at the first global route, 65% of M4 tracks filled after routing
      - small-1 (before 38830e5), small-2 (38830e5)
-     - no part of the die is over 100%; the read select's first 2:1 level in the pin channels stays unused in reserve
+     - no part of the die was over 100% there; the read select's first 2:1 level in the pin channels stays unused in reserve. On the release 1.9 netlist the global routes overflowed at x 37.6 to 38.2 um instead, beside a core strap pair (layout-1.9)
    * - ``cpr_top_rev_b``
      - thin margins
-     - +14.5 ps setup at SS, +5.5 ps hold at FF
-     - rev-b-1 (889988f)
-     - revision B's own goals (+11 and +4.5 ps) are met; the released files may not change
+     - +27.4 ps setup at SS, +8.9 ps hold at FF
+     - release-1.9 (6df2bba)
+     - revision B's own goals (+25 and +7.8 ps) are met
    * - ``cpr_top_small``
      - thin margins
-     - +23.6 ps setup, +10.2 ps hold, worse rail 1.78% against 2.4%
-     - small-2 (38830e5)
+     - +25.2 ps setup, +9.9 ps hold, worse rail 1.76% against 2.4%
+     - release-1.9 (6df2bba)
      - every limit and goal is met
    * - ``cpr_top_fast``
      - thin hold margin
-     - +11.5 ps at FF against the +10 ps floor
-     - fast-4 (fb785b8)
+     - +10.47 ps at FF against the +10 ps floor (+11.5 ps in release 1.7)
+     - layout-1.9, release-1.9 (6df2bba)
      - the floor is met with the 13 ps repair margin
    * - ``cpr_top_lp``
      - synthesis built lane 7 otherwise than the other lanes
@@ -1167,15 +1218,15 @@ specification.
      - wide-2 (1fe783c)
      - the register block's check holds it, but no proof covers it
    * - ``cpr_top_wide``
-     - the worst drop moved from the bank rows' edges to clock leaves at the top of the reverse pair's pin channel and in the north strip
-     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%
-     - wide-3 (b8fc6da)
+     - in wide-3 the worst drop moved from the bank rows' edges to clock leaves at the top of the reverse pair's pin channel and in the north strip
+     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%; worse rail 1.55% against revision B's 1.50% in release 1.9
+     - wide-3 (b8fc6da), release-1.9 (6df2bba)
      - within the 2.4% limit; the drop map calls for no ECO straps or clock spreading
    * - ``cpr_top_wide``
-     - placed anew with its west pins off the corners, the level lost setup on a combiner path
-     - +19.9 ps against +23.4 ps
-     - wide-3 (b8fc6da)
-     - the limit and the +19 ps of the other fresh layouts are met
+     - placed anew with its west pins off the corners, the level lost setup on a combiner path, and on the release 1.9 netlist it keeps less again
+     - +19.9 ps against +23.4 ps; +16.2 ps in release 1.9
+     - wide-3 (b8fc6da), release-1.9 (6df2bba)
+     - the limit is met; the level has no setup floor of its own, and +16.2 ps lies under the +19 ps floor of the grade and the power-recovery level
    * - ``cpr_top_wide``
      - the ``RESULTS`` counter keeps less margin
      - +39.8 ps against +78.8 ps
@@ -1183,9 +1234,9 @@ specification.
      - the port budget is met
    * - ``cpr_top_wide``
      - skew over all ``clk`` sinks rose
-     - 26.3 to 35.7 ps (limit 80 ps)
-     - wide-3 (b8fc6da)
-     - within the limit; the port-register skew is 14.7 ps
+     - 26.3 to 35.7 ps (limit 80 ps), 35.7 ps again in release 1.9
+     - wide-3 (b8fc6da), release-1.9 (6df2bba)
+     - within the limit; the port-register skew is 10.4 ps
    * - ``cpr_top_lp``
      - the bank pin gating stands on a count weighted by capacitance; by the letter of the level's rule, which asks for fewer toggles, it does not pass
      - 224 toggles a cycle with glitches against revision B's 201; 1,402 fF against 1,735 fF switched a cycle
@@ -1211,3 +1262,38 @@ specification.
      - 159 to 166 ps to 194 to 198 ps
      - fast-4 (fb785b8)
      - ``hclk`` has no insertion or skew limit and the AHB-Lite budgets keep more than 470 ps; one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion)
+   * - all levels
+     - at reduced input rate a wait for the target can end with no peer ready, and the next search then starts late
+     - mean gap 1,672.1 against 1,664 cycles with 400 idle cycles before every packet
+     - order-1
+     - the interface says so (section Order of service); waiting costs no throughput while some peer is ready when the wait ends
+   * - all levels
+     - the rule keeps each active peer in turn only while the target stays ready for at least 416 cycles at a time and turns ready within eight searches; slower or shorter-lived exchanges can still be passed over
+     - 416 cycles, eight searches
+     - order-1
+     - the interface states the bounds (section Order of service); a target that is not ready within eight combines of other peers is dropped, so that a silent peer does not hold the pointer
+   * - all levels
+     - the testbench never drives a no-target combine followed by eight passes, so "does not count among these eight" is modelled but not exercised. The 16-peer part of ``fwd_then_rev`` never makes a no-target combine, and the order model's target check is skipped when the previous beat met back-pressure
+     - 3 gaps in the checks
+     - testbench report, release 1.9
+     - the scoreboard models the rule as written, and all 12 runs pass on it
+   * - every level
+     - logic power at the virus workload rose with the new sequencer, and the cause was not traced
+     - ``cpr_top`` 15.06 to 15.35 mW (clock +0.14 mW, combinational +0.15 mW)
+     - layout-1.9
+     - no level has a logic power limit but the power-recovery level, which meets its own (next row)
+   * - ``cpr_top_lp``
+     - thin power margin, reached with the 110 ps clock tree
+     - 13.527 mW of logic power against the 13.55 mW limit, 0.02 mW of margin
+     - layout-1.9, release-1.9 (6df2bba)
+     - the limit is met; with the 80 ps tree the new netlist drew 13.645 mW
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - revision B's patch never takes ``spare_19_18``, whose B pin can only be reached from the track that its A2 pin needs
+     - 1 of 586 spare cells
+     - rev-b-2
+     - the patch takes 26 spares without it and routes with no violation (section Revisions and spare cells)
+   * - ``cpr_top_wide``, ``cpr_top_lp``, ``cpr_top_small``
+     - the global-route reserve of each level was set from one netlist's overflow, and a later netlist can move the congestion again
+     - 15% held back at the wide-bank and power-recovery levels, 10% at the cost-down level
+     - layout-1.9
+     - each level routes without overflow and without router violations on the release 1.9 netlist

@@ -1425,9 +1425,9 @@ aspect of 1.5002. One more row (408 rows by 3,060 sites) would give
 18,202.8 um2, over the limit. The sign-off limits of the level hold the die
 area to 18,000 to 18,197 um2 and the aspect to 1.499 to 1.501.
 
-The floorplan reports of both levels give the areas below. Rows after
-keep-outs are the rows that remain once they are cut back from every macro
-by its halo, and the cell density in them counts cells and taps.
+The floorplan reports of both levels in run small-1 give the areas below.
+Rows after keep-outs are the rows that remain once they are cut back from
+every macro by its halo, and the cell density in them counts cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -1468,9 +1468,9 @@ so nearly all of the 2,102 um2 that the outline gives up comes out of the
 rows. They shrink by 19%, and the cell density in them rises by 23%, twice
 the rise in utilisation.
 
-Repair in ``cpr_top`` added about 406 um2 of cells (56.00% at the floorplan,
-58.01% routed). The same amount gives the derivative about 64.7% routed and
-about 59% in the rows.
+Repair in ``cpr_top`` added about 406 um2 of cells in run signoff-5 (56.00%
+at the floorplan, 58.01% routed). The same amount gives the derivative about
+64.7% routed and about 59% in the rows.
 
 Floorplan
 ~~~~~~~~~
@@ -1567,8 +1567,8 @@ Pins
    * - edge
      - ports
      - count
-     - ``cpr_top``
-     - ``cpr_top_small``
+     - ``cpr_top`` (run small-2)
+     - ``cpr_top_small`` (run small-2)
    * - west
      - estimate stream, AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 162
@@ -1612,7 +1612,8 @@ block's density in the rows by its partial blockage. A target under the
 density that those sites must hold is raised to it.
 
 - In ``cpr_top`` the cells fill 44.6% of the rows and 63% of the sites that
-  placement may use, so its setting of 0.60 was raised to 0.63.
+  placement may use, so its setting of 0.60 was raised to 0.63 (run
+  small-1).
 - In the derivative they fill 55% of the rows and 71% of those sites. The
   level sets 0.73, two points over that, and placement takes it as given
   (run small-2). A first setting of 0.66, derived from the rows alone, was
@@ -1798,7 +1799,8 @@ chip can take it in place of ``cpr_top_rev_b`` unchanged. It is a tapeout
 with masks of its own. What it changes is logic power at the virus
 workload: the command's ``power_mw`` less the macros' fixed figures, in
 ``func`` at TT over the virus window of the workload test. The locked
-limits hold it to 13.55 mW, 90% of ``cpr_top``'s 15.06 mW.
+limits hold it to 13.55 mW, 90% of the 15.06 mW of ``cpr_top`` in run
+power-1.
 
 Everything else is ``cpr_top``'s: the clocks, uncertainties and skew limit,
 the port budgets, hold at every corner, the layers, the SLVT share, the
@@ -1931,8 +1933,9 @@ Layout
 - Spare clusters keep the mix and reach of release 1.1.
 - The clock tree is built for power as in the table above. Skew over all
   sinks stays within 80 ps.
-- The drop map after the tree leaves the worst rail at about 1.8% against
-  2.4%, so the level has neither the ECO's straps nor its clock spreading.
+- In run lp-2 the drop map after the tree left the worst rail at about 1.8%
+  against 2.4%, so the level has neither the ECO's straps nor its clock
+  spreading.
 
 Sizing after routing
 ~~~~~~~~~~~~~~~~~~~~
@@ -2440,9 +2443,9 @@ In the sign-off run of the first layout (wide-2) the worst drop was 1.56% on
 ``VDD`` and 1.53% on ``VSS``, both in the reverse pair's pin channel at
 mid-height (x 70 to 80 um), where the read select and a clock leaf meet the
 banks' feed. With the west pins off the corners (run wide-3) the layout was
-placed anew, and the worst drop is 1.33% on ``VDD`` at a clock leaf at the
+placed anew, and the worst drop was 1.33% on ``VDD`` at a clock leaf at the
 top of that channel and 1.38% on ``VSS`` at a clock leaf in the north
-strip. That leaves 1.0 point under the limit, so the level has neither ECO
+strip. That left 1.0 point under the limit, so the level has neither ECO
 straps nor clock spreading.
 
 Timing of the read path
@@ -2485,10 +2488,11 @@ level cannot move a released file unseen.
 
 A line of the sums changes only by hand, for a tapeout that is released
 anew, and each line holds the sum of the release that taped its file out.
-The wide-bank derivative's netlist, DEF and GDS carry release 1.6's sums
-(``8afea3cc``, ``06cfd283``, ``51fe5c16``). The grade's DEF and GDS lines
-were replaced with the re-spin's (``d9526c2a``, ``8b43ba34``), and its
-netlist keeps ``0bc85fc9``.
+In release 1.8 the wide-bank derivative's netlist, DEF and GDS carried
+release 1.6's sums (``8afea3cc``, ``06cfd283``, ``51fe5c16``), and the
+grade's DEF and GDS lines the re-spin's (``d9526c2a``, ``8b43ba34``) beside
+its netlist's ``0bc85fc9``. Release 1.9 changed the files of every level,
+so every line now holds a sum of release 1.9.
 
 Each tapeout's hand-off views are written from its final layout just before
 its sign-off run. The scan chain table among them is traced in the final
