@@ -9,10 +9,11 @@ and reset behaviour are specified in Llanrwst-CPR interface. These notes give
 what the chip must provide around the block.
 
 The block comes in two revisions on the same base masks. Revision A is the
-function of release 1.0. Revision B differs in two register fields and was
-made in metal only on revision A's layout. Both have the same ports, pins,
-bumps, outline and interface timing, so the chip sees no difference but the
-register values described under Revisions.
+function of release 1.0 with release 1.9's order of service. Revision B
+differs in two register fields and was made in metal only on revision A's
+layout. Both have the same ports, pins, bumps, outline and interface timing,
+so the chip sees no difference but the register values described under
+Revisions.
 
 From release 1.2 revision B also comes in a 1.25 GHz speed grade with masks
 of its own. Since release 1.7 it has the same outline, ports, pins, bumps
@@ -318,6 +319,15 @@ corner, from the constraints of its grade.
      - scan chains in shift order: chain, position, instance, clock; the
        same for both revisions
 
+Release 1.9's abstracts differ from release 1.8's in the places of the
+signal pins at every level, because ``cpr_top``'s pins stage places the
+pins for its own netlist, and the new sequencer changed that netlist. The
+other levels take their pins, or their order, from ``cpr_top``'s layout. A
+chip floorplan made for release 1.8 must therefore take release 1.9's
+abstract. Within release 1.9 the 1.25 GHz grade and the power-recovery
+level still take revision B's place unchanged. Their abstracts hold revision
+B's pins, and the drop-in check passes on the committed views.
+
 For gate-level simulation the netlist needs the kit's cell models and
 behavioural models of the SRAM macros, which the repository holds.
 
@@ -487,8 +497,8 @@ What differs:
 
 - the outline
 - the pin coordinates on every edge, and the layers on the west edge, where
-  69 of the 162 ports are on M6 (``clk`` and ``hclk`` among them) and the
-  rest on M4
+  69 of the 162 ports are on M6 (``hclk`` and ``hresetn`` among them) and
+  the rest on M4
 - the bump coordinates, because the grid is centred on the smaller block
 - the cells that the layout adds (repair buffers, clock tree and spare
   clusters) and the order of registers in each chain, which come from the
@@ -518,58 +528,58 @@ B lie in tighter clusters.
    * - ``s_est_tdata[63:0]``
      - west
      - 64
-     - M4, 48.684 to 59.724
-     - M4 (31) and M6 (33), 50.576 to 65.580
+     - M4, 57.900 to 71.148
+     - M4 (38) and M6 (26), 47.824 to 64.592
    * - ``s_est_tuser[4:0]``
      - west
      - 5
-     - M4, 57.900 to 58.284
-     - M4, 63.324 to 63.852
+     - M4, 69.900 to 71.532
+     - M4 (3) and M6 (2), 63.468 to 65.100
    * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
      - west
      - 3
-     - M4, 57.324 to 58.380
-     - M4 (1) and M6 (2), 62.604 to 63.952
+     - M4, 70.764 to 71.820
+     - M4 (2) and M6 (1), 64.092 to 65.772
    * - ``s_ahb_haddr[11:0]``
      - west
      - 12
-     - M4, 44.268 to 49.356
-     - M4 (8) and M6 (4), 44.460 to 51.468
+     - M4, 61.740 to 71.724
+     - M4 (5) and M6 (7), 53.200 to 65.580
    * - ``s_ahb_hwdata[31:0]``
      - west
      - 32
-     - M4, 46.860 to 55.500
-     - M4 (20) and M6 (12), 47.824 to 59.964
+     - M4, 54.924 to 68.460
+     - M4 (16) and M6 (16), 44.460 to 62.352
    * - ``s_ahb_hrdata[31:0]``
      - west
      - 32
-     - M4, 45.132 to 53.388
-     - M4 (18) and M6 (14), 45.584 to 57.084
+     - M4, 56.844 to 62.796
+     - M4 (21) and M6 (11), 46.956 to 54.828
    * - AHB-Lite controls (``s_ahb_hsel``, ``htrans``, ``hwrite``,
        ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
      - west
      - 10
-     - M4, 46.668 to 71.340
-     - M4 (8) and M6 (2), 47.580 to 65.772
+     - M4, 44.172 to 65.196
+     - M4 (6) and M6 (4), 44.316 to 58.092
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - west
      - 4
-     - M4, 44.076 to 58.860
-     - M4 (2) and M6 (2), 44.124 to 64.592
+     - M4, 44.076 to 65.580
+     - M4 (2) and M6 (2), 44.124 to 58.576
    * - ``m_res_tdata[63:0]``
      - east
      - 64
-     - M4, 34.092 to 58.860
-     - M4, 33.132 to 54.780
+     - M4, 39.276 to 55.404
+     - M4, 33.132 to 54.444
    * - ``m_res_tvalid``, ``m_res_tready``
      - east
      - 2
-     - M4, 35.052 to 35.532
-     - M4, 36.108 to 36.444
+     - M4, 55.020 to 56.748
+     - M4, 53.772 to 54.780
    * - ``test_mode``, ``scan_en``
      - south
      - 2
-     - M5, 103.116 to 115.116
+     - M5, 103.116 to 112.140
      - M5, 105.180 to 134.172
    * - ``scan_in[7:0]``
      - south
@@ -579,7 +589,7 @@ B lie in tighter clusters.
    * - ``scan_out[7:0]``
      - south
      - 8
-     - M5, 136.236 to 137.100
+     - M5, 122.124 to 123.468
      - M5, 137.532 to 159.996
 
 Bumps
@@ -725,38 +735,38 @@ derivative. Pin centres in um from the block's lower left corner:
      - north strip
    * - ``s_est_tdata[63:0]``
      - 64
-     - 12 (M4 8, M6 4), 8.784 to 13.072
-     - 52 (M4 33, M6 19), 102.096 to 114.832
+     - 23 (M4 13, M6 10), 5.532 to 13.520
+     - 41 (M4 21, M6 20), 102.096 to 113.616
    * - ``s_est_tuser[4:0]``
      - 5
      -
-     - 5 (M4 3, M6 2), 112.140 to 112.720
+     - 5 (M4 3, M6 2), 112.272 to 114.576
    * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
      - 3
      -
-     - 3 (M4 1, M6 2), 111.248 to 112.860
+     - 3 (M4), 113.004 to 115.020
    * - ``s_ahb_haddr[11:0]``
      - 12
-     - 12 (M4 7, M6 5), 1.424 to 9.808
-     -
+     - 3 (M4 1, M6 2), 12.304 to 13.836
+     - 9 (M4 7, M6 2), 102.252 to 114.832
    * - ``s_ahb_hwdata[31:0]``
      - 32
-     - 18 (M4 13, M6 5), 5.532 to 13.980
-     - 14 (M4 8, M6 6), 102.540 to 108.060
+     - 20 (M4 12, M6 8), 1.424 to 4.304
+     - 12 (M4 10, M6 2), 107.196 to 110.940
    * - ``s_ahb_hrdata[31:0]``
      - 32
-     - 27 (M4 14, M6 13), 2.796 to 13.692
-     - 5 (M4 3, M6 2), 103.308 to 104.844
+     - 32 (M4 23, M6 9), 4.476 to 13.980
+     -
    * - AHB-Lite controls
      - 10
-     - 9 (M4 6, M6 3), 5.244 to 10.896
-     - 1 (M4), 115.020
+     - 1 (M6), 1.296
+     - 9 (M4 4, M6 5), 103.932 to 106.000
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 4
-     - ``hresetn`` M4 1.116, ``rst_n`` M6 1.296, ``hclk`` M4 13.212
-     - ``clk`` M6 113.616
+     - ``rst_n`` M4 1.116, ``clk`` M6 5.072
+     - ``hresetn`` M4 103.788, ``hclk`` M6 106.576
 
-The southmost and northmost west pins, ``hresetn`` and ``s_ahb_htrans[0]``,
+The southmost and northmost west pins, ``rst_n`` and ``s_est_tready``,
 keep 1.104 and 1.068 um from the south and north edges to their shapes.
 The floorplan check holds every west pin to the 1 um on the placed and
 final layouts.

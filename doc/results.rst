@@ -562,7 +562,7 @@ recovery, derives them.
    * - logic power at the virus workload (power less macros, ``func``, TT)
      - 15.35 mW
      - 15.48 mW
-     - at most 13.55 mW (90% of ``cpr_top``)
+     - at most 13.55 mW, 90% of release 1.1's ``cpr_top`` (15.06 mW), where release 1.9's draws 15.35 mW
      - 13.53 mW (88.1%)
    * - power at the virus workload
      - 70.43 mW
@@ -972,7 +972,16 @@ Closed:
   views above), with its bad case in CI; the README brief, with the checks
   that do not apply, and these results with the misses and weaknesses as a
   table; the ``hclk`` insertion of the re-spun grade explained (run fast-4,
-  section Fabric clock insertion).
+  section Fabric clock insertion);
+- since release 1.9, the review findings R42 to R48 on the order of service
+  (Llanrwst-CPR design review, section Release 1.9 order of service). R42
+  and R43 are the peers left unranged under periodic input, at full rate and
+  with idle gaps, R44 the beats whose peer the ports could not date, R45 a
+  bound on a peer's exchange that the interface no longer claims, R46 what
+  ``STATUS`` bit 4 and the meetings table show while a combine waits, and
+  R48 the first combine after reset or BIST, which ranged one peer twice.
+  R47, a wait that can end with no peer ready, has no fix and stands among
+  the misses and weaknesses.
 
 Release 1.9 changes the sequencer's order of service (Llanrwst-CPR
 interface, section Order of service, and specification, section Combine).
@@ -1011,11 +1020,11 @@ took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
 Misses and weaknesses
 ---------------------
 
-Each row is one miss or weakness that stands, 54 rows in all, with
+Each row is one miss or weakness that stands, 55 rows in all, with
 its level, its figure, the run that shows it and why it stands. The rows
 carry every item that release 1.8 listed, one item a row, with the figures
-of the release 1.9 layouts where those changed, and add seven of release
-1.9 (the last seven rows). None of them is a pending row: every level meets
+of the release 1.9 layouts where those changed, and add eight of release
+1.9 (the last eight rows). None of them is a pending row: every level meets
 every limit of the specification.
 
 .. list-table::
@@ -1031,7 +1040,7 @@ every limit of the specification.
      - four mutants survive the command's mutant run (12, 26, 90, 93)
      - 28 of 30, 18 of 20 (bars 26 and 14)
      - release-1.9 (6df2bba)
-     - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the bench is locked
+     - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, which leave these four alive
    * - all but ``cpr_top_wide``
      - the proof for mutant 90 assumes the combiner's side of its interface
      - assumed, not proved
@@ -1051,12 +1060,12 @@ every limit of the specification.
      - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 105
      - 26 of 30 (bar 26), 16 of 20 (bar 14)
      - wide-4 (00f1f08), release-1.9 (6df2bba)
-     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 105 are closed by proofs, which the command does not count; the bench is locked and the design may not change to remove a survivor
+     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 105 are closed by proofs, which the command does not count; the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, and the design may not change to remove a survivor
    * - ``cpr_top_wide``
      - the proofs that close 19, 26, 100 and 105 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
      - 5 proofs
-     - release-1.6 (396ec35), wide-4 (00f1f08)
-     - the bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 105 only after reads an odd number of cycles apart; neither happens in any bench run
+     - release-1.6 (396ec35), wide-4 (00f1f08), release-1.9 (6df2bba)
+     - the start rule that they assume is that a combine starts only for a ready peer and only while no combine is open. Release 1.9's rule keeps both (Llanrwst-CPR interface, section Order of service), and ``make proofs`` passed on release 1.9's RTL. The bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 105 only after reads an odd number of cycles apart; neither happens in any bench run
    * - ``cpr_top_wide``
      - release 1.5's documents said that mutant 26 delays a read within the CORDIC's slack
      - traced cycle by cycle, it moves no read in any run
@@ -1200,8 +1209,8 @@ every limit of the specification.
    * - ``cpr_top_wide``
      - the hold of a combine's first read (design review R33) never acts
      - no held read in any bench run
-     - wide-2 (1fe783c)
-     - a combine starts only while the combiner asks for no read, so the peer's last word is written before the first read; ``wide_no_hold`` proves that the writer grants every read under the sequencer's and combiner's assumptions, which the bench checks but no proof discharges. The hold stays as the guard that R33 asks for
+     - wide-2 (1fe783c), release-1.9 (6df2bba)
+     - a combine starts only while the combiner asks for no read, so the peer's last word is written before the first read; ``wide_no_hold`` proves that the writer grants every read under the sequencer's and combiner's assumptions, which the bench checks but no proof discharges. The sequencer's part is that a combine starts only for a ready peer and only while no combine is open, which release 1.9's rule keeps (Llanrwst-CPR interface, section Order of service), and the proof passed on release 1.9's RTL. The hold stays as the guard that R33 asks for
    * - ``cpr_top_wide``
      - the wide-bank proofs read a copy of the RTL in which a sed script turns its two next-cycle assertions into plain checks
      - 2 assertions
@@ -1258,10 +1267,10 @@ every limit of the specification.
      - release-1.7 (8199460)
      - a session with several corners gives the fast view the slow delays, so only single-corner views are written
    * - ``cpr_top_fast``
-     - the re-spin's ``hclk`` insertion at SS rose, and why placement took eight AHB write-data registers about 35 um east with ``cpr_top``'s pins is not known
-     - 159 to 166 ps to 194 to 198 ps
-     - fast-4 (fb785b8)
-     - ``hclk`` has no insertion or skew limit and the AHB-Lite budgets keep more than 470 ps; one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion)
+     - the re-spin's ``hclk`` insertion at SS rose in release 1.7, and why placement took eight AHB write-data registers about 35 um east with ``cpr_top``'s pins is not known
+     - 159 to 166 ps to 194 to 198 ps; in release 1.9 ``hclk`` arrives at 138.9 ps at SS, against ``cpr_top``'s 161.1 ps
+     - fast-4 (fb785b8), release-1.9 (6df2bba)
+     - the rise did not recur in release 1.9, where the own check also reads less ``hclk`` insertion at FF than in ``cpr_top`` (80 to 84 ps against 85 to 91 ps). ``hclk`` has no insertion or skew limit, and one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion), so the row is kept on record
    * - all levels
      - at reduced input rate a wait for the target can end with no peer ready, and the next search then starts late
      - mean gap 1,672.1 against 1,664 cycles with 400 idle cycles before every packet
@@ -1297,3 +1306,8 @@ every limit of the specification.
      - 15% held back at the wide-bank and power-recovery levels, 10% at the cost-down level
      - layout-1.9
      - each level routes without overflow and without router violations on the release 1.9 netlist
+   * - every level
+     - release 1.9's pins differ from release 1.8's, so a chip floorplan made for release 1.8 must take release 1.9's abstract
+     - 237 of 246 pins moved at revisions A and B, the grade and the power-recovery level, 228 at ``cpr_top_small`` and 236 at ``cpr_top_wide``
+     - committed views of 849f4f0 and 6df2bba
+     - ``cpr_top``'s pins stage places the pins for its own netlist, which the new sequencer changed, and every other level takes its pins from that layout. The grade and the power-recovery level copy them, revision B keeps revision A's layout, the cost-down level keeps their order on its own edges, and the wide-bank level keeps the east and south pins and the west order. Within release 1.9 the grade's and the power-recovery level's abstracts hold revision B's pins, and the drop-in check passes on the committed views (Llanrwst-CPR integration notes, section Hand-off views)

@@ -738,17 +738,20 @@ The ECO works by script in three stages.
   and above. No cell moves in this stage. Signals stay on M2 to M7.
 - Clock buffers. A 5 um bin that holds four lane registers or more is inside
   the lane array. Every clock tree buffer in such a bin moves to a free site
-  in a bin that holds fewer, at most one buffer a bin, within 20 um and not
-  into a treated tile, which puts them on the array's edges and in the rows
-  between its lane groups. Up to eight such places with the least detour
-  are timed for each buffer on placement parasitics at SS, and the buffer
-  takes the one where its latest sink's arrival moves least. A place must
-  have a via stack within 3 um on both rails, since a buffer on a long
-  unfed rail segment raised the drop to 1.86% in a trial. The tree is
-  settled from the root down, each level timed with its moves in place. A
-  clock buffer in a treated tile moves beside the nearest M5 strap of the
-  tile's rail. Only the moved buffers are legalised, every other cell being
-  held, and only the nets on their pins are routed again.
+  in a bin that holds fewer, at most two moved buffers a bin, within 20 um
+  and not into a treated tile, which puts them on the array's edges and in
+  the rows between its lane groups. Release 1.9's tree put 112 buffers in
+  the array, and at one buffer a bin 25 of them found every open bin within
+  reach taken. Two a bin still keep them about 2.5 um apart. Up to eight
+  such places with the least detour are timed for each buffer on placement
+  parasitics at SS, and the buffer takes the one where its latest sink's
+  arrival moves least. A place must have a via stack within 3 um on both
+  rails, since a buffer on a long unfed rail segment raised the drop to
+  1.86% in a trial. The tree is settled from the root down, each level
+  timed with its moves in place. A clock buffer in a treated tile moves
+  beside the nearest M5 strap of the tile's rail. Only the moved buffers
+  are legalised, every other cell being held, and only the nets on their
+  pins are routed again.
 - Hold. The routed ECO is extracted and timed at FF with the constraints'
   8 ps uncertainty. Buffers are added only where hold is below 1 ps, which
   covers the 0.2 to 0.5 ps by which this estimate read above sign-off,
@@ -769,10 +772,10 @@ The ECO's own targets were set before its recorded run, from the drop of
    * - target
      - value
    * - worst static drop, either rail (sign-off goal)
-     - at most 1.45%, 8% under the 1.58% of ``cpr_top``
+     - at most 1.52%, 8% under the 1.66% of ``cpr_top``
    * - worst drop of each rail (drop maps of the run record)
-     - at least 8% under that of ``cpr_top``: VDD at most 9.37 mV, VSS at
-       most 10.16 mV
+     - at least 8% under that of ``cpr_top``: VDD at most 10.12 mV, VSS at
+       most 10.66 mV
    * - clock tree buffers inside the lane array (project check)
      - at most 7, a tenth of the 74 that ``cpr_top`` has there
    * - setup and hold slack, every mode and corner
@@ -838,9 +841,9 @@ revision B is selected by the define ``CPR_REV_B`` in its own design file.
 - ``STATUS`` bit 6, ``RES_STALL``, reads a register that samples
   ``m_res_tvalid`` and not ``m_res_tready`` at every ``clk`` edge.
 
-Revision A's synthesised netlist is the same file as release 1.0's. The two
-revisions' syntheses are proved equal register by register, with the D
-inputs of read-data bits 6, 8 and 9 cut in both (``make
+Revision A's synthesised netlist is release 1.9's, as is every released
+file. The two revisions' syntheses are proved equal register by register,
+with the D inputs of read-data bits 6, 8 and 9 cut in both (``make
 revision-equivalence``), so the patch needs only those three bits and the
 stall register.
 
@@ -921,20 +924,21 @@ set before its first recorded run.
      - goal
      - derivation
    * - worst static drop, either rail
-     - at most 1.45%
-     - the drop goal of ``cpr_top_eco``. The patch adds the switching of 25
+     - at most 1.52%
+     - the drop goal of ``cpr_top_eco``. The patch adds the switching of 26
        small gates to a grid that it leaves as it is.
    * - setup slack, every mode and corner
-     - at least +11 ps
-     - the +15.2 ps of ``cpr_top_eco`` (run eco-3), less 3.1 ps that the
-       flow's estimate gives the ``RESULTS`` counter path for the new branch
-       on the ``m_res_tready`` repeater, and 1 ps of coupling to the new
-       wires
+     - at least +25 ps
+     - the +29.1 ps of ``cpr_top_eco`` (run release-1.9), less 3.1 ps that
+       the flow's estimate gave the ``RESULTS`` counter path for the new
+       branch on the ``m_res_tready`` repeater in release 1.1, and 1 ps of
+       coupling to the new wires
    * - hold slack, every mode and corner
-     - at least +4.5 ps
-     - the +5.5 ps of ``cpr_top_eco``, less 1 ps of coupling. The ready leg
-       into the stall register has two spare buffers for hold, and the
-       address decode is a crossing with no hold check.
+     - at least +7.8 ps
+     - the +8.87 ps of ``cpr_top_eco`` (run release-1.9), less 1 ps of
+       coupling, rounded down. The ready leg into the stall register has two
+       spare buffers for hold, and the address decode is a crossing with no
+       hold check.
 
 The new paths themselves have far more slack than these goals: the decode
 has the crossing's 889 ps and the stall register's leg a whole ``clk``
@@ -1096,15 +1100,23 @@ RTL's latency assertions hold in every bench run of the grade.
 Layout of the grade
 ~~~~~~~~~~~~~~~~~~~
 
-The grade uses the floorplan, pins, spares, grid and tree settings of
-``cpr_top``. One routing setting differs. Repair at 800 ps adds cells and
-wire, 3.9% more M4 demand at global route than in ``cpr_top`` and five times
-the repair buffers in front of phase table 0's pins, and with a fifth of
-every layer held back from global routing the second global route ended one
-M4 track short below the gap between banks 1 and 2. The grade holds back
-15%, which leaves M4 at 27% use overall, and the router ends without
-violations. Setup and hold repair take margins of their own (see
-`Pin-compatible re-spin`_).
+The grade uses the floorplan, pins, spares and tree settings of
+``cpr_top``. One routing setting and one grid setting differ. Repair at
+800 ps adds cells and wire, 3.9% more M4 demand at global route than in
+``cpr_top`` and five times the repair buffers in front of phase table 0's
+pins, and with a fifth of every layer held back from global routing the
+second global route ended one M4 track short below the gap between banks 1
+and 2. The grade holds back 15%, which leaves M4 at 27% use overall, and the
+router ends without violations. Setup and hold repair take margins of their
+own (see `Pin-compatible re-spin`_).
+
+The grid keeps ``cpr_top``'s layers and pitches, but since release 1.9 its
+core straps stop 1.9 um from the macros in place of at their 2 um
+keep-outs. The row just above phase table 0 starts exactly at that
+keep-out, so its ``VSS`` rail from x 101 to 103.5 um had no via up, and
+with a clock gate placed on it the first sign-off of release 1.9's netlist
+read 19.1 mV (2.73%) on that rail alone. The wide-bank derivative met the
+same fault and takes the same setting.
 
 Release 1.2's layout of the grade (run fast-2) placed each edge's ports by
 wire length within ``cpr_top``'s regions, so 240 of its 246 pins stood
@@ -1311,8 +1323,8 @@ The released levels stay as they are. The derivative has its own flow
 settings, make rules and build folder (``build/small``), and ``make
 small-TARGET`` runs a base target for it. The defaults build the released
 levels, and the released-file check compares their netlists, DEFs and GDS
-files, revision B's netlist among them, with the sums recorded from release
-1.2.
+files, revision B's netlist among them, with their recorded sums (see
+`Sign-off`_).
 
 Targets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1548,14 +1560,23 @@ before the first route:
   each pair's pin channel, so that each pair sends one read word into the
   strip in place of two.
 
-The level keeps ``cpr_top``'s 20% of each layer held back from global
-routing. The first global route put its tightest area exactly there, at
-x 46.7 to 49.0 and y 58.1 to 60.4 um, asking for 102% of what detailed
-routing fills with ease, with no part of the die above 100% and no
-overflow. The routed M4 wiring fills 59% of the strip's tracks below the
-pair gap, against 46% in ``cpr_top``, and detailed routing ends without
+Up to release 1.8 the level kept ``cpr_top``'s 20% of each layer held
+back from global routing. The first global route put its tightest area
+exactly there, at x 46.7 to 49.0 and y 58.1 to 60.4 um, asking for 102% of
+what detailed routing fills with ease, with no part of the die above 100%
+and no overflow. The routed M4 wiring fills 59% of the strip's tracks below
+the pair gap, against 46% in ``cpr_top``, and detailed routing ends without
 violations (run small-2). The reserve was therefore not used, and no pin
 channel, halo or keep-out was changed for congestion.
+
+Release 1.9's netlists moved the congestion. With a fifth held back the
+second global route ended one M6 track short over the east edge of phase
+table 1 (9 wires on 8 tracks), and with 15% held back both global routes
+ended one horizontal track short in six gcells at x 37.6 to 38.2 um, y 46
+to 57.6 um. There the combiner's cells crowd a core strap pair whose via
+stacks take tracks at every row. The layers stand at 22% overall, so the
+level now holds back 10%, and the detailed router leaves no violation (run
+layout-1.9).
 
 Pins
 ~~~~
@@ -1813,9 +1834,9 @@ setup at SS stays at least +19 ps and hold at FF at least +10 ps, as in
 The level has its own synthesis (defines ``CPR_REV_B`` and ``CPR_LP``), flow
 settings (``flow/lp/``), make rules (``make lp-TARGET``) and build folder
 (``build/lp``). The released levels stay as they are. Their netlists, DEFs
-and GDS files, the derivative's among them, are compared with the sums of
-release 1.3, and a shared stage gains a setting only where its default
-rebuilds them.
+and GDS files, the derivative's among them, are compared with their
+recorded sums (see `Sign-off`_), and a shared stage gains a setting only
+where its default rebuilds them.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1867,12 +1888,15 @@ earns nothing on the figure and is not a lever.
      - kept: the writer's logic 1.22 to 0.78 mW; 224 toggles a cycle
        against 201, but 1,402 fF switched a cycle against 1,735 (run lp-2)
    * - clock tree
-     - Leaf buffers of ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim, in
+     - Leaf buffers of ``BUFx4`` and ``BUFx6f`` at a 110 ps slew aim, in
        place of ``BUFx12f`` at 60 ps.
-     - kept
+     - kept: on release 1.9's netlist 13.527 mW of logic against 13.645 mW
+       with ``BUFx4`` to ``BUFx8`` at 80 ps, which missed the 13.55 mW
+       limit
    * - sizing after routing
-     - Logic cells take the next smaller drive where every path through
-       them keeps 20 ps of setup (flow timing) and the design keeps its
+     - Setup is first repaired on the extracted wires to 19 ps (flow
+       timing). Logic cells then take the next smaller drive where every
+       path through them keeps 20 ps of setup and the design keeps its
        worst setup and hold.
      - kept
    * - compact lane array
@@ -1933,6 +1957,10 @@ Layout
 - Spare clusters keep the mix and reach of release 1.1.
 - The clock tree is built for power as in the table above. Skew over all
   sinks stays within 80 ps.
+- Global routing holds back 15% of every layer in place of ``cpr_top``'s
+  20%. On release 1.9's netlist, with a fifth held back, the second global
+  route after the repairs ended one horizontal track short in one gcell
+  under the north bank row (x 57.0 um, y 69.5 um).
 - In run lp-2 the drop map after the tree left the worst rail at about 1.8%
   against 2.4%, so the level has neither the ECO's straps nor its clock
   spreading.
@@ -1941,14 +1969,25 @@ Sizing after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 The stage ``flow/lp/recover.tcl`` runs on the routed database, before the
-fill. It repairs hold on the extracted wires at the ends under a 14 ps
-margin (flow timing at FF), and no others. It then takes each logic cell
-outside the clock network with more than 20 ps of setup on every path
-through it (flow timing at SS) to the next smaller drive of its function
-and flavour, keeps the change only where the design's worst setup and hold
-stay, and routes the nets of every changed cell again. Hold is repaired once
-more on the new wires. The flow's timing read about 8.5 ps under sign-off's
-setup on this level, so the 20 ps margin keeps the +19 ps floor.
+fill. It first repairs setup on the extracted wires up to a 19 ps margin
+(flow timing at SS). It then repairs hold at the ends under a 14 ps margin
+(flow timing at FF), and no others. It then takes each logic cell outside
+the clock network with more than 20 ps of setup on every path through it
+(flow timing at SS) to the next smaller drive of its function and flavour,
+keeps the change only where the design's worst setup and hold stay, and
+routes the nets of every changed cell again. Hold is repaired once more on
+the new wires.
+
+The setup repair came with release 1.9. With this level's smaller clock
+buffers the detailed routes took the worst setup paths (the combiner's
+bank read and the broadcast into the lanes) from +9.7 ps on the global
+routes to +0.3 ps in the flow, and sign-off read +6.9 ps against the
++19 ps floor. The 19 ps margin is that floor less the 6.4 ps by which the
+flow reads under sign-off, plus the 2.9 ps that the repairs' routes and the
+downsizing took in the first trial (+16.4 to +13.5 ps), and 3.5 ps to
+spare. On release 1.9's netlist the repair took the worst path from +12.6 to
++19.2 ps in the flow, and the level signed off at +21.6 ps (run
+layout-1.9).
 
 The level signed off in run lp-2. The Llanrwst-CPR results, section The
 power-recovery level, give every target of the level beside its figure.
@@ -2417,6 +2456,14 @@ after keep-outs cover 11,190.7 um2, 45.7% filled at the floorplan. With
 the lane array held to that average, the cells take 63.2% of the sites
 that global placement may fill and 65.3% after its repair, so the
 placement density is 0.67.
+
+The level held back ``cpr_top``'s 20% of every layer from global routing
+until release 1.9. With that reserve both global routes of release 1.9's
+netlist ended one horizontal track short in two gcells of the north strip
+above the gap between the bank pairs (18 wires on 17 tracks at x 46 to
+49 um, y 106.6 to 107.2 um), where the register file and the fabric's
+read-data wires meet, while M4 stood at 31% overall. The level now holds
+back 15%, as the 1.25 GHz grade does (run layout-1.9).
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
