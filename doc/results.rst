@@ -185,7 +185,7 @@ eco-3 and rev-b-1.
      - 1.50% on the worse rail
      - 1.50% on the worse rail
    * - ECO's own drop target
-     - at most 1.45%; VDD 9.37 mV, VSS 10.16 mV
+     - 8% under the drop of the layout it starts from: at most 1.52% in release 1.9
      -
      - 1.50% (10.53 mV), within release 1.9's goal of at most 1.52%, 8% under ``cpr_top``'s 1.66%
      -
@@ -195,7 +195,7 @@ eco-3 and rev-b-1.
      - 1 of 335 (own check)
      - 1 of 335 (own check)
    * - revision B's own goals
-     - drop at most 1.45%, setup at least +11 ps, hold at least +4.5 ps
+     - the ECO's drop goal, its setup less 4.1 ps and its hold less 1 ps: at most 1.52%, at least +25 ps, at least +7.8 ps in release 1.9
      -
      -
      - release 1.9's goals (at most 1.52%, at least +25 ps, at least +7.8 ps) met: 1.50%, +27.4 ps, +8.9 ps
@@ -954,7 +954,7 @@ Closed:
   buffer size (``scripts/power_breakdown.py``, ``make power-lp``, run power-1);
 - proofs for the three surviving mutants' invariants, the power-recovery
   level's units and the wide-bank RTL with its survivors 19, 26, 100 and
-  105 (``formal/``, ``make proofs``, 19 proofs), each with its bad case (``make
+  106 (``formal/``, ``make proofs``, 19 proofs), each with its bad case (``make
   proofs-bad``);
 - hand-off views of both revisions, the grade, the derivative and the
   power-recovery level and the wide-bank derivative (``make handoff``,
@@ -1057,15 +1057,15 @@ every limit of the specification.
      - signoff-5 (1970ff7)
      - the proofs read the RTL without defines, and the modules they cover are the same at every level; the short packets keep the bad case's depth within reach
    * - ``cpr_top_wide``
-     - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 105
+     - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 106 (drawn as 105 before release 1.9: bit 6 of the read counter inverted in every cycle)
      - 26 of 30 (bar 26), 16 of 20 (bar 14)
      - wide-4 (00f1f08), release-1.9 (6df2bba)
-     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 105 are closed by proofs, which the command does not count; the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, and the design may not change to remove a survivor
+     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 106 are closed by proofs, which the command does not count; the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, and the design may not change to remove a survivor
    * - ``cpr_top_wide``
-     - the proofs that close 19, 26, 100 and 105 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
+     - the proofs that close 19, 26, 100 and 106 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
      - 5 proofs
      - release-1.6 (396ec35), wide-4 (00f1f08), release-1.9 (6df2bba)
-     - the start rule that they assume is that a combine starts only for a ready peer and only while no combine is open. Release 1.9's rule keeps both (Llanrwst-CPR interface, section Order of service), and ``make proofs`` passed on release 1.9's RTL. The bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 105 only after reads an odd number of cycles apart; neither happens in any bench run
+     - the start rule that they assume is that a combine starts only for a ready peer and only while no combine is open. Release 1.9's rule keeps both (Llanrwst-CPR interface, section Order of service), and ``make proofs`` passed on release 1.9's RTL. The bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 106 only after reads an odd number of cycles apart; neither happens in any bench run
    * - ``cpr_top_wide``
      - release 1.5's documents said that mutant 26 delays a read within the CORDIC's slack
      - traced cycle by cycle, it moves no read in any run

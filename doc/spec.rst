@@ -2346,7 +2346,8 @@ first read of a combine a cycle late.
    * - ``wide_mutant_105``
      - under the same conditions, the same comparison with mutant 105 (bit
        6 of the read counter inverted in every cycle, reset and start
-       included), the read address compared in every cycle
+       included; the command draws it as 106 since release 1.9), the read
+       address compared in every cycle
 
 The frontend of the formal tools reads no SVA implication, so the proofs
 read a copy of each unit in which ``formal/next_cycle.sed`` has turned

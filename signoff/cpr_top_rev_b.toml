@@ -23,7 +23,7 @@ max = 1.52
 figure = "setup_slack_ns"
 min = 0.025
 
-# The hold of cpr_top_eco (+8.9 ps in release 1.9), less 1 ps of coupling.
+# The hold of cpr_top_eco (+8.87 ps in release 1.9), less 1 ps of coupling.
 # The new paths are the ready leg into the stall flop, which has two spare
 # buffers for hold, and the address decode, a crossing with no hold check.
 [[goal]]

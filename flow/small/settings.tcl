@@ -11,9 +11,10 @@ set die_height 109.890
 # west ports share it between M4 and M6.
 set horizontal_pin_layers {M4 M6}
 
-# The result ports of cpr_top lie between 34.092 and 58.860 um of its 116.100
-# um height (pin centres), 29.4% to 50.7%. The derivative keeps that share
-# of its own height, taken to the nearest tenths.
+# The result ports of cpr_top lay between 34.092 and 58.860 um of its 116.100
+# um height (pin centres) in release 1.8, 29.4% to 50.7%, and the derivative
+# keeps that share of its own height, taken to the nearest tenths. Release
+# 1.9's lie between 39.276 and 55.404 um, inside it.
 set east_pin_span {0.30 0.50}           ;# of the die height, the tracks open to east pins
 
 # PLACEMENT
