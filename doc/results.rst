@@ -360,7 +360,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
      - the same
-     - 28 of 30, 18 of 20; 99.77% lines, 99.48% branches
+     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
    * - bench clock
      -
      - within 1% of the period
@@ -506,7 +506,7 @@ derivative, derives each of them.
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
      - the same
-     - 28 of 30, 18 of 20; 99.76% lines, 99.47% branches
+     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
 
 What the derivative changed:
 
@@ -658,7 +658,7 @@ recovery, derives them.
      - 28 of 30, 18 of 20; 99.77%, 99.49%
      - the same
      - 26 of 30, 14 of 20; 90%
-     - 28 of 30, 18 of 20; 99.76% lines, 99.48% branches
+     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
 
 What the level changed, with each change's measured gain (runs lp-1, lp-2
 and layout-1.9):
@@ -785,7 +785,7 @@ the locked limits take 12 mW a wide bank for the drop analysis.
      - clean
      - pass, pass, 0
    * - mutants, coverage
-     - 28 of 30, 18 of 20; 99.76%, 99.47%
+     - 28 of 30, 18 of 20; 99.77%, 99.49%
      - 26 of 30, 14 of 20; 90%
      - 26 of 30, 16 of 20; 99.78%, 99.49%
 
