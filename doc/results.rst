@@ -16,7 +16,7 @@ Sign-off
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
 release commit 6df2bba with an empty build folder (release-1.9,
 `runs/release-1.9.rst <../runs/release-1.9.rst>`_) gave **SIGNOFF PASS**
-at all seven levels in 129 minutes, with lock and record at each, the views
+at all seven levels in 111 minutes, with lock and record at each, the views
 rebuilt from each final layout equal to the committed ones at the six
 tapeouts, the project's checks on every final layout, the drop-in check,
 the released-file check (19 of 19) and all 19 proofs. Its figures equal

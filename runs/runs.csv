@@ -46,3 +46,4 @@ release-1.8,59a2d19,release signoff PASS at all seven levels with rebuilt views 
 order-1,1ae0668,order of service on RTL: every peer ranged in turn in nine orders of 48 to 200 searches (the rule of 849f4f0 left 9 of 16 peers unranged in the order F0 to F15 then R0 to R15),20,,,,,,,,,order-1.rst
 layout-1.9,37ad501,relayout of all seven levels with the new sequencer; recording runs of every check but the function checks; route reserve 0.15/0.10/0.15 at wide/small/lp; lp clock tree at 110 ps; fast straps at 1.9 um; ECO two buffers a bin,20,30832,26.2,0.0,9.7,0,0,20219,1.66,layout-1.9.rst
 rev-b-2,13b62e9,revision B's metal patch on the release 1.9 ECO: spare_19_18 never taken after three violations at its pins,20,,,,,,0,,,rev-b-2.rst
+release-1.9,6df2bba,release signoff PASS at all seven levels with rebuilt views at six tapeouts; released files 19 of 19 (all new); 19 proofs; every figure equal to the recording runs,20,30832,26.2,0.0,9.7,0,0,20219,1.66,release-1.9.rst

@@ -19,33 +19,37 @@ The block is built at seven levels, of which six are taped out:
 - `cpr_top_rev_b`, revision B made from spare cells on the ECO's layout, metal only (rev_b);
 - `cpr_top_fast`, revision B as a 1.25 GHz speed grade with its own masks and `cpr_top`'s pins (fast);
 - `cpr_top_small`, revision B in a cost-down outline of 89.6% of the area (small);
-- `cpr_top_lp`, revision B with 11% less logic power at the virus workload (lp);
+- `cpr_top_lp`, revision B with 12% less logic power than `cpr_top` at the virus workload (lp);
 - `cpr_top_wide`, revision B with four wide banks (wide).
 
-This is release 1.8. It changes no RTL, constraint, flow setting or
-layout; it writes the hand-off views from final layouts only and moves the
-per-level results into [doc/results.rst](doc/results.rst).
+This is release 1.9. Each combine now waits for the next active peer in
+the pointer's order while it can still end before the running search, so
+that every active peer is ranged in turn under sustained input (Llanrwst-CPR
+interface, section Order of service). That changes the RTL of every level,
+so every level was synthesised, laid out and signed off again. The IR-drop
+ECO and revision B's metal patch ran again on the new layouts, so no ECO
+script or patch was set aside.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
-The picture is `cpr_top_eco`'s final layout (run record-1.1, commit
-889988f, `make eco-image`). Data flows west to east: estimates enter at the
+The picture is `cpr_top_eco`'s final layout (run release-1.9, commit
+6df2bba, `make eco-image`). Data flows west to east: estimates enter at the
 west edge into the banks, the combiner and CORDIC sit between the bank
 rows, the tables feed the lane array, and results leave at the east edge.
-The other levels' layouts are in `doc/images/` (fast-4, small-2, lp-2,
-wide-3).
+The other tapeouts' layouts of their own are in `doc/images/`, from the
+same run.
 
 ## Results
 
 | level | function | outline | `clk` | setup at SS | hold at FF | worse drop | power | logic cells | mutants | release | deciding run (commit) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +19.2 ps | +10.3 ps | 1.59% | 70.13 mW | 31,017 | 28 of 30, 18 of 20 | 1.1 | signoff-5 (1970ff7) |
-| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +15.2 ps | +5.5 ps | 1.41% | 70.16 mW | 31,017 | 28 of 30, 18 of 20 | 1.1 | eco-3 (e6e9ebf) |
-| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +14.5 ps | +5.5 ps | 1.41% | 70.16 mW | 30,982 | 28 of 30, 18 of 20 | 1.1 | rev-b-1 (889988f) |
-| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +33.6 ps | +11.5 ps | 1.92% | 78.40 mW | 32,186 | 28 of 30, 18 of 20 | 1.7 | fast-4 (fb785b8) |
-| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +23.6 ps | +10.2 ps | 1.78% | 70.0 mW | 30,982 | 28 of 30, 18 of 20 | 1.3 | small-2 (38830e5) |
-| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +24.4 ps | +13.1 ps | 1.77% | 68.45 mW | 32,325 | 28 of 30, 18 of 20 | 1.4 | lp-2, repeated by release-1.4 (6c35b62) |
-| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +19.9 ps | +7.0 ps | 1.38% | 70.09 mW | 30,693 | 26 of 30, 16 of 20 | 1.6 | wide-3 (b8fc6da) |
+| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +26.2 ps | +9.7 ps | 1.66% | 70.43 mW | 30,823 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +29.1 ps | +8.9 ps | 1.50% | 70.55 mW | 30,823 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +27.4 ps | +8.9 ps | 1.50% | 70.55 mW | 30,285 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +27.1 ps | +10.5 ps | 1.73% | 78.58 mW | 31,328 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +25.2 ps | +9.9 ps | 1.76% | 70.40 mW | 30,285 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +21.6 ps | +12.9 ps | 1.73% | 68.60 mW | 31,092 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +16.2 ps | +7.4 ps | 1.55% | 70.36 mW | 31,118 | 26 of 30, 16 of 20 | 1.9 | release-1.9 (6df2bba) |
 
 Setup is at SS, 0.63 V, 100 C with 5% OCV in mode `func`; drop is the
 worse rail's static drop at the virus power against 2.4% (3% at 1.25 times
@@ -58,18 +62,18 @@ allowed, against the estimate of about 50,000
 ([runs/sizing.rst](runs/sizing.rst)).
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 59a2d19, with an empty build folder, gave **SIGNOFF PASS**
-at all seven levels in 129 minutes (release-1.8,
-[runs/release-1.8.rst](runs/release-1.8.rst)): lock and record at each,
+release commit 6df2bba, with an empty build folder, gave **SIGNOFF PASS**
+at all seven levels in 111 minutes (release-1.9,
+[runs/release-1.9.rst](runs/release-1.9.rst)): lock and record at each,
 the views rebuilt from each final layout equal to the committed ones at the
 six tapeouts, the project's checks on every final layout, the grade's
 abstract equal to revision B's, the released netlists, DEFs and GDS files
-19 of 19, and all 19 proofs. Every figure of that run equals release 1.7's
-and the deciding run's in the table, but the bench's run time. The
-figures of this README come from that run of commit 59a2d19, and CI's
-time from a clean clone of commit 22e608f with an empty HOME: 31 passed,
-0 failed in 1,057 s, within the 25-minute aim. The function checks ran in
-a lane of their own (848 s) beside the layout steps (1,057 s).
+19 of 19, and all 19 proofs. The figures of this README come from that run,
+and equal those of the recording runs of the working build
+([runs/layout-1.9.rst](runs/layout-1.9.rst)). CI's time comes from a clean
+clone of commit 6df2bba with an empty HOME: 31 passed, 0 failed in
+1,268 s, measured beside the release run on the same machine, so over the
+20-minute aim that an idle machine met before (1,057 s for release 1.8).
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -87,12 +91,12 @@ inputs' content changes, not their dates.
 
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
-| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,057 s, 31 steps, clean clone of 22e608f |
-| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 129 minutes, release-1.8 |
-| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 160 s, after release-1.8 |
-| `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 160 s |
-| `make proofs`, `make proofs-bad` | the 19 proofs, and each failing on its bad case | 534 s of proof time, release-1.8 |
-| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `eco`, `rev-b` | single stages of `cpr_top`; `make fast-TARGET`, `small-TARGET`, `lp-TARGET`, `wide-TARGET` run a stage for another level | `cpr_top` from RTL to GDS in 137 s, release-1.8 |
+| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,268 s, 31 steps, clean clone of 6df2bba, beside the release run |
+| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 111 minutes, release-1.9 |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 106 s, working build of release 1.9 (layout-1.9) |
+| `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 106 s |
+| `make proofs`, `make proofs-bad` | the 19 proofs, and each failing on its bad case | 437 s of proof time, release-1.9 |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `eco`, `rev-b` | single stages of `cpr_top`; `make fast-TARGET`, `small-TARGET`, `lp-TARGET`, `wide-TARGET` run a stage for another level | `cpr_top` from RTL to GDS in 71 s, working build of release 1.9 (layout-1.9) |
 | `make signoff-LEVEL`, `checks-LEVEL`, `path-classes-LEVEL` | one level's sign-off, own checks and paths by class (LEVEL `fast`, `small`, `lp`, `wide`) | |
 | `make power-lp`, `power-wide`, `lane-toggles`, `tree-toggles`, `bank-toggles` | a level's power by class, unit and clock buffer size; a cone's toggles with the layout's delays over the virus window | |
 | `make routability`, `route-map`, `image`, `eco-image`, `rev-b-image`, `fast-final-image` (and `small-`, `lp-`, `wide-`) | a placed layout's global route, a routed layout's track use, layout pictures | |
@@ -122,23 +126,32 @@ the release run every other check passed at every level.
 
 ## Closed and open
 
-Closed: every level is signed off (release 1.8's run above), and every
+Closed: every level is signed off (release 1.9's run above), and every
 item of the statement of work is delivered: RTL and testbench, constraints
 by mode, the flow to GDS, the IR-drop ECO, revision B, the three
 derivatives and the grade, the hand-off views of six tapeouts (committed
 under `handoff/`), the documents under `doc/` and the run records under
-`runs/`. [doc/results.rst](doc/results.rst), section Work closed, lists the
-work by level.
+`runs/`. Release 1.9 closes the order of service: every active peer is
+ranged in turn under sustained input, in the power-virus order at full rate
+for 48 searches and in the other orders that the testbench runs
+(`fwd_then_rev`, `few_peers`; [runs/order-1.rst](runs/order-1.rst)).
+[doc/results.rst](doc/results.rst), section Work closed, lists the work by
+level.
 
 Open: nothing is pending at any level, and no item stands in a pending
 row. The misses and weaknesses that stand are listed, one row each, in
-[doc/results.rst](doc/results.rst), section Misses and weaknesses: 47
-rows, each with its level, figure, run and the reason it stands. The
-most serious are the wide-bank derivative's mutant score, exactly the bar (26
-of 30), whose other survivors are closed by proofs that rest on the
-sequencer's start rule, which no proof discharges; the released levels'
-thin margins (+14.5 ps setup and +5.5 ps hold in revision B); and the
-unexplained `cells_added 1` of revision B's frozen check.
+[doc/results.rst](doc/results.rst), section Misses and weaknesses, each
+with its level, figure, run and the reason it stands. The most serious are
+the wide-bank derivative's mutant score, exactly the bar (26 of 30), whose
+other survivors are closed by proofs that rest on the sequencer's start
+rule, which no proof discharges; the power-recovery level's logic power,
+13.527 mW against its 13.55 mW limit; the order of service's limits, since
+a peer whose exchanges are ready for less than 416 cycles at a time, or
+come more than eight searches apart, can still be passed over, and at
+reduced input rate a search can start late (a mean gap of 1,672 against
+1,664 cycles with 400 idle cycles before every packet); and the rise of
+logic power with the new sequencer (`cpr_top` 15.06 to 15.35 mW), whose
+cause was not traced.
 
 The locked limits files of all seven levels were read against the
 statement of work and do not misstate it.
