@@ -133,4 +133,11 @@ Not run
 
 - ``make handoff`` in the release checkout; the views of its sign-off
   runs are the ones compared.
-- CI on an idle machine; it ran beside this run (1,268 s, 31 passed).
+
+CI
+--
+
+On a clean clone of commit 2d9e408 (this run's commit and the run records
+and documents after it) with an empty HOME on an otherwise idle machine,
+``.ci/run`` gave 31 passed, 0 failed in 918 s. On a clean clone of 6df2bba
+beside this run it gave the same in 1,268 s.

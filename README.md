@@ -71,9 +71,9 @@ abstract equal to revision B's, the released netlists, DEFs and GDS files
 19 of 19, and all 19 proofs. The figures of this README come from that run,
 and equal those of the recording runs of the working build
 ([runs/layout-1.9.rst](runs/layout-1.9.rst)). CI's time comes from a clean
-clone of commit 6df2bba with an empty HOME: 31 passed, 0 failed in
-1,268 s, measured beside the release run on the same machine, so over the
-20-minute aim that an idle machine met before (1,057 s for release 1.8).
+clone of commit 2d9e408 with an empty HOME on an otherwise idle machine: 31
+passed, 0 failed in 918 s, within the 20-minute aim (a clone of 6df2bba
+beside the release run also passed 31 of 31, in 1,268 s).
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -91,7 +91,7 @@ inputs' content changes, not their dates.
 
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
-| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,268 s, 31 steps, clean clone of 6df2bba, beside the release run |
+| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 918 s, 31 steps, clean clone of 2d9e408 |
 | `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 111 minutes, release-1.9 |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 106 s, working build of release 1.9 (layout-1.9) |
 | `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 106 s |
