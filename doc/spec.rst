@@ -96,25 +96,29 @@ waits twice in a row.
 Combine
 ~~~~~~~
 
-The sequencer serves the peers in turn. A pointer names the next peer to
-serve, and the target is the first active peer at or after it (a peer turns
-active in the cycle after it is ready). While the other table waits for its
-search, or that search is in its first ``32 * (ceil(1024 / LANES) - 13)``
-cycles, the combine waits for the target, because a combine of at most 400
-cycles that starts then still ends before the search does. Otherwise it takes
-the first ready peer at or after the pointer. The pointer moves past the
-target when the target is combined, and stays when another peer is, so that
-the next wait, at most 416 cycles later, tries the same target again. After
-eight combines of other peers the target is dropped until it is next ready,
-so that a peer that has gone silent does not hold the pointer.
+The sequencer serves the peers in the order in which their exchanges
+became ready. A peer is pending from the cycle after it is ready until its
+combine starts, and it keeps its place while its exchange is replaced by a
+newer one. The target is the peer that has been pending longest. While the
+other table waits for its search, or that search is in its first
+``32 * (ceil(1024 / LANES) - 13)`` cycles, the combine waits for the target,
+because a combine of at most 400 cycles that starts then still ends before
+the search does. Otherwise it takes the target if it is ready, and else the
+ready peer that has been pending longest. A peer that is combined goes to
+the end of the order, so while a peer stays ready each combine takes a peer
+that was ahead of it, and at most 15 combines of other peers start before
+its own. The eighth combine that passes over one target drops it until it is
+next ready, so that a peer that has gone silent after a forward packet does
+not hold the waits.
 
 A rule that only picks among the peers ready at the instant a table frees
 misses the same peers in every turn under periodic input, because the
-first-beat wait locks the input's phase to the search. Waiting costs no
-throughput while some peer is ready when the wait ends. At reduced input
-rates it can end with none ready, and the next search then starts late (a
-mean gap of 1,672 against 1,664 cycles with 400 idle cycles before every
-packet, run order-1).
+first-beat wait locks the input's phase to the search. The wait for the
+target breaks that lock for the target, and the order of service breaks it
+for the peers taken after a wait, since a peer taken then goes behind every
+peer that was waiting. Waiting costs no throughput while some peer is ready
+when the wait ends. At reduced input rates it can end with none ready, and
+the next search then starts late.
 
 A combine that has started always completes. The first beat of a packet for
 the peer being combined waits with ``s_est_tready`` low until that combine

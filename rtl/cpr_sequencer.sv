@@ -32,7 +32,6 @@ module cpr_sequencer (
         SEARCHING
     } table_state_t;
 
-    logic [3:0]   pointer_q;
     logic         combining_q;
     logic [3:0]   comb_peer_q;
     logic         write_table_q;     // n mod 2
@@ -41,79 +40,124 @@ module cpr_sequencer (
     table_state_t table_state_q [2];
     logic [3:0]   table_peer_q [2];
 
-    logic [15:0]  active_q;          // ready in an earlier cycle, and not dropped since
-    logic [15:0]  active_next;
+    logic [15:0]  pending_q;         // ready in an earlier cycle, not combined or dropped since
+    logic [15:0]  pending_next;
+    logic [15:0]  turned;            // ready in this cycle, not yet pending
+    logic [119:0] order_q;           // a bit a pair i < j, set while i became pending first
+    logic [119:0] order_next;
+    logic [15:0]  taken;
     logic [15:0]  dropped;
-    logic [2:0]   passes_q;          // combines of other peers since the pointer moved
+    logic [2:0]   passes_q;          // combines of other peers since the target changed
     logic         drop_target;
-    logic [3:0]   target_q;          // first active peer at or after the pointer
+    logic [3:0]   target_q;          // peer pending longest
     logic         target_valid_q;
-    logic [31:0]  ready_twice;
-    logic [15:0]  ready_rotated;
-    logic [3:0]   ready_offset;
-    logic [31:0]  active_twice;
-    logic [15:0]  active_rotated;
-    logic [3:0]   active_offset;
+    logic [15:0]  waiting;
+    logic [3:0]   waiting_peer;
+    logic [3:0]   turned_peer;
     logic         target_ready;
     logic         may_wait;
 
-    // ROUND ROBIN
-    // Rotate the flags so that the pointer lands on bit 0, then take the
-    // lowest set bit.
+    function automatic int pair_index(input int first, input int second);
+        return first * 15 - (first * (first - 1)) / 2 + second - first - 1;
+    endfunction
 
-    assign ready_twice = {peer_ready, peer_ready};
-    assign ready_rotated = 16'(ready_twice >> pointer_q);
+    // One-hot flag of the peer in the mask that became pending first
+    function automatic logic [15:0] first_pending(input logic [15:0] mask, input logic [119:0] order);
+        logic [15:0] first;
+        for (int i = 0; i < 16; i++) begin
+            first[i] = mask[i];
+            for (int j = 0; j < 16; j++) begin
+                if (j < i) begin
+                    first[i] = first[i] && !(mask[j] && order[pair_index(j, i)]);
+                end else if (j > i) begin
+                    first[i] = first[i] && !(mask[j] && !order[pair_index(i, j)]);
+                end
+            end
+        end
+        return first;
+    endfunction
+
+    function automatic logic [3:0] peer_of(input logic [15:0] flag);
+        logic [3:0] peer;
+        peer = '0;
+        for (int i = 0; i < 16; i++) begin
+            if (flag[i]) begin
+                peer = peer | 4'(i);
+            end
+        end
+        return peer;
+    endfunction
+
+    // ORDER OF PENDING PEERS
+    // A peer that turns pending goes behind every other. Peers that turn
+    // pending in one cycle go in peer order, although the writer completes at
+    // most one exchange a cycle.
+
+    assign turned = peer_ready & ~pending_q;
 
     always_comb begin
-        ready_offset = '0;
-        for (int i = 15; i >= 0; i--) begin
-            if (ready_rotated[i]) begin
-                ready_offset = 4'(i);
+        for (int i = 0; i < 16; i++) begin
+            for (int j = i + 1; j < 16; j++) begin
+                order_next[pair_index(i, j)] = turned[j] || (!turned[i] && order_q[pair_index(i, j)]);
             end
+        end
+    end
+
+    // A pair's bit is written whenever one of its peers turns pending, so it
+    // is set before both are pending and needs no reset. Held, it lets the
+    // 120 flops share a clock gate.
+    always_ff @(posedge clk) begin
+        if (|turned) begin
+            order_q <= order_next;
         end
     end
 
     // TARGET
     // The target is registered to keep the search for it off the start path.
-    // It follows the pointer a cycle late, which is harmless because no
-    // combine can start in the cycle after one has started.
+    // It changes only when a peer turns pending or a combine starts, and no
+    // combine can start in the cycle after one has.
 
-    assign active_next = (active_q & ~dropped) | peer_ready;
-    assign active_twice = {active_next, active_next};
-    assign active_rotated = 16'(active_twice >> pointer_q);
-
-    always_comb begin
-        active_offset = '0;
-        for (int i = 15; i >= 0; i--) begin
-            if (active_rotated[i]) begin
-                active_offset = 4'(i);
-            end
-        end
-    end
+    assign pending_next = (pending_q | peer_ready) & ~taken & ~dropped;
 
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
-            active_q <= '0;
+            pending_q <= '0;
             target_q <= '0;
             target_valid_q <= 1'b0;
         end else begin
-            active_q <= active_next;
-            target_q <= pointer_q + active_offset;
-            target_valid_q <= |active_next;
+            pending_q <= pending_next;
+            target_q <= peer_of(first_pending(pending_next, order_next));
+            target_valid_q <= |pending_next;
         end
     end
 
     assign target_ready = target_valid_q && peer_ready[target_q];
-    assign take_peer = target_ready ? target_q : pointer_q + ready_offset;
 
-    // The pointer stays on a target that another peer's combine passed over, so
-    // that input locked in phase to the searches cannot keep missing it. After
-    // eight such combines the target is dropped, so that a peer that has gone
-    // silent does not hold the pointer.
+    // The alternative to the target is the ready peer pending longest, and a
+    // peer that has only just turned ready comes after every pending one.
+
+    assign waiting = peer_ready & pending_q;
+    assign waiting_peer = peer_of(first_pending(waiting, order_q));
+
+    always_comb begin
+        turned_peer = '0;
+        for (int i = 15; i >= 0; i--) begin
+            if (turned[i]) begin
+                turned_peer = 4'(i);
+            end
+        end
+    end
+
+    assign take_peer = target_ready ? target_q :
+                       (|waiting) ? waiting_peer : turned_peer;
+
+    // The eighth combine that passes over the target drops it, so that a peer
+    // that has gone silent does not hold the waits.
     assign drop_target = take && target_valid_q && !target_ready && passes_q == 3'd7;
 
     always_comb begin
         for (int p = 0; p < 16; p++) begin
+            taken[p] = take && take_peer == 4'(p);
             dropped[p] = drop_target && target_q == 4'(p);
         end
     end
@@ -140,19 +184,15 @@ module cpr_sequencer (
 
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
-            pointer_q <= '0;
             passes_q <= '0;
             combining_q <= 1'b0;
             write_table_q <= 1'b0;
         end else if (take) begin
             combining_q <= 1'b1;
             if (target_ready || drop_target) begin
-                pointer_q <= target_q + 4'd1;
                 passes_q <= '0;
             end else if (target_valid_q) begin
                 passes_q <= passes_q + 3'd1;
-            end else begin
-                pointer_q <= take_peer + 4'd1;
             end
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;

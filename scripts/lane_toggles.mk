@@ -64,7 +64,7 @@ BANK_INPUT_RULES ?= u_writer.entry_data[*]=entry_data* u_writer.entry_user[*]=en
     u_mbist.running=bist_running u_mbist.issuing=bist_issuing u_mbist.bist_bank_ce=bist_bank_ce \
     u_mbist.bist_we=bist_we u_mbist.bist_addr=bist_addr u_mbist.write_bit=write_bit \
     stage2_q=reset_stage rst_n=rst_n test_mode=test_mode u_writer.flag_f=flag_f u_writer.flag_r=flag_r \
-    u_seq.pointer_q=seq_pointer u_seq.table_state_q[*]=table_state* u_seq.write_table_q=write_table u_regs.run_q=run_q
+    u_seq.target_q=seq_target u_seq.table_state_q[*]=table_state* u_seq.write_table_q=write_table u_regs.run_q=run_q
 BANK_NETLIST_EDIT ?=
 BANK_SDF_EDIT ?=
 

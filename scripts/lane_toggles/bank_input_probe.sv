@@ -33,7 +33,7 @@ module bank_input_probe;
         $fwrite(file, " read_entry write_entry ready_q bist_hold in_packet beat packet_peer packet_dir discard");
         $fwrite(file, " combine_peer read_lost comb_peer_q rd_req read_word comb_busy_q combining_q seq_peer_q");
         $fwrite(file, " bist_running bist_issuing bist_bank_ce bist_we bist_addr write_bit reset_stage rst_n test_mode");
-        $fwrite(file, " flag_f flag_r seq_pointer table_state0 table_state1 write_table run_q");
+        $fwrite(file, " flag_f flag_r seq_target table_state0 table_state1 write_table run_q");
         for (int bank = 0; bank < BANKS; bank++) $fwrite(file, " ram_ce%0d", bank);
         for (int bank = 0; bank < BANKS; bank++) $fwrite(file, " ram_we%0d", bank);
         for (int bank = 0; bank < BANKS; bank++) $fwrite(file, " ram_addr%0d", bank);
@@ -61,7 +61,7 @@ module bank_input_probe;
                 cpr_tb.dut.u_mbist.write_bit, cpr_tb.dut.u_reset_sync.stage2_q, cpr_tb.dut.rst_n,
                 cpr_tb.dut.test_mode);
         $fwrite(file, " %h %h %h %h %h %b %b", cpr_tb.dut.u_writer.flag_f, cpr_tb.dut.u_writer.flag_r,
-                cpr_tb.dut.u_seq.pointer_q, 2'(cpr_tb.dut.u_seq.table_state_q[0]), 2'(cpr_tb.dut.u_seq.table_state_q[1]),
+                cpr_tb.dut.u_seq.target_q, 2'(cpr_tb.dut.u_seq.table_state_q[0]), 2'(cpr_tb.dut.u_seq.table_state_q[1]),
                 cpr_tb.dut.u_seq.write_table_q, cpr_tb.dut.u_regs.run_q);
         for (int bank = 0; bank < BANKS; bank++) $fwrite(file, " %b", bank_ce[bank]);
         for (int bank = 0; bank < BANKS; bank++) $fwrite(file, " %b", bank_we[bank]);
