@@ -5,7 +5,7 @@ module cpr_tb;
   import cpr_model_pkg::*;
 
   localparam int ERROR_LIMIT = 8;
-  localparam int MAX_RECORDS = 2048;
+  localparam int MAX_RECORDS = 8192;
   localparam int MAX_EPOCHS = 256;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam real HCLK_PERIOD = 2.0;
@@ -237,7 +237,9 @@ module cpr_tb;
   longint record_ready [MAX_RECORDS] = '{default: 0};
   longint record_dead [MAX_RECORDS] = '{default: 0};
   bit record_done [MAX_RECORDS] = '{default: 1'b0};
+  int record_result [MAX_RECORDS] = '{default: -1};     // index of its beat, once combined
   int record_count = 0;
+  int peer_records [16][$];                             // each peer's exchanges since reset or BIST
 
   // Input held for more than a cycle, by the exchange whose combine it waits for.
   int stall_record [$];
@@ -245,16 +247,16 @@ module cpr_tb;
   longint stall_to [$];
 
   // SEQUENCER AND TABLE MODEL
-  // The order of service is known as a set of states, because a peer that turns active during a start
-  // window may or may not have been the target.
+  // The order of service is known as a set of states, because a peer that turns pending during a start
+  // window may or may not have been the target. A peer leaves the pending order when its combine starts
+  // or it is dropped, and is pending again from the cycle after it is next ready, so each state keeps
+  // the cycles between which each peer last left.
   typedef struct packed {
-    logic [3:0] pointer;
-    logic [3:0] passes;                  // combines that took another peer since the pointer moved
-    logic [15:0][63:0] dropped_from;     // start window of the combine that dropped each peer
-    logic [15:0][63:0] dropped_to;
+    logic [3:0] passes;                  // combines that passed over the target
+    logic [15:0][63:0] left_from;
+    logic [15:0][63:0] left_to;
   } order_t;
   order_t order_states [$];
-  longint active_from [16] = '{default: NEVER};     // first ready since reset or BIST
   longint combine_floor = 0;
   int combine_count = 0;
   logic [63:0] table_model [2][128] = '{default: '{default: '0}};
@@ -273,6 +275,7 @@ module cpr_tb;
   longint period_start = 0;
   int beat_peers [$];
   logic [63:0] beat_words [$];
+  longint beat_starts [$];               // earliest start of each beat's combine
 
   // STREAM DRIVER STATE
   beat_t est_queue [$];
@@ -385,8 +388,9 @@ module cpr_tb;
     record_ready[index] = cycle;
     record_dead[index] = NEVER;
     record_done[index] = 0;
+    record_result[index] = -1;
     live_record[peer] = index;
-    if (active_from[peer] == NEVER) active_from[peer] = cycle;
+    peer_records[peer].push_back(index);
   endfunction
 
   function automatic void writer_accept(input beat_t beat);
@@ -488,7 +492,7 @@ module cpr_tb;
       peer_r[p] = 0;
       peer_v[p] = 0;
       live_record[p] = -1;
-      active_from[p] = NEVER;
+      peer_records[p].delete();
     end
     order_states.delete();
     order_states.push_back(order_reset());
@@ -597,67 +601,75 @@ module cpr_tb;
   int forced_peer = -1;
   bit forced_target = 0;
 
-  // A peer may be active in the cycles after maybe_active, and surely is from surely_active on.
-  longint maybe_active [16] = '{default: NEVER};
-  longint surely_active [16] = '{default: NEVER};
+  // A peer may be pending from pending_low on, and surely is from pending_high on. A peer may lead the
+  // order unless another surely turned pending before it.
+  longint pending_low [16] = '{default: NEVER};
+  longint pending_high [16] = '{default: NEVER};
+  bit may_lead [16] = '{default: 1'b0};
 
   function automatic order_t order_reset();
     order_t state;
-    state.pointer = 4'd0;
     state.passes = 4'd0;
     for (int q = 0; q < 16; q++) begin
-      state.dropped_from[q] = 64'(NEVER);
-      state.dropped_to[q] = 64'(NEVER);
+      state.left_from[q] = 64'(cycle);
+      state.left_to[q] = 64'(cycle);
     end
     return state;
   endfunction
 
-  // A dropped peer turns active again once it is next ready.
-  function automatic void load_activity(input order_t state);
+  // A peer is pending again from the cycle after the first of its exchanges that turned ready after it
+  // left. An exchange still alive when the peer was dropped turned ready after the drop, because a
+  // ready target is never passed over.
+  function automatic void load_pending(input order_t state);
     for (int q = 0; q < 16; q++) begin
       longint from;
       longint to;
-      from = longint'(state.dropped_from[q]);
-      to = longint'(state.dropped_to[q]);
-      maybe_active[q] = active_from[q];
-      surely_active[q] = (active_from[q] == NEVER) ? NEVER : active_from[q] + READY_SLACK;
-      if (from == NEVER) continue;
-      maybe_active[q] = NEVER;
-      surely_active[q] = NEVER;
-      for (int k = 0; k < record_count; k++) begin
-        if (record_peer[k] != q) continue;
-        if (record_ready[k] >= from && record_ready[k] < maybe_active[q]) maybe_active[q] = record_ready[k];
-        if (record_ready[k] > to && record_ready[k] + READY_SLACK < surely_active[q])
-          surely_active[q] = record_ready[k] + READY_SLACK;
+      from = longint'(state.left_from[q]);
+      to = longint'(state.left_to[q]);
+      pending_low[q] = NEVER;
+      pending_high[q] = NEVER;
+      for (int i = peer_records[q].size() - 1; i >= 0; i--) begin
+        int k;
+        k = peer_records[q][i];
+        if (record_ready[k] + READY_SLACK <= from) break;
+        pending_low[q] = record_ready[k] + 1;
+        if (record_ready[k] > to || record_dead[k] > to) pending_high[q] = record_ready[k] + READY_SLACK + 1;
       end
+    end
+    for (int q = 0; q < 16; q++) begin
+      may_lead[q] = pending_low[q] != NEVER;
+      for (int other = 0; other < 16; other++)
+        if (other != q && pending_high[other] < pending_low[q]) may_lead[q] = 0;
     end
   endfunction
 
-  function automatic void add_state(input order_t base, input int pointer, input int passes, input int dropped,
-                                    input longint from, input longint to);
+  function automatic void add_state(input order_t base, input int passes, input int dropped, input longint from,
+                                    input longint to);
     order_t state;
     state = base;
-    state.pointer = 4'(pointer);
     state.passes = 4'(passes);
     if (dropped >= 0) begin
-      state.dropped_from[dropped] = 64'(from);
-      state.dropped_to[dropped] = 64'(to);
+      state.left_from[dropped] = 64'(from);
+      state.left_to[dropped] = 64'(to);
     end
     foreach (state_next[i]) if (state_next[i] == state) return;
     state_next.push_back(state);
   endfunction
 
-  // The first peer from the pointer on that is surely active in this cycle, or -1.
-  function automatic int first_active(input int pointer, input longint when);
-    for (int step = 0; step < 16; step++)
-      if (surely_active[(pointer + step) % 16] <= when) return (pointer + step) % 16;
-    return -1;
+  // Whether an exchange of the peer was surely ready in every cycle from one to the other.
+  function automatic bit surely_ready(input int peer, input longint from, input longint to);
+    foreach (nearby_records[i]) begin
+      int k;
+      k = nearby_records[i];
+      if (record_peer[k] == peer && record_ready[k] + READY_SLACK <= from && record_dead[k] > to) return 1;
+    end
+    return 0;
   endfunction
 
   // Whether the rule surely starts a combine in this cycle, once a table is free and no combine is in
-  // progress: the target is ready, or the wait is over and some peer is ready. A peer that may have
-  // turned active only now may be the target, and is then ready as well unless its exchange has ended.
-  function automatic bit start_forced(input int pointer, input longint when, input longint wait_end);
+  // progress: the wait is over and some peer is ready, or a peer is surely pending and every peer that
+  // may be the target is ready.
+  function automatic bit start_forced(input longint when, input longint wait_end);
     forced_peer = -1;
     forced_target = 0;
     if (when >= wait_end) begin
@@ -670,68 +682,56 @@ module cpr_tb;
         end
       end
     end
-    for (int step = 0; step < 16; step++) begin
-      int q;
-      bit maybe;
-      bit surely;
-      q = (pointer + step) % 16;
-      if (maybe_active[q] >= when) continue;
-      maybe = 0;
-      surely = 0;
-      foreach (nearby_records[i]) begin
-        int k;
-        k = nearby_records[i];
-        if (record_peer[k] != q || record_ready[k] > when || record_dead[k] <= when) continue;
-        maybe = 1;
-        if (record_ready[k] + READY_SLACK <= when) surely = 1;
+    for (int q = 0; q < 16; q++) begin
+      if (!may_lead[q] || pending_low[q] > when) continue;
+      if (!surely_ready(q, when, when)) begin
+        forced_peer = -1;
+        return 0;
       end
-      if (surely_active[q] <= when) begin
-        forced_peer = q;
-        forced_target = 1;
-        return surely;
-      end
-      if (!maybe) return 0;
+      if (pending_high[q] <= when) forced_peer = q;
     end
-    return 0;
+    forced_target = forced_peer >= 0;
+    return forced_target;
   endfunction
 
-  function automatic void judge_state(input order_t state, input int peer, input longint low, input longint high,
-                                      input longint start_point, input longint wait_earliest,
+  function automatic void judge_state(input order_t state, input int r, input int peer, input longint low,
+                                      input longint high, input longint start_point, input longint wait_earliest,
                                       input longint wait_latest, input bit running);
-    int pointer;
     int passes;
-    int target;
-    int blocker;
-    longint taken_from;
+    int leader;
     bit may_be_target;
-    bit may_pass;
-    longint pass_until;
+    bit may_be_alone;
+    longint taken_from;
+    longint other_from;
     longint limit;
     int limit_peer;
     bit limit_target;
-    pointer = int'(state.pointer);
+    order_t base;
     passes = int'(state.passes);
-    load_activity(state);
+    load_pending(state);
     state_problems.delete();
     state_next.delete();
     state_low = low;
     state_high = high;
 
-    // Only the target can be taken while the combine may wait. A peer turns active in the cycle after it
-    // is ready, so the peer taken is not the target before then, nor once a peer between the pointer
-    // and it is active. With no peer active there is no target to wait for.
-    target = first_active(pointer, state_low);
-    taken_from = (maybe_active[peer] + 1 > state_low) ? maybe_active[peer] + 1 : state_low;
-    blocker = first_active(pointer, taken_from);
-    may_be_target = taken_from <= state_high
-                    && (blocker < 0 || (blocker - pointer + 16) % 16 >= (peer - pointer + 16) % 16);
-    if (!may_be_target && target >= 0 && wait_earliest > state_low) begin
-      if (wait_earliest > state_high)
+    // While the combine may wait it takes only the target, once that is ready. This peer is the target
+    // from the cycle in which it is pending, unless another peer surely turned pending before it. A
+    // combine of another peer, or one while no peer is pending, starts after the wait.
+    may_be_target = may_lead[peer] && pending_low[peer] <= state_high;
+    taken_from = NEVER;
+    if (may_be_target) taken_from = (pending_low[peer] > state_low) ? pending_low[peer] : state_low;
+    if (wait_earliest > state_low && taken_from > state_low) begin
+      other_from = (taken_from < wait_earliest) ? taken_from : wait_earliest;
+      if (other_from > state_high) begin
+        leader = -1;
+        for (int q = 0; q < 16; q++) if (may_lead[q] && pending_high[q] <= state_high) leader = q;
         state_problems.push_back($sformatf("peer %0d combined by cycle %0d, while the combine waited for %s %0d",
-                                           peer, state_high, $sformatf("the target, peer %0d, until cycle", target),
+                                           peer, state_high, (leader >= 0) ? $sformatf(
+                                           "the target, peer %0d, until cycle", leader) : "a target until cycle",
                                            wait_earliest));
-      else
-        state_low = wait_earliest;
+      end else begin
+        state_low = other_from;
+      end
     end
 
     // The combine had to start in the first cycle from the start point at which the rule surely starts one.
@@ -741,9 +741,9 @@ module cpr_tb;
       limit_target = 0;
       for (int i = 0; i < start_moments.size() + 16; i++) begin
         longint when;
-        when = (i < start_moments.size()) ? start_moments[i] : surely_active[i - start_moments.size()];
+        when = (i < start_moments.size()) ? start_moments[i] : pending_high[i - start_moments.size()];
         if (when < start_point || when >= limit) continue;
-        if (start_forced(pointer, when, wait_latest)) begin
+        if (start_forced(when, wait_latest)) begin
           limit = when;
           limit_peer = forced_peer;
           limit_target = forced_target;
@@ -761,47 +761,46 @@ module cpr_tb;
       end
     end
 
-    // round robin: no peer between the pointer and this one was ready over the whole start window
-    for (int q = pointer; q != peer; q = (q + 1) % 16) begin
-      for (int k = 0; k < record_count; k++) begin
-        if (record_done[k] || record_peer[k] != q) continue;
-        if (record_ready[k] + READY_SLACK <= state_low && record_dead[k] > state_high)
-          state_problems.push_back($sformatf("peer %0d served while peer %0d, nearer the pointer %0d, %s %0d", peer,
-                                             q, pointer, "was ready from cycle", record_ready[k]));
-      end
-    end
-
-    // Another peer can be the target once it may be active, and one beyond this peer only while this
-    // peer may not yet be active.
-    may_pass = 0;
-    pass_until = state_high;
-    for (int step = 0; step < 16; step++) begin
+    // Pending order: no peer that surely turned pending before this one, or while this one was not yet
+    // pending, was ready over the whole start window.
+    foreach (nearby_records[i]) begin
+      int k;
       int q;
-      q = (pointer + step) % 16;
-      if (q == peer) begin
-        if (surely_active[peer] - 1 < pass_until) pass_until = surely_active[peer] - 1;
-      end else if (maybe_active[q] < pass_until && state_low <= pass_until) begin
-        may_pass = 1;
-      end
+      k = nearby_records[i];
+      q = record_peer[k];
+      if (q == peer || pending_high[q] > state_low) continue;
+      if (pending_high[q] >= pending_low[peer] && pending_low[peer] <= state_high) continue;
+      if (record_ready[k] + READY_SLACK <= state_low && record_dead[k] > state_high)
+        state_problems.push_back($sformatf("peer %0d served while peer %0d, pending before it, %s %0d", peer, q,
+                                           "was ready from cycle", record_ready[k]));
     end
 
-    // Taking the target moves the pointer past it. Taking another peer leaves the pointer, unless it is
-    // the eighth such combine since the pointer moved, which moves the pointer past the target and drops
-    // the target. With no peer active the combine has no target, is not counted, and moves the pointer
-    // past the peer it takes. Every outcome that the window allows is followed.
-    if (may_be_target || target < 0) add_state(state, (peer + 1) % 16, 0, -1, 0, 0);
-    if (may_pass) begin
-      if (passes < 7) begin
-        add_state(state, pointer, passes + 1, -1, 0, 0);
-      end else begin
-        for (int step = 0; step < 16; step++) begin
-          int q;
-          q = (pointer + step) % 16;
-          if (q != peer && maybe_active[q] < state_high) add_state(state, (q + 1) % 16, 0, q, state_low, state_high);
-          if (surely_active[q] <= state_low) break;
-        end
+    // Taking the target restarts the count. Taking another peer while some peer is the target passes
+    // over it, and the eighth pass drops it. With no peer pending there is no target to count. The peer
+    // taken leaves the order in every case. Every outcome that the window allows is followed.
+    base = state;
+    base.left_from[peer] = 64'(record_ready[r] + READY_SLACK);
+    base.left_to[peer] = 64'(record_ready[r] + READY_SLACK);
+    if (may_be_target) add_state(base, 0, -1, 0, 0);
+    other_from = (wait_earliest > state_low) ? wait_earliest : state_low;
+    if (other_from <= state_high) begin
+      may_be_alone = 1;
+      for (int q = 0; q < 16; q++) if (pending_high[q] <= other_from) may_be_alone = 0;
+      if (may_be_alone) add_state(base, passes, -1, 0, 0);
+
+      // a target that was ready whenever it could be passed over is not a candidate
+      for (int q = 0; q < 16; q++) begin
+        longint from;
+        if (q == peer || !may_lead[q] || pending_low[q] > state_high) continue;
+        from = (pending_low[q] > other_from) ? pending_low[q] : other_from;
+        if (surely_ready(q, from, state_high)) continue;
+        if (passes < 7) add_state(base, passes + 1, -1, 0, 0);
+        else add_state(base, 0, q, other_from, state_high);
       end
     end
+    if (state_next.size() == 0 && state_problems.size() == 0)
+      state_problems.push_back($sformatf("peer %0d combined in cycles %0d to %0d, %s", peer, state_low, state_high,
+                                         "neither as the target nor after the wait"));
   endfunction
 
   function automatic void judge_origin(input int r, input int e, input int peer, input longint low,
@@ -859,7 +858,8 @@ module cpr_tb;
     judged_low = low;
     judged_high = high;
     foreach (order_states[i]) begin
-      judge_state(order_states[i], peer, low, high, start_point, wait_earliest, wait_latest, epoch_end[e] == NEVER);
+      judge_state(order_states[i], r, peer, low, high, start_point, wait_earliest, wait_latest,
+                  epoch_end[e] == NEVER);
       if (state_problems.size() == 0) begin
         if (!passed) begin
           judged_low = state_low;
@@ -930,6 +930,7 @@ module cpr_tb;
     if (trace) note($sformatf("result %s", beat_text(beat)));
     beat_peers.push_back(peer);
     beat_words.push_back(beat);
+    beat_starts.push_back(0);
     if (beat[63:62] != 2'b00) fail($sformatf("result bits [63:62] are %b", beat[63:62]));
 
     // gap between beats while the consumer is always ready
@@ -1001,13 +1002,14 @@ module cpr_tb;
     if (trace) begin
       string states;
       states = "";
-      foreach (order_states[i])
-        states = {states, $sformatf(" %0d/%0d", order_states[i].pointer, order_states[i].passes)};
-      note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, pointer/passes%s",
-                     peer, match_low, match_high, epoch_start[matched_epoch], states));
+      foreach (order_states[i]) states = {states, $sformatf(" %0d", order_states[i].passes)};
+      note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, passes%s", peer,
+                     match_low, match_high, epoch_start[matched_epoch], states));
     end
 
     for (int r = 0; r <= matched; r++) if (record_peer[r] == peer) record_done[r] = 1;
+    record_result[matched] = beat_peers.size() - 1;
+    beat_starts[beat_starts.size() - 1] = match_low;
     period_beats.push_back(cycle);
     period_prompt.push_back(ready_low_last < cycle - search_length - 20);
     order_states = match_states;
@@ -1900,6 +1902,7 @@ module cpr_tb;
 
   // Continuous traffic: the plan lists peer + 16 * direction, and repeats.
   int traffic_plan [$];
+  int traffic_next [$];                 // plan that takes over at the end of a round
   bit traffic_on = 0;
   int traffic_gaps = 0;                 // cycles without a beat offered while traffic runs
   int traffic_gap_percent = 0;          // packets after an idle gap of 1 to 12 cycles
@@ -1918,6 +1921,10 @@ module cpr_tb;
         push_packet(random_estimate(traffic_amplitude, random_word()), traffic_plan[position] % 16,
                     traffic_plan[position] >= 16, 63);
         position = (position + 1) % traffic_plan.size();
+        if (position == 0 && traffic_next.size() > 0) begin
+          traffic_plan = traffic_next;
+          traffic_next.delete();
+        end
       end else begin
         @(posedge clk);
       end
@@ -2018,48 +2025,155 @@ module cpr_tb;
     end
   endtask
 
-  // Every active peer ranged in turn from the first result on, whichever peer that is: the results
-  // between two of one peer hold exactly one of every other active peer.
-  task automatic check_turns(input int from_index, input logic [15:0] active, input int turns);
-    int size;
+  // Results from the given one on only for the peers named, and every active peer ranged.
+  task automatic check_ranged(input int from_index, input logic [15:0] active, input logic [15:0] passing = '0);
     int counts [16];
-    size = $countones(active);
     counts = '{default: 0};
-    if (beat_peers.size() - from_index < turns * size)
-      fail($sformatf("%0d results for %0d turns of %0d peers", beat_peers.size() - from_index, turns, size));
     for (int i = from_index; i < beat_peers.size(); i++) begin
-      if (!active[beat_peers[i]])
-        fail($sformatf("result for peer %0d at cycle %0d, outside the active peers %04h", beat_peers[i],
-                       beat_cycles[i], active));
+      if (!active[beat_peers[i]] && !passing[beat_peers[i]])
+        fail($sformatf("result for peer %0d at cycle %0d, outside the peers %04h", beat_peers[i], beat_cycles[i],
+                       active | passing));
       counts[beat_peers[i]]++;
     end
     for (int p = 0; p < 16; p++)
-      if (active[p] && counts[p] < turns)
-        fail($sformatf("peer %0d ranged %0d times, at least %0d expected", p, counts[p], turns));
+      if (active[p] && counts[p] == 0)
+        fail($sformatf("peer %0d not ranged in %0d results", p, beat_peers.size() - from_index));
+  endtask
 
+  // The longest run of results from the given one on that leaves out the peer.
+  function automatic int left_out(input int from_index, input int peer);
+    int run;
+    int longest;
+    run = 0;
+    longest = 0;
     for (int i = from_index; i < beat_peers.size(); i++) begin
-      int next;
-      logic [15:0] between;
-      bit twice;
-      next = -1;
-      for (int j = i + 1; j < beat_peers.size() && next < 0; j++) if (beat_peers[j] == beat_peers[i]) next = j;
-      if (next < 0) continue;
-      between = '0;
-      twice = 0;
-      for (int j = i + 1; j < next; j++) begin
-        if (between[beat_peers[j]]) twice = 1;
-        between[beat_peers[j]] = 1'b1;
+      run = (beat_peers[i] == peer) ? 0 : run + 1;
+      if (run > longest) longest = run;
+    end
+    return longest;
+  endfunction
+
+  task automatic check_left_out(input int from_index, input logic [15:0] peers, input int limit);
+    string text;
+    text = "";
+    for (int p = 0; p < 16; p++) begin
+      int longest;
+      if (!peers[p]) continue;
+      longest = left_out(from_index, p);
+      text = {text, $sformatf(" %0d:%0d", p, longest)};
+      if (longest > limit)
+        fail($sformatf("peer %0d left out of %0d results in a row, at most %0d allowed", p, longest, limit));
+    end
+    note($sformatf("%0d results, longest runs without each peer%s", beat_peers.size() - from_index, text));
+  endtask
+
+  // WAITS OF READY EXCHANGES
+  // While an exchange stays ready, every combine takes the target or a ready peer that has been pending
+  // at least as long, and a peer that is combined goes behind it. So from the cycle in which it turns
+  // ready until its combine, no other peer is combined twice, and at most 18 beats of other peers leave
+  // before its own. The combine before its own is still in flight when its own starts, so at most 17
+  // beats leave while it stays ready. Exchanges that turned ready from the given cycle on are judged,
+  // with the engine running and m_res_tready high since then. A combine is dated by the earliest start
+  // that its beat allows, and a beat counts only where the exchange was surely ready.
+  localparam int READY_BEATS = 17;
+  localparam int OTHER_BEATS = 18;
+
+  // The cycle from which exchange r was surely ready, and the cycle before which it surely still was.
+  function automatic longint ready_since(input int r);
+    return record_ready[r] + READY_SLACK;
+  endfunction
+
+  function automatic longint ready_until(input int r);
+    if (record_result[r] >= 0) return beat_starts[record_result[r]];
+    if (record_dead[r] != NEVER) return record_dead[r];
+    return cycle;
+  endfunction
+
+  function automatic int ready_count(input int r);
+    int count;
+    count = 0;
+    foreach (beat_cycles[i]) if (beat_cycles[i] >= ready_since(r) && beat_cycles[i] < ready_until(r)) count++;
+    return count;
+  endfunction
+
+  function automatic int other_count(input int r);
+    int count;
+    count = 0;
+    for (int i = 0; i < record_result[r]; i++)
+      if (beat_cycles[i] >= ready_since(r) && beat_peers[i] != record_peer[r]) count++;
+    return count;
+  endfunction
+
+  // A peer whose combines twice surely started while exchange r waited, or -1. A combine before the end
+  // of an exchange that was never combined is dated by the latest start that its beat allows.
+  function automatic int twice_combined(input int r);
+    logic [15:0] combined;
+    combined = '0;
+    foreach (beat_cycles[i]) begin
+      if (record_result[r] >= 0 && i >= record_result[r]) break;
+      if (beat_peers[i] == record_peer[r] || beat_starts[i] <= ready_since(r)) continue;
+      if (record_result[r] < 0 && beat_cycles[i] - search_length >= ready_until(r)) continue;
+      if (combined[beat_peers[i]]) return beat_peers[i];
+      combined[beat_peers[i]] = 1'b1;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_waits(input longint from_cycle);
+    int judged;
+    int most_ready;
+    int most_other;
+    int over_ready;
+    int over_other;
+    int worst_ready;
+    int worst_other;
+    int twice_record;
+    int twice_peer;
+    judged = 0;
+    most_ready = 0;
+    most_other = 0;
+    over_ready = 0;
+    over_other = 0;
+    worst_ready = -1;
+    worst_other = -1;
+    twice_record = -1;
+    twice_peer = -1;
+    for (int r = 0; r < record_count; r++) begin
+      int ready_beats;
+      int other_beats;
+      if (record_ready[r] < from_cycle) continue;
+      judged++;
+      ready_beats = ready_count(r);
+      if (ready_beats > most_ready) most_ready = ready_beats;
+      if (ready_beats > READY_BEATS) begin
+        over_ready++;
+        if (worst_ready < 0 || ready_beats > ready_count(worst_ready)) worst_ready = r;
       end
-      if (twice || between != (active & ~(16'h1 << beat_peers[i]))) begin
-        string repeated;
-        repeated = twice ? ", some twice" : "";
-        fail($sformatf("peer %0d ranged at cycles %0d and %0d with peers %04h between%s, %s %04h once each",
-                       beat_peers[i], beat_cycles[i], beat_cycles[next], between, repeated, "expected",
-                       active & ~(16'h1 << beat_peers[i])));
-        break;
+      if (twice_record < 0) begin
+        twice_peer = twice_combined(r);
+        if (twice_peer >= 0) twice_record = r;
+      end
+      if (record_result[r] < 0) continue;
+      other_beats = other_count(r);
+      if (other_beats > most_other) most_other = other_beats;
+      if (other_beats > OTHER_BEATS) begin
+        over_other++;
+        if (worst_other < 0 || other_beats > other_count(worst_other)) worst_other = r;
       end
     end
-    note($sformatf("%0d results for peers %04h, in turn", beat_peers.size() - from_index, active));
+    note($sformatf("%0d exchanges ready from cycle %0d: at most %0d beats while one stayed ready, %s %0d %s",
+                   judged, from_cycle, most_ready, "and at most", most_other, "of other peers before its own"));
+    if (worst_ready >= 0)
+      fail($sformatf("exchange of peer %0d ready at cycle %0d stayed ready while %0d beats left, %s %0d (%0d %s)",
+                     record_peer[worst_ready], record_ready[worst_ready], ready_count(worst_ready),
+                     "at most", READY_BEATS, over_ready, "exchanges over"));
+    if (worst_other >= 0)
+      fail($sformatf("exchange of peer %0d ready at cycle %0d waited for %0d beats of other peers, %s %0d (%0d %s)",
+                     record_peer[worst_other], record_ready[worst_other], other_count(worst_other),
+                     "at most", OTHER_BEATS, over_other, "exchanges over"));
+    if (twice_record >= 0)
+      fail($sformatf("peer %0d combined twice while the exchange of peer %0d, ready at cycle %0d, waited", twice_peer,
+                     record_peer[twice_record], record_ready[twice_record]));
   endtask
 
   // ------------------------------------------------------------------------------------------------
@@ -2093,14 +2207,14 @@ module cpr_tb;
     $display("FIGURE virus_to_ns %0d", int'($realtime));
   endtask
 
-  // All forward packets, then all reverse packets, at full rate for 48 searches, and then the same order
-  // on eight peers after a core reset, each peer ranged in turn.
+  // All forward packets, then all reverse packets, at full rate for 48 searches. Then the same order on
+  // eight peers after a core reset for 120 searches, with single exchanges of other peers in between.
   task automatic test_fwd_then_rev();
     longint start;
     int first_beat;
     cycle_limit = 40000;
     start_up();
-    cycle_limit = cycle + 10000 + 80 * gap_limit;
+    cycle_limit = cycle + 20000 + 180 * gap_limit;
     ready_mode = READY_ALWAYS;
     plan_forward_then_reverse(16);
     start_traffic();
@@ -2114,26 +2228,35 @@ module cpr_tb;
       fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
     gap_figures(0, cycle, 0);
     check_rotation(0);
-    check_turns(0, 16'hFFFF, 3);
+    check_ranged(0, 16'hFFFF);
+    check_waits(start);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
     stop_engine();
     check_counters();
 
-    note("eight peers, forwards then reverses, after a core reset");
+    // A peer that is ranged once and then keeps silent must not hold up the eight that stream.
+    note("peers 0 to 7, forwards then reverses, passed by single exchanges of peers 8 to 15, after a core reset");
     pulse_core_reset(random_unit());
     wait_core_ready();
     write_random_config();
-    plan_forward_then_reverse(8);
     first_beat = beat_peers.size();
-    start_traffic();
+    traffic_on = 1;
+    traffic_gaps = 0;
+    fork
+      passing_traffic();
+    join_none
     run_engine();
     start_gap_check();
     start = cycle;
-    wait_beats(3 * 8, 2 * COMBINE_LIMIT + 25 * gap_limit);
+    while (cycle < start + 120 * search_length) @(posedge clk);
+    if (traffic_gaps > 0)
+      fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
     gap_figures(start, cycle, 0);
-    check_turns(first_beat, 16'h00FF, 3);
+    check_ranged(first_beat, 16'h00FF, 16'hFF00);
+    check_left_out(first_beat, 16'h00FF, 24);
+    check_waits(start);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
@@ -2141,44 +2264,66 @@ module cpr_tb;
     check_counters();
   endtask
 
-  // One peer back to back and four peers interleaved, each at full rate, then a combine whose reads
+  // Peers 0 to 7 in rounds of all forwards then all reverses. After a round, with probability 0.4, one
+  // exchange of a peer drawn from 8 to 15.
+  task automatic passing_traffic();
+    while (traffic_on) begin
+      if (est_queue.size() < 128) begin
+        for (int p = 0; p < 8; p++) push_random_packet(p, 0);
+        for (int p = 0; p < 8; p++) push_random_packet(p, 1);
+        if (random_unit() < 0.4) begin
+          int guest;
+          guest = random_range(8, 15);
+          push_random_packet(guest, 0);
+          push_random_packet(guest, 1);
+        end
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // One peer back to back and then four peers interleaved, at full rate, then a combine whose reads
   // meet writes on its own banks. Last, three peers with all forwards before all reverses and four
-  // peers each exchange in turn, after BIST and after a core reset, each peer ranged in turn.
+  // peers each exchange in turn, after BIST and after a core reset.
   task automatic test_few_peers();
     longint start;
+    longint switched;
     int first_beat;
+    int last_silent;
     int trio [3] = '{1, 6, 11};
     cycle_limit = 100000;
     start_up();
-    cycle_limit = cycle + 70 * gap_limit;
+    cycle_limit = cycle + 110 * gap_limit;
     ready_mode = READY_ALWAYS;
     write_random_config();
 
-    note("one peer streaming back to back");
+    // Peer 14 ends with a complete exchange, so once that is combined it is no longer pending and the
+    // four peers share the searches alone.
+    note("peer 14 streaming back to back, then peers 3 to 6 interleaved");
     traffic_plan.delete();
-    traffic_plan.push_back(9);
-    traffic_plan.push_back(16 + 9);
-    start_traffic();
-    run_engine();
-    start_gap_check();
-    start = cycle;
-    while (cycle < start + 4 * gap_limit + COMBINE_LIMIT) @(posedge clk);
-    gap_figures(start, cycle, 0);
-    traffic_on = 0;
-    gap_check = 0;
-    stop_traffic();
-    stop_engine();
-
-    note("four peers interleaved");
-    plan_peer_order(4);
+    traffic_plan.push_back(14);
+    traffic_plan.push_back(16 + 14);
     first_beat = beat_peers.size();
     start_traffic();
     run_engine();
     start_gap_check();
     start = cycle;
-    while (cycle < start + 4 * gap_limit + COMBINE_LIMIT) @(posedge clk);
+    while (cycle < start + 24 * search_length) @(posedge clk);
     gap_figures(start, cycle, 0);
-    check_rotation(first_beat);
+    for (int p = 3; p <= 6; p++) begin
+      traffic_next.push_back(p);
+      traffic_next.push_back(16 + p);
+    end
+    switched = cycle;
+    while (cycle < switched + 24 * search_length) @(posedge clk);
+    last_silent = first_beat - 1;
+    for (int i = first_beat; i < beat_peers.size(); i++) if (beat_peers[i] == 14) last_silent = i;
+    gap_figures(switched, cycle, 0);
+    check_rotation(last_silent + 1);
+    check_ranged(last_silent + 1, 16'h0078);
+    check_left_out(last_silent + 1, 16'h0078, 10);
+    check_waits(start);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
@@ -2221,7 +2366,8 @@ module cpr_tb;
     start = cycle;
     wait_beats(3 * 3, 2 * COMBINE_LIMIT + 10 * gap_limit);
     gap_figures(start, cycle, 0);
-    check_turns(first_beat, 16'h0842, 3);
+    check_ranged(first_beat, 16'h0842);
+    check_waits(start);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
@@ -2247,7 +2393,8 @@ module cpr_tb;
     start = cycle;
     wait_beats(3 * 4, 2 * COMBINE_LIMIT + 13 * gap_limit);
     gap_figures(start, cycle, 0);
-    check_turns(first_beat, 16'h0078, 3);
+    check_ranged(first_beat, 16'h0078);
+    check_waits(start);
     traffic_on = 0;
     gap_check = 0;
     stop_traffic();
@@ -2258,12 +2405,14 @@ module cpr_tb;
 
   // Pairing of forward and reverse packets across exchanges.
   task automatic test_exchange_order();
+    longint start;
     int beats_before;
     estimate_t forward;
     estimate_t reverse;
     logic [31:0] data;
     cycle_limit = 90000;
     start_up();
+    cycle_limit = 90000 + 45 * gap_limit;
     ready_mode = READY_ALWAYS;
     write_random_config();
     run_engine();
@@ -2382,6 +2531,70 @@ module cpr_tb;
     if (beats_taken - beats_before != 8) fail($sformatf("%0d results, expected 8", beats_taken - beats_before));
     stop_engine();
     check_counters();
+
+    note("changing sets of peers at full rate, some leaving after a forward alone");
+    start_traffic_sets(40 * search_length);
+    run_engine();
+    start = cycle;
+    while (traffic_on) @(posedge clk);
+    if (traffic_gaps > 0)
+      fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
+    check_waits(start);
+    wait_input_empty();
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Sets of 2 to 16 peers at full rate, a new set every 2 to 4 searches. Each packet goes to a member
+  // drawn at random, the reverse if the member's forward is outstanding and else a forward. Half the
+  // peers that leave a set do so with a forward outstanding, so they stay pending without being ready.
+  task automatic set_traffic(input longint length);
+    longint stop;
+    longint change;
+    int members [$];
+    bit forward_sent [16];
+    bit member [16];
+    stop = cycle + length;
+    change = cycle;
+    forward_sent = '{default: 1'b0};
+    while (cycle < stop) begin
+      if (cycle >= change) begin
+        member = '{default: 1'b0};
+        for (int n = random_range(2, 16); n > 0; n--) begin
+          int p;
+          p = random_range(0, 15);
+          while (member[p]) p = (p + 1) % 16;
+          member[p] = 1;
+        end
+        foreach (members[i]) begin
+          int p;
+          p = members[i];
+          if (member[p] || random_range(0, 1) == forward_sent[p]) continue;
+          push_random_packet(p, forward_sent[p]);
+          forward_sent[p] = !forward_sent[p];
+        end
+        members.delete();
+        for (int p = 0; p < 16; p++) if (member[p]) members.push_back(p);
+        change = cycle + random_range(2, 4) * search_length;
+      end
+      if (est_queue.size() < 128) begin
+        int p;
+        p = members[random_range(0, members.size() - 1)];
+        push_random_packet(p, forward_sent[p]);
+        forward_sent[p] = !forward_sent[p];
+      end else begin
+        @(posedge clk);
+      end
+    end
+    traffic_on = 0;
+  endtask
+
+  task automatic start_traffic_sets(input longint length);
+    traffic_on = 1;
+    traffic_gaps = 0;
+    fork
+      set_traffic(length);
+    join_none
   endtask
 
   // Packets that end early or late, and the resync that follows.
@@ -3059,7 +3272,7 @@ module cpr_tb;
     write_random_config();
     ready_mode = READY_ALWAYS;
 
-    note("peer 3 served so that the pointer moves");
+    note("peer 3 served before BIST");
     push_fitted(3, 33);
     run_engine();
     wait_served(COMBINE_LIMIT + 2 * gap_limit);
@@ -3077,7 +3290,7 @@ module cpr_tb;
     end
     check_status_quiet();
 
-    note("traffic after BIST: pointer and table count start again");
+    note("traffic after BIST: pending order and table count start again");
     push_fitted(5, 55);
     push_fitted(2, 22);
     wait_input_empty();
