@@ -14,8 +14,9 @@ R28 to R32 from the review of the release 1.4 plan (the power-recovery
 level), R33 to R36 from the review of the release 1.5 plan (the
 wide-bank derivative), L13 to L16 from the reading of release 1.5 and R37
 to R41 from the review of the release 1.7 plan (the 1.25 GHz grade re-spun
-with ``cpr_top``'s pins), and R42 to R48 from the review of the order of
-service in release 1.9, each in its own part at the end. The fixes
+with ``cpr_top``'s pins), R42 to R48 from the review of the order of
+service in release 1.9, and R49 to R52 from that of release 1.10, each in
+its own part at the end. The fixes
 are carried in the specification and in Llanrwst-CPR interface. Bench runs
 are ``+test=NAME`` runs of the top-level testbench.
 
@@ -144,7 +145,7 @@ are ``+test=NAME`` runs of the top-level testbench.
      - A started combine always completes, and the first beat for that peer
        waits. Each combine also waits for the target peer while it can still
        end before the running search, so every active peer is ranged in turn
-       (R42).
+       (R42, R49).
      - ``fwd_then_rev``, ``few_peers``
    * - S2
      - A missing TLAST in peer 4's packet makes the writer discard peer 5's
@@ -889,6 +890,7 @@ the specification, section Combine.
      - The pointer stays on a target that another peer's combine passed
        over, so the next wait, at most 416 cycles later, meets it. After
        eight such combines the target is dropped until it is next ready.
+       Release 1.10 replaces the pointer and the drop (R49, R50).
      - run order-1 (every peer ranged at 72, 150 and 400 idle cycles)
    * - R44
      - Whether the third search's wait still holds when a target turns ready
@@ -931,5 +933,68 @@ the specification, section Combine.
        result queue (``backpressure``).
      - medium
      - A combine taken while no peer is active moves the pointer past its
-       own peer and does not count towards dropping a target.
+       own peer and does not count towards dropping a target. In release
+       1.10 a combined peer goes to the end of the order of service (R49).
      - ``backpressure``
+
+Release 1.10 order of service
+-----------------------------
+
+Release 1.9's rule left streaming peers out for dozens of results while
+peers came and went. Its successor was reviewed in the same way, against the
+interface's Order of service, with a cycle model of the rule as written. The
+fixes are in the interface, section Order of service, and in the
+specification, section Combine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R49
+     - Peers 0 to 7 in 1,024-cycle blocks of forwards then reverses, and
+       after 40% of the blocks one exchange of a peer of 8 to 15 that then
+       stays silent. A peer stayed active after its combine, so the pointer
+       sat on silent peers for eight searches each, and the combines after
+       each wait took the same peers: peer 7 left out of 65 results in a
+       row. With peer 14 silent after streaming alone, peers 4 to 6 were left
+       out of 11.
+     - high
+     - A peer is pending from the cycle after it is ready until its combine
+       starts, and the peers are served in the order of their last combine,
+       least recently combined first. While a peer stays ready at most 15
+       combines of other peers start before its own.
+     - ``fwd_then_rev``, ``few_peers``, ``exchange_order``; run order-2
+   * - R50
+     - The first form of that rule kept the eight-pass drop and ordered the
+       pending peers by the time they turned pending. Peers 0 to 7 streaming
+       and peer 10 ready for 4 searches with 24 searches from forward to
+       reverse: peer 10 was dropped before each exchange and ranged 0 times
+       in 25 exchanges.
+     - high
+     - No drop. A target that is not ready when another peer is taken is
+       passed over until it is next ready, and keeps its place in the order
+       of last combines.
+     - the far-exchange part of the testbench; run order-2
+   * - R51
+     - Under the same first form, peers 8 to 15 exchange once, then each
+       sends a forward and goes silent, then Case A's blocks: each lost peer
+       held the waits for eight searches, and peers 4 and 5 were left out of
+       50 results.
+     - high
+     - The fix of R50: a lost peer holds one wait only.
+     - the lost-peers part of the testbench; run order-2
+   * - R52
+     - The rule did not say whether a peer stays pending when a malformed
+       packet clears its flags, claimed that a silent peer is dropped after
+       eight searches, and did not say what the ports can show where a peer
+       turns ready within the band in which the end of a wait can be dated.
+     - low
+     - The interface says that a peer stays pending whatever its flags do
+       until its combine, and that either outcome can be seen within that
+       band.
+     - none (the interface only)

@@ -339,13 +339,14 @@ register values at that time, which cannot change while it is in flight (see
 Order of service
 ----------------
 
-The engine runs while ``CTRL.RUN`` is 1. A peer is pending from the cycle
-after it is ready until its combine starts or it is dropped (below), and it
-stays pending, in its place, while its exchange is replaced by a newer one.
-Pending peers are served in the order in which they became pending, so a
-peer that becomes pending again, after its combine or a drop, goes to the end
-of that order. The target is the peer that has been pending longest. No peer
-is pending after reset and after BIST.
+The engine runs while ``CTRL.RUN`` is 1. The peers are kept in the order of
+their last combine, the peer combined least recently first. A combine moves
+its peer to the end of that order. After reset and after BIST the order is
+peer 0 to peer 15. A peer is pending from the cycle after it is ready until
+its combine starts, whatever its flags do in between. A pending peer that a
+combine passes over as the target (below) is passed over until it is next
+ready. The target is the first peer in the order that is pending and not
+passed over. No peer is pending or passed over after reset and after BIST.
 
 - A combine can start when the engine runs, no combine is in progress, a peer
   is ready, and a table is free (holds no peer that waits for a search, and
@@ -355,19 +356,14 @@ is pending after reset and after BIST.
   waits for its search, or while the search of the other table is in its
   first ``32 * (ceil(1024 / LANES) - 13)`` cycles (1,248 at 20 lanes), and
   takes the target once it is ready. Otherwise it takes the target if the
-  target is ready, and else the ready peer that has been pending longest. A
-  peer in the cycle in which it turns ready is not yet pending and counts
-  after every pending peer.
-- While no peer is pending there is no target, and a combine that would wait
-  waits. A peer that turns ready then is the target from the next cycle.
+  target is ready, and else the first ready peer in the order.
+- While there is no target, a combine that would wait waits. A peer that
+  turns ready then is the target from the next cycle.
 - A combine starts in the first cycle in which these conditions hold. A peer
   turns ready at most 2 cycles after the transfer of its last beat, unless
   that beat waits in the port registers.
-- A combine that takes another peer while there is a target passes the
-  target over. The eighth combine that passes over the same target drops it,
-  and the target becomes pending again, at the end of the order, when it is
-  next ready. The count restarts when the target is combined or dropped, and
-  is 0 after reset and after BIST.
+- A combine that takes another peer while the target is not ready passes the
+  target over.
 - A search starts when the previous search has issued its last cycle, a
   table holds a combined peer, and the result queue can reserve a place for
   its beat. It does not wait for ``RUN``, so a peer combined before a stop is
@@ -380,26 +376,29 @@ is pending after reset and after BIST.
   progress complete, combined peers are searched, and their beats leave. The
   writer keeps taking estimates.
 
-While a peer stays ready, every combine takes the target or a ready peer
-that has been pending at least as long, and a peer that is combined or
-dropped goes behind it. So from the cycle in which a peer turns ready until
-its combine starts, while it stays ready, at most 15 combines of other peers
-start. With ``m_res_tready`` high, at most 18 result beats of other peers
-leave between that cycle and the peer's own beat, up to 3 of them from
-combines that started earlier.
+While a peer stays ready it is pending and not passed over from the cycle
+after it turns ready, so every later combine takes the target or a ready
+peer, each combined less recently than it, or the peer itself, and the peer
+taken goes behind it. So after the cycle in which a peer turns ready, while
+it stays ready, at most 15 combines of other peers start before its own.
+With ``m_res_tready`` high, at most 18 result beats of other peers leave
+between that cycle and the peer's own beat, up to 3 of them from combines
+that started by that cycle.
 
 A combine that starts while it may still wait ends before the other table's
 search does, so waiting for the target does not delay the next search.
 Successive waits are separated by at most 416 cycles, so a target that stays
-ready for at least 416 cycles at a time, and turns ready within eight
-searches, is combined while it is the target, whatever the phase of the
-input. A peer that has gone silent is dropped after eight searches as the
-target. While the combine waits, a peer that was ready earlier in the wait
-can lose its exchange to its next forward packet, and if no peer is ready
-when the wait ends, the next search starts late. The end of each wait can be
-dated at the ports from the beat of the search that it overlaps, which
-leaves at most 10 cycles after that search's last cycle when the queue is
-empty.
+ready for at least 416 cycles at a time is combined while it is the target,
+whatever the phase of the input. A target that is not ready through a wait
+keeps its place and is the target again at its next exchange, so a peer that
+has gone silent between its forward and reverse packets holds one wait only.
+While the combine waits, a peer that was ready earlier in the wait can lose
+its exchange to its next forward packet, and if no peer is ready when the
+wait ends, the next search starts late. The end of each wait can be dated at
+the ports from the beat of the search that it overlaps, which leaves at most
+10 cycles after that search's last cycle when the queue is empty. Where a
+peer turns ready within those cycles of the end of a wait, or of a combine's
+start, either outcome can be seen at the ports.
 
 Timing
 ~~~~~~
@@ -533,7 +532,8 @@ all-zeros word and 1 the all-ones word. Each macro runs over its own depth
 ``BIST_RESULT`` is cleared when BIST starts and gets ``done`` = 1 when it
 ends, at most 2,700 ``clk`` cycles later. The macros then hold zeros, every
 peer is empty, both tables are marked empty, the table count ``n`` is 0, no
-peer is pending, and ``s_est_tready`` is released. A beat taken in the cycle in
+peer is pending, the order of service is peer 0 to peer 15, and
+``s_est_tready`` is released. A beat taken in the cycle in
 which BIST starts is stored after BIST ends, as the first beat after it.
 
 Memory faults in simulation
@@ -603,8 +603,8 @@ Where two requests can meet on one resource, the outcome is as follows.
      - The work completes; ``IDLE`` rises when it has.
    * - two peers ready at once
      - The target if it is ready. Otherwise, while the combine may wait,
-       neither, and after the wait the one that has been pending longest, as
-       in `Order of service`_.
+       neither, and after the wait the one combined less recently, as in
+       `Order of service`_.
    * - counter read and counter event in one cycle
      - The read returns the value before the event.
 

@@ -96,20 +96,21 @@ waits twice in a row.
 Combine
 ~~~~~~~
 
-The sequencer serves the peers in the order in which their exchanges
-became ready. A peer is pending from the cycle after it is ready until its
-combine starts, and it keeps its place while its exchange is replaced by a
-newer one. The target is the peer that has been pending longest. While the
-other table waits for its search, or that search is in its first
+The sequencer serves the peers in the order of their last combine, the
+peer combined least recently first, and a combine moves its peer to the end
+of that order. A peer is pending from the cycle after it is ready until its
+combine starts. The target is the first pending peer in the order that has
+not been passed over since it was last ready. While the other table waits
+for its search, or that search is in its first
 ``32 * (ceil(1024 / LANES) - 13)`` cycles, the combine waits for the target,
 because a combine of at most 400 cycles that starts then still ends before
 the search does. Otherwise it takes the target if it is ready, and else the
-ready peer that has been pending longest. A peer that is combined goes to
-the end of the order, so while a peer stays ready each combine takes a peer
-that was ahead of it, and at most 15 combines of other peers start before
-its own. The eighth combine that passes over one target drops it until it is
-next ready, so that a peer that has gone silent after a forward packet does
-not hold the waits.
+first ready peer in the order, and a target that is not ready is passed over
+until its next exchange. While a peer stays ready, each combine takes a peer
+combined less recently than it, so at most 15 combines of other peers start
+before its own. A peer that has gone silent between its forward and reverse
+packets holds one wait only, and a peer whose exchanges come far apart
+keeps its place for the next one.
 
 A rule that only picks among the peers ready at the instant a table frees
 misses the same peers in every turn under periodic input, because the
@@ -215,7 +216,7 @@ The cell counts are plan estimates before buffering.
      - range arithmetic, result queue, stream master
      - 800
    * - ``cpr_sequencer``
-     - ready tracking, round robin, table states
+     - ready tracking, order of service, table states
      - 500
    * - ``cpr_ahb_slave``, ``cpr_regs``
      - AHB-Lite, handshake, register file (about 1,200 flip-flops)

@@ -40,37 +40,40 @@ module cpr_sequencer (
     table_state_t table_state_q [2];
     logic [3:0]   table_peer_q [2];
 
-    logic [15:0]  pending_q;         // ready in an earlier cycle, not combined or dropped since
+    logic [15:0]  pending_q;         // ready in an earlier cycle, not combined since
     logic [15:0]  pending_next;
-    logic [15:0]  turned;            // ready in this cycle, not yet pending
-    logic [119:0] order_q;           // a bit a pair i < j, set while i became pending first
+    logic [15:0]  passed_q;          // passed over as the target, not ready since
+    logic [15:0]  passed_next;
+    logic [119:0] order_q;           // a bit a pair i < j, set while j was combined less recently
     logic [119:0] order_next;
+    logic [119:0] order_after;       // the order from the next cycle
+    logic         order_moves;
     logic [15:0]  taken;
-    logic [15:0]  dropped;
-    logic [2:0]   passes_q;          // combines of other peers since the target changed
-    logic         drop_target;
-    logic [3:0]   target_q;          // peer pending longest
+    logic         took_q;            // a combine started in the cycle before
+    logic [4:0]   setup_peer_q;      // peer moved to the end of the order after reset
+    logic         setting_up;
+    logic [15:0]  took;              // the peer of the last combine
+    logic         pass_target;
+    logic [3:0]   target_q;          // pending peer combined least recently, not passed over
     logic         target_valid_q;
-    logic [15:0]  waiting;
-    logic [3:0]   waiting_peer;
-    logic [3:0]   turned_peer;
     logic         target_ready;
+    logic [3:0]   ready_peer;
     logic         may_wait;
 
     function automatic int pair_index(input int first, input int second);
         return first * 15 - (first * (first - 1)) / 2 + second - first - 1;
     endfunction
 
-    // One-hot flag of the peer in the mask that became pending first
-    function automatic logic [15:0] first_pending(input logic [15:0] mask, input logic [119:0] order);
+    // One-hot flag of the peer in the mask that was combined least recently
+    function automatic logic [15:0] first_in_order(input logic [15:0] mask, input logic [119:0] order);
         logic [15:0] first;
         for (int i = 0; i < 16; i++) begin
             first[i] = mask[i];
             for (int j = 0; j < 16; j++) begin
                 if (j < i) begin
-                    first[i] = first[i] && !(mask[j] && order[pair_index(j, i)]);
+                    first[i] = first[i] && !(mask[j] && !order[pair_index(j, i)]);
                 end else if (j > i) begin
-                    first[i] = first[i] && !(mask[j] && !order[pair_index(i, j)]);
+                    first[i] = first[i] && !(mask[j] && order[pair_index(i, j)]);
                 end
             end
         end
@@ -88,77 +91,80 @@ module cpr_sequencer (
         return peer;
     endfunction
 
-    // ORDER OF PENDING PEERS
-    // A peer that turns pending goes behind every other. Peers that turn
-    // pending in one cycle go in peer order, although the writer completes at
-    // most one exchange a cycle.
-
-    assign turned = peer_ready & ~pending_q;
+    // ORDER OF SERVICE
+    // The peer that a combine takes goes behind every other. The order moves
+    // a cycle after the start, from registers, so that the order flops load on
+    // an early enable. No combine starts in that cycle, and the target already
+    // leaves the taken peer out. After reset and BIST the peers are moved to
+    // the end one by one, peer 0 first, which takes 16 cycles, long before a
+    // peer can be ready. The order flops then need no clear, and the 120 of
+    // them can share clock gates.
+    assign took = setting_up ? 16'(1) << setup_peer_q[3:0] : 16'(1) << comb_peer_q;
+    assign setting_up = !setup_peer_q[4];
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
             for (int j = i + 1; j < 16; j++) begin
-                order_next[pair_index(i, j)] = turned[j] || (!turned[i] && order_q[pair_index(i, j)]);
+                order_next[pair_index(i, j)] = took[i] || (!took[j] && order_q[pair_index(i, j)]);
             end
         end
     end
 
-    // A pair's bit is written whenever one of its peers turns pending, so it
-    // is set before both are pending and needs no reset. Held, it lets the
-    // 120 flops share a clock gate.
+    assign order_moves = setting_up || took_q;
+    assign order_after = order_moves ? order_next : order_q;
+
     always_ff @(posedge clk) begin
-        if (|turned) begin
+        if (order_moves) begin
             order_q <= order_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || bist_done) begin
+            setup_peer_q <= '0;
+            took_q <= 1'b0;
+        end else begin
+            if (setting_up) begin
+                setup_peer_q <= setup_peer_q + 5'd1;
+            end
+            took_q <= take;
         end
     end
 
     // TARGET
     // The target is registered to keep the search for it off the start path.
-    // It changes only when a peer turns pending or a combine starts, and no
+    // It changes only when a peer turns ready or a combine starts, and no
     // combine can start in the cycle after one has.
 
-    assign pending_next = (pending_q | peer_ready) & ~taken & ~dropped;
+    assign pending_next = (pending_q | peer_ready) & ~taken;
+    assign passed_next = (passed_q | (pass_target ? 16'(1) << target_q : '0)) & ~peer_ready;
 
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
             pending_q <= '0;
+            passed_q <= '0;
             target_q <= '0;
             target_valid_q <= 1'b0;
         end else begin
             pending_q <= pending_next;
-            target_q <= peer_of(first_pending(pending_next, order_next));
-            target_valid_q <= |pending_next;
+            passed_q <= passed_next;
+            target_q <= peer_of(first_in_order(pending_next & ~passed_next, order_after));
+            target_valid_q <= |(pending_next & ~passed_next);
         end
     end
 
     assign target_ready = target_valid_q && peer_ready[target_q];
+    assign ready_peer = peer_of(first_in_order(peer_ready, order_q));
+    assign take_peer = target_ready ? target_q : ready_peer;
 
-    // The alternative to the target is the ready peer pending longest, and a
-    // peer that has only just turned ready comes after every pending one.
-
-    assign waiting = peer_ready & pending_q;
-    assign waiting_peer = peer_of(first_pending(waiting, order_q));
-
-    always_comb begin
-        turned_peer = '0;
-        for (int i = 15; i >= 0; i--) begin
-            if (turned[i]) begin
-                turned_peer = 4'(i);
-            end
-        end
-    end
-
-    assign take_peer = target_ready ? target_q :
-                       (|waiting) ? waiting_peer : turned_peer;
-
-    // The eighth combine that passes over the target drops it, so that a peer
-    // that has gone silent does not hold the waits.
-    assign drop_target = take && target_valid_q && !target_ready && passes_q == 3'd7;
+    // A target that is not ready when a combine takes another peer waits for
+    // its next exchange, so that a peer lost between its forward and reverse
+    // packets holds one wait only.
+    assign pass_target = take && target_valid_q && !target_ready;
 
     always_comb begin
         for (int p = 0; p < 16; p++) begin
             taken[p] = take && take_peer == 4'(p);
-            dropped[p] = drop_target && target_q == 4'(p);
         end
     end
 
@@ -184,16 +190,10 @@ module cpr_sequencer (
 
     always_ff @(posedge clk) begin
         if (rst || bist_done) begin
-            passes_q <= '0;
             combining_q <= 1'b0;
             write_table_q <= 1'b0;
         end else if (take) begin
             combining_q <= 1'b1;
-            if (target_ready || drop_target) begin
-                passes_q <= '0;
-            end else if (target_valid_q) begin
-                passes_q <= passes_q + 3'd1;
-            end
         end else if (combining_q && comb_done) begin
             combining_q <= 1'b0;
             write_table_q <= !write_table_q;
