@@ -407,8 +407,18 @@ foreach entry [lsort -real -index 0 $waiting] {
     lassign [dict get $hot_moves $inst] tx ty x0 y0 x1 y1 reason
     set master [$inst getMaster]
     set site [free_site $x0 $y0 $x1 $y1 [$master getWidth] $tx $ty $hot_across_weight]
+
+    # Its own place is left out of the search where it lies between cells one
+    # site away, so a buffer with no other free site goes back to it.
     if {$site eq ""} {
-        error "no free site for [$inst getName] in its hot tile"
+        lassign [dict get $start $inst] sx sy sorient
+        set right [expr {$sx + [$master getWidth]}]
+        foreach span [dict get $::taken $sy] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $sx} {
+                error "no free site for [$inst getName] in its hot tile"
+            }
+        }
+        set site [list $sx $sy $sorient]
     }
     lassign $site x y orient
     place $inst $x $y $orient $master

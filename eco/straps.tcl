@@ -242,6 +242,9 @@ set strap_offset [dbu $strap_track_offset]
 set reach [dbu $strap_reach]
 set served [dbu $strap_served]
 
+# A strap from a rail on the die edge ends at the edge.
+set die_box [$block getDieArea]
+
 file mkdir $results/reports
 set report [open $results/reports/straps.txt w]
 set added_straps 0
@@ -318,8 +321,8 @@ foreach tile $tiles {
                 set uy [expr {($uy0 + $uy1) / 2}]
                 set distance [expr {abs($uy - $rail_y)}]
                 if {$distance > [dbu 6.0]} continue
-                set sy0 [expr {min($uy, $rail_y) - [dbu 0.16]}]
-                set sy1 [expr {max($uy, $rail_y) + [dbu 0.16]}]
+                set sy0 [expr {max([$die_box yMin], min($uy, $rail_y) - [dbu 0.16])}]
+                set sy1 [expr {min([$die_box yMax], max($uy, $rail_y) + [dbu 0.16])}]
                 if {![free $strap_layer $net [expr {$x - $half_width}] $sy0 [expr {$x + $half_width}] $sy1]} continue
                 if {![via_free $top_via $net $x $uy]} continue
                 if {![stack_free $net $x $rail_y]} continue
