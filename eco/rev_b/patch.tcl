@@ -108,10 +108,11 @@ foreach inst [$block getInsts] {
 }
 set used [dict create]
 
-# The AO21 spare_19_18 reaches its B pin, tied low, only from the M2 track
-# that its A2 pin needs, and the router left three end-of-line faults there
-# with either of two nets on A2 (run rev-b-2), so it is never taken.
-set unusable {spare_19_18}
+# Some AO21 and OA21 spares reach their B pin, which stays on the cluster's
+# tie cell, only from the M2 track that their A2 pin needs, and the router
+# leaves end-of-line faults between the two (runs rev-b-2 and rev-b-3), so
+# these are never taken.
+set unusable {spare_19_18 spare_20_6 spare_18_7}
 
 # take MASTER X Y gives the nearest spare of that master not yet used.
 proc take {master x y} {
