@@ -56,3 +56,6 @@ set lane_upsize_delay 2.0               ;# ps, a buffer whose sinks come this mu
 # read under the flow's own extracted hold at the fast corner, up to 0.5 ps
 # on cpr_top and its ECO layouts.
 set eco_hold_margin 1.0                 ;# ps
+
+# The ECO and the patch are timed against the sign-off bounds.
+set spare_patch_reserve 0

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+set spare_patch_reserve 0               ;# sign-off bounds from here on
 set corners {slow fast typical}
 set design $::env(RESULTS)/$::env(ROUTED_STAGE).odb
 source $flow_dir/load.tcl

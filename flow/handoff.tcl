@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+set spare_patch_reserve 0               ;# sign-off bounds from here on
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set design $::env(RESULTS)/final.odb

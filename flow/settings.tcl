@@ -53,6 +53,13 @@ set spare_patch_registers u_regs.rsp_rdata_q*
 set spare_patch_clusters 2
 set spare_patch_mix {NOR2x1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1}
 
+# Revision B's metal patch puts a spare gate ahead of each of these read-data
+# registers of revision A, where the read multiplexer's last wire may already
+# cross tens of microns. The layout keeps part of their crossing bound free,
+# so that the gate and its detour to a cluster still meet the bound.
+set spare_patch_bits {6 8 9}
+set spare_patch_reserve 120             ;# ps at the slow corner
+
 # PINS
 
 set horizontal_pin_layers M4                ;# west and east edges
@@ -81,7 +88,12 @@ set hold_margin 10                      ;# ps at the fast corner
 # ROUTING
 
 set route_threads 8
-set route_adjustment 0.20               ;# share of each layer's tracks held back from global routing
+
+# The combiner between the bank rows fills a column of gcells at x 37.6 to
+# 38.2 um to what detailed routing can take. With a fifth or a sixth of every
+# layer held back from global routing, one of them ends up to two tracks
+# short, and with a tenth none does.
+set route_adjustment 0.10               ;# share of each layer's tracks held back from global routing
 set route_congestion_iterations 100     ;# global routing rounds against overflow
 set route_iterations 64
 

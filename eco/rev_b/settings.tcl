@@ -13,3 +13,6 @@ set tie_high TIEHIx1_ASAP7_75t_R
 set buffer_span 40.0                    ;# um of stall wire for each spare buffer
 set delay_buffer BUFx4_ASAP7_75t_R
 set ready_delay_buffers 2               ;# on m_res_tready, for hold at FF
+
+# The ECO and the patch are timed against the sign-off bounds.
+set spare_patch_reserve 0

@@ -27,3 +27,8 @@ set hold_margin 13                      ;# ps at the fast corner
 # (2.73% against the 2.4% limit) on that rail alone. Stopped 0.1 um nearer
 # the macros, as at the wide-bank derivative, the straps reach it.
 set macro_grid_halo 1.9                 ;# um
+
+# REVISION B PATCH
+
+# Revision B's function is in this level's netlist, so no patch follows.
+set spare_patch_reserve 0

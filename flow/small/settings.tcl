@@ -43,3 +43,8 @@ set utilisation_window {61.0 68.5}      ;# percent, 62.5% at the floorplan
 # every row (10 to 23 left). The layers stand at 22% overall, so a tenth is
 # held back, and the detailed router leaves no violation.
 set route_adjustment 0.10
+
+# REVISION B PATCH
+
+# Revision B's function is in this level's netlist, so no patch follows.
+set spare_patch_reserve 0

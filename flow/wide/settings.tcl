@@ -45,9 +45,13 @@ set placement_density 0.67
 # ROUTING
 
 # The register file and the fabric's read-data wires share the north strip
-# above the gap between the bank pairs. With a fifth of every layer held
-# back, both global routes ended one horizontal track short in two gcells
-# there (18 wires on 17 tracks at x 46 to 49 um, y 106.6 to 107.2 um) while
-# M4 stood at 31% overall. A sixth less held back, as at the 1.25 GHz grade,
-# leaves the detailed router the same room elsewhere.
-set route_adjustment 0.15
+# above the gap between the bank pairs (x 46 to 49 um, y 106.6 to 107.2 um),
+# and the south row of gcells at x 70 um takes the wires along the die edge.
+# With a fifth or a sixth of every layer held back, global routing ends one
+# horizontal track short in one of them, and with a tenth in none.
+set route_adjustment 0.10
+
+# REVISION B PATCH
+
+# Revision B's function is in this level's netlist, so no patch follows.
+set spare_patch_reserve 0
