@@ -46,8 +46,6 @@ module cpr_sequencer (
     logic [15:0]  passed_next;
     logic [119:0] order_q;           // a bit a pair i < j, set while j was combined less recently
     logic [119:0] order_next;
-    logic [119:0] order_after;       // the order from the next cycle
-    logic         order_moves;
     logic [15:0]  taken;
     logic         took_q;            // a combine started in the cycle before
     logic [4:0]   setup_peer_q;      // peer moved to the end of the order after reset
@@ -110,11 +108,8 @@ module cpr_sequencer (
         end
     end
 
-    assign order_moves = setting_up || took_q;
-    assign order_after = order_moves ? order_next : order_q;
-
     always_ff @(posedge clk) begin
-        if (order_moves) begin
+        if (setting_up || took_q) begin
             order_q <= order_next;
         end
     end
@@ -134,7 +129,9 @@ module cpr_sequencer (
     // TARGET
     // The target is registered to keep the search for it off the start path.
     // It changes only when a peer turns ready or a combine starts, and no
-    // combine can start in the cycle after one has.
+    // combine can start in the cycle after one has. It may read the order
+    // before the last combine has moved its peer, since that peer is not
+    // pending again until its next exchange.
 
     assign pending_next = (pending_q | peer_ready) & ~taken;
     assign passed_next = (passed_q | (pass_target ? 16'(1) << target_q : '0)) & ~peer_ready;
@@ -148,7 +145,7 @@ module cpr_sequencer (
         end else begin
             pending_q <= pending_next;
             passed_q <= passed_next;
-            target_q <= peer_of(first_in_order(pending_next & ~passed_next, order_after));
+            target_q <= peer_of(first_in_order(pending_next & ~passed_next, order_q));
             target_valid_q <= |(pending_next & ~passed_next);
         end
     end
