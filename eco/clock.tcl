@@ -566,7 +566,17 @@ foreach depth [lsort -integer [dict keys $levels]] {
         lassign [dict get $start $inst] sx sy orient master origin
         lassign $origin ox oy
         give_back $inst
-        lassign [bin_site $key $chosen $ox $oy] x y site_orient
+
+        # The sites timed for this buffer may have gone to the buffers placed
+        # before it, and then it keeps its own place.
+        set site [bin_site $key $chosen $ox $oy]
+        if {$site eq ""} {
+            place $inst $sx $sy $orient $master
+            take $inst
+            dict set stays $inst "its bin had no free site left"
+            continue
+        }
+        lassign $site x y site_orient
         place $inst $x $y $site_orient $chosen
         take $inst
         dict incr open_bins $key -1
