@@ -247,12 +247,13 @@ module cpr_tb;
   longint stall_to [$];
 
   // SEQUENCER AND TABLE MODEL
-  // The order of service is known as a set of states, because a peer that turns pending during a start
-  // window may or may not have been the target. A peer leaves the pending order when its combine starts
-  // or it is dropped, and is pending again from the cycle after it is next ready, so each state keeps
-  // the cycles between which each peer last left.
+  // Beats leave in the order of their combines, so the order of last combines is known. Which peers may
+  // be the target is known only as a set of states, because a peer that turns pending during a start
+  // window may or may not have been the target, and so passed over. A peer drops out of the targets when
+  // its combine starts or it is passed over, and may be the target again from the cycle after it is next
+  // ready, so each state keeps the cycles between which each peer last dropped out.
   typedef struct packed {
-    logic [3:0] passes;                  // combines that passed over the target
+    logic [15:0][3:0] order;             // peers, least recently combined first
     logic [15:0][63:0] left_from;
     logic [15:0][63:0] left_to;
   } order_t;
@@ -601,25 +602,26 @@ module cpr_tb;
   int forced_peer = -1;
   bit forced_target = 0;
 
-  // A peer may be pending from pending_low on, and surely is from pending_high on. A peer may lead the
-  // order unless another surely turned pending before it.
+  // A peer may be pending and not passed over from pending_low on, and surely is from pending_high on.
+  // It may be the target until target_high, from which a peer ahead of it in the order surely is.
   longint pending_low [16] = '{default: NEVER};
   longint pending_high [16] = '{default: NEVER};
-  bit may_lead [16] = '{default: 1'b0};
+  longint target_high [16] = '{default: NEVER};
+  int rank [16] = '{default: 0};                 // place of each peer in the order
 
   function automatic order_t order_reset();
     order_t state;
-    state.passes = 4'd0;
     for (int q = 0; q < 16; q++) begin
+      state.order[q] = 4'(q);
       state.left_from[q] = 64'(cycle);
       state.left_to[q] = 64'(cycle);
     end
     return state;
   endfunction
 
-  // A peer is pending again from the cycle after the first of its exchanges that turned ready after it
-  // left. An exchange still alive when the peer was dropped turned ready after the drop, because a
-  // ready target is never passed over.
+  // A peer may be the target again from the cycle after the first of its exchanges that turned ready
+  // after it dropped out. An exchange still alive when the peer was passed over turned ready after the
+  // pass, because a ready target is never passed over.
   function automatic void load_pending(input order_t state);
     for (int q = 0; q < 16; q++) begin
       longint from;
@@ -636,21 +638,32 @@ module cpr_tb;
         if (record_ready[k] > to || record_dead[k] > to) pending_high[q] = record_ready[k] + READY_SLACK + 1;
       end
     end
+    for (int i = 0; i < 16; i++) rank[int'(state.order[i])] = i;
     for (int q = 0; q < 16; q++) begin
-      may_lead[q] = pending_low[q] != NEVER;
+      target_high[q] = NEVER;
       for (int other = 0; other < 16; other++)
-        if (other != q && pending_high[other] < pending_low[q]) may_lead[q] = 0;
+        if (rank[other] < rank[q] && pending_high[other] < target_high[q]) target_high[q] = pending_high[other];
     end
   endfunction
 
-  function automatic void add_state(input order_t base, input int passes, input int dropped, input longint from,
-                                    input longint to);
+  // Whether the peer may be the target in some cycle from one to the other.
+  function automatic bit may_lead(input int peer, input longint from, input longint to);
+    return pending_low[peer] <= to && pending_low[peer] < target_high[peer] && from < target_high[peer];
+  endfunction
+
+  // Whether the peer is surely the target in every cycle from one to the other.
+  function automatic bit surely_leads(input int peer, input longint from, input longint to);
+    if (pending_high[peer] > from) return 0;
+    for (int other = 0; other < 16; other++) if (rank[other] < rank[peer] && pending_low[other] <= to) return 0;
+    return 1;
+  endfunction
+
+  function automatic void add_state(input order_t base, input int passed, input longint from, input longint to);
     order_t state;
     state = base;
-    state.passes = 4'(passes);
-    if (dropped >= 0) begin
-      state.left_from[dropped] = 64'(from);
-      state.left_to[dropped] = 64'(to);
+    if (passed >= 0) begin
+      state.left_from[passed] = 64'(from);
+      state.left_to[passed] = 64'(to);
     end
     foreach (state_next[i]) if (state_next[i] == state) return;
     state_next.push_back(state);
@@ -683,7 +696,7 @@ module cpr_tb;
       end
     end
     for (int q = 0; q < 16; q++) begin
-      if (!may_lead[q] || pending_low[q] > when) continue;
+      if (!may_lead(q, when, when)) continue;
       if (!surely_ready(q, when, when)) begin
         forced_peer = -1;
         return 0;
@@ -697,7 +710,6 @@ module cpr_tb;
   function automatic void judge_state(input order_t state, input int r, input int peer, input longint low,
                                       input longint high, input longint start_point, input longint wait_earliest,
                                       input longint wait_latest, input bit running);
-    int passes;
     int leader;
     bit may_be_target;
     bit may_be_alone;
@@ -707,7 +719,6 @@ module cpr_tb;
     int limit_peer;
     bit limit_target;
     order_t base;
-    passes = int'(state.passes);
     load_pending(state);
     state_problems.delete();
     state_next.delete();
@@ -715,16 +726,17 @@ module cpr_tb;
     state_high = high;
 
     // While the combine may wait it takes only the target, once that is ready. This peer is the target
-    // from the cycle in which it is pending, unless another peer surely turned pending before it. A
-    // combine of another peer, or one while no peer is pending, starts after the wait.
-    may_be_target = may_lead[peer] && pending_low[peer] <= state_high;
+    // from the cycle in which it is pending, until a peer ahead of it in the order surely is. A combine
+    // of another peer, or one while there is no target, starts after the wait.
+    may_be_target = may_lead(peer, state_low, state_high);
     taken_from = NEVER;
     if (may_be_target) taken_from = (pending_low[peer] > state_low) ? pending_low[peer] : state_low;
     if (wait_earliest > state_low && taken_from > state_low) begin
       other_from = (taken_from < wait_earliest) ? taken_from : wait_earliest;
       if (other_from > state_high) begin
         leader = -1;
-        for (int q = 0; q < 16; q++) if (may_lead[q] && pending_high[q] <= state_high) leader = q;
+        for (int q = 0; q < 16; q++)
+          if (pending_high[q] <= state_high && (leader < 0 || rank[q] < rank[leader])) leader = q;
         state_problems.push_back($sformatf("peer %0d combined by cycle %0d, while the combine waited for %s %0d",
                                            peer, state_high, (leader >= 0) ? $sformatf(
                                            "the target, peer %0d, until cycle", leader) : "a target until cycle",
@@ -761,41 +773,47 @@ module cpr_tb;
       end
     end
 
-    // Pending order: no peer that surely turned pending before this one, or while this one was not yet
-    // pending, was ready over the whole start window.
+    // Order: no peer ahead of this one, and no peer that was surely the target, was ready over the
+    // whole start window. A ready peer ahead of it is pending, so it would have been the target or
+    // the first ready peer.
     foreach (nearby_records[i]) begin
       int k;
       int q;
       k = nearby_records[i];
       q = record_peer[k];
-      if (q == peer || pending_high[q] > state_low) continue;
-      if (pending_high[q] >= pending_low[peer] && pending_low[peer] <= state_high) continue;
-      if (record_ready[k] + READY_SLACK <= state_low && record_dead[k] > state_high)
-        state_problems.push_back($sformatf("peer %0d served while peer %0d, pending before it, %s %0d", peer, q,
+      if (q == peer || record_ready[k] + READY_SLACK > state_low || record_dead[k] <= state_high) continue;
+      if (rank[q] < rank[peer])
+        state_problems.push_back($sformatf("peer %0d served while peer %0d, combined less recently, %s %0d", peer,
+                                           q, "was ready from cycle", record_ready[k]));
+      else if (surely_leads(q, state_low, state_high))
+        state_problems.push_back($sformatf("peer %0d served while the target, peer %0d, %s %0d", peer, q,
                                            "was ready from cycle", record_ready[k]));
     end
 
-    // Taking the target restarts the count. Taking another peer while some peer is the target passes
-    // over it, and the eighth pass drops it. With no peer pending there is no target to count. The peer
-    // taken leaves the order in every case. Every outcome that the window allows is followed.
+    // The peer taken goes to the end of the order. Taking another peer while the target is not ready
+    // passes the target over, and with no target there is none to pass. Every outcome that the window
+    // allows is followed.
     base = state;
+    for (int i = rank[peer]; i < 15; i++) base.order[i] = state.order[i + 1];
+    base.order[15] = 4'(peer);
     base.left_from[peer] = 64'(record_ready[r] + READY_SLACK);
     base.left_to[peer] = 64'(record_ready[r] + READY_SLACK);
-    if (may_be_target) add_state(base, 0, -1, 0, 0);
+    if (may_be_target) add_state(base, -1, 0, 0);
     other_from = (wait_earliest > state_low) ? wait_earliest : state_low;
     if (other_from <= state_high) begin
       may_be_alone = 1;
       for (int q = 0; q < 16; q++) if (pending_high[q] <= other_from) may_be_alone = 0;
-      if (may_be_alone) add_state(base, passes, -1, 0, 0);
+      if (may_be_alone) add_state(base, -1, 0, 0);
 
       // a target that was ready whenever it could be passed over is not a candidate
       for (int q = 0; q < 16; q++) begin
         longint from;
-        if (q == peer || !may_lead[q] || pending_low[q] > state_high) continue;
+        longint to;
+        if (q == peer || !may_lead(q, other_from, state_high)) continue;
         from = (pending_low[q] > other_from) ? pending_low[q] : other_from;
-        if (surely_ready(q, from, state_high)) continue;
-        if (passes < 7) add_state(base, passes + 1, -1, 0, 0);
-        else add_state(base, 0, q, other_from, state_high);
+        to = (target_high[q] - 1 < state_high) ? target_high[q] - 1 : state_high;
+        if (surely_ready(q, from, to)) continue;
+        add_state(base, q, from, to);
       end
     end
     if (state_next.size() == 0 && state_problems.size() == 0)
@@ -1000,11 +1018,12 @@ module cpr_tb;
     end
 
     if (trace) begin
-      string states;
-      states = "";
-      foreach (order_states[i]) states = {states, $sformatf(" %0d", order_states[i].passes)};
-      note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, passes%s", peer,
-                     match_low, match_high, epoch_start[matched_epoch], states));
+      string order;
+      order = "";
+      if (order_states.size() > 0)
+        for (int i = 0; i < 16; i++) order = {order, $sformatf(" %0d", order_states[0].order[i])};
+      note($sformatf("combine of peer %0d started in cycles %0d to %0d, registers of cycle %0d, %0d states, order%s",
+                     peer, match_low, match_high, epoch_start[matched_epoch], order_states.size(), order));
     end
 
     for (int r = 0; r <= matched; r++) if (record_peer[r] == peer) record_done[r] = 1;
@@ -2067,14 +2086,42 @@ module cpr_tb;
     note($sformatf("%0d results, longest runs without each peer%s", beat_peers.size() - from_index, text));
   endtask
 
+  // Every exchange of the peer that turned ready from the given cycle on and stayed ready for a search
+  // length has given its beat.
+  task automatic check_exchanges_ranged(input longint from_cycle, input int peer);
+    int exchanges;
+    int lasting;
+    int ranged;
+    exchanges = 0;
+    lasting = 0;
+    ranged = 0;
+    foreach (peer_records[peer][i]) begin
+      int k;
+      longint ended;
+      k = peer_records[peer][i];
+      if (record_ready[k] < from_cycle) continue;
+      exchanges++;
+      if (record_result[k] >= 0) ranged++;
+      ended = (record_dead[k] == NEVER) ? cycle : record_dead[k];
+      if (ended - record_ready[k] < search_length) continue;
+      lasting++;
+      if (record_result[k] < 0)
+        fail($sformatf("exchange of peer %0d ready from cycle %0d to cycle %0d not ranged", peer, record_ready[k],
+                       ended));
+    end
+    note($sformatf("peer %0d: %0d exchanges ready from cycle %0d, %0d ranged, %0d ready for a search or longer",
+                   peer, exchanges, from_cycle, ranged, lasting));
+  endtask
+
   // WAITS OF READY EXCHANGES
-  // While an exchange stays ready, every combine takes the target or a ready peer that has been pending
-  // at least as long, and a peer that is combined goes behind it. So from the cycle in which it turns
-  // ready until its combine, no other peer is combined twice, and at most 18 beats of other peers leave
-  // before its own. The combine before its own is still in flight when its own starts, so at most 17
-  // beats leave while it stays ready. Exchanges that turned ready from the given cycle on are judged,
-  // with the engine running and m_res_tready high since then. A combine is dated by the earliest start
-  // that its beat allows, and a beat counts only where the exchange was surely ready.
+  // While an exchange stays ready, its peer is pending and not passed over, so every combine takes the
+  // target or the first ready peer, either of them ahead of it in the order, and the peer combined goes
+  // behind it. So from the cycle in which it turns ready until its combine, no other peer is combined
+  // twice, and at most 18 beats of other peers leave before its own. The combine before its own is still
+  // in flight when its own starts, so at most 17 beats leave while it stays ready. Exchanges that turned
+  // ready from the given cycle on are judged, with the engine running and m_res_tready high since then.
+  // A combine is dated by the earliest start that its beat allows, and a beat counts only where the
+  // exchange was surely ready.
   localparam int READY_BEATS = 17;
   localparam int OTHER_BEATS = 18;
 
@@ -2283,9 +2330,24 @@ module cpr_tb;
     end
   endtask
 
+  // Exchanges of one peer far apart, beside the traffic that runs: a forward, the reverse 12 search
+  // lengths after it, and the next forward 2 search lengths after that. A packet ends about as many
+  // cycles after its push as the queue holds beats. The last forward ends the last exchange.
+  task automatic far_exchanges(input int peer, input int count);
+    for (int n = 0; n < count; n++) begin
+      push_random_packet(peer, 0);
+      wait_clk(est_queue.size() + 12 * search_length);
+      push_random_packet(peer, 1);
+      wait_clk(est_queue.size() + 2 * search_length);
+    end
+    push_random_packet(peer, 0);
+    wait_clk(est_queue.size());
+  endtask
+
   // One peer back to back and then four peers interleaved, at full rate, then a combine whose reads
-  // meet writes on its own banks. Last, three peers with all forwards before all reverses and four
-  // peers each exchange in turn, after BIST and after a core reset.
+  // meet writes on its own banks. Then three peers with all forwards before all reverses and four
+  // peers each exchange in turn, after BIST and after a core reset. Last, eight peers each exchange in
+  // turn while the exchanges of a ninth are far apart.
   task automatic test_few_peers();
     longint start;
     longint switched;
@@ -2401,12 +2463,42 @@ module cpr_tb;
     traffic_gap_percent = 0;
     stop_engine();
     check_counters();
+
+    // Each exchange of peer 10 is ready for 2 search lengths only. Peer 10 was combined less recently
+    // than the peers that stream, so it is the target from the cycle after it is ready.
+    note("peers 0 to 7 each exchange in turn, peer 10 with its reverse 12 searches late, after a core reset");
+    cycle_limit = cycle + 8000 + 66 * gap_limit;
+    pulse_core_reset(random_unit());
+    wait_core_ready();
+    write_random_config();
+    plan_peer_order(8);
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    far_exchanges(10, 4);
+    wait_clk(COMBINE_LIMIT + 2 * gap_limit);
+    if (traffic_gaps > 0)
+      fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
+    gap_figures(start, cycle, 0);
+    check_ranged(first_beat, 16'h04FF);
+    check_exchanges_ranged(start, 10);
+    check_left_out(first_beat, 16'h00FF, 24);
+    check_waits(start);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
+    stop_engine();
+    check_counters();
   endtask
 
-  // Pairing of forward and reverse packets across exchanges.
+  // Pairing of forward and reverse packets across exchanges, changing sets of peers, and peers lost
+  // after a forward alone.
   task automatic test_exchange_order();
     longint start;
     int beats_before;
+    int first_beat;
     estimate_t forward;
     estimate_t reverse;
     logic [31:0] data;
@@ -2541,6 +2633,38 @@ module cpr_tb;
       fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
     check_waits(start);
     wait_input_empty();
+    stop_engine();
+    check_counters();
+
+    // The engine is stopped while peers 8 to 15 exchange and then send a forward alone each, so all
+    // eight stay pending and never turn ready again. Each of them may hold one wait as the target.
+    note("peers 8 to 15 lost after a forward each, then peers 0 to 7 in blocks, after a core reset");
+    cycle_limit = cycle + 8000 + 66 * gap_limit;
+    pulse_core_reset(random_unit());
+    wait_core_ready();
+    write_random_config();
+    for (int p = 8; p < 16; p++) begin
+      push_random_packet(p, 0);
+      push_random_packet(p, 1);
+    end
+    for (int p = 8; p < 16; p++) push_random_packet(p, 0);
+    wait_input_empty();
+    plan_forward_then_reverse(8);
+    first_beat = beat_peers.size();
+    start_traffic();
+    run_engine();
+    start_gap_check();
+    start = cycle;
+    while (cycle < start + 60 * search_length) @(posedge clk);
+    if (traffic_gaps > 0)
+      fail($sformatf("the input offered no beat in %0d cycles of full-rate traffic", traffic_gaps));
+    gap_figures(start, cycle, 0);
+    check_ranged(first_beat, 16'h00FF);
+    check_left_out(first_beat, 16'h00FF, 24);
+    check_waits(start);
+    traffic_on = 0;
+    gap_check = 0;
+    stop_traffic();
     stop_engine();
     check_counters();
   endtask
