@@ -1,6 +1,6 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/settings.tcl
-set corners {slow fast}
+set corners {slow fast typical}
 set design $::env(RESULTS)/8_route.odb
 source $flow_dir/load.tcl
 set results $::env(RESULTS)
@@ -87,6 +87,42 @@ repair_timing -setup -setup_margin $routed_setup_margin
 set setup_repaired [timing_line setup_repaired]
 puts $setup_repaired
 repair_timing -hold -hold_margin $recover_hold_margin {*}$hold_repair_options
+
+# CLOCK LEAVES
+
+# Sign-off holds the slew at register clock pins to a limit at the typical
+# corner, while the tree aims at the slow corner with small leaf buffers, and
+# a few leaves pass the limit once routed. Each clock buffer whose pins see
+# more than the aim here at the typical corner takes the next larger clock
+# buffer, which its row has room for after legalisation.
+set leaf_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+proc typical_slew {pin} {
+    utl::redirectStringBegin
+    report_slews -scenes typical -digits 2 $pin
+    set text [utl::redirectStringEnd]
+    set values [regexp -all -inline {\d+\.\d+} $text]
+    if {[llength $values] == 0} {
+        error "no slew read at $pin: $text"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+set upsized_leaves 0
+foreach inst [$block getInsts] {
+    set index [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $leaf_sizes] - 1} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set worst [expr {max($worst, [typical_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    }
+    if {$worst > $clock_typical_slew} {
+        replace_cell $inst [lindex $leaf_sizes [expr {$index + 1}]]
+        incr upsized_leaves
+    }
+}
+puts "Clock buffers made larger for the typical corner's slew: $upsized_leaves"
 
 # DOWNSIZING
 
@@ -187,6 +223,7 @@ set summary [open $reports/recover.txt w]
 puts $summary $before
 puts $summary $setup_repaired
 puts $summary $after
+puts $summary "upsized_clock_buffers $upsized_leaves"
 puts $summary "downsized_cells $downsized"
 puts $summary "resized_cells $resized"
 puts $summary "changed_cells $changed"

@@ -18,15 +18,22 @@ set lane_array_density 58               ;# percent
 
 # The tree is built for power. The leaf buffers of cpr_top were 130 BUFx12f
 # at a 60 ps slew aim, which drew 2.0 of the 2.7 mW of revision B's clock
-# network. On revision B's netlist, a tree of BUFx4 to BUFx8 at 80 ps drew
-# 2.31 mW, and one of BUFx4 and BUFx6f at 110 ps 2.09 mW, while the
-# flip-flops drew 6.28 mW with either. The looser aim costs about 8 ps of
-# setup, which the 80 ps tree was kept to spare. With the sequencer of
-# release 1.9 the level drew 13.645 mW of logic at 80 ps, over its
-# 13.55 mW limit, and 13.527 mW at 110 ps, where the setup repair on the
-# routed wires below gives the setup back (+21.6 ps at sign-off).
+# network. A tree of BUFx4 and BUFx6f at 110 ps draws 2.1 mW. With BUFx12f
+# allowed in the trunk the tree came two levels shallower but drew 2.4 mW,
+# because the tree builder then took 94 of them.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set clock_max_slew 110                  ;# ps at the slow corner
+
+# The tree builder's own span for a leaf's registers split the sinks of this
+# netlist into 241 to 276 leaves and 316 to 336 buffers, which drew 2.6 mW
+# where 175 leaves drew 2.1. Leaves that may span 150 um take the tree to 170
+# leaves and 195 buffers; wider spans give the same tree.
+set clock_leaf_span 150                 ;# um
+
+# At that aim two routed leaves of 28 and 52 registers read 61 and 65 ps at
+# the typical corner, where sign-off allows 60. After routing, a clock buffer
+# whose pins read over this aim at the typical corner takes the next size.
+set clock_typical_slew 57               ;# ps
 
 # SETUP ON ROUTED WIRES
 
@@ -50,8 +57,13 @@ set recover_hold_margin 14              ;# ps at the fast corner
 
 # ROUTING
 
-# On the netlist of commit 3109fa9 the second global route, after the
-# repairs, ended one horizontal track short in one gcell under the north
-# bank row (x 57.0 um, y 69.5 um) with a fifth of every layer held back. A
-# sixth less held back, as at the 1.25 GHz grade, routes it without overflow.
-set route_adjustment 0.15
+# The combiner crowds a core strap pair in a column of gcells at x 37.6 to
+# 39.3 um, y 54.7 to 58.7 um, as at the cost-down level. Global routing ends
+# with three of them short on M2 and M4 while a sixth of every layer is held
+# back, and with none short at a tenth.
+set route_adjustment 0.10
+
+# REVISION B PATCH
+
+# Revision B's function is in this level's netlist, so no patch follows.
+set spare_patch_reserve 0
