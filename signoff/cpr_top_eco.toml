@@ -10,11 +10,11 @@ gds = "build/eco/final.gds"
 # ECO TARGETS
 
 # The worst static drop of both rails at least 8% under that of the cpr_top
-# layout it starts from (1.66% in release 1.9). The count of clock buffers
+# layout it starts from (1.74% in release 1.10). The count of clock buffers
 # left in the lane array is held by the project's own check on this layout.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.52
+max = 1.59
 
 # HAND-OFF VIEWS
 
