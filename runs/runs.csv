@@ -47,3 +47,5 @@ order-1,1ae0668,order of service on RTL: every peer ranged in turn in nine order
 layout-1.9,37ad501,relayout of all seven levels with the new sequencer; recording runs of every check but the function checks; route reserve 0.15/0.10/0.15 at wide/small/lp; lp clock tree at 110 ps; fast straps at 1.9 um; ECO two buffers a bin,20,30832,26.2,0.0,9.7,0,0,20219,1.66,layout-1.9.rst
 rev-b-2,13b62e9,revision B's metal patch on the release 1.9 ECO: spare_19_18 never taken after three violations at its pins,20,,,,,,0,,,rev-b-2.rst
 release-1.9,6df2bba,release signoff PASS at all seven levels with rebuilt views at six tapeouts; released files 19 of 19 (all new); 19 proofs; every figure equal to the recording runs,20,30832,26.2,0.0,9.7,0,0,20219,1.66,release-1.9.rst
+order-2,451f2f5,order of service on RTL: release 1.9's rule left peers out of up to 65 results with passing and silent peers; oldest pending first (16f2d2a) failed the far-exchange and lost-peer cases; least recently combined first passes every part at six levels,20,,,,,,,,,order-2.rst
+layout-1.10,4dd7057,relayout of all seven levels with the new sequencer; recording runs of every check but the function checks; a tenth held back in global routing; 120 ps reserve on revision B's patched bits; lp tree leaves spanning 150 um; lp logic power 13.625 mW against 13.55 (miss),20,30697,32.7,0.0,9.2,0,0,20219,1.74,layout-1.10.rst
