@@ -9,7 +9,8 @@ and reset behaviour are specified in Llanrwst-CPR interface. These notes give
 what the chip must provide around the block.
 
 The block comes in two revisions on the same base masks. Revision A is the
-function of release 1.0 with release 1.9's order of service. Revision B
+function of release 1.0 with release 1.10's order of service, which is the
+one given in Llanrwst-CPR interface, section Order of service. Revision B
 differs in two register fields and was made in metal only on revision A's
 layout. Both have the same ports, pins, bumps, outline and interface timing,
 so the chip sees no difference but the register values described under
@@ -116,8 +117,8 @@ Timing margins
 
 The final layouts have these least slacks in ``func``, with extracted
 parasitics, 5% OCV and the uncertainties above, both revisions in run
-release-1.9. Shift has more setup slack: +89.5 ps at SS in revision A and
-+61.9 ps in revision B, whose new address decode is a crossing bounded at
+layout-1.10. Shift has more setup slack: +78.2 ps at SS in revision A and
++55.4 ps in revision B, whose new address decode is a crossing bounded at
 889 ps in both modes. The Llanrwst-CPR results, section
 The released levels, give every target of both revisions beside its
 figure.
@@ -131,30 +132,30 @@ figure.
      - setup, B
      - hold, B
    * - SS (0.63 V, 100 C)
-     - +29.1 ps
-     - +27.5 ps
-     - +27.4 ps
-     - +27.5 ps
+     - +23.4 ps
+     - +28.6 ps
+     - +23.4 ps
+     - +28.6 ps
    * - TT
-     - +147.1 ps
-     - +15.5 ps
-     - +148.9 ps
-     - +15.5 ps
+     - +150.4 ps
+     - +17.1 ps
+     - +136.0 ps
+     - +17.1 ps
    * - FF
-     - +209.7 ps
-     - +8.9 ps
-     - +209.7 ps
-     - +8.9 ps
+     - +205.3 ps
+     - +4.8 ps
+     - +193.1 ps
+     - +4.8 ps
 
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
 
-The 1.25 GHz grade's final layout (run release-1.9) has +27.1 ps of setup
-at SS and +10.5 ps of hold at FF in ``func`` (+143.8 and +192.2 ps of setup
-at TT and FF, +33.0 and +22.7 ps of hold at SS and TT), and +107.9 ps of
-setup in shift. Its ``clk`` insertion delay is 302 to 326 ps at SS. The
-Llanrwst-CPR results, section The 1.25 GHz grade, give every target of the
-grade beside its figure.
+The 1.25 GHz grade's final layout (run layout-1.10) has +26.6 ps of setup
+at SS and +11.9 ps of hold at FF in ``func`` (+130.0 and +181.8 ps of setup
+at TT and FF, +28.4 and +19.3 ps of hold at SS and TT), and +82.8 ps of
+setup in shift. Its ``clk`` insertion delay is 302 to 326 ps at SS (run
+release-1.9). The Llanrwst-CPR results, section The 1.25 GHz grade, give
+every target of the grade beside its figure.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
 synchronous reset.
@@ -242,16 +243,16 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   cells, at TT with 1.25 times the power-virus power, which the sign-off run
   checks as 2.4% at the virus power itself. Drop in the bumps and above them
   is the chip's share.
-- The power at the power-virus workload is 70.5 mW at TT in the sign-off
-  run of revision A's final layout (run release-1.9), of which 55 mW are the
+- The power at the power-virus workload is 70.4 mW at TT in the sign-off
+  run of revision A's final layout (run release-1.10), of which 55 mW are the
   SRAM figures given for the analysis, themselves estimates. That is about
-  17 mA a ``VDD`` bump on average. The worst static drop is 10.5 mV (1.50%)
-  on the worse rail. Revision B draws the same to within 0.01 mW, with the
-  same drop.
-- The 1.25 GHz grade draws 78.6 mW on the same workload (run release-1.9),
+  17 mA a ``VDD`` bump on average. The worst static drop is 10.7 mV
+  (1.52%) on the worse rail. Revision B draws the same to within 0.01 mW,
+  with the same drop.
+- The 1.25 GHz grade draws 78.8 mW on the same workload (run release-1.10),
   61.2 mW of it in the SRAM figures scaled to its access rate (6.67 mW a
   bank, 3.89 mW a table), about 19 mA a ``VDD`` bump. Its worst static drop
-  is 12.1 mV (1.73%) on the worse rail, on the same bumps and grid layers.
+  is 11.7 mV (1.67%) on the worse rail, on the same bumps and grid layers.
 - M8 and M9 carry only power over the block, and signals use M1 to M7 inside
   it, so no layer is left for chip routing over the block.
 
@@ -319,14 +320,12 @@ corner, from the constraints of its grade.
      - scan chains in shift order: chain, position, instance, clock; the
        same for both revisions
 
-Release 1.9's abstracts differ from release 1.8's in the places of the
-signal pins at every level, because ``cpr_top``'s pins stage places the
-pins for its own netlist, and the new sequencer changed that netlist. The
-other levels take their pins, or their order, from ``cpr_top``'s layout. A
-chip floorplan made for release 1.8 must therefore take release 1.9's
-abstract. Within release 1.9 the 1.25 GHz grade and the power-recovery
-level still take revision B's place unchanged. Their abstracts hold revision
-B's pins, and the drop-in check passes on the committed views.
+Release 1.10's signal pins differ from release 1.9's at every level,
+because ``cpr_top``'s pins stage places them for its new netlist and the
+other levels take their pins, or their order, from ``cpr_top``'s layout.
+Within release 1.10 the 1.25 GHz grade and the power-recovery level still
+take revision B's place unchanged. Their abstracts hold revision B's pins,
+and the drop-in check passes on the committed views.
 
 For gate-level simulation the netlist needs the kit's cell models and
 behavioural models of the SRAM macros, which the repository holds.
@@ -389,7 +388,7 @@ so a revision B die needs new masks for those layers only.
        ``clk`` edge sampled by the read
    * - netlist
      - revision A synthesis with the spare cells unused
-     - the same cells, 26 spare cells connected
+     - the same cells, 25 spare cells connected
    * - views
      - ``handoff/rev_a``, built in ``build/handoff/rev_a``
      - ``handoff/rev_b``, built in ``build/handoff/rev_b``
@@ -444,12 +443,12 @@ committed views. It fails on one moved pin.
    * - timing models
      - Liberty views at 889 ps
      - Liberty views of its own at 800 ps
-   * - power on the virus workload (TT), run release-1.9
-     - 70.5 mW
-     - 78.6 mW
-   * - worst static drop, run release-1.9
-     - 1.50%
-     - 1.73%
+   * - power on the virus workload (TT), run release-1.10
+     - 70.4 mW
+     - 78.8 mW
+   * - worst static drop, run release-1.10
+     - 1.52%
+     - 1.67%
    * - ``RESULTS`` counts a taken beat
      - at the next ``clk`` edge
      - one ``clk`` cycle later
@@ -497,7 +496,7 @@ What differs:
 
 - the outline
 - the pin coordinates on every edge, and the layers on the west edge, where
-  69 of the 162 ports are on M6 (``hclk`` and ``hresetn`` among them) and
+  69 of the 162 ports are on M6 (``clk`` and ``hresetn`` among them) and
   the rest on M4
 - the bump coordinates, because the grid is centred on the smaller block
 - the cells that the layout adds (repair buffers, clock tree and spare
@@ -528,58 +527,58 @@ B lie in tighter clusters.
    * - ``s_est_tdata[63:0]``
      - west
      - 64
-     - M4, 57.900 to 71.148
-     - M4 (38) and M6 (26), 47.824 to 64.592
+     - M4, 57.420 to 67.884
+     - M4 (37) and M6 (27), 45.328 to 59.772
    * - ``s_est_tuser[4:0]``
      - west
      - 5
-     - M4, 69.900 to 71.532
-     - M4 (3) and M6 (2), 63.468 to 65.100
+     - M4, 59.052 to 62.220
+     - M4 (2) and M6 (3), 47.484 to 51.984
    * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
      - west
      - 3
-     - M4, 70.764 to 71.820
-     - M4 (2) and M6 (1), 64.092 to 65.772
+     - M4, 58.956 to 62.892
+     - M4, 47.340 to 52.860
    * - ``s_ahb_haddr[11:0]``
      - west
      - 12
-     - M4, 61.740 to 71.724
-     - M4 (5) and M6 (7), 53.200 to 65.580
+     - M4, 60.780 to 72.012
+     - M4 (8) and M6 (4), 50.076 to 65.772
    * - ``s_ahb_hwdata[31:0]``
      - west
      - 32
-     - M4, 54.924 to 68.460
-     - M4 (16) and M6 (16), 44.460 to 62.352
+     - M4, 53.964 to 69.996
+     - M4 (18) and M6 (14), 44.460 to 62.844
    * - ``s_ahb_hrdata[31:0]``
      - west
      - 32
-     - M4, 56.844 to 62.796
-     - M4 (21) and M6 (11), 46.956 to 54.828
+     - M4, 60.396 to 71.148
+     - M4 (17) and M6 (15), 49.500 to 64.336
    * - AHB-Lite controls (``s_ahb_hsel``, ``htrans``, ``hwrite``,
        ``hsize``, ``hready``, ``hreadyout``, ``hresp``)
      - west
      - 10
-     - M4, 44.172 to 65.196
-     - M4 (6) and M6 (4), 44.316 to 58.092
+     - M4, 44.172 to 68.076
+     - M4 (6) and M6 (4), 44.316 to 60.204
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - west
      - 4
-     - M4, 44.076 to 65.580
-     - M4 (2) and M6 (2), 44.124 to 58.576
+     - M4, 44.076 to 65.772
+     - M4 (2) and M6 (2), 44.124 to 56.976
    * - ``m_res_tdata[63:0]``
      - east
      - 64
-     - M4, 39.276 to 55.404
-     - M4, 33.132 to 54.444
+     - M4, 57.708 to 77.004
+     - M4, 33.132 to 54.780
    * - ``m_res_tvalid``, ``m_res_tready``
      - east
      - 2
-     - M4, 55.020 to 56.748
-     - M4, 53.772 to 54.780
+     - M4, 72.684 to 74.604
+     - M4, 49.788 to 52.428
    * - ``test_mode``, ``scan_en``
      - south
      - 2
-     - M5, 103.116 to 112.140
+     - M5, 103.116 to 114.252
      - M5, 105.180 to 134.172
    * - ``scan_in[7:0]``
      - south
@@ -589,7 +588,7 @@ B lie in tighter clusters.
    * - ``scan_out[7:0]``
      - south
      - 8
-     - M5, 122.124 to 123.468
+     - M5, 126.348 to 127.500
      - M5, 137.532 to 159.996
 
 Bumps
@@ -623,11 +622,12 @@ The outer pads of the derivative reach past the block's edge, which the
 chip's bump plan must allow for. Only straps on the block are fed, so the
 two bumps in the middle row at the west and east edges feed 2 straps each.
 
-In run release-1.9 the derivative has +25.2 ps of setup at SS in ``func``
-and +104.0 ps in ``shift``, +9.9 ps of hold at FF, ``clk`` insertion delay
-of 293 to 317 ps at SS, 70.4 mW on the virus workload and a worst static
-drop of 1.76% on the worse rail. The Llanrwst-CPR results, section The
-cost-down derivative, give every target beside its figure.
+In run layout-1.10 the derivative has +22.3 ps of setup at SS in ``func``
+and +99.5 ps in ``shift``, +10.4 ps of hold at FF, ``clk`` insertion delay
+of 293 to 317 ps at SS (run release-1.9) and 70.1 mW on the virus
+workload. Its worst static drop in release 1.10's layout is 1.67% on the
+worse rail. The Llanrwst-CPR results, section The cost-down derivative,
+give every target beside its figure.
 
 Power-recovery level
 --------------------
@@ -653,8 +653,8 @@ A replacement of ``cpr_top_rev_b`` keeps:
 What differs:
 
 - the masks: the level is placed and routed anew
-- the power: 13.53 mW of logic power at the virus workload against
-  revision B's 15.48 mW (run release-1.9), with the macros' figures
+- the power: 13.63 mW of logic power at the virus workload against
+  revision B's 15.32 mW (run layout-1.10), with the macros' figures
   unchanged
 - the cells that the layout adds and the order of registers in each chain,
   which come from the level's own layout, and so the tester's scan
@@ -662,12 +662,12 @@ What differs:
 - the bank macros' address and write-data pins, which hold zero while the
   bank is not enabled or not written; no chip net reaches them
 
-In run release-1.9 the level has +21.6 ps of setup at SS in ``func`` and
-+64.1 ps in ``shift``, +12.9 ps of hold at FF, ``clk`` insertion delay of
-310 to 350 ps at SS and a worst static drop of 1.73% on the worse rail,
-against revision B's +27.4 ps, +8.9 ps and 1.50%. The Llanrwst-CPR
-results, section The power-recovery level, give every target beside its
-figure.
+In run layout-1.10 the level has +21.5 ps of setup at SS in ``func`` and
++48.2 ps in ``shift``, +12.8 ps of hold at FF, ``clk`` insertion delay of
+310 to 350 ps at SS (run release-1.9) and a worst static drop of 1.61% on
+the worse rail, against revision B's +23.4 ps, +4.8 ps and 1.52%. The
+Llanrwst-CPR results, section The power-recovery level, give every target
+beside its figure.
 
 Wide-bank derivative
 --------------------
@@ -703,8 +703,8 @@ What differs for the chip:
   mid-height but in two strips, below and above the bank row (table below)
 - the cells that the layout adds and the order of registers in each chain,
   and so the tester's scan patterns
-- the drop map, 1.55% on the worse rail in run release-1.9 against
-  revision B's 1.50%
+- the drop map, 1.52% on the worse rail in release 1.10's layout against
+  revision B's 1.52%
 
 What differs for software: nothing at the registers. ``s_est_tready`` no
 longer falls for a write that meets a combiner read (the read wins and the
@@ -719,9 +719,9 @@ The west ports keep ``cpr_top``'s order from south to north. The first 81
 lie in the strip below the bank row (y 1.116 to 13.980 um) and the other
 81 in the strip above it (y 102.096 to 115.020 um), 50 on M4 and 31 on M6
 in the south strip and 49 and 32 in the north one, so that no port wire
-crosses a bank below M5. Every pin shape keeps at least 1 um (about 20 M4
-tracks) from the north and south edges, so the block's corners are left to
-the chip's routing along the neighbouring edges. Every pin is centred
+crosses a bank below M5. Every west pin shape keeps at least 1 um (about
+20 M4 tracks) from the north and south edges, so the block's corners are
+left to the chip's routing along the neighbouring edges. Every pin is centred
 0.042 um inside the west edge, with the sizes given under Cost-down
 derivative. Pin centres in um from the block's lower left corner:
 
@@ -735,48 +735,48 @@ derivative. Pin centres in um from the block's lower left corner:
      - north strip
    * - ``s_est_tdata[63:0]``
      - 64
-     - 23 (M4 13, M6 10), 5.532 to 13.520
-     - 41 (M4 21, M6 20), 102.096 to 113.616
+     - 38 (M4 23, M6 15), 2.508 to 13.980
+     - 26 (M4 18, M6 8), 102.096 to 107.920
    * - ``s_est_tuser[4:0]``
      - 5
+     - 5 (M4 3, M6 2), 5.072 to 10.448
      -
-     - 5 (M4 3, M6 2), 112.272 to 114.576
    * - ``s_est_tvalid``, ``s_est_tready``, ``s_est_tlast``
      - 3
+     - 3 (M4 2, M6 1), 4.944 to 11.772
      -
-     - 3 (M4), 113.004 to 115.020
    * - ``s_ahb_haddr[11:0]``
      - 12
-     - 3 (M4 1, M6 2), 12.304 to 13.836
-     - 9 (M4 7, M6 2), 102.252 to 114.832
+     - 1 (M4), 8.172
+     - 11 (M4 6, M6 5), 104.976 to 115.020
    * - ``s_ahb_hwdata[31:0]``
      - 32
-     - 20 (M4 12, M6 8), 1.424 to 4.304
-     - 12 (M4 10, M6 2), 107.196 to 110.940
+     - 16 (M4 9, M6 7), 1.424 to 12.304
+     - 16 (M4 11, M6 5), 108.444 to 111.564
    * - ``s_ahb_hrdata[31:0]``
      - 32
-     - 32 (M4 23, M6 9), 4.476 to 13.980
-     -
+     - 14 (M4 9, M6 5), 7.568 to 10.764
+     - 18 (M4 9, M6 9), 107.772 to 113.296
    * - AHB-Lite controls
      - 10
      - 1 (M6), 1.296
-     - 9 (M4 4, M6 5), 103.932 to 106.000
+     - 9 (M4 5, M6 4), 104.080 to 108.240
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - 4
-     - ``rst_n`` M4 1.116, ``clk`` M6 5.072
-     - ``hresetn`` M4 103.788, ``hclk`` M6 106.576
+     - ``rst_n`` M4 1.116, ``clk`` M4 2.028, ``hclk`` M4 4.764
+     - ``hresetn`` M6 104.656
 
-The southmost and northmost west pins, ``rst_n`` and ``s_est_tready``,
+The southmost and northmost west pins, ``rst_n`` and ``s_ahb_haddr[10]``,
 keep 1.104 and 1.068 um from the south and north edges to their shapes.
 The floorplan check holds every west pin to the 1 um on the placed and
 final layouts.
 
-In run release-1.9 the derivative has +16.2 ps of setup at SS in ``func``
-and +146.4 ps in ``shift``, +7.4 ps of hold at FF, ``clk`` insertion delay
-of 303 to 338 ps at SS and 70.36 mW at the virus workload, with the macros
-counted at 12 mW a wide bank and 3.5 mW a table (55 mW). The Llanrwst-CPR
-results, section The wide-bank derivative, give every target beside its
-figure.
+In run layout-1.10 the derivative has +18.6 ps of setup at SS in ``func``
+and +109.7 ps in ``shift``, +5.5 ps of hold at FF, ``clk`` insertion delay
+of 303 to 338 ps at SS (run release-1.9) and 70.38 mW at the virus
+workload, with the macros counted at 12 mW a wide bank and 3.5 mW a table
+(55 mW). The Llanrwst-CPR results, section The wide-bank derivative, give
+every target beside its figure.
 
 Spare cells for a later fix
 ---------------------------
@@ -794,11 +794,11 @@ register lies within 20 um of a cluster.
   ``spare_<cluster>_tie``. The gates carry ``dont_touch`` and the flip-flop
   does not, because the clock tree builder stops on a ``dont_touch``
   register. An unused gate has every input on its cluster's tie-low cell.
-- Revision B uses 26 of the 586 cells, in the clusters near the register
-  file and the result unit (run release-1.9). It never takes
-  ``spare_19_18``, whose tied-low B pin can only be reached from the track
-  that its A2 pin needs. The stage ``eco/rev_b`` lists them in its report
-  ``patch.txt``.
+- Revision B uses 25 of the 586 cells, in the clusters near the register
+  file and the result unit (run layout-1.10). It never takes
+  ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``, whose tied-low B pins
+  can only be reached from the tracks that their A2 pins need. The stage
+  ``eco/rev_b`` lists them in its report ``patch.txt``.
 
 A further fix follows revision B's stage. A script on the final database of
 the revision to be changed finds the nets and the nearest free spares by

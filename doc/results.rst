@@ -1,7 +1,7 @@
 Llanrwst-CPR results
 ====================
 
-Llanrwst-CPR (``cpr_top``) is signed off at seven levels: ``cpr_top`` at
+Llanrwst-CPR (``cpr_top``) is built at seven levels: ``cpr_top`` at
 1.125 GHz, its IR-drop ECO ``cpr_top_eco`` (revision A), the metal-only
 revision B ``cpr_top_rev_b``, the 1.25 GHz grade ``cpr_top_fast``, the
 cost-down derivative ``cpr_top_small``, the power-recovery level
@@ -14,15 +14,26 @@ Sign-off
 --------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
-release commit 6df2bba with an empty build folder (release-1.9,
-`runs/release-1.9.rst <../runs/release-1.9.rst>`_) gave **SIGNOFF PASS**
-at all seven levels in 111 minutes, with lock and record at each, the views
-rebuilt from each final layout equal to the committed ones at the six
-tapeouts, the project's checks on every final layout, the drop-in check,
-the released-file check (19 of 19) and all 19 proofs. Its figures equal
-those of the recording runs of the working build at the same commit, which
-ran every check but the function checks, so every table below gives run
-release-1.9.
+release commit 4dd7057 with an empty build folder (release-1.10) ran for 121
+minutes. The command gave **SIGNOFF PASS** at six levels and **SIGNOFF
+FAIL** at ``cpr_top_lp``. Lock and record passed at each level, the views
+rebuilt from each final layout equal the committed ones at the six
+tapeouts, and the drop-in check, the released-file check (19 of 19) and all
+19 proofs passed. The project's checks passed on every final layout but those of
+``cpr_top_eco`` and ``cpr_top_rev_b``. Its figures equal those of the
+recording runs of the working build at the same commit, which ran every
+check but the function checks (run layout-1.10, `runs/layout-1.10.rst
+<../runs/layout-1.10.rst>`_), so every table below gives run release-1.10.
+
+``cpr_top``, ``cpr_top_fast``, ``cpr_top_small`` and ``cpr_top_wide`` are
+signed off in release 1.10. ``cpr_top_lp`` is not. Its logic power at the
+virus workload is 13.625 mW against its limit of 13.55 mW, a miss that
+stands as a pending row (section The power-recovery level), and every other
+check of it passes. ``cpr_top_eco`` and ``cpr_top_rev_b`` pass every check
+of the command, but the IR-drop ECO leaves 15 clock buffers in the lane
+array, where the project's lane-buffer check allows 7 on their final
+layouts, so the release run does not sign them off either (section The
+released levels).
 
 .. list-table::
    :header-rows: 1
@@ -42,94 +53,99 @@ release-1.9.
      - revision A
      - 174.150 x 116.100 um
      - 889 ps
-     - +26.2 ps
-     - +9.7 ps
-     - 1.66%
-     - 70.43 mW
-     - 30,823
+     - +32.7 ps
+     - +9.2 ps
+     - 1.74%
+     - 70.34 mW
+     - 30,697
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_eco``
      - revision A after the IR-drop ECO
      - the same
      - 889 ps
-     - +29.1 ps
-     - +8.9 ps
-     - 1.50%
-     - 70.55 mW
-     - 30,823
+     - +23.4 ps
+     - +4.8 ps
+     - 1.52%
+     - 70.39 mW
+     - 30,697
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_rev_b``
      - revision B, metal-only
      - the same
      - 889 ps
-     - +27.4 ps
-     - +8.9 ps
-     - 1.50%
-     - 70.55 mW
-     - 30,285
+     - +23.4 ps
+     - +4.8 ps
+     - 1.52%
+     - 70.39 mW
+     - 30,913
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_fast``
      - revision B, 1.25 GHz grade
      - the same, ``cpr_top``'s pins
      - 800 ps
-     - +27.1 ps
-     - +10.5 ps
-     - 1.73%
-     - 78.58 mW
-     - 31,328
+     - +26.6 ps
+     - +11.9 ps
+     - 1.67%
+     - 78.83 mW
+     - 31,467
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_small``
      - revision B, cost-down
      - 164.862 x 109.890 um
      - 889 ps
-     - +25.2 ps
-     - +9.9 ps
-     - 1.76%
-     - 70.40 mW
-     - 30,285
+     - +22.3 ps
+     - +10.4 ps
+     - 1.67%
+     - 70.14 mW
+     - 30,913
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_lp``
      - revision B, power recovery
      - 174.150 x 116.100 um
      - 889 ps
-     - +21.6 ps
-     - +12.9 ps
-     - 1.73%
-     - 68.60 mW
-     - 31,092
+     - +21.5 ps
+     - +12.8 ps
+     - 1.61%
+     - 68.70 mW
+     - 32,758
      - 28 of 30, 18 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
    * - ``cpr_top_wide``
      - revision B, four 256 x 128 banks
      - the same
      - 889 ps
-     - +16.2 ps
-     - +7.4 ps
-     - 1.55%
-     - 70.36 mW
-     - 31,118
+     - +18.6 ps
+     - +5.5 ps
+     - 1.52%
+     - 70.38 mW
+     - 31,969
      - 26 of 30, 16 of 20
-     - 1.9, release-1.9
+     - 1.10, release-1.10
 
 The released levels
 -------------------
 
-Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
-commit 6df2bba). Release 1.9 synthesised, placed and routed ``cpr_top`` again
-with the new order of service, and the IR-drop ECO and revision B's metal
-patch ran again on the new layouts (`runs/layout-1.9.rst
-<../runs/layout-1.9.rst>`_). The new tree put 112 clock buffers in the lane
-array, so the ECO now lets two moved buffers share a bin. Revision B's patch
-never takes ``spare_19_18`` (`runs/rev-b-2.rst <../runs/rev-b-2.rst>`_). The
-ECO's and revision B's own goals were derived again from their new start
-layouts. The layouts of releases 1.0 and 1.1 are recorded in
-`runs/release-1.0.rst <../runs/release-1.0.rst>`_ and in runs signoff-5,
-eco-3 and rev-b-1.
+Figures of run release-1.10 (commit 4dd7057), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_). Release
+1.10 synthesised, placed and routed ``cpr_top`` again with the new order of
+service, and the IR-drop ECO and revision B's metal patch ran again on the
+new layouts. Global routing holds back 10% of each layer in place of 20%,
+and the base layout's stages keep 120 ps of the crossing bound free on the
+three read-data bits that revision B patches (6, 8 and 9), while the final
+reports, the views, the ECO and the patch time them against the whole bound.
+The levels that carry revision B in their netlist keep no such reserve. The
+ECO's clock stage keeps a buffer in its own place when no other site is
+free, and a strap from a rail on the die edge ends at the edge. Revision B's
+patch never takes ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``
+(`runs/rev-b-2.rst <../runs/rev-b-2.rst>`_, layout-1.10). The ECO's and
+revision B's own goals were derived again from their new start layouts. The
+layouts of releases 1.0 and 1.1 are recorded in `runs/release-1.0.rst
+<../runs/release-1.0.rst>`_ and in runs signoff-5, eco-3 and rev-b-1.
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +157,14 @@ eco-3 and rev-b-1.
      - ``cpr_top_rev_b``
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
-     - setup +26.2 ps (func), +89.5 ps (shift)
-     - setup +29.1 ps (func), +89.5 ps (shift)
-     - setup +27.4 ps (func), +61.9 ps (shift)
+     - setup +32.7 ps (func), +78.2 ps (shift)
+     - setup +23.4 ps (func), +78.2 ps (shift)
+     - setup +23.4 ps (func), +55.4 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
-     - +9.7 ps worst (FF)
-     - +8.9 ps worst (FF)
-     - +8.9 ps worst (FF)
+     - +9.2 ps worst (FF)
+     - +4.8 ps worst (FF)
+     - +4.8 ps worst (FF)
    * - fabric clock
      - 2.0 ns
      - met in the same run
@@ -156,19 +172,19 @@ eco-3 and rev-b-1.
      - met in the same run
    * - clock skew
      - within 80 ps
-     - 30.5 ps; 31.8 ps over all clk sinks with the macro pins (own check)
-     - 32.1 ps; 32.9 ps (own check)
-     - 32.1 ps; 32.9 ps (own check)
+     - 33.8 ps; 34.7 ps over all clk sinks with the macro pins (own check)
+     - 43.5 ps; 46.2 ps (own check)
+     - 43.5 ps; 46.3 ps (own check)
    * - outline
      - 3:2 at 56%, fixed at RTL freeze
-     - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.48% routed
-     - the same; 58.49% routed
-     - the same; 58.49% routed
+     - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.60% routed
+     - the same; 58.60% routed
+     - the same; 58.60% routed
    * - spare cells
      - a cluster within about 20 um of every register
-     - 41 clusters, 586 cells, farthest register 18.0 um
+     - 42 clusters, 600 cells, farthest register 18.3 um
      - the same cells
-     - 26 of them in use
+     - 25 of them in use
    * - layers
      - signals M1-M7, M8-M9 power
      - signal wire on M2-M7 only
@@ -176,39 +192,39 @@ eco-3 and rev-b-1.
      - the same; the patch on M2-M7, with V0, V7, M8, V8, M9 and V9 unchanged
    * - SLVT share
      - at most 32%
-     - 11.2% (own check)
-     - 11.2% (own check)
-     - 11.2% (own check)
+     - 12.0% (own check)
+     - 12.0% (own check)
+     - 12.0% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 3%, so 2.4% at the virus power
-     - VDD 1.57%, VSS 1.66%
-     - 1.50% on the worse rail
-     - 1.50% on the worse rail
+     - VDD 1.63%, VSS 1.74%
+     - 1.52% on the worse rail
+     - 1.52% on the worse rail
    * - ECO's own drop target
-     - 8% under the drop of the layout it starts from: at most 1.52% in release 1.9
+     - 8% under the drop of the layout it starts from: at most 1.59% in release 1.10
      -
-     - 1.50% (10.53 mV), within release 1.9's goal of at most 1.52%, 8% under ``cpr_top``'s 1.66%
+     - 1.52% (10.67 mV), within release 1.10's goal of at most 1.59%, 8% under ``cpr_top``'s 1.74%
      -
    * - clock buffers in the lane array (ECO's own target)
      - at most 7
-     - 112 of 335
-     - 1 of 335 (own check)
-     - 1 of 335 (own check)
+     - 76 of 285
+     - 15 of 285 (own check), over the target
+     - 15 of 285 (own check), over the target
    * - revision B's own goals
-     - the ECO's drop goal, its setup less 4.1 ps and its hold less 1 ps: at most 1.52%, at least +25 ps, at least +7.8 ps in release 1.9
+     - the ECO's drop goal, its setup less 4.1 ps and its hold less 1 ps: at most 1.59%, at least +19.3 ps, at least +3.7 ps in release 1.10
      -
      -
-     - release 1.9's goals (at most 1.52%, at least +25 ps, at least +7.8 ps) met: 1.50%, +27.4 ps, +8.9 ps
+     - release 1.10's goals (at most 1.59%, at least +19.3 ps, at least +3.7 ps) met: 1.52%, +23.4 ps, +4.8 ps
    * - power at the virus workload
      -
-     - 70.4 mW, of which macros 55.07 mW
-     - 70.5 mW
-     - 70.5 mW
+     - 70.3 mW, of which macros 55.08 mW
+     - 70.4 mW
+     - 70.4 mW
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
-     - 55.07 mW
-     - 55.07 mW
-     - 55.07 mW
+     - 55.08 mW
+     - 55.08 mW
+     - 55.08 mW
    * - power-virus run
      - at most 20,000 cycles
      - 19,700 cycles
@@ -231,7 +247,7 @@ eco-3 and rev-b-1.
      - the same RTL
    * - size
      - about 50,000 cells (estimate)
-     - 30,823 logic cells at 20 lanes, the largest lane count allowed (`runs/sizing.rst <../runs/sizing.rst>`_), and 586 spare cells
+     - 30,697 logic cells at 20 lanes, the largest lane count allowed (`runs/sizing.rst <../runs/sizing.rst>`_), and 600 spare cells
      - the same, no ECO cell added
      - the same cells
    * - DRC, LVS, router violations
@@ -241,22 +257,21 @@ eco-3 and rev-b-1.
      - pass, pass, 0
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
-     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
+     - 28 of 30, 18 of 20; 99.78% lines, 99.49% branches
      - the same
      - the same with the revision B bench
 
 The 1.25 GHz grade
 ------------------
 
-Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
-commit 6df2bba), with the base grade's targets beside the grade's. Release
-1.9 synthesised, placed and routed the grade again with the new order of
-service. Its combine target is a register (commit 32137ee), because the
-first form of the rule left the start path at +16.1 ps against the grade's
-+19 ps floor. The core straps now stop 1.9 um from the macros, as at the
-wide-bank derivative, so that the rail just above phase table 0 gets its
-vias (`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). The Llanrwst-CPR
-specification, section Speed grade 1.25 GHz, derives each target.
+Figures of run release-1.10 (commit 4dd7057), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with the
+base grade's targets beside the grade's. Release 1.10 synthesised, placed
+and routed the grade again with the new order of service and the grade's own
+settings of release 1.9. The sequencer's target is a register at every
+level, which keeps the search for it off the combine's start path. The
+Llanrwst-CPR specification, section Speed grade 1.25 GHz, derives each
+target.
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +283,15 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
      - 800 ps; setup at least +19 ps
-     - setup +27.1 ps (func), +107.9 ps (shift)
+     - setup +26.6 ps (func), +82.8 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
      - >= 0; at least +10 ps at FF
-     - +10.5 ps worst (FF)
+     - +11.9 ps worst (FF)
    * - clock uncertainty, skew
      - 27 ps setup, 8 ps hold, skew within 80 ps
      - the same
-     - 23.9 ps over all clk sinks (own check), 25.4 ps (sign-off); insertion 302 to 326 ps
+     - 34.4 ps over all clk sinks (own check), 27.2 ps (sign-off); insertion 282 to 316 ps
    * - fabric clock, shift
      - 2.0 ns, 10 ns
      - the same
@@ -288,7 +303,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - result stream budget
      - 445 ps
      - 400 ps
-     - met, worst +68.1 ps (``m_res_tready``); port-register skew 7.5 ps
+     - met, worst +26.6 ps (``m_res_tready`` into the result beat register); port-register skew 12.0 ps
    * - AHB-Lite budget
      - 1.1 ns
      - 1.1 ns
@@ -300,7 +315,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - outline, bumps
      - 174.150 x 116.100 um, 3:2
      - the same
-     - the same; 59.03% routed
+     - the same; 59.21% routed
    * - pins
      - ``cpr_top``'s
      - every pin's layer, place and size as ``cpr_top``'s
@@ -312,11 +327,11 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - SLVT share
      - at most 32%
      - at most 32%
-     - 17.9% (own check)
+     - 18.9% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 2.4% at the virus power
      - 2.4% at the virus power
-     - 1.73% on the worse rail
+     - 1.67% on the worse rail
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
      - 6.67 and 3.89 mW
@@ -324,7 +339,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - power at the virus workload
      -
      -
-     - 78.58 mW
+     - 78.83 mW
    * - power-virus run
      - at most 20,000 cycles
      - at most 20,000 cycles (16,000 ns)
@@ -352,7 +367,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - size
      - about 50,000 cells (estimate)
      - at most 100,000
-     - 31,328 logic cells, 36,297 placed, 5,507 um2, with 41 spare clusters
+     - 31,467 logic cells, 36,179 placed, 5,543 um2, with 40 spare clusters
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -360,7 +375,7 @@ specification, section Speed grade 1.25 GHz, derives each target.
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
      - the same
-     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
+     - 28 of 30, 18 of 20; 99.78% lines, 99.50% branches
    * - bench clock
      -
      - within 1% of the period
@@ -381,16 +396,16 @@ What the grade changed:
   ``cpr_top``, and since release 1.7 its pins: the pins stage copies every
   pin's layer, place and size from ``cpr_top``'s pin placement, as at the
   power-recovery level, so one abstract serves both grades in the chip. The
-  level holds back 15% of each routing layer from global routing in place
-  of 20%, after one M4 track was short below the gap between north banks 1
-  and 2, where the combiner takes a row's read data (fast-1). Since release
-  1.9 the core straps stop 1.9 um from the macros in place of at the 2 um
-  keep-outs. The row just above phase table 0 starts exactly at that
-  keep-out, so its rail had no via up, and with a clock gate on it the
-  first sign-off of the new netlist read 2.73% on ``VSS`` (layout-1.9). In
-  release 1.7 the drop map after the tree left 0.48 points under the limit
-  (fast-4), so the grade has neither the ECO's straps nor its clock
-  spreading.
+  level holds back 15% of each routing layer from global routing, where the
+  other levels hold back 10%, after one M4 track was short below the gap
+  between north banks 1 and 2, where the combiner takes a row's read data
+  (fast-1). Since release 1.9 the core straps stop 1.9 um from the macros in
+  place of at the 2 um keep-outs. The row just above phase table 0 starts
+  exactly at that keep-out, so its rail had no via up, and with a clock gate
+  on it the first sign-off of the new netlist read 2.73% on ``VSS``
+  (layout-1.9). In release 1.7 the drop map after the tree left 0.48 points
+  under the limit (fast-4), so the grade has neither the ECO's straps nor
+  its clock spreading.
 - Repair margins (release 1.7): setup repair aims 13 ps over zero, since
   the flow reads setup about 6.6 ps under sign-off, and hold repair 13 ps at
   the fast corner, after 11.5 ps signed off at +9.95 ps (fast-4). The
@@ -406,15 +421,13 @@ What the grade changed:
 The cost-down derivative
 ------------------------
 
-Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
-commit 6df2bba), with ``cpr_top``'s targets beside the derivative's. Release
-1.9 placed and routed the derivative again from revision B's new netlist.
-Global routing now holds back 10% of every layer in place of 20%, since at
-15% both global routes of that netlist ended with an overflow of 6 at x 37.6
-to 38.2 um, where the combiner's cells crowd a core strap pair
-(`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). Every target but the
-outline is ``cpr_top``'s; the Llanrwst-CPR specification, section Cost-down
-derivative, derives each of them.
+Figures of run release-1.10 (commit 4dd7057), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
+``cpr_top``'s targets beside the derivative's. Release 1.10 placed and
+routed the derivative again from revision B's new netlist with its settings
+of release 1.9. Every target but the outline is ``cpr_top``'s; the
+Llanrwst-CPR specification, section Cost-down derivative, derives each of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -430,19 +443,19 @@ derivative, derives each of them.
    * - utilisation
      - 56% at the floorplan
      - about 62.5% at the floorplan, window 61.0 to 68.5%
-     - 62.47% at the floorplan, 65.00% routed
+     - 62.47% at the floorplan, 65.38% routed
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
      - 889 ps
-     - setup +25.2 ps (func), +104.0 ps (shift)
+     - setup +22.3 ps (func), +99.5 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
      - >= 0
-     - +9.9 ps worst (FF)
+     - +10.4 ps worst (FF)
    * - clock uncertainty, skew
      - 27 ps setup, 8 ps hold, skew within 80 ps
      - the same
-     - 23.9 ps over all clk sinks with the macro pins (own check), 21.5 ps (sign-off)
+     - 25.0 ps over all clk sinks with the macro pins (own check), 22.6 ps (sign-off)
    * - fabric clock, shift
      - 2.0 ns, 10 ns
      - the same
@@ -450,7 +463,7 @@ derivative, derives each of them.
    * - port budgets
      - 356, 445 and 1,100 ps
      - the same
-     - met; port-register skew 6.7 ps against 44.5 ps
+     - met; port-register skew 10.7 ps against 44.5 ps
    * - pins
      - 162 west, 66 east, 18 south
      - the same ports in ``cpr_top``'s order on every edge
@@ -466,11 +479,11 @@ derivative, derives each of them.
    * - SLVT share
      - at most 32%
      - at most 32%
-     - 13.3% (own check)
+     - 9.0% (own check)
    * - static IR drop, 1.25 x virus power at TT
      - 2.4% at the virus power
      - the same
-     - 1.76% on the worse rail
+     - 1.67% on the worse rail
    * - macro power in the analysis
      - 6 and 3.5 mW a macro
      - the same
@@ -478,7 +491,7 @@ derivative, derives each of them.
    * - power at the virus workload
      -
      -
-     - 70.4 mW
+     - 70.1 mW
    * - power-virus run
      - at most 20,000 cycles
      - the same
@@ -494,11 +507,11 @@ derivative, derives each of them.
    * - spare cells
      - a cluster within about 20 um of every register
      - the same
-     - 40 clusters, farthest register 18.3 um (own check)
+     - 37 clusters, farthest register 18.7 um (own check)
    * - size
      - about 50,000 cells (estimate)
      - at most 100,000
-     - 30,285 logic cells (revision B's netlist)
+     - 30,913 logic cells (revision B's netlist)
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -506,12 +519,12 @@ derivative, derives each of them.
    * - mutants, coverage
      - 26 of 30, 14 of 20; 90%
      - the same
-     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
+     - 28 of 30, 18 of 20; 99.78% lines, 99.49% branches
 
 What the derivative changed:
 
 - RTL and netlist: nothing. It is revision B's synthesised netlist, that of
-  release 1.9 since the new order of service; no area recovery was needed,
+  release 1.10 with the new order of service; no area recovery was needed,
   so the level has no netlist of its own.
 - Floorplan: the outline. The macros keep their x places; the north bank
   row stands against the north edge, 6.19 um lower, and the tables 3.12 um
@@ -532,24 +545,35 @@ What the derivative changed:
   bump grid takes every position whose centre lies on the die, which gives
   ``cpr_top`` the same 12 bumps. The drop map after the tree left 0.62 points
   on the worse rail (small-2), so the derivative has neither the ECO's
-  straps nor its clock spreading. Since release 1.9 global routing holds
-  back 10% of every layer in place of ``cpr_top``'s 20% (layout-1.9).
+  straps nor its clock spreading. Global routing holds back 10% of every
+  layer, as at every level but the grade, since at 15% both global routes
+  of release 1.9's netlist ended with an overflow of 6 at x 37.6 to
+  38.2 um, where the combiner's cells crowd a core strap pair (layout-1.9).
 
 The power-recovery level
 ------------------------
 
-Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
-commit 6df2bba), with ``cpr_top``'s and revision B's targets and figures
-beside the level's. On the new netlist the level drew 13.645 mW of logic
-power with its 80 ps clock tree, over its limit, so release 1.9 builds the
-tree of ``BUFx4`` and ``BUFx6f`` at a 110 ps slew aim. The level also
-repairs setup on the extracted wires before the sizing stage, since the
-detailed routes had cost its worst paths about 10 ps, and holds back 15% of
-every routing layer from global routing in place of 20%, after the second
-global route ended one track short under the north bank row
-(`runs/layout-1.9.rst <../runs/layout-1.9.rst>`_). Every target but logic
-power is ``cpr_top``'s; the Llanrwst-CPR specification, section Power
-recovery, derives them.
+Figures of run release-1.10 (commit 4dd7057), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
+``cpr_top``'s and revision B's targets and figures beside the level's. Every
+target but logic power is ``cpr_top``'s; the Llanrwst-CPR specification,
+section Power recovery, derives them.
+
+The level misses its logic power limit. It draws 13.625 mW of logic power
+at the virus workload, against at most 13.55 mW, so it is not signed off in
+release 1.10. The miss stands as a pending row (``signoff/pending``), and
+every other check of the level passes. Two things raise its power. The
+order of service keeps 120 order flip-flops, which share 20 clock gates,
+and their selection logic, and the level's clock tree of ``BUFx4`` and ``BUFx6f`` came out between 195 and 336
+buffers from one netlist to the next. Three attempts were measured by the
+command's power check:
+
+- release 1.9's tree settings gave 13.52 mW, but 80 clock pins over the
+  60 ps slew limit at the typical corner;
+- ``BUFx12f`` in the trunk at a 90 ps aim gave 13.82 mW;
+- leaves that may span 100 or 150 um, with the routed clock buffers sized
+  for the typical corner's slew, gave 13.74 and 13.625 mW, and the 150 um
+  form is kept.
 
 .. list-table::
    :header-rows: 1
@@ -560,35 +584,35 @@ recovery, derives them.
      - ``cpr_top_lp`` target
      - ``cpr_top_lp``
    * - logic power at the virus workload (power less macros, ``func``, TT)
-     - 15.35 mW
-     - 15.48 mW
-     - at most 13.55 mW, 90% of release 1.1's ``cpr_top`` (15.06 mW), where release 1.9's draws 15.35 mW
-     - 13.53 mW (88.1%)
+     - 15.26 mW
+     - 15.32 mW
+     - at most 13.55 mW, 90% of release 1.1's ``cpr_top`` (15.06 mW), where release 1.10's draws 15.26 mW
+     - 13.625 mW (90.5% of 15.06 mW), over the limit
    * - power at the virus workload
-     - 70.43 mW
-     - 70.55 mW
+     - 70.34 mW
+     - 70.39 mW
      -
-     - 68.60 mW
+     - 68.70 mW
    * - clock network, flip-flops, combinational
-     - 2.78, 6.31, 6.27 mW
-     - 2.90, 6.31, 6.27 mW
+     - 2.60, 6.33, 6.33 mW
+     - 2.66, 6.32, 6.34 mW
      -
-     - 2.19, 6.17, 5.17 mW
+     - 2.22, 6.16, 5.25 mW
    * - setup at SS, 0.63 V, 100 C, 5% OCV (889 ps)
-     - +26.2 ps
-     - +27.4 ps
+     - +32.7 ps
+     - +23.4 ps
      - at least +19 ps
-     - +21.6 ps (func), +64.1 ps (shift)
+     - +21.5 ps (func), +48.2 ps (shift)
    * - hold at FF
-     - +9.7 ps
-     - +8.9 ps
+     - +9.2 ps
+     - +4.8 ps
      - at least +10 ps
-     - +12.9 ps
+     - +12.8 ps
    * - clock uncertainty, skew
      - 27 and 8 ps, within 80 ps
      - the same
      - the same
-     - 40.3 ps over all clk sinks (own check), 35.4 ps (sign-off)
+     - 48.6 ps over all clk sinks (own check), 41.2 ps (sign-off)
    * - ``hclk``, ``shift``
      - 2.0 ns, 10 ns
      - the same
@@ -598,12 +622,12 @@ recovery, derives them.
      - 356, 445, 1,100 ps
      - the same
      - the same
-     - met; port-register skew 17.9 ps against 44.5 ps
+     - met; port-register skew 15.9 ps against 44.5 ps
    * - outline
      - 174.150 x 116.100 um
      - the same
      - the same
-     - the same, 58.44% routed
+     - the same, 58.90% routed
    * - pins
      - ``cpr_top``'s
      - the same
@@ -615,15 +639,15 @@ recovery, derives them.
      - the same
      - signal wire on M2-M7 only
    * - SLVT share
-     - 11.2%
-     - 11.2%
+     - 12.0%
+     - 12.0%
      - at most 32%
-     - 12.0% (own check)
+     - 12.1% (own check)
    * - static IR drop at the virus power
-     - VDD 1.57%, VSS 1.66%
-     - 1.50% on the worse rail
+     - VDD 1.63%, VSS 1.74%
+     - 1.52% on the worse rail
      - 2.4%
-     - 1.73% on the worse rail
+     - 1.61% on the worse rail
    * - lanes, cycles between result beats
      - 20, 1,664
      - the same
@@ -640,28 +664,28 @@ recovery, derives them.
      - at most 20,000
      - 19,700 cycles
    * - flip-flops, logic cells, cell area
-     - 5,748; 30,823; 5,397 um2
-     - 5,749; 30,285; 5,398 um2
+     - 5,887; 30,697; 5,419 um2
+     - 5,888; 30,913; 5,420 um2
      -
-     - 5,749; 31,092; 5,388 um2
+     - 5,888; 32,758; 5,481 um2
    * - spare cells
-     - 41 clusters, farthest register 18.0 um
+     - 42 clusters, farthest register 18.3 um
      - the same cells
      - the mix and reach of release 1.1
-     - 41 clusters, 17.8 um (own check)
+     - 40 clusters, 18.0 um (own check)
    * - DRC, LVS, router violations
      - clean
      - clean
      - clean
      - pass, pass, 0
    * - mutants, coverage
-     - 28 of 30, 18 of 20; 99.77%, 99.49%
+     - 28 of 30, 18 of 20; 99.78%, 99.49%
      - the same
      - 26 of 30, 14 of 20; 90%
-     - 28 of 30, 18 of 20; 99.77% lines, 99.49% branches
+     - 28 of 30, 18 of 20; 99.78% lines, 99.50% branches
 
-What the level changed, with each change's measured gain (runs lp-1, lp-2
-and layout-1.9):
+What the level changed, with each change's measured gain (runs lp-1, lp-2,
+layout-1.9 and layout-1.10):
 
 - RTL, under the define ``CPR_LP``: the reduction's first tree stage sees the
   lane costs only in the cycle when they are valid (0.58 mW), and each bank
@@ -672,15 +696,21 @@ and layout-1.9):
 - Synthesis: the level's own, with both defines; no setting changed.
 - Clock tree: ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim in place of 130
   ``BUFx12f`` leaves at 60 ps (0.41 mW). Since release 1.9 the tree takes
-  ``BUFx4`` and ``BUFx6f`` at a 110 ps aim, which on the new netlist draws
-  2.19 mW of clock power against 2.28 mW at 80 ps.
+  ``BUFx4`` and ``BUFx6f`` at a 110 ps aim. Since release 1.10 a leaf's
+  registers may span 150 um, which gives 170 leaves and 195 buffers on the
+  final netlist, and after routing each clock buffer whose pins read over
+  57 ps at the typical corner takes the next size (46 of them), because
+  sign-off holds the clock slew at that corner to 60 ps. The clock network
+  draws 2.22 mW.
 - Layout: the lane array held to 58% of its sites in place of the block's
   44% (0.28 mW), a placement density of 0.65 from the level's rows
   (0.01 mW), ``cpr_top``'s pins copied place by place, and a stage after
   routing that repairs hold only where it misses and takes cells with slack
   to a smaller drive (0.08 mW on the first netlist). Since release 1.9 that
-  stage first repairs setup on the extracted wires, to 19 ps in the flow,
-  and global routing holds back 15% of every layer.
+  stage first repairs setup on the extracted wires, to 19 ps in the flow.
+  Global routing holds back 10% of every layer, since at 15% three gcells
+  at x 37.6 to 39.3 um, where the combiner crowds a core strap pair, ended
+  short (layout-1.10).
 - Dropped: taking the square register out of the lanes (12.68 mW), because
   a delay-annotated count of one lane showed 451 toggles a cycle against
   revision B's 390; synthesis with a price on power, which overflowed
@@ -691,15 +721,14 @@ and layout-1.9):
 The wide-bank derivative
 ------------------------
 
-Figures of run release-1.9 (`runs/release-1.9.rst <../runs/release-1.9.rst>`_,
-commit 6df2bba), with revision B's beside the level's. Release 1.9
-synthesised, placed and routed the level again with the new order of
-service. Global routing now holds back 15% of every layer in place of 20%,
-since both global routes of the new netlist ended one track short in the
-north strip above the gap between the bank pairs (`runs/layout-1.9.rst
-<../runs/layout-1.9.rst>`_). Every target is ``cpr_top``'s; the
-Llanrwst-CPR specification, section Wide-bank derivative, derives them, and
-the locked limits take 12 mW a wide bank for the drop analysis.
+Figures of run release-1.10 (commit 4dd7057), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
+revision B's beside the level's. Release 1.10 synthesised, placed and routed
+the level again with the new order of service. Global routing holds back 10%
+of every layer, since at 15% the new netlist's global route ended one track
+short in the south row of gcells at x 70 um. Every target is ``cpr_top``'s;
+the Llanrwst-CPR specification, section Wide-bank derivative, derives them,
+and the locked limits take 12 mW a wide bank for the drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -713,17 +742,17 @@ the locked limits take 12 mW a wide bank for the drop analysis.
      - 4 of 256 x 128 bits
      - 4 ``fakeram_256x128``
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
-     - 889 ps; setup +27.4 ps
+     - 889 ps; setup +23.4 ps
      - 889 ps
-     - setup +16.2 ps (func), +146.4 ps (shift)
+     - setup +18.6 ps (func), +109.7 ps (shift)
    * - hold at SS, TT and FF
-     - +8.9 ps worst (FF)
+     - +4.8 ps worst (FF)
      - >= 0
-     - +7.4 ps worst (FF)
+     - +5.5 ps worst (FF)
    * - clock uncertainty, skew
-     - 27 and 8 ps; 32.9 ps (own check)
+     - 27 and 8 ps; 46.3 ps (own check)
      - the same, within 80 ps
-     - 35.7 ps over all clk sinks (own check), 33.1 ps (sign-off); insertion 303 to 338 ps
+     - 35.3 ps over all clk sinks (own check), 31.9 ps (sign-off); insertion 317 to 352 ps
    * - ``hclk``, ``shift``
      - 2.0 ns, 10 ns
      - the same
@@ -731,11 +760,11 @@ the locked limits take 12 mW a wide bank for the drop analysis.
    * - port budgets
      - 356, 445 and 1,100 ps
      - the same
-     - met, worst +39.8 ps (``m_res_tready`` into the ``RESULTS`` counter); port-register skew 10.4 ps against 44.5 ps
+     - met, worst +39.8 ps (``m_res_tready`` into the ``RESULTS`` counter); port-register skew 8.4 ps against 44.5 ps
    * - outline
      - 174.150 x 116.100 um
      - the same
-     - the same; 56.65% at the floorplan, 59.12% routed
+     - the same; 56.65% at the floorplan, 59.65% routed
    * - pins
      - ``cpr_top``'s
      - east and south in ``cpr_top``'s places, west in its order, at least 1 um from the north and south edges
@@ -745,17 +774,17 @@ the locked limits take 12 mW a wide bank for the drop analysis.
      - the same
      - signal wire on M2-M7 only
    * - SLVT share
-     - 11.2%
+     - 12.0%
      - at most 32%
-     - 8.4% (own check)
+     - 8.3% (own check)
    * - static IR drop at the virus power
-     - 1.50% on the worse rail
+     - 1.52% on the worse rail
      - 2.4%
-     - 1.55% on the worse rail
+     - 1.52% on the worse rail
    * - power at the virus workload
-     - 70.55 mW, macros 55.07 mW
+     - 70.39 mW, macros 55.08 mW
      -
-     - 70.36 mW, macros 55.09 mW
+     - 70.38 mW, macros 55.08 mW
    * - lanes, cycles between result beats
      - 20, 1,664
      - exactly 20, at most 1,664
@@ -769,25 +798,25 @@ the locked limits take 12 mW a wide bank for the drop analysis.
      - within 2,700 cycles, flags by peer
      - 2,562 cycles, a wide bank's fail sets both its peers' flags; every bit of every macro failed at both values in the bench's fault walk
    * - flip-flops, logic cells, cell area
-     - 5,749; 30,285; 5,398 um2
+     - 5,888; 30,913; 5,420 um2
      -
-     - 6,080; 31,118; 5,531 um2
+     - 6,219; 31,969; 5,639 um2
    * - wire
-     - 267,989 um
+     - 270,260 um
      -
-     - 260,919 um
+     - 260,575 um
    * - spare cells
-     - 41 clusters, farthest register 18.0 um
+     - 42 clusters, farthest register 18.3 um
      - the mix and reach of release 1.1
-     - 39 clusters, 18.3 um (own check)
+     - 38 clusters, 17.9 um (own check)
    * - DRC, LVS, router violations
      - clean
      - clean
      - pass, pass, 0
    * - mutants, coverage
-     - 28 of 30, 18 of 20; 99.77%, 99.49%
+     - 28 of 30, 18 of 20; 99.78%, 99.49%
      - 26 of 30, 14 of 20; 90%
-     - 26 of 30, 16 of 20; 99.78%, 99.49%
+     - 26 of 30, 16 of 20; 99.78%, 99.50%
 
 What the level changed:
 
@@ -820,7 +849,7 @@ What the level changed:
 - Flow: ``flow/wide/`` (settings, pin script, make rules) and settings of
   four shared stages and of the floorplan check whose defaults keep the
   released levels; the macro derate of the constraints matches any bank
-  macro. Since release 1.9 global routing holds back 15% of every layer.
+  macro. Global routing holds back 10% of every layer.
 
 Paths through the SRAM macros, the macro power and so the drop rest on
 typical-only views and the given SRAM figures, and are estimates. The DRC
@@ -831,29 +860,31 @@ block.
 Revisions and spare cells
 -------------------------
 
-The layout carries 41 clusters of spare cells (586 cells, 1.9% of the logic
-cells), 32 on a 20 um grid centred on the core and 9 more where a register
+The layout carries 42 clusters of spare cells (600 cells, 2.0% of the logic
+cells), 32 on a 20 um grid centred on the core and 10 more where a register
 in a pin channel or beside a macro lay further than 20 um from the grid. A
 cluster holds NAND2, NOR2, inverters, AO21, OA21, XOR2, a BUFx4 and a
 BUFx12f, tie cells and one scan flip-flop on ``clk`` in a scan chain. The two
 clusters beside the register read data hold an address decode's worth more.
-Revision A's synthesised netlist is that of release 1.9, with the new
-order of service.
+Revision A's synthesised netlist is that of release 1.10, with the order of
+service by last combine.
 
 Revision B changes two register fields: ``ID`` version reads 2, and ``STATUS``
 bit 6 (``RES_STALL``) reads a register that samples ``m_res_tvalid`` and not
 ``m_res_tready`` every ``clk`` cycle. One RTL source holds both revisions, and
 ``designs/cpr_top_rev_b.json`` selects B by the define ``CPR_REV_B``. The
-stage ``eco/rev_b`` rewires 26 spare cells on the final, filled layout of
-``cpr_top_eco`` and routes only the 50 changed nets with every other wire
-held (release-1.9). No cell moves. The new wires lie on M2 to M7 with vias
+stage ``eco/rev_b`` rewires 25 spare cells on the final, filled layout of
+``cpr_top_eco`` and routes only the 49 changed nets with every other wire
+held (layout-1.10). No cell moves. The new wires lie on M2 to M7 with vias
 V1 to V6, so the metal and via layers M1 to M7 (M1 for the lower
 enclosures of the new V1 vias) and V1 to V6 change, while V0, V7, M8, V8,
-M9 and V9 stay those of revision A. The patch never takes the AO21
-``spare_19_18``, whose B pin, tied low, can only be reached from the M2
-track that its A2 pin needs. Taken on the release 1.9 layout, it left the
-router three end-of-line faults on M2 between the tie net and the new net
-on A2, whichever net that was (rev-b-2). The Llanrwst-CPR
+M9 and V9 stay those of revision A. The patch never takes the AO21 cells
+``spare_19_18`` and ``spare_20_6`` or the OA21 ``spare_18_7``, whose B pin,
+tied low, can only be reached from the M2 track that the A2 pin needs.
+Taken, each left the router end-of-line faults between the tie net and the
+new net on A2 (rev-b-2, layout-1.10). Three of the patched gates drive
+read-data bits 6, 8 and 9, whose crossing paths the base layout leaves
+120 ps of the bound for (section The released levels). The Llanrwst-CPR
 specification, sections Spare cells and Revision B, derives the mix, the
 pitch and the goals, and the Llanrwst-CPR integration notes say what differs
 for the chip.
@@ -862,12 +893,12 @@ Hand-off views
 --------------
 
 The views of the six tapeouts are written from their final layouts by
-``make handoff-views-LEVEL`` and committed under ``handoff/``. Release 1.9
+``make handoff-views-LEVEL`` and committed under ``handoff/``. Release 1.10
 wrote every committed view anew from the new layouts, and ``make
 committed-views`` copied them only after checking every tapeout's netlist,
 final DEF and GDS against the new released sums. The scan chains hold
-5,787 flops at rev_a and rev_b, 5,789 at fast, 5,787 at small, 5,788 at lp
-and 6,117 at wide. Two rules of release 1.8 govern how the views are made:
+5,927 flops at rev_a, rev_b and fast, 5,923 at small, 5,926 at lp and
+6,255 at wide. Two rules of release 1.8 govern how the views are made:
 
 - The scan chain table is traced in the final database, from each scan
   input through buffers and inverters to the scan output. It used to be
@@ -892,7 +923,8 @@ under ``CPR_FAST``, by the power-recovery level's reduction isolation and
 bank pin gating under ``CPR_LP``, and by the wide-bank derivative's bank
 wrapper, writer, combiner read side and BIST under ``CPR_WIDE``; no define
 changes another level's netlist. In release 1.9 the order of service changed
-the sequencer and the search at every level.
+the sequencer and the search at every level, and in release 1.10 the
+sequencer again.
 
 Closed:
 
@@ -912,32 +944,38 @@ Closed:
   grew by a BIST fault walk at the end of its ``bist`` run (run bench-1): the
   macro models take a stuck cell that plusargs or the testbench name, and
   the walk makes every macro fail in every bit at both values and checks
-  every flag, with two bad cases, and release 1.9 by the order of service,
-  judged combine by combine in the scoreboard, and by runs of sustained
-  input in which every active peer must be ranged in turn;
+  every flag, with two bad cases. Since release 1.10 the scoreboard keeps
+  the order of last combines and judges the order of service combine by
+  combine, and the runs of sustained input have passing peers, a peer
+  falling silent, changing peer sets, far-apart exchanges and peers lost
+  between a forward and its reverse (run order-2);
 - constraints by mode and grade, synthesis, layout to GDS with spare
   clusters placed before the scan stitch, and the whole sign-off of
   ``cpr_top``;
 - the IR-drop ECO ``cpr_top_eco`` (``eco/``) and revision B as the metal-only
   level ``cpr_top_rev_b`` (``eco/rev_b/``), run again on the layout of
-  release 1.9 and held to its files by the released-file check;
+  release 1.10 and held to its files by the released-file check. In
+  release 1.10 the ECO leaves more clock buffers in the lane array than its
+  own target allows (section Misses and weaknesses);
 - the 1.25 GHz grade ``cpr_top_fast`` (``flow/fast/``), re-spun in release 1.7
   with every pin at ``cpr_top``'s place, layer and size (runs fast-3 and
   fast-4, and the writer's guidance tried at placement in
-  `fast-5 <../runs/fast-5.rst>`_), and laid out again in release 1.9 from
+  `fast-5 <../runs/fast-5.rst>`_), and laid out again in release 1.10 from
   its new netlist, with its setup and hold goals met and its files in the
   released-file check; its
   floorplan check compares all 246 pins on the placed and final layouts,
   with a moved pin as bad case, and the drop-in check holds its abstract to
   revision B's;
 - the cost-down derivative ``cpr_top_small`` (``flow/small/``), laid out again
-  in release 1.9 and held to its files by the released-file check;
+  in release 1.10 and held to its files by the released-file check;
 - the power-recovery level ``cpr_top_lp`` (``flow/lp/``, RTL under ``CPR_LP``),
-  signed off with the project's eight layout and simulation checks on its
-  final layout, every pin's place among them, its two unit proofs and the
+  with the project's eight layout and simulation checks on its final
+  layout, every pin's place among them, its two unit proofs and the
   delay-annotated toggle counts of the cones that its levers change
   (``make lane-toggles``, ``tree-toggles``, ``bank-toggles``); laid out again
-  in release 1.9 and held to its files by the released-file check;
+  in release 1.10 and held to its files by the released-file check. Its
+  logic power misses its limit in release 1.10 (section The power-recovery
+  level);
 - why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
   isolation makes synthesis build a shared ``3 * slope`` term for eight
   lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
@@ -962,7 +1000,7 @@ Closed:
   corner's views in a session of its own, with each mode's SDC written as
   the timer read it and read back on the hand-off netlist. The abstract
   LEF, the three Liberty views, both SDC files and the scan chain table of
-  every tapeout are committed under ``handoff/`` (43 files, 25.5 MB, written
+  every tapeout are committed under ``handoff/`` (43 files, 25.7 MB, written
   without dates by ``make handoff-views-LEVEL`` and copied by ``make
   committed-views``), and each tapeout's sign-off writes its views anew and
   compares them with the committed ones (the command's rebuilt check); the
@@ -981,29 +1019,46 @@ Closed:
   ``STATUS`` bit 4 and the meetings table show while a combine waits, and
   R48 the first combine after reset or BIST, which ranged one peer twice.
   R47, a wait that can end with no peer ready, has no fix and stands among
-  the misses and weaknesses.
+  the misses and weaknesses;
+- since release 1.10, the review findings R49 to R52 on the order of service
+  (Llanrwst-CPR design review, section Release 1.10 order of service). R49
+  is the streaming peers left out while other peers passed or fell silent,
+  R50 a peer with far-apart exchanges that an eight-pass drop never let be
+  ranged, R51 the peers lost between a forward and its reverse that each
+  held the waits for eight searches, and R52 the interface's wording on a
+  pending peer whose flags are cleared, on silent peers and on what the
+  ports show near the end of a wait.
 
-Release 1.9 changes the sequencer's order of service (Llanrwst-CPR
-interface, section Order of service, and specification, section Combine).
-Each combine waits for the next active peer in the pointer's order while it
-can still end before the running search, so every active peer is ranged in
-turn under sustained input, where the earlier rule left peers unranged
-under periodic input (run order-1). That changed the RTL of every level, so
-every level was synthesised, placed and routed again from commit 3109fa9
-onwards, the ECO and revision B's patch ran again on the new layouts, and
-every level was signed off again (layout-1.9, release-1.9). The flow changed
-on the way:
+Release 1.10 changes the order of service again (Llanrwst-CPR interface,
+section Order of service, and specification, section Combine). The peers
+are served least recently combined first, and a target that is not ready
+when another peer is taken is passed over until its next exchange, with no
+pointer, pass count or drop. Release 1.9's rule left streaming peers out
+for dozens of results while other peers came and went (run order-2). The
+change reaches the RTL of every level, so every level was synthesised,
+placed and routed again with commit 451f2f5's RTL, the ECO and revision B's
+patch ran again on the new layouts, and every level went through sign-off
+again (layout-1.10, release-1.10). The flow changed on the way:
 
-- the wide-bank and power-recovery levels hold back 15% of every layer from
-  global routing and the cost-down derivative 10%, in place of 20%;
-- the power-recovery level repairs setup on the routed wires and builds its
-  clock tree of ``BUFx4`` and ``BUFx6f`` at a 110 ps slew aim;
-- the 1.25 GHz grade stops its core straps 1.9 um from the macros;
-- the ECO lets two moved clock buffers share a lane-array bin;
-- revision B's patch never takes ``spare_19_18`` (rev-b-2);
+- every level but the grade holds back 10% of each layer from global
+  routing, and the grade 15%;
+- the base layout's stages keep 120 ps of the crossing bound free on the
+  three read-data bits that revision B patches;
+- the ECO's clock stage keeps a buffer in its own place when no other site
+  is free, and a strap from a rail on the die edge ends at the edge;
+- revision B's patch never takes ``spare_19_18``, ``spare_20_6`` or
+  ``spare_18_7``;
+- the power-recovery level's clock leaves may span 150 um, and a routed
+  clock buffer over 57 ps at the typical corner takes the next size;
 - the ECO's and revision B's own goals are derived from their new start
-  layouts (at most 1.52% drop for both, and at least +25 ps setup and
-  +7.8 ps hold for revision B).
+  layouts (at most 1.59% drop for both, and at least +19.3 ps setup and
+  +3.7 ps hold for revision B).
+
+The flow changes of release 1.9 that stand are the power-recovery level's
+setup repair on the routed wires and its clock tree of ``BUFx4`` and
+``BUFx6f`` at a 110 ps slew aim, the 1.25 GHz grade's core straps stopped
+1.9 um from the macros, and the ECO's lane-array bins that take two moved
+clock buffers each (layout-1.9).
 
 In release 1.7, CI (``.ci/run``) passed on a clean clone of commit
 f2202b6 with an empty HOME: 30 passed, 0 failed, in 924 s, within the 20
@@ -1020,12 +1075,13 @@ took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
 Misses and weaknesses
 ---------------------
 
-Each row is one miss or weakness that stands, 55 rows in all, with
-its level, its figure, the run that shows it and why it stands. The rows
-carry every item that release 1.8 listed, one item a row, with the figures
-of the release 1.9 layouts where those changed, and add eight of release
-1.9 (the last eight rows). None of them is a pending row: every level meets
-every limit of the specification.
+Each row is one miss or weakness that stands, 60 rows in all, with its
+level, its figure, the run that shows it and why it stands. The rows carry
+every item that release 1.9 listed, one item a row, with the figures of the
+release 1.10 layouts where those changed, and add five of release 1.10 (the
+last five rows). One row is a pending one: the power-recovery level misses
+its logic power limit. Every other level meets every limit of the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -1038,18 +1094,18 @@ every limit of the specification.
      - why it stands
    * - all but ``cpr_top_wide``
      - four mutants survive the command's mutant run (12, 26, 90, 93)
-     - 28 of 30, 18 of 20 (bars 26 and 14)
-     - release-1.9 (6df2bba)
-     - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, which leave these four alive
+     - 28 of 30, 18 of 20 (bars 26 and 14); release 1.10 draws 26 as 27
+     - release-1.10 (4dd7057)
+     - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the testbench changed in releases 1.9 and 1.10 only by the order-of-service model and the new parts of ``fwd_then_rev``, ``few_peers`` and ``exchange_order``, which leave these four alive
    * - all but ``cpr_top_wide``
      - the proof for mutant 90 assumes the combiner's side of its interface
      - assumed, not proved
-     - signoff-5 (1970ff7), proofs rerun in release-1.9
+     - signoff-5 (1970ff7), proofs rerun in release-1.10
      - only the bench checks that side; no proof of the combiner discharges it
    * - all but ``cpr_top_wide``
      - the proof for mutant 93 assumes that no search or table read runs during BIST, compares the AHB read data only in the cycle after a read and leaves the lanes' outputs out
      - assumed, not proved
-     - signoff-5 (1970ff7), proofs rerun in release-1.9
+     - signoff-5 (1970ff7), proofs rerun in release-1.10
      - no assertion holds the assumption; a wider comparison was not written
    * - all levels
      - the survivor proofs hold from reset only, and the bad case of mutant 26 shortens packets to 4 beats
@@ -1058,14 +1114,14 @@ every limit of the specification.
      - the proofs read the RTL without defines, and the modules they cover are the same at every level; the short packets keep the bad case's depth within reach
    * - ``cpr_top_wide``
      - the mutant score is exactly the bar; survivors over all modules 12, 19, 26, 27, in control logic 90, 94, 100, 106 (drawn as 105 before release 1.9: bit 6 of the read counter inverted in every cycle)
-     - 26 of 30 (bar 26), 16 of 20 (bar 14)
-     - wide-4 (00f1f08), release-1.9 (6df2bba)
-     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 106 are closed by proofs, which the command does not count; the testbench changed in release 1.9 only by the order-of-service model and the new parts of ``fwd_then_rev`` and ``few_peers``, and the design may not change to remove a survivor
+     - 26 of 30 (bar 26), 16 of 20 (bar 14); release 1.10 draws 26, 27 and 106 as 27, 28 and 105
+     - wide-4 (00f1f08), release-1.10 (4dd7057)
+     - 12 and 27 are the combiner's clock gate and the writer's ``V`` clear known from ``cpr_top``; 19, 26, 100 and 106 are closed by proofs, which the command does not count; the testbench changed in releases 1.9 and 1.10 only by the order-of-service model and the new parts of ``fwd_then_rev``, ``few_peers`` and ``exchange_order``, and the design may not change to remove a survivor
    * - ``cpr_top_wide``
      - the proofs that close 19, 26, 100 and 106 (``wide_no_hold``, ``wide_mutant_19``, ``wide_mutant_26``, ``wide_mutant_100``, ``wide_mutant_105``) assume the sequencer's start rule and that every read is granted
      - 5 proofs
-     - release-1.6 (396ec35), wide-4 (00f1f08), release-1.9 (6df2bba)
-     - the start rule that they assume is that a combine starts only for a ready peer and only while no combine is open. Release 1.9's rule keeps both (Llanrwst-CPR interface, section Order of service), and ``make proofs`` passed on release 1.9's RTL. The bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 106 only after reads an odd number of cycles apart; neither happens in any bench run
+     - release-1.6 (396ec35), wide-4 (00f1f08), release-1.10 (4dd7057)
+     - the start rule that they assume is that a combine starts only for a ready peer and only while no combine is open. Release 1.10's rule keeps both (Llanrwst-CPR interface, section Order of service), and ``make proofs`` passed on release 1.10's RTL. The bench checks both conditions, but no proof of the sequencer discharges them. 19 and 26 show only after a held read or a group that the CORDIC holds; 100 and 106 only after reads an odd number of cycles apart; neither happens in any bench run
    * - ``cpr_top_wide``
      - release 1.5's documents said that mutant 26 delays a read within the CORDIC's slack
      - traced cycle by cycle, it moves no read in any run
@@ -1077,44 +1133,44 @@ every limit of the specification.
      - bench-1 (9ecbd62)
      - the macro models hold one stuck cell a macro; March C- as specified is the coverage claimed
    * - ``cpr_top``
-     - setup at SS is below release 1.0's
-     - +26.2 ps against +26.5 ps (+19.2 ps in release 1.1)
-     - release-1.9 (6df2bba), signoff-5 (1970ff7)
-     - the limit is met. In release 1.1 the spare flops made the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell); the grade fixes the counter by structure
+     - setup at SS was below release 1.0's from release 1.1 to 1.9
+     - +19.2 ps in release 1.1 and +26.2 ps in release 1.9 against +26.5 ps; +32.7 ps in release 1.10
+     - signoff-5 (1970ff7), release-1.9 (6df2bba), layout-1.10
+     - in release 1.1 the spare flops made the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell); the grade fixes the counter by structure. The release 1.10 layout is above release 1.0's, and the row is kept on record
    * - ``cpr_top_eco``
      - setup at SS was below release 1.0's from release 1.1 to 1.8
-     - +15.2 ps against +20.9 ps; +29.1 ps in release 1.9
-     - eco-3 (e6e9ebf), release-1.9 (6df2bba)
-     - in release 1.1, 4.0 ps of it came from the port's reference register after the lane buffers moved; the release 1.9 layout is above release 1.0's, and the row is kept on record
+     - +15.2 ps against +20.9 ps; +23.4 ps in release 1.10
+     - eco-3 (e6e9ebf), layout-1.10
+     - in release 1.1, 4.0 ps of it came from the port's reference register after the lane buffers moved; the release 1.10 layout is above release 1.0's, and the row is kept on record
    * - ``cpr_top_rev_b``
-     - setup at SS is 1.7 ps below the ECO's
-     - +27.4 ps against +29.1 ps
-     - release-1.9 (6df2bba)
-     - revision B's setup goal allows 4.1 ps for the new wiring (3.1 ps for the branch on the same port's buffer, 1 ps of coupling) and is met
+     - setup at SS was 1.7 ps below the ECO's in release 1.9
+     - +27.4 ps against +29.1 ps; the ECO's +23.4 ps in release 1.10
+     - release-1.9 (6df2bba), layout-1.10
+     - revision B's setup goal allows 4.1 ps for the new wiring (3.1 ps for the branch on the same port's buffer, 1 ps of coupling) and is met; in release 1.10 the worst path is a lane path that the patch does not touch, and the row is kept on record
    * - ``cpr_top_eco``, ``cpr_top_rev_b``
-     - hold at FF after the ECO is below release 1.0's
-     - +8.9 ps against +9.7 ps (+5.5 ps in release 1.1)
-     - release-1.9 (6df2bba), eco-3 (e6e9ebf)
-     - the ECO repairs hold only below 1 ps, its flow read +9.1 ps on the release 1.9 layout, and it adds no hold buffer. In release 1.1 the worst path was lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``; release 1.0 held +9.7 ps only through 179 hold buffers
+     - hold at FF after the ECO is below release 1.0's and release 1.9's
+     - +4.8 ps against +9.7 ps and +8.9 ps (+5.5 ps in release 1.1)
+     - layout-1.10, eco-3 (e6e9ebf)
+     - the limit of 0 and revision B's goal of +3.7 ps are met. The ECO repairs hold only below 1 ps, its flow read +5.7 ps on the release 1.10 layout, and it adds no hold buffer. The worst path is the scan path from ``u_reduce.group_cost[3][2]`` into lane 15's ``low_square[4]``; in release 1.1 it was lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``, and release 1.0 held +9.7 ps only through 179 hold buffers
    * - ``cpr_top_rev_b``
      - shift setup is below revision A's
-     - +61.9 ps against +89.5 ps
-     - release-1.9 (6df2bba)
+     - +55.4 ps against +78.2 ps
+     - layout-1.10
      - the new address decode is an ``hclk`` to ``clk`` crossing bounded at 889 ps in both modes
    * - ``cpr_top_eco``
      - in release 1.1 the ECO's per-rail drop targets were set 8% under release 1.0's ``cpr_top``, and against release 1.1's ``cpr_top`` the ECO lowered VDD only 6.7%
      - VDD 9.50 to 8.86 mV, VSS 10.8% lower
      - eco-3 (e6e9ebf)
-     - the worst VSS drop stayed in the south pin channel at x 20 to 30 um. Since release 1.9 the goal is set 8% under the worse rail of the layout that the ECO starts from (at most 1.52% against ``cpr_top``'s 1.66%), and the ECO reaches 1.50%
+     - the worst VSS drop stayed in the south pin channel at x 20 to 30 um. Since release 1.9 the goal is set 8% under the worse rail of the layout that the ECO starts from, in release 1.10 at most 1.59% against ``cpr_top``'s 1.74%, and the ECO reaches 1.52%
    * - ``cpr_top_eco``
      - four clock buffers in hot tiles stay where they are
-     - 4 buffers
-     - eco-3 (e6e9ebf)
-     - no free site lies nearer a strap
+     - 4 buffers, again in release 1.10
+     - eco-3 (e6e9ebf), layout-1.10
+     - no free site lies nearer a strap; since release 1.10 a buffer with no other free site keeps its own place
    * - ``cpr_top_rev_b``
      - the sign-off frozen check reads ``cells_added 1`` while the start and final layouts list the same cells in the same places
      - 242,270 cells
-     - released-1 (23b0d64); ``cells_added 1`` again in release-1.9 (6df2bba)
+     - released-1 (23b0d64); ``cells_added 1`` again in release-1.9 (6df2bba) and layout-1.10
      - we read the check's items with ``-v`` (all ``0 changes``), its listings of both layouts, the netlists it writes and both GDS files, and found no added cell, so what the figure counts stays unexplained
    * - ``cpr_top_rev_b`` and the levels on revision B
      - the bench checks ``RES_STALL`` only with ``m_res_tready`` held steady through each access
@@ -1163,9 +1219,9 @@ every limit of the specification.
      - the guidance cost more than it gained; the entry-enable paths keep 48.6 ps more than the worst input path
    * - ``cpr_top_fast``
      - the re-spin's ``clk`` skew rose and its shift setup fell
-     - skew 25.5 to 37.5 ps (limit 80 ps), shift setup +90.5 to +76.2 ps; 23.9 ps and +107.9 ps in release 1.9
-     - fast-4 (fb785b8), release-1.9 (6df2bba)
-     - both stayed well inside their limits, so the tree was not rebuilt; the release 1.9 layout has less skew and more shift setup than release 1.2's
+     - skew 25.5 to 37.5 ps (limit 80 ps), shift setup +90.5 to +76.2 ps; 23.9 ps and +107.9 ps in release 1.9, 34.4 ps and +82.8 ps in release 1.10
+     - fast-4 (fb785b8), release-1.9 (6df2bba), layout-1.10
+     - both stayed well inside their limits, so the tree was not rebuilt; the layouts since release 1.9 have more shift setup than release 1.7's
    * - ``cpr_top_fast``
      - the hold repair margin is over the plan's
      - 13 ps against 11.5 ps
@@ -1175,12 +1231,12 @@ every limit of the specification.
      - the placement density of 0.60 lay under the density that the free sites must hold, so global placement raised it
      - 0.63
      - small-1 (before 38830e5)
-     - both levels keep the setting, which release 1.9 did not change; the derivative's 0.73 is derived from its sites
+     - both levels keep the setting, which releases 1.9 and 1.10 did not change; the derivative's 0.73 is derived from its sites
    * - ``cpr_top_fast``
      - global routing holds back 15% of every layer, a global cure for one short M4 edge in the combiner
-     - 15% against 20%
-     - fast-1 (before df23b0e)
-     - the grade's layout is built so; the derivative plans that strip, and holds back 10% since release 1.9 for a crowded strap pair elsewhere (layout-1.9)
+     - 15% against the other levels' 10%
+     - fast-1 (before df23b0e), layout-1.10
+     - the grade's layout is built so; the other levels hold back 10% since release 1.10, for the combiner's crowded column at x 37.6 to 38.2 um (layout-1.10)
    * - ``cpr_top_small``
      - the strip below the gap between north banks 1 and 2 is the tightest routing area
      - 102% at the first global route, 65% of M4 tracks filled after routing
@@ -1188,18 +1244,18 @@ every limit of the specification.
      - no part of the die was over 100% there; the read select's first 2:1 level in the pin channels stays unused in reserve. On the release 1.9 netlist the global routes overflowed at x 37.6 to 38.2 um instead, beside a core strap pair (layout-1.9)
    * - ``cpr_top_rev_b``
      - thin margins
-     - +27.4 ps setup at SS, +8.9 ps hold at FF
-     - release-1.9 (6df2bba)
-     - revision B's own goals (+25 and +7.8 ps) are met
+     - +23.4 ps setup at SS, +4.8 ps hold at FF
+     - layout-1.10
+     - revision B's own goals (+19.3 and +3.7 ps) are met
    * - ``cpr_top_small``
      - thin margins
-     - +25.2 ps setup, +9.9 ps hold, worse rail 1.76% against 2.4%
-     - release-1.9 (6df2bba)
+     - +22.3 ps setup, +10.4 ps hold, worse rail 1.67% against 2.4%
+     - layout-1.10
      - every limit and goal is met
    * - ``cpr_top_fast``
      - thin hold margin
-     - +10.47 ps at FF against the +10 ps floor (+11.5 ps in release 1.7)
-     - layout-1.9, release-1.9 (6df2bba)
+     - +11.94 ps at FF against the +10 ps floor (+10.47 ps in release 1.9, +11.5 ps in release 1.7)
+     - layout-1.10
      - the floor is met with the 13 ps repair margin
    * - ``cpr_top_lp``
      - synthesis built lane 7 otherwise than the other lanes
@@ -1209,8 +1265,8 @@ every limit of the specification.
    * - ``cpr_top_wide``
      - the hold of a combine's first read (design review R33) never acts
      - no held read in any bench run
-     - wide-2 (1fe783c), release-1.9 (6df2bba)
-     - a combine starts only while the combiner asks for no read, so the peer's last word is written before the first read; ``wide_no_hold`` proves that the writer grants every read under the sequencer's and combiner's assumptions, which the bench checks but no proof discharges. The sequencer's part is that a combine starts only for a ready peer and only while no combine is open, which release 1.9's rule keeps (Llanrwst-CPR interface, section Order of service), and the proof passed on release 1.9's RTL. The hold stays as the guard that R33 asks for
+     - wide-2 (1fe783c), release-1.10 (4dd7057)
+     - a combine starts only while the combiner asks for no read, so the peer's last word is written before the first read; ``wide_no_hold`` proves that the writer grants every read under the sequencer's and combiner's assumptions, which the bench checks but no proof discharges. The sequencer's part is that a combine starts only for a ready peer and only while no combine is open, which release 1.10's rule keeps (Llanrwst-CPR interface, section Order of service), and the proof passed on release 1.10's RTL. The hold stays as the guard that R33 asks for
    * - ``cpr_top_wide``
      - the wide-bank proofs read a copy of the RTL in which a sed script turns its two next-cycle assertions into plain checks
      - 2 assertions
@@ -1228,14 +1284,14 @@ every limit of the specification.
      - the register block's check holds it, but no proof covers it
    * - ``cpr_top_wide``
      - in wide-3 the worst drop moved from the bank rows' edges to clock leaves at the top of the reverse pair's pin channel and in the north strip
-     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%; worse rail 1.55% against revision B's 1.50% in release 1.9
-     - wide-3 (b8fc6da), release-1.9 (6df2bba)
+     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%; worse rail 1.52%, as at revision B, in release 1.10
+     - wide-3 (b8fc6da), layout-1.10
      - within the 2.4% limit; the drop map calls for no ECO straps or clock spreading
    * - ``cpr_top_wide``
-     - placed anew with its west pins off the corners, the level lost setup on a combiner path, and on the release 1.9 netlist it keeps less again
-     - +19.9 ps against +23.4 ps; +16.2 ps in release 1.9
-     - wide-3 (b8fc6da), release-1.9 (6df2bba)
-     - the limit is met; the level has no setup floor of its own, and +16.2 ps lies under the +19 ps floor of the grade and the power-recovery level
+     - placed anew with its west pins off the corners, the level lost setup on a combiner path, and on the netlists of releases 1.9 and 1.10 it keeps less again
+     - +19.9 ps against +23.4 ps; +16.2 ps in release 1.9, +18.6 ps in release 1.10
+     - wide-3 (b8fc6da), layout-1.10
+     - the limit is met; the level has no setup floor of its own, and +18.6 ps lies under the +19 ps floor of the grade and the power-recovery level
    * - ``cpr_top_wide``
      - the ``RESULTS`` counter keeps less margin
      - +39.8 ps against +78.8 ps
@@ -1243,9 +1299,9 @@ every limit of the specification.
      - the port budget is met
    * - ``cpr_top_wide``
      - skew over all ``clk`` sinks rose
-     - 26.3 to 35.7 ps (limit 80 ps), 35.7 ps again in release 1.9
-     - wide-3 (b8fc6da), release-1.9 (6df2bba)
-     - within the limit; the port-register skew is 10.4 ps
+     - 26.3 to 35.7 ps (limit 80 ps), 35.7 ps again in release 1.9 and 35.3 ps in release 1.10
+     - wide-3 (b8fc6da), release-1.10 (4dd7057)
+     - within the limit; the port-register skew is 8.4 ps in release 1.10
    * - ``cpr_top_lp``
      - the bank pin gating stands on a count weighted by capacitance; by the letter of the level's rule, which asks for fewer toggles, it does not pass
      - 224 toggles a cycle with glitches against revision B's 201; 1,402 fF against 1,735 fF switched a cycle
@@ -1268,46 +1324,71 @@ every limit of the specification.
      - a session with several corners gives the fast view the slow delays, so only single-corner views are written
    * - ``cpr_top_fast``
      - the re-spin's ``hclk`` insertion at SS rose in release 1.7, and why placement took eight AHB write-data registers about 35 um east with ``cpr_top``'s pins is not known
-     - 159 to 166 ps to 194 to 198 ps; in release 1.9 ``hclk`` arrives at 138.9 ps at SS, against ``cpr_top``'s 161.1 ps
-     - fast-4 (fb785b8), release-1.9 (6df2bba)
-     - the rise did not recur in release 1.9, where the own check also reads less ``hclk`` insertion at FF than in ``cpr_top`` (80 to 84 ps against 85 to 91 ps). ``hclk`` has no insertion or skew limit, and one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion), so the row is kept on record
+     - 159 to 166 ps to 194 to 198 ps; mean ``hclk`` arrival at SS 138.9 ps against ``cpr_top``'s 161.1 ps in release 1.9, 156.1 ps against 152.2 ps in release 1.10
+     - fast-4 (fb785b8), release-1.9 (6df2bba), layout-1.10
+     - the rise did not recur in release 1.9, where the own check also read less ``hclk`` insertion at FF than in ``cpr_top``, and in release 1.10 the grade's ``hclk`` arrives 3.9 ps after ``cpr_top``'s. ``hclk`` has no insertion or skew limit, and one placement per pin set cannot tell the pins' effect from chance (run fast-4, section Fabric clock insertion), so the row is kept on record
    * - all levels
      - at reduced input rate a wait for the target can end with no peer ready, and the next search then starts late
      - mean gap 1,672.1 against 1,664 cycles with 400 idle cycles before every packet
      - order-1
      - the interface says so (section Order of service); waiting costs no throughput while some peer is ready when the wait ends
    * - all levels
-     - the rule keeps each active peer in turn only while the target stays ready for at least 416 cycles at a time and turns ready within eight searches; slower or shorter-lived exchanges can still be passed over
-     - 416 cycles, eight searches
-     - order-1
-     - the interface states the bounds (section Order of service); a target that is not ready within eight combines of other peers is dropped, so that a silent peer does not hold the pointer
+     - the bound of 15 combines holds only while a peer's exchange stays ready; a target whose exchanges are ready for under 416 cycles at a time can be passed over at each of them
+     - 416 cycles
+     - order-1, order-2
+     - the interface states the bounds (section Order of service); a passed-over target keeps its place in the order of last combines and is the target again at its next exchange
    * - all levels
-     - the testbench never drives a no-target combine followed by eight passes, so "does not count among these eight" is modelled but not exercised. The 16-peer part of ``fwd_then_rev`` never makes a no-target combine, and the order model's target check is skipped when the previous beat met back-pressure
-     - 3 gaps in the checks
-     - testbench report, release 1.9
-     - the scoreboard models the rule as written, and all 12 runs pass on it
+     - the order model judges only exchanges that were surely ready over the whole start window, with 8 cycles of slack where the interface allows 2, so a wrong choice among peers that turned ready inside that band goes unseen; the check that a surely ready target must be taken fires only when the combined peer turned ready inside its own start window; the far-exchange part has four exchanges and would pass a sequencer that missed peer 10 only now and then; in the far-exchange and lost-peer parts each exchange is ready for less than a search, so the 17 and 18 beat bounds are stressed only by the passing-peers part and the changing sets
+     - 4 gaps in the checks
+     - testbench report, release 1.10
+     - the scoreboard models the rule as written, all 12 runs pass on it, and every new part fails on the two earlier rules (run order-2)
    * - every level
-     - logic power at the virus workload rose with the new sequencer, and the cause was not traced
-     - ``cpr_top`` 15.06 to 15.35 mW (clock +0.14 mW, combinational +0.15 mW)
-     - layout-1.9
-     - no level has a logic power limit but the power-recovery level, which meets its own (next row)
+     - logic power at the virus workload rose with release 1.9's sequencer, and the cause was not traced
+     - ``cpr_top`` 15.06 to 15.35 mW in release 1.9 (clock +0.14 mW, combinational +0.15 mW); 15.26 mW in release 1.10
+     - layout-1.9, layout-1.10
+     - no level has a logic power limit but the power-recovery level, which misses its own (next row)
    * - ``cpr_top_lp``
-     - thin power margin, reached with the 110 ps clock tree
-     - 13.527 mW of logic power against the 13.55 mW limit, 0.02 mW of margin
-     - layout-1.9, release-1.9 (6df2bba)
-     - the limit is met; with the 80 ps tree the new netlist drew 13.645 mW
+     - the level misses its logic power limit and is not signed off in release 1.10; the miss stands as a pending row
+     - 13.625 mW of logic power against at most 13.55 mW (13.527 mW in release 1.9)
+     - layout-1.10, release-1.10 (4dd7057)
+     - the order of service adds 120 order flip-flops with 20 clock gates and their selection logic, and the level's tree of ``BUFx4`` and ``BUFx6f`` came out between 195 and 336 buffers from one netlist to the next. Of three attempts measured by the command's power check, release 1.9's tree settings drew 13.52 mW but left 80 clock pins over the 60 ps slew limit at the typical corner, ``BUFx12f`` in the trunk at a 90 ps aim drew 13.82 mW, and leaves spanning 100 or 150 um with the routed clock buffers sized for the typical corner drew 13.74 and 13.625 mW. The tree's leaf count moves the figure by about 0.5 mW from one netlist to the next, more than the level's margin in release 1.9
    * - ``cpr_top_eco``, ``cpr_top_rev_b``
-     - revision B's patch never takes ``spare_19_18``, whose B pin can only be reached from the track that its A2 pin needs
-     - 1 of 586 spare cells
-     - rev-b-2
-     - the patch takes 26 spares without it and routes with no violation (section Revisions and spare cells)
-   * - ``cpr_top_wide``, ``cpr_top_lp``, ``cpr_top_small``
-     - the global-route reserve of each level was set from one netlist's overflow, and a later netlist can move the congestion again
-     - 15% held back at the wide-bank and power-recovery levels, 10% at the cost-down level
-     - layout-1.9
-     - each level routes without overflow and without router violations on the release 1.9 netlist
+     - revision B's patch never takes ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``, whose B pin can only be reached from the track that their A2 pin needs
+     - 3 of 600 spare cells
+     - rev-b-2, layout-1.10
+     - the patch takes 25 spares without them and routes with no violation (section Revisions and spare cells); which cells are affected depends on the layout, and a new layout can add one
+   * - every level but ``cpr_top_fast``
+     - the global-route reserve was set from one netlist's overflow, and a later netlist can move the congestion again
+     - 10% held back at every level but the grade (15%)
+     - layout-1.9, layout-1.10
+     - each level routes without overflow and without router violations on the release 1.10 netlist; the combiner's column at x 37.6 to 39.3 um is the tightest area of ``cpr_top`` and the power-recovery level, as of the cost-down level on release 1.9's netlist, and the wide-bank level's is the south row of gcells at x 70 um
    * - every level
-     - release 1.9's pins differ from release 1.8's, so a chip floorplan made for release 1.8 must take release 1.9's abstract
-     - 237 of 246 pins moved at revisions A and B, the grade and the power-recovery level, 228 at ``cpr_top_small`` and 236 at ``cpr_top_wide``
-     - committed views of 849f4f0 and 6df2bba
-     - ``cpr_top``'s pins stage places the pins for its own netlist, which the new sequencer changed, and every other level takes its pins from that layout. The grade and the power-recovery level copy them, revision B keeps revision A's layout, the cost-down level keeps their order on its own edges, and the wide-bank level keeps the east and south pins and the west order. Within release 1.9 the grade's and the power-recovery level's abstracts hold revision B's pins, and the drop-in check passes on the committed views (Llanrwst-CPR integration notes, section Hand-off views)
+     - release 1.10's pins differ from release 1.9's, so a chip floorplan made for release 1.9 must take release 1.10's abstract
+     - 234 of the abstract's 248 pins moved at revisions A and B, the grade and the power-recovery level, 226 at ``cpr_top_small`` and 232 at ``cpr_top_wide``; ``VDD`` and ``VSS`` did not move
+     - committed views of 6df2bba and 4dd7057
+     - ``cpr_top``'s pins stage places the pins for its own netlist, which the new sequencer changed, and every other level takes its pins from that layout. The grade and the power-recovery level copy them, revision B keeps revision A's layout, the cost-down level keeps their order on its own edges, and the wide-bank level keeps the east and south pins and the west order. Within release 1.10 the grade's and the power-recovery level's abstracts hold revision B's pins, and the drop-in check holds them to it (Llanrwst-CPR integration notes, section Hand-off views)
+   * - ``cpr_top_wide``
+     - hold at FF is lower than in release 1.9
+     - +5.5 ps against +7.4 ps
+     - layout-1.10
+     - within the limit of 0; the level has no hold floor of its own. The worst path is a scan path from the spare flop ``spare_2_12`` into the combiner's ``product_iq[1][2]``
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - the ECO leaves more clock buffers in the lane array than its own target allows
+     - 15 of 285 against at most 7 (76 before the ECO)
+     - release-1.10 (4dd7057), own check lane-buffers
+     - the tree of the new netlist puts 76 buffers in the array, and where a buffer's open bins within 20 um went to buffers placed before it, or its bin had no free site left, the clock stage keeps it in its place (6 of them). The project's lane-buffer check fails on the final layouts of both levels, so the release run does not sign them off
+   * - ``cpr_top``, ``cpr_top_eco``, ``cpr_top_rev_b``
+     - revision B's patched read-data bits meet the crossing bound only through a reserve in the base layout
+     - 120 ps of the 889 ps bound kept free on bits 6, 8 and 9; without it bit 8 read -32.5 ps in the flow after the patch
+     - layout-1.10
+     - the patch puts a spare gate and its detour to a cluster ahead of each bit, and where the read multiplexer's last gate stands far from its register the base layout must leave that time. The reserve is a flow setting of the base layout's stages only; the final reports, the views, the ECO and the patch time the paths against the whole bound, and with it the patch read +11.6 ps in the flow
+   * - ``cpr_top_lp``
+     - the bank-input probe of the level's toggle counts names the target in place of the pointer, and the lane, tree and bank toggle counts were not run again in release 1.10
+     - not run on the release 1.10 layout
+     - layout-1.10
+     - the counts give the gain of each lever and are not a limit; the command's power check gives the level's logic power
+   * - every level
+     - the order of service by last combine costs flip-flops and logic in the sequencer
+     - 120 order flip-flops, one for each pair of peers, in 20 clock gates, and their selection logic
+     - order-2, layout-1.10
+     - ranking 16 peers by their last combine needs one bit for each pair. The order has no clear and moves a cycle after each start from registers, so the flip-flops share clock gates; with a clear, synthesis left them ungated, and the sequencer's registers drew 0.214 mW against release 1.9's 0.047 mW at the power-recovery level's first layout

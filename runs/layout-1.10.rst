@@ -230,7 +230,7 @@ check but the function checks; figures in ``runs/signoff.csv``):
    * - ``cpr_top_fast``
      - +26.6 ps
      - +11.9 ps
-     - 1.68%
+     - 1.67%
      - 78.83 mW
      - 31,467
    * - ``cpr_top_small``

@@ -19,61 +19,67 @@ The block is built at seven levels, of which six are taped out:
 - `cpr_top_rev_b`, revision B made from spare cells on the ECO's layout, metal only (rev_b);
 - `cpr_top_fast`, revision B as a 1.25 GHz speed grade with its own masks and `cpr_top`'s pins (fast);
 - `cpr_top_small`, revision B in a cost-down outline of 89.6% of the area (small);
-- `cpr_top_lp`, revision B with 12% less logic power than `cpr_top` at the virus workload (lp);
+- `cpr_top_lp`, revision B with 10.7% less logic power than `cpr_top` at the virus workload (lp);
 - `cpr_top_wide`, revision B with four wide banks (wide).
 
-This is release 1.9. Each combine now waits for the next active peer in
-the pointer's order while it can still end before the running search, so
-that every active peer is ranged in turn under sustained input (Llanrwst-CPR
-interface, section Order of service). That changes the RTL of every level,
-so every level was synthesised, laid out and signed off again. The IR-drop
-ECO and revision B's metal patch ran again on the new layouts, so no ECO
-script or patch was set aside.
+This is release 1.10, which mends the order of service (Llanrwst-CPR
+interface, section Order of service). The peers are served least recently
+combined first. A peer is pending from the cycle after it is ready until its
+combine starts, and the target is the first pending peer in that order that
+has not been passed over since it was last ready. A target that is not ready
+when another peer is taken is passed over until its next exchange. There is
+no pointer, no pass count and no drop. While a peer stays ready, at most 15
+combines of other peers start before its own. The new sequencer changes the
+RTL of every level, so every level was synthesised, laid out and taken
+through sign-off again, and the IR-drop ECO and revision B's metal patch ran
+again on the new layouts. No ECO script or patch was set aside.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
-The picture is `cpr_top_eco`'s final layout (run release-1.9, commit
-6df2bba, `make eco-image`). Data flows west to east: estimates enter at the
-west edge into the banks, the combiner and CORDIC sit between the bank
-rows, the tables feed the lane array, and results leave at the east edge.
-The other tapeouts' layouts of their own are in `doc/images/`, from the
-same run.
+The picture is `cpr_top_eco`'s final layout of release 1.10 (run
+release-1.10, commit 4dd7057, `make eco-image`). Data flows west to east: estimates enter
+at the west edge into the banks, the combiner and CORDIC sit between the
+bank rows, the tables feed the lane array, and results leave at the east
+edge. The other tapeouts' layouts of their own are in `doc/images/`, from
+the same run.
 
 ## Results
 
 | level | function | outline | `clk` | setup at SS | hold at FF | worse drop | power | logic cells | mutants | release | deciding run (commit) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +26.2 ps | +9.7 ps | 1.66% | 70.43 mW | 30,823 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +29.1 ps | +8.9 ps | 1.50% | 70.55 mW | 30,823 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +27.4 ps | +8.9 ps | 1.50% | 70.55 mW | 30,285 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +27.1 ps | +10.5 ps | 1.73% | 78.58 mW | 31,328 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +25.2 ps | +9.9 ps | 1.76% | 70.40 mW | 30,285 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +21.6 ps | +12.9 ps | 1.73% | 68.60 mW | 31,092 | 28 of 30, 18 of 20 | 1.9 | release-1.9 (6df2bba) |
-| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +16.2 ps | +7.4 ps | 1.55% | 70.36 mW | 31,118 | 26 of 30, 16 of 20 | 1.9 | release-1.9 (6df2bba) |
+| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +32.7 ps | +9.2 ps | 1.74% | 70.34 mW | 30,697 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +23.4 ps | +4.8 ps | 1.52% | 70.39 mW | 30,697 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +23.4 ps | +4.8 ps | 1.52% | 70.39 mW | 30,913 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +26.6 ps | +11.9 ps | 1.67% | 78.83 mW | 31,467 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +22.3 ps | +10.4 ps | 1.67% | 70.14 mW | 30,913 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +21.5 ps | +12.8 ps | 1.61% | 68.70 mW | 32,758 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +18.6 ps | +5.5 ps | 1.52% | 70.38 mW | 31,969 | 26 of 30, 16 of 20 | 1.10 | release-1.10 (4dd7057) |
 
-Setup is at SS, 0.63 V, 100 C with 5% OCV in mode `func`; drop is the
-worse rail's static drop at the virus power against 2.4% (3% at 1.25 times
-that power); power is taken over the virus window at TT. Mutants are the
-sign-off command's counts over all modules and in control logic (bars 26
-and 14). Paths through the SRAM macros, the macro power and so the drop
-rest on the macros' typical-only views and the given SRAM figures, and are
-estimates. The logic cells are counted at 20 lanes, the largest lane count
-allowed, against the estimate of about 50,000
-([runs/sizing.rst](runs/sizing.rst)).
+Setup is at SS, 0.63 V, 100 C with 5% OCV in mode `func`; drop is the worse
+rail's static drop at the virus power against 2.4% (3% at 1.25 times that
+power); power is taken over the virus window at TT. Mutants are the sign-off
+command's counts over all modules and in control logic (bars 26 and 14).
+Paths through the SRAM macros, the macro power and so the drop rest on the
+macros' typical-only views and the given SRAM figures, and are estimates.
+The logic cells are counted at 20 lanes, the largest lane count allowed,
+against the estimate of about 50,000 ([runs/sizing.rst](runs/sizing.rst)).
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 6df2bba, with an empty build folder, gave **SIGNOFF PASS**
-at all seven levels in 111 minutes (release-1.9,
-[runs/release-1.9.rst](runs/release-1.9.rst)): lock and record at each,
-the views rebuilt from each final layout equal to the committed ones at the
-six tapeouts, the project's checks on every final layout, the grade's
-abstract equal to revision B's, the released netlists, DEFs and GDS files
-19 of 19, and all 19 proofs. The figures of this README come from that run,
-and equal those of the recording runs of the working build
-([runs/layout-1.9.rst](runs/layout-1.9.rst)). CI's time comes from a clean
+release commit 4dd7057, with an empty build folder, ran for 121 minutes
+(release-1.10, [runs/release-1.10.rst](runs/release-1.10.rst)). The command gave **SIGNOFF PASS** at six levels and
+**SIGNOFF FAIL** at `cpr_top_lp`, whose logic power goal fails. Lock and
+record passed at each level, the views rebuilt from each final layout equal
+the committed ones at the six tapeouts, the grade's abstract equals revision
+B's, the released netlists, DEFs and GDS files are 19 of 19, and all 19
+proofs pass. The project's checks pass on every final layout but those of
+`cpr_top_eco` and `cpr_top_rev_b`, where the lane-buffer check fails, so
+the target fails. The figures of this README come from that run, and equal
+those of the recording runs of the working build
+([runs/layout-1.10.rst](runs/layout-1.10.rst)). CI's time comes from a clean
 clone of commit 2d9e408 with an empty HOME on an otherwise idle machine: 31
-passed, 0 failed in 918 s, within the 20-minute aim (a clone of 6df2bba
-beside the release run also passed 31 of 31, in 1,268 s).
+passed, 0 failed in 918 s, within the 20-minute aim. A clean clone of the
+release commit with an empty HOME, beside the release run, passed 31 of 31
+in 1,094 s.
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -92,10 +98,10 @@ inputs' content changes, not their dates.
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
 | `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 918 s, 31 steps, clean clone of 2d9e408 |
-| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 111 minutes, release-1.9 |
+| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 121 minutes, release-1.10 |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 106 s, working build of release 1.9 (layout-1.9) |
 | `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 106 s |
-| `make proofs`, `make proofs-bad` | the 19 proofs, and each failing on its bad case | 437 s of proof time, release-1.9 |
+| `make proofs`, `make proofs-bad` | the 19 proofs, and each failing on its bad case | 773 s of proof time, release-1.10 |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `eco`, `rev-b` | single stages of `cpr_top`; `make fast-TARGET`, `small-TARGET`, `lp-TARGET`, `wide-TARGET` run a stage for another level | `cpr_top` from RTL to GDS in 71 s, working build of release 1.9 (layout-1.9) |
 | `make signoff-LEVEL`, `checks-LEVEL`, `path-classes-LEVEL` | one level's sign-off, own checks and paths by class (LEVEL `fast`, `small`, `lp`, `wide`) | |
 | `make power-lp`, `power-wide`, `lane-toggles`, `tree-toggles`, `bank-toggles` | a level's power by class, unit and clock buffer size; a cone's toggles with the layout's delays over the virus window | |
@@ -113,7 +119,8 @@ the proofs. The Llanrwst-CPR specification, section Sign-off, lists them.
 ## Checks that do not apply
 
 The sign-off report gives five checks as not applicable at some level. In
-the release run every other check passed at every level.
+the release run every other check of the command passed at every level
+but the power-recovery level's goals check, which fails on its logic power.
 
 | check | not applicable at | the report's line | reason | source read |
 | --- | --- | --- | --- | --- |
@@ -126,32 +133,42 @@ the release run every other check passed at every level.
 
 ## Closed and open
 
-Closed: every level is signed off (release 1.9's run above), and every
-item of the statement of work is delivered: RTL and testbench, constraints
-by mode, the flow to GDS, the IR-drop ECO, revision B, the three
-derivatives and the grade, the hand-off views of six tapeouts (committed
-under `handoff/`), the documents under `doc/` and the run records under
-`runs/`. Release 1.9 closes the order of service: every active peer is
-ranged in turn under sustained input, in the power-virus order at full rate
-for 48 searches and in the other orders that the testbench runs
-(`fwd_then_rev`, `few_peers`; [runs/order-1.rst](runs/order-1.rst)).
+Closed: every item of the statement of work is delivered: RTL and
+testbench, constraints by mode, the flow to GDS, the IR-drop ECO, revision
+B, the three derivatives and the grade, the hand-off views of six tapeouts
+(committed under `handoff/`), the documents under `doc/` and the run
+records under `runs/`. Release 1.10 closes the order of service. In the
+testbench every streaming peer is ranged within the interface's bounds
+while other peers pass, fall silent, come and go from one search to the
+next or are lost between a forward and its reverse, and a peer whose
+exchanges come far apart is ranged at each of them
+([runs/order-2.rst](runs/order-2.rst)).
 [doc/results.rst](doc/results.rst), section Work closed, lists the work by
 level.
 
-Open: nothing is pending at any level, and no item stands in a pending
-row. The misses and weaknesses that stand are listed, one row each, in
+`cpr_top`, `cpr_top_fast`, `cpr_top_small` and `cpr_top_wide` are signed
+off in release 1.10. `cpr_top_lp` is not. It draws 13.625 mW of logic power
+at the virus workload against its limit of 13.55 mW, a miss that stands as
+a pending row (`signoff/pending`), and every other check of the level
+passes. `cpr_top_eco` and `cpr_top_rev_b` pass every check of the command,
+but the IR-drop ECO leaves 15 of the tree's 285 clock buffers in the lane
+array, where the project's lane-buffer check allows 7 on their final
+layouts, so the release run does not sign them off either.
+
+Open: the misses and weaknesses that stand are listed, one row each, in
 [doc/results.rst](doc/results.rst), section Misses and weaknesses, each
 with its level, figure, run and the reason it stands. The most serious are
-the wide-bank derivative's mutant score, exactly the bar (26 of 30), whose
-other survivors are closed by proofs that rest on the sequencer's start
-rule, which no proof discharges; the power-recovery level's logic power,
-13.527 mW against its 13.55 mW limit; the order of service's limits, since
-a peer whose exchanges are ready for less than 416 cycles at a time, or
-come more than eight searches apart, can still be passed over, and at
-reduced input rate a search can start late (a mean gap of 1,672 against
-1,664 cycles with 400 idle cycles before every packet); and the rise of
-logic power with the new sequencer (`cpr_top` 15.06 to 15.35 mW), whose
-cause was not traced.
+the power-recovery level's logic power and the clock buffers that the ECO
+leaves in the lane array, both above; the wide-bank derivative's mutant score,
+exactly the bar (26 of 30), whose other survivors are closed by proofs that
+rest on the sequencer's start rule, which no proof discharges; the order of
+service's limits, since a target whose exchanges are ready for less than
+416 cycles at a time can be passed over at each of them, and at reduced
+input rate a search can start late (a mean gap of 1,672 against 1,664
+cycles with 400 idle cycles before every packet, measured under release
+1.9's rule in run order-1 and not measured again); and the rise of logic
+power that came with release 1.9's sequencer (`cpr_top` 15.06 to
+15.35 mW, 15.26 mW in release 1.10), whose cause was not traced.
 
 The locked limits files of all seven levels were read against the
 statement of work and do not misstate it.
