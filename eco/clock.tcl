@@ -95,15 +95,27 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Bins in hot tiles take no buffer.
+# Bins in hot tiles take no buffer from outside the tile. A lane buffer that
+# stands in a hot tile may go to an open bin of its own tile, since its
+# current then stays where it was drawn before.
+set hot_bins [dict create]
 foreach tile $hot_tiles {
     lassign $tile net x0 y0 x1 y1
     dict for {key value} $open_bins {
         lassign $key column row
         if {$column * $bin >= $x0 && $column * $bin < $x1 && $row * $bin >= $y0 && $row * $bin < $y1} {
-            dict set open_bins $key 0
+            dict set hot_bins $key [list $x0 $y0 $x1 $y1]
         }
     }
+}
+proc tile_of {x y} {
+    foreach tile $::hot_tiles {
+        lassign $tile net x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return {}
 }
 
 set rows [lmap row [$block getRows] {
@@ -216,8 +228,9 @@ proc rail_distance {bottom x} {
 # The free place nearest to (x, y) for a cell of the given width whose centre
 # lies in the window, with steps across rows weighted by across. Gaps of one
 # site are not left on either side. With a reach, only places within that
-# distance of the stacks of both rails are taken.
-proc free_site {x0 y0 x1 y1 width x y {across 1.0} {reach 0}} {
+# distance of the stacks of both rails are taken, and with outside, none in a
+# bin of the lane array.
+proc free_site {x0 y0 x1 y1 width x y {across 1.0} {reach 0} {outside 0}} {
     set best {}
     foreach bottom $::row_bottoms {
         set middle [expr {$bottom + $::row_height / 2}]
@@ -266,6 +279,7 @@ proc free_site {x0 y0 x1 y1 width x y {across 1.0} {reach 0}} {
                     if {$left < $low || $left > $high || $before < 0 || $after < 0} continue
                     if {($before > 0 && $before < 2 * $site) || ($after > 0 && $after < 2 * $site)} continue
                     if {$reach > 0 && [rail_distance $bottom [expr {$left + $width / 2}]] > $reach} continue
+                    if {$outside && [in_array [expr {$left + $width / 2}] $middle]} continue
                     set distance [expr {abs($left + $width / 2 - $x) + $across * abs($middle - $y)}]
                     if {$best eq "" || $distance < [lindex $best 3]} {
                         set best [list $left $bottom $orient $distance]
@@ -338,11 +352,18 @@ set setup_estimate_before [expr {1e12 * [sta::worst_slack_scene $setup max]}]
 
 # TARGETS
 
+# A buffer in the lane array leaves it by the lane moves, even where its tile
+# is hot. The hot-tile moves take the others only, and never into the array.
 set hot_moves {}
 set lane_buffers {}
 set inside_before 0
 foreach inst $tree_buffers {
     lassign [centre $inst] x y
+    if {[in_array $x $y]} {
+        incr inside_before
+        lappend lane_buffers $inst
+        continue
+    }
     set target {}
     foreach tile $hot_tiles {
         lassign $tile net x0 y0 x1 y1
@@ -363,13 +384,8 @@ foreach inst $tree_buffers {
             set target [list $column $y $x0 $bottom $x1 $top "hot $net"]
         }
     }
-    if {[in_array $x $y]} {
-        incr inside_before
-    }
     if {$target ne ""} {
         lappend hot_moves $inst $target
-    } elseif {[in_array $x $y]} {
-        lappend lane_buffers $inst
     }
 }
 
@@ -406,7 +422,7 @@ foreach entry [lsort -real -index 0 $waiting] {
     set inst [lindex $entry 1]
     lassign [dict get $hot_moves $inst] tx ty x0 y0 x1 y1 reason
     set master [$inst getMaster]
-    set site [free_site $x0 $y0 $x1 $y1 [$master getWidth] $tx $ty $hot_across_weight]
+    set site [free_site $x0 $y0 $x1 $y1 [$master getWidth] $tx $ty $hot_across_weight 0 1]
 
     # Its own place is left out of the search where it lies between cells one
     # site away, so a buffer with no other free site goes back to it.
@@ -493,9 +509,11 @@ foreach depth [lsort -integer [dict keys $levels]] {
         set wire_start [expr {abs($ox - $dx) + abs($oy - $dy) + abs($ox - $lx) + abs($oy - $ly)}]
 
         give_back $inst
+        set own_tile [tile_of $ox $oy]
         set places {}
         dict for {key capacity} $open_bins {
             if {$capacity < 1} continue
+            if {[dict exists $hot_bins $key] && [dict get $hot_bins $key] ne $own_tile} continue
             lassign $key column row
             if {hypot(($column + 0.5) * $bin - $ox, ($row + 0.5) * $bin - $oy) > $lane_limit + $bin} continue
             set site [bin_site $key $master $ox $oy]

@@ -39,11 +39,12 @@ set clearance {M3 0.036 M4 0.072 M5 0.072 M6 0.072 M7 0.072 M8 0.040 M9 0.040 V2
 set lane_registers u_search.g_lane*
 set lane_bin 5.0                        ;# um
 set lane_bin_registers 4
-# The tree of release 1.9 put 112 buffers in the array, against 64 before,
-# and at one buffer a bin, 25 of them found every open bin within reach
-# taken. Two a bin still keep them 2.5 um apart on average.
-set lane_bin_buffers 2                  ;# moved buffers that one bin takes, so that they stay apart
-set lane_move_limit 20.0                ;# um, a buffer further from any such bin stays
+# The lanes also fill the rows under phase table 1 and the channel between
+# reverse banks 6 and 7, so that a buffer there can stand over 20 um from any
+# open bin, and fewer open bins lie within reach. Three a bin still keep the
+# buffers 1.7 um apart on average.
+set lane_bin_buffers 3                  ;# moved buffers that one bin takes, so that they stay apart
+set lane_move_limit 25.0                ;# um, a buffer further from any such bin stays
 set hot_move_limit 6.0                  ;# um, a buffer in a hot tile moves at most this far to a via stack
 set hot_across_weight 0.5               ;# weight of a step across rows against one along the rail
 set lane_rail_reach 3.0                 ;# um along each rail from a moved buffer to the nearest via stack
