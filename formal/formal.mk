@@ -14,6 +14,7 @@
 # property on wide sums such as the search's cost accumulators.
 FORMAL_DIR ?= build/formal
 PROOFS := writer_flags cordic_group search_tables mutant_26 mutant_90 mutant_93 lp_reduce lp_bank
+PROOFS += lp_count lp_queue
 PROOFS += writer_flags_wide mutant_26_wide wide_word wide_reads wide_map wide_bist wide_no_hold wide_mutant_19
 PROOFS += wide_mutant_26 wide_mutant_100 wide_mutant_105
 
@@ -25,6 +26,8 @@ UNIT_search_tables := cpr_search
 UNIT_mutant_93 := cpr_search
 UNIT_lp_reduce := cpr_reduce
 UNIT_lp_bank := cpr_sram_256x64
+UNIT_lp_count := cpr_regs
+UNIT_lp_queue := cpr_result
 UNIT_writer_flags_wide := cpr_est_writer
 UNIT_mutant_26_wide := cpr_est_writer
 UNIT_wide_word := cpr_est_writer
@@ -49,6 +52,8 @@ CASE_search_tables := search_other_table
 CASE_mutant_93 := search_other_table
 CASE_lp_reduce := lp_reduce_isolation
 CASE_lp_bank := lp_bank_gate
+CASE_lp_count := lp_count_gate
+CASE_lp_queue := lp_queue_gate
 CASE_writer_flags_wide := writer_bad_end_keeps_f
 CASE_mutant_26_wide := writer_bad_end_keeps_f
 CASE_wide_word := wide_word_loaded_early
@@ -68,6 +73,8 @@ BROKEN_mutant_90 := miter_check.copies_equal
 BROKEN_mutant_93 := miter_check.copies_equal
 BROKEN_lp_reduce := reduce_check.builds_equal
 BROKEN_lp_bank := bank_check.same_write_data
+BROKEN_lp_count := cpr_regs.\helpers.counts_held_while_shut
+BROKEN_lp_queue := cpr_result.\helpers.queue_held_while_shut
 BROKEN_writer_flags_wide := cpr_est_writer.forward_flag_unmarked
 BROKEN_mutant_26_wide := miter_check.copies_equal
 BROKEN_wide_word := cpr_est_writer.word_never_overwritten

@@ -5,6 +5,10 @@ module cpr_regs #(
 ) (
     input  logic         clk,
     input  logic         regs_clk,           // gated by regs_active
+`ifdef CPR_LP
+    input  logic         count_clk,          // gated by count_active
+    output logic         count_active,
+`endif
     input  logic         rst,
     output logic         regs_active,
 
@@ -257,7 +261,13 @@ module cpr_regs #(
     end
 
 `endif
+`ifdef CPR_LP
+    assign count_active = pkt_ok || pkt_err || res_taken;
+
+    always_ff @(posedge count_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         if (rst) begin
             packets_q <= '0;
             errors_q <= '0;

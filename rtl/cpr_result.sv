@@ -1,6 +1,10 @@
 // Result beat of a search, its two-place queue and the result stream master.
 module cpr_result (
     input  logic        clk,
+`ifdef CPR_LP
+    input  logic        queue_clk,          // gated by queue_active
+    output logic        queue_active,
+`endif
     input  logic        rst,
     input  logic [31:0] base,
     input  logic [15:0] step,
@@ -96,7 +100,13 @@ module cpr_result (
     logic        spare_valid;
     logic [63:0] spare_beat;
 
+`ifdef CPR_LP
+    assign queue_active = format_valid || res_taken;
+
+    always_ff @(posedge queue_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         if (rst) begin
             out_valid <= 1'b0;
             spare_valid <= 1'b0;
@@ -119,7 +129,11 @@ module cpr_result (
         end
     end
 
+`ifdef CPR_LP
+    always_ff @(posedge queue_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         if (format_valid && out_valid && (spare_valid || !res_taken)) begin
             spare_beat <= format_beat;
         end

@@ -85,6 +85,29 @@ module cpr_top #(
         .gclk    (bist_clk)
     );
 
+`ifdef CPR_LP
+    // The counters and the result queue change only on a packet or a result,
+    // so each has a gate of its own
+    logic count_clk;
+    logic queue_clk;
+    logic count_active;
+    logic queue_active;
+
+    cpr_clock_gate u_cg_count (
+        .clk     (clk),
+        .enable  (count_active || rst),
+        .test_en (scan_en),
+        .gclk    (count_clk)
+    );
+
+    cpr_clock_gate u_cg_queue (
+        .clk     (clk),
+        .enable  (queue_active || rst),
+        .test_en (scan_en),
+        .gclk    (queue_clk)
+    );
+`endif
+
     // SCAN
 
     assign scan_out = '0;
@@ -156,6 +179,10 @@ module cpr_top #(
     ) u_regs (
         .clk              (clk),
         .regs_clk         (regs_clk),
+`ifdef CPR_LP
+        .count_clk        (count_clk),
+        .count_active     (count_active),
+`endif
         .rst              (rst),
         .regs_active      (regs_active),
         .req              (req),
@@ -431,6 +458,10 @@ module cpr_top #(
 
     cpr_result u_result (
         .clk          (clk),
+`ifdef CPR_LP
+        .queue_clk    (queue_clk),
+        .queue_active (queue_active),
+`endif
         .rst          (rst),
         .base         (base),
         .step         (step),
