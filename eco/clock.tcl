@@ -95,27 +95,15 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Bins in hot tiles take no buffer from outside the tile. A lane buffer that
-# stands in a hot tile may go to an open bin of its own tile, since its
-# current then stays where it was drawn before.
-set hot_bins [dict create]
+# Bins in hot tiles take no buffer.
 foreach tile $hot_tiles {
     lassign $tile net x0 y0 x1 y1
     dict for {key value} $open_bins {
         lassign $key column row
         if {$column * $bin >= $x0 && $column * $bin < $x1 && $row * $bin >= $y0 && $row * $bin < $y1} {
-            dict set hot_bins $key [list $x0 $y0 $x1 $y1]
+            dict set open_bins $key 0
         }
     }
-}
-proc tile_of {x y} {
-    foreach tile $::hot_tiles {
-        lassign $tile net x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            return [list $x0 $y0 $x1 $y1]
-        }
-    }
-    return {}
 }
 
 set rows [lmap row [$block getRows] {
@@ -509,11 +497,9 @@ foreach depth [lsort -integer [dict keys $levels]] {
         set wire_start [expr {abs($ox - $dx) + abs($oy - $dy) + abs($ox - $lx) + abs($oy - $ly)}]
 
         give_back $inst
-        set own_tile [tile_of $ox $oy]
         set places {}
         dict for {key capacity} $open_bins {
             if {$capacity < 1} continue
-            if {[dict exists $hot_bins $key] && [dict get $hot_bins $key] ne $own_tile} continue
             lassign $key column row
             if {hypot(($column + 0.5) * $bin - $ox, ($row + 0.5) * $bin - $oy) > $lane_limit + $bin} continue
             set site [bin_site $key $master $ox $oy]
