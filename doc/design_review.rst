@@ -998,3 +998,43 @@ specification, section Combine.
        until its combine, and that either outcome can be seen within that
        band.
      - none (the interface only)
+
+Release 1.11 power-recovery gates
+---------------------------------
+
+Release 1.11 gives the power-recovery level two clock gates of its own, one
+for the statistics counters and one for the result queue. The gates were
+reviewed against the interface's register and result stream rules, case by
+case, before the level was laid out again. The fixes are in the
+specification, section Power recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R53
+     - The queue's gate opened by a new beat from the range stage only. A
+       beat is taken while no new beat comes: ``out_valid`` keeps its value,
+       so the same beat leaves a second time.
+     - high
+     - The gate opens on a taken beat too.
+     - ``lp_queue`` and its bad case
+   * - R54
+     - The counters' gate opened by a packet end only. ``RESULTS`` then
+       stays at its reset value while beats are taken.
+     - medium
+     - The gate opens on a taken beat too.
+     - ``lp_count`` and its bad case
+   * - R55
+     - A gate closed in reset. The counters keep their values through a
+       core reset, so ``PACKETS`` reads 77 after a reset in mid-traffic
+       where 25 packets have ended since.
+     - medium
+     - Both gates are open in reset, as the block's other gates are.
+     - the testbench's ``core_reset`` and ``reset_both`` at this level,
+       which fail on a gate without the reset

@@ -1912,6 +1912,11 @@ earns nothing on the figure and is not a lever.
    * - placement density
      - 0.65, from the level's rows after keep-outs
      - kept, 0.01 mW
+   * - idle registers' clock
+     - The statistics counters and the result queue, which change only on a
+       packet end or a result, run on clocks gated by those events.
+     - kept: 0.30 mW on release 1.10's netlist, where the 224 flip-flops
+       were clocked in every cycle
    * - threshold flavour, lane isolation in the last pass, synthesis with a
        price on power
      - (leakage is 0.04 mW; at most 0.11 mW and a lane cost that differs
@@ -1921,8 +1926,8 @@ earns nothing on the figure and is not a lever.
 RTL
 ~~~
 
-Both RTL changes go under ``CPR_LP``, so no released netlist changes, and
-the ports behave cycle for cycle as revision B's.
+The RTL changes go under ``CPR_LP``, so no other level's netlist changes,
+and the ports behave cycle for cycle as revision B's.
 
 - ``cpr_reduce``: each lane cost enters the first tree stage through
   ``costs_valid ? cost : 0``. The stage's registers load only while
@@ -1933,12 +1938,27 @@ the ports behave cycle for cycle as revision B's.
   ``ce`` is high and zero otherwise, and its write data the port data while
   ``we`` is high and zero otherwise. BIST keeps its own path. The macro
   reads the address only while enabled and the data only in a write.
+- ``cpr_regs`` and ``cpr_top``: the packet, error and result counters run on
+  a clock gated by ``pkt_ok``, ``pkt_err`` or ``res_taken``. Synthesis
+  gates no register with a synchronous clear, and the counters add their
+  flag in every cycle, so the gate is written in the RTL.
+- ``cpr_result`` and ``cpr_top``: the result queue (both beats and their
+  valid flags) runs on a clock gated by a new beat from the range stage or
+  a taken beat. Its enables in revision B hang on ``m_res_tready``, which
+  synthesis counts as late.
 
-Each changed unit is proved equal to revision B's at its outputs by a miter
-of the two builds of one source, by induction on Z3 (``make proofs``):
-``lp_reduce`` compares the reduction's outputs and every register of the
-same name, and ``lp_bank`` the macro's enables always, its address while
-enabled and its write data in a write. Each has a bad case that fails
+Both gates are open in reset, as the other clock gates are, and pass the
+clock in scan shift. The queue gate's enable reads the input
+``m_res_tready``, so the port's 445 ps budget covers the path to the gate.
+
+The reduction and the bank are each proved equal to revision B's at their
+outputs by a miter of the two builds of one source, by induction on Z3
+(``make proofs``): ``lp_reduce`` compares the reduction's outputs and every
+register of the same name, and ``lp_bank`` the macro's enables always, its
+address while enabled and its write data in a write. For each gate, a proof
+runs the unit with its registers on ``clk``, as revision B has them, and
+shows that they change only in a cycle after the gate's enable is high
+(``lp_count``, ``lp_queue``). Each proof has a bad case that fails
 (``make proofs-bad``). The locked testbench, the mutants and the coverage
 run on this level's RTL in CI.
 
@@ -1962,10 +1982,10 @@ Layout
 - Spare clusters keep the mix and reach of release 1.1.
 - The clock tree is built for power as in the table above. Skew over all
   sinks stays within 80 ps.
-- Global routing holds back 15% of every layer in place of ``cpr_top``'s
-  20%. On release 1.9's netlist, with a fifth held back, the second global
-  route after the repairs ended one horizontal track short in one gcell
-  under the north bank row (x 57.0 um, y 69.5 um).
+- Global routing holds back 10% of every layer, as at ``cpr_top``. On
+  release 1.10's first netlist, with a sixth held back, the global route
+  ended with three gcells short on M2 and M4 where the combiner crowds a
+  core strap pair (x 37.6 to 39.3 um, y 54.7 to 58.7 um).
 - In run lp-2 the drop map after the tree left the worst rail at about 1.8%
   against 2.4%, so the level has neither the ECO's straps nor its clock
   spreading.
