@@ -26,21 +26,21 @@ cpr_top_eco,bench_lanes,20
 cpr_top_eco,bench_peer_cycles,1664
 cpr_top_eco,bench_virus_from_ns,3235
 cpr_top_eco,bench_virus_to_ns,17514
-cpr_top_eco,cell_area_um2,5419.79
+cpr_top_eco,cell_area_um2,5419.47
 cpr_top_eco,core_area_um2,20218.8
 cpr_top_eco,die_area_um2,20218.8
 cpr_top_eco,die_aspect,1.5
 cpr_top_eco,excepted_endpoints,8430
 cpr_top_eco,exceptions,10
-cpr_top_eco,hold_slack_ns,0.004771
+cpr_top_eco,hold_slack_ns,0.004913
 cpr_top_eco,max_delays_ns,9.889
 cpr_top_eco,period_ns,0.889
-cpr_top_eco,power_mw,70.3922
+cpr_top_eco,power_mw,70.3847
 cpr_top_eco,search_overhead_cycles,25.6
-cpr_top_eco,setup_slack_ns,0.023429
+cpr_top_eco,setup_slack_ns,0.021073
 cpr_top_eco,synth_cells,30706
 cpr_top_eco,timed_endpoints,25857
-cpr_top_eco,wire_length_um,269749
+cpr_top_eco,wire_length_um,269824
 cpr_top_fast,bench_bist_cycles,2562
 cpr_top_fast,bench_cycles,19700
 cpr_top_fast,bench_lanes,20
@@ -69,43 +69,43 @@ cpr_top_lp,bench_lanes,20
 cpr_top_lp,bench_peer_cycles,1664
 cpr_top_lp,bench_virus_from_ns,3235
 cpr_top_lp,bench_virus_to_ns,17514
-cpr_top_lp,cell_area_um2,5481.5
+cpr_top_lp,cell_area_um2,5507.11
 cpr_top_lp,core_area_um2,20218.8
 cpr_top_lp,die_area_um2,20218.8
 cpr_top_lp,die_aspect,1.5
-cpr_top_lp,excepted_endpoints,8432
+cpr_top_lp,excepted_endpoints,8436
 cpr_top_lp,exceptions,10
-cpr_top_lp,hold_slack_ns,0.012838
-cpr_top_lp,logic_power_mw,13.6252
+cpr_top_lp,hold_slack_ns,0.012978
+cpr_top_lp,logic_power_mw,13.2485
 cpr_top_lp,max_delays_ns,9.889
 cpr_top_lp,period_ns,0.889
-cpr_top_lp,power_mw,68.7025
+cpr_top_lp,power_mw,68.3271
 cpr_top_lp,search_overhead_cycles,25.6
-cpr_top_lp,setup_slack_ns,0.021515
-cpr_top_lp,synth_cells,32767
-cpr_top_lp,timed_endpoints,25857
-cpr_top_lp,wire_length_um,265856
+cpr_top_lp,setup_slack_ns,0.024336
+cpr_top_lp,synth_cells,31892
+cpr_top_lp,timed_endpoints,25863
+cpr_top_lp,wire_length_um,267456
 cpr_top_rev_b,bench_bist_cycles,2562
 cpr_top_rev_b,bench_cycles,19700
 cpr_top_rev_b,bench_lanes,20
 cpr_top_rev_b,bench_peer_cycles,1664
 cpr_top_rev_b,bench_virus_from_ns,3235
 cpr_top_rev_b,bench_virus_to_ns,17514
-cpr_top_rev_b,cell_area_um2,5419.79
+cpr_top_rev_b,cell_area_um2,5419.47
 cpr_top_rev_b,core_area_um2,20218.8
 cpr_top_rev_b,die_area_um2,20218.8
 cpr_top_rev_b,die_aspect,1.5
 cpr_top_rev_b,excepted_endpoints,8432
 cpr_top_rev_b,exceptions,10
-cpr_top_rev_b,hold_slack_ns,0.004771
+cpr_top_rev_b,hold_slack_ns,0.004913
 cpr_top_rev_b,max_delays_ns,9.889
 cpr_top_rev_b,period_ns,0.889
-cpr_top_rev_b,power_mw,70.3935
+cpr_top_rev_b,power_mw,70.3861
 cpr_top_rev_b,search_overhead_cycles,25.6
-cpr_top_rev_b,setup_slack_ns,0.023429
+cpr_top_rev_b,setup_slack_ns,0.021072
 cpr_top_rev_b,synth_cells,30922
 cpr_top_rev_b,timed_endpoints,25859
-cpr_top_rev_b,wire_length_um,270260
+cpr_top_rev_b,wire_length_um,270334
 cpr_top_small,bench_bist_cycles,2562
 cpr_top_small,bench_cycles,19700
 cpr_top_small,bench_lanes,20

@@ -15,20 +15,20 @@ gds = "build/rev_b/final.gds"
 figure = "ir_drop_pct"
 max = 1.59
 
-# The setup of cpr_top_eco (+23.4 ps in release 1.10), less what the new
+# The setup of cpr_top_eco (+21.1 ps in release 1.11), less what the new
 # wiring explains: 3.1 ps on the RESULTS counter path for the new branch on
 # the m_res_tready repeater, by the flow's estimate in release 1.1, and 1 ps
 # of coupling.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0193
+min = 0.0169
 
-# The hold of cpr_top_eco (+4.77 ps in release 1.10), less 1 ps of coupling.
+# The hold of cpr_top_eco (+4.91 ps in release 1.11), less 1 ps of coupling.
 # The new paths are the ready leg into the stall flop, which has two spare
 # buffers for hold, and the address decode, a crossing with no hold check.
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0037
+min = 0.0039
 
 # HAND-OFF VIEWS
 
