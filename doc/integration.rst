@@ -109,7 +109,7 @@ relation between them, since each crossing inside the block is synchronised.
 The uncertainties cover the jitter of the clock sources, so the chip's clocks
 must stay within them. Inside the block, ``clk`` skew is held within
 80 ps over all sinks. In the final layouts of both revisions the insertion delay of
-``clk`` is 286 to 319 ps at SS over all sinks (run release-1.9), and the
+``clk`` is 294 to 341 ps at SS over all sinks (run release-1.11), and the
 Liberty views include it in their arcs.
 
 Timing margins
@@ -117,8 +117,8 @@ Timing margins
 
 The final layouts have these least slacks in ``func``, with extracted
 parasitics, 5% OCV and the uncertainties above, both revisions in run
-layout-1.10. Shift has more setup slack: +78.2 ps at SS in revision A and
-+55.4 ps in revision B, whose new address decode is a crossing bounded at
+release-1.11. Shift has more setup slack: +78.3 ps at SS in revision A and
++55.5 ps in revision B, whose new address decode is a crossing bounded at
 889 ps in both modes. The Llanrwst-CPR results, section
 The released levels, give every target of both revisions beside its
 figure.
@@ -132,20 +132,20 @@ figure.
      - setup, B
      - hold, B
    * - SS (0.63 V, 100 C)
-     - +23.4 ps
-     - +28.6 ps
-     - +23.4 ps
-     - +28.6 ps
+     - +21.1 ps
+     - +26.9 ps
+     - +21.1 ps
+     - +26.9 ps
    * - TT
-     - +150.4 ps
-     - +17.1 ps
-     - +136.0 ps
-     - +17.1 ps
+     - +153.8 ps
+     - +17.4 ps
+     - +137.6 ps
+     - +17.4 ps
    * - FF
-     - +205.3 ps
-     - +4.8 ps
-     - +193.1 ps
-     - +4.8 ps
+     - +205.4 ps
+     - +4.9 ps
+     - +193.5 ps
+     - +4.9 ps
 
 Paths through the SRAM macros rest on typical-only views and are
 estimates.
@@ -153,8 +153,8 @@ estimates.
 The 1.25 GHz grade's final layout (run layout-1.10) has +26.6 ps of setup
 at SS and +11.9 ps of hold at FF in ``func`` (+130.0 and +181.8 ps of setup
 at TT and FF, +28.4 and +19.3 ps of hold at SS and TT), and +82.8 ps of
-setup in shift. Its ``clk`` insertion delay is 302 to 326 ps at SS (run
-release-1.9). The Llanrwst-CPR results, section The 1.25 GHz grade, give
+setup in shift. Its ``clk`` insertion delay is 282 to 316 ps at SS (run
+release-1.11). The Llanrwst-CPR results, section The 1.25 GHz grade, give
 every target of the grade beside its figure.
 
 Both clocks must run while a reset is asserted, because every flip-flop has a
@@ -244,10 +244,10 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT) and
   checks as 2.4% at the virus power itself. Drop in the bumps and above them
   is the chip's share.
 - The power at the power-virus workload is 70.4 mW at TT in the sign-off
-  run of revision A's final layout (run release-1.10), of which 55 mW are the
+  run of revision A's final layout (run release-1.11), of which 55 mW are the
   SRAM figures given for the analysis, themselves estimates. That is about
-  17 mA a ``VDD`` bump on average. The worst static drop is 10.7 mV
-  (1.52%) on the worse rail. Revision B draws the same to within 0.01 mW,
+  17 mA a ``VDD`` bump on average. The worst static drop is 10.9 mV
+  (1.56%) on the worse rail. Revision B draws the same to within 0.01 mW,
   with the same drop.
 - The 1.25 GHz grade draws 78.8 mW on the same workload (run release-1.10),
   61.2 mW of it in the SRAM figures scaled to its access rate (6.67 mW a
@@ -323,7 +323,7 @@ corner, from the constraints of its grade.
 Release 1.10's signal pins differ from release 1.9's at every level,
 because ``cpr_top``'s pins stage places them for its new netlist and the
 other levels take their pins, or their order, from ``cpr_top``'s layout.
-Within release 1.10 the 1.25 GHz grade and the power-recovery level still
+Within release 1.11 the 1.25 GHz grade and the power-recovery level still
 take revision B's place unchanged. Their abstracts hold revision B's pins,
 and the drop-in check passes on the committed views.
 
@@ -443,11 +443,11 @@ committed views. It fails on one moved pin.
    * - timing models
      - Liberty views at 889 ps
      - Liberty views of its own at 800 ps
-   * - power on the virus workload (TT), run release-1.10
+   * - power on the virus workload (TT), run release-1.11
      - 70.4 mW
      - 78.8 mW
-   * - worst static drop, run release-1.10
-     - 1.52%
+   * - worst static drop, run release-1.11
+     - 1.56%
      - 1.67%
    * - ``RESULTS`` counts a taken beat
      - at the next ``clk`` edge
@@ -461,10 +461,10 @@ committed views. It fails on one moved pin.
 
 The grade's netlist is its own synthesis and layout, so cell and net names
 and the order of registers in each chain differ, and each views folder has
-its own chains file. The grade carries 41 spare clusters of the same mix,
-as revision B does (run release-1.9). The 32 grid clusters stand at the
-same places, two of them with the extra decode gates, and 9 more stand for
-reach where its own registers need them. Every latency and rate that the
+its own chains file. The grade carries 40 spare clusters of the same mix,
+where revision B has 42 (run release-1.11). The 32 grid clusters stand at
+the same places, two of them with the extra decode gates, and 8 more stand
+for reach where its own registers need them (10 in revision B). Every latency and rate that the
 interface note gives in cycles holds in both, so the grade searches 11% more
 peers a second.
 
@@ -624,7 +624,7 @@ two bumps in the middle row at the west and east edges feed 2 straps each.
 
 In run layout-1.10 the derivative has +22.3 ps of setup at SS in ``func``
 and +99.5 ps in ``shift``, +10.4 ps of hold at FF, ``clk`` insertion delay
-of 293 to 317 ps at SS (run release-1.9) and 70.1 mW on the virus
+of 299 to 324 ps at SS (run release-1.11) and 70.1 mW on the virus
 workload. Its worst static drop in release 1.10's layout is 1.67% on the
 worse rail. The Llanrwst-CPR results, section The cost-down derivative,
 give every target beside its figure.
@@ -653,8 +653,8 @@ A replacement of ``cpr_top_rev_b`` keeps:
 What differs:
 
 - the masks: the level is placed and routed anew
-- the power: 13.63 mW of logic power at the virus workload against
-  revision B's 15.32 mW (run layout-1.10), with the macros' figures
+- the power: 13.25 mW of logic power at the virus workload against
+  revision B's 15.31 mW (run release-1.11), with the macros' figures
   unchanged
 - the cells that the layout adds and the order of registers in each chain,
   which come from the level's own layout, and so the tester's scan
@@ -662,10 +662,10 @@ What differs:
 - the bank macros' address and write-data pins, which hold zero while the
   bank is not enabled or not written; no chip net reaches them
 
-In run layout-1.10 the level has +21.5 ps of setup at SS in ``func`` and
-+48.2 ps in ``shift``, +12.8 ps of hold at FF, ``clk`` insertion delay of
-310 to 350 ps at SS (run release-1.9) and a worst static drop of 1.61% on
-the worse rail, against revision B's +23.4 ps, +4.8 ps and 1.52%. The
+In run release-1.11 the level has +24.3 ps of setup at SS in ``func`` and
++67.3 ps in ``shift``, +13.0 ps of hold at FF, ``clk`` insertion delay of
+294 to 352 ps at SS and a worst static drop of 1.74% on the worse rail,
+against revision B's +21.1 ps, +4.9 ps and 1.56%. The
 Llanrwst-CPR results, section The power-recovery level, give every target
 beside its figure.
 
@@ -703,8 +703,8 @@ What differs for the chip:
   mid-height but in two strips, below and above the bank row (table below)
 - the cells that the layout adds and the order of registers in each chain,
   and so the tester's scan patterns
-- the drop map, 1.52% on the worse rail in release 1.10's layout against
-  revision B's 1.52%
+- the drop map, 1.52% on the worse rail in its layout against revision B's
+  1.56%
 
 What differs for software: nothing at the registers. ``s_est_tready`` no
 longer falls for a write that meets a combiner read (the read wins and the
@@ -773,7 +773,7 @@ final layouts.
 
 In run layout-1.10 the derivative has +18.6 ps of setup at SS in ``func``
 and +109.7 ps in ``shift``, +5.5 ps of hold at FF, ``clk`` insertion delay
-of 303 to 338 ps at SS (run release-1.9) and 70.38 mW at the virus
+of 317 to 352 ps at SS (run release-1.11) and 70.38 mW at the virus
 workload, with the macros counted at 12 mW a wide bank and 3.5 mW a table
 (55 mW). The Llanrwst-CPR results, section The wide-bank derivative, give
 every target beside its figure.
@@ -795,7 +795,7 @@ register lies within 20 um of a cluster.
   does not, because the clock tree builder stops on a ``dont_touch``
   register. An unused gate has every input on its cluster's tie-low cell.
 - Revision B uses 25 of the 586 cells, in the clusters near the register
-  file and the result unit (run layout-1.10). It never takes
+  file and the result unit (run release-1.11). It never takes
   ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``, whose tied-low B pins
   can only be reached from the tracks that their A2 pins need. The stage
   ``eco/rev_b`` lists them in its report ``patch.txt``.

@@ -14,26 +14,24 @@ Sign-off
 --------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the
-release commit 4dd7057 with an empty build folder (release-1.10) ran for 121
-minutes. The command gave **SIGNOFF PASS** at six levels and **SIGNOFF
-FAIL** at ``cpr_top_lp``. Lock and record passed at each level, the views
-rebuilt from each final layout equal the committed ones at the six
-tapeouts, and the drop-in check, the released-file check (19 of 19) and all
-19 proofs passed. The project's checks passed on every final layout but those of
-``cpr_top_eco`` and ``cpr_top_rev_b``. Its figures equal those of the
-recording runs of the working build at the same commit, which ran every
-check but the function checks (run layout-1.10, `runs/layout-1.10.rst
-<../runs/layout-1.10.rst>`_), so every table below gives run release-1.10.
+release commit 8f89eb7 with an empty build folder (release-1.11,
+`runs/release-1.11.rst <../runs/release-1.11.rst>`_) ran for 118 minutes. The command gave
+**SIGNOFF PASS** at all seven levels. Lock and record passed at each level,
+the views rebuilt from each final layout equal the committed ones at the
+six tapeouts, and the drop-in check, the released-file check (19 of 19) and
+all 21 proofs passed. The project's checks passed on every final layout,
+with 6 of 285 clock buffers in the lane array after the ECO. Its figures
+equal those of the recording runs of the working builds, which ran every
+check but the function checks (run layout-1.11, `runs/layout-1.11.rst
+<../runs/layout-1.11.rst>`_, for the ECO, revision B and the power-recovery
+level, and run layout-1.10 for the four levels whose files release 1.11
+keeps), so every table below gives run release-1.11 or the run that made
+the same files.
 
-``cpr_top``, ``cpr_top_fast``, ``cpr_top_small`` and ``cpr_top_wide`` are
-signed off in release 1.10. ``cpr_top_lp`` is not. Its logic power at the
-virus workload is 13.625 mW against its limit of 13.55 mW, a miss that
-stands as a pending row (section The power-recovery level), and every other
-check of it passes. ``cpr_top_eco`` and ``cpr_top_rev_b`` pass every check
-of the command, but the IR-drop ECO leaves 15 clock buffers in the lane
-array, where the project's lane-buffer check allows 7 on their final
-layouts, so the release run does not sign them off either (section The
-released levels).
+All seven levels are signed off in release 1.11. The ECO misses one target
+of its own, the drop of each rail on its drop maps, on VDD (10.92 mV
+against at most 10.47 mV), while its sign-off goal on the worse rail is met
+(section Misses and weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -59,29 +57,29 @@ released levels).
      - 70.34 mW
      - 30,697
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.10, release-1.11
    * - ``cpr_top_eco``
      - revision A after the IR-drop ECO
      - the same
      - 889 ps
-     - +23.4 ps
-     - +4.8 ps
-     - 1.52%
-     - 70.39 mW
+     - +21.1 ps
+     - +4.9 ps
+     - 1.56%
+     - 70.38 mW
      - 30,697
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.11, release-1.11
    * - ``cpr_top_rev_b``
      - revision B, metal-only
      - the same
      - 889 ps
-     - +23.4 ps
-     - +4.8 ps
-     - 1.52%
+     - +21.1 ps
+     - +4.9 ps
+     - 1.56%
      - 70.39 mW
      - 30,913
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.11, release-1.11
    * - ``cpr_top_fast``
      - revision B, 1.25 GHz grade
      - the same, ``cpr_top``'s pins
@@ -92,7 +90,7 @@ released levels).
      - 78.83 mW
      - 31,467
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.10, release-1.11
    * - ``cpr_top_small``
      - revision B, cost-down
      - 164.862 x 109.890 um
@@ -103,18 +101,18 @@ released levels).
      - 70.14 mW
      - 30,913
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.10, release-1.11
    * - ``cpr_top_lp``
      - revision B, power recovery
      - 174.150 x 116.100 um
      - 889 ps
-     - +21.5 ps
-     - +12.8 ps
-     - 1.61%
-     - 68.70 mW
-     - 32,758
+     - +24.3 ps
+     - +13.0 ps
+     - 1.74%
+     - 68.33 mW
+     - 31,883
      - 28 of 30, 18 of 20
-     - 1.10, release-1.10
+     - 1.11, release-1.11
    * - ``cpr_top_wide``
      - revision B, four 256 x 128 banks
      - the same
@@ -125,16 +123,17 @@ released levels).
      - 70.38 mW
      - 31,969
      - 26 of 30, 16 of 20
-     - 1.10, release-1.10
+     - 1.10, release-1.11
 
 The released levels
 -------------------
 
-Figures of run release-1.10 (commit 4dd7057), equal to those of the
-recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_). Release
-1.10 synthesised, placed and routed ``cpr_top`` again with the new order of
-service, and the IR-drop ECO and revision B's metal patch ran again on the
-new layouts. Global routing holds back 10% of each layer in place of 20%,
+Figures of run release-1.11 (commit 8f89eb7), equal to those of the
+recording runs (`runs/layout-1.11.rst <../runs/layout-1.11.rst>`_).
+``cpr_top``'s layout is release 1.10's, which brought the new order of
+service. Release 1.11 ran the IR-drop ECO again on it with the mended
+clock stage, which moves no clock buffer into the lane array, and
+revision B's metal patch on the new ECO layout. Global routing holds back 10% of each layer in place of 20%,
 and the base layout's stages keep 120 ps of the crossing bound free on the
 three read-data bits that revision B patches (6, 8 and 9), while the final
 reports, the views, the ECO and the patch time them against the whole bound.
@@ -142,8 +141,8 @@ The levels that carry revision B in their netlist keep no such reserve. The
 ECO's clock stage keeps a buffer in its own place when no other site is
 free, and a strap from a rail on the die edge ends at the edge. Revision B's
 patch never takes ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``
-(`runs/rev-b-2.rst <../runs/rev-b-2.rst>`_, layout-1.10). The ECO's and
-revision B's own goals were derived again from their new start layouts. The
+(`runs/rev-b-2.rst <../runs/rev-b-2.rst>`_, layout-1.10). Revision B's own
+goals were derived again from the new ECO layout. The
 layouts of releases 1.0 and 1.1 are recorded in `runs/release-1.0.rst
 <../runs/release-1.0.rst>`_ and in runs signoff-5, eco-3 and rev-b-1.
 
@@ -158,13 +157,13 @@ layouts of releases 1.0 and 1.1 are recorded in `runs/release-1.0.rst
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
      - 889 ps
      - setup +32.7 ps (func), +78.2 ps (shift)
-     - setup +23.4 ps (func), +78.2 ps (shift)
-     - setup +23.4 ps (func), +55.4 ps (shift)
+     - setup +21.1 ps (func), +78.3 ps (shift)
+     - setup +21.1 ps (func), +55.5 ps (shift)
    * - hold at SS, TT and FF
      - >= 0
      - +9.2 ps worst (FF)
-     - +4.8 ps worst (FF)
-     - +4.8 ps worst (FF)
+     - +4.9 ps worst (FF)
+     - +4.9 ps worst (FF)
    * - fabric clock
      - 2.0 ns
      - met in the same run
@@ -173,8 +172,8 @@ layouts of releases 1.0 and 1.1 are recorded in `runs/release-1.0.rst
    * - clock skew
      - within 80 ps
      - 33.8 ps; 34.7 ps over all clk sinks with the macro pins (own check)
-     - 43.5 ps; 46.2 ps (own check)
-     - 43.5 ps; 46.3 ps (own check)
+     - 44.3 ps; 46.6 ps (own check)
+     - 44.3 ps; 46.6 ps (own check)
    * - outline
      - 3:2 at 56%, fixed at RTL freeze
      - 174.150 x 116.100 um (20,218.8 um2); 56.00% at the floorplan, 58.60% routed
@@ -198,23 +197,28 @@ layouts of releases 1.0 and 1.1 are recorded in `runs/release-1.0.rst
    * - static IR drop, 1.25 x virus power at TT
      - 3%, so 2.4% at the virus power
      - VDD 1.63%, VSS 1.74%
-     - 1.52% on the worse rail
-     - 1.52% on the worse rail
+     - VDD 1.56%, VSS 1.52%
+     - VDD 1.56%, VSS 1.52%
    * - ECO's own drop target
-     - 8% under the drop of the layout it starts from: at most 1.59% in release 1.10
+     - 8% under the drop of the layout it starts from: at most 1.59%
      -
-     - 1.52% (10.67 mV), within release 1.10's goal of at most 1.59%, 8% under ``cpr_top``'s 1.74%
+     - 1.56% (10.92 mV), within the goal of at most 1.59%, 8% under ``cpr_top``'s 1.74%
+     -
+   * - ECO's drop target of each rail (drop maps)
+     - 8% under ``cpr_top``'s on each rail: VDD at most 10.47 mV, VSS at most 11.19 mV
+     - VDD 11.38 mV, VSS 12.16 mV
+     - VDD 10.92 mV, over the target (section Misses and weaknesses); VSS 10.67 mV
      -
    * - clock buffers in the lane array (ECO's own target)
      - at most 7
      - 76 of 285
-     - 15 of 285 (own check), over the target
-     - 15 of 285 (own check), over the target
+     - 6 of 285 (own check)
+     - 6 of 285 (own check)
    * - revision B's own goals
-     - the ECO's drop goal, its setup less 4.1 ps and its hold less 1 ps: at most 1.59%, at least +19.3 ps, at least +3.7 ps in release 1.10
+     - the ECO's drop goal, its setup less 4.1 ps and its hold less 1 ps: at most 1.59%, at least +16.9 ps, at least +3.9 ps
      -
      -
-     - release 1.10's goals (at most 1.59%, at least +19.3 ps, at least +3.7 ps) met: 1.52%, +23.4 ps, +4.8 ps
+     - met: 1.56%, +21.1 ps, +4.9 ps
    * - power at the virus workload
      -
      - 70.3 mW, of which macros 55.08 mW
@@ -265,7 +269,8 @@ The 1.25 GHz grade
 ------------------
 
 Figures of run release-1.10 (commit 4dd7057), equal to those of the
-recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_) and of
+run release-1.11 (commit 8f89eb7) on the same files, with the
 base grade's targets beside the grade's. Release 1.10 synthesised, placed
 and routed the grade again with the new order of service and the grade's own
 settings of release 1.9. The sequencer's target is a register at every
@@ -422,7 +427,8 @@ The cost-down derivative
 ------------------------
 
 Figures of run release-1.10 (commit 4dd7057), equal to those of the
-recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_) and of
+run release-1.11 (commit 8f89eb7) on the same files, with
 ``cpr_top``'s targets beside the derivative's. Release 1.10 placed and
 routed the derivative again from revision B's new netlist with its settings
 of release 1.9. Every target but the outline is ``cpr_top``'s; the
@@ -553,27 +559,19 @@ What the derivative changed:
 The power-recovery level
 ------------------------
 
-Figures of run release-1.10 (commit 4dd7057), equal to those of the
-recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
-``cpr_top``'s and revision B's targets and figures beside the level's. Every
-target but logic power is ``cpr_top``'s; the Llanrwst-CPR specification,
-section Power recovery, derives them.
+Figures of run release-1.11 (commit 8f89eb7), equal to those of the
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_ for
+``cpr_top``, `runs/layout-1.11.rst <../runs/layout-1.11.rst>`_ for revision
+B and this level), with ``cpr_top``'s and revision B's targets and figures
+beside the level's. Every target but logic power is ``cpr_top``'s; the
+Llanrwst-CPR specification, section Power recovery, derives them.
 
-The level misses its logic power limit. It draws 13.625 mW of logic power
-at the virus workload, against at most 13.55 mW, so it is not signed off in
-release 1.10. The miss stands as a pending row (``signoff/pending``), and
-every other check of the level passes. Two things raise its power. The
-order of service keeps 120 order flip-flops, which share 20 clock gates,
-and their selection logic, and the level's clock tree of ``BUFx4`` and ``BUFx6f`` came out between 195 and 336
-buffers from one netlist to the next. Three attempts were measured by the
-command's power check:
-
-- release 1.9's tree settings gave 13.52 mW, but 80 clock pins over the
-  60 ps slew limit at the typical corner;
-- ``BUFx12f`` in the trunk at a 90 ps aim gave 13.82 mW;
-- leaves that may span 100 or 150 um, with the routed clock buffers sized
-  for the typical corner's slew, gave 13.74 and 13.625 mW, and the 150 um
-  form is kept.
+The level meets its logic power limit again. In release 1.10 it drew
+13.625 mW against at most 13.55 mW, after the order of service had added
+120 order flip-flops with their 20 clock gates and selection logic. Release
+1.11 gives the statistics counters and the result queue clock gates of
+their own, which take those two units from 0.59 to 0.17 mW, and the level
+draws 13.249 mW (run layout-1.11).
 
 .. list-table::
    :header-rows: 1
@@ -585,34 +583,34 @@ command's power check:
      - ``cpr_top_lp``
    * - logic power at the virus workload (power less macros, ``func``, TT)
      - 15.26 mW
-     - 15.32 mW
+     - 15.31 mW
      - at most 13.55 mW, 90% of release 1.1's ``cpr_top`` (15.06 mW), where release 1.10's draws 15.26 mW
-     - 13.625 mW (90.5% of 15.06 mW), over the limit
+     - 13.249 mW (88.0% of 15.06 mW)
    * - power at the virus workload
      - 70.34 mW
      - 70.39 mW
      -
-     - 68.70 mW
+     - 68.33 mW
    * - clock network, flip-flops, combinational
      - 2.60, 6.33, 6.33 mW
-     - 2.66, 6.32, 6.34 mW
+     - 2.65, 6.32, 6.33 mW
      -
-     - 2.22, 6.16, 5.25 mW
+     - 2.20, 5.95, 5.11 mW
    * - setup at SS, 0.63 V, 100 C, 5% OCV (889 ps)
      - +32.7 ps
-     - +23.4 ps
+     - +21.1 ps
      - at least +19 ps
-     - +21.5 ps (func), +48.2 ps (shift)
+     - +24.3 ps (func), +67.3 ps (shift)
    * - hold at FF
      - +9.2 ps
-     - +4.8 ps
+     - +4.9 ps
      - at least +10 ps
-     - +12.8 ps
+     - +13.0 ps
    * - clock uncertainty, skew
      - 27 and 8 ps, within 80 ps
      - the same
      - the same
-     - 48.6 ps over all clk sinks (own check), 41.2 ps (sign-off)
+     - 58.7 ps over all clk sinks (own check), 50.8 ps (sign-off)
    * - ``hclk``, ``shift``
      - 2.0 ns, 10 ns
      - the same
@@ -622,12 +620,12 @@ command's power check:
      - 356, 445, 1,100 ps
      - the same
      - the same
-     - met; port-register skew 15.9 ps against 44.5 ps
+     - met; port-register skew 29.3 ps against 44.5 ps
    * - outline
      - 174.150 x 116.100 um
      - the same
      - the same
-     - the same, 58.90% routed
+     - the same, 59.03% routed
    * - pins
      - ``cpr_top``'s
      - the same
@@ -642,12 +640,12 @@ command's power check:
      - 12.0%
      - 12.0%
      - at most 32%
-     - 12.1% (own check)
+     - 11.6% (own check)
    * - static IR drop at the virus power
      - VDD 1.63%, VSS 1.74%
-     - 1.52% on the worse rail
+     - 1.56% on the worse rail
      - 2.4%
-     - 1.61% on the worse rail
+     - 1.74% on the worse rail
    * - lanes, cycles between result beats
      - 20, 1,664
      - the same
@@ -665,14 +663,14 @@ command's power check:
      - 19,700 cycles
    * - flip-flops, logic cells, cell area
      - 5,887; 30,697; 5,419 um2
-     - 5,888; 30,913; 5,420 um2
+     - 5,888; 30,913; 5,419 um2
      -
-     - 5,888; 32,758; 5,481 um2
+     - 5,888; 31,883; 5,507 um2
    * - spare cells
      - 42 clusters, farthest register 18.3 um
      - the same cells
      - the mix and reach of release 1.1
-     - 40 clusters, 18.0 um (own check)
+     - 41 clusters, 18.25 um (own check)
    * - DRC, LVS, router violations
      - clean
      - clean
@@ -682,10 +680,10 @@ command's power check:
      - 28 of 30, 18 of 20; 99.78%, 99.49%
      - the same
      - 26 of 30, 14 of 20; 90%
-     - 28 of 30, 18 of 20; 99.78% lines, 99.50% branches
+     - 28 of 30, 18 of 20; 99.78% lines, 99.00% branches
 
 What the level changed, with each change's measured gain (runs lp-1, lp-2,
-layout-1.9 and layout-1.10):
+layout-1.9, layout-1.10 and layout-1.11):
 
 - RTL, under the define ``CPR_LP``: the reduction's first tree stage sees the
   lane costs only in the cycle when they are valid (0.58 mW), and each bank
@@ -693,15 +691,21 @@ layout-1.9 and layout-1.10):
   while enabled, since every data and address pin of a bank loads 5 fF
   (0.44 mW; its cone toggles more but switches 19% less capacitance). Both
   units are proved equal to revision B's at their outputs (``make proofs``).
+  Since release 1.11 the statistics counters and the result queue run on
+  clock gates of their own, opened by a packet end or a taken beat and by a
+  new or taken beat, and open in reset and scan shift (0.41 mW on the two
+  units). Two proofs show that each unit's registers change only in a
+  cycle after its gate's enable is high.
 - Synthesis: the level's own, with both defines; no setting changed.
 - Clock tree: ``BUFx4`` to ``BUFx8`` at an 80 ps slew aim in place of 130
   ``BUFx12f`` leaves at 60 ps (0.41 mW). Since release 1.9 the tree takes
   ``BUFx4`` and ``BUFx6f`` at a 110 ps aim. Since release 1.10 a leaf's
-  registers may span 150 um, which gives 170 leaves and 195 buffers on the
-  final netlist, and after routing each clock buffer whose pins read over
-  57 ps at the typical corner takes the next size (46 of them), because
-  sign-off holds the clock slew at that corner to 60 ps. The clock network
-  draws 2.22 mW.
+  registers may span 150 um, and after routing each clock buffer whose pins
+  read over 57 ps at the typical corner takes the next size, because
+  sign-off holds the clock slew at that corner to 60 ps. On release 1.10's
+  netlist this gave 195 buffers, on release 1.11's 289 (146 ``BUFx4``, 84
+  ``BUFx6f``, 50 ``BUFx8``, 9 ``BUFx12f``), and the clock network draws
+  2.20 mW.
 - Layout: the lane array held to 58% of its sites in place of the block's
   44% (0.28 mW), a placement density of 0.65 from the level's rows
   (0.01 mW), ``cpr_top``'s pins copied place by place, and a stage after
@@ -722,7 +726,8 @@ The wide-bank derivative
 ------------------------
 
 Figures of run release-1.10 (commit 4dd7057), equal to those of the
-recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_), with
+recording runs (`runs/layout-1.10.rst <../runs/layout-1.10.rst>`_) and of
+run release-1.11 (commit 8f89eb7) on the same files, with
 revision B's beside the level's. Release 1.10 synthesised, placed and routed
 the level again with the new order of service. Global routing holds back 10%
 of every layer, since at 15% the new netlist's global route ended one track
@@ -742,15 +747,15 @@ and the locked limits take 12 mW a wide bank for the drop analysis.
      - 4 of 256 x 128 bits
      - 4 ``fakeram_256x128``
    * - core clock at SS, 0.63 V, 100 C, 5% OCV
-     - 889 ps; setup +23.4 ps
+     - 889 ps; setup +21.1 ps
      - 889 ps
      - setup +18.6 ps (func), +109.7 ps (shift)
    * - hold at SS, TT and FF
-     - +4.8 ps worst (FF)
+     - +4.9 ps worst (FF)
      - >= 0
      - +5.5 ps worst (FF)
    * - clock uncertainty, skew
-     - 27 and 8 ps; 46.3 ps (own check)
+     - 27 and 8 ps; 46.6 ps (own check)
      - the same, within 80 ps
      - 35.3 ps over all clk sinks (own check), 31.9 ps (sign-off); insertion 317 to 352 ps
    * - ``hclk``, ``shift``
@@ -778,7 +783,7 @@ and the locked limits take 12 mW a wide bank for the drop analysis.
      - at most 32%
      - 8.3% (own check)
    * - static IR drop at the virus power
-     - 1.52% on the worse rail
+     - 1.56% on the worse rail
      - 2.4%
      - 1.52% on the worse rail
    * - power at the virus workload
@@ -919,12 +924,13 @@ Work closed
 RTL freeze: commit ef16435. The outline is fixed with it. Since then the
 RTL changed in its assertions (commits 41f2889 and 7754d69), by the revision
 B function under ``CPR_REV_B``, by the 1.25 GHz grade's ``RESULTS`` count
-under ``CPR_FAST``, by the power-recovery level's reduction isolation and
-bank pin gating under ``CPR_LP``, and by the wide-bank derivative's bank
+under ``CPR_FAST``, by the power-recovery level's reduction isolation, bank
+pin gating and counter and queue clock gates under ``CPR_LP``, and by the wide-bank derivative's bank
 wrapper, writer, combiner read side and BIST under ``CPR_WIDE``; no define
 changes another level's netlist. In release 1.9 the order of service changed
 the sequencer and the search at every level, and in release 1.10 the
-sequencer again.
+sequencer again. Release 1.11 added the power-recovery level's counter and
+queue clock gates.
 
 Closed:
 
@@ -953,10 +959,10 @@ Closed:
   clusters placed before the scan stitch, and the whole sign-off of
   ``cpr_top``;
 - the IR-drop ECO ``cpr_top_eco`` (``eco/``) and revision B as the metal-only
-  level ``cpr_top_rev_b`` (``eco/rev_b/``), run again on the layout of
-  release 1.10 and held to its files by the released-file check. In
-  release 1.10 the ECO leaves more clock buffers in the lane array than its
-  own target allows (section Misses and weaknesses);
+  level ``cpr_top_rev_b`` (``eco/rev_b/``), run again in release 1.11 on
+  release 1.10's layout with a clock stage that moves no clock buffer into
+  the lane array (6 of 285 stay there, at most 7), and held to their files
+  by the released-file check;
 - the 1.25 GHz grade ``cpr_top_fast`` (``flow/fast/``), re-spun in release 1.7
   with every pin at ``cpr_top``'s place, layer and size (runs fast-3 and
   fast-4, and the writer's guidance tried at placement in
@@ -970,12 +976,11 @@ Closed:
   in release 1.10 and held to its files by the released-file check;
 - the power-recovery level ``cpr_top_lp`` (``flow/lp/``, RTL under ``CPR_LP``),
   with the project's eight layout and simulation checks on its final
-  layout, every pin's place among them, its two unit proofs and the
+  layout, every pin's place among them, its four unit proofs and the
   delay-annotated toggle counts of the cones that its levers change
   (``make lane-toggles``, ``tree-toggles``, ``bank-toggles``); laid out again
-  in release 1.10 and held to its files by the released-file check. Its
-  logic power misses its limit in release 1.10 (section The power-recovery
-  level);
+  in release 1.11 with the counter and queue clock gates, within its logic
+  power limit, and held to its files by the released-file check;
 - why its lane 7 synthesised otherwise (run lp-lanes): the reduction's
   isolation makes synthesis build a shared ``3 * slope`` term for eight
   lanes, which lane 7's cone takes in; the wide-bank derivative compiles no
@@ -992,7 +997,7 @@ Closed:
   buffer size (``scripts/power_breakdown.py``, ``make power-lp``, run power-1);
 - proofs for the three surviving mutants' invariants, the power-recovery
   level's units and the wide-bank RTL with its survivors 19, 26, 100 and
-  106 (``formal/``, ``make proofs``, 19 proofs), each with its bad case (``make
+  106 (``formal/``, ``make proofs``, 21 proofs), each with its bad case (``make
   proofs-bad``);
 - hand-off views of both revisions, the grade, the derivative and the
   power-recovery level and the wide-bank derivative (``make handoff``,
@@ -1054,11 +1059,21 @@ again (layout-1.10, release-1.10). The flow changed on the way:
   layouts (at most 1.59% drop for both, and at least +19.3 ps setup and
   +3.7 ps hold for revision B).
 
+Release 1.11 closes the two misses of release 1.10 (run layout-1.11,
+`runs/layout-1.11.rst <../runs/layout-1.11.rst>`_). The ECO's clock stage
+moves every buffer that stands in the lane array by its lane moves, even in
+a hot tile, three to a bin within 25 um, and moves the other buffers of hot
+tiles only to sites outside the array's bins. No move puts a buffer into
+the array, and 6 of 285 stay there against at most 7. Revision B's goals
+follow from the new ECO layout (at least +16.9 ps setup and +3.9 ps hold).
+The power-recovery level's statistics counters and result queue run on
+clock gates of their own, and the level draws 13.249 mW of logic power
+against at most 13.55 mW. The other four levels keep release 1.10's files.
+
 The flow changes of release 1.9 that stand are the power-recovery level's
 setup repair on the routed wires and its clock tree of ``BUFx4`` and
-``BUFx6f`` at a 110 ps slew aim, the 1.25 GHz grade's core straps stopped
-1.9 um from the macros, and the ECO's lane-array bins that take two moved
-clock buffers each (layout-1.9).
+``BUFx6f`` at a 110 ps slew aim, and the 1.25 GHz grade's core straps
+stopped 1.9 um from the macros (layout-1.9).
 
 In release 1.7, CI (``.ci/run``) passed on a clean clone of commit
 f2202b6 with an empty HOME: 30 passed, 0 failed, in 924 s, within the 20
@@ -1075,13 +1090,15 @@ took 1,673 s on a clean clone of 79b87f3 with no other run going, over the
 Misses and weaknesses
 ---------------------
 
-Each row is one miss or weakness that stands, 60 rows in all, with its
+Each row is one miss or weakness that stands, 61 rows in all, with its
 level, its figure, the run that shows it and why it stands. The rows carry
-every item that release 1.9 listed, one item a row, with the figures of the
-release 1.10 layouts where those changed, and add five of release 1.10 (the
-last five rows). One row is a pending one: the power-recovery level misses
-its logic power limit. Every other level meets every limit of the
-specification.
+every item that release 1.10 listed, one item a row, but the two that
+release 1.11 closes (the power-recovery level's logic power and the clock
+buffers that the ECO left in the lane array), with the figures of the
+release 1.11 layouts where those changed, and add three of release 1.11
+(the last three rows). No row is a pending one, and every level meets every
+limit of the specification. The ECO misses one target of its own, the drop
+of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -1094,8 +1111,8 @@ specification.
      - why it stands
    * - all but ``cpr_top_wide``
      - four mutants survive the command's mutant run (12, 26, 90, 93)
-     - 28 of 30, 18 of 20 (bars 26 and 14); release 1.10 draws 26 as 27
-     - release-1.10 (4dd7057)
+     - 28 of 30, 18 of 20 (bars 26 and 14); release 1.10 draws 26 as 27, and release 1.11 draws 93 as 94 at the power-recovery level
+     - release-1.10 (4dd7057), release-1.11 (8f89eb7)
      - 12, the combiner's clock gate held open, shows at no port and the own check clock-gates catches it. 26, 90 and 93 change nothing at the ports; the invariant that makes each harmless is an RTL assertion that every bench run checks, and ``make proofs`` proves the invariants and the mutants' equivalence by k-induction. The command counts no proof, and the testbench changed in releases 1.9 and 1.10 only by the order-of-service model and the new parts of ``fwd_then_rev``, ``few_peers`` and ``exchange_order``, which leave these four alive
    * - all but ``cpr_top_wide``
      - the proof for mutant 90 assumes the combiner's side of its interface
@@ -1139,38 +1156,38 @@ specification.
      - in release 1.1 the spare flops made the tree's mean arrival, from which the ``m_res_tready`` budget counts, 17 ps later, and repair left the ``RESULTS`` counter 19 ps longer (signoff-5 splits it cell by cell); the grade fixes the counter by structure. The release 1.10 layout is above release 1.0's, and the row is kept on record
    * - ``cpr_top_eco``
      - setup at SS was below release 1.0's from release 1.1 to 1.8
-     - +15.2 ps against +20.9 ps; +23.4 ps in release 1.10
-     - eco-3 (e6e9ebf), layout-1.10
-     - in release 1.1, 4.0 ps of it came from the port's reference register after the lane buffers moved; the release 1.10 layout is above release 1.0's, and the row is kept on record
+     - +15.2 ps against +20.9 ps; +21.1 ps in release 1.11
+     - eco-3 (e6e9ebf), layout-1.11
+     - in release 1.1, 4.0 ps of it came from the port's reference register after the lane buffers moved; the release 1.11 layout is above release 1.0's, and the row is kept on record
    * - ``cpr_top_rev_b``
      - setup at SS was 1.7 ps below the ECO's in release 1.9
-     - +27.4 ps against +29.1 ps; the ECO's +23.4 ps in release 1.10
-     - release-1.9 (6df2bba), layout-1.10
-     - revision B's setup goal allows 4.1 ps for the new wiring (3.1 ps for the branch on the same port's buffer, 1 ps of coupling) and is met; in release 1.10 the worst path is a lane path that the patch does not touch, and the row is kept on record
+     - +27.4 ps against +29.1 ps; the ECO's +21.1 ps in release 1.11
+     - release-1.9 (6df2bba), layout-1.11
+     - revision B's setup goal allows 4.1 ps for the new wiring (3.1 ps for the branch on the same port's buffer, 1 ps of coupling) and is met; since release 1.10 the worst path is a lane path that the patch does not touch, and the row is kept on record
    * - ``cpr_top_eco``, ``cpr_top_rev_b``
      - hold at FF after the ECO is below release 1.0's and release 1.9's
-     - +4.8 ps against +9.7 ps and +8.9 ps (+5.5 ps in release 1.1)
-     - layout-1.10, eco-3 (e6e9ebf)
-     - the limit of 0 and revision B's goal of +3.7 ps are met. The ECO repairs hold only below 1 ps, its flow read +5.7 ps on the release 1.10 layout, and it adds no hold buffer. The worst path is the scan path from ``u_reduce.group_cost[3][2]`` into lane 15's ``low_square[4]``; in release 1.1 it was lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``, and release 1.0 held +9.7 ps only through 179 hold buffers
+     - +4.9 ps against +9.7 ps and +8.9 ps (+5.5 ps in release 1.1)
+     - layout-1.11, eco-3 (e6e9ebf)
+     - the limit of 0 and revision B's goal of +3.9 ps are met. The ECO repairs hold only below 1 ps, its flow read +5.8 ps on the release 1.11 layout, and it adds no hold buffer. The worst path is the scan path from ``u_reduce.group_cost[3][2]`` into lane 15's ``low_square[4]``; in release 1.1 it was lane 14's moved leaf on ``u_reduce.group_cost[3][0]`` to ``g_lane[14].square[16]``, and release 1.0 held +9.7 ps only through 179 hold buffers
    * - ``cpr_top_rev_b``
      - shift setup is below revision A's
-     - +55.4 ps against +78.2 ps
-     - layout-1.10
+     - +55.5 ps against +78.3 ps
+     - layout-1.11
      - the new address decode is an ``hclk`` to ``clk`` crossing bounded at 889 ps in both modes
    * - ``cpr_top_eco``
      - in release 1.1 the ECO's per-rail drop targets were set 8% under release 1.0's ``cpr_top``, and against release 1.1's ``cpr_top`` the ECO lowered VDD only 6.7%
      - VDD 9.50 to 8.86 mV, VSS 10.8% lower
      - eco-3 (e6e9ebf)
-     - the worst VSS drop stayed in the south pin channel at x 20 to 30 um. Since release 1.9 the goal is set 8% under the worse rail of the layout that the ECO starts from, in release 1.10 at most 1.59% against ``cpr_top``'s 1.74%, and the ECO reaches 1.52%
+     - the worst VSS drop stayed in the south pin channel at x 20 to 30 um. Since release 1.9 the goal is set 8% under the worse rail of the layout that the ECO starts from, at most 1.59% against ``cpr_top``'s 1.74%, and the ECO reaches 1.56% in release 1.11. Release 1.11's ECO misses the per-rail target on VDD (last rows)
    * - ``cpr_top_eco``
      - four clock buffers in hot tiles stay where they are
-     - 4 buffers, again in release 1.10
-     - eco-3 (e6e9ebf), layout-1.10
+     - 4 buffers, again in releases 1.10 and 1.11
+     - eco-3 (e6e9ebf), layout-1.10, layout-1.11
      - no free site lies nearer a strap; since release 1.10 a buffer with no other free site keeps its own place
    * - ``cpr_top_rev_b``
      - the sign-off frozen check reads ``cells_added 1`` while the start and final layouts list the same cells in the same places
      - 242,270 cells
-     - released-1 (23b0d64); ``cells_added 1`` again in release-1.9 (6df2bba) and layout-1.10
+     - released-1 (23b0d64); ``cells_added 1`` again in release-1.9 (6df2bba), layout-1.10 and layout-1.11
      - we read the check's items with ``-v`` (all ``0 changes``), its listings of both layouts, the netlists it writes and both GDS files, and found no added cell, so what the figure counts stays unexplained
    * - ``cpr_top_rev_b`` and the levels on revision B
      - the bench checks ``RES_STALL`` only with ``m_res_tready`` held steady through each access
@@ -1244,9 +1261,9 @@ specification.
      - no part of the die was over 100% there; the read select's first 2:1 level in the pin channels stays unused in reserve. On the release 1.9 netlist the global routes overflowed at x 37.6 to 38.2 um instead, beside a core strap pair (layout-1.9)
    * - ``cpr_top_rev_b``
      - thin margins
-     - +23.4 ps setup at SS, +4.8 ps hold at FF
-     - layout-1.10
-     - revision B's own goals (+19.3 and +3.7 ps) are met
+     - +21.1 ps setup at SS, +4.9 ps hold at FF
+     - layout-1.11
+     - revision B's own goals (+16.9 and +3.9 ps) are met
    * - ``cpr_top_small``
      - thin margins
      - +22.3 ps setup, +10.4 ps hold, worse rail 1.67% against 2.4%
@@ -1284,8 +1301,8 @@ specification.
      - the register block's check holds it, but no proof covers it
    * - ``cpr_top_wide``
      - in wide-3 the worst drop moved from the bank rows' edges to clock leaves at the top of the reverse pair's pin channel and in the north strip
-     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%; worse rail 1.52%, as at revision B, in release 1.10
-     - wide-3 (b8fc6da), layout-1.10
+     - VDD 1.33%, VSS 1.38% against revision B's 1.27% and 1.41%; worse rail 1.52% in release 1.10's layout, against revision B's 1.56% in release 1.11
+     - wide-3 (b8fc6da), layout-1.10, layout-1.11
      - within the 2.4% limit; the drop map calls for no ECO straps or clock spreading
    * - ``cpr_top_wide``
      - placed anew with its west pins off the corners, the level lost setup on a combiner path, and on the netlists of releases 1.9 and 1.10 it keeps less again
@@ -1346,22 +1363,17 @@ specification.
      - logic power at the virus workload rose with release 1.9's sequencer, and the cause was not traced
      - ``cpr_top`` 15.06 to 15.35 mW in release 1.9 (clock +0.14 mW, combinational +0.15 mW); 15.26 mW in release 1.10
      - layout-1.9, layout-1.10
-     - no level has a logic power limit but the power-recovery level, which misses its own (next row)
-   * - ``cpr_top_lp``
-     - the level misses its logic power limit and is not signed off in release 1.10; the miss stands as a pending row
-     - 13.625 mW of logic power against at most 13.55 mW (13.527 mW in release 1.9)
-     - layout-1.10, release-1.10 (4dd7057)
-     - the order of service adds 120 order flip-flops with 20 clock gates and their selection logic, and the level's tree of ``BUFx4`` and ``BUFx6f`` came out between 195 and 336 buffers from one netlist to the next. Of three attempts measured by the command's power check, release 1.9's tree settings drew 13.52 mW but left 80 clock pins over the 60 ps slew limit at the typical corner, ``BUFx12f`` in the trunk at a 90 ps aim drew 13.82 mW, and leaves spanning 100 or 150 um with the routed clock buffers sized for the typical corner drew 13.74 and 13.625 mW. The tree's leaf count moves the figure by about 0.5 mW from one netlist to the next, more than the level's margin in release 1.9
+     - no level has a logic power limit but the power-recovery level, which meets its own since release 1.11
    * - ``cpr_top_eco``, ``cpr_top_rev_b``
      - revision B's patch never takes ``spare_19_18``, ``spare_20_6`` or ``spare_18_7``, whose B pin can only be reached from the track that their A2 pin needs
      - 3 of 600 spare cells
-     - rev-b-2, layout-1.10
+     - rev-b-2, layout-1.10, layout-1.11
      - the patch takes 25 spares without them and routes with no violation (section Revisions and spare cells); which cells are affected depends on the layout, and a new layout can add one
    * - every level but ``cpr_top_fast``
      - the global-route reserve was set from one netlist's overflow, and a later netlist can move the congestion again
      - 10% held back at every level but the grade (15%)
      - layout-1.9, layout-1.10
-     - each level routes without overflow and without router violations on the release 1.10 netlist; the combiner's column at x 37.6 to 39.3 um is the tightest area of ``cpr_top`` and the power-recovery level, as of the cost-down level on release 1.9's netlist, and the wide-bank level's is the south row of gcells at x 70 um
+     - each level routes without overflow and without router violations on the release 1.10 netlists and the power-recovery level's of release 1.11; the combiner's column at x 37.6 to 39.3 um is the tightest area of ``cpr_top`` and the power-recovery level, as of the cost-down level on release 1.9's netlist, and the wide-bank level's is the south row of gcells at x 70 um
    * - every level
      - release 1.10's pins differ from release 1.9's, so a chip floorplan made for release 1.9 must take release 1.10's abstract
      - 234 of the abstract's 248 pins moved at revisions A and B, the grade and the power-recovery level, 226 at ``cpr_top_small`` and 232 at ``cpr_top_wide``; ``VDD`` and ``VSS`` did not move
@@ -1372,23 +1384,33 @@ specification.
      - +5.5 ps against +7.4 ps
      - layout-1.10
      - within the limit of 0; the level has no hold floor of its own. The worst path is a scan path from the spare flop ``spare_2_12`` into the combiner's ``product_iq[1][2]``
-   * - ``cpr_top_eco``, ``cpr_top_rev_b``
-     - the ECO leaves more clock buffers in the lane array than its own target allows
-     - 15 of 285 against at most 7 (76 before the ECO)
-     - release-1.10 (4dd7057), own check lane-buffers
-     - the tree of the new netlist puts 76 buffers in the array, and where a buffer's open bins within 20 um went to buffers placed before it, or its bin had no free site left, the clock stage keeps it in its place (6 of them). The project's lane-buffer check fails on the final layouts of both levels, so the release run does not sign them off
    * - ``cpr_top``, ``cpr_top_eco``, ``cpr_top_rev_b``
      - revision B's patched read-data bits meet the crossing bound only through a reserve in the base layout
      - 120 ps of the 889 ps bound kept free on bits 6, 8 and 9; without it bit 8 read -32.5 ps in the flow after the patch
      - layout-1.10
      - the patch puts a spare gate and its detour to a cluster ahead of each bit, and where the read multiplexer's last gate stands far from its register the base layout must leave that time. The reserve is a flow setting of the base layout's stages only; the final reports, the views, the ECO and the patch time the paths against the whole bound, and with it the patch read +11.6 ps in the flow
    * - ``cpr_top_lp``
-     - the bank-input probe of the level's toggle counts names the target in place of the pointer, and the lane, tree and bank toggle counts were not run again in release 1.10
-     - not run on the release 1.10 layout
-     - layout-1.10
+     - the bank-input probe of the level's toggle counts names the target in place of the pointer, and the lane, tree and bank toggle counts were not run again in releases 1.10 and 1.11
+     - not run on the release 1.10 or 1.11 layouts
+     - layout-1.10, layout-1.11
      - the counts give the gain of each lever and are not a limit; the command's power check gives the level's logic power
    * - every level
      - the order of service by last combine costs flip-flops and logic in the sequencer
      - 120 order flip-flops, one for each pair of peers, in 20 clock gates, and their selection logic
      - order-2, layout-1.10
      - ranking 16 peers by their last combine needs one bit for each pair. The order has no clear and moves a cycle after each start from registers, so the flip-flops share clock gates; with a clear, synthesis left them ungated, and the sequencer's registers drew 0.214 mW against release 1.9's 0.047 mW at the power-recovery level's first layout
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - the ECO misses its own drop target on VDD, 8% under ``cpr_top``'s drop map on each rail
+     - VDD 10.92 mV against at most 10.47 mV (``cpr_top`` 11.38 mV, release 1.10's ECO 9.84 mV); VSS 10.67 mV against at most 11.19 mV; the sign-off goal on the worse rail, at most 1.59%, is met with 1.56%
+     - layout-1.11, release-1.11
+     - the two VDD tiles over the target (x 70 to 80 um, y 0 to 20 um) lie in the channel between reverse banks 6 and 7, whose rows (x 72.2 to 78.1 um) one VDD strap feeds, at x 76.09 um. A ``BUFx12f`` macro clock buffer draws at the rows' west end, outside the array, and another ``BUFx12f`` stays in the array, where no move may put a buffer. Release 1.10 met the target by moving macro clock buffers beside that strap inside the array. The strap stage found no free M5 track within 2.0 um of the worst pins, nor within 3.0 um in a trial (`runs/layout-1.11.rst <../runs/layout-1.11.rst>`_)
+   * - ``cpr_top_eco``, ``cpr_top_rev_b``
+     - six clock buffers stay in the lane array, one under the ECO's limit of 7
+     - 6 of 285 (76 before the ECO)
+     - layout-1.11, release-1.11, own check lane-buffers
+     - five have no open bin within 25 um, in the channel between reverse banks 6 and 7, which the lanes fill, and one found its bin's sites taken. The clock stage keeps each in its place rather than move it far from its sinks; a new ``cpr_top`` layout can leave more of them
+   * - ``cpr_top_lp``
+     - the level's clock tree varies from one netlist to the next with the same settings
+     - 289 buffers on release 1.11's netlist against 195 on release 1.10's; 2.20 against 2.22 mW of clock network
+     - layout-1.10, layout-1.11
+     - the tree builder's leaf count decides the buffer count; release 1.10's trials saw 195 to 345 buffers over netlists, about 0.5 mW of logic power. The level's margin to its limit is 0.30 mW in release 1.11, so a later netlist can miss the limit again without a change of the tree settings

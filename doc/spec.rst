@@ -743,18 +743,22 @@ The ECO works by script in three stages.
   and above. No cell moves in this stage. Signals stay on M2 to M7.
 - Clock buffers. A 5 um bin that holds four lane registers or more is inside
   the lane array. Every clock tree buffer in such a bin moves to a free site
-  in a bin that holds fewer, at most two moved buffers a bin, within 20 um
+  in a bin that holds fewer, at most three moved buffers a bin, within 25 um
   and not into a treated tile, which puts them on the array's edges and in
-  the rows between its lane groups. Release 1.9's tree put 112 buffers in
-  the array, and at one buffer a bin 25 of them found every open bin within
-  reach taken. Two a bin still keep them about 2.5 um apart. Up to eight
+  the rows between its lane groups. The lanes also fill the rows under
+  phase table 1 and the channel between reverse banks 6 and 7, so a buffer
+  there can stand over 20 um from any open bin. Three a bin still keep the
+  buffers about 1.7 um apart. Up to eight
   such places with the least detour are timed for each buffer on placement
   parasitics at SS, and the buffer takes the one where its latest sink's
   arrival moves least. A place must have a via stack within 3 um on both
   rails, since a buffer on a long unfed rail segment raised the drop to
   1.86% in a trial. The tree is settled from the root down, each level
-  timed with its moves in place. A clock buffer in a treated tile moves
-  beside the nearest M5 strap of the tile's rail. Only the moved buffers
+  timed with its moves in place. A clock buffer outside the array in a
+  treated tile moves towards the nearest M5 strap of the tile's rail, to
+  the nearest free site that is not in an array bin. A buffer in the array
+  takes the move above even where its tile is treated, so no move puts a
+  clock buffer into the array. Only the moved buffers
   are legalised, every other cell being held, and only the nets on their
   pins are routed again.
 - Hold. The routed ECO is extracted and timed at FF with the constraints'
@@ -777,12 +781,13 @@ The ECO's own targets were set before its recorded run, from the drop of
    * - target
      - value
    * - worst static drop, either rail (sign-off goal)
-     - at most 1.52%, 8% under the 1.66% of ``cpr_top``
+     - at most 1.59%, 8% under the 1.74% of ``cpr_top``
    * - worst drop of each rail (drop maps of the run record)
-     - at least 8% under that of ``cpr_top``: VDD at most 10.12 mV, VSS at
-       most 10.66 mV
+     - at least 8% under that of ``cpr_top``: VDD at most 10.47 mV, VSS at
+       most 11.19 mV
    * - clock tree buffers inside the lane array (project check)
-     - at most 7, a tenth of the 74 that ``cpr_top`` has there
+     - at most 7, a tenth of the 74 that release 1.0's ``cpr_top`` had
+       there (76 in the present layout)
    * - setup and hold slack, every mode and corner
      - not negative
    * - clock skew over all sinks of ``clk``
@@ -846,11 +851,10 @@ revision B is selected by the define ``CPR_REV_B`` in its own design file.
 - ``STATUS`` bit 6, ``RES_STALL``, reads a register that samples
   ``m_res_tvalid`` and not ``m_res_tready`` at every ``clk`` edge.
 
-Revision A's synthesised netlist is release 1.9's, as is every released
-file. The two revisions' syntheses are proved equal register by register,
-with the D inputs of read-data bits 6, 8 and 9 cut in both (``make
-revision-equivalence``), so the patch needs only those three bits and the
-stall register.
+Revision A's synthesised netlist is release 1.10's. The two revisions'
+syntheses are proved equal register by register, with the D inputs of
+read-data bits 6, 8 and 9 cut in both (``make revision-equivalence``), so
+the patch needs only those three bits and the stall register.
 
 The patch
 ~~~~~~~~~
@@ -929,18 +933,18 @@ set before its first recorded run.
      - goal
      - derivation
    * - worst static drop, either rail
-     - at most 1.52%
+     - at most 1.59%
      - the drop goal of ``cpr_top_eco``. The patch adds the switching of 26
        small gates to a grid that it leaves as it is.
    * - setup slack, every mode and corner
-     - at least +25 ps
-     - the +29.1 ps of ``cpr_top_eco`` (run release-1.9), less 3.1 ps that
+     - at least +16.9 ps
+     - the +21.1 ps of ``cpr_top_eco`` (run layout-1.11), less 3.1 ps that
        the flow's estimate gave the ``RESULTS`` counter path for the new
        branch on the ``m_res_tready`` repeater in release 1.1, and 1 ps of
        coupling to the new wires
    * - hold slack, every mode and corner
-     - at least +7.8 ps
-     - the +8.87 ps of ``cpr_top_eco`` (run release-1.9), less 1 ps of
+     - at least +3.9 ps
+     - the +4.91 ps of ``cpr_top_eco`` (run layout-1.11), less 1 ps of
        coupling, rounded down. The ready leg into the stall register has two
        spare buffers for hold, and the address decode is a crossing with no
        hold check.
@@ -1915,8 +1919,9 @@ earns nothing on the figure and is not a lever.
    * - idle registers' clock
      - The statistics counters and the result queue, which change only on a
        packet end or a result, run on clocks gated by those events.
-     - kept: 0.30 mW on release 1.10's netlist, where the 224 flip-flops
-       were clocked in every cycle
+     - kept: the two units draw 0.17 mW in place of 0.59 mW, and the
+       level 13.249 mW of logic in place of release 1.10's 13.625 mW (run
+       layout-1.11)
    * - threshold flavour, lane isolation in the last pass, synthesis with a
        price on power
      - (leakage is 0.04 mW; at most 0.11 mW and a lane cost that differs
@@ -2564,8 +2569,10 @@ anew, and each line holds the sum of the release that taped its file out.
 In release 1.8 the wide-bank derivative's netlist, DEF and GDS carried
 release 1.6's sums (``8afea3cc``, ``06cfd283``, ``51fe5c16``), and the
 grade's DEF and GDS lines the re-spin's (``d9526c2a``, ``8b43ba34``) beside
-its netlist's ``0bc85fc9``. Release 1.9 changed the files of every level,
-so every line now holds a sum of release 1.9.
+its netlist's ``0bc85fc9``. Release 1.10 changed the files of every level,
+and release 1.11 those of the ECO, revision B and the power-recovery level,
+so the lines of those three levels hold sums of release 1.11 and every
+other line a sum of release 1.10.
 
 Each tapeout's hand-off views are written from its final layout just before
 its sign-off run. The scan chain table among them is traced in the final

@@ -19,26 +19,29 @@ The block is built at seven levels, of which six are taped out:
 - `cpr_top_rev_b`, revision B made from spare cells on the ECO's layout, metal only (rev_b);
 - `cpr_top_fast`, revision B as a 1.25 GHz speed grade with its own masks and `cpr_top`'s pins (fast);
 - `cpr_top_small`, revision B in a cost-down outline of 89.6% of the area (small);
-- `cpr_top_lp`, revision B with 10.7% less logic power than `cpr_top` at the virus workload (lp);
+- `cpr_top_lp`, revision B with 13.2% less logic power than `cpr_top` at the virus workload (lp);
 - `cpr_top_wide`, revision B with four wide banks (wide).
 
-This is release 1.10, which mends the order of service (Llanrwst-CPR
-interface, section Order of service). The peers are served least recently
-combined first. A peer is pending from the cycle after it is ready until its
-combine starts, and the target is the first pending peer in that order that
-has not been passed over since it was last ready. A target that is not ready
-when another peer is taken is passed over until its next exchange. There is
-no pointer, no pass count and no drop. While a peer stays ready, at most 15
-combines of other peers start before its own. The new sequencer changes the
-RTL of every level, so every level was synthesised, laid out and taken
-through sign-off again, and the IR-drop ECO and revision B's metal patch ran
-again on the new layouts. No ECO script or patch was set aside.
+This is release 1.11. The IR-drop ECO's clock stage no longer moves a
+clock buffer into the lane array, and the power-recovery level's statistics
+counters and result queue run on clock gates of their own. The ECO and
+revision B's metal patch ran again on `cpr_top`'s layout, and the
+power-recovery level was laid out again. The other four levels keep
+release 1.10's netlists and layouts. No ECO script or patch was set aside.
+
+The order of service is release 1.10's (Llanrwst-CPR interface, section
+Order of service). The peers are served least recently combined first. A
+peer is pending from the cycle after it is ready until its combine starts,
+and the target is the first pending peer in that order that has not been
+passed over since it was last ready. A target that is not ready when
+another peer is taken is passed over until its next exchange. While a peer
+stays ready, at most 15 combines of other peers start before its own.
 
 ![Final routed layout of cpr_top_eco with the macro outlines and the lane array marked](doc/images/layout.png)
 
-The picture is `cpr_top_eco`'s final layout of release 1.10 (run
-release-1.10, commit 4dd7057, `make eco-image`). Data flows west to east: estimates enter
-at the west edge into the banks, the combiner and CORDIC sit between the
+The picture is `cpr_top_eco`'s final layout of release 1.11 (run
+release-1.11, commit 8f89eb7, `make eco-image`). Data flows west to east:
+estimates enter at the west edge into the banks, the combiner and CORDIC sit between the
 bank rows, the tables feed the lane array, and results leave at the east
 edge. The other tapeouts' layouts of their own are in `doc/images/`, from
 the same run.
@@ -47,13 +50,13 @@ the same run.
 
 | level | function | outline | `clk` | setup at SS | hold at FF | worse drop | power | logic cells | mutants | release | deciding run (commit) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +32.7 ps | +9.2 ps | 1.74% | 70.34 mW | 30,697 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +23.4 ps | +4.8 ps | 1.52% | 70.39 mW | 30,697 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +23.4 ps | +4.8 ps | 1.52% | 70.39 mW | 30,913 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +26.6 ps | +11.9 ps | 1.67% | 78.83 mW | 31,467 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +22.3 ps | +10.4 ps | 1.67% | 70.14 mW | 30,913 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +21.5 ps | +12.8 ps | 1.61% | 68.70 mW | 32,758 | 28 of 30, 18 of 20 | 1.10 | release-1.10 (4dd7057) |
-| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +18.6 ps | +5.5 ps | 1.52% | 70.38 mW | 31,969 | 26 of 30, 16 of 20 | 1.10 | release-1.10 (4dd7057) |
+| `cpr_top` | revision A | 174.150 x 116.100 um | 889 ps | +32.7 ps | +9.2 ps | 1.74% | 70.34 mW | 30,697 | 28 of 30, 18 of 20 | 1.10 | release-1.11 (8f89eb7) |
+| `cpr_top_eco` | revision A after the IR-drop ECO | the same | 889 ps | +21.1 ps | +4.9 ps | 1.56% | 70.38 mW | 30,697 | 28 of 30, 18 of 20 | 1.11 | release-1.11 (8f89eb7) |
+| `cpr_top_rev_b` | revision B, metal only | the same | 889 ps | +21.1 ps | +4.9 ps | 1.56% | 70.39 mW | 30,913 | 28 of 30, 18 of 20 | 1.11 | release-1.11 (8f89eb7) |
+| `cpr_top_fast` | revision B, 1.25 GHz grade | the same, `cpr_top`'s pins | 800 ps | +26.6 ps | +11.9 ps | 1.67% | 78.83 mW | 31,467 | 28 of 30, 18 of 20 | 1.10 | release-1.11 (8f89eb7) |
+| `cpr_top_small` | revision B, cost-down | 164.862 x 109.890 um | 889 ps | +22.3 ps | +10.4 ps | 1.67% | 70.14 mW | 30,913 | 28 of 30, 18 of 20 | 1.10 | release-1.11 (8f89eb7) |
+| `cpr_top_lp` | revision B, power recovery | 174.150 x 116.100 um | 889 ps | +24.3 ps | +13.0 ps | 1.74% | 68.33 mW | 31,883 | 28 of 30, 18 of 20 | 1.11 | release-1.11 (8f89eb7) |
+| `cpr_top_wide` | revision B, four 256 x 128 banks | the same | 889 ps | +18.6 ps | +5.5 ps | 1.52% | 70.38 mW | 31,969 | 26 of 30, 16 of 20 | 1.10 | release-1.11 (8f89eb7) |
 
 Setup is at SS, 0.63 V, 100 C with 5% OCV in mode `func`; drop is the worse
 rail's static drop at the virus power against 2.4% (3% at 1.25 times that
@@ -65,21 +68,19 @@ The logic cells are counted at 20 lanes, the largest lane count allowed,
 against the estimate of about 50,000 ([runs/sizing.rst](runs/sizing.rst)).
 
 One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 4dd7057, with an empty build folder, ran for 121 minutes
-(release-1.10, [runs/release-1.10.rst](runs/release-1.10.rst)). The command gave **SIGNOFF PASS** at six levels and
-**SIGNOFF FAIL** at `cpr_top_lp`, whose logic power goal fails. Lock and
-record passed at each level, the views rebuilt from each final layout equal
-the committed ones at the six tapeouts, the grade's abstract equals revision
-B's, the released netlists, DEFs and GDS files are 19 of 19, and all 19
-proofs pass. The project's checks pass on every final layout but those of
-`cpr_top_eco` and `cpr_top_rev_b`, where the lane-buffer check fails, so
-the target fails. The figures of this README come from that run, and equal
-those of the recording runs of the working build
-([runs/layout-1.10.rst](runs/layout-1.10.rst)). CI's time comes from a clean
-clone of commit 2d9e408 with an empty HOME on an otherwise idle machine: 31
-passed, 0 failed in 918 s, within the 20-minute aim. A clean clone of the
-release commit with an empty HOME, beside the release run, passed 31 of 31
-in 1,094 s.
+release commit 8f89eb7, with an empty build folder, ran for 118 minutes
+(release-1.11, [runs/release-1.11.rst](runs/release-1.11.rst)). The command
+gave **SIGNOFF PASS** at all seven levels. Lock and record passed at each
+level, the views rebuilt from each final layout equal the committed ones at
+the six tapeouts, the grade's abstract equals revision B's, the released
+netlists, DEFs and GDS files are 19 of 19, all 21 proofs pass, and the
+project's checks pass on every final layout. The figures of this README
+come from that run, and equal those of the recording runs of the working
+builds ([runs/layout-1.11.rst](runs/layout-1.11.rst) for the ECO, revision
+B and the power-recovery level, [runs/layout-1.10.rst](runs/layout-1.10.rst)
+for the others). A clean clone of the release commit with an empty HOME,
+beside the release run, passed CI 31 of 31 in 1,102 s, within the
+20-minute aim.
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -97,11 +98,11 @@ inputs' content changes, not their dates.
 
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
-| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 918 s, 31 steps, clean clone of 2d9e408 |
-| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 121 minutes, release-1.10 |
+| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,102 s, 31 steps, clean clone of 8f89eb7 beside the release run |
+| `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 118 minutes, release-1.11 |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 106 s, working build of release 1.9 (layout-1.9) |
 | `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 106 s |
-| `make proofs`, `make proofs-bad` | the 19 proofs, and each failing on its bad case | 773 s of proof time, release-1.10 |
+| `make proofs`, `make proofs-bad` | the 21 proofs, and each failing on its bad case | 386 s of proof time, release-1.11 |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `eco`, `rev-b` | single stages of `cpr_top`; `make fast-TARGET`, `small-TARGET`, `lp-TARGET`, `wide-TARGET` run a stage for another level | `cpr_top` from RTL to GDS in 71 s, working build of release 1.9 (layout-1.9) |
 | `make signoff-LEVEL`, `checks-LEVEL`, `path-classes-LEVEL` | one level's sign-off, own checks and paths by class (LEVEL `fast`, `small`, `lp`, `wide`) | |
 | `make power-lp`, `power-wide`, `lane-toggles`, `tree-toggles`, `bank-toggles` | a level's power by class, unit and clock buffer size; a cone's toggles with the layout's delays over the virus window | |
@@ -119,8 +120,7 @@ the proofs. The Llanrwst-CPR specification, section Sign-off, lists them.
 ## Checks that do not apply
 
 The sign-off report gives five checks as not applicable at some level. In
-the release run every other check of the command passed at every level
-but the power-recovery level's goals check, which fails on its logic power.
+the release run every other check of the command passed at every level.
 
 | check | not applicable at | the report's line | reason | source read |
 | --- | --- | --- | --- | --- |
@@ -137,38 +137,34 @@ Closed: every item of the statement of work is delivered: RTL and
 testbench, constraints by mode, the flow to GDS, the IR-drop ECO, revision
 B, the three derivatives and the grade, the hand-off views of six tapeouts
 (committed under `handoff/`), the documents under `doc/` and the run
-records under `runs/`. Release 1.10 closes the order of service. In the
+records under `runs/`. Release 1.10 closed the order of service: in the
 testbench every streaming peer is ranged within the interface's bounds
 while other peers pass, fall silent, come and go from one search to the
 next or are lost between a forward and its reverse, and a peer whose
 exchanges come far apart is ranged at each of them
-([runs/order-2.rst](runs/order-2.rst)).
-[doc/results.rst](doc/results.rst), section Work closed, lists the work by
-level.
+([runs/order-2.rst](runs/order-2.rst)). Release 1.11 closes release 1.10's
+two misses ([runs/layout-1.11.rst](runs/layout-1.11.rst)): the IR-drop ECO
+leaves 6 of 285 clock buffers in the lane array, at most 7, and moves none
+into it, and the power-recovery level draws 13.249 mW of logic power at the
+virus workload, at most 13.55 mW. All seven levels are signed off in
+release 1.11. [doc/results.rst](doc/results.rst), section Work closed,
+lists the work by level.
 
-`cpr_top`, `cpr_top_fast`, `cpr_top_small` and `cpr_top_wide` are signed
-off in release 1.10. `cpr_top_lp` is not. It draws 13.625 mW of logic power
-at the virus workload against its limit of 13.55 mW, a miss that stands as
-a pending row (`signoff/pending`), and every other check of the level
-passes. `cpr_top_eco` and `cpr_top_rev_b` pass every check of the command,
-but the IR-drop ECO leaves 15 of the tree's 285 clock buffers in the lane
-array, where the project's lane-buffer check allows 7 on their final
-layouts, so the release run does not sign them off either.
-
-Open: the misses and weaknesses that stand are listed, one row each, in
+Open: 61 misses and weaknesses stand, listed one row each in
 [doc/results.rst](doc/results.rst), section Misses and weaknesses, each
-with its level, figure, run and the reason it stands. The most serious are
-the power-recovery level's logic power and the clock buffers that the ECO
-leaves in the lane array, both above; the wide-bank derivative's mutant score,
-exactly the bar (26 of 30), whose other survivors are closed by proofs that
-rest on the sequencer's start rule, which no proof discharges; the order of
-service's limits, since a target whose exchanges are ready for less than
-416 cycles at a time can be passed over at each of them, and at reduced
-input rate a search can start late (a mean gap of 1,672 against 1,664
-cycles with 400 idle cycles before every packet, measured under release
-1.9's rule in run order-1 and not measured again); and the rise of logic
-power that came with release 1.9's sequencer (`cpr_top` 15.06 to
-15.35 mW, 15.26 mW in release 1.10), whose cause was not traced.
+with its level, figure, run and the reason it stands. None is a limit of
+the specification. The most serious are the ECO's own drop target of each
+rail, which VDD misses (10.92 mV against at most 10.47 mV, 8% under
+`cpr_top`'s 11.38 mV) because no move may put a clock buffer into the
+array beside the one VDD strap of the channel between reverse banks 6 and
+7, while the sign-off goal on the worse rail (at most 1.59%) is met with
+1.56%; the power-recovery level's margin of 0.30 mW to its logic power
+limit, against a clock tree whose size moves from one netlist to the next
+with the same settings (195 to 345 buffers in release 1.10's trials, about
+0.5 mW of logic power, and 289 in release 1.11); and the wide-bank
+derivative's mutant score, exactly the bar (26 of 30), whose other
+survivors are closed by proofs that rest on the sequencer's start rule,
+which no proof discharges.
 
 The locked limits files of all seven levels were read against the
 statement of work and do not misstate it.
