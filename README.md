@@ -78,9 +78,11 @@ project's checks pass on every final layout. The figures of this README
 come from that run, and equal those of the recording runs of the working
 builds ([runs/layout-1.11.rst](runs/layout-1.11.rst) for the ECO, revision
 B and the power-recovery level, [runs/layout-1.10.rst](runs/layout-1.10.rst)
-for the others). A clean clone of the release commit with an empty HOME,
-beside the release run, passed CI 31 of 31 in 1,102 s, within the
-20-minute aim.
+for the others). CI's time comes from a clean clone of commit 46aab4d,
+which adds only documents and run records to the release commit, with an
+empty HOME on an otherwise idle machine: 31 passed, 0 failed in 752 s,
+within the 20-minute aim. A clean clone of the release commit with an
+empty HOME, beside the release run, passed 31 of 31 in 1,102 s.
 
 [doc/results.rst](doc/results.rst) gives every target of each level beside
 the specification's limit and the level's figure, with its run and commit,
@@ -98,7 +100,7 @@ inputs' content changes, not their dates.
 
 | target | what it runs or rebuilds | time, run |
 | --- | --- | --- |
-| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 1,102 s, 31 steps, clean clone of 8f89eb7 beside the release run |
+| `.ci/run` (`make ci`) | the test command: the command's function checks (lock, design, bench, mutants, coverage) of revision A, the power-recovery level and the wide-bank derivative, the bench of revision B and the grade, the bench's fault-walk bad cases, the revision equivalence proof, placement of five levels with the floorplan check and its bad cases, equivalence of the placed netlist with the RTL, the drop-in and committed-views bad cases, and the early sign-off of all seven levels; prints `N passed, N failed` | 752 s, 31 steps, clean clone of 46aab4d |
 | `make signoff` | every level from RTL to GDS, the ECO and revision B included, each tapeout's views, the command at all seven levels, the project's checks on every final layout, the drop-in check, the released-file check and `make proofs` | 118 minutes, release-1.11 |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and scan chain table of the six tapeouts into `build/handoff/` | 106 s, working build of release 1.9 (layout-1.9) |
 | `make handoff-views-LEVEL`, `make committed-views` | one tapeout's views from its final layout (LEVEL `rev-a`, `rev-b`, `fast`, `small`, `lp`, `wide`); copying built views into `handoff/`, only from a build whose released files equal their sums | within `make handoff`'s 106 s |
