@@ -1003,9 +1003,9 @@ Release 1.11 power-recovery gates
 ---------------------------------
 
 Release 1.11 gives the power-recovery level two clock gates of its own, one
-for the statistics counters and one for the result queue. The gates were
-reviewed against the interface's register and result stream rules, case by
-case, before the level was laid out again. The fixes are in the
+for the statistics counters and one for the result queue. Each case below
+was worked through against the interface's register and result stream
+rules before the level was laid out again. The fixes are in the
 specification, section Power recovery.
 
 .. list-table::
